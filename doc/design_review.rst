@@ -1,0 +1,145 @@
+=================
+mds design review
+=================
+
+Each row is a fault shown on a concrete case against the design as first planned, with
+the fix that *mds specification* now carries and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - serious
+     - The write-back history aged by write-backs and held the last nine of them. With
+       one matched muon per event, event 4 reuses buffer 0, and its muon matches event
+       0's entry for the same bank, slot and address four write-backs back. It
+       subtracts from that old energy and writes 384 where 192 is right.
+     - The history advances every cycle and loads an empty entry in a cycle without a
+       write-back, so it holds only writes that the read cannot see.
+     - ``forwarding``
+   * - R2
+     - serious
+     - At DISTANCE_UNITS = 4 candidates 4 to 7 are scored a cycle after capture. A
+       readout row read in the cycle after the muon's read lands in the same capture
+       registers first. This happens in the sustained workload, where the readout of
+       one event overlaps the muons of the next.
+     - A muon's eight candidates and its window stay in registers of the search
+       unit until their last use, and rows go to the readout's row buffer.
+     - ``du4``
+   * - R3
+     - serious
+     - A buffer advanced only on a committed write. An event whose last muon is
+       unmatched, one without muons or clusters, or one whose last cluster is dropped
+       never advanced, and after four such events both ready signals stay low for good.
+     - A buffer moves on when its event's last word leaves C3 or M16, whether or not
+       it wrote.
+     - ``events``
+   * - R4
+     - serious
+     - A compute reset alone after muons 0 to 7 of event N were taken. Afterwards the
+       slice pairs the clusters of N+1 with muons 8 to 15 of N, for good, since no word
+       names its event.
+     - The producers and the consumer share the compute reset and restart at an event
+       boundary, as the specification and the integration notes require.
+     - ``resets``
+   * - R5
+     - serious
+     - With a fully synchronous two-flop reset synchronizer, the ready and valid
+       outputs stay high for three edges after ``rst_n`` falls, and words are taken
+       while the reset pin is low.
+     - Reset synchronizers assert at once and release on the second edge, off the scan
+       chains, and the synchronized reset gates the handshake outputs directly.
+     - ``resets``
+   * - R6
+     - serious
+     - The macro clock pins were on the free-running tree. At 1.345 pJ per edge per
+       clock pin that is 5.4 mW a macro, and with the specification's 3 mW added the
+       grid was sized for about half the power that sign-off measures.
+     - Each macro clock has its own gate in ``sram_128x64``, opened by the registered
+       enable. Power and grid use sign-off's sum (about 3.8 mW a macro, 55 mW in all),
+       with at least two M5 straps of each net across each macro.
+     - sign-off power and IR checks on the first routed layout, with the workload's
+       activity
+   * - R7
+     - minor
+     - A gated group, such as a buffer's occupancy or a table entry, whose gate is
+       closed during a compute reset keeps its old state, so a buffer counts as free
+       but is not cleared.
+     - A clock gate in front of flops with a reset is enabled during reset.
+     - ``resets``
+   * - R8
+     - minor
+     - IDLE and BUSY got an ERROR response, and an IDLE sampled with ``hwrite`` high
+       could write stale data.
+     - A transfer is taken only when ``hsel``, ``hready`` and ``htrans[1]`` are high,
+       and IDLE and BUSY get OKAY with no wait state.
+     - ``ahb``
+   * - R9
+     - minor
+     - A compute-reset-seen status bit that nothing clears reads 1 for ever, so
+       software cannot tell that a later reset wiped its configuration.
+     - The bit is set by each compute reset and cleared by writing 1.
+     - ``resets``
+   * - R10
+     - minor
+     - At DISTANCE_UNITS = 4 a window write between the two search cycles tests one
+       muon against two windows.
+     - The window value is held with the muon's candidates.
+     - ``du4``
+   * - R11
+     - minor
+     - With ``hresetn`` released before ``rst_n``, the first write can end with ERROR
+       and still be performed, or a later transfer can complete on a stale
+       acknowledge.
+     - The fabric side's copy of the compute reset resets to asserted, and a new
+       request rises only after the last acknowledge has fallen.
+     - ``resets``
+   * - R12
+     - minor
+     - With ``scan_en`` held at 1 in the flow, no clock edge passes the gates, so shift
+       paths behind them get no hold repair while sign-off still times them.
+     - The flow leaves ``scan_en`` free, and sign-off's modes hold it by case analysis.
+     - sign-off hold in mode ``shift`` at FF
+   * - R13
+     - minor
+     - The 1,024-bit table sat at the west end, 120 um from the propagator that reads
+       it every cycle, and a quarter of the M1 cycle went to wire.
+     - Table, window and threshold registers sit beside the propagator in the search
+       gap, and only the AHB slave and its handshake stay west.
+     - placed timing of the M1 lookup path at SS in the first placement run
+   * - R14
+     - minor
+     - With the bank pairs over the central 200 um and all logic between them, the
+       centre was planned at about 73% (80% after the tree and repair) against 52%
+       overall, with near-empty ends.
+     - The pairs spread over nearly the whole length with a wider search gap, and the
+       floorplan plans each region at 70% or less.
+     - placement density and global-route overflow in the first placement run
+   * - R15
+     - serious
+     - ``hresetn`` rises just before an ``hclk`` edge and the master drives a NONSEQ
+       write to 0x080 at once. The default slave holds ``hready`` high, so the address
+       phase ends at that edge, but the slave's reset synchronizer releases only at the
+       next one. The slave misses the write while showing ``hreadyout`` high and OKAY,
+       and the window is unchanged.
+     - A flop outside the synchronized reset records an address phase taken during
+       reset. It holds ``hreadyout`` low until the reset ends, and the transfer then
+       gets the two-cycle ERROR. Otherwise ``hreadyout`` is high during reset.
+     - ``resets``
+   * - R16
+     - serious
+     - Write-back had no cycle for the bank's port register, which is a full cycle
+       from the result register, so the write lands one edge later than planned and
+       the history missed the muon ten ahead. Cluster X holds 100, the deposit is 10,
+       and muons A and K, ten cycles apart, both win X. K reads at the edge where A's
+       90 is written, takes 100 and writes 90 instead of 80.
+     - M15 carries the request to the port register and M16 writes the macro (17
+       cycles against 20). The history covers ten places ahead, and a buffer becomes
+       searched only after its last muon leaves M16.
+     - ``forwarding``

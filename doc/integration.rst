@@ -1,0 +1,133 @@
+=====================
+mds integration notes
+=====================
+
+``mds`` is one flat ASAP7 hard macro of about 282 x 56 um (a planning figure, the LEF
+gives the final outline), and the correlator chip places 18 of them, one per detector
+region. Each slice takes its region's clusters and linked muons, subtracts the muons'
+minimum-ionizing deposits from the nearest clusters and sends the surviving clusters
+on as neutral candidates. The slices share no state, only clocks, resets and the AHB
+fabric. Ports, word formats and registers are in *mds interface*, and the design
+behind them is in *mds specification*.
+
+
+What the slice needs from its neighbours
+========================================
+
+* **One event sequence.** The cluster producer and the muon producer must send the
+  same sequence of events, each ending with a word that has ``last`` set, even when it
+  carries no object. The slice pairs the two streams by order alone.
+* **Restart at an event boundary.** The two producers and the candidate consumer must
+  share the slice's compute reset. After ``rst_n`` the first words offered on each
+  input stream must be the first words of a new event, and the consumer must drop any
+  event that it had received only in part. Candidate event numbers start again at 0.
+  A slice whose compute domain is reset without its producers pairs the wrong clusters
+  and muons from then on.
+* **Configuration while idle.** Software should change the table, window and
+  threshold only while the slice is idle (*mds interface*, Requests that meet), or the
+  point at which a new value takes effect depends on timing. A compute reset clears
+  the configuration, and software can see it from bit 16 of the status register.
+* **Clocks during reset.** ``clk`` and ``hclk`` must run while either reset is low.
+* **Reset length.** Each reset must stay low for at least 16 ``hclk`` cycles (40 ns).
+  Either reset may fall or rise at any time relative to the clocks and to the other
+  reset, because the slice synchronizes both.
+* **Scan enable.** ``scan_en`` must be held at 0 in functional mode. In shift mode it
+  is 1, both clocks run at 10 ns and both resets are held high.
+* **Candidate rate.** A full event (256 clusters, 16 muons) every 300 cycles needs a
+  consumer that takes up to 256 words an event. If the consumer holds
+  ``candidate_ready`` low, the four event buffers fill and ``cluster_ready`` falls
+  until it resumes.
+
+The port budgets that the chip's timing must meet are given in *mds interface*, Ports.
+The AHB fabric gives the slice a 4 KB region (``haddr[11:0]``). Only word accesses to
+0x000 to 0x094 complete with OKAY.
+
+
+Pins and supply
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 32
+
+   * - edge
+     - ports
+     - faces
+   * - south
+     - ``cluster_*``, ``muon_*``
+     - the clustering block
+   * - north
+     - ``candidate_*``
+     - the particle-flow block
+   * - west
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, AHB-Lite, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - the fabric, clock and test distribution
+   * - east
+     - none
+     -
+
+The stream pins sit in the middle of their edges. The exact pin positions and layers
+are in the LEF. Signals use M1 to M7 inside the block, and the supply pins (``VDD`` and
+``VSS``) are straps on M9 along the length of the block, where the chip grid connects.
+
+Scan has eight chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on
+``hclk`` (``scan_in[8]`` to ``scan_out[8]``). The ASAP7 scan flop has only a QN
+output, so a chain inverts, and the chain lengths (see runs) set the parity. The reset
+synchronizers and the SRAM macros are not on the chains.
+
+
+Hand-off views
+==============
+
+The Makefile builds these views from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - view
+     - contents
+   * - GDS
+     - the routed block with the standard cells and the macros merged
+   * - LEF
+     - outline, pins, routing obstructions on M1 to M7, supply pins on M9
+   * - Liberty
+     - timing model of the block at SS and FF
+   * - netlist
+     - final Verilog netlist, with scan inserted
+   * - SPEF
+     - extracted parasitics at each corner
+   * - SDC
+     - constraints for mode ``func`` and mode ``shift``
+
+The macro's timing view is typical-only (0.7 V, 25 C), so the block is timed at SS and
+FF with a 10% derate on the macro, and the Liberty view carries that estimate. The
+sign-off state of each view is in the run records.
+
+
+Power and IR drop
+=================
+
+These figures are estimates that rest on the macro's typical-only view, and the
+sign-off power and IR checks on the routed block replace them (see runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - figure
+     - estimate
+   * - power on the full workload
+     - about 55 mW
+   * - each macro, with the specification's 3 mW allowance
+     - about 3.8 mW
+   * - power density
+     - about 3.5 W/mm²
+   * - supply current at 0.7 V
+     - about 80 mA
+   * - static IR drop inside the block
+     - at most 3% per rail, from the M9 pins
+
+The slice's 3% is measured from its M9 pins. The chip grid's drop down to those
+pins adds to it, so the chip's share of the supply budget has to cover that part.

@@ -1,0 +1,575 @@
+=============
+mds interface
+=============
+
+The slice has three valid/ready streams on ``clk``, an AHB-Lite slave on ``hclk``, a
+reset for each clock and a scan port. Inputs are sampled and outputs launched on the
+rising edge of their clock. The design itself is described in *mds specification*.
+
+
+Ports
+=====
+
+The ports are listed in the order of the module header. The edge is the side of the
+block on which the pin is placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 12 8 49
+
+   * - name
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - compute clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - west
+     - compute reset, active low, asynchronous
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - west
+     - fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - none
+     - west
+     - fabric reset, active low, asynchronous
+   * - ``cluster_valid``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - a cluster word is offered
+   * - ``cluster_ready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - the slice takes the offered cluster word
+   * - ``cluster_data``
+     - in
+     - 64
+     - ``clk``
+     - south
+     - cluster word
+   * - ``muon_valid``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - a muon word is offered
+   * - ``muon_ready``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - the slice takes the offered muon word
+   * - ``muon_data``
+     - in
+     - 64
+     - ``clk``
+     - south
+     - muon word
+   * - ``candidate_valid``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - a candidate word is offered
+   * - ``candidate_ready``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - the consumer takes the offered candidate word
+   * - ``candidate_data``
+     - out
+     - 72
+     - ``clk``
+     - north
+     - candidate word
+   * - ``hsel``
+     - in
+     - 1
+     - ``hclk``
+     - west
+     - slave select
+   * - ``haddr``
+     - in
+     - 12
+     - ``hclk``
+     - west
+     - byte address
+   * - ``htrans``
+     - in
+     - 2
+     - ``hclk``
+     - west
+     - transfer type (IDLE, BUSY, NONSEQ, SEQ)
+   * - ``hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - west
+     - 1 for a write
+   * - ``hsize``
+     - in
+     - 3
+     - ``hclk``
+     - west
+     - transfer size, only 2 (32 bits) is accepted
+   * - ``hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - west
+     - write data, in the data phase
+   * - ``hready``
+     - in
+     - 1
+     - ``hclk``
+     - west
+     - bus ready, high when the previous transfer on the bus ends
+   * - ``hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - west
+     - the slave's data phase ends
+   * - ``hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - west
+     - read data
+   * - ``hresp``
+     - out
+     - 1
+     - ``hclk``
+     - west
+     - 0 OKAY, 1 ERROR
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - west
+     - scan shift enable, held at 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 9
+     - [7:0] ``clk``, [8] ``hclk``
+     - west
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 9
+     - [7:0] ``clk``, [8] ``hclk``
+     - west
+     - chain outputs
+
+The top has one parameter, ``DISTANCE_UNITS``, which is 8 by default and legal only at
+4 or 8. At 4 the slice accepts at most one muon every second cycle and is otherwise
+identical at its ports. The chains are stitched in the layout, so in the RTL
+``scan_in`` is unused and ``scan_out`` is 0. ``scan_en`` is still a real input there,
+because it drives the test enable of the clock gates and forces the macro enables off.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 60 40
+
+   * - ports
+     - budget
+   * - ``cluster_valid``, ``cluster_data``, ``muon_valid``, ``muon_data``,
+       ``candidate_ready``
+     - 400 ps input delay
+   * - ``cluster_ready``, ``muon_ready``, ``candidate_valid``, ``candidate_data``
+     - 450 ps output delay
+   * - AHB-Lite inputs and outputs
+     - 55% of the ``hclk`` period (1,375 ps) each way
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 40% of their clock's period
+
+``cluster_ready``, ``muon_ready``, ``candidate_valid`` and ``candidate_data`` come
+from registers, gated only by the synchronized compute reset.
+
+
+Streams
+=======
+
+A word moves on a rising ``clk`` edge at which valid and ready are both high. The
+slice's ready outputs do not depend on valid in the same cycle and may fall at any
+edge. A producer may drop valid or change data before its word is taken, since the
+slice only takes words that it accepts. Once ``candidate_valid`` is high it stays high
+with the same ``candidate_data`` until the word is accepted, except when ``rst_n``
+falls.
+
+Words and events
+----------------
+
+Bits 63 and 62 of both input words frame the events. ``last`` (bit 63) marks the last
+word of an event, and ``empty`` (bit 62) marks a word that carries no object. An empty
+word is consumed without being binned, searched or counted, and it still ends the event
+when ``last`` is set. An event with no clusters or no muons is therefore a single word
+with both bits set, and an empty word with ``last = 0`` is legal anywhere. Nothing in a
+word names its event, so the cluster stream and the muon stream must carry the same
+sequence of events.
+
+.. list-table:: Cluster word
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - meaning
+   * - [15:0]
+     - energy
+     - unsigned, 0.25 GeV per LSB
+   * - [25:16]
+     - eta
+     - position in the region, 0 to 1023
+   * - [35:26]
+     - phi
+     - position in the region, 0 to 1023
+   * - [43:36]
+     - em_fraction
+     - carried to the candidate unchanged
+   * - [51:44]
+     - flags
+     - carried to the candidate unchanged
+   * - [61:52]
+     - reserved
+     - ignored
+   * - [62]
+     - empty
+     - the word carries no cluster
+   * - [63]
+     - last
+     - last word of the event
+
+.. list-table:: Muon word
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - meaning
+   * - [15:0]
+     - curvature
+     - signed two's complement
+   * - [25:16]
+     - eta
+     - position in the region, 0 to 1023
+   * - [35:26]
+     - phi
+     - position before propagation, 0 to 1023
+   * - [61:36]
+     - reserved
+     - ignored
+   * - [62]
+     - empty
+     - the word carries no muon
+   * - [63]
+     - last
+     - last word of the event
+
+.. list-table:: Candidate word
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - meaning
+   * - [15:0]
+     - energy
+     - residual energy, 0.25 GeV per LSB
+   * - [51:16]
+     - eta, phi, em_fraction, flags
+     - as in the cluster word
+   * - [58:52]
+     - bin
+     - ``{eta_bin[3:0], phi_bin[2:0]}``
+   * - [59]
+     - slot
+     - 0 for the first cluster of the bin, 1 for the second
+   * - [69:60]
+     - event
+     - event number, counting input events since the compute reset from 0, wrapping at 1,024
+   * - [70]
+     - empty
+     - the event has no surviving candidate
+   * - [71]
+     - last
+     - last word of the event
+
+An event gives one word per stored cluster whose residual is at or above the
+threshold, in order of row, then bank, then slot, where row is
+``{eta_bin[3:1], phi_bin[2:1]}`` and bank is ``2*eta_bin[0] + phi_bin[0]``. The last of
+them has ``last = 1``. An event without a survivor gives exactly one word, with bits 71
+and 70 set, the event number in [69:60] and all other bits 0. Bins 0, 1, 8 and 9 (row 0) thus come
+out before bins 2, 3, 10 and 11 (row 1), and within row 0 the order is bin 0, 1, 8, 9.
+
+
+Registers
+=========
+
+The registers are 32 bits wide at word addresses. Unused bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 17 36 17 13
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+   * - 0x000 + 4n, n = 0 to 31
+     - table entry n
+     - [15:0] propagation factor (unsigned Q4.12), [31:16] deposit (0.25 GeV per LSB)
+     - RW
+     - 0
+   * - 0x080
+     - window
+     - [20:0] largest d2 that qualifies
+     - RW
+     - 0
+   * - 0x084
+     - threshold
+     - [15:0] smallest residual that is emitted (0.25 GeV per LSB)
+     - RW
+     - 0
+   * - 0x088
+     - status
+     - [3n+2:3n] state of buffer n, n = 0 to 3 (0 free, 1 filling, 2 filled,
+       3 searched, 4 reading), and [16] compute reset seen
+     - [11:0] RO, [16] W1C
+     - 0x0001_0000
+   * - 0x08C
+     - dropped clusters
+     - [15:0] third and later clusters of a bin, saturating at 0xFFFF
+     - RO, a write clears
+     - 0
+   * - 0x090
+     - unmatched muons
+     - [15:0] muons without a qualifying candidate, saturating
+     - RO, a write clears
+     - 0
+   * - 0x094
+     - events
+     - [15:0] events whose last candidate word was accepted, saturating
+     - RO, a write clears
+     - 0
+
+Bit 16 of status is set by each compute reset and cleared by writing 1 to it. A write
+to a counter clears it whatever the data. Reads have no side effects. A compute reset
+returns all registers to the values in the table.
+
+
+AHB-Lite behaviour
+==================
+
+A transfer is taken at an ``hclk`` edge where ``hsel``, ``hready`` and ``htrans[1]``
+are all high, so NONSEQ and SEQ are treated alike and each beat of a burst stands on
+its own. The slave then answers in the data phase that follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 48 52
+
+   * - case
+     - response
+   * - no transfer taken (``hsel`` low, ``hready`` low, IDLE or BUSY)
+     - OKAY with no wait state, nothing accessed
+   * - ``hsize`` other than 2, ``haddr[1:0]`` not 0, or an address above 0x094
+     - two-cycle ERROR, nothing accessed
+   * - any transfer while the fabric side sees the compute domain in reset
+     - two-cycle ERROR, nothing accessed
+   * - word transfer to a mapped address
+     - wait states, then OKAY after the access has been performed
+
+The two-cycle ERROR is ``hreadyout`` 0 with ``hresp`` 1 in its first cycle and
+``hreadyout`` 1 with ``hresp`` 1 in its second, and it starts in the cycle after the
+address phase. During wait states ``hresp`` is 0. ``hrdata`` is 0 except in the cycle
+that completes a read with OKAY. ``hwdata`` is taken in the first cycle of the data
+phase.
+
+A mapped transfer waits while its request crosses to ``clk`` and its acknowledge comes
+back. That is about five ``hclk`` cycles, depending on the phase of the two clocks, and
+longer when a transfer follows closely on another, since the last handshake must first
+return to zero. The count is not fixed, and the testbench must not rely on one. With
+both domains out of reset, a mapped transfer must complete within 16 ``hclk``
+cycles of its address phase.
+
+
+Resets
+======
+
+The minimum length of each reset and its derivation are in *mds specification*,
+Resets. Both clocks run during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - while low
+     - streams
+     - AHB-Lite
+     - state
+   * - ``rst_n``
+     - ``cluster_ready``, ``muon_ready`` and ``candidate_valid`` are 0 from the moment
+       ``rst_n`` falls
+     - a transfer in flight, or taken while the fabric side sees the compute reset,
+       ends with the two-cycle ERROR
+     - events in flight discarded, buffers free, occupancy, configuration and counters
+       cleared, status bit 16 set
+   * - ``hresetn``
+     - not affected
+     - a transfer in flight is dropped without a response, ``hreadyout`` is 1,
+       ``hresp`` 0 and ``hrdata`` 0, except as below
+     - not affected, and a write that the compute side has already captured is
+       performed
+   * - both
+     - as for ``rst_n``
+     - as for ``hresetn``
+     - as for ``rst_n``
+
+After ``rst_n`` rises, the compute domain leaves reset on the second ``clk`` edge.
+``cluster_ready`` can rise from the next cycle on. ``muon_ready`` stays low until the
+event's buffer is filled, and ``candidate_valid`` until an event has been searched. The
+first words accepted on each stream start a new event, numbered 0. The fabric side
+sees the release through its synchronizer, so a transfer whose address phase ends at
+one of the first four ``hclk`` edges after ``rst_n`` rises may still get ERROR. From
+the fifth edge on it is served normally.
+
+After ``hresetn`` rises, the slave leaves reset on the second ``hclk`` edge, or the
+third when the synchronizer's first flop resolves late. An address phase that ends
+while the slave is still in reset is recorded by a flop that the reset does not clear.
+``hreadyout`` then stays low until the reset ends, and the transfer gets the two-cycle
+ERROR with nothing accessed. The master therefore does not see OKAY for a transfer that
+was not performed. If no address phase is taken during reset, ``hreadyout`` is high
+throughout. When ``hresetn`` is released before ``rst_n``, transfers get ERROR until
+the fabric side sees the compute domain out of reset. Released in the other order, the
+compute domain runs while the slave is still in reset. Either order is legal.
+
+A reset that falls during a transfer between the clocks has these outcomes:
+
+* ``rst_n``: the transfer ends with ERROR. A write may or may not have been performed,
+  but the reset returns all registers to their reset values in either case.
+* ``hresetn``: the transfer gets no response. A write is either performed in full or
+  not at all, and a read has no effect.
+* both: as for ``rst_n`` on the compute side, with no response on the bus.
+
+
+Requests that meet
+==================
+
+The slice is *idle* when all buffers are free (status bits [11:0] read 0) and the last
+word of each event has been accepted at the candidate port. Software changes the
+configuration while the slice is idle when it needs results that do not depend on
+timing. The cases below give the outcome wherever two requests can meet on one address
+or resource.
+
+Bank write port
+---------------
+
+A bank's two macros share one set of write registers. A write-back (requesting in M15)
+and a cluster write (requesting in C2) for the same bank in the same cycle are served
+write-back first, whatever their slots. The cluster write waits in C2 and tries again
+in the next cycle, and ``cluster_ready`` falls while it waits. Slot choice is made in
+arrival order, so a wait does not change which slot a cluster gets.
+
+Cluster write and write-back
+----------------------------
+
+A cluster write and a write-back cannot reach one address, because the first goes to
+the filling buffer and the second to a filled one, and the buffer bits are part of the
+address.
+
+Bank read port
+--------------
+
+A muon at M6 reads all four banks, and a word with ``empty = 1`` reads nothing. The
+readout reads a row (one address in all eight macros) only in a cycle without a muon
+read, so the two do not meet on a port. The row goes to the readout's row buffer,
+and a muon's candidates stay in the search unit's registers until their last use, so
+neither can overwrite the other, at DISTANCE_UNITS = 4 too.
+
+Read and write of one macro address at one edge
+-----------------------------------------------
+
+A macro that reads and writes the same address at the same edge returns the stored
+value in the bits not written and unknown bits where the write lands. The design does not
+use such bits. The case arises between a muon's read, at the edge ending its M6, and
+the write-back of the muon ten places ahead, at the edge ending its M16, when that
+write lands in one of the rows being read. The write covers bits [15:0] only, so the
+positions that the search uses are the stored ones. The energy is not taken from
+that read, because the write-back of the muon ten ahead is still in the history at
+M13, and the newest matching entry there replaces the read data. Cluster writes and
+readout reads do not meet a muon read on an address, because they belong to other
+buffers, and the readout reads a buffer only after its last write-back has been
+committed.
+
+Occupancy clear and read
+------------------------
+
+A buffer's 256 valid bits are cleared in the cycle in which it is taken for filling,
+which is also the cycle in which the event's first word is in C1. That word sees all
+bits clear, and its bit is set at the same edge that clears the others. No other
+unit reads the buffer's valid bits then, because M5 reads only a filled buffer and the
+readout copies each row's valid bits into its row buffer before the buffer becomes
+free.
+
+Table entry and lookup
+----------------------
+
+A write to a table entry is performed in one ``clk`` cycle and takes effect at the edge
+that ends it. A muon uses the entry that stood in its lookup cycle (M1), so a muon in M1
+in the cycle of the write uses the old entry and one in M1 in the next cycle the new
+entry. Seen from the ports, a muon accepted after the write has completed on the bus
+uses the new entry, and the muons of an event whose last candidate word was accepted
+before the write's address phase used the old one.
+
+Window and threshold
+--------------------
+
+Each muon uses one window value for all eight of its candidates, and each candidate is
+compared with one threshold value. A write applies from the cycle after it is
+performed, so the new value takes effect from one muon (or one candidate, in output
+order) on, and all later ones use it too. Seen from the ports:
+
+* A muon accepted after the window write has completed on the bus uses the new window.
+  The muons of an event whose last candidate word was accepted before the write's
+  address phase used the old one. The muons in between may use either, split at one
+  point.
+* The candidates of an event whose last muon word is accepted after the threshold write
+  has completed use the new threshold. Candidates accepted before the write's address
+  phase used the old one. The candidates in between may use either, split at one point.
+
+Counters and status
+-------------------
+
+A counter that would count in the same ``clk`` cycle as a write that clears it is
+cleared, and that count is lost. A read of the status register returns the buffer
+states that stood in the cycle of the access.
+
+AHB handshake
+-------------
+
+The fabric side raises a new request only after the synchronized acknowledge of the
+previous transfer has fallen. A transfer taken before then waits with ``hreadyout``
+low. No transfer is lost, merged or reordered. A transfer that gets ERROR needs no
+handshake and is answered at once, even while an earlier handshake is still returning
+to zero.

@@ -1,0 +1,836 @@
+=================
+mds specification
+=================
+
+The slice ``mds`` subtracts the minimum-ionizing deposit of muons from calorimeter
+clusters for one detector region of the trigger correlator. It takes the region's
+clusters and linked muons event by event and stores each event's clusters by eta-phi
+bin in eight SRAM macros. For each muon it finds the nearest stored cluster in the 2x2
+bin neighbourhood around the muon's position at calorimeter depth and subtracts the
+muon's expected deposit from that cluster's energy. When an event's muons are done,
+the clusters whose residual energy is at or above a threshold leave the slice as
+neutral candidates. The chip carries 18 slices, one per region, and they share no state.
+
+The slice is one flat hard macro on ASAP7, and ``mds`` names the module, the layout
+level and the sign-off configuration alike. It holds an estimated 50,000 placed standard cells and
+eight 128x64 1R1W register-file macros (``fakeregfile_128x64``). The compute clock
+``clk`` runs at 1.0 GHz and carries the three streams and the whole datapath. The
+fabric clock ``hclk`` runs at 400 MHz, asynchronous to ``clk``, and carries only the
+AHB-Lite slave through which software sets the configuration. Ports, word formats,
+registers and the outcome of each collision are given in *mds interface*.
+
+
+Function and data flow
+======================
+
+A cluster is binned by its position with ``eta_bin = eta[9:6]`` and
+``phi_bin = phi[9:7]``, so a region has 16 x 8 = 128 bins of 64 eta counts by 128 phi
+counts. Four banks interleave the bins by parity, with
+``bank = 2*eta_bin[0] + phi_bin[0]``, and any 2x2 neighbourhood therefore holds one bin
+of each bank. Each bank has two macros, one per slot. The first cluster of a bin in an
+event goes to slot 0 and the second to slot 1. A third or later cluster is dropped and
+counted. There are 256 slots for at most 256 clusters, so a crowded bin is the only
+loss. Macro ``2*bank + slot`` holds slot ``slot`` of bank ``bank``, and this index is
+also the candidate index used to break ties in the search.
+
+A macro word is addressed by ``{buffer[1:0], eta_bin[3:1], phi_bin[2:1]}``, which gives
+each of the four events in flight 32 rows, and the row is ``address[4:0]``. The word
+holds the cluster word's bits [51:0], and bits [63:52] are written as zero. Slot
+occupancy is kept in 1,024 valid flops (4 buffers x 4 banks x 2 slots x 32 rows), not
+in the macros. A cluster write then needs no read, a buffer is cleared in one cycle
+when it is taken, and the macros' power-up contents do not matter, because the data of
+a slot whose valid bit is clear is not used.
+
+A muon is moved to calorimeter depth by bending its phi. Table entry ``eta[9:5]``
+gives a propagation factor (unsigned Q4.12) and a deposit energy. The product of the
+signed 16-bit curvature and the factor is rounded to nearest, ties to even, at
+2\ :sup:`-12`, saturated to [-1024, 1023] and added to phi, and the sum is clamped to
+0..1023 (``phi_depth``). Eta is not changed. The neighbourhood's lower corner is::
+
+    eta_base = clamp(eta[9:6] - 1 + eta[5], 0, 14)
+    phi_base = clamp(phi_depth[9:7] - 1 + phi_depth[6], 0, 6)
+
+and its four bins are ``(eta_base + i, phi_base + j)`` for i and j in {0, 1}. It always
+contains the muon's own bin and, away from the region's edges, the nearer neighbour in
+each direction. The search
+scores the valid slots of the four bins by
+``d2 = (cluster_eta - eta)^2 + (cluster_phi - phi_depth)^2``, and a slot qualifies when
+d2 is at most the window register. The winner is the smallest d2, and a tie goes to
+the lowest candidate index. The winner's energy is reduced by the deposit, saturating
+at zero, and only bits [15:0] are written back. A muon with no qualifying slot writes
+nothing and increments the unmatched-muon counter.
+
+As an example, let table entry 6 hold factor 0x0800 (0.5) and deposit 12 (3 GeV), the
+window 100 and the threshold 40 (10 GeV). Cluster X has energy 400 (100 GeV), eta 200
+and phi 400, so it is stored in bin (3, 3), bank 3, row 5. A muon with curvature 200
+at eta 205 and phi 300 uses entry 205 >> 5 = 6. Its product is 409,600, which is
+100 at 2\ :sup:`-12` with no remainder, so ``phi_depth`` is 400. Both ``eta[5]`` and
+``phi_depth[6]`` are 0, so the neighbourhood covers eta bins 2 and 3 and phi bins 2
+and 3, which includes X. X scores d2 = 25 and wins, its energy becomes 388, and it
+leaves at readout with a residual of 388. Rounding matters only on a tie, where a
+product of 6,144 (1.5) becomes 2 and one of -6,144 becomes -2.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - work
+   * - cluster writer
+     - ``cluster_writer``
+     - input skid buffer, bin and slot choice, occupancy, write requests
+   * - muon propagation
+     - ``muon_propagator``
+     - input skid buffer, table lookup, multiply and round, neighbourhood addresses
+   * - bank ports
+     - ``bank_port`` (x4)
+     - read and write registers of one bank, write arbitration, two ``sram_128x64``
+   * - search
+     - ``search``, ``distance_unit`` (x DISTANCE_UNITS)
+     - d2 to the candidates, window test, minimum tree
+   * - update
+     - ``energy_update``
+     - forwarding history, select and subtract, write-back request
+   * - readout
+     - ``readout``
+     - row reads, threshold, compaction, candidate skid buffer
+   * - event control
+     - ``event_control``
+     - states of the four buffers, event number
+   * - configuration
+     - ``config_regs``, ``ahb_bridge``
+     - registers on ``clk``, AHB-Lite slave on ``hclk`` and its handshake
+   * - wrappers
+     - ``sram_128x64``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+     - the only places where kit cells or macros are instantiated
+
+Stage Mk of the muon pipeline is cycle k counted from M0, the cycle in which the muon
+sits in its input register. The edge that ends Mk is thus the (k+1)-th edge after the
+one that loaded the input register. The
+table is for DISTANCE_UNITS = 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - M0
+     - input register, fed by the muon skid buffer
+   * - M1
+     - table lookup by ``eta[9:5]``: factor [15:0] and deposit [31:16]
+   * - M2, M3
+     - signed 16 x unsigned 16 multiply
+   * - M4
+     - round, saturate to 11 bits, add to phi, clamp to 0..1023
+   * - M5
+     - neighbourhood base bins, four bank addresses, eight occupancy bits
+   * - M6
+     - read address in the bank ports' read registers, at the macro pins
+   * - M7
+     - read data (218 ps after the edge ending M6) captured in the search unit
+   * - M8 to M10
+     - differences, squares, sum, window test
+   * - M11, M12
+     - minimum tree
+   * - M13
+     - forwarding against the history of the muons two to ten places ahead
+   * - M14
+     - select against the muon directly ahead, subtract the deposit, saturate at zero,
+       load the result register
+   * - M15
+     - write-back request travels to the bank's port write register
+   * - M16
+     - address, energy and mask [15:0] at the macro pins, committed at the edge ending M16
+
+The cluster pipeline is shorter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - C0
+     - input register behind the cluster skid buffer, so ``cluster_ready`` comes from a register
+   * - C1
+     - bin and slot choice with a one-cycle read-modify-write of the valid bits
+   * - C2
+     - write request to the bank port, where a losing request waits
+   * - C3
+     - address, data and mask at the macro pins, committed at the edge ending C3
+
+Each bank has one set of port write registers for its two macros. When a write-back
+(requesting in M15) and a cluster write (requesting in C2) want the same bank in the
+same cycle, the write-back is served. The cluster write waits in C2 and holds C1, C0
+and the skid buffer, so ``cluster_ready`` falls. A write-back does not wait, which keeps
+its latency fixed. Two clusters for one bin in consecutive cycles get slots 0 and 1,
+because the read-modify-write in C1 sees the previous cycle's update.
+
+DISTANCE_UNITS is the top's sizing parameter, 8 by default and legal only at 4 or 8.
+At 4 the search scores candidates 0 to 3 in one cycle and 4 to 7 in the next, and
+``muon_ready`` accepts one muon every second cycle. A muon's eight candidates and its
+window value stay in registers of the search unit until their last use, so a
+readout row or a window write in the second cycle cannot change them. The stages from
+the minimum tree on may then run one cycle later, which puts the write-back at 18
+cycles at most. The history still ages by cycle, and since the muons are now an even
+number of cycles apart it still covers all the writes that a read cannot see.
+
+
+Forwarding and the update loop
+==============================
+
+Only the energy feeds back into the pipeline. The search uses positions alone, and a
+write-back never changes a position because its mask covers bits [15:0] only, so a
+stale read can hurt only at the update. A muon reads at the edge ending its M6 and
+writes at the edge ending its M16. Counting edges from the muon's M0 load, the muon
+j places ahead commits at edge 17 - j and the read is at edge 7. The writes of the ten
+muons ahead are therefore missing from the read data, and the muon ten ahead
+writes at the very edge of the read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - muon ahead
+     - its write relative to the read
+     - energy taken from
+   * - 1
+     - 9 edges later
+     - result register, selected at M14
+   * - 2 to 9
+     - 8 to 1 edges later
+     - history, at M13
+   * - 10
+     - same edge
+     - history, at M13 (the read's energy bits are not used)
+   * - 11 or more
+     - 1 edge earlier or more
+     - read data
+
+The history is a shift register of nine entries that advances each cycle. Its newest
+entry is loaded from the result register at the end of M14, and a cycle without a
+write-back loads an empty entry. An entry holds the bank, the slot, the 7-bit address
+with its buffer bits, and the energy. At M13 the winner is compared with all entries,
+and the newest match gives the energy, or else the stored energy is used. Because the
+entries age by cycle and not by write-back, the history holds only the writes that the
+read could not see. A buffer that is used again much later cannot match an old
+entry.
+
+At M14 the muon directly ahead has just loaded its result. A match bit registered at
+M13 selects between that result and the energy from M13, the deposit is subtracted and
+the difference saturates at zero. The loop from the result register back to itself is
+a 2:1 multiplexer and a 16-bit subtract, and it stays inside the update unit. The
+bank's port write registers sit beside the macro pins, a full cycle of wire away, so M15
+carries the request to them and the macro is written in M16.
+
+The depth of ten is set by this case. Cluster X holds 100 and each deposit is 10.
+Muon A enters M0 in cycle 0 and wins X, nine muons follow that win other clusters,
+and muon K enters in cycle 10 and wins X too. A's 90 is committed at the edge ending
+cycle 16, which is also the edge at which K reads. At K's M13 (cycle 23) A's
+write-back is the oldest history entry, so K takes 90 and writes 80. A history of nine
+entries would let K take 100 from the read and write 90, and A's deposit would be lost.
+Had a muon in cycle 1 also won X, it would take A's 90 from the result register at M14
+and write 80, and K would find that newer 80 in the history and write 70.
+
+
+Events in flight
+================
+
+The four event buffers are used as a ring, and each is in one of five states, which
+the status register shows as 3-bit codes. All start free after a compute reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - code
+     - state
+     - left when
+   * - 0
+     - free
+     - the first word of an event reaches C1 while the buffer is at the cluster
+       pointer, and its occupancy is cleared in that cycle
+   * - 1
+     - filling
+     - the event's last cluster word leaves C3
+   * - 2
+     - filled
+     - the event's last muon word leaves M16
+   * - 3
+     - searched
+     - the readout starts it
+   * - 4
+     - reading
+     - its last row has been read into the readout's row buffer (back to free)
+
+A buffer moves on when its event's last word leaves the last stage, whether or not that
+word wrote anything. An event without clusters or muons, an event whose last cluster
+is dropped and one whose last muon finds nothing all advance like any other. Cluster
+words wait with ``cluster_ready`` low while the buffer at the cluster pointer is not
+free. ``muon_ready`` is high only while the buffer at the muon pointer is filled, and
+the muon pointer moves on when the event's last muon word is accepted. The next event's
+muons can thus follow at once while the last muons of the previous event are still in
+the pipeline. A muon word with ``empty = 1`` passes M0 to M16 like any other but reads
+and writes nothing. Nothing in a word names its event, so the two input streams must
+carry the same sequence of events.
+
+In steady state event N+1 is filling while the muons of event N are in the pipeline and
+event N-1 is reading. The fourth buffer absorbs the differences in timing between the
+three.
+
+
+Readout
+=======
+
+The readout takes the oldest searched buffer and reads one row of it (the same address
+in all eight macros) in any cycle in which no muon reads. The row and its eight valid
+bits go into the readout's row buffer (8 x 52 bits), not into the search unit's
+capture registers. Each valid slot whose residual (bits [15:0]) is at or above the
+threshold is emitted, in order of row, then bank, then slot, one word a cycle, through
+the candidate skid buffer, so ``candidate_valid`` and ``candidate_data`` come straight
+from registers. The candidate word carries the bin index rebuilt from row and bank, the
+slot and the 10-bit event number. The last survivor has ``last = 1``, and an event
+without a survivor gives one empty last word. An event therefore gives between 1 and
+256 words.
+
+A buffer is free again as soon as its last row is in the row buffer, so the cluster
+writer can refill it while its last candidates are still going out. The event number
+counts input events since the compute reset, starting at 0 and wrapping at 1,024. The
+events counter counts events whose last word has been accepted at the port.
+
+
+Configuration and the clock crossing
+====================================
+
+All configuration is kept in the compute domain (``config_regs``) beside the
+propagator, which reads the table each cycle, and the datapath reads no register from
+the other clock. The fabric side (``ahb_bridge``) decodes the AHB-Lite transfers,
+answers the ones that need no access at once, and passes each mapped transfer across
+by a four-phase handshake:
+
+1. The ``hclk`` side registers the address, direction and write data in holding
+   registers that have no reset, raises the request level and holds ``hreadyout`` low.
+2. The compute side synchronizes the request, captures the held address and data,
+   performs the access in one cycle and raises the acknowledge level with any read
+   data in a holding register.
+3. The ``hclk`` side synchronizes the acknowledge, completes the transfer with OKAY and
+   the read data, and lowers the request.
+4. The compute side sees the request low and lowers the acknowledge.
+
+A new request rises only after the synchronized acknowledge of the last one has
+fallen. The held buses are qualified by a synchronized level and need no synchronizer
+of their own. Their paths are bounded at one compute period, well inside the two edges
+of the receiving clock that the level takes to cross. Because the held address and data
+have no reset, a fabric reset cannot change them under a request that the compute side
+has already seen. The register map, the responses and the rules for a write that meets
+a muon or a candidate in flight are in *mds interface*.
+
+
+Resets
+======
+
+Both resets are asynchronous at the pins and active low. In each domain a
+``reset_synchronizer`` asserts its output at once and releases it on the second clock
+edge after the pin rises. Its two flops are the only flops with an asynchronous reset.
+ASAP7 has no scan flop with an asynchronous reset, so they stay off the scan chains. The
+synchronized reset gates the handshake outputs directly (``cluster_ready``,
+``muon_ready``, ``candidate_valid`` and ``hreadyout``), so no port completes a
+transfer while its reset pin is low. Other control flops reset synchronously from it,
+and datapath flops have no reset. A clock gate in front of flops with a reset is
+enabled during reset, to avoid a closed gate keeping stale state. Each domain sees the
+other's synchronized reset through a ``synchronizer``, and the fabric side's copy of
+the compute reset resets to asserted, so no transfer starts before both domains are out
+of reset. Both clocks must run during reset.
+
+A compute reset alone discards all events in flight and clears the occupancy, the
+buffer states, the configuration and the counters, and it sets the sticky reset bit in
+the status register. The producers and the consumer share this reset and restart at an
+event boundary, so the first words accepted afterwards start a new event on each stream
+and event numbers restart at 0. The AHB slave answers ERROR while it sees the compute
+domain in reset and abandons a transfer in flight with ERROR.
+
+A fabric reset alone leaves the streams and the configuration untouched. A transfer in
+flight is abandoned without a response, since the master is reset too, and a write that
+the compute side has already captured is still performed. An address phase can end at
+an ``hclk`` edge while the slave's synchronized reset is still asserted, for example
+when ``hresetn`` rises just before an edge and the master starts at once. A flop that
+the synchronized reset does not clear records such an address phase, keeps
+``hreadyout`` low until the reset ends and then gives the transfer the two-cycle ERROR,
+and the master does not see OKAY for a transfer that was not performed. With both resets
+asserted, each domain behaves as under its own reset, and they may be released in
+either order. The full behaviour at the ports is in *mds interface*, Resets.
+
+Minimum length
+--------------
+
+Each reset must be held low for at least 16 ``hclk`` cycles (40 ns, or 40 ``clk``
+cycles). The length follows from what each reset has to clear, counted in the worst
+phase, where a synchronizer takes up to one cycle of phase and two edges of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 14 14 14
+
+   * - step
+     - ``clk``
+     - ``hclk``
+     - ns
+   * - **compute reset**
+     -
+     -
+     -
+   * - synchronizer asserts, gates open, the control flops clear on one edge
+     - 2
+     -
+     - 2.0
+   * - fabric side sees the compute reset
+     -
+     - 3
+     - 7.5
+   * - fabric side lowers the request and starts the two-cycle ERROR
+     -
+     - 1
+     - 2.5
+   * - compute side sees the request low, so no stale request survives the release
+     - 3
+     -
+     - 3.0
+   * - longest chain (the ERROR ends at 12.5 ns, in parallel)
+     - 3
+     - 4
+     - 13.0
+   * - **fabric reset**
+     -
+     -
+     -
+   * - synchronizer asserts, the request clears on the next edge
+     -
+     - 1
+     - 2.5
+   * - compute side sees the request low
+     - 3
+     -
+     - 3.0
+   * - compute side lowers the acknowledge
+     - 1
+     -
+     - 1.0
+   * - fabric side sees the acknowledge low, so a new request cannot meet an old one
+     -
+     - 3
+     - 7.5
+   * - longest chain
+     - 4
+     - 4
+     - 14.0
+
+The longest chain takes 14 ns, under six ``hclk`` cycles, and it includes the two
+synchronizer edges in which each domain samples the other's reset. We round it up
+to 16 ``hclk`` cycles, more than twice the chain, to leave room for a synchronizer
+stage that resolves an edge late in each domain and for the latency of the clock
+gates. The pipelines themselves need much less, because their valid bits, the
+occupancy and the skid buffers all clear on the first edge with the gates open, and 40
+``clk`` cycles is longer than the 17-cycle muon pipeline in any case.
+
+
+Clocks, clock gating and scan
+=============================
+
+``clk`` enters on the west edge and feeds one tree along the strip. The 16 macro clock
+pins hang on that register tree, each behind a clock gate of its own inside
+``sram_128x64`` that opens only in a cycle with a read or a write. Other ``clock_gate``
+cells sit in front of each table entry, the occupancy of each buffer, the pipeline
+stages behind their valid bits and the readout buffers. All gates are ICGs whose
+test enable is ``scan_en``. ``hclk`` feeds a small tree at the west end. All paths
+between the two clocks end on a synchronizer or on a held register and are bounded as
+described above.
+
+Scan uses eight chains on ``clk`` (``scan_in[7:0]``, ``scan_out[7:0]``) and one on
+``hclk`` (``scan_in[8]``, ``scan_out[8]``), so no chain crosses a clock. In the RTL
+``scan_in`` is unused and ``scan_out`` is tied to zero. Flops are swapped for scan
+flops after the floorplan and stitched by location after global placement. The ASAP7
+scan flop has only a QN output, so the chains invert. The reset synchronizers' flops
+and the macros are not on the chains. In shift mode ``scan_en`` is 1, both clocks run
+at 10 ns and the reset pins are held inactive. The macros' read and write enables are
+forced off while ``scan_en`` is high. The layout flow leaves ``scan_en`` free, so that
+shift paths behind the clock gates get hold repair, and sign-off holds it by case
+analysis at 0 in mode ``func`` and 1 in mode ``shift``.
+
+
+Floorplan
+=========
+
+The outline is 5:1 with the long edges north and south, sized to 52% utilization from
+the first synthesis. The planning estimate gives a core of about 282 x 56 um (see
+Sizes and margins), and the figures below are for that size. Signals route on M1 to M7,
+and M8 and M9 carry power.
+
+The eight macros (8.36 x 33.6 um each) stand upright in one row along the middle of the
+strip, from y = 11.2 to 44.8 um. They form four bank pairs spread over nearly the whole
+length, from 12 um to 276 um. In each pair the slot 0 macro is placed FN and the slot 1
+macro N, so their pins face a common channel of at least 14 um. The channel holds the
+bank's port registers next to the pins, where the 50 ps hold that each macro input
+needs is repaired, and its rows are wide enough for tap cells. From west to east the
+strip is a 12 um west end, pair 0 (bank 0), a 15.6 um gap, pair 1, the 110 um search
+gap, pair 2, a 15.6 um gap, pair 3 and a 6 um east end, each pair being 30.7 um wide.
+If the first synthesis changes the core length, the search gap takes the difference.
+
+The search and update units sit in the middle of the search gap, with the propagator
+and the table, window and threshold registers south of them, nearest the muon pins. The
+cluster writer and its occupancy flops run along the south band below the macro row, on
+both sides of the gap, below the input pins. The readout runs along the north band,
+below the candidate pins. Only the AHB slave, the compute side of its handshake and the
+reset synchronizers are at the west end, with the clock, reset and scan pins.
+
+.. list-table:: Regions (cell areas are planning estimates)
+   :header-rows: 1
+   :widths: 16 30 12 24 10 8
+
+   * - region
+     - place
+     - area (um²)
+     - contents
+     - cells (um²)
+     - density
+   * - west end
+     - x 0 to 12 um, full height
+     - 672
+     - ``ahb_bridge``, reset synchronizers, clock entry
+     - 141
+     - 21%
+   * - bank channels
+     - 14 x 33.6 um inside each pair
+     - 1,882
+     - ``bank_port`` (x4), hold buffers
+     - 622
+     - 33%
+   * - search gap
+     - x 89 to 199 um, full height
+     - 6,160
+     - ``search``, ``energy_update``, ``muon_propagator``, ``config_regs``,
+       ``event_control``
+     - 3,781
+     - 61%
+   * - south band
+     - y 0 to 11.2 um along the pairs, lower half of the side gaps and east end
+     - 2,415
+     - ``cluster_writer`` with its occupancy, repeaters
+     - 878
+     - 36%
+   * - north band
+     - y 44.8 to 56 um along the pairs, upper half of the side gaps and east end
+     - 2,415
+     - ``readout``, repeaters
+     - 546
+     - 23%
+   * - all
+     - core less macros (2,247 um²)
+     - 13,544
+     -
+     - 5,968
+     - 44%
+
+Each region's cell area is the sum of its units' estimates below plus its share of the
+clock tree and repair buffers, and no region is planned above 70%.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - edge
+     - ports
+     - pins
+     - mean pitch
+   * - south
+     - cluster and muon streams, in the middle of the edge over the search gap and the
+       inner pairs
+     - 132
+     - 1.3 um over 170 um
+   * - north
+     - candidate stream, in the middle of the edge
+     - 74
+     - 1.3 um over 100 um
+   * - west
+     - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, AHB-Lite, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 109
+     - 0.5 um over 56 um
+   * - east
+     - none
+     - 0
+     -
+
+
+Sizes and margins
+=================
+
+Core size
+---------
+
+The core is sized from a cell estimate, which the first synthesis replaces. The estimate
+counts 7,000 scan flops at 0.36 um² and 43,000 other cells at about 0.08 um², which
+gives 5,968 um² of cells. With the eight macros (2,247 um²) that is 8,215 um², or
+15,800 um² at 52%, and 282 x 56 um at 5:1. We expect the distance units to come out
+smaller than their estimate, because the 2x2 neighbourhood bounds the differences (see
+the d2 bound below).
+
+.. list-table:: Unit estimates
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - unit
+     - flops
+     - other cells
+     - area (um²)
+   * - ``ahb_bridge``, reset synchronizers
+     - 180
+     - 700
+     - 121
+   * - ``config_regs`` (table 1,024 flops)
+     - 1,110
+     - 3,000
+     - 640
+   * - ``muon_propagator``
+     - 700
+     - 7,500
+     - 852
+   * - ``cluster_writer`` (occupancy 1,024 flops)
+     - 1,400
+     - 3,800
+     - 808
+   * - ``search`` with eight distance units
+     - 1,800
+     - 13,000
+     - 1,688
+   * - ``energy_update``
+     - 470
+     - 1,500
+     - 289
+   * - ``bank_port`` (x4)
+     - 600
+     - 3,200
+     - 472
+   * - ``readout``
+     - 700
+     - 2,800
+     - 476
+   * - ``event_control``
+     - 60
+     - 500
+     - 62
+   * - clock tree and repair buffers
+     -
+     - 7,000
+     - 560
+   * - total (placed cells: see runs)
+     - 7,020
+     - 43,000
+     - 5,968
+
+M7 read path
+------------
+
+The read data of the outer pairs travel about 130 um to the search unit. The macro has
+a typical-only timing view (0.7 V, 25 C), so it is timed at SS and FF with a 10%
+derate, and this budget is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - macro access, 218 ps with the 10% derate
+     - 240
+   * - wire from the outer pair, about 130 um
+     - 130
+   * - setup uncertainty
+     - 30
+   * - capture flop setup
+     - 10
+   * - total, of a 1,000 ps cycle
+     - 410
+
+The remaining 590 ps cover the skew between a gated macro clock and the capture flops.
+The same distance bounds the M5 path to the far read registers and the M15 path to the
+far write registers, each of which has a full cycle for the wire.
+
+Forwarding depth and write-back latency
+---------------------------------------
+
+The read is at the edge ending M6 (edge 7) and the write at the edge ending M16 (edge
+17), so ten muons ahead are hidden from the read. One is covered by the select at M14
+and nine (two to ten ahead) by the history at M13. The write is committed 17 cycles
+after the input register, against the limit of 20 in the Statement of Work, Fixed by
+the architecture, which leaves 3 cycles. At DISTANCE_UNITS = 4 it is at most 18.
+
+Cluster and output cycles
+-------------------------
+
+A full event has 256 clusters and 16 muons. Each write-back takes one bank's write
+port for one cycle and can hold one cluster write back by a cycle, so an event needs at
+most 256 + 16 = 272 cluster cycles against 300, a margin of 28 cycles. The readout
+emits at most 256 words an event, one per cycle, and its 32 row reads use cycles
+without a muon read, of which there are at least 284 in each 300. Both the cluster
+side and the candidate side therefore fit in 300 cycles, and the workload run measures
+the figure (see Verification).
+
+d2 bound
+--------
+
+The clusters of the neighbourhood and the muon itself lie within two bins in each
+direction, so ``|d_eta|`` is at most 127 and ``|d_phi|`` at most 255. Hence
+``d2 <= 127^2 + 255^2 = 81,154``, which fits in 17 bits. A distance unit needs an
+8-bit and a 9-bit signed difference, 14-bit and 16-bit squares and a 17-bit sum. The
+window register is 21 bits wide, and any window of 81,154 or more admits all valid
+candidates.
+
+Power and the grid
+------------------
+
+The macro's view charges 1.345 pJ on each edge at each of its two clock pins. Left on
+the free-running tree, the clock pins alone would draw 5.4 mW a macro, or 43 mW for the
+eight, and sign-off adds the specification's 3 mW per macro on top. Each macro clock
+therefore has a gate of its own. On the workload a macro sees 48 read cycles (16 muons and 32 rows) and 34
+write cycles (32 clusters and 2 write-backs on average) in 300, about 0.74 mW of
+clock-pin power. With the access energy and the 3 mW added, that is about 3.8 mW a
+macro.
+
+.. list-table:: Power on the workload (estimates)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - mW
+   * - eight macros at about 3.8 mW
+     - 30
+   * - logic and clock tree
+     - 25
+   * - total
+     - 55
+   * - measured by sign-off
+     - see runs
+
+These figures rest on the macro's typical-only view. The slice draws about 55 mW in
+0.016 mm², about 3.5 W/mm², so the grid is a dense mesh to M9 from the first
+floorplan. It has M1 rails, M5 and M6 straps with at least two M5 straps of each net
+across each macro to reach its M4 supply pins, and M8 and M9 straps, with the block's
+supply pins on M9. At 0.7 V the slice draws about 80 mA, and the limit of 3% per rail
+is about 21 mV. The IR check on the first routed layout gives the real drop (see runs).
+
+
+Verification
+============
+
+The specification and a bit-exact Python reference model come before the RTL. The
+top-level testbench is self-checking against the model and is written from this
+specification and *mds interface*. Its runs are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - full events (256 clusters, 16 muons) back to back, bit-exact against the model.
+       It prints ``FIGURE cycles_per_event N``, the steady-state spacing of event ends
+       at the candidate port, which must be at most 300, and gives the activity for power.
+   * - ``forwarding``
+     - muons winning one cluster at all distances from 1 to 11 places, and one-muon
+       events hitting the same bin and slot every fourth event, when a buffer is reused
+   * - ``events``
+     - unmatched last muon, empty muon event, empty cluster event, dropped last cluster
+       and empty words inside an event, each followed by more events
+   * - ``resets``
+     - each reset alone in mid-traffic, both together, release in either order, at the
+       minimum length from a random state and in each cycle of an AHB transfer, an
+       access in the first cycle after each reset, a compute reset while a buffer is
+       half filled, and the sticky status bit. An assertion checks that no handshake
+       completes on a port while its reset pin is low.
+   * - ``ahb``
+     - all registers, reset values, each ERROR case, IDLE and BUSY, ``hready`` low
+       from another slave, back-to-back transfers, counter clears
+   * - ``du4``
+     - workload and random traffic at DISTANCE_UNITS = 4 with window writes in
+       mid-traffic, built by a make target of its own
+
+Short scripts of the project cover what the sign-off command does not: a scan shift
+simulation through all nine chains on the netlist, a short four-state simulation in
+which no control output is unknown after reset, an activity report of the macro clock
+enables on the workload, and a script in CI that holds the placed design to the
+floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation,
+chains and routing layers). The design is one level, so the flat timing is that of the
+sign-off run.
+
+Sign-off runs the sign-off command on the one level ``mds``, in modes ``func`` and
+``shift`` at the SS and FF corners. It covers the testbench on RTL and netlists,
+coverage and mutants, equivalence, the clock-domain crossings, timing with extracted
+parasitics and 5% OCV, port budgets, electrical rules, the power grid and static IR
+drop, DRC and LVS. CI runs the lock, design and bench checks, the flow through global
+placement, an equivalence check of that netlist against the RTL and the early
+sign-off check. A full rebuild from a clean checkout runs everything, and each miss
+stays in the pending list with its figure until it is fixed.
+
+
+Targets
+=======
+
+Timing targets are at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The
+targets themselves come from the Statement of Work, Targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - target
+     - value
+     - result
+   * - compute clock
+     - 1.0 GHz, setup uncertainty 30 ps
+     - see runs
+   * - fabric clock
+     - 400 MHz, asynchronous, setup uncertainty 75 ps
+     - see runs
+   * - hold
+     - 8 ps uncertainty, SS and FF
+     - see runs
+   * - stream ports
+     - 400 ps input delay, 450 ps output delay
+     - see runs
+   * - AHB-Lite ports
+     - 55% of the ``hclk`` period each way
+     - see runs
+   * - modes
+     - functional and scan shift, full scan and clock gating
+     - see runs
+   * - outline
+     - 5:1, long edges north and south, 52% starting utilization
+     - 282 x 56 um planned, see runs
+   * - placed cells
+     - about 50,000 (estimate)
+     - see runs
+   * - routing layers
+     - signals M1 to M7, power M8 and M9
+     - see runs
+   * - static IR drop
+     - 3% per rail with 3 mW per macro
+     - see runs
+   * - SLVT share
+     - at most 32% of cells
+     - see runs
+   * - throughput
+     - one full event every 300 cycles
+     - 272 cycles planned, see runs
+   * - write-back latency
+     - within 20 cycles of the input register
+     - 17 cycles by design
+   * - results
+     - bit-exact against the reference model
+     - see runs
