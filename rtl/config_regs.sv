@@ -1,0 +1,228 @@
+// Configuration and status registers on clk, reached from the AHB side by a four-phase handshake.
+// We synchronize the request level, capture the held address and data on the next edge, perform the
+// access in the cycle after that, and raise the acknowledge with the read data in a holding register.
+// The acknowledge falls once the synchronized request has fallen. The propagation table is read
+// combinationally by the muon pipeline, and the window and threshold apply from the cycle after a write.
+
+module config_regs (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        request,
+  input  logic [11:0] request_address,
+  input  logic        request_write,
+  input  logic [31:0] request_wdata,
+  output logic        acknowledge,
+  output logic [31:0] read_data,
+  input  logic [4:0]  table_index,
+  output logic [15:0] table_factor,
+  output logic [15:0] table_deposit,
+  output logic [20:0] window,
+  output logic [15:0] threshold,
+  input  logic [11:0] buffer_states,
+  input  logic        count_dropped,
+  input  logic        count_unmatched,
+  input  logic        count_event
+);
+
+  localparam logic [11:0] WINDOW_ADDRESS = 12'h080;
+  localparam logic [11:0] THRESHOLD_ADDRESS = 12'h084;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h088;
+  localparam logic [11:0] DROPPED_ADDRESS = 12'h08C;
+  localparam logic [11:0] UNMATCHED_ADDRESS = 12'h090;
+  localparam logic [11:0] EVENTS_ADDRESS = 12'h094;
+
+  // Request synchronizer
+  logic request_synced;
+
+  synchronizer #(
+    .RESET_VALUE(1'b0)
+  ) request_sync (
+    .clk  (clk),
+    .reset(reset),
+    .d    (request),
+    .q    (request_synced)
+  );
+
+  // Handshake
+  logic capture;
+  logic access;
+
+  assign capture = request_synced & ~access & ~acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      access <= capture;
+      if (access) begin
+        acknowledge <= 1'b1;
+      end else if (!request_synced) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // Captured request
+  // The fabric side holds address, direction and data steady while its request is high, so they are
+  // sampled once, at the edge after the synchronized request rises.
+  logic        capture_clock;
+  logic [11:0] address;
+  logic        write;
+  logic [31:0] write_data;
+
+  clock_gate capture_gate (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    address <= request_address;
+    write <= request_write;
+    write_data <= request_wdata;
+  end
+
+  // Address decode
+  logic write_access;
+  logic table_selected;
+  logic window_write;
+  logic threshold_write;
+  logic status_write;
+  logic dropped_write;
+  logic unmatched_write;
+  logic events_write;
+
+  assign write_access = access & write;
+  assign table_selected = address[11:7] == 5'd0;
+  assign window_write = write_access & (address == WINDOW_ADDRESS);
+  assign threshold_write = write_access & (address == THRESHOLD_ADDRESS);
+  assign status_write = write_access & (address == STATUS_ADDRESS);
+  assign dropped_write = write_access & (address == DROPPED_ADDRESS);
+  assign unmatched_write = write_access & (address == UNMATCHED_ADDRESS);
+  assign events_write = write_access & (address == EVENTS_ADDRESS);
+
+  // Propagation table
+  // Every entry has its own clock gate, which also opens during reset so that the entry clears.
+  logic [31:0] table_entry [32];
+
+  for (genvar n = 0; n < 32; n++) begin : gen_table
+    logic        entry_write;
+    logic        entry_clock;
+    logic [31:0] entry;
+
+    assign entry_write = write_access & table_selected & (address[6:2] == n);
+
+    clock_gate entry_gate (
+      .clk        (clk),
+      .enable     (entry_write | reset),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (reset) begin
+        entry <= '0;
+      end else begin
+        entry <= write_data;
+      end
+    end
+
+    assign table_entry[n] = entry;
+  end
+
+  assign table_factor = table_entry[table_index][15:0];
+  assign table_deposit = table_entry[table_index][31:16];
+
+  // Window and threshold
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window <= '0;
+      threshold <= '0;
+    end else begin
+      if (window_write) begin
+        window <= write_data[20:0];
+      end
+      if (threshold_write) begin
+        threshold <= write_data[15:0];
+      end
+    end
+  end
+
+  // Compute reset seen
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end else if (status_write & write_data[16]) begin
+      reset_seen <= 1'b0;
+    end
+  end
+
+  // Event counters
+  // A write clears its counter even when a count arrives in the same cycle.
+  logic [15:0] dropped_count;
+  logic [15:0] unmatched_count;
+  logic [15:0] event_count;
+
+  always_ff @(posedge clk) begin
+    if (reset || dropped_write) begin
+      dropped_count <= '0;
+    end else if (count_dropped && dropped_count != 16'hFFFF) begin
+      dropped_count <= dropped_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || unmatched_write) begin
+      unmatched_count <= '0;
+    end else if (count_unmatched && unmatched_count != 16'hFFFF) begin
+      unmatched_count <= unmatched_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || events_write) begin
+      event_count <= '0;
+    end else if (count_event && event_count != 16'hFFFF) begin
+      event_count <= event_count + 16'd1;
+    end
+  end
+
+  // Read data
+  // The bridge forwards mapped addresses only, so the events counter takes the remaining case.
+  logic [31:0] register_value;
+
+  always_comb begin
+    if (table_selected) begin
+      register_value = table_entry[address[6:2]];
+    end else begin
+      case (address)
+        WINDOW_ADDRESS: register_value = {11'd0, window};
+        THRESHOLD_ADDRESS: register_value = {16'd0, threshold};
+        STATUS_ADDRESS: register_value = {15'd0, reset_seen, 4'd0, buffer_states};
+        DROPPED_ADDRESS: register_value = {16'd0, dropped_count};
+        UNMATCHED_ADDRESS: register_value = {16'd0, unmatched_count};
+        default: register_value = {16'd0, event_count};
+      endcase
+    end
+  end
+
+  // Read holding register
+  logic read_clock;
+
+  clock_gate read_gate (
+    .clk        (clk),
+    .enable     (access & ~write),
+    .test_enable(scan_en),
+    .gated_clk  (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= register_value;
+  end
+
+endmodule
