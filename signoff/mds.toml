@@ -15,12 +15,10 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/mds.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mds.sdc"]
-vars = { MODE = "shift" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,85 @@
+# mds: synthesis, layout and checks. The tools' own commands are in tools/*.mk.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_DIR ?= build/flow
+THREADS ?= 8
+DISTANCE_UNITS ?= 8
+export PLATFORM_DIR FLOW_DIR THREADS
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := constraints/mds.sdc
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(SDC)
+SUMS := $(FLOW_DIR)/sums
+REPORTS := $(FLOW_DIR)/reports
+LOGS := $(FLOW_DIR)/logs
+
+.PHONY: all synth floorplan place early check-floorplan flow-ci picture clean-flow FORCE
+all: place
+
+# Content sums
+# A stage runs again when the sum of its inputs changes, never for their dates alone, because
+# the checkout is laid anew each session while build/ may stay. The sum file is rewritten only
+# when it differs, so its date marks the last real change.
+define content_sum
+$(SUMS)/$(1).sum: FORCE
+	@mkdir -p $(SUMS)
+	@{ printf '%s\n' $(3); sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Stages
+SYNTH_NETLIST := $(FLOW_DIR)/synth/mds.v
+FLOORPLAN := $(FLOW_DIR)/1_floorplan.odb
+SCAN := $(FLOW_DIR)/2_scan.odb
+GLOBAL_PLACE := $(FLOW_DIR)/3_global_place.odb
+STITCH := $(FLOW_DIR)/4_stitch.odb
+PLACE := $(FLOW_DIR)/5_place.odb
+PLACE_CHECKED := $(REPORTS)/place.passed
+
+include $(sort $(wildcard tools/*.mk))
+
+$(eval $(call content_sum,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT),'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)'))
+$(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,scan,$(LAYOUT_COMMON) flow/scan_insert.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,global_place,$(LAYOUT_COMMON) flow/global_place.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/scan_stitch.tcl flow/pins.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/detail_place.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,place_report,$(LAYOUT_COMMON) flow/place_report.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,equivalence,$(RTL) flow/settings.tcl flow/common.tcl flow/functional_netlist.tcl,'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
+$(eval $(call content_sum,picture,flow/settings.tcl flow/picture.tcl,'$(PICTURE_VERSION)'))
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN)
+place: $(PLACE_CHECKED)
+
+# Judgement of the constraints on the placed layout
+early: $(PLACE_CHECKED)
+	signoff run signoff/mds.toml -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out $(FLOW_DIR)/early
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: $(PLACE_CHECKED) scripts/check_floorplan.tcl
+	FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(FLOW_DIR)/5_place.def \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO" | tee $(LOGS)/check_floorplan.log
+
+# Pictures of the placement, plain and with the placement density as a heat map
+PICTURE_VERSION := $(shell openroad -version 2>/dev/null)
+picture: $(REPORTS)/place.png
+$(REPORTS)/place.png: $(SUMS)/picture.sum $(PLACE_CHECKED)
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/5_place.def IMAGE=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/5_place.def IMAGE=$(REPORTS)/place_density.png HEATMAP="Placement Density" \
+	    openroad -no_splash -exit flow/picture.tcl >> $(LOGS)/picture.log 2>&1
+
+flow-ci: place check-floorplan $(EQUIVALENCE_TARGET) early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# ---- Test targets (sim, signoff, ci) ----
+# The integrator adds the simulation, sign-off and CI targets here.
+# ---- end of test targets ----

@@ -1,0 +1,110 @@
+# Floorplan: outline, macros, rows and taps, pins, power grid
+
+source flow/common.tcl
+read_kit
+read_verilog $::env(NETLIST)
+link_design mds
+read_constraints
+
+# Cell area
+# Flops count at the size of their scan twins, which replace them before placement.
+set scan_twin {}
+foreach {plain scan} $scan_flop_masters {
+    foreach vt $vt_tags {
+        dict set scan_twin ${plain}_ASAP7_75t_$vt ${scan}_ASAP7_75t_$vt
+    }
+}
+set cell_area 0.0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twin [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]]
+    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core_area [expr {$cell_area / $utilization}]
+
+# Outline
+# The die is held at 5:1. The core height h solves a h^2 + 2m(a - 1) h = area for the ratio a and
+# the margin m, rounded to whole rows, and the width then follows from the die's ratio.
+set m $core_margin
+set b [expr {2.0 * $m * ($aspect_ratio - 1)}]
+set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $m}]
+set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
+set core_width [expr {$die_width - 2 * $m}]
+puts "floorplan: cell area [format %.1f $cell_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um,\
+      utilization [format %.1f [expr {100 * $cell_area / ($core_width * $core_height)}]]%"
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macros
+# The names sort bank by bank and slot by slot, so a macro's place in the list is 2 * bank + slot.
+set macros [instances_of $macro_master]
+if {[llength $macros] != 8} {
+    error "floorplan: expected 8 instances of $macro_master, found [llength $macros]"
+}
+set macro_width [microns [[[lindex $macros 0] getMaster] getWidth]]
+set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
+set pair_width [expr {2 * $macro_width + $pair_channel}]
+set spare [expr {$core_width - 4 * $pair_width - 2 * $macro_halo_x}]
+set weight_sum [tcl::mathop::+ {*}$pair_gap_weights]
+set gaps [list $macro_halo_x {*}[lmap weight $pair_gap_weights { expr {$spare * $weight / $weight_sum} }]]
+set macro_y [expr {$m + round(($core_height - $macro_height) / 2.0 / $row_height) * $row_height}]
+set x $m
+foreach pair {0 1 2 3} gap $gaps {
+    set x [expr {$m + round(($x + $gap - $m) / $site_width) * $site_width}]
+    set slot0 [lindex $macros [expr {2 * $pair}]]
+    set slot1 [lindex $macros [expr {2 * $pair + 1}]]
+    place_macro -macro_name [$slot0 getName] -location [list $x $macro_y] -orientation MY -exact
+    set x [expr {$m + round(($x + $macro_width + $pair_channel - $m) / $site_width) * $site_width}]
+    place_macro -macro_name [$slot1 getName] -location [list $x $macro_y] -orientation R0 -exact
+    set x [expr {$x + $macro_width}]
+}
+
+# Keep-outs
+foreach macro $macros {
+    $macro setPlacementStatus FIRM
+    set box [$macro getBBox]
+    create_blockage -region [list \
+        [expr {[microns [$box xMin]] - $macro_halo_x}] [expr {[microns [$box yMin]] - $macro_halo_y}] \
+        [expr {[microns [$box xMax]] + $macro_halo_x}] [expr {[microns [$box yMax]] + $macro_halo_y}]]
+}
+
+# Bank ports
+# Each bank's port registers and clock gates stay in its pair's channel, beside the macro pins
+# that they drive, so that the wires to the pins are short and hold is repaired there. The
+# placer keeps other cells out of such a region, so it ends at the macros' top and bottom and
+# leaves the bands above and below the macro row to all.
+foreach pair {0 1 2 3} {
+    set slot0 [[lindex $macros [expr {2 * $pair}]] getBBox]
+    set slot1 [[lindex $macros [expr {2 * $pair + 1}]] getBBox]
+    set region [odb::dbRegion_create [block] bank_port_$pair]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$slot0 xMax] + [dbu $macro_halo_x]}] [$slot0 yMin] \
+        [expr {[$slot1 xMin] - [dbu $macro_halo_x]}] [$slot0 yMax]
+    set group [odb::dbGroup_create $region bank_port_$pair]
+    set pattern [format {^bank\\?\[%d\\?\]\.port\.} $pair]
+    foreach inst [[block] getInsts] {
+        if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            $group addInst $inst
+        }
+    }
+    puts "floorplan: [llength [$group getInsts]] cells of bank $pair in its channel"
+}
+
+# Rows and taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_min_width
+
+# Pins
+source flow/pins.tcl
+place_port_pins
+
+# Power grid
+source flow/power_grid.tcl
+
+save_stage 1_floorplan

@@ -1,0 +1,98 @@
+# Layout settings of mds, by stage
+
+# Kit
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_master fakeregfile_128x64
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
+set vt_tags {L R SL}
+set cell_lefs {}
+set slow_libs {}
+foreach vt $vt_tags {
+    set tag [dict get {L LVT R RVT SL SLVT} $vt]
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_SS_nldm_${date}.lib.gz
+    }
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+}
+# The thinnest cells are barred for pin access, as in the kit's own flow, but the hold buffers
+# stay free for hold repair.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set layout_free {HB*}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set sdc_file constraints/mds.sdc
+
+# Floorplan
+# The core holds the synthesized cells, with flops at their scan twins' size, and the macros at
+# 52% utilization, in a 5:1 die with the long edges north and south.
+set utilization 0.52
+set aspect_ratio 5.0
+set core_margin 1.08
+set row_height 0.270
+set site_width 0.054
+
+# Macros
+# Four bank pairs in one row along the middle. Slot 0 is mirrored (FN) so that its pins, on the
+# macro's west edge, face slot 1 across the pair's channel. The channel keeps 14 um of rows
+# between the halos, since narrower rows beside a macro get no taps.
+set macro_halo_x 1.0
+set macro_halo_y 1.08
+set pair_channel 16.4
+set row_min_width 14.0
+# Pairs 0 and 3 stand at the ends of the core, only their halos away from its edges, since a
+# narrow end gap would hold rows too short for taps. The length between the pairs is shared out
+# by these weights, and the gap between pairs 1 and 2 gets the most for the search and update.
+set pair_gap_weights {1.0 4.0 1.0}
+
+# Taps
+set tap_distance 25
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_groups {
+    south {cluster_valid cluster_ready cluster_data* muon_valid muon_ready muon_data*}
+    north {candidate_valid candidate_ready candidate_data*}
+}
+
+# Power grid
+set grid_rail_width 0.018
+set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# M6 and M8 both run east-west, so narrow M7 straps under the M9 straps join them.
+set grid_m7 {width 0.544 spacing 2.656 pitch 10.8 offset 2.528}
+set grid_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
+set grid_m9 {width 1.6 spacing 1.6 pitch 10.8 offset 2.0}
+# Over each macro, four M5 straps of each net land on its M4 supply pins.
+set grid_macro_m5 {width 0.12 spacing 0.88 pitch 2.0 offset 0.5}
+# The macro grid stops 0.5 um from each macro, inside the row halo, so that the rails next to
+# a macro still meet the core's M5 straps.
+set grid_macro_halo 0.5
+# Via pitches that keep the cuts apart (V6 and V7 at 78 nm, V8 at 114 nm)
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m7_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# Routing
+# Signals stay on M1 to M7. Global routing starts at M2 and leaves M1 to pin access.
+set signal_layers M2-M7
+set clock_layers M4-M7
+# Share of each layer's tracks that global routing leaves to detailed routing. East-west wires
+# cross the macro row on M6 alone, where no pins need reaching, so M6 keeps more of its tracks.
+set global_route_adjustment {M2-M7 0.25 M6 0.10}
+
+# Placement
+set place_density 0.62
+set place_seed 1
+set buffer_cell BUFx4_ASAP7_75t_R
+set setup_margin 0
+# The chip's leakage budget allows SLVT in at most 32% of the cells.
+set slvt_limit 0.32
+
+# Scan
+set compute_chains 8
+set fabric_chains 1
+set scan_flop_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
