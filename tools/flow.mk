@@ -1,0 +1,82 @@
+# Synthesis (gatesyn), layout (laypnr) and equivalence (eqcheck) commands of the flow
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null
+
+# Synthesis at the slow corner
+$(SYNTH_NETLIST): $(SUMS)/synth.sum
+	@mkdir -p $(@D) $(LOGS)
+	gatesyn $(SYNTH_SCRIPT) $(@D) $(THREADS) "DISTANCE_UNITS $(DISTANCE_UNITS)" $(RTL) > $(LOGS)/synth.log 2>&1
+	@grep -h "FLOW-040" $(LOGS)/synth.log
+
+# Layout stages, each saving its database and DEF in $(FLOW_DIR)
+$(FLOORPLAN): $(SUMS)/floorplan.sum $(SYNTH_NETLIST)
+	@mkdir -p $(LOGS)
+	NETLIST=$(SYNTH_NETLIST) $(call LAYOUT,floorplan)
+	@grep -h "^floorplan:" $(LOGS)/floorplan.log
+
+$(SCAN): $(SUMS)/scan.sum $(FLOORPLAN)
+	$(call LAYOUT,scan_insert)
+	@grep -h "^scan:" $(LOGS)/scan_insert.log
+
+$(GLOBAL_PLACE): $(SUMS)/global_place.sum $(SCAN)
+	$(call LAYOUT,global_place)
+
+$(STITCH): $(SUMS)/stitch.sum $(GLOBAL_PLACE)
+	$(call LAYOUT,scan_stitch)
+	@grep -h "^scan:" $(LOGS)/scan_stitch.log
+
+$(PLACE): $(SUMS)/place.sum $(STITCH)
+	$(call LAYOUT,detail_place)
+
+$(PLACE_CHECKED): $(SUMS)/place_report.sum $(PLACE)
+	@mkdir -p $(REPORTS)
+	rm -f $@
+	$(call LAYOUT,place_report) || { grep -h "^check failed" $(LOGS)/place_report.log; exit 1; }
+	@grep -h "^cells \|WNS\|overflow" $(LOGS)/place_report.log
+	touch $@
+
+# Equivalence of the placed netlist with the RTL, in functional mode
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder behind build/, with its inputs one level below.
+EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
+EQUIVALENCE_TARGET := eqcheck
+comma := ,
+space := $(subst ,, )
+SLOW_LIBS = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_lib]' | tclsh)
+
+
+.PHONY: eqcheck
+eqcheck: $(EQUIVALENCE_DIR)/passed
+$(EQUIVALENCE_DIR)/passed: $(SUMS)/equivalence.sum $(PLACE_CHECKED) $(SYNTH_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/reference
+	gatesyn ref --top mds $(addprefix --lib ,$(SLOW_LIBS)) -G DISTANCE_UNITS=$(DISTANCE_UNITS) \
+	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/reference/findings.txt \
+	    -o $(EQUIVALENCE_DIR)/reference/mds.v $(RTL) > $(LOGS)/reference.log 2>&1
+	$(call LAYOUT,functional_netlist)
+	cp -r $(FLOW_DIR)/synth/stages $(EQUIVALENCE_DIR)/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['reference/mds.v', 'reference/mds.v.boxes']"; \
+	  echo "  - ['netlist/mds.v', 'reference/mds.v.boxes']"; \
+	  echo "verilog_design1_top: 'mds'"; \
+	  echo "verilog_design2_top: 'mds'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, hclk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; \
+	} > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > $(realpath $(LOGS))/eqcheck.log 2>&1 \
+	    || { tail -20 $(realpath $(LOGS))/eqcheck.log; exit 1; }
+	tail -3 $(LOGS)/eqcheck.log
+	touch $@
