@@ -18,7 +18,7 @@ SUMS := $(FLOW_DIR)/sums
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan place early check-floorplan flow-ci picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route final early check-floorplan flow-ci picture clean-flow FORCE
 all: place
 
 # Content sums
@@ -40,8 +40,18 @@ GLOBAL_PLACE := $(FLOW_DIR)/3_global_place.odb
 STITCH := $(FLOW_DIR)/4_stitch.odb
 PLACE := $(FLOW_DIR)/5_place.odb
 PLACE_CHECKED := $(REPORTS)/place.passed
+CLOCK_TREE := $(FLOW_DIR)/6_clock_tree.odb
+GLOBAL_ROUTE := $(FLOW_DIR)/7_global_route.odb
+DETAIL_ROUTE := $(FLOW_DIR)/8_detail_route.odb
+ECO := $(FLOW_DIR)/9_eco.odb
+FILL := $(FLOW_DIR)/10_fill.odb
+FINAL_DIR := $(FLOW_DIR)/final
+FINAL := $(FINAL_DIR)/mds.odb
+GDS := $(FINAL_DIR)/mds.gds
 
 include $(sort $(wildcard tools/*.mk))
+PICTURE_VERSION := $(shell openroad -version 2>/dev/null)
+KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 $(eval $(call content_sum,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT),'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)'))
 $(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl,'$(LAYOUT_VERSION)'))
@@ -50,12 +60,23 @@ $(eval $(call content_sum,global_place,$(LAYOUT_COMMON) flow/global_place.tcl,'$
 $(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/scan_stitch.tcl flow/pins.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/detail_place.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,place_report,$(LAYOUT_COMMON) flow/place_report.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,clock_tree,$(LAYOUT_COMMON) flow/clock_tree.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,global_route,$(LAYOUT_COMMON) flow/global_route.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,detail_route,$(LAYOUT_COMMON) flow/detail_route.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,eco,$(LAYOUT_COMMON) flow/eco.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,fill,$(LAYOUT_COMMON) flow/fill.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,gds,flow/settings.tcl flow/merge_gds.py,'$(KLAYOUT_VERSION)'))
 $(eval $(call content_sum,equivalence,$(RTL) flow/settings.tcl flow/common.tcl flow/functional_netlist.tcl,'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
 $(eval $(call content_sum,picture,flow/settings.tcl flow/picture.tcl,'$(PICTURE_VERSION)'))
+$(eval $(call content_sum,final_picture,flow/settings.tcl flow/picture.tcl,'$(PICTURE_VERSION)'))
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACE_CHECKED)
+cts: $(CLOCK_TREE)
+route: $(ECO)
+final: $(GDS)
 
 # Judgement of the constraints on the placed layout
 early: $(PLACE_CHECKED)
@@ -66,14 +87,29 @@ check-floorplan: $(PLACE_CHECKED) scripts/check_floorplan.tcl
 	FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(FLOW_DIR)/5_place.def \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO" | tee $(LOGS)/check_floorplan.log
 
-# Pictures of the placement, plain and with the placement density as a heat map
-PICTURE_VERSION := $(shell openroad -version 2>/dev/null)
-picture: $(REPORTS)/place.png
+# Pictures of the placement, plain and with the placement density as a heat map, and of the
+# final layout with its routing
+picture: $(REPORTS)/place.png $(REPORTS)/final.png
 $(REPORTS)/place.png: $(SUMS)/picture.sum $(PLACE_CHECKED)
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/5_place.def IMAGE=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/5_place.def IMAGE=$(REPORTS)/place_density.png HEATMAP="Placement Density" \
 	    openroad -no_splash -exit flow/picture.tcl >> $(LOGS)/picture.log 2>&1
+# The detail shows pair 2, beside the middle gap, where M6 over the macros is fullest.
+$(REPORTS)/final.png: $(SUMS)/final_picture.sum $(FINAL)
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/mds.def IMAGE=$@ LAYERS="M2 M3 M4 M5 M6 M7" \
+	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/mds.def IMAGE=$(REPORTS)/final_pair2.png LAYERS="M4 M5 M6" \
+	    AREA="150 0 200 49.41" openroad -no_splash -exit flow/picture.tcl >> $(LOGS)/final_picture.log 2>&1
+
+# GDS of the final layout, merged by KLayout with the kit's layer map
+KIT = $(shell echo 'source flow/settings.tcl; puts [$(1)]' | tclsh)
+$(GDS): $(SUMS)/gds.sum $(FINAL)
+	klayout -zz -r flow/merge_gds.py -rd tech=$(call KIT,set klayout_tech) \
+	    -rd lefs="$(call KIT,concat $$tech_lef $$cell_lefs $$macro_lef)" -rd cell_gds="$(call KIT,set cell_gds)" \
+	    -rd allow_empty=$(call KIT,set gds_allow_empty) -rd top=mds \
+	    -rd def_file=$(FINAL_DIR)/mds.def -rd out=$@ > $(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
 
 flow-ci: place check-floorplan $(EQUIVALENCE_TARGET) early
 

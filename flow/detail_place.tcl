@@ -7,6 +7,7 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $buffer_cell
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+gather_bank_cells
 detailed_placement
 global_connect
 

@@ -53,7 +53,10 @@ set pair_width [expr {2 * $macro_width + $pair_channel}]
 set spare [expr {$core_width - 4 * $pair_width - 2 * $macro_halo_x}]
 set weight_sum [tcl::mathop::+ {*}$pair_gap_weights]
 set gaps [list $macro_halo_x {*}[lmap weight $pair_gap_weights { expr {$spare * $weight / $weight_sum} }]]
-set macro_y [expr {$m + round(($core_height - $macro_height) / 2.0 / $row_height) * $row_height}]
+# The macro pins lie on M4 and the router reaches them only along its tracks. They sit at the
+# tracks' offset within the pitch, so the row of macros is centred and then snapped to the M4
+# pitch, not to the rows.
+set macro_y [expr {round(($m + ($core_height - $macro_height) / 2.0) / $macro_pin_pitch) * $macro_pin_pitch}]
 set x $m
 foreach pair {0 1 2 3} gap $gaps {
     set x [expr {$m + round(($x + $gap - $m) / $site_width) * $site_width}]
@@ -74,11 +77,29 @@ foreach macro $macros {
         [expr {[microns [$box xMax]] + $macro_halo_x}] [expr {[microns [$box yMax]] + $macro_halo_y}]]
 }
 
+# Pin strips
+# The macro pins are M4 stubs that end 24 nm short of the macro's M4 supply bars. A via from
+# M5 dropped onto a pin leaves M4 metal too close to a bar's end, and the router could not
+# clear those markers, so M5 is kept off a strip along each pin edge. The pins are then reached
+# along M4 from the channel.
+set m5 [[ord::get_db_tech] findLayer $pin_strip_layer]
+foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$macro getOrient] eq "MY"} {
+        set x1 [expr {[$box xMax] - [dbu $pin_strip_inside]}]
+        set x2 [expr {[$box xMax] + [dbu $pin_strip_outside]}]
+    } else {
+        set x1 [expr {[$box xMin] - [dbu $pin_strip_outside]}]
+        set x2 [expr {[$box xMin] + [dbu $pin_strip_inside]}]
+    }
+    odb::dbObstruction_create [block] $m5 $x1 [$box yMin] $x2 [$box yMax]
+}
+
 # Bank ports
-# Each bank's port registers and clock gates stay in its pair's channel, beside the macro pins
-# that they drive, so that the wires to the pins are short and hold is repaired there. The
-# placer keeps other cells out of such a region, so it ends at the macros' top and bottom and
-# leaves the bands above and below the macro row to all.
+# Each bank's port registers, clock gates and the cells in front of the macro pins stay in its
+# pair's channel, beside the pins, so that the wires to the pins are short and hold is repaired
+# there. The placer keeps other cells out of such a region, so it ends at the macros' top and
+# bottom and leaves the bands above and below the macro row to all.
 foreach pair {0 1 2 3} {
     set slot0 [[lindex $macros [expr {2 * $pair}]] getBBox]
     set slot1 [[lindex $macros [expr {2 * $pair + 1}]] getBBox]
@@ -93,7 +114,10 @@ foreach pair {0 1 2 3} {
             $group addInst $inst
         }
     }
-    puts "floorplan: [llength [$group getInsts]] cells of bank $pair in its channel"
+}
+gather_bank_cells
+foreach group [[block] getGroups] {
+    puts "floorplan: [llength [$group getInsts]] cells in [$group getName]"
 }
 
 # Rows and taps

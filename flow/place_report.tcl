@@ -45,6 +45,20 @@ if {![check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -gen
     fail "check_setup found unconstrained or unclocked pins"
 }
 
+# Whether a pin's centre lies on a track of its layer, in the layer's direction
+proc on_track {iterm} {
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [$shape getTechLayer]
+    set box [$iterm getBBox]
+    set grid [[block] findTrackGrid $layer]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        return [expr {$centre in [$grid getGridY]}]
+    }
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    return [expr {$centre in [$grid getGridX]}]
+}
+
 # Macros
 set core [[block] getCoreArea]
 set macros [instances_of $macro_master]
@@ -56,8 +70,14 @@ foreach macro $macros {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         fail "[$macro getName] leaves the core"
     }
-    if {([$box xMin] - [$core xMin]) % [dbu $site_width] || ([$box yMin] - [$core yMin]) % [dbu $row_height]} {
+    if {([$box xMin] - [$core xMin]) % [dbu $site_width]} {
         fail "[$macro getName] is off the site grid"
+    }
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && ![on_track $iterm]} {
+            fail "[$macro getName]/[[$iterm getMTerm] getName] is off the tracks of its layer"
+            break
+        }
     }
     foreach other $macros {
         set near [$other getBBox]

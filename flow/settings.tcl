@@ -17,6 +17,9 @@ foreach vt $vt_tags {
     }
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
 }
+# Behind the clock tree, setup is repaired at SS and hold at FF. The macro has one typical view,
+# which serves both corners under the derates of the constraints.
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 # The thinnest cells are barred for pin access, as in the kit's own flow, but the hold buffers
 # stay free for hold repair.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
@@ -42,6 +45,12 @@ set macro_halo_x 1.0
 set macro_halo_y 1.08
 set pair_channel 16.4
 set row_min_width 14.0
+# M4 track pitch, on which the macro pins lie
+set macro_pin_pitch 0.048
+# M5 keep-out along each pin edge, inside and outside the macro
+set pin_strip_layer M5
+set pin_strip_inside 0.100
+set pin_strip_outside 0.036
 # Pairs 0 and 3 stand at the ends of the core, only their halos away from its edges, since a
 # narrow end gap would hold rows too short for taps. The length between the pairs is shared out
 # by these weights, and the gap between pairs 1 and 2 gets the most for the search and update.
@@ -81,8 +90,13 @@ set cut_pitch_m8_m9 0.114
 set signal_layers M2-M7
 set clock_layers M4-M7
 # Share of each layer's tracks that global routing leaves to detailed routing. East-west wires
-# cross the macro row on M6 alone, where no pins need reaching, so M6 keeps more of its tracks.
-set global_route_adjustment {M2-M7 0.25 M6 0.10}
+# cross the macro row on M6 alone, between the supply straps, and no pin is reached on M6, so
+# global routing may fill all of its tracks.
+set global_route_adjustment {M2-M7 0.25 M6 0}
+
+# Clock wires are estimated from M5, on which the trees mostly run, because the platform's
+# clock value of about 51 ohm/um is near M2's and overstates the tree's delay.
+set clock_rc_layer M5
 
 # Placement
 set place_density 0.62
@@ -91,6 +105,34 @@ set buffer_cell BUFx4_ASAP7_75t_R
 set setup_margin 0
 # The chip's leakage budget allows SLVT in at most 32% of the cells.
 set slvt_limit 0.32
+
+# Clock tree
+# Skew stays under 40 ps, so that the registers at the ports lie within sign-off's 50 ps of the
+# mean arrival. The leaves aim at 70 ps of slew at SS, which keeps the typical corner under 60.
+set clock_max_skew 40
+set clock_max_sink_slew 70
+
+# Repair behind the tree
+# The setup margin carries slack into routing. Hold is repaired 15 ps past the limit at FF, for
+# the difference between the estimates and extraction.
+set tree_setup_margin 20
+set route_setup_margin 10
+set hold_margin 15
+# On extracted parasitics at the routed stage, hold is repaired to a smaller margin.
+set eco_hold_margin 5
+
+# Detailed routing and fill
+# Detailed routing starts from global routes that miss setup by 10 ps at most, which the router
+# usually gains back, and meet hold.
+set route_least_setup_slack -10
+# Each threshold has its own fillers, whose implant matches the cells beside them.
+set fill_cells [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# GDS
+# The macro has no layout in the kit, so it stays an empty cell of the GDS.
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+set gds_allow_empty $macro_master
 
 # Scan
 set compute_chains 8

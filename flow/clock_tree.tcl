@@ -1,0 +1,51 @@
+# Clock trees, then repair of setup at SS and hold at FF
+
+source flow/common.tcl
+read_kit {slow fast}
+read_db $flow_dir/5_place.odb
+read_constraints
+set_wires
+set report_dir $flow_dir/reports
+
+# Trees
+# The macros' clock pins sit behind their own clock gates, which are sinks of the register tree
+# like any other gate. scan_en already has its buffer tree from the repair at placement.
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+report_cts -out_file $report_dir/cts.rpt
+
+# Port budgets from the tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+slack_report tree
+
+# Repair
+set count_before [llength [[block] getInsts]]
+repair_design
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold cells at the macro pins drive two pins across the pair channel, and the weakest of them
+# break the slew limit. Sizing them up costs delay, so hold is repaired again until no slew
+# violation is left.
+for {set round 0} {$round < 4 && [sta::max_slew_violation_count] > 0} {incr round} {
+    repair_design
+    repair_timing -hold -hold_margin $hold_margin
+}
+puts "clock tree: [expr {[llength [[block] getInsts]] - $count_before}] cells added by repair"
+
+gather_bank_cells
+detailed_placement
+global_connect
+check_placement
+
+estimate_parasitics -placement
+slack_report tree_repaired
+path_reports tree
+cell_report "clock tree"
+
+save_stage 6_clock_tree
