@@ -39,6 +39,32 @@ $(PLACE_CHECKED): $(SUMS)/place_report.sum $(PLACE)
 	@grep -h "^cells \|WNS\|overflow" $(LOGS)/place_report.log
 	touch $@
 
+# Clock tree to final database, each stage saving its database and DEF
+$(CLOCK_TREE): $(SUMS)/clock_tree.sum $(PLACE_CHECKED)
+	$(call LAYOUT,clock_tree)
+	@grep -h "^tree_repaired\|^clock tree:" $(LOGS)/clock_tree.log
+
+$(GLOBAL_ROUTE): $(SUMS)/global_route.sum $(CLOCK_TREE)
+	$(call LAYOUT,global_route) || { grep -h "^global route:" $(LOGS)/global_route.log; exit 1; }
+	@grep -h "^global_route_repaired\|^global route:" $(LOGS)/global_route.log
+
+$(DETAIL_ROUTE): $(SUMS)/detail_route.sum $(GLOBAL_ROUTE)
+	$(call LAYOUT,detail_route)
+	@grep -h "^detail route:\|^detail_route" $(LOGS)/detail_route.log
+
+$(ECO): $(SUMS)/eco.sum $(DETAIL_ROUTE)
+	$(call LAYOUT,eco)
+	@grep -h "^eco:" $(LOGS)/eco.log
+
+$(FILL): $(SUMS)/fill.sum $(ECO)
+	$(call LAYOUT,fill) || { grep -h "^fill:" $(LOGS)/fill.log; exit 1; }
+	@grep -h "^fill:" $(LOGS)/fill.log
+
+$(FINAL): $(SUMS)/final.sum $(FILL)
+	@mkdir -p $(FINAL_DIR)
+	$(call LAYOUT,final)
+	@cat $(REPORTS)/final.txt
+
 # Equivalence of the placed netlist with the RTL, in functional mode
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder behind build/, with its inputs one level below.
