@@ -47,6 +47,7 @@
   "bench": {
     "top": "mds_tb",
     "files": [
+      "tb/mds_bench.sv",
       "tb/mds_tb.sv"
     ],
     "inc": [],
@@ -56,7 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forwarding",
+      "+test=events",
+      "+test=extremes",
+      "+test=midconfig",
+      "+test=saturate",
+      "+test=ahb +seed=4",
+      "+test=compute_reset +seed=1",
+      "+test=fabric_reset +seed=2",
+      "+test=both_resets +seed=3",
+      "+test=random +case=random_1 +seed=6",
+      "+test=random +case=random_2 +seed=7 +hclk_ps=2503"
     ]
   },
   "spec": "doc/specification.rst",
