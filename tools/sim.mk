@@ -1,0 +1,95 @@
+# Simulation: the testbench in Verilator as sign-off builds and runs it, and short Poppy runs
+
+SIM_DIR := build/tb
+SIM_THREADS ?= 2
+SIM_SEEDS ?= 1 2 3
+
+# Design files, runs and clock period come from design.json, so these targets run what sign-off runs.
+SIM_JSON = python3 -c 'import json; design = json.load(open("design.json")); print($(1))'
+SIM_RTL := $(shell $(call SIM_JSON," ".join(design["files"])))
+SIM_PERIOD := $(shell $(call SIM_JSON,design["clocks"][0]["period_ns"]))
+SIM_MODELS := rtl/models/fakeregfile_128x64.sv tb/ICGx1_ASAP7_75t_R.sv
+SIM_BENCH := tb/mds_bench.sv
+SIM_CASES := $(wildcard tests/cases/*.case)
+
+# Split functions and -O1, as sign-off builds the bench, keep the C++ compile of the flat slice
+# near a minute and a half; Verilator's own -Os takes about ten.
+SIM_OPT ?= -O1
+VERILATOR_BUILD = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
+	--output-split-cfuncs 1000 --output-groups 2 -MAKEFLAGS "OPT_FAST=$(SIM_OPT) OPT_GLOBAL=$(SIM_OPT)"
+
+POPPY_SIM = poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_tb $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/mds_tb.sv
+
+# One run a line of the runs file; a run passes when its last line of its own is BENCH PASS and
+# nothing failed. Verilator's closing lines start with "- " and are skipped.
+define SIM_RUN_ALL
+	@mkdir -p $(2); status=0; \
+	while IFS= read -r run; do \
+	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	  start=$$(date +%s%N); \
+	  $(1) $$run +period_ns=$(SIM_PERIOD) > $(2)/$$name.log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v '^- ' $(2)/$$name.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $(2)/$$name.log; then verdict=pass; \
+	  else verdict=FAIL; status=1; fi; \
+	  figure=$$(sed -n 's/^FIGURE cycles_per_event //p' $(2)/$$name.log); \
+	  printf '%-48s %-4s %6d ms %s\n' "$$name" $$verdict $$milliseconds "$${figure:+cycles_per_event $$figure}"; \
+	  [ $$verdict = pass ] || grep -m 3 'BENCH FAIL\|%Error\|%Fatal' $(2)/$$name.log; \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$status
+endef
+
+# Poppy ends with its own summary, so only failures and the pass line are looked for.
+define SIM_CHECK_LOG
+	@if grep -q 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1); then echo "$(1): pass"; \
+	else echo "$(1): FAIL"; grep -m 5 'BENCH FAIL\|rror' $(1); exit 1; fi
+endef
+
+.PHONY: sim sim-du4 sim-random sim-4state sim-cases
+
+$(SIM_DIR)/runs.txt: design.json
+	@mkdir -p $(SIM_DIR)
+	@$(call SIM_JSON,"\n".join(design["bench"]["plusargs"])) > $@
+	@test -s $@ || { echo "design.json lists no bench runs"; exit 1; }
+
+$(SIM_DIR)/verilator/Vmds_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/mds_tb.sv
+	@mkdir -p $(SIM_DIR)
+	$(VERILATOR_BUILD) --top-module mds_tb -Mdir $(SIM_DIR)/verilator $^ > $(SIM_DIR)/verilator.log 2>&1 \
+	    || { grep -A3 '%Error' $(SIM_DIR)/verilator.log | head -40; exit 1; }
+
+$(SIM_DIR)/verilator_du4/Vmds_du4_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/mds_du4_tb.sv
+	@mkdir -p $(SIM_DIR)
+	$(VERILATOR_BUILD) --top-module mds_du4_tb -Mdir $(SIM_DIR)/verilator_du4 $^ > $(SIM_DIR)/verilator_du4.log 2>&1 \
+	    || { grep -A3 '%Error' $(SIM_DIR)/verilator_du4.log | head -40; exit 1; }
+
+sim: $(SIM_DIR)/verilator/Vmds_tb $(SIM_DIR)/runs.txt $(SIM_CASES)
+	$(call SIM_RUN_ALL,$(SIM_DIR)/verilator/Vmds_tb,$(SIM_DIR)/logs)
+
+# The second top builds the slice with DISTANCE_UNITS = 4; the bench itself is the same.
+sim-du4: $(SIM_DIR)/verilator_du4/Vmds_du4_tb $(SIM_DIR)/runs.txt $(SIM_CASES)
+	$(call SIM_RUN_ALL,$(SIM_DIR)/verilator_du4/Vmds_du4_tb,$(SIM_DIR)/logs_du4)
+
+# Every flop and memory of the slice starts from a random state in two-state simulation, checked
+# against a four-state run; the bench's own power-up reset must bring it to order.
+sim-random: $(SIM_CASES)
+	@mkdir -p $(SIM_DIR)/poppy
+	@for seed in $(SIM_SEEDS); do \
+	  log=$(SIM_DIR)/poppy/random_$$seed.log; \
+	  $(POPPY_SIM) --two-state=random:$$seed --two-state-module mds --seed $$seed \
+	      +test=both_resets +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  if [ $$? -eq 0 ] && grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$log: pass"; \
+	  else echo "$$log: FAIL"; grep -m 5 'BENCH FAIL\|rror' $$log; exit 1; fi; \
+	done
+
+# Four states from time zero; the bench fails on any unknown control output once its first reset
+# has acted (cluster_ready, muon_ready, candidate_valid, hreadyout, hresp).
+sim-4state: $(SIM_CASES)
+	@mkdir -p $(SIM_DIR)/poppy
+	$(POPPY_SIM) --seed 1 +test=events +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy/four_state.log 2>&1 \
+	    || { grep -m 5 'BENCH FAIL\|rror' $(SIM_DIR)/poppy/four_state.log; exit 1; }
+	$(call SIM_CHECK_LOG,$(SIM_DIR)/poppy/four_state.log)
+
+# The case files are generated; this rewrites them and shows any difference from the checkout.
+sim-cases:
+	python3 model/gen_cases.py
+	git diff --stat -- tests/cases
