@@ -117,5 +117,22 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 # ---- Test targets (sim, signoff, ci) ----
-# The integrator adds the simulation, sign-off and CI targets here.
+SIGNOFF_JOBS ?= 8
+.PHONY: bench test ci signoff signoff-checks
+
+# The bench, its mutants and the locked limits, as sign-off judges them
+bench:
+	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+
+# The README's test command: everything that CI runs, with one summary line at the end
+test ci:
+	scripts/run_checks.sh bench sim-du4 flow-ci check-scan check-slvt check-latency check-scripts-fail
+
+# Whole sign-off from a clean checkout to GDS, then the own checks that sign-off does not make
+signoff: final
+	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) signoff-checks
+
+signoff-checks:
+	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random check-scripts-fail
 # ---- end of test targets ----

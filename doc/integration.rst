@@ -73,7 +73,9 @@ are in the LEF. Signals use M1 to M7 inside the block, and the supply pins (``VD
 
 Scan has eight chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on
 ``hclk`` (``scan_in[8]`` to ``scan_out[8]``). The ASAP7 scan flop has only a QN
-output, so a chain inverts, and the chain lengths (see runs) set the parity. The reset
+output, so each flop inverts and a chain's length sets its parity. In the routed netlist of
+run r03 the ``clk`` chains hold 799 or 800 flops and the ``hclk`` chain 86, so chains 3, 7
+and 8 shift out true and the other six inverted. The reset
 synchronizers and the SRAM macros are not on the chains.
 
 
@@ -110,7 +112,8 @@ Power and IR drop
 =================
 
 These figures are estimates that rest on the macro's typical-only view, and the
-sign-off power and IR checks on the routed block replace them (see runs).
+sign-off power and IR checks on the routed block (run r04) read 33.8 mW on the workload
+and 0.50% of static drop on each rail.
 
 .. list-table::
    :header-rows: 1

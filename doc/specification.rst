@@ -628,10 +628,47 @@ the d2 bound below).
      -
      - 7,000
      - 560
-   * - total (placed cells: see runs)
+   * - total
      - 7,020
      - 43,000
      - 5,968
+
+The first synthesis (run r01) gave 21,028 cells, 6,484 of them registers and 154
+clock gates, and 3,329 um² of cells besides the macros, with DISTANCE_UNITS at 8,
+its largest legal value. The core is therefore 244.9 x 47.3 um at 52.3%. The
+registers came out close to the estimate, but the logic between them is a third of
+it, for three reasons. The 2x2 bound makes each distance unit an 8-bit and a 9-bit
+square with a 17-bit sum and compare, about 460 cells, so the eight units and their
+minimum tree take about 5,200 cells where 14,800 were estimated. The propagation
+multiply is a single 16 x 16 radix-4 Booth array of about 1,400 cells, against 8,200
+estimated. And most of the other units are registers with a few gates each (the
+occupancy and table arrays, the pipeline stages). The clock tree and repair then add
+about 5,400 cells (run r03), so the routed slice holds 26,402 cells. We neither pad
+nor cut the function to reach the planned 50,000, so the slice stays at about half
+of that.
+
+.. list-table:: First synthesis by unit (DISTANCE_UNITS = 8)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - unit
+     - cells
+     - flops
+   * - ``cluster_writer``
+     - 5,835
+     - 1,262
+   * - ``search`` (eight distance units of about 460 cells)
+     - 5,248
+     - 1,574
+   * - ``config_regs``
+     - 3,220
+     - 1,191
+   * - ``readout``
+     - 2,371
+     - 1,181
+   * - ``muon_propagator``
+     - 1,442
+     - 457
 
 M7 read path
 ------------
@@ -714,15 +751,15 @@ macro.
      - 25
    * - total
      - 55
-   * - measured by sign-off
-     - see runs
+   * - measured by sign-off on the workload (run r04)
+     - 33.8
 
 These figures rest on the macro's typical-only view. The slice draws about 55 mW in
 0.016 mm², about 3.5 W/mm², so the grid is a dense mesh to M9 from the first
 floorplan. It has M1 rails, M5 and M6 straps with at least two M5 straps of each net
 across each macro to reach its M4 supply pins, and M8 and M9 straps, with the block's
 supply pins on M9. At 0.7 V the slice draws about 80 mA, and the limit of 3% per rail
-is about 21 mV. The IR check on the first routed layout gives the real drop (see runs).
+is about 21 mV. The IR check on the first routed layout read 0.50% on each rail (run r04), with the block's M9 pins as ideal supplies.
 
 
 Verification
@@ -787,50 +824,37 @@ targets themselves come from the Statement of Work, Targets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 42 28
+   :widths: 40 60
 
    * - target
      - value
-     - result
    * - compute clock
      - 1.0 GHz, setup uncertainty 30 ps
-     - see runs
    * - fabric clock
      - 400 MHz, asynchronous, setup uncertainty 75 ps
-     - see runs
    * - hold
      - 8 ps uncertainty, SS and FF
-     - see runs
    * - stream ports
      - 400 ps input delay, 450 ps output delay
-     - see runs
    * - AHB-Lite ports
      - 55% of the ``hclk`` period each way
-     - see runs
    * - modes
      - functional and scan shift, full scan and clock gating
-     - see runs
    * - outline
      - 5:1, long edges north and south, 52% starting utilization
-     - 282 x 56 um planned, see runs
    * - placed cells
      - about 50,000 (estimate)
-     - see runs
    * - routing layers
      - signals M1 to M7, power M8 and M9
-     - see runs
    * - static IR drop
      - 3% per rail with 3 mW per macro
-     - see runs
    * - SLVT share
      - at most 32% of cells
-     - see runs
    * - throughput
      - one full event every 300 cycles
-     - 272 cycles planned, see runs
    * - write-back latency
      - within 20 cycles of the input register
-     - 17 cycles by design
    * - results
      - bit-exact against the reference model
-     - see runs
+
+The README's table gives the measured result against each target, with the run and commit that measured it.

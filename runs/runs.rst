@@ -1,0 +1,62 @@
+====
+Runs
+====
+
+Every run that decided something, in order. Timing is at SS (setup, 5% OCV, the
+specification's uncertainty) and FF (hold). Figures from the flow's own timer are
+marked "flow"; the others are sign-off's. Paths that touch the register-file macros
+rest on its typical-only view, derated by 10%, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 10 8 10 9 8 21
+
+   * - run
+     - commit
+     - stage reached
+     - WNS clk (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - r01
+     - 2d57152
+     - detailed placement, trial global route
+     - +83.6 placed, +29.9 after global route (flow)
+     - 0
+     - not timed
+     - 0 to 2 tracks
+     - not run
+     - core 244.9 x 47.3 um, 52.3%, 22,319 cells
+   * - r02
+     - before 8a16d37
+     - detailed route, not closed
+     - not read
+     - not read
+     - not read
+     - 1 to 2 tracks
+     - 1,386 unreachable pins, then 819
+     - as r01
+   * - r03
+     - 8a16d37
+     - GDS
+     - +87.9 (flow)
+     - 0
+     - +11.7 (flow)
+     - 0
+     - 0
+     - die 247.05 x 49.41 um, 57.1%, 26,402 cells
+   * - r04
+     - 6bc332b
+     - whole sign-off
+     - +94.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - die 12,207 um2, cells 4,297.5 um2
+
+Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
+``r04-signoff.rst``. ``signoff.csv`` holds the figures that sign-off's record
+check compares against, written by run r04.
