@@ -93,3 +93,30 @@ sim-4state: $(SIM_CASES)
 sim-cases:
 	python3 model/gen_cases.py
 	git diff --stat -- tests/cases
+
+# Four states on the layout's netlist, from time zero, with the kit cell models that the scan
+# check writes; the bench's own check fails on any unknown control output after reset.
+SIM_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final/mds.v) $(FLOW_DIR)/5_place.v)
+SIM_CELLS := build/checks/scan/cells.v
+POPPY_NETLIST_SIM = poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_tb -nospecify \
+	$(SIM_CELLS) rtl/models/fakeregfile_128x64.sv $(SIM_BENCH) tb/mds_tb.sv
+
+.PHONY: sim-4state-netlist sim-4state-netlist-fail
+sim-4state-netlist: check-scan
+	@mkdir -p $(SIM_DIR)/netlist
+	$(POPPY_NETLIST_SIM) $(SIM_NETLIST) --seed 1 +test=events +period_ns=$(SIM_PERIOD) \
+	    > $(SIM_DIR)/netlist/four_state.log 2>&1 || { grep -m 5 'BENCH FAIL\|rror' $(SIM_DIR)/netlist/four_state.log; exit 1; }
+	$(call SIM_CHECK_LOG,$(SIM_DIR)/netlist/four_state.log)
+
+# The same run on a copy whose cluster_ready is left undriven must fail.
+sim-4state-netlist-fail: check-scan
+	@mkdir -p $(SIM_DIR)/netlist
+	@perl -pe 's/\.Y\(cluster_ready\)\)/.Y(cluster_ready_cut))/' $(SIM_NETLIST) > $(SIM_DIR)/netlist/cut.v
+	@! cmp -s $(SIM_NETLIST) $(SIM_DIR)/netlist/cut.v || { echo "sim-4state-netlist-fail: nothing to cut"; exit 1; }
+	@$(POPPY_NETLIST_SIM) $(SIM_DIR)/netlist/cut.v --seed 1 +test=events +period_ns=$(SIM_PERIOD) \
+	    > $(SIM_DIR)/netlist/cut.log 2>&1; \
+	if grep -q 'BENCH PASS' $(SIM_DIR)/netlist/cut.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/netlist/cut.log; then \
+	    echo "sim-4state-netlist-fail: the cut netlist passed"; exit 1; fi
+	@grep -q 'unknown stream control output' $(SIM_DIR)/netlist/cut.log \
+	    || { echo "sim-4state-netlist-fail: failed for another reason"; tail -5 $(SIM_DIR)/netlist/cut.log; exit 1; }
+	@echo "sim-4state-netlist-fail: the cut netlist fails as it must"
