@@ -134,5 +134,6 @@ signoff: final
 	$(MAKE) signoff-checks
 
 signoff-checks:
-	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random check-scripts-fail
+	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
+	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail
 # ---- end of test targets ----
