@@ -120,9 +120,9 @@ clean-flow:
 SIGNOFF_JOBS ?= 8
 .PHONY: bench test ci signoff signoff-checks
 
-# The bench, its mutants and the locked limits, as sign-off judges them
+# The bench, its coverage and mutants and the locked limits, as sign-off judges them
 bench:
-	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:

@@ -58,5 +58,5 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - die 12,207 um2, cells 4,297.5 um2
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
-``r04-signoff.rst``. ``signoff.csv`` holds the figures that sign-off's record
+``r04-signoff.rst``. The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the figures that sign-off's record
 check compares against, written by run r04.
