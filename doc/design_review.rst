@@ -31,7 +31,7 @@ the fix that *mds specification* now carries and the run that covers it.
        one event overlaps the muons of the next.
      - A muon's eight candidates and its window stay in registers of the search
        unit until their last use, and rows go to the readout's row buffer.
-     - ``du4``
+     - all twelve runs at DISTANCE_UNITS = 4 (``make sim-du4``)
    * - R3
      - serious
      - A buffer advanced only on a committed write. An event whose last muon is
@@ -47,7 +47,7 @@ the fix that *mds specification* now carries and the run that covers it.
        names its event.
      - The producers and the consumer share the compute reset and restart at an event
        boundary, as the specification and the integration notes require.
-     - ``resets``
+     - ``compute_reset``
    * - R5
      - serious
      - With a fully synchronous two-flop reset synchronizer, the ready and valid
@@ -55,7 +55,7 @@ the fix that *mds specification* now carries and the run that covers it.
        while the reset pin is low.
      - Reset synchronizers assert at once and release on the second edge, off the scan
        chains, and the synchronized reset gates the handshake outputs directly.
-     - ``resets``
+     - bench assertion in every run; ``compute_reset``, ``fabric_reset``, ``both_resets``
    * - R6
      - serious
      - The macro clock pins were on the free-running tree. At 1.345 pJ per edge per
@@ -72,7 +72,7 @@ the fix that *mds specification* now carries and the run that covers it.
        closed during a compute reset keeps its old state, so a buffer counts as free
        but is not cleared.
      - A clock gate in front of flops with a reset is enabled during reset.
-     - ``resets``
+     - ``compute_reset``
    * - R8
      - minor
      - IDLE and BUSY got an ERROR response, and an IDLE sampled with ``hwrite`` high
@@ -85,13 +85,13 @@ the fix that *mds specification* now carries and the run that covers it.
      - A compute-reset-seen status bit that nothing clears reads 1 for ever, so
        software cannot tell that a later reset wiped its configuration.
      - The bit is set by each compute reset and cleared by writing 1.
-     - ``resets``
+     - ``compute_reset``
    * - R10
      - minor
      - At DISTANCE_UNITS = 4 a window write between the two search cycles tests one
        muon against two windows.
      - The window value is held with the muon's candidates.
-     - ``du4``
+     - ``midconfig`` at DISTANCE_UNITS = 4 (``make sim-du4``)
    * - R11
      - minor
      - With ``hresetn`` released before ``rst_n``, the first write can end with ERROR
@@ -99,7 +99,7 @@ the fix that *mds specification* now carries and the run that covers it.
        acknowledge.
      - The fabric side's copy of the compute reset resets to asserted, and a new
        request rises only after the last acknowledge has fallen.
-     - ``resets``
+     - ``both_resets``
    * - R12
      - minor
      - With ``scan_en`` held at 1 in the flow, no clock edge passes the gates, so shift
@@ -131,7 +131,7 @@ the fix that *mds specification* now carries and the run that covers it.
      - A flop outside the synchronized reset records an address phase taken during
        reset. It holds ``hreadyout`` low until the reset ends, and the transfer then
        gets the two-cycle ERROR. Otherwise ``hreadyout`` is high during reset.
-     - ``resets``
+     - ``fabric_reset``
    * - R16
      - serious
      - Write-back had no cycle for the bank's port register, which is a full cycle

@@ -785,18 +785,34 @@ specification and *mds interface*. Its runs are below.
    * - ``events``
      - unmatched last muon, empty muon event, empty cluster event, dropped last cluster
        and empty words inside an event, each followed by more events
-   * - ``resets``
-     - each reset alone in mid-traffic, both together, release in either order, at the
-       minimum length from a random state and in each cycle of an AHB transfer, an
-       access in the first cycle after each reset, a compute reset while a buffer is
-       half filled, and the sticky status bit. An assertion checks that no handshake
-       completes on a port while its reset pin is low.
+   * - ``extremes``
+     - region edges and clamps, propagation saturation, phi clamps at both ends and
+       round-half-even ties, residuals at and below zero, the threshold at both ends,
+       equal distances, and ``candidate_ready`` low for hundreds of cycles at a time
+   * - ``saturate``
+     - the dropped-cluster and unmatched-muon counters up to saturation
+   * - ``midconfig``
+     - window, threshold and table writes while muons and rows are in flight, where
+       the bench accepts each outcome that the model allows for the write's timing
+   * - ``compute_reset``
+     - compute reset alone in mid-traffic at the minimum length and at random phases,
+       in each cycle of an AHB transfer, an access in the first cycle after it, a reset
+       while a buffer is half filled, and the sticky status bit
+   * - ``fabric_reset``
+     - fabric reset alone in mid-traffic, with the streams checked bit-exact, and an
+       AHB access at every distance from the edge where the reset ends
+   * - ``both_resets``
+     - both resets together and released in either order, with an access right after
    * - ``ahb``
      - all registers, reset values, each ERROR case, IDLE and BUSY, ``hready`` low
        from another slave, back-to-back transfers, counter clears
-   * - ``du4``
-     - workload and random traffic at DISTANCE_UNITS = 4 with window writes in
-       mid-traffic, built by a make target of its own
+   * - ``random`` (two runs)
+     - random traffic with random gaps and backpressure, one with ``hclk`` at 2,503 ps
+
+Every run carries an assertion that no handshake completes on a port while its reset
+pin is low, and a check that no control output is unknown after the first reset. The
+same twelve runs also run with the slice built at DISTANCE_UNITS = 4 (``make
+sim-du4``), which covers R2 and R10.
 
 Short scripts of the project cover what the sign-off command does not: a scan shift
 simulation through all nine chains on the netlist, a short four-state simulation in
