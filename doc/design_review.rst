@@ -112,7 +112,8 @@ the fix that *mds specification* now carries and the run that covers it.
        it every cycle, and a quarter of the M1 cycle went to wire.
      - Table, window and threshold registers sit beside the propagator in the search
        gap, and only the AHB slave and its handshake stay west.
-     - placed timing of the M1 lookup path at SS in the first placement run
+     - placed and signed-off timing at SS (runs r01, r04). The placer leaves the
+       table about 57 um west of the propagator, and the lookup path meets.
    * - R14
      - minor
      - With the bank pairs over the central 200 um and all logic between them, the

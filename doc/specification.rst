@@ -467,77 +467,80 @@ Floorplan
 =========
 
 The outline is 5:1 with the long edges north and south, sized to 52% utilization from
-the first synthesis. The planning estimate gives a core of about 282 x 56 um (see
-Sizes and margins), and the figures below are for that size. Signals route on M1 to M7,
-and M8 and M9 carry power.
+the synthesized netlist. The first synthesis gives a core of 244.89 x 47.25 um in a die
+of 247.05 x 49.41 um (see Sizes and margins), and the figures below are for that size,
+in core coordinates of the die. Signals route on M1 to M7, and M8 and M9 carry power.
 
 The eight macros (8.36 x 33.6 um each) stand upright in one row along the middle of the
-strip, from y = 11.2 to 44.8 um. They form four bank pairs spread over nearly the whole
-length, from 12 um to 276 um. In each pair the slot 0 macro is placed FN and the slot 1
-macro N, so their pins face a common channel of at least 14 um. The channel holds the
-bank's port registers next to the pins, where the 50 ps hold that each macro input
-needs is repaired, and its rows are wide enough for tap cells. From west to east the
-strip is a 12 um west end, pair 0 (bank 0), a 15.6 um gap, pair 1, the 110 um search
-gap, pair 2, a 15.6 um gap, pair 3 and a 6 um east end, each pair being 30.7 um wide.
-If the first synthesis changes the core length, the search gap takes the difference.
+strip, from y = 7.92 to 41.52 um. The row is centred and then snapped to the 48 nm M4
+pitch, because the macro pins lie on M4 and the router reaches them only along its
+tracks. They form four bank pairs over the whole length. In each pair the slot 0 macro
+is placed FN and the slot 1 macro N, so their pins face a common channel of 16.4 um.
+The channel holds the bank's port registers and every cell that drives a macro pin,
+so the 50 ps of hold that each macro input needs is repaired there, and its rows are
+wide enough for tap cells. Pairs 0 and 3 stand at the ends of the core, one micron from
+its edges, since a narrow end gap would hold rows too short for taps. The length
+between the pairs is shared 1 : 4 : 1, which gives gaps of 18.4, 73.6 and 18.4 um, and
+the middle one is the search gap. An M5 keep-out strip along each macro's pin edge keeps
+the router's vias off the ends of the macro's M4 supply bars.
 
-The search and update units sit in the middle of the search gap, with the propagator
-and the table, window and threshold registers south of them, nearest the muon pins. The
-cluster writer and its occupancy flops run along the south band below the macro row, on
-both sides of the gap, below the input pins. The readout runs along the north band,
-below the candidate pins. Only the AHB slave, the compute side of its handshake and the
-reset synchronizers are at the west end, with the clock, reset and scan pins.
+Only the bank ports are fenced, into their channels. The placer puts the rest by its
+connections, and in run r03 the units landed as follows (centre of each unit's cells
+along the strip, from the west edge): the AHB slave at 12 um, next to its pins, the
+configuration registers across the west third at 39 um, the propagator at 96 um, the
+search and update units in the search gap at 120 um, and the cluster writer toward the
+east at 188 um in the south band. The readout spreads along the north band. The compute
+reset synchronizer sits in the middle at 141 um, near the centre of what it resets.
 
-.. list-table:: Regions (cell areas are planning estimates)
+The plan had the table, window and threshold registers beside the propagator (review
+finding R13). The placer keeps them about 57 um west of it, and the M1 lookup path
+still meets at SS with the rest (run r04), so we have not fenced them. A fence for the
+configuration registers was tried in run r01 and overfilled the rest of the core.
+
+.. list-table:: Regions and their cell density (placed in run r03, and after the clock tree and repair)
    :header-rows: 1
-   :widths: 16 30 12 24 10 8
+   :widths: 18 34 12 12 12 12
 
    * - region
-     - place
+     - place (um)
      - area (um²)
-     - contents
-     - cells (um²)
-     - density
-   * - west end
-     - x 0 to 12 um, full height
-     - 672
-     - ``ahb_bridge``, reset synchronizers, clock entry
-     - 141
-     - 21%
-   * - bank channels
-     - 14 x 33.6 um inside each pair
-     - 1,882
-     - ``bank_port`` (x4), hold buffers
-     - 622
-     - 33%
-   * - search gap
-     - x 89 to 199 um, full height
-     - 6,160
-     - ``search``, ``energy_update``, ``muon_propagator``, ``config_regs``,
-       ``event_control``
-     - 3,781
-     - 61%
+     - cells placed (um²)
+     - density placed
+     - density routed
    * - south band
-     - y 0 to 11.2 um along the pairs, lower half of the side gaps and east end
-     - 2,415
-     - ``cluster_writer`` with its occupancy, repeaters
-     - 878
-     - 36%
+     - y 1.08 to 7.92, full length
+     - 1,675
+     - 869
+     - 52%
+     - 55%
    * - north band
-     - y 44.8 to 56 um along the pairs, upper half of the side gaps and east end
-     - 2,415
-     - ``readout``, repeaters
-     - 546
-     - 23%
-   * - all
-     - core less macros (2,247 um²)
-     - 13,544
-     -
-     - 5,968
-     - 44%
+     - y 41.52 to 48.33, full length
+     - 1,668
+     - 849
+     - 51%
+     - 54%
+   * - pair channels (x4)
+     - 16.4 x 33.6 inside each pair
+     - 552 each
+     - 36 each
+     - 7%
+     - 10%
+   * - side gaps (x2)
+     - x 35.3 to 53.7 and 193.6 to 212.0, macro row
+     - 619 each
+     - 321 and 324
+     - 52%
+     - 57% and 54%
+   * - search gap
+     - x 86.8 to 160.4, macro row
+     - 2,473
+     - 1,437
+     - 58%
+     - 63%
 
-Each region's cell area is the sum of its units' estimates below plus its share of the
-clock tree and repair buffers, and no region is planned above 70%.
+No region is above 70%. The channels stay nearly empty, which leaves routing room at
+the macro pins, where M6 is the only east-west signal layer, and space for the hold
+buffers of the macro inputs.
 
 .. list-table:: Pins by edge
    :header-rows: 1
