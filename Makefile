@@ -18,7 +18,7 @@ SUMS := $(FLOW_DIR)/sums
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan place cts route final early check-floorplan flow-ci picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route final early check-floorplan check-floorplan-fail flow-ci picture clean-flow FORCE
 all: place
 
 # Content sums
@@ -87,6 +87,18 @@ check-floorplan: $(PLACE_CHECKED) scripts/check_floorplan.tcl
 	FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(FLOW_DIR)/5_place.def \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO" | tee $(LOGS)/check_floorplan.log
 
+# The floorplan check on a placed DEF with one macro turned must fail
+check-floorplan-fail: $(PLACE_CHECKED) scripts/check_floorplan.tcl
+	@mkdir -p $(FLOW_DIR)/bad
+	@sed '0,/fakeregfile_128x64 + \(FIXED\|FIRM\|PLACED\) ( \([0-9]*\) \([0-9]*\) ) FN ;/s//fakeregfile_128x64 + \1 ( \2 \3 ) S ;/' \
+	    $(FLOW_DIR)/5_place.def > $(FLOW_DIR)/bad/turned_macro.def
+	@! cmp -s $(FLOW_DIR)/5_place.def $(FLOW_DIR)/bad/turned_macro.def || { echo "check-floorplan-fail: no macro to turn"; exit 1; }
+	@if FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(FLOW_DIR)/bad/turned_macro.def \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/bad/check_floorplan.log 2>&1; then \
+	    echo "check-floorplan-fail: a turned macro passed"; exit 1; fi
+	@grep -m 3 '^FAIL' $(FLOW_DIR)/bad/check_floorplan.log
+	@echo "check-floorplan-fail: the turned macro fails as it must"
+
 # Pictures of the placement, plain and with the placement density as a heat map, and of the
 # final layout with its routing
 picture: $(REPORTS)/place.png $(REPORTS)/final.png
@@ -126,7 +138,8 @@ bench:
 
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:
-	scripts/run_checks.sh bench sim-du4 flow-ci check-scan check-slvt check-latency check-scripts-fail
+	scripts/run_checks.sh bench sim-du4 flow-ci check-scan check-slvt check-latency check-scripts-fail \
+	    check-floorplan-fail
 
 # Whole sign-off from a clean checkout to GDS, then the own checks that sign-off does not make
 signoff: final
@@ -135,5 +148,5 @@ signoff: final
 
 signoff-checks:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
-	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail
+	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail
 # ---- end of test targets ----
