@@ -132,7 +132,8 @@ the fix that *mds specification* now carries and the run that covers it.
      - A flop outside the synchronized reset records an address phase taken during
        reset. It holds ``hreadyout`` low until the reset ends, and the transfer then
        gets the two-cycle ERROR. Otherwise ``hreadyout`` is high during reset.
-     - ``fabric_reset``
+     - ``fabric_reset``, which fails on a copy of the bridge without the recording
+       flop (OKAY while the window keeps its old value)
    * - R16
      - serious
      - Write-back had no cycle for the bank's port register, which is a full cycle
@@ -143,4 +144,5 @@ the fix that *mds specification* now carries and the run that covers it.
      - M15 carries the request to the port register and M16 writes the macro (17
        cycles against 20). The history covers ten places ahead, and a buffer becomes
        searched only after its last muon leaves M16.
-     - ``forwarding``
+     - ``forwarding``, which fails on a copy whose forwarding ignores the muon ten
+       places ahead
