@@ -378,6 +378,211 @@ def events_case():
     return case
 
 
+# Window edges and near ties
+# Each muon gets a block of 2 x 2 bins that starts at an even eta bin and an even phi bin, and lies
+# in its middle half, so the block is exactly its neighbourhood. The block's bin (i, j) then holds
+# candidates 4i + 2j (slot 0) and 4i + 2j + 1 (slot 1).
+
+EDGE_WINDOWS = [0, 9, 24, 49, 324, 1104, 2600, 4224, 4900, 8449]
+EDGE_KINDS = ["inside", "outside", "backup", "pair"]
+FAR_MARGIN = 256
+
+
+def offsets_by_distance():
+    table = {}
+    for d_eta in range(-95, 96):
+        for d_phi in range(-191, 192):
+            table.setdefault(d_eta * d_eta + d_phi * d_phi, []).append((d_eta, d_phi))
+    return table
+
+
+OFFSETS = offsets_by_distance()
+
+
+def candidate_bin(index):
+    bank = index >> 1
+    return bank >> 1, bank & 1
+
+
+def in_candidate_bin(position, index):
+    i, j = candidate_bin(index)
+    return 64 * i <= position[0] < 64 * i + 64 and 128 * j <= position[1] < 128 * j + 128
+
+
+def placed_target(rng, index, values):
+    """Block positions of a candidate and of its muon at the first of values that fits the bin."""
+    i, j = candidate_bin(index)
+    for value in values:
+        fitting = [(d_eta, d_phi) for d_eta, d_phi in OFFSETS.get(value, [])
+                   if 64 * i - 95 <= d_eta <= 64 * i + 31 and 128 * j - 191 <= d_phi <= 128 * j + 63]
+        if fitting:
+            d_eta, d_phi = rng.choice(fitting)
+            eta = rng.randint(max(64 * i, 32 + d_eta), min(64 * i + 63, 95 + d_eta))
+            phi = rng.randint(max(128 * j, 64 + d_phi), min(128 * j + 127, 191 + d_phi))
+            return (eta, phi), (eta - d_eta, phi - d_phi)
+    return None
+
+
+def placed_near(rng, muon_position, index, values):
+    for value in values:
+        fitting = [(muon_position[0] + d_eta, muon_position[1] + d_phi) for d_eta, d_phi in OFFSETS.get(value, [])]
+        fitting = [position for position in fitting if in_candidate_bin(position, index)]
+        if fitting:
+            return rng.choice(fitting)
+    return None
+
+
+def placed_far(rng, muon_position, index, window):
+    i, j = candidate_bin(index)
+    for _ in range(200):
+        position = (64 * i + rng.randrange(64), 128 * j + rng.randrange(128))
+        if (position[0] - muon_position[0]) ** 2 + (position[1] - muon_position[1]) ** 2 > window + FAR_MARGIN:
+            return position
+    return None
+
+
+def edge_block(rng, window, kind, index):
+    """Eight candidate positions and the muon position of one block, or None if they do not fit."""
+    slack = max(8, window // 16)
+    below = list(range(window, max(-1, window - slack - 1), -1))
+    above = list(range(window + 1, window + slack + 2))
+    placed = placed_target(rng, index, above if kind in ("outside", "backup") else below)
+    if placed is None:
+        return None
+    target, muon_position = placed
+    positions = {index: target}
+
+    others = [other for other in range(8) if other != index]
+    rng.shuffle(others)
+    if kind == "backup":
+        for other in others:
+            position = placed_near(rng, muon_position, other, below)
+            if position is not None:
+                positions[other] = position
+                break
+        else:
+            return None
+    elif kind == "pair":
+        # The target loses by at most three counts, so a small error in either distance changes the winner.
+        target_distance = (target[0] - muon_position[0]) ** 2 + (target[1] - muon_position[1]) ** 2
+        for other in others:
+            steps = [step for step in (0, 1, 2, 3) if step <= target_distance and (step > 0 or other < index)]
+            rng.shuffle(steps)
+            position = placed_near(rng, muon_position, other, [target_distance - step for step in steps])
+            if position is not None:
+                positions[other] = position
+                break
+        else:
+            return None
+
+    for other in others:
+        if other not in positions:
+            position = placed_far(rng, muon_position, other, window)
+            if position is None:
+                return None
+            positions[other] = position
+    return positions, muon_position
+
+
+def edge_event(rng, window):
+    tests = [(kind, index) for kind in EDGE_KINDS for index in range(8)]
+    rng.shuffle(tests)
+    bins = []
+    muons = []
+    for block, (kind, index) in enumerate(tests):
+        eta_start, phi_start = 128 * (block % 8), 256 * (block // 8)
+        # a pair that cannot fit a small window becomes a test inside it
+        placed = None
+        for attempt in range(1000):
+            placed = edge_block(rng, window, kind if attempt < 500 else "inside", index)
+            if placed is not None:
+                break
+        assert placed is not None, f"no block for a window of {window}"
+        positions, (muon_eta, muon_phi) = placed
+
+        # slot 0 of each bin must arrive before slot 1
+        for bank in range(4):
+            pair = [positions[2 * bank], positions[2 * bank + 1]]
+            bins.append([cluster(rng, eta_start + eta, phi_start + phi, rng.randrange(200, 1000)) for eta, phi in pair])
+        muons.append(muon(rng, rng.randrange(-0x8000, 0x8000), eta_start + muon_eta, phi_start + muon_phi))
+
+    order = [number for number, _ in enumerate(bins) for _ in range(2)]
+    rng.shuffle(order)
+    clusters = [bins[number].pop(0) for number in order]
+    rng.shuffle(muons)
+    return close_event(clusters), close_event(muons)
+
+
+def window_edge_segments(case, rng):
+    """Candidates exactly at the window, one count outside it, and winners by one to three counts."""
+    table = flat_table(9)
+    for number, window in enumerate(EDGE_WINDOWS):
+        events = [edge_event(rng, window) for _ in range(3)]
+        case.segment(events, table=table if number == 0 else None, window=window, threshold=0)
+
+
+# Propagation exactly
+# A window of 0 and each muon's cluster at its propagated position turn any error in phi_depth into
+# an unmatched muon. The factors hold every Booth digit pattern of the multiplier at every digit.
+
+def booth_factors(rng):
+    factors = []
+    for digit in range(9):
+        for pattern in range(8):
+            factor = rng.randrange(0x10000)
+            for bit in range(3):
+                position = 2 * digit - 1 + bit
+                value = pattern >> bit & 1
+                if 0 <= position < 16:
+                    factor = factor & ~(1 << position) | value << position
+                elif value:
+                    break
+            else:
+                factors.append(factor)
+    factors += [0, 0xFFFF, 0x8000, 0x0001, 0x5555, 0xAAAA, 0x7FFF, 0x1000, 0x0FFF, 0x8001]
+    while len(factors) % mds.TABLE_ENTRIES:
+        factors.append(rng.randrange(0x10000))
+    rng.shuffle(factors)
+    return factors
+
+
+def exact_curvature(rng, factor):
+    """A curvature whose shift stays within 1000 counts, mostly from the upper half of that range."""
+    largest = min(0x7FFF, 1000 * ONE // max(factor, 1))
+    draw = rng.random()
+    if draw < 0.6:
+        magnitude = rng.randint(largest // 2, largest)
+    elif draw < 0.85:
+        magnitude = rng.randint(0, largest)
+    else:
+        magnitude = rng.choice([largest, largest & 0x5555, largest & 0xAAAA, 1 << (largest.bit_length() - 1)])
+    curvature = magnitude if rng.random() < 0.5 else -magnitude
+    if factor == 0 and rng.random() < 0.3:
+        curvature = -0x8000
+    return curvature
+
+
+def propagation_segments(case, rng):
+    factors = booth_factors(rng)
+    for first in range(0, len(factors), mds.TABLE_ENTRIES):
+        table = [(factor, rng.randrange(1, 256)) for factor in factors[first:first + mds.TABLE_ENTRIES]]
+        events = []
+        for _ in range(6):
+            clusters = []
+            muons = []
+            for entry, (factor, _) in enumerate(table):
+                curvature = exact_curvature(rng, factor)
+                shift = mds.phi_shift(curvature, factor)
+                phi = rng.randint(max(0, 1 - shift), min(1023, 1022 - shift))
+                eta = 32 * entry + rng.randrange(32)
+                clusters.append(cluster(rng, eta, mds.propagate(curvature, phi, factor), rng.randrange(300, 3000)))
+                muons.append(muon(rng, curvature, eta, phi))
+            rng.shuffle(clusters)
+            rng.shuffle(muons)
+            events.append((close_event(clusters), close_event(muons)))
+        case.segment(events, table=table, window=0, threshold=0)
+
+
 def extremes_case():
     case = CaseFile("extremes", 404)
     rng = case.random
@@ -451,6 +656,10 @@ def extremes_case():
         muons = [muon(rng, 0, eta, phi) for _ in range(rng.randrange(1, 6))]
         events.append((close_event(words), close_event(muons)))
     case.segment(events, table=flat_table(40), window=25, threshold=0)
+
+    # A generator of its own keeps the segments above unchanged when these grow.
+    window_edge_segments(case, random.Random(4041))
+    propagation_segments(case, random.Random(4042))
 
     # many survivors, for the long stall of the candidate stream
     events = [(full_event_clusters(rng, uniform=False), [empty_word(rng)]) for _ in range(6)]
