@@ -60,7 +60,8 @@ never passes an unmapped address (29). The other two are real gaps of the bench:
 partial product of the eta square in distance unit 5 (20) and a Booth digit of the
 propagation multiply (23). Neither changes any result that the bench's cases
 reach, because no case puts a candidate at the window's edge or a cluster exactly
-at the propagated position. The bench is being extended with such cases.
+at the propagated position. Commit e602f2f adds such cases to the ``extremes`` run
+(run r05).
 
 The IR figure rests on ideal supplies at the block's own M9 pins and on the macro's
 typical-only power view, so it is an estimate. Power excludes glitches.

@@ -56,7 +56,17 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - die 12,207 um2, cells 4,297.5 um2
+   * - r05
+     - e602f2f
+     - whole sign-off, PASS
+     - +94.0
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - as r04
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
-``r04-signoff.rst``. The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the figures that sign-off's record
-check compares against, written by run r04.
+``r04-signoff.rst``, ``r05-signoff.rst``. The RTL freeze and the outline it fixes
+are in ``freeze.rst``. ``signoff.csv`` holds the figures that sign-off's record check
+compares against, written by run r04 and matched by r05.
