@@ -18,7 +18,7 @@ SUMS := $(FLOW_DIR)/sums
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan place cts route final early check-floorplan check-floorplan-fail flow-ci picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route final handoff early check-floorplan check-floorplan-fail flow-ci picture clean-flow FORCE
 all: place
 
 # Content sums
@@ -48,6 +48,8 @@ FILL := $(FLOW_DIR)/10_fill.odb
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL := $(FINAL_DIR)/mds.odb
 GDS := $(FINAL_DIR)/mds.gds
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_VIEWS := $(HANDOFF_DIR)/views.done
 
 include $(sort $(wildcard tools/*.mk))
 PICTURE_VERSION := $(shell openroad -version 2>/dev/null)
@@ -67,6 +69,7 @@ $(eval $(call content_sum,eco,$(LAYOUT_COMMON) flow/eco.tcl,'$(LAYOUT_VERSION)')
 $(eval $(call content_sum,fill,$(LAYOUT_COMMON) flow/fill.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,gds,flow/settings.tcl flow/merge_gds.py,'$(KLAYOUT_VERSION)'))
+$(eval $(call content_sum,handoff,$(LAYOUT_COMMON) flow/handoff.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,equivalence,$(RTL) flow/settings.tcl flow/common.tcl flow/functional_netlist.tcl,'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
 $(eval $(call content_sum,picture,flow/settings.tcl flow/picture.tcl,'$(PICTURE_VERSION)'))
 $(eval $(call content_sum,final_picture,flow/settings.tcl flow/picture.tcl,'$(PICTURE_VERSION)'))
@@ -77,6 +80,7 @@ place: $(PLACE_CHECKED)
 cts: $(CLOCK_TREE)
 route: $(ECO)
 final: $(GDS)
+handoff: $(HANDOFF_DIR)/passed
 
 # Judgement of the constraints on the placed layout
 early: $(PLACE_CHECKED)
@@ -122,6 +126,29 @@ $(GDS): $(SUMS)/gds.sum $(FINAL)
 	    -rd allow_empty=$(call KIT,set gds_allow_empty) -rd top=mds \
 	    -rd def_file=$(FINAL_DIR)/mds.def -rd out=$@ > $(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; exit 1; }
 	@tail -1 $(LOGS)/gds.log
+
+# Hand-off views for chip integration
+# The abstract, timing views and parasitics come from the layout sessions. Each view must be
+# there and not empty, each timing view must have a pin for every port bit of the netlist, and
+# the abstract must have the die's size.
+$(HANDOFF_DIR)/passed: $(HANDOFF_VIEWS) $(GDS)
+	cp $(FINAL_DIR)/mds.v $(GDS) $(HANDOFF_DIR)/
+	@cd $(HANDOFF_DIR) && for view in mds.lef mds.sdc mds.v mds.gds mds_SS.lib mds_FF.lib mds_SS.spef mds_FF.spef; do \
+	    test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+	@ports=$$(awk '/^ *(input|output|inout) / { width = 1; \
+	    if (match($$0, /\[[0-9]+:[0-9]+\]/)) { split(substr($$0, RSTART + 1, RLENGTH - 2), range, ":"); \
+	    width = range[1] - range[2]; width = (width < 0 ? -width : width) + 1 } \
+	    ports += width * split($$0, names, ",") } /^endmodule/ { exit } END { print ports + 0 }' $(HANDOFF_DIR)/mds.v); \
+	for lib in $(HANDOFF_DIR)/mds_SS.lib $(HANDOFF_DIR)/mds_FF.lib; do \
+	    pins=$$(grep -c '^ *pin *(' $$lib); \
+	    [ "$$ports" -gt 0 ] && [ "$$pins" -eq "$$ports" ] || { echo "handoff: $$(basename $$lib) has $$pins pins for $$ports ports"; exit 1; }; \
+	    echo "handoff: $$(basename $$lib) has a pin for each of the $$ports ports"; done
+	@die=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { printf "%g BY %g", ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' \
+	    $(FINAL_DIR)/mds.def); \
+	size=$$(awk '/^ *SIZE / { printf "%g BY %g", $$2, $$4; exit }' $(HANDOFF_DIR)/mds.lef); \
+	[ -n "$$die" ] && [ "$$size" = "$$die" ] || { echo "handoff: abstract of $$size um, die of $$die um"; exit 1; }; \
+	echo "handoff: abstract of $$size um, as the die"
+	touch $@
 
 flow-ci: place check-floorplan $(EQUIVALENCE_TARGET) early
 

@@ -82,26 +82,59 @@ synchronizers and the SRAM macros are not on the chains.
 Hand-off views
 ==============
 
-The Makefile builds these views from a clean checkout.
+``make handoff`` writes these views from the final layout into ``build/flow/handoff/``.
+The abstract, timing views and parasitics come from the router, in one session for each
+corner, and the netlist and GDS are copies of the final ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 12 16 10 62
 
    * - view
-     - contents
-   * - GDS
-     - the routed block with the standard cells and the macros merged
+     - file
+     - corner
+     - how it is made
    * - LEF
-     - outline, pins, routing obstructions on M1 to M7, supply pins on M9
+     - ``mds.lef``
+     - none
+     - abstract of the final database, with the outline (247.05 x 49.41 um), the signal pins on
+       M4 and M5 at the edges, the supply pins on M9 and every layer up to M9 blocked over the die
    * - Liberty
-     - timing model of the block at SS and FF
-   * - netlist
-     - final Verilog netlist, with scan inserted
+     - ``mds_SS.lib``
+     - SS
+     - timing model of the block with the SS libraries and the parasitics of ``mds_SS.spef``
+   * - Liberty
+     - ``mds_FF.lib``
+     - FF
+     - timing model of the block with the FF libraries and the parasitics of ``mds_FF.spef``
    * - SPEF
-     - extracted parasitics at each corner
+     - ``mds_SS.spef``
+     - SS
+     - extraction of the routed wires with the kit's rules, in the SS session
+   * - SPEF
+     - ``mds_FF.spef``
+     - FF
+     - extraction of the routed wires with the kit's rules, in the FF session
+   * - netlist
+     - ``mds.v``
+     - none
+     - copy of the final Verilog netlist, with scan inserted and without taps and fillers
+   * - GDS
+     - ``mds.gds``
+     - none
+     - copy of the merged GDS, with the standard cells and empty macro cells
    * - SDC
-     - constraints for mode ``func`` and mode ``shift``
+     - ``mds.sdc``
+     - SS
+     - the constraints as the SS session read them, with propagated clocks and the port delays
+       taken from the registers' mean clock arrival
+
+The views are timed with ``scan_en`` free, so the timing views hold the functional and the
+scan paths at the functional clocks (``clk`` at 1 GHz, ``hclk`` at 400 MHz). They are written
+without the drivers that the constraints put on the inputs, because a timing model can
+count the clock port's driver into every arc. The chip's own drivers then take their place.
+The kit has one set of extraction rules, so the two SPEF files hold the same wires, and
+each net's total capacitance is the same in both.
 
 The macro's timing view is typical-only (0.7 V, 25 C), so the block is timed at SS and
 FF with a 10% derate on the macro, and the Liberty view carries that estimate. The
