@@ -65,6 +65,16 @@ $(FINAL): $(SUMS)/final.sum $(FILL)
 	$(call LAYOUT,final)
 	@cat $(REPORTS)/final.txt
 
+# Hand-off views, one session for each corner
+HANDOFF = CORNER=$(1) laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/handoff_$(1).log flow/handoff.tcl > /dev/null
+
+$(HANDOFF_VIEWS): $(SUMS)/handoff.sum $(FINAL)
+	rm -rf $(HANDOFF_DIR)
+	$(call HANDOFF,slow)
+	$(call HANDOFF,fast)
+	@grep -h "^handoff:\|WARNING" $(LOGS)/handoff_slow.log $(LOGS)/handoff_fast.log
+	touch $@
+
 # Equivalence of the placed netlist with the RTL, in functional mode
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder behind build/, with its inputs one level below.
