@@ -91,17 +91,20 @@ check-floorplan: $(PLACE_CHECKED) scripts/check_floorplan.tcl
 	FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(FLOW_DIR)/5_place.def \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO" | tee $(LOGS)/check_floorplan.log
 
-# The floorplan check on a placed DEF with one macro turned must fail
+# The floorplan check must fail on a placed DEF with one macro turned, and on one whose die is a
+# row taller than the frozen outline
 check-floorplan-fail: $(PLACE_CHECKED) scripts/check_floorplan.tcl
 	@mkdir -p $(FLOW_DIR)/bad
 	@sed '0,/fakeregfile_128x64 + \(FIXED\|FIRM\|PLACED\) ( \([0-9]*\) \([0-9]*\) ) FN ;/s//fakeregfile_128x64 + \1 ( \2 \3 ) S ;/' \
 	    $(FLOW_DIR)/5_place.def > $(FLOW_DIR)/bad/turned_macro.def
-	@! cmp -s $(FLOW_DIR)/5_place.def $(FLOW_DIR)/bad/turned_macro.def || { echo "check-floorplan-fail: no macro to turn"; exit 1; }
-	@if FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(FLOW_DIR)/bad/turned_macro.def \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/bad/check_floorplan.log 2>&1; then \
-	    echo "check-floorplan-fail: a turned macro passed"; exit 1; fi
-	@grep -m 3 '^FAIL' $(FLOW_DIR)/bad/check_floorplan.log
-	@echo "check-floorplan-fail: the turned macro fails as it must"
+	@awk '/^DIEAREA / && !done { $$8 += 270; done = 1 } { print }' $(FLOW_DIR)/5_place.def > $(FLOW_DIR)/bad/taller_die.def
+	@for bad in turned_macro taller_die; do \
+	    ! cmp -s $(FLOW_DIR)/5_place.def $(FLOW_DIR)/bad/$$bad.def || { echo "check-floorplan-fail: $$bad is unchanged"; exit 1; }; \
+	    if FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(FLOW_DIR)/bad/$$bad.def \
+	        openroad -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/bad/check_floorplan_$$bad.log 2>&1; then \
+	        echo "check-floorplan-fail: $$bad passed"; exit 1; fi; \
+	    grep -m 3 '^FAIL' $(FLOW_DIR)/bad/check_floorplan_$$bad.log; \
+	    echo "check-floorplan-fail: $$bad fails as it must"; done
 
 # Pictures of the placement, plain and with the placement density as a heat map, and of the
 # final layout with its routing

@@ -12,7 +12,7 @@ the clusters whose residual energy is at or above a threshold leave the slice as
 neutral candidates. The chip carries 18 slices, one per region, and they share no state.
 
 The slice is one flat hard macro on ASAP7, and ``mds`` names the module, the layout
-level and the sign-off configuration alike. It holds an estimated 50,000 placed standard cells and
+level and the sign-off configuration alike. It holds about 25,000 placed standard cells and
 eight 128x64 1R1W register-file macros (``fakeregfile_128x64``). The compute clock
 ``clk`` runs at 1.0 GHz and carries the three streams and the whole datapath. The
 fabric clock ``hclk`` runs at 400 MHz, asynchronous to ``clk``, and carries only the
@@ -466,10 +466,10 @@ analysis at 0 in mode ``func`` and 1 in mode ``shift``.
 Floorplan
 =========
 
-The outline is 5:1 with the long edges north and south, sized to 52% utilization from
-the synthesized netlist. The first synthesis gives a core of 244.89 x 47.25 um in a die
-of 247.05 x 49.41 um (see Sizes and margins), and the figures below are for that size,
-in core coordinates of the die. Signals route on M1 to M7, and M8 and M9 carry power.
+The outline is 5:1 with the long edges north and south, sized to 52% utilization at RTL
+freeze and fixed since then: a die of 247.05 x 49.41 um holding a core of 244.89 x
+47.25 um (see Sizes and margins). The figures below are for that size, in core
+coordinates of the die. Signals route on M1 to M7, and M8 and M9 carry power.
 
 The eight macros (8.36 x 33.6 um each) stand upright in one row along the middle of the
 strip, from y = 7.92 to 41.52 um. The row is centred and then snapped to the 48 nm M4
@@ -647,8 +647,9 @@ multiply is a single 16 x 16 radix-4 Booth array of about 1,400 cells, against 8
 estimated. And most of the other units are registers with a few gates each (the
 occupancy and table arrays, the pipeline stages). The clock tree and repair then add
 about 5,400 cells (run r03), so the routed slice holds 26,402 cells. We neither pad
-nor cut the function to reach the planned 50,000, so the slice stays at about half
-of that.
+nor cut the function to reach the first estimate of 50,000. The planned size is
+therefore corrected to about 25,000 placed cells, and the limit on synthesized cells
+is taken from that figure.
 
 .. list-table:: First synthesis by unit (DISTANCE_UNITS = 8)
    :header-rows: 1
@@ -672,6 +673,40 @@ of that.
    * - ``muon_propagator``
      - 1,442
      - 457
+
+Outline at RTL freeze
+---------------------
+
+The outline was sized once, at RTL freeze (commit 1d2941f), and is a constant of the
+layout settings from then on, so that a later netlist cannot move the block's
+footprint under the chip. The frozen netlist has 3,801.6 um² of standard cells when
+every flop is counted at its scan twin's size, and the eight macros add 2,247.2 um²,
+so 6,048.8 um² at 52% asks for a core of 11,632 um². Held to a 5:1 die with 1.08 um
+margins, the core height comes out at 47.25 um, which is exactly 175 rows of 0.27 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - size (um)
+     - area (um²)
+   * - die
+     - 247.05 x 49.41
+     - 12,206.7
+   * - core, inside 1.08 um margins
+     - 244.89 x 47.25
+     - 11,571.1
+   * - starting utilization
+     -
+     - 52.3%
+
+The floorplan stage computes the same cell area for whatever netlist it is given and
+stops when it fills more than 55% of the frozen core. That leaves about 5% of growth
+over the frozen netlist for a tool version or an ECO. Past it, the tree and repair
+would carry the routed utilization well beyond the 57% that routed clean (run r03),
+and the block would need a new plan rather than a squeeze. The floorplan check fails
+on any other die or core outline.
 
 M7 read path
 ------------
@@ -860,9 +895,12 @@ targets themselves come from the Statement of Work, Targets.
    * - modes
      - functional and scan shift, full scan and clock gating
    * - outline
-     - 5:1, long edges north and south, 52% starting utilization
+     - 5:1, long edges north and south, 52% starting utilization, fixed at RTL freeze
+       as 247.05 x 49.41 um
    * - placed cells
-     - about 50,000 (estimate)
+     - about 25,000 (corrected from the first estimate of 50,000)
+   * - die area
+     - at most 12,207 um², the outline fixed at RTL freeze
    * - routing layers
      - signals M1 to M7, power M8 and M9
    * - static IR drop

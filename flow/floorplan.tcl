@@ -22,20 +22,19 @@ foreach inst [[block] getInsts] {
     }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {$cell_area / $utilization}]
 
 # Outline
-# The die is held at 5:1. The core height h solves a h^2 + 2m(a - 1) h = area for the ratio a and
-# the margin m, rounded to whole rows, and the width then follows from the die's ratio.
 set m $core_margin
-set b [expr {2.0 * $m * ($aspect_ratio - 1)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $m}]
-set die_width [expr {round($aspect_ratio * $die_height / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $m}]
-puts "floorplan: cell area [format %.1f $cell_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um,\
-      utilization [format %.1f [expr {100 * $cell_area / ($core_width * $core_height)}]]%"
+set core_height [expr {$die_height - 2 * $m}]
+set utilization [expr {$cell_area / ($core_width * $core_height)}]
+puts "floorplan: cell area [format %.1f $cell_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um,\
+      utilization [format %.1f [expr {100 * $utilization}]]%"
+if {$utilization > $utilization_bound} {
+    puts "floorplan: the cells fill [format %.1f [expr {100 * $utilization}]]% of the frozen core, over the bound of\
+          [format %.0f [expr {100 * $utilization_bound}]]%, so the outline fixed at RTL freeze no longer holds this netlist"
+    exit 1
+}
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]

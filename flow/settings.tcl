@@ -29,11 +29,14 @@ set tap_master TAPCELL_ASAP7_75t_R
 set sdc_file constraints/mds.sdc
 
 # Floorplan
-# The core holds the synthesized cells, with flops at their scan twins' size, and the macros at
-# 52% utilization, in a 5:1 die with the long edges north and south.
-set utilization 0.52
-set aspect_ratio 5.0
+# The outline was fixed at RTL freeze and stays put, so that a later netlist cannot move the
+# block under the chip: a 5:1 die sized to 52% utilization for the frozen netlist (derived in the
+# specification, Sizes and margins). The floorplan stops when the cells no longer fit the core
+# at the bound below.
+set die_width 247.05
+set die_height 49.41
 set core_margin 1.08
+set utilization_bound 0.55
 set row_height 0.270
 set site_width 0.054
 

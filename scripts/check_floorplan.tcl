@@ -8,8 +8,9 @@ source flow/settings.tcl
 
 set target_utilization 0.52
 set utilization_tolerance 0.01
-set target_aspect 5.0
-set aspect_tolerance 0.01
+# Outline fixed at RTL freeze
+set frozen_die {247.05 49.41}
+set frozen_margin 1.08
 set least_channel 14.0
 set top_signal_layer M7
 set chain_count 9
@@ -59,8 +60,8 @@ proc macros {} {
 # Settings
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 lassign [split $signal_layers -] lowest highest
-check [expr {$utilization == $target_utilization}] "settings: utilization $utilization"
-check [expr {$aspect_ratio == $target_aspect}] "settings: aspect ratio $aspect_ratio"
+check [expr {[list $die_width $die_height] eq $frozen_die && $core_margin == $frozen_margin}] \
+    "settings: die $die_width x $die_height um, core margin $core_margin um"
 check [expr {$pair_channel >= $least_channel}] "settings: pair channel $pair_channel um"
 check [expr {[lsearch $layer_order $lowest] >= 0 && [lsearch $layer_order $highest] <= [lsearch $layer_order $top_signal_layer]}] \
     "settings: signal layers $signal_layers within M1-$top_signal_layer"
@@ -85,9 +86,12 @@ check [expr {abs($start - $target_utilization) <= $utilization_tolerance}] \
 load $placed_def
 set die [[block] getDieArea]
 set core [[block] getCoreArea]
-set ratio [expr {double([$die dx]) / [$die dy]}]
-check [expr {abs($ratio / $target_aspect - 1) <= $aspect_tolerance}] \
-    "outline [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, [format %.3f $ratio]:1, long edges north and south"
+set die_size [list [format %.2f [um [$die dx]]] [format %.2f [um [$die dy]]]]
+set margins [lmap edge [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+    [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]] { format %.2f [um $edge] }]
+check [expr {[$die xMin] == 0 && [$die yMin] == 0 && $die_size eq $frozen_die}] \
+    "outline [join $die_size { x }] um, long edges north and south (frozen: [join $frozen_die { x }] um)"
+check [expr {[lsort -unique $margins] eq [format %.2f $frozen_margin]}] "core margins [join $margins { }] um"
 
 # Macros in four pairs, slot 0 mirrored (FN) and slot 1 upright (N)
 set macros [macros]
