@@ -15,7 +15,7 @@ $(SYNTH_NETLIST): $(SUMS)/synth.sum
 # Layout stages, each saving its database and DEF in $(FLOW_DIR)
 $(FLOORPLAN): $(SUMS)/floorplan.sum $(SYNTH_NETLIST)
 	@mkdir -p $(LOGS)
-	NETLIST=$(SYNTH_NETLIST) $(call LAYOUT,floorplan)
+	NETLIST=$(SYNTH_NETLIST) $(call LAYOUT,floorplan) || { grep -h "^floorplan:" $(LOGS)/floorplan.log; exit 1; }
 	@grep -h "^floorplan:" $(LOGS)/floorplan.log
 
 $(SCAN): $(SUMS)/scan.sum $(FLOORPLAN)
