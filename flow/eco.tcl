@@ -17,16 +17,19 @@ puts [format "eco: setup %.1f ps, hold %.1f ps, %d routing violations" [expr {1e
 # Repair round
 # Cells that move or come in are placed and routed again incrementally, and the router then
 # clears what is left around them.
-if {$setup_slack < 0 || $hold_slack < 0} {
+set hold_short [expr {$hold_slack < 1e-12 * $eco_hold_margin}]
+if {$setup_slack < 0 || $hold_short} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin 0
+    }
     repair_timing -hold -hold_margin $eco_hold_margin
     gather_bank_cells
     detailed_placement
     global_connect
     global_route -end_incremental
 }
-if {$setup_slack < 0 || $hold_slack < 0 || $violations > 0} {
+if {$setup_slack < 0 || $hold_short || $violations > 0} {
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
         -output_drc $report_dir/drc_eco.rpt -verbose 1
     set violations [drc_count $report_dir/drc_eco.rpt]

@@ -87,10 +87,39 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The clock gate that a flop hangs behind, or "free"
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} {
+            return free
+        }
+        set source [$driver getInst]
+        if {[string match ICG* [[$source getMaster] getName]]} {
+            return [$source getName]
+        }
+        set inputs [input_pins $source]
+        if {[llength $inputs] != 1} {
+            return free
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return free
+}
+
 # Bands of equal count from south to north. In each band the chain runs east through the lower
 # half and back west through the upper half, so it starts and ends near the west edge.
+# Gated branches get their clocks up to a few tens of ps apart, and a shift path from one branch
+# into another needs hold buffers where one inside a branch needs none. So each half is taken in
+# slices along its way, and inside a slice the flops of one clock gate follow each other.
 proc order_chains {flops count} {
-    set placed [lmap inst $flops { list $inst {*}[center $inst] }]
+    global scan_slice_width
+    set slice [dbu $scan_slice_width]
+    set placed [lmap inst $flops {
+        lassign [center $inst] x y
+        list $inst $x $y [expr {$x / $slice}] [clock_branch $inst]
+    }]
     set placed [lsort -integer -index 2 $placed]
     set chains {}
     set total [llength $placed]
@@ -100,10 +129,46 @@ proc order_chains {flops count} {
         set members [lrange $placed $first $last]
         set half [expr {[llength $members] / 2}]
         set east [lsort -integer -index 1 [lrange $members 0 [expr {$half - 1}]]]
+        set east [serpentine [lsort -integer -index 3 [lsort -index 4 $east]]]
         set west [lsort -integer -decreasing -index 1 [lrange $members $half end]]
+        set west [serpentine [lsort -integer -decreasing -index 3 [lsort -index 4 $west]]]
         lappend chains [lmap entry [concat $east $west] { lindex $entry 0 }]
     }
     return $chains
+}
+
+# Inside a slice every other branch is taken backwards, so the chain does not run back across
+# the slice between two branches.
+proc serpentine {entries} {
+    set result {}
+    set run {}
+    set backwards 0
+    foreach entry [concat $entries [list {}]] {
+        if {[llength $run] && ($entry eq {} || [lrange $entry 3 4] ne [lrange [lindex $run 0] 3 4])} {
+            lappend result {*}[expr {$backwards ? [lreverse $run] : $run}]
+            set backwards [expr {!$backwards}]
+            if {$entry ne {} && [lindex $entry 3] ne [lindex $run 0 3]} {
+                set backwards 0
+            }
+            set run {}
+        }
+        lappend run $entry
+    }
+    return $result
+}
+
+# Hops between gated branches, for the log
+proc branch_hops {chain} {
+    set hops 0
+    set previous ""
+    foreach inst $chain {
+        set branch [clock_branch $inst]
+        if {$previous ne "" && $branch ne $previous} {
+            incr hops
+        }
+        set previous $branch
+    }
+    return $hops
 }
 
 proc output_net {inst pin} {
@@ -158,7 +223,8 @@ proc stitch {chain index domain} {
             odb::dbNet_destroy $old
         }
     }
-    puts "scan: chain $index on $domain, [llength $chain] flops, ends at [[lindex $chain end] getName]"
+    puts "scan: chain $index on $domain, [llength $chain] flops, [branch_hops $chain] hops between clock branches,\
+          ends at [[lindex $chain end] getName]"
 }
 
 # Flops by domain

@@ -114,15 +114,20 @@ set slvt_limit 0.32
 # mean arrival. The leaves aim at 70 ps of slew at SS, which keeps the typical corner under 60.
 set clock_max_skew 40
 set clock_max_sink_slew 70
+# Clock buffer in front of the registers that launch into the macro pins
+set launch_delay_cell BUFx4_ASAP7_75t_R
 
 # Repair behind the tree
-# The setup margin carries slack into routing. Hold is repaired 15 ps past the limit at FF, for
-# the difference between the estimates and extraction.
+# The setup margin carries slack into routing. Hold is repaired at FF to the limit, which
+# already holds the specification's 8 ps of uncertainty, and no further. On estimated
+# parasitics the margin is a hair under zero, because the repair otherwise pads every endpoint
+# that meets narrowly (about 500 here) for crosstalk, which sign-off does not ask for. The ECO
+# stage repairs on extracted parasitics to 2 ps, which covers the 1.7 ps by which sign-off read
+# hold worse than the flow in run r05.
 set tree_setup_margin 20
 set route_setup_margin 10
-set hold_margin 15
-# On extracted parasitics at the routed stage, hold is repaired to a smaller margin.
-set eco_hold_margin 5
+set hold_margin -0.1
+set eco_hold_margin 2
 
 # Detailed routing and fill
 # Detailed routing starts from global routes that miss setup by 10 ps at most, which the router
@@ -141,3 +146,6 @@ set gds_allow_empty $macro_master
 set compute_chains 8
 set fabric_chains 1
 set scan_flop_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+# Stitching takes each chain in slices of this width, with the flops of one clock gate together
+# inside a slice.
+set scan_slice_width 20.0

@@ -1,0 +1,246 @@
+# Hold endpoints and hold cells by kind and by the clock branches behind them
+#   STAGE=tree: the tree is built again on the placed database, and the endpoints that repair
+#   must mend (hold slack at FF below the flow's margin) are classed before any repair.
+#   STAGE=cells: the hold cells of a database (DATABASE, a stage's name) are classed by the pins
+#   that they drive, and by the port that feeds a chain that starts at one.
+
+source flow/common.tcl
+set stage $::env(STAGE)
+set margin [expr {$hold_margin * 1e-12}]
+
+# Clock branch of a clock pin: the clock gate that it hangs behind, or the free tree
+proc clock_branch {pin} {
+    set net [$pin getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+        set driver [driver_cell $net]
+        if {$driver eq "NULL" || $driver eq ""} {
+            return free
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$driver getName]
+        }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            return free
+        }
+        set net [$input getNet]
+    }
+    return free
+}
+
+proc clock_pin_of {inst} {
+    foreach name {CLK wclk} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Kind of an endpoint, from its pin and the path's start
+proc endpoint_kind {pin_name start_is_port} {
+    set inst_name [file dirname $pin_name]
+    set port [file tail $pin_name]
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        return "output port"
+    }
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+        return "macro input"
+    }
+    if {[string match ICG* $master]} {
+        return [expr {$port eq "SE" ? "scan enable" : "clock gate enable"}]
+    }
+    switch -- $port {
+        SI { return "scan shift" }
+        SE { return "scan enable" }
+    }
+    if {$start_is_port} {
+        return "input port"
+    }
+    return "register to register"
+}
+
+proc tally {table_name key field value} {
+    upvar $table_name table
+    if {$field eq "slack"} {
+        dict incr table [list $key count]
+    }
+    if {$value ne ""} {
+        dict set table [list $key $field] [expr {[dict exists $table [list $key $field]] ? \
+            [dict get $table [list $key $field]] + $value : $value}]
+    }
+}
+
+if {$stage eq "tree"} {
+    read_kit {slow fast}
+    read_db $flow_dir/5_place.odb
+    read_constraints
+    set_wires
+    estimate_parasitics -placement
+    clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+
+    set paths [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max [expr {$hold_margin}]]
+    set kinds {}
+    set branches {}
+    puts "hold endpoints below the ${hold_margin} ps margin before repair: [llength $paths]"
+    foreach path $paths {
+      if {[catch {
+        set slack [get_property $path slack]
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
+        set start_name [get_full_name $start]
+        set end_name [get_full_name $end]
+        set start_is_port [expr {[llength [get_ports -quiet $start_name]] > 0}]
+        set kind [endpoint_kind $end_name $start_is_port]
+        set capture [[block] findInst [file dirname $end_name]]
+        set launch [expr {$start_is_port ? "NULL" : [[block] findInst [file dirname $start_name]]}]
+
+        # Skew against hold at FF: capture less launch clock arrival, after reconvergence
+        # pessimism and without the uncertainty, and the clock branch of each end
+        set skew [expr {$start_is_port ? "" : -1e12 * [$path clk_skew] - 8.0}]
+        set relation ""
+        if {$capture ne "NULL" && $launch ne "NULL"} {
+            set capture_clock [clock_pin_of $capture]
+            if {[[$capture getMaster] isBlock]} {
+                set capture_clock [$capture findITerm [expr {[string match r* [file tail $end_name]] ? "rclk" : "wclk"}]]
+            }
+            set launch_clock [clock_pin_of $launch]
+            if {$capture_clock ne "" && $launch_clock ne ""} {
+                set capture_branch [clock_branch $capture_clock]
+                set launch_branch [clock_branch $launch_clock]
+                if {$capture_branch eq $launch_branch} {
+                    set relation [expr {$capture_branch eq "free" ? "both free" : "same gate"}]
+                } elseif {$launch_branch eq "free"} {
+                    set relation "free to gated"
+                } elseif {$capture_branch eq "free"} {
+                    set relation "gated to free"
+                } else {
+                    set relation "gate to other gate"
+                }
+            }
+        }
+        tally kinds $kind slack $slack
+        tally kinds $kind skew $skew
+        if {$slack < 0} {
+            dict incr kinds [list $kind negative]
+        }
+        if {$relation ne ""} {
+            tally branches [list $kind $relation] slack $slack
+            tally branches [list $kind $relation] skew $skew
+        }
+        puts [format "endpoint %-22s %-24s slack %7.1f skew %7s %s" $kind $relation $slack \
+            [expr {$skew eq "" ? "-" : [format %.1f $skew]}] $end_name]
+      } message]} { puts "error at [get_full_name [get_property $path endpoint]]: $message\n$::errorInfo"; exit 1 }
+    }
+
+    puts "\nkind                      endpoints  below 0  mean slack  mean skew"
+    foreach kind [lsort -unique [lmap key [dict keys $kinds] { lindex $key 0 }]] {
+        set count [dict get $kinds [list $kind count]]
+        set slack [expr {[dict get $kinds [list $kind slack]] / $count}]
+        set skew_count [expr {[dict exists $kinds [list $kind skew]] ? $count : 0}]
+        set skew [expr {$skew_count ? [format %.1f [expr {[dict get $kinds [list $kind skew]] / $count}]] : "-"}]
+        set negative [expr {[dict exists $kinds [list $kind negative]] ? [dict get $kinds [list $kind negative]] : 0}]
+        puts [format "class %-24s %6d  %7d  %9.1f  %9s" $kind $count $negative $slack $skew]
+    }
+    puts "\nkind and branches                                 endpoints  mean slack  mean skew"
+    foreach key [lsort -unique [lmap key [dict keys $branches] { lrange [lindex $key 0] 0 1 }]] {
+        set count [dict get $branches [list $key count]]
+        set slack [expr {[dict get $branches [list $key slack]] / $count}]
+        set skew [expr {[dict get $branches [list $key skew]] / $count}]
+        puts [format "branches %-24s %-20s %6d  %9.1f  %9.1f" {*}$key $count $slack $skew]
+    }
+    report_clock_skew -hold -digits 1
+    exit
+}
+
+# Each hold cell counts once, by the kinds of the pins at the end of its chain
+read_kit {fast}
+read_db $flow_dir/$::env(DATABASE).odb
+
+# A chain starts at a port where the net into its first hold cell comes from an input port, or
+# from the buffer that the flow puts behind one.
+proc fed_by_port {inst} {
+    while {[string match hold* [$inst getName]]} {
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        set net [$input getNet]
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set inst [driver_cell $net]
+        if {$inst eq ""} {
+            return 0
+        }
+    }
+    return [expr {[string match input* [$inst getName]]}]
+}
+set classes {}
+set chains 0
+foreach inst [[block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+        continue
+    }
+    set kinds {}
+    set from_port [fed_by_port $inst]
+    set front [list $inst]
+    set seen {}
+    while {[llength $front]} {
+        set next {}
+        foreach cell $front {
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    set load_inst [$load getInst]
+                    if {[string match hold* [$load_inst getName]]} {
+                        if {[$load_inst getName] ni $seen} {
+                            lappend seen [$load_inst getName]
+                            lappend next $load_inst
+                        }
+                        continue
+                    }
+                    lappend kinds [endpoint_kind "[$load_inst getName]/[[$load getMTerm] getName]" $from_port]
+                }
+                foreach bterm [$net getBTerms] {
+                    lappend kinds "output port"
+                }
+            }
+        }
+        set front $next
+    }
+    set kinds [lsort -unique $kinds]
+    set key [expr {[llength $kinds] == 1 ? [lindex $kinds 0] : "mixed: [join $kinds {, }]"}]
+    dict incr classes $key
+}
+set total 0
+foreach key [lsort [dict keys $classes]] {
+    puts [format "hold cells %-50s %6d" $key [dict get $classes $key]]
+    incr total [dict get $classes $key]
+}
+puts "hold cells in all: $total"
