@@ -85,8 +85,7 @@ if {$stage eq "tree"} {
     read_db $flow_dir/5_place.odb
     read_constraints
     set_wires
-    estimate_parasitics -placement
-    clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+    source flow/trees.tcl
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
