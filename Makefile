@@ -18,7 +18,8 @@ SUMS := $(FLOW_DIR)/sums
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan place cts route final handoff early check-floorplan check-floorplan-fail flow-ci picture clean-flow FORCE
+.PHONY: all synth floorplan place cts route final handoff early check-floorplan check-floorplan-fail check-handoff-fail \
+    flow-ci picture clean-flow FORCE
 all: place
 
 # Content sums
@@ -106,6 +107,41 @@ check-floorplan-fail: $(PLACE_CHECKED) scripts/check_floorplan.tcl
 	    grep -m 3 '^FAIL' $(FLOW_DIR)/bad/check_floorplan_$$bad.log; \
 	    echo "check-floorplan-fail: $$bad fails as it must"; done
 
+# The hand-off checks on copies of the views with one fault each must fail
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+check-handoff-fail: $(HANDOFF_DIR)/passed
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+
+	@# abstract: one candidate pin on M4, then an open strip of M3 over the die
+	@perl -0pe 's/(PIN candidate_data\[0\]\n(?:.*\n)*?\s*LAYER )M5/$${1}M4/' $(HANDOFF_DIR)/mds.lef > $(HANDOFF_BAD)/pin_layer.lef
+	@perl -0pe 's/(LAYER M3 ;\n\s*RECT\s+0 0 [\d.]+) [\d.]+ ;/$$1 40 ;/' $(HANDOFF_DIR)/mds.lef > $(HANDOFF_BAD)/open_m3.lef
+	@for fault in pin_layer:"candidate_data\[0\] on M4, not M5" open_m3:"FAIL  M3 covered"; do \
+	    lef=$(HANDOFF_BAD)/$${fault%%:*}.lef; \
+	    ! cmp -s $(HANDOFF_DIR)/mds.lef $$lef || { echo "check-handoff-fail: $$lef has no fault"; exit 1; }; \
+	    if $(CHECK_ABSTRACT) --lef $$lef > $$lef.out 2>&1; then echo "check-handoff-fail: $$lef passed"; exit 1; fi; \
+	    grep -q "$${fault#*:}" $$lef.out || { echo "check-handoff-fail: $$lef failed for another reason"; cat $$lef.out; exit 1; }; \
+	    echo "$$(basename $$lef): $$(grep -m1 "$${fault#*:}" $$lef.out | sed 's/^ *//')"; done
+
+	@# constraints: the func mode file sources the sign-off helper
+	@sed '1i source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/mds_func.sdc > $(HANDOFF_BAD)/mds_func.sdc
+	@if $(CHECK_VIEWS) sdc --sdc $(HANDOFF_BAD)/mds_func.sdc --work $(HANDOFF_BAD)/sdc > $(HANDOFF_BAD)/sdc.out 2>&1; then \
+	    echo "check-handoff-fail: a constraints file that sources another passed"; exit 1; fi
+	@grep -q "^sdc FAIL: mds_func.sdc line 1, absolute path" $(HANDOFF_BAD)/sdc.out \
+	    || { echo "check-handoff-fail: the constraints check failed for another reason"; cat $(HANDOFF_BAD)/sdc.out; exit 1; }
+	@echo "mds_func.sdc: $$(grep -m1 '^sdc FAIL' $(HANDOFF_BAD)/sdc.out)"
+
+	@# timing view: the setup arc of cluster_valid 20 ps longer at SS
+	@perl -0pe 's{(pin\("cluster_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{)(.*?\})}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?\d+(?:\.\d+)?/$$&+20/ger)}se' \
+	    $(HANDOFF_DIR)/mds_SS.lib > $(HANDOFF_BAD)/mds_SS.lib
+	@! cmp -s $(HANDOFF_DIR)/mds_SS.lib $(HANDOFF_BAD)/mds_SS.lib || { echo "check-handoff-fail: no arc to change"; exit 1; }
+	@if $(CHECK_VIEWS) timing --liberty $(HANDOFF_BAD)/mds_SS.lib --flat-from $(HANDOFF_CHECK)/views \
+	    --work $(HANDOFF_BAD)/views > $(HANDOFF_BAD)/views.out 2>&1; then \
+	    echo "check-handoff-fail: a changed setup arc passed"; exit 1; fi
+	@grep -q "^views FAIL: SS cluster_valid setup clk" $(HANDOFF_BAD)/views.out \
+	    || { echo "check-handoff-fail: the timing check failed for another reason"; cat $(HANDOFF_BAD)/views.out; exit 1; }
+	@echo "mds_SS.lib: $$(grep -m1 '^views FAIL' $(HANDOFF_BAD)/views.out)"
+	@echo "check-handoff-fail: the four faults fail as they must"
+
 # Pictures of the placement, plain and with the placement density as a heat map, and of the
 # final layout with its routing
 picture: $(REPORTS)/place.png $(REPORTS)/final.png
@@ -131,26 +167,27 @@ $(GDS): $(SUMS)/gds.sum $(FINAL)
 	@tail -1 $(LOGS)/gds.log
 
 # Hand-off views for chip integration
-# The abstract, timing views and parasitics come from the layout sessions. Each view must be
-# there and not empty, each timing view must have a pin for every port bit of the netlist, and
-# the abstract must have the die's size.
-$(HANDOFF_DIR)/passed: $(HANDOFF_VIEWS) $(GDS)
+# Each view must be there and not empty. The abstract and the GDS are held to the die and the
+# interface's pin edges, the constraints of each mode must stand alone, and the timing views must
+# give every port the slack that the flat slice has.
+HANDOFF_FILES := mds.lef mds_func.sdc mds_shift.sdc mds.v mds.gds mds_SS.lib mds_FF.lib mds_SS.spef mds_FF.spef
+HANDOFF_CHECK := $(HANDOFF_DIR)/check
+CHECK_ABSTRACT = python3 scripts/check_abstract.py --def $(FINAL_DIR)/mds.def --interface doc/interface.rst \
+    --netlist $(HANDOFF_DIR)/mds.v --horizontal-layer $(call KIT,set pin_layer_horizontal) \
+    --vertical-layer $(call KIT,set pin_layer_vertical) --supply-layer M9 --blocked M1 M2 M3 M4 M5 M6 M7 M8 M9
+CHECK_VIEWS = python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --jobs $(THREADS)
+
+$(HANDOFF_DIR)/passed: $(HANDOFF_VIEWS) $(GDS) doc/interface.rst scripts/check_abstract.py scripts/check_views.py \
+    scripts/view_timing.tcl
+	rm -rf $@ $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
 	cp $(FINAL_DIR)/mds.v $(GDS) $(HANDOFF_DIR)/
-	@cd $(HANDOFF_DIR) && for view in mds.lef mds.sdc mds.v mds.gds mds_SS.lib mds_FF.lib mds_SS.spef mds_FF.spef; do \
+	@cd $(HANDOFF_DIR) && for view in $(HANDOFF_FILES); do \
 	    test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
-	@ports=$$(awk '/^ *(input|output|inout) / { width = 1; \
-	    if (match($$0, /\[[0-9]+:[0-9]+\]/)) { split(substr($$0, RSTART + 1, RLENGTH - 2), range, ":"); \
-	    width = range[1] - range[2]; width = (width < 0 ? -width : width) + 1 } \
-	    ports += width * split($$0, names, ",") } /^endmodule/ { exit } END { print ports + 0 }' $(HANDOFF_DIR)/mds.v); \
-	for lib in $(HANDOFF_DIR)/mds_SS.lib $(HANDOFF_DIR)/mds_FF.lib; do \
-	    pins=$$(grep -c '^ *pin *(' $$lib); \
-	    [ "$$ports" -gt 0 ] && [ "$$pins" -eq "$$ports" ] || { echo "handoff: $$(basename $$lib) has $$pins pins for $$ports ports"; exit 1; }; \
-	    echo "handoff: $$(basename $$lib) has a pin for each of the $$ports ports"; done
-	@die=$$(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } /^DIEAREA/ { printf "%g BY %g", ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' \
-	    $(FINAL_DIR)/mds.def); \
-	size=$$(awk '/^ *SIZE / { printf "%g BY %g", $$2, $$4; exit }' $(HANDOFF_DIR)/mds.lef); \
-	[ -n "$$die" ] && [ "$$size" = "$$die" ] || { echo "handoff: abstract of $$size um, die of $$die um"; exit 1; }; \
-	echo "handoff: abstract of $$size um, as the die"
+	$(CHECK_ABSTRACT) --lef $(HANDOFF_DIR)/mds.lef --gds $(HANDOFF_DIR)/mds.gds \
+	    --empty-cell $(call KIT,set macro_master) | tee $(HANDOFF_CHECK)/abstract.txt
+	$(CHECK_VIEWS) sdc --work $(HANDOFF_CHECK)/sdc | tee $(HANDOFF_CHECK)/sdc.txt
+	$(CHECK_VIEWS) timing --work $(HANDOFF_CHECK)/views | tee $(HANDOFF_CHECK)/views.txt
 	touch $@
 
 flow-ci: place check-floorplan $(EQUIVALENCE_TARGET) early

@@ -2,13 +2,17 @@
 mds integration notes
 =====================
 
-``mds`` is one flat ASAP7 hard macro of about 282 x 56 um (a planning figure, the LEF
-gives the final outline), and the correlator chip places 18 of them, one per detector
-region. Each slice takes its region's clusters and linked muons, subtracts the muons'
-minimum-ionizing deposits from the nearest clusters and sends the surviving clusters
-on as neutral candidates. The slices share no state, only clocks, resets and the AHB
-fabric. Ports, word formats and registers are in *mds interface*, and the design
-behind them is in *mds specification*.
+Release 1.0 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
+correlator chip places 18 of them, one per detector region. Each slice takes its
+region's clusters and linked muons, subtracts the muons' minimum-ionizing deposits from
+the nearest clusters and sends the surviving clusters on as neutral candidates. The
+slices share no state, only clocks, resets and the AHB fabric. Ports, word formats and
+registers are in *mds interface*, and the design behind them is in *mds specification*.
+
+The layout of release 1.0 is the one that sign-off passed in run r05 (commit e602f2f).
+Every figure below carries the run that measured it, in the form "r05", so that a later
+run can replace it. Figures that rest on the register-file macro's typical-only view
+(paths through the macros, power and IR drop) are estimates and are marked so.
 
 
 What the slice needs from its neighbours
@@ -27,143 +31,443 @@ What the slice needs from its neighbours
   threshold only while the slice is idle (*mds interface*, Requests that meet), or the
   point at which a new value takes effect depends on timing. A compute reset clears
   the configuration, and software can see it from bit 16 of the status register.
-* **Clocks during reset.** ``clk`` and ``hclk`` must run while either reset is low.
-* **Reset length.** Each reset must stay low for at least 16 ``hclk`` cycles (40 ns).
-  Either reset may fall or rise at any time relative to the clocks and to the other
-  reset, because the slice synchronizes both.
-* **Scan enable.** ``scan_en`` must be held at 0 in functional mode. In shift mode it
-  is 1, both clocks run at 10 ns and both resets are held high.
 * **Candidate rate.** A full event (256 clusters, 16 muons) every 300 cycles needs a
   consumer that takes up to 256 words an event. If the consumer holds
   ``candidate_ready`` low, the four event buffers fill and ``cluster_ready`` falls
   until it resumes.
 
-The port budgets that the chip's timing must meet are given in *mds interface*, Ports.
 The AHB fabric gives the slice a 4 KB region (``haddr[11:0]``). Only word accesses to
 0x000 to 0x094 complete with OKAY.
 
 
-Pins and supply
-===============
+Clocks and resets
+=================
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 56 32
+   :widths: 14 86
+
+   * - pin
+     - requirement
+   * - ``clk``
+     - 1.0 GHz compute clock
+   * - ``hclk``
+     - 400 MHz fabric clock, asynchronous to ``clk``
+   * - ``rst_n``
+     - compute reset, active low, asynchronous at the pin
+   * - ``hresetn``
+     - fabric reset, active low, asynchronous at the pin
+
+Both clocks must run while either reset is low. Each reset must stay low for at least
+16 ``hclk`` cycles (40 ns), and either may fall or rise at any time relative to the
+clocks and to the other reset, because the slice synchronizes both. Inside, each
+reset leaves its domain on the second edge of that domain's clock after the pin rises.
+The derivation of the length is in *mds specification*, Resets.
+
+The clock trees of the slice start at the pins, and the timing views give their
+insertion delay to the chip's clock tree. These figures are from the views of the r05
+layout, at the smallest input slew.
+
+.. list-table:: Insertion delay inside the slice, from the clock pin to the registers
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clock
+     - SS
+     - FF
+     - pin (west edge, y)
+     - run
+   * - ``clk``
+     - 254 to 303 ps
+     - 139 to 171 ps
+     - 27.36 um
+     - r05
+   * - ``hclk``
+     - 71 to 87 ps
+     - 39 to 49 ps
+     - 13.82 um
+     - r05
+
+``rst_n`` sits at y = 32.83 um and ``hresetn`` at 39.36 um on the west edge (r05).
+
+
+Outline, pins and blockage
+==========================
+
+The die is 247.05 x 49.41 um with the long edges north and south, and the core inside
+it is 244.89 x 47.25 um, 1.08 um from each edge. The abstract (``mds.lef``) has its
+origin at the lower left corner of the die. Every pin is a 24 x 84 nm shape on the edge,
+on M5 along the north and south edges and on M4 along the west edge. The east edge has
+no pin.
+
+.. list-table:: Pins by edge (r05)
+   :header-rows: 1
+   :widths: 10 46 8 8 28
 
    * - edge
      - ports
-     - faces
+     - pins
+     - layer
+     - span along the edge
    * - south
      - ``cluster_*``, ``muon_*``
-     - the clustering block
+     - 132
+     - M5
+     - x 86.88 to 160.44 um
    * - north
      - ``candidate_*``
-     - the particle-flow block
+     - 74
+     - M5
+     - x 111.46 to 151.80 um
    * - west
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, AHB-Lite, ``scan_en``, ``scan_in``,
        ``scan_out``
-     - the fabric, clock and test distribution
+     - 109
+     - M4
+     - y 2.02 to 47.26 um
    * - east
      - none
+     - 0
+     -
      -
 
-The stream pins sit in the middle of their edges. The exact pin positions and layers
-are in the LEF. Signals use M1 to M7 inside the block, and the supply pins (``VDD`` and
-``VSS``) are straps on M9 along the length of the block, where the chip grid connects.
+The stream pins face the clustering block (south) and the particle-flow block
+(north), and the west pins face the fabric, clock and test distribution. The exact
+positions are in the abstract.
 
-Scan has eight chains on ``clk`` (``scan_in[7:0]`` to ``scan_out[7:0]``) and one on
-``hclk`` (``scan_in[8]`` to ``scan_out[8]``). The ASAP7 scan flop has only a QN
-output, so each flop inverts and a chain's length sets its parity. In the routed netlist of
-run r03 the ``clk`` chains hold 799 or 800 flops and the ``hclk`` chain 86, so chains 3, 7
-and 8 shift out true and the other six inverted. The reset
-synchronizers and the SRAM macros are not on the chains.
+The abstract blocks every layer from M1 to M9 over the whole die, apart from the pin
+shapes, so the chip's router cannot touch anything inside the slice. Chip signals
+therefore route around a slice, and only the Pad layer may cross it.
 
 
-Hand-off views
-==============
+Supply
+======
 
-``make handoff`` writes these views from the final layout into ``build/flow/handoff/``.
-The abstract, timing views and parasitics come from the router, in one session for each
-corner, and the netlist and GDS are copies of the final ones.
+``VDD`` and ``VSS`` are pins on M9. Each net has 23 straps, 1.6 um wide, that run
+north to south from y = 1.071 to 48.339 um at a pitch of 10.8 um. The first ``VSS``
+strap starts at x = 2.28 um and the first ``VDD`` strap at 5.48 um, so a ``VSS`` and a
+``VDD`` strap stand in pairs 3.2 um apart. Below them the slice has its own mesh.
 
-.. list-table::
+.. list-table:: Power grid inside the slice
    :header-rows: 1
-   :widths: 12 16 10 62
+   :widths: 16 20 20 44
 
-   * - view
-     - file
-     - corner
-     - how it is made
-   * - LEF
-     - ``mds.lef``
-     - none
-     - abstract of the final database, with the outline (247.05 x 49.41 um), the signal pins on
-       M4 and M5 at the edges, the supply pins on M9 and every layer up to M9 blocked over the die
-   * - Liberty
-     - ``mds_SS.lib``
-     - SS
-     - timing model of the block with the SS libraries and the parasitics of ``mds_SS.spef``
-   * - Liberty
-     - ``mds_FF.lib``
-     - FF
-     - timing model of the block with the FF libraries and the parasitics of ``mds_FF.spef``
-   * - SPEF
-     - ``mds_SS.spef``
-     - SS
-     - extraction of the routed wires with the kit's rules, in the SS session
-   * - SPEF
-     - ``mds_FF.spef``
-     - FF
-     - extraction of the routed wires with the kit's rules, in the FF session
-   * - netlist
-     - ``mds.v``
-     - none
-     - copy of the final Verilog netlist, with scan inserted and without taps and fillers
-   * - GDS
-     - ``mds.gds``
-     - none
-     - copy of the merged GDS, with the standard cells and empty macro cells
-   * - SDC
-     - ``mds.sdc``
-     - SS
-     - the constraints as the SS session read them, with propagated clocks and the port delays
-       taken from the registers' mean clock arrival
+   * - layer
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - 0.018
+     - 0.27 (rows)
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 5.4
+     - straps down to the rails, and four of each net over each macro to its M4 supply pins
+   * - M6
+     - 0.288
+     - 5.4
+     - east-west straps
+   * - M7
+     - 0.544
+     - 10.8
+     - joins M6 to M8 under the M9 straps
+   * - M8
+     - 1.6
+     - 10.8
+     - east-west straps
+   * - M9
+     - 1.6
+     - 10.8
+     - the supply pins
 
-The views are timed with ``scan_en`` free, so the timing views hold the functional and the
-scan paths at the functional clocks (``clk`` at 1 GHz, ``hclk`` at 400 MHz). They are written
-without the drivers that the constraints put on the inputs, because a timing model can
-count the clock port's driver into every arc. The chip's own drivers then take their place.
-The kit has one set of extraction rules, so the two SPEF files hold the same wires, and
-each net's total capacitance is the same in both.
-
-The macro's timing view is typical-only (0.7 V, 25 C), so the block is timed at SS and
-FF with a 10% derate on the macro, and the Liberty view carries that estimate. The
-sign-off state of each view is in the run records.
+The chip's grid connects from above. M9 is the slice's top layer and the abstract
+blocks it, so the chip runs straps on the Pad layer (east to west) across the slice
+and drops V9 vias where they cross the M9 pins of their net. Each Pad strap that spans
+the slice crosses all 23 straps of its net. The chip's own M8 and M9 must stop at the
+slice's edge.
 
 
 Power and IR drop
 =================
 
-These figures are estimates that rest on the macro's typical-only view, and the
-sign-off power and IR checks on the routed block (run r04) read 33.8 mW on the workload
-and 0.50% of static drop on each rail.
+All figures here are estimates, because the macro has a typical-only view and sign-off
+adds the specification's allowance of 3 mW a macro on top of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 36
+   :widths: 60 26 14
 
    * - figure
-     - estimate
-   * - power on the full workload
-     - about 55 mW
-   * - each macro, with the specification's 3 mW allowance
-     - about 3.8 mW
-   * - power density
-     - about 3.5 W/mm²
+     - value
+     - run
+   * - power on the sustained workload (full events back to back)
+     - 33.8 mW
+     - r05
+   * - of which the eight macros, including the 24 mW allowance
+     - 29.7 mW
+     - r04
    * - supply current at 0.7 V
-     - about 80 mA
-   * - static IR drop inside the block
-     - at most 3% per rail, from the M9 pins
+     - 48 mA
+     - r05
+   * - power density over the die
+     - 2.8 W/mm²
+     - r05
+   * - static IR drop inside the slice, each rail
+     - 0.50% (3.47 mV)
+     - r05
+   * - 18 slices on the workload
+     - 0.61 W, 0.87 A
+     - r05
 
-The slice's 3% is measured from its M9 pins. The chip grid's drop down to those
-pins adds to it, so the chip's share of the supply budget has to cover that part.
+Run r04 measured the macro share on the same layout, and run r05 repeated its total.
+The IR figure takes every M9 strap of the slice as an ideal supply. The specification
+allows 3% per rail (21 mV at 0.7 V) from the chip's supply to the cells, and the drops of
+the slice and of the chip grid add. With 0.50% taken inside the slice, the chip's grid
+may drop at most 2.5% (17.5 mV) per rail on its way to the slice's M9 straps, at their
+worst point, while all 18 slices run the workload.
+
+
+Scan
+====
+
+The slice has nine scan chains, stitched by location in the layout. In shift mode
+``scan_en`` is 1, both clocks run at 10 ns (100 MHz), the reset pins are held high and
+data shifts on the rising edge of the chain's clock. Every scan port has 40% of the
+shift period (4 ns) outside the slice. The ASAP7 scan flop has only a QN output, and
+each flop's QN drives the next flop's scan input, so every flop inverts and a chain
+with an odd number of flops shifts out the complement of what went in.
+
+.. list-table:: Scan chains (r05 netlist)
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - chain
+     - in, out
+     - clock
+     - flops
+     - out, relative to in
+   * - 0, 1, 2, 4, 5, 6
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``clk``
+     - 799
+     - inverted
+   * - 3, 7
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``clk``
+     - 800
+     - true
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``hclk``
+     - 86
+     - true
+
+No chain crosses a clock, and no chain ends on a synchronizer's first stage. The four
+reset synchronizer flops (ASAP7 has no scan flop with an asynchronous reset) and the
+eight macros are not on the chains. ``scan_en`` must be held at 0 in functional mode.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes these views from the final layout into ``build/flow/handoff/``
+and checks them (see Checks of the views). The router writes the abstract, the timing
+views, the parasitics and the constraints in sessions of one corner each. The netlist
+and the GDS are copies of the final ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 7 36 32
+
+   * - view
+     - file
+     - corner
+     - how it is made
+     - state at sign-off
+   * - LEF
+     - ``mds.lef``
+     - none
+     - abstract of the final database, with the outline, the pins and every layer up to
+       M9 blocked over the die
+     - not read by sign-off, which checks the layout itself
+   * - Liberty
+     - ``mds_SS.lib``
+     - SS
+     - timing model of the flat slice with the SS libraries and ``mds_SS.spef``, in the
+       flow's mode
+     - not read by sign-off
+   * - Liberty
+     - ``mds_FF.lib``
+     - FF
+     - the same with the FF libraries and ``mds_FF.spef``
+     - not read by sign-off
+   * - SPEF
+     - ``mds_SS.spef``, ``mds_FF.spef``
+     - SS, FF
+     - the router's extraction of the routed wires with the kit's rules
+     - sign-off extracts its own
+   * - SDC
+     - ``mds_func.sdc``, ``mds_shift.sdc``
+     - SS
+     - the constraints of each sign-off mode, as sign-off reads them, written out whole
+     - the constraints of runs r04 and r05
+   * - netlist
+     - ``mds.v``
+     - none
+     - the final Verilog netlist, with scan stitched, without taps, fillers and supply pins
+     - the netlist of the layout of r05
+   * - GDS
+     - ``mds.gds``
+     - none
+     - the merged GDS, with the standard cells and empty macro cells
+     - the GDS that passed DRC and LVS in r05, apart from its date stamps
+
+The kit has one set of extraction rules, so the two SPEF files hold the same wires with
+the same capacitance. The macro's view is typical-only (0.7 V, 25 C), so the slice is
+timed at SS and FF with a 10% derate on the macros, and the timing views carry that
+estimate in every arc through a macro.
+
+Constraints
+-----------
+
+Each SDC stands alone. It sources no file and names no path, and OpenSTA reads it
+with the netlist and the kit's libraries of either corner. The two modes differ only
+in the clocks and in ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - file
+     - ``clk``
+     - ``hclk``
+     - ``scan_en``
+     - port budgets
+   * - ``mds_func.sdc``
+     - 1,000 ps
+     - 2,500 ps
+     - 0
+     - as in *mds interface*, Ports
+   * - ``mds_shift.sdc``
+     - 10,000 ps
+     - 10,000 ps
+     - 1
+     - 4,000 ps on every port
+
+The port budgets count from the mean clock arrival at the slice's registers, as at
+sign-off. The written files take that arrival from one register, the one nearest the
+mean at SS, through ``-reference_pin``, so they serve the slice with its own netlist
+and SPEF. Timed that way with the router's SPEF, the slice reads setup +88.0 ps at SS
+in mode func against sign-off's +94.0 ps, and hold +11.7 ps at FF against +10.0 ps
+(r05). Sign-off extracts its own parasitics, so the figures differ by a few ps.
+
+Timing views and modes
+----------------------
+
+The two timing views were made from the flow's mode of the constraints, with both
+functional clocks, the functional budgets and ``scan_en`` free, and without the
+``set_driving_cell`` lines, since a model would count the clock pin's driver into every
+arc. Those constraints are written out beside the views as
+``work/mds_views_SS.sdc`` and ``work/mds_views_FF.sdc``.
+
+We hand over one view per corner for both modes. The arcs of a timing model do not
+depend on the clock periods, and case analysis only removes paths, so the flow's
+mode holds the arcs of both sign-off modes. ``make handoff`` also writes a model in
+each sign-off mode, which only the hand-off check reads, and compares it with the view. On the r05 layout each mode's model
+held no arc that the view lacks, its arcs matched the view's within 0.72 ps, and the
+view's only extra arcs were those of ``scan_en``, which both modes hold constant. The
+chip therefore reads the same view in both modes and sets ``scan_en`` as the mode
+requires. Arcs of inputs that shift mode leaves unused (the stream inputs, for
+example) stay in the view, where they are only pessimistic and have 10 ns to meet.
+
+At the top
+----------
+
+The chip times the slices at SS with ``mds_SS.lib`` and at FF with ``mds_FF.lib``,
+each with the same corner's kit libraries. The port budgets of *mds interface*, Ports,
+are what the slice assumed of its neighbours, and at the top the chip times the real
+paths through the views instead. The slice's own SDC files are not for the top. They
+re-time the slice alone from ``mds.v`` and its SPEF.
+
+* **Derates.** The setup and hold arcs of the views already hold the slice's 5% OCV
+  (10% on the macros). The clock-to-output arcs hold none, and the chip's own 5%
+  derate on cell delays (``set_timing_derate -early 0.95 -late 1.05``) applies to them
+  once, as in the slice's own timing. The chip must not derate the checks of the slice
+  (``-cell_check``).
+* **Clock tree.** The chip balances its tree to the slice's clock pins with the
+  insertion delays of the views (Clocks and resets).
+* **Crossings.** The bounds between ``clk`` and ``hclk`` inside the slice
+  (``set_max_delay -ignore_clock_latency`` of 1,000 ps, with hold cut) hold only paths
+  from register to register inside it, and sign-off met them. A timing model has no
+  inner paths, so the chip needs nothing for them.
+* **scan_en.** This is the one port whose paths cross clocks. It is timed against
+  ``clk``, but it also reaches the ``hclk`` chain and clock gates, and the views give it
+  setup and hold arcs to ``hclk`` as well. In mode func the chip holds it at 0, so these
+  arcs are idle. In mode shift the chip times them as ordinary arcs of ``hclk``. If its
+  shift clocks are asynchronous, it cuts their hold and bounds their setup, and it must
+  then leave out ``-ignore_clock_latency`` or lower the bound by the ``hclk`` insertion
+  delay (up to 87 ps at SS), because the view's arc already subtracts that delay.
+* **Resets.** The views give ``rst_n`` and ``hresetn`` only a recovery arc to their
+  clock and no hold arc. Inside, the slice bounds each reset wire from its pin to the
+  synchronizer at 500 ps, and sign-off met that. The chip treats both pins as
+  asynchronous inputs and bounds its own reset nets up to them. A bound with
+  ``-ignore_clock_latency`` through the view's arc would be optimistic by the insertion
+  delay, for the same reason as for ``scan_en``.
+
+Checks of the views
+-------------------
+
+``make handoff`` ends with three checks, and ``make check-handoff-fail`` shows each of
+them failing on a copy of a view with one fault: a pin on the wrong layer, a strip of
+M3 left open, a constraints file that sources another file, and a setup arc 20 ps too
+long.
+
+.. list-table:: Results on the r05 layout
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - check
+     - what it holds
+     - result
+   * - abstract and GDS
+     - outline equal to the die, each pin on the edge and layer that *mds interface*
+       gives, supply pins on M9, M1 to M9 covered, the GDS's top cell and its empty cells
+     - pass, south 132, north 74, west 109 pins
+   * - constraints
+     - no path of a machine, no file read, the mode's clocks and ``scan_en``, and a clean
+       read by OpenSTA with the netlist and SPEF at SS and FF
+     - pass
+   * - timing views
+     - slack of every port with a budget, for setup and hold and each capturing clock,
+       from the view in a wrapper against the flat slice with its SPEF, both in OpenSTA
+       with the same budgets; and each mode's own model against the view
+     - 548 port checks at each corner, largest difference 0.96 ps at SS (``muon_ready``
+       setup) and 0.47 ps at FF
+
+The tolerance is 2 ps per port. The largest differences, up to about 1 ps, are at the
+outputs, whose delays the view looks up between the points of its load tables while
+the flat timing computes them at the 10 fF load itself. Two picoseconds is a quarter of
+the specification's 8 ps hold uncertainty, so an error that passes the check stays well
+inside that margin. In the comparison both sides count
+the budgets from the clock edge at the slice's clock pin, because the view has no
+register to refer to, and this moves both slacks alike. Paths that only a
+``set_max_delay`` bounds (the resets, and ``scan_en`` into ``hclk``) are listed and
+not compared, for the reasons given in At the top. Of the 315 port bits, 37 have no path
+on either side: the 36 reserved bits of the cluster and muon words and ``htrans[0]``.
+
+
+The macros in the GDS
+=====================
+
+The kit has no layout for the register-file macro, so ``mds.gds`` holds an empty cell
+named ``fakeregfile_128x64``, placed eight times. The chip's GDS merge must supply the
+layout of that cell under exactly that name, or the macros stay empty on the chip.
+
+Sign-off checked the slice without that layout. Its LVS (7 of 7 items in run r05)
+takes a macro without a GDS as a black box given by the pins of its LEF. The kit has
+no LVS deck, so sign-off traces the GDS's metal and vias to the pins of every cell and
+macro, supplies included, and extracts no devices. Its report for the same layout (run
+r04) notes both. DRC (0 markers in r05) also takes the macro as a black box. Once the
+macro's layout is merged, the chip's own DRC and LVS have to cover the macro and the
+slice's wires at its pins, which no check of the slice could see.
