@@ -65,15 +65,38 @@ $(FINAL): $(SUMS)/final.sum $(FILL)
 	$(call LAYOUT,final)
 	@cat $(REPORTS)/final.txt
 
-# Hand-off views, one session for each corner
-HANDOFF = CORNER=$(1) laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/handoff_$(1).log flow/handoff.tcl > /dev/null
+# Hand-off views, one laypnr session for each corner, then one for each sign-off mode and view
+# kind: the constraints of each mode at SS, and each mode's own model at SS and FF, which only the
+# hand-off check reads. The mode sessions read the parasitics of the view sessions.
+HANDOFF_SETTINGS := tools/handoff_views.tcl
+HANDOFF = CORNER=$(1) VIEW_SETTINGS=$(HANDOFF_SETTINGS) \
+    laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/handoff_$(2).log flow/handoff.tcl > /dev/null
+HANDOFF_MODE = SIGNOFF_MODE=$(1) MODE_VIEW=$(2) $(call HANDOFF,$(3),$(1)_$(2)_$(3))
 
 $(HANDOFF_VIEWS): $(SUMS)/handoff.sum $(FINAL)
 	rm -rf $(HANDOFF_DIR)
-	$(call HANDOFF,slow)
-	$(call HANDOFF,fast)
-	@grep -h "^handoff:\|WARNING" $(LOGS)/handoff_slow.log $(LOGS)/handoff_fast.log
+	$(call HANDOFF,slow,SS)
+	$(call HANDOFF,fast,FF)
+	$(call HANDOFF_MODE,func,constraints,slow)
+	$(call HANDOFF_MODE,shift,constraints,slow)
+	$(call HANDOFF_MODE,func,model,slow)
+	$(call HANDOFF_MODE,func,model,fast)
+	$(call HANDOFF_MODE,shift,model,slow)
+	$(call HANDOFF_MODE,shift,model,fast)
+	@grep -h "^handoff:\|WARNING" $(LOGS)/handoff_SS.log $(LOGS)/handoff_FF.log
+	@grep -h "^handoff:" $(LOGS)/handoff_*_*.log
 	touch $@
+
+# Hold endpoints before repair and hold cells at each stage, by kind, for the run records
+.PHONY: hold-report
+hold-report: $(FINAL)
+	STAGE=tree laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_tree.log scripts/hold_classes.tcl > /dev/null
+	grep -h "^class\|^branches\|^hold endpoints" $(LOGS)/hold_tree.log > $(REPORTS)/hold_classes.txt
+	for stage in 6_clock_tree 7_global_route 9_eco final/mds; do \
+	    STAGE=cells DATABASE=$$stage laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_cells.log \
+	        scripts/hold_classes.tcl > /dev/null && \
+	    grep -h "^hold cells" $(LOGS)/hold_cells.log | sed "s|^|$$stage: |" >> $(REPORTS)/hold_classes.txt || exit 1; done
+	cat $(REPORTS)/hold_classes.txt
 
 # Equivalence of the placed netlist with the RTL, in functional mode
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
