@@ -32,7 +32,7 @@ foreach {-> length} [regexp -all -inline -line {^M\d\s+([\d.]+)um} $wire_report]
 
 set hold_cells 0
 foreach inst [[block] getInsts] {
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^(eco_)?hold} [$inst getName]]} {
         incr hold_cells
     }
 }

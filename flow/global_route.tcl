@@ -27,8 +27,8 @@ slack_report global_route
 # Repair
 # Setup is repaired at SS and hold at FF on the routes' parasitics, and the routes of the cells
 # that move or come in are updated in place. Setup repair runs only where slack is short of its
-# margin, because it also resizes cells on paths that meet, and the short paths that it speeds
-# up then take hold cells (about 550 on this block).
+# margin, because it also resizes about 1,100 cells on paths that meet, most of them to a faster
+# threshold, which costs leakage for nothing.
 global_route -start_incremental
 repair_design
 if {[sta::worst_slack_cmd max] < 1e-12 * $route_setup_margin} {

@@ -128,6 +128,7 @@ set tree_setup_margin 20
 set route_setup_margin 10
 set hold_margin -0.1
 set eco_hold_margin 2
+set eco_hold_cell HB1xp67_ASAP7_75t_R
 
 # Detailed routing and fill
 # Detailed routing starts from global routes that miss setup by 10 ps at most, which the router

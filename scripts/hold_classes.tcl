@@ -1,12 +1,12 @@
 # Hold endpoints and hold cells by kind and by the clock branches behind them
 #   STAGE=tree: the tree is built again on the placed database, and the endpoints that repair
 #   must mend (hold slack at FF below the flow's margin) are classed before any repair.
+#   STAGE=routed: the same for the endpoints that the ECO stage mends on extracted parasitics.
 #   STAGE=cells: the hold cells of a database (DATABASE, a stage's name) are classed by the pins
 #   that they drive, and by the port that feeds a chain that starts at one.
 
 source flow/common.tcl
 set stage $::env(STAGE)
-set margin [expr {$hold_margin * 1e-12}]
 
 # Clock branch of a clock pin: the clock gate that it hangs behind, or the free tree
 proc clock_branch {pin} {
@@ -80,22 +80,33 @@ proc tally {table_name key field value} {
     }
 }
 
-if {$stage eq "tree"} {
-    read_kit {slow fast}
-    read_db $flow_dir/5_place.odb
-    read_constraints
-    set_wires
-    source flow/trees.tcl
-    set ::clock_tree_built 1
-    read_constraints
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+if {$stage in {tree routed}} {
+    if {$stage eq "tree"} {
+        read_kit {slow fast}
+        read_db $flow_dir/5_place.odb
+        read_constraints
+        set_wires
+        source flow/trees.tcl
+        set ::clock_tree_built 1
+        read_constraints
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+        set margin $hold_margin
+        set what "before repair"
+    } else {
+        open_clocked_stage 8_detail_route
+        foreach corner {slow fast} {
+            read_spef -corner $corner $flow_dir/8_detail_route.spef
+        }
+        set margin $eco_hold_margin
+        set what "after detailed routing, on extracted parasitics"
+    }
 
     set paths [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max [expr {$hold_margin}]]
+        -endpoint_path_count 1 -slack_max [expr {$margin}]]
     set kinds {}
     set branches {}
-    puts "hold endpoints below the ${hold_margin} ps margin before repair: [llength $paths]"
+    puts "hold endpoints below the ${margin} ps margin $what: [llength $paths]"
     foreach path $paths {
       if {[catch {
         set slack [get_property $path slack]
@@ -173,7 +184,7 @@ read_db $flow_dir/$::env(DATABASE).odb
 # A chain starts at a port where the net into its first hold cell comes from an input port, or
 # from the buffer that the flow puts behind one.
 proc fed_by_port {inst} {
-    while {[string match hold* [$inst getName]]} {
+    while {[regexp {^(eco_)?hold} [$inst getName]]} {
         set input ""
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
@@ -194,7 +205,7 @@ proc fed_by_port {inst} {
 set classes {}
 set chains 0
 foreach inst [[block] getInsts] {
-    if {![string match hold* [$inst getName]]} {
+    if {![regexp {^(eco_)?hold} [$inst getName]]} {
         continue
     }
     set kinds {}
@@ -217,7 +228,7 @@ foreach inst [[block] getInsts] {
                         continue
                     }
                     set load_inst [$load getInst]
-                    if {[string match hold* [$load_inst getName]]} {
+                    if {[regexp {^(eco_)?hold} [$load_inst getName]]} {
                         if {[$load_inst getName] ni $seen} {
                             lappend seen [$load_inst getName]
                             lappend next $load_inst
