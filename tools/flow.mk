@@ -92,6 +92,8 @@ $(HANDOFF_VIEWS): $(SUMS)/handoff.sum $(FINAL)
 hold-report: $(FINAL)
 	STAGE=tree laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_tree.log scripts/hold_classes.tcl > /dev/null
 	grep -h "^class\|^branches\|^hold endpoints" $(LOGS)/hold_tree.log > $(REPORTS)/hold_classes.txt
+	STAGE=routed laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_routed.log scripts/hold_classes.tcl > /dev/null
+	grep -h "^class\|^branches\|^hold endpoints" $(LOGS)/hold_routed.log >> $(REPORTS)/hold_classes.txt
 	for stage in 6_clock_tree 7_global_route 9_eco final/mds; do \
 	    STAGE=cells DATABASE=$$stage laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_cells.log \
 	        scripts/hold_classes.tcl > /dev/null && \
