@@ -144,12 +144,18 @@ check-handoff-fail: $(HANDOFF_DIR)/passed
 
 # Pictures of the placement, plain and with the placement density as a heat map, and of the
 # final layout with its routing
-picture: $(REPORTS)/place.png $(REPORTS)/final.png
+picture: $(REPORTS)/place.png $(REPORTS)/final.png $(REPORTS)/units.png
 $(REPORTS)/place.png: $(SUMS)/picture.sum $(PLACE_CHECKED)
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/5_place.def IMAGE=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/5_place.def IMAGE=$(REPORTS)/place_density.png HEATMAP="Placement Density" \
 	    openroad -no_splash -exit flow/picture.tcl >> $(LOGS)/picture.log 2>&1
+# The README's picture: the placed cells coloured by unit
+$(REPORTS)/units.png: $(SUMS)/picture.sum $(PLACE_CHECKED) scripts/units_picture.py
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/5_place.def UNITS=$(REPORTS)/units.txt \
+	    openroad -no_splash -exit flow/picture.tcl > $(LOGS)/units_picture.log 2>&1
+	python3 scripts/units_picture.py $(REPORTS)/units.txt $@ \
+	    --die $(call KIT,list $$die_width $$die_height)
 # The detail shows pair 2, beside the middle gap, where M6 over the macros is fullest.
 $(REPORTS)/final.png: $(SUMS)/final_picture.sum $(FINAL)
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_DIR)/mds.def IMAGE=$@ LAYERS="M2 M3 M4 M5 M6 M7" \
@@ -215,5 +221,5 @@ signoff: final
 
 signoff-checks:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
-	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail
+	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail handoff check-handoff-fail
 # ---- end of test targets ----

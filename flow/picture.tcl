@@ -1,6 +1,8 @@
 # Picture of a stage's DEF, drawn by OpenROAD's viewer without a window
 #   DEF, IMAGE and optionally HEATMAP (a heat map's name), LAYERS (with their signal and clock
-#   wires) and AREA (x1 y1 x2 y2 in um, drawn at 30 nm a pixel) in the environment
+#   wires), AREA (x1 y1 x2 y2 in um, drawn at 30 nm a pixel) and RESOLUTION (um a pixel, 0.1
+#   by default) in the environment. With UNITS set, it writes each cell's box and unit to that
+#   file instead, for scripts/units_picture.py.
 
 source flow/settings.tcl
 read_lef $tech_lef
@@ -9,6 +11,58 @@ foreach lef $cell_lefs {
 }
 read_lef $macro_lef
 read_def $::env(DEF)
+
+# Units
+# Synthesis keeps the unit in the names of registers only, so every other cell takes the unit of
+# a register or cell that it drives, found in a few passes from the registers backwards.
+proc write_units {path} {
+    set labels {}
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[regexp {^([a-z_]+)(\\?\[|\.)} [$inst getName] -> unit]} {
+            dict set labels [$inst getName] $unit
+        } else {
+            lappend open $inst
+        }
+    }
+    for {set pass 0} {$pass < 12 && [llength $open]} {incr pass} {
+        set still {}
+        foreach inst $open {
+            set found ""
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    set name [[$load getInst] getName]
+                    if {[dict exists $labels $name]} {
+                        set found [dict get $labels $name]
+                        break
+                    }
+                }
+            }
+            if {$found eq ""} {
+                lappend still $inst
+            } else {
+                dict set labels [$inst getName] $found
+            }
+        }
+        set open $still
+    }
+    set file [open $path w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        set unit [expr {[[$inst getMaster] isBlock] ? "macro" : ""}]
+        if {[dict exists $labels [$inst getName]]} {
+            set unit [dict get $labels [$inst getName]]
+        }
+        puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] $unit"
+    }
+    close $file
+}
 
 proc draw {} {
     gui::set_display_controls "*" visible false
@@ -34,7 +88,12 @@ proc draw {} {
     if {[info exists ::env(AREA)]} {
         save_image -area $::env(AREA) -resolution 0.03 $::env(IMAGE)
     } else {
-        save_image -resolution 0.1 $::env(IMAGE)
+        set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
+        save_image -resolution $resolution $::env(IMAGE)
     }
 }
-gui::show draw false
+if {[info exists ::env(UNITS)]} {
+    write_units $::env(UNITS)
+} else {
+    gui::show draw false
+}

@@ -65,8 +65,17 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r04
+   * - r06
+     - 7933bc4
+     - GDS, sign-off's slack, clocks, power, ir and electrical groups
+     - +58.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - die 12,207 um2, 23,639 cells, 4,124.5 um2, 560 hold cells
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
-``r04-signoff.rst``, ``r05-signoff.rst``. The RTL freeze and the outline it fixes
+``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``. The RTL freeze and the outline it fixes
 are in ``freeze.rst``. ``signoff.csv`` holds the figures that sign-off's record check
 compares against, written by run r04 and matched by r05.
