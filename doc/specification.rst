@@ -451,10 +451,21 @@ test enable is ``scan_en``. ``hclk`` feeds a small tree at the west end. All pat
 between the two clocks end on a synchronizer or on a held register and are bounded as
 described above.
 
+Every macro input needs 50 ps of hold, a little more than a port register and the
+inverter in front of the pin give at FF. The registers that launch into the macro pins
+therefore get their clock one buffer (BUFx4) after the rest of their leaf, about 20 ps
+at FF and 35 ps at SS, which the short setup path across the pair channel can spare.
+Registers that are also the first or last flop of a scan chain keep their clock,
+because registers at ports must stay within 50 ps of the mean arrival.
+
 Scan uses eight chains on ``clk`` (``scan_in[7:0]``, ``scan_out[7:0]``) and one on
 ``hclk`` (``scan_in[8]``, ``scan_out[8]``), so no chain crosses a clock. In the RTL
 ``scan_in`` is unused and ``scan_out`` is tied to zero. Flops are swapped for scan
-flops after the floorplan and stitched by location after global placement. The ASAP7
+flops after the floorplan and stitched by location after global placement. Each chain
+takes one band of the strip, east along its lower half and back west along its upper
+half, in 20 um slices. Inside a slice the flops of one clock gate follow each other,
+because a shift path from one gated branch into another meets the skew between them
+and needs hold cells, while one inside a branch needs none. The ASAP7
 scan flop has only a QN output, so the chains invert. The reset synchronizers' flops
 and the macros are not on the chains. In shift mode ``scan_en`` is 1, both clocks run
 at 10 ns and the reset pins are held inactive. The macros' read and write enables are
@@ -549,21 +560,20 @@ buffers of the macro inputs.
    * - edge
      - ports
      - pins
-     - mean pitch
+     - span and mean pitch
    * - south
-     - cluster and muon streams, in the middle of the edge over the search gap and the
-       inner pairs
+     - cluster and muon streams, on M5 over the search gap
      - 132
-     - 1.3 um over 170 um
+     - x 86.9 to 160.4 um, 0.56 um
    * - north
-     - candidate stream, in the middle of the edge
+     - candidate stream, on M5 over the search gap
      - 74
-     - 1.3 um over 100 um
+     - x 111.5 to 151.8 um, 0.55 um
    * - west
      - ``clk``, ``rst_n``, ``hclk``, ``hresetn``, AHB-Lite, ``scan_en``, ``scan_in``,
-       ``scan_out``
+       ``scan_out``, on M4
      - 109
-     - 0.5 um over 56 um
+     - y 2.0 to 47.2 um, 0.42 um
    * - east
      - none
      - 0
