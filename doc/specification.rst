@@ -832,7 +832,9 @@ specification and *mds interface*. Its runs are below.
        events hitting the same bin and slot every fourth event, when a buffer is reused
    * - ``events``
      - unmatched last muon, empty muon event, empty cluster event, dropped last cluster
-       and empty words inside an event, each followed by more events
+       and empty words inside an event, each followed by more events, producers that
+       take back words not yet accepted, and 1,090 events, so that the event number
+       wraps at 1,024
    * - ``extremes``
      - region edges and clamps, propagation saturation, phi clamps at both ends and
        round-half-even ties, residuals at and below zero, the threshold at both ends,
@@ -841,10 +843,13 @@ specification and *mds interface*. Its runs are below.
      - the dropped-cluster and unmatched-muon counters up to saturation
    * - ``midconfig``
      - window, threshold and table writes while muons and rows are in flight, where
-       the bench accepts each outcome that the model allows for the write's timing
+       the bench accepts each outcome that the model allows for the write's timing.
+       A muon accepted after a window or table write has completed must use the new
+       value.
    * - ``compute_reset``
      - compute reset alone in mid-traffic at the minimum length and at random phases,
-       in each cycle of an AHB transfer, an access in the first cycle after it, a reset
+       in each cycle from three before an AHB transfer's address phase to eleven after
+       it, an access at each of the first six ``hclk`` edges after it ends, a reset
        while a buffer is half filled, and the sticky status bit
    * - ``fabric_reset``
      - fabric reset alone in mid-traffic, with the streams checked bit-exact, and an
@@ -855,11 +860,30 @@ specification and *mds interface*. Its runs are below.
      - all registers, reset values, each ERROR case, IDLE and BUSY, ``hready`` low
        from another slave, back-to-back transfers, counter clears
    * - ``random`` (two runs)
-     - random traffic with random gaps and backpressure, one with ``hclk`` at 2,503 ps
+     - random traffic with random gaps, backpressure and words taken back by the
+       producers, and status reads checked against the ring order of the buffers, one
+       with ``hclk`` at 2,503 ps
 
-Every run carries an assertion that no handshake completes on a port while its reset
-pin is low, and a check that no control output is unknown after the first reset. The
-same twelve runs also run with the slice built at DISTANCE_UNITS = 4 (``make
+Every run starts with both resets held for exactly the minimum length and released in
+either order, and carries these checks at the ports:
+
+* no handshake completes on a port while its reset pin is low, and the ready and
+  valid outputs are low from the moment ``rst_n`` falls
+* no control output is unknown after the first reset
+* while ``hresetn`` is low, the slave shows ``hreadyout`` high and OKAY unless it took
+  an address phase in the reset
+* a decode error, or any transfer once the fabric side has seen a compute reset, gets
+  ERROR without a wait state, and a transfer still open at the fourth ``hclk`` edge
+  after ``rst_n`` falls ends with ERROR
+* with both domains out of reset, a mapped transfer completes within 16 ``hclk``
+  cycles
+
+``make sim-bench-fail`` shows the bench's checks at work. It runs the bench on ten
+copies of the RTL with one planted fault each, such as a ready output that falls an
+edge late or a table entry that the lookup keeps after a write, and each copy must
+fail the run that covers it with that check's message.
+
+The same twelve runs also run with the slice built at DISTANCE_UNITS = 4 (``make
 sim-du4``), which covers R2 and R10.
 
 Short scripts of the project cover what the sign-off command does not: a scan shift

@@ -14,6 +14,7 @@ segment's configuration while the slice is idle, streams its words and compares 
     v N            the next event has N possible outcomes, each an "a U" line (unmatched muons of
                    that outcome) followed by its e lines
     W E K V        window V written while event E is in the search, after its first muon (word K)
+    L E K N V      table entry N written with V at the same point as a window
     T E J V        threshold V written while event E's candidates are held after J words
     n D U E        dropped clusters, unmatched muons and events counted by the segment
 """
@@ -41,9 +42,11 @@ class CaseFile:
         self.random = random.Random(seed)
 
     def segment(self, events, table=None, window=None, threshold=None, repeat=1, counters=True,
-                window_switches=None, threshold_switches=None, partial_clusters=(), after_reset=False):
+                window_switches=None, threshold_switches=None, table_switches=None, partial_clusters=(),
+                after_reset=False):
         window_switches = window_switches or {}
         threshold_switches = threshold_switches or {}
+        table_switches = table_switches or {}
         model = self.model
         lines = ["s"]
 
@@ -76,6 +79,9 @@ class CaseFile:
             if index in threshold_switches:
                 hold, value = threshold_switches[index]
                 lines.append(f"T {index:x} {hold:x} {value:04x}")
+            if index in table_switches:
+                entry, word = table_switches[index]
+                lines.append(f"L {index:x} {muon_first:x} {entry:02x} {word:08x}")
             lines.extend(f"m {word:016x}" for word in muons)
             muon_first += len(muons)
         if repeat > 1:
@@ -84,10 +90,10 @@ class CaseFile:
         first_pass = []
         for number in range(repeat):
             for index, (clusters, muons) in enumerate(events):
-                if index in window_switches or index in threshold_switches:
+                if index in window_switches or index in threshold_switches or index in table_switches:
                     assert repeat == 1
                     lines.extend(self.alternatives(clusters, muons, window_switches.get(index),
-                                                   threshold_switches.get(index)))
+                                                   threshold_switches.get(index), table_switches.get(index)))
                     continue
                 words = model.run_event(clusters, muons)
                 if number == 0:
@@ -102,10 +108,10 @@ class CaseFile:
             lines.append(f"n {model.dropped:04x} {model.unmatched:04x} {model.events:04x}")
         self.lines.extend(lines)
 
-    def alternatives(self, clusters, muons, window_value, threshold_switch):
+    def alternatives(self, clusters, muons, window_value, threshold_switch, table_entry=None):
         """Every outcome of an event in which a register changes at an unknown muon or slot."""
         model = self.model
-        if window_value is not None:
+        if window_value is not None or table_entry is not None:
             points = sum(1 for word in muons if not mds.is_empty(word)) + 1
         else:
             points = mds.Slice.stored_count(clusters) + 1
@@ -117,8 +123,11 @@ class CaseFile:
             trial.event_number = model.event_number
             window_switch = (point, window_value) if window_value is not None else None
             threshold_switch = (point, threshold_switch[1]) if threshold_switch is not None else None
-            words = trial.run_event(clusters, muons, window_switch, threshold_switch)
+            table_switch = (point, *table_entry) if table_entry is not None else None
+            words = trial.run_event(clusters, muons, window_switch, threshold_switch, table_switch)
             outcomes.append((trial.unmatched, words))
+        if table_entry is not None:
+            assert len({tuple(words) for _, words in outcomes}) == points, "every split of a table write must show"
 
         lines = [f"v {len(outcomes):x}"]
         for unmatched, words in outcomes:
@@ -128,7 +137,8 @@ class CaseFile:
         # the model carries on with the first outcome, as the testbench's totals assume
         window_switch = (0, window_value) if window_value is not None else None
         threshold_switch = (0, threshold_switch[1]) if threshold_switch is not None else None
-        model.run_event(clusters, muons, window_switch, threshold_switch)
+        table_switch = (0, *table_entry) if table_entry is not None else None
+        model.run_event(clusters, muons, window_switch, threshold_switch, table_switch)
         return lines
 
     def write(self, folder):
@@ -375,6 +385,11 @@ def events_case():
                    [empty_word(rng, last=False) for _ in range(20)] + [far_muon(last=True)]))
     events.append(normal(256, 16))
     case.segment(events, table=config.table, window=20 * 20, threshold=5)
+
+    # short events until the event number wraps at 1,024
+    clusters, muons = normal(3, 1)
+    muons = close_event([mds.with_last(word, False) for word in muons] + [far_muon()])
+    case.segment([(clusters, muons)], repeat=1000)
     return case
 
 
@@ -715,8 +730,30 @@ def midconfig_case():
         events.append((clusters, [empty_word(rng)]))
         threshold_switches[len(events) - 1] = (rng.randrange(2, 30), value)
         events.append(plain_event())
-    case.segment(events, table=config.table, window=low, threshold=0,
-                 window_switches=window_switches, threshold_switches=threshold_switches)
+
+    # a table entry rewritten while the muons that look it up are in flight, with every cluster
+    # above the last threshold
+    def table_event(entry):
+        """Sixteen muons on the entry's eta stripe, each on a cluster of its own, so every split differs."""
+        clusters = []
+        muons = []
+        for step in rng.sample(range(16), 16):
+            eta = 32 * entry + rng.randrange(32)
+            phi = 64 * step + 32 + rng.randint(-8, 8)
+            clusters.append(cluster(rng, eta, phi, 2000 + rng.randrange(1000)))
+            muons.append(muon(rng, 0, eta, phi))
+        rng.shuffle(muons)
+        return close_event(clusters), close_event(muons)
+
+    table_switches = {}
+    for _ in range(6):
+        entry = rng.randrange(mds.TABLE_ENTRIES)
+        events.append(table_event(entry))
+        table_switches[len(events) - 1] = (entry, rng.randrange(20, 90) << 16)
+        events.append(plain_event())
+
+    case.segment(events, table=config.table, window=low, threshold=0, window_switches=window_switches,
+                 threshold_switches=threshold_switches, table_switches=table_switches)
     return case
 
 

@@ -207,8 +207,8 @@ class Slice:
                 self.count("dropped")
         return event
 
-    def search(self, event, muon, window):
-        factor, deposit = self.config.table[field(muon, 21, 5)]
+    def search(self, event, muon, window, table):
+        factor, deposit = table[field(muon, 21, 5)]
         eta = word_eta(muon)
         phi_depth = propagate(field(muon, 0, 16), word_phi(muon), factor)
         best = None
@@ -226,11 +226,11 @@ class Slice:
                     best = (distance, index, (eta_bin, phi_bin, slot))
         return (best[2], deposit) if best else (None, deposit)
 
-    def update(self, event, muon_words, windows):
-        for muon, window in zip(muon_words, windows):
+    def update(self, event, muon_words, windows, tables):
+        for muon, window, table in zip(muon_words, windows, tables):
             if is_empty(muon):
                 continue
-            key, deposit = self.search(event, muon, window)
+            key, deposit = self.search(event, muon, window, table)
             if key is None:
                 self.count("unmatched")
                 continue
@@ -261,18 +261,27 @@ class Slice:
             words.append(candidate_word(stored, cluster_energy(stored), bin_index, slot, number, last))
         return words
 
-    def run_event(self, cluster_words, muon_words, window_switch=None, threshold_switch=None):
-        """One event. A switch (k, value) applies value from the k-th muon or k-th valid slot on."""
+    def run_event(self, cluster_words, muon_words, window_switch=None, threshold_switch=None, table_switch=None):
+        """One event. A switch (k, value) applies value from the k-th muon or k-th valid slot on, and a
+        table switch (k, index, word) writes that entry from the k-th muon on."""
         event = self.fill(cluster_words)
 
+        objects = [i for i, word in enumerate(muon_words) if not is_empty(word)]
         windows = [self.config.window] * len(muon_words)
         if window_switch is not None:
             start, value = window_switch
-            objects = [i for i, word in enumerate(muon_words) if not is_empty(word)]
             for position, i in enumerate(objects):
                 if position >= start:
                     windows[i] = value
-        self.update(event, muon_words, windows)
+        tables = [self.config.table] * len(muon_words)
+        if table_switch is not None:
+            start, index, word = table_switch
+            switched = self.config.copy()
+            switched.set_entry_word(index, word)
+            for position, i in enumerate(objects):
+                if position >= start:
+                    tables[i] = switched.table
+        self.update(event, muon_words, windows, tables)
 
         def thresholds(position):
             if threshold_switch is not None and position >= threshold_switch[0]:
@@ -284,6 +293,8 @@ class Slice:
             self.config.window = window_switch[1]
         if threshold_switch is not None:
             self.config.threshold = threshold_switch[1]
+        if table_switch is not None:
+            self.config.set_entry_word(table_switch[1], table_switch[2])
         self.event_number = (self.event_number + 1) & EVENT_NUMBER_MASK
         self.count("events")
         return words

@@ -1,0 +1,187 @@
+#!/usr/bin/env python3
+"""Runs the testbench on copies of the RTL with one planted fault each; every copy must fail."""
+
+import argparse
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+# Each fault: a name, the RTL file that gets it, the text to find (exactly once) and its replacement,
+# the run that must catch it, and a pattern of the failure message that the run must print.
+FAULTS = [
+    (
+        "offer_remembered", "rtl/skid_buffer.sv",
+        "  assign accept    = in_valid & in_ready;",
+        "  logic offered;\n"
+        "  always_ff @(posedge clk) offered <= ~reset & ~in_ready & (in_valid | offered);\n"
+        "  assign accept    = (in_valid | offered) & in_ready;",
+        "+test=events", r"BENCH FAIL events: event \d+ word \d+: expected",
+    ),
+    (
+        "ready_cut_late", "rtl/skid_buffer.sv",
+        "  assign in_ready  = ~spare_valid & ~reset;",
+        "  logic reset_late;\n"
+        "  always_ff @(posedge clk) reset_late <= reset;\n"
+        "  assign in_ready  = ~spare_valid & ~reset_late;",
+        "+test=compute_reset +seed=1", r"stream control output high just after rst_n fell",
+    ),
+    (
+        "error_waits", "rtl/ahb_bridge.sv",
+        "              if (!transfer_legal || compute_in_reset) begin",
+        "              if (!transfer_legal) begin",
+        "+test=compute_reset +seed=1", r"not answered with ERROR in the cycle after its address phase",
+    ),
+    (
+        "slow_request", "rtl/ahb_bridge.sv",
+        "  assign start_request = !compute_in_reset && !acknowledge_synced;",
+        "  logic [4:0] slow;\n"
+        "  always_ff @(posedge hclk) slow <= reset ? 5'd0 : slow + 5'd1;\n"
+        "  assign start_request = !compute_in_reset && !acknowledge_synced && slow == 5'd0;",
+        "+test=ahb +seed=4", r"not completed within 16 hclk cycles of its address phase",
+    ),
+    (
+        "okay_in_reset", "rtl/ahb_bridge.sv",
+        "          ACCESS: begin\n            if (compute_in_reset) begin\n              state <= ERROR_FIRST;",
+        "          ACCESS: begin\n            if (compute_in_reset) begin\n              state <= IDLE;",
+        "+test=compute_reset +seed=1", r"completed with OKAY \d+ hclk edges after rst_n fell",
+    ),
+    (
+        "wait_in_fabric_reset", "rtl/ahb_bridge.sv",
+        "  assign hreadyout = reset ? !reset_transfer : ready_state && !reset_transfer;",
+        "  assign hreadyout = reset ? 1'b0 : ready_state && !reset_transfer;",
+        "+test=fabric_reset +seed=2", r"while hresetn is low and no transfer was taken",
+    ),
+    (
+        "late_compute_release", "rtl/ahb_bridge.sv",
+        "    .d    (compute_reset),",
+        "    .d    (compute_reset_late),",
+        "+test=compute_reset +seed=1", r"write at hclk edge 5 after rst_n rose answered ERROR",
+    ),
+    (
+        "status_swapped", "rtl/config_regs.sv",
+        "reset_seen, 4'd0, buffer_states}",
+        "reset_seen, 4'd0, buffer_states[11:6], buffer_states[2:0], buffer_states[5:3]}",
+        "+test=random +case=random_1 +seed=6", r"holds an illegal buffer state",
+    ),
+    (
+        "event_number_short", "rtl/event_control.sv",
+        "      event_count <= event_count + 10'd1;",
+        "      event_count <= event_count == 10'd999 ? 10'd0 : event_count + 10'd1;",
+        "+test=events", r"BENCH FAIL events: event \d+ word 0: expected",
+    ),
+    (
+        "stale_table_entry", "rtl/config_regs.sv",
+        "  assign table_factor = table_entry[table_index][15:0];\n"
+        "  assign table_deposit = table_entry[table_index][31:16];",
+        "  logic [4:0] cached_index;\n"
+        "  logic [31:0] cached_entry;\n"
+        "  logic cached_valid;\n"
+        "  logic [5:0] cache_age;\n"
+        "  logic cache_hit;\n"
+        "  always_ff @(posedge clk) cache_age <= reset ? 6'd0 : cache_age + 6'd1;\n"
+        "  always_ff @(posedge clk) begin\n"
+        "    if (reset) begin\n"
+        "      cached_valid <= 1'b0;\n"
+        "      cached_index <= '0;\n"
+        "      cached_entry <= '0;\n"
+        "    end else if (!$isunknown(table_index)\n"
+        "                 && (!cached_valid || table_index != cached_index || cache_age == 6'd0)) begin\n"
+        "      cached_valid <= 1'b1;\n"
+        "      cached_index <= table_index;\n"
+        "      cached_entry <= table_entry[table_index];\n"
+        "    end\n"
+        "  end\n"
+        "  assign cache_hit = cached_valid && table_index == cached_index;\n"
+        "  assign table_factor = cache_hit ? cached_entry[15:0] : table_entry[table_index][15:0];\n"
+        "  assign table_deposit = cache_hit ? cached_entry[31:16] : table_entry[table_index][31:16];",
+        "+test=midconfig", r"BENCH FAIL midconfig: event \d+ \(\d+ words\) matches none of its outcomes",
+    ),
+]
+
+# The late release needs two more synchronizers in front of the bridge's own.
+EXTRA = {
+    "late_compute_release": (
+        "  logic acknowledge_synced;\n",
+        "  logic acknowledge_synced;\n"
+        "  logic compute_reset_slow;\n"
+        "  logic compute_reset_late;\n"
+        "  synchronizer #(.RESET_VALUE(1'b1)) slow_first (.clk(hclk), .reset(reset), .d(compute_reset),\n"
+        "    .q(compute_reset_slow));\n"
+        "  synchronizer #(.RESET_VALUE(1'b1)) slow_second (.clk(hclk), .reset(reset), .d(compute_reset_slow),\n"
+        "    .q(compute_reset_late));\n",
+    ),
+}
+
+
+def replace_once(text, old, new, what):
+    if text.count(old) != 1:
+        raise ValueError(f"{what} is not exactly once in the file")
+    return text.replace(old, new)
+
+
+def plant(source, name, old, new):
+    text = replace_once(source.read_text(), old, new, f"{name}: the text to replace")
+    if name in EXTRA:
+        text = replace_once(text, *EXTRA[name], f"{name}: the place of its declarations")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("files", nargs="+", help="the design, models, bench and top, as the simulator takes them")
+    parser.add_argument("--simulator", required=True, help="command that compiles and runs the files at once")
+    parser.add_argument("--period", required=True, help="clk period in ns, as the runs get it")
+    parser.add_argument("--work", default="build/tb/faults")
+    parser.add_argument("--only", help="run only the faults whose names contain this text")
+    args = parser.parse_args()
+
+    work = Path(args.work)
+    failures = 0
+    for name, path, pattern, replacement, run, message in FAULTS:
+        if args.only and args.only not in name:
+            continue
+        folder = work / name
+        folder.mkdir(parents=True, exist_ok=True)
+        if path not in args.files:
+            print(f"{name}: FAIL, {path} is not among the files")
+            failures += 1
+            continue
+        try:
+            copy = folder / Path(path).name
+            copy.write_text(plant(Path(path), name, pattern, replacement))
+        except (OSError, ValueError) as error:
+            print(f"{name}: FAIL, {error}")
+            failures += 1
+            continue
+
+        files = [str(copy) if file == path else file for file in args.files]
+        command = shlex.split(args.simulator) + files + shlex.split(run) + [f"+period_ns={args.period}"]
+        log = folder / "run.log"
+        with open(log, "w") as handle:
+            subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, check=False)
+        output = log.read_text()
+        caught = re.search(message, output)
+        passed = re.search(r"^BENCH PASS$", output, flags=re.M) and "BENCH FAIL" not in output
+        if caught:
+            line = next(line for line in output.splitlines() if re.search(message, line))
+            print(f"{name}: caught by {run}: {line.strip()[:140]}")
+        elif passed:
+            print(f"{name}: FAIL, {run} passed on the faulty copy ({log})")
+            failures += 1
+        else:
+            lines = [line for line in output.splitlines() if "BENCH FAIL" in line or "rror" in line]
+            reason = lines[0] if lines else "no verdict"
+            print(f"{name}: FAIL, {run} failed for another reason: {reason.strip()[:140]} ({log})")
+            failures += 1
+
+    if failures:
+        print(f"bench faults: {failures} not caught as planted")
+        return 1
+    print("bench faults: every planted fault is caught")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
