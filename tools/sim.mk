@@ -89,6 +89,15 @@ sim-4state: $(SIM_CASES)
 	    || { grep -m 5 'BENCH FAIL\|rror' $(SIM_DIR)/poppy/four_state.log; exit 1; }
 	$(call SIM_CHECK_LOG,$(SIM_DIR)/poppy/four_state.log)
 
+# The bench on copies of the RTL with one planted fault each; every copy must fail the run that covers
+# it, with that check's own message.
+BENCH_FAULTS = python3 scripts/bench_faults.py --period $(SIM_PERIOD) \
+	--simulator "poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_tb --seed 1"
+
+.PHONY: sim-bench-fail
+sim-bench-fail: $(SIM_CASES)
+	$(BENCH_FAULTS) --work $(SIM_DIR)/faults $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/mds_tb.sv
+
 # The case files are generated; this rewrites them and shows any difference from the checkout.
 sim-cases:
 	python3 model/gen_cases.py
