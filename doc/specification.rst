@@ -886,6 +886,23 @@ fail the run that covers it with that check's message.
 The same twelve runs also run with the slice built at DISTANCE_UNITS = 4 (``make
 sim-du4``), which covers R2 and R10.
 
+Sign-off's bench stays at the ports, and three of its mutants change nothing there. Two
+of them are checked by the project's own runs instead (``make check-inside``), which
+bind two checks into the slice and run ``compute_reset``, ``both_resets``,
+``workload`` and a random run:
+
+* no macro is read or written once the compute reset has held for a clock edge, which
+  a bank port's read enable that loses its reset breaks (mutant 11)
+* every clock gate's test enable is ``scan_en``, which an inverted test enable on a
+  bank port's read address gate breaks (mutant 19)
+
+``make check-inside-fail`` plants each of these two faults in a copy of the RTL and
+shows that ``compute_reset`` then fails. Both mutants stay survivors of sign-off's
+draw, since its bench cannot see them. The third (mutant 29) sets bit 10 of the
+compute side's address to 0 in the threshold compare. No port can show it, because
+the bridge hands the compute side only the addresses of mapped registers, which all
+lie below 0x100, so that bit is 0 in every access that reaches the compare.
+
 Short scripts of the project cover what the sign-off command does not: a scan shift
 simulation through all nine chains on the netlist, a short four-state simulation in
 which no control output is unknown after reset, an activity report of the macro clock
