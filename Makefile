@@ -254,16 +254,18 @@ bench:
 
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:
-	scripts/run_checks.sh bench sim-du4 flow-ci check-scan check-slvt check-latency check-scripts-fail \
-	    check-floorplan-fail
+	scripts/run_checks.sh bench sim-du4 sim-bench-fail flow-ci check-scan check-slvt check-latency \
+	    check-scripts-fail check-floorplan-fail
 
-# Whole sign-off from a clean checkout to GDS, then the own checks that sign-off does not make
+# Whole sign-off from a clean checkout to GDS, then the own checks that sign-off does not make.
+# A release run adds SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-checks
 
 signoff-checks:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
 	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail handoff check-handoff-fail \
-	    check-inside check-inside-fail
+	    sim-bench-fail check-inside check-inside-fail
 # ---- end of test targets ----
