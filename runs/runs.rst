@@ -74,8 +74,17 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - die 12,207 um2, 23,639 cells, 4,124.5 um2, 560 hold cells
+   * - r07
+     - 2143a47
+     - whole sign-off, PASS, at the new lock
+     - +58.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - as r06
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
-``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``. The RTL freeze and the outline it fixes
+``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``. The RTL freeze and the outline it fixes
 are in ``freeze.rst``. ``signoff.csv`` holds the figures that sign-off's record check
-compares against, written by run r04 and matched by r05.
+compares against, written by run r07.
