@@ -9,9 +9,10 @@ the nearest clusters and sends the surviving clusters on as neutral candidates. 
 slices share no state, only clocks, resets and the AHB fabric. Ports, word formats and
 registers are in *mds interface*, and the design behind them is in *mds specification*.
 
-The layout of release 1.0 is the one that sign-off passed in run r05 (commit e602f2f).
-Every figure below carries the run that measured it, in the form "r05", so that a later
-run can replace it. Figures that rest on the register-file macro's typical-only view
+The layout of release 1.0 is the one that sign-off passed in run r07 (commit 2143a47)
+and again in the release run. Every figure below carries the run that measured it, in
+the form "r07", so that a later run can replace it. Figures marked "r07 layout" come
+from ``make handoff`` on that layout. Figures that rest on the register-file macro's typical-only view
 (paths through the macros, power and IR drop) are estimates and are marked so.
 
 
@@ -65,8 +66,10 @@ reset leaves its domain on the second edge of that domain's clock after the pin 
 The derivation of the length is in *mds specification*, Resets.
 
 The clock trees of the slice start at the pins, and the timing views give their
-insertion delay to the chip's clock tree. These figures are from the views of the r05
-layout, at the smallest input slew.
+insertion delay to the chip's clock tree. These figures are from the views of the r07
+layout, at the smallest input slew. The latest ``clk`` registers are the 264 that
+launch into the macro pins, whose clock comes one buffer later on purpose
+(*mds specification*, Clocks, clock gating and scan).
 
 .. list-table:: Insertion delay inside the slice, from the clock pin to the registers
    :header-rows: 1
@@ -78,17 +81,17 @@ layout, at the smallest input slew.
      - pin (west edge, y)
      - run
    * - ``clk``
-     - 254 to 303 ps
-     - 139 to 171 ps
-     - 27.36 um
-     - r05
+     - 255 to 343 ps
+     - 139 to 193 ps
+     - 27.37 um
+     - r07 layout
    * - ``hclk``
-     - 71 to 87 ps
-     - 39 to 49 ps
-     - 13.82 um
-     - r05
+     - 74 to 91 ps
+     - 38 to 49 ps
+     - 13.84 um
+     - r07 layout
 
-``rst_n`` sits at y = 32.83 um and ``hresetn`` at 39.36 um on the west edge (r05).
+``rst_n`` sits at y = 32.84 um and ``hresetn`` at 39.37 um on the west edge (r07 layout).
 
 
 Outline, pins and blockage
@@ -100,7 +103,7 @@ origin at the lower left corner of the die. Every pin is a 24 x 84 nm shape on t
 on M5 along the north and south edges and on M4 along the west edge. The east edge has
 no pin.
 
-.. list-table:: Pins by edge (r05)
+.. list-table:: Pins by edge (r07 layout)
    :header-rows: 1
    :widths: 10 46 8 8 28
 
@@ -202,29 +205,28 @@ adds the specification's allowance of 3 mW a macro on top of it.
      - value
      - run
    * - power on the sustained workload (full events back to back)
-     - 33.8 mW
-     - r05
+     - 33.7 mW
+     - r07
    * - of which the eight macros, including the 24 mW allowance
      - 29.7 mW
-     - r04
+     - r07
    * - supply current at 0.7 V
      - 48 mA
-     - r05
+     - r07
    * - power density over the die
      - 2.8 W/mm²
-     - r05
+     - r07
    * - static IR drop inside the slice, each rail
-     - 0.50% (3.47 mV)
-     - r05
+     - 0.54% (3.76 mV)
+     - r07
    * - 18 slices on the workload
      - 0.61 W, 0.87 A
-     - r05
+     - r07
 
-Run r04 measured the macro share on the same layout, and run r05 repeated its total.
 The IR figure takes every M9 strap of the slice as an ideal supply. The specification
 allows 3% per rail (21 mV at 0.7 V) from the chip's supply to the cells, and the drops of
-the slice and of the chip grid add. With 0.50% taken inside the slice, the chip's grid
-may drop at most 2.5% (17.5 mV) per rail on its way to the slice's M9 straps, at their
+the slice and of the chip grid add. With 0.54% taken inside the slice, the chip's grid
+may drop at most 2.46% (17.2 mV) per rail on its way to the slice's M9 straps, at their
 worst point, while all 18 slices run the workload.
 
 
@@ -238,7 +240,7 @@ shift period (4 ns) outside the slice. The ASAP7 scan flop has only a QN output,
 each flop's QN drives the next flop's scan input, so every flop inverts and a chain
 with an odd number of flops shifts out the complement of what went in.
 
-.. list-table:: Scan chains (r05 netlist)
+.. list-table:: Scan chains (r07 netlist)
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -311,17 +313,17 @@ and the GDS are copies of the final ones.
      - ``mds_func.sdc``, ``mds_shift.sdc``
      - SS
      - the constraints of each sign-off mode, as sign-off reads them, written out whole
-     - the constraints of runs r04 and r05
+     - the constraints of run r07
    * - netlist
      - ``mds.v``
      - none
      - the final Verilog netlist, with scan stitched, without taps, fillers and supply pins
-     - the netlist of the layout of r05
+     - the netlist of the layout of r07
    * - GDS
      - ``mds.gds``
      - none
      - the merged GDS, with the standard cells and empty macro cells
-     - the GDS that passed DRC and LVS in r05, apart from its date stamps
+     - the GDS that passed DRC and LVS in r07, apart from its date stamps
 
 The kit has one set of extraction rules, so the two SPEF files hold the same wires with
 the same capacitance. The macro's view is typical-only (0.7 V, 25 C), so the slice is
@@ -358,9 +360,9 @@ in the clocks and in ``scan_en``.
 The port budgets count from the mean clock arrival at the slice's registers, as at
 sign-off. The written files take that arrival from one register, the one nearest the
 mean at SS, through ``-reference_pin``, so they serve the slice with its own netlist
-and SPEF. Timed that way with the router's SPEF, the slice reads setup +88.0 ps at SS
-in mode func against sign-off's +94.0 ps, and hold +11.7 ps at FF against +10.0 ps
-(r05). Sign-off extracts its own parasitics, so the figures differ by a few ps.
+and SPEF. Timed that way with the router's SPEF, the slice reads setup +52.2 ps at SS
+in mode func against sign-off's +58.9 ps, and hold +2.4 ps at FF against +1.9 ps
+(r07 layout). Sign-off extracts its own parasitics, so the figures differ by a few ps.
 
 Timing views and modes
 ----------------------
@@ -374,8 +376,9 @@ arc. Those constraints are written out beside the views as
 We hand over one view per corner for both modes. The arcs of a timing model do not
 depend on the clock periods, and case analysis only removes paths, so the flow's
 mode holds the arcs of both sign-off modes. ``make handoff`` also writes a model in
-each sign-off mode, which only the hand-off check reads, and compares it with the view. On the r05 layout each mode's model
-held no arc that the view lacks, its arcs matched the view's within 0.72 ps, and the
+each sign-off mode, which only the hand-off check reads, and compares it with the
+view. On the r07 layout each mode's model held no arc that the view lacks, its arcs
+matched the view's within 0.09 ps, and the
 view's only extra arcs were those of ``scan_en``, which both modes hold constant. The
 chip therefore reads the same view in both modes and sets ``scan_en`` as the mode
 requires. Arcs of inputs that shift mode leaves unused (the stream inputs, for
@@ -397,6 +400,12 @@ re-time the slice alone from ``mds.v`` and its SPEF.
   (``-cell_check``).
 * **Clock tree.** The chip balances its tree to the slice's clock pins with the
   insertion delays of the views (Clocks and resets).
+* **Hold inside the slice.** Sign-off met hold at FF with +1.9 ps past the
+  specification's 8 ps uncertainty (r07), and the slice keeps no margin beyond that.
+  A flat timing of the chip that reads ``mds.v`` and its SPEF must apply the same
+  8 ps, and may read hold inside a slice a few ps worse than the slice alone, for
+  its own extraction and clock arrival. Such a miss is mended by an ECO of the slice
+  (``flow/eco.tcl`` repairs to a margin set in the layout settings).
 * **Crossings.** The bounds between ``clk`` and ``hclk`` inside the slice
   (``set_max_delay -ignore_clock_latency`` of 1,000 ps, with hold cut) hold only paths
   from register to register inside it, and sign-off met them. A timing model has no
@@ -423,7 +432,7 @@ them failing on a copy of a view with one fault: a pin on the wrong layer, a str
 M3 left open, a constraints file that sources another file, and a setup arc 20 ps too
 long.
 
-.. list-table:: Results on the r05 layout
+.. list-table:: Results on the r07 layout
    :header-rows: 1
    :widths: 22 52 26
 
@@ -442,8 +451,8 @@ long.
      - slack of every port with a budget, for setup and hold and each capturing clock,
        from the view in a wrapper against the flat slice with its SPEF, both in OpenSTA
        with the same budgets; and each mode's own model against the view
-     - 548 port checks at each corner, largest difference 0.96 ps at SS (``muon_ready``
-       setup) and 0.47 ps at FF
+     - 548 port checks at each corner, largest difference 0.69 ps at SS (``hreadyout``
+       setup) and 0.35 ps at FF (``cluster_ready`` setup)
 
 The tolerance is 2 ps per port. The largest differences, up to about 1 ps, are at the
 outputs, whose delays the view looks up between the points of its load tables while
@@ -464,10 +473,9 @@ The kit has no layout for the register-file macro, so ``mds.gds`` holds an empty
 named ``fakeregfile_128x64``, placed eight times. The chip's GDS merge must supply the
 layout of that cell under exactly that name, or the macros stay empty on the chip.
 
-Sign-off checked the slice without that layout. Its LVS (7 of 7 items in run r05)
+Sign-off checked the slice without that layout. Its LVS (7 of 7 items in run r07)
 takes a macro without a GDS as a black box given by the pins of its LEF. The kit has
 no LVS deck, so sign-off traces the GDS's metal and vias to the pins of every cell and
-macro, supplies included, and extracts no devices. Its report for the same layout (run
-r04) notes both. DRC (0 markers in r05) also takes the macro as a black box. Once the
+macro, supplies included, and extracts no devices. Its report of run r07 notes both. DRC (0 markers in r07) also takes the macro as a black box. Once the
 macro's layout is merged, the chip's own DRC and LVS have to cover the macro and the
 slice's wires at its pins, which no check of the slice could see.
