@@ -211,10 +211,11 @@ Streams
 
 A word moves on a rising ``clk`` edge at which valid and ready are both high. The
 slice's ready outputs do not depend on valid in the same cycle and may fall at any
-edge. A producer may drop valid or change data before its word is taken, since the
-slice only takes words that it accepts. Once ``candidate_valid`` is high it stays high
-with the same ``candidate_data`` until the word is accepted, except when ``rst_n``
-falls.
+edge. A producer may take back a word that has not been accepted, by lowering valid
+or by changing the data, and offer it again later. The slice only takes the words
+that it accepts. The slice does not take back a candidate word. Once
+``candidate_valid`` is high it stays high with the same ``candidate_data`` until the
+word is accepted, except when ``rst_n`` falls.
 
 Words and events
 ----------------
@@ -431,14 +432,16 @@ Resets. Both clocks run during reset.
    * - ``rst_n``
      - ``cluster_ready``, ``muon_ready`` and ``candidate_valid`` are 0 from the moment
        ``rst_n`` falls
-     - a transfer in flight, or taken while the fabric side sees the compute reset,
-       ends with the two-cycle ERROR
+     - a transfer in flight can still end with OKAY up to the third ``hclk`` edge after
+       the fall, as below, and otherwise ends with the two-cycle ERROR, as does one taken
+       while the fabric side sees the compute reset
      - events in flight discarded, buffers free, occupancy, configuration and counters
        cleared, status bit 16 set
    * - ``hresetn``
      - not affected
-     - a transfer in flight is dropped without a response, ``hreadyout`` is 1,
-       ``hresp`` 0 and ``hrdata`` 0, except as below
+     - a transfer in flight is dropped without a response. ``hreadyout`` is 1 and
+       ``hresp`` 0 from the moment ``hresetn`` falls, except as below, and ``hrdata`` is
+       0 from the first ``hclk`` edge after the fall
      - not affected, and a write that the compute side has already captured is
        performed
    * - both
@@ -460,14 +463,25 @@ while the slave is still in reset is recorded by a flop that the reset does not 
 ``hreadyout`` then stays low until the reset ends, and the transfer gets the two-cycle
 ERROR with nothing accessed. The master therefore does not see OKAY for a transfer that
 was not performed. If no address phase is taken during reset, ``hreadyout`` is high
-throughout. When ``hresetn`` is released before ``rst_n``, transfers get ERROR until
-the fabric side sees the compute domain out of reset. Released in the other order, the
+throughout.
+
+The slave's own copy of the compute reset starts out asserted and clears two edges
+after the slave leaves reset, even when ``rst_n`` stayed high. A transfer whose address
+phase ends at one of the first four ``hclk`` edges after ``hresetn`` rises therefore
+gets the two-cycle ERROR with nothing accessed, and from the fifth edge on it is served
+normally. When the synchronizer's first flop resolves late, both limits move one edge
+later. When ``hresetn`` is released before ``rst_n``, transfers get ERROR until the
+fabric side sees the compute domain out of reset. Released in the other order, the
 compute domain runs while the slave is still in reset. Either order is legal.
 
 A reset that falls during a transfer between the clocks has these outcomes:
 
-* ``rst_n``: the transfer ends with ERROR. A write may or may not have been performed,
-  but the reset returns all registers to their reset values in either case.
+* ``rst_n``: the fabric side sees the reset through a two-flop synchronizer, so a
+  transfer whose acknowledge is already on its way can still end with OKAY at one of
+  the first three ``hclk`` edges after the fall (four when the first flop resolves
+  late). Its access was performed before the reset. Any other transfer ends with
+  ERROR, and a write may or may not have been performed. The reset returns all
+  registers to their reset values in either case.
 * ``hresetn``: the transfer gets no response. A write is either performed in full or
   not at all, and a read has no effect.
 * both: as for ``rst_n`` on the compute side, with no response on the bus.
@@ -536,19 +550,26 @@ Table entry and lookup
 ----------------------
 
 A write to a table entry is performed in one ``clk`` cycle and takes effect at the edge
-that ends it. A muon uses the entry that stood in its lookup cycle (M1), so a muon in M1
-in the cycle of the write uses the old entry and one in M1 in the next cycle the new
-entry. Seen from the ports, a muon accepted after the write has completed on the bus
-uses the new entry, and the muons of an event whose last candidate word was accepted
-before the write's address phase used the old one.
+that ends it. A muon looks its entry up in the cycle after the edge that accepted it,
+and the result is loaded into the registers of M1 at the end of that cycle. A muon
+accepted at the edge that starts the write's cycle therefore uses the old entry, and
+one accepted at the edge that ends it the new entry. Seen from the ports, a muon
+accepted after the write has completed on the bus uses the new entry, and the muons
+of an event whose last candidate word was accepted before the write's address phase
+used the old one.
 
 Window and threshold
 --------------------
 
-Each muon uses one window value for all eight of its candidates, and each candidate is
-compared with one threshold value. A write applies from the cycle after it is
-performed, so the new value takes effect from one muon (or one candidate, in output
-order) on, and all later ones use it too. Seen from the ports:
+Each muon uses one window value for all eight of its candidates, the one that stood in
+its window test cycle (M10). That cycle ends at the eleventh ``clk`` edge after the
+edge that accepted the muon. At DISTANCE_UNITS = 4 candidates 0 to 3 are tested in M10
+and candidates 4 to 7 in M11, against a copy of the same value that the search unit
+takes at the end of M10. A write that lands between the two halves therefore applies
+from the next muon on. Each candidate is compared with one threshold value. A write
+applies from the cycle after it is performed, so the new value takes effect from one
+muon (or one candidate, in output order) on, and all later ones use it too. Seen from
+the ports:
 
 * A muon accepted after the window write has completed on the bus uses the new window.
   The muons of an event whose last candidate word was accepted before the write's
@@ -562,8 +583,19 @@ Counters and status
 -------------------
 
 A counter that would count in the same ``clk`` cycle as a write that clears it is
-cleared, and that count is lost. A read of the status register returns the buffer
-states that stood in the cycle of the access.
+cleared, and that count is lost.
+
+A read of the status register returns the buffer states that stood in the ``clk``
+cycle of the access, which lies between the transfer's address phase and its
+completion. The first event after a compute reset goes to buffer 0 and each later one
+to the next buffer of the ring, so event n uses buffer n mod 4. Seen from the ports,
+a buffer is filled in the cycle in which its event's first muon word is accepted and
+stays filled until the 17th ``clk`` edge after the last muon word is accepted (the
+18th at DISTANCE_UNITS = 4), where it becomes searched. The readout has started it
+before the event's first candidate word is offered, and it is free again before the
+last one is offered. The other changes (to filling, to filled, and from searched to
+reading) follow the waits of the cluster writer and the row schedule of the readout,
+which the ports do not show.
 
 AHB handshake
 -------------

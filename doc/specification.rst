@@ -86,7 +86,7 @@ Units and pipeline
      - input skid buffer, bin and slot choice, occupancy, write requests
    * - muon propagation
      - ``muon_propagator``
-     - input skid buffer, table lookup, multiply and round, neighbourhood addresses
+     - input register, table lookup, multiply and round, neighbourhood addresses
    * - bank ports
      - ``bank_port`` (x4)
      - read and write registers of one bank, write arbitration, two ``sram_128x64``
@@ -121,9 +121,10 @@ table is for DISTANCE_UNITS = 8.
    * - stage
      - work
    * - M0
-     - input register, fed by the muon skid buffer
+     - input register, loaded from the port when ``muon_valid`` and ``muon_ready`` are high
    * - M1
-     - table lookup by ``eta[9:5]``: factor [15:0] and deposit [31:16]
+     - table lookup by ``eta[9:5]``: the entry is read during M0 and its factor [15:0]
+       and deposit [31:16] are held in M1's registers
    * - M2, M3
      - signed 16 x unsigned 16 multiply
    * - M4
@@ -174,9 +175,12 @@ because the read-modify-write in C1 sees the previous cycle's update.
 
 DISTANCE_UNITS is the top's sizing parameter, 8 by default and legal only at 4 or 8.
 At 4 the search scores candidates 0 to 3 in one cycle and 4 to 7 in the next, and
-``muon_ready`` accepts one muon every second cycle. A muon's eight candidates and its
-window value stay in registers of the search unit until their last use, so a
-readout row or a window write in the second cycle cannot change them. The stages from
+``muon_ready`` accepts one muon every second cycle. A muon's eight candidates stay in
+the search unit's capture registers until their last use. Candidates 0 to 3 are tested
+against the window in M10 and candidates 4 to 7 in M11, against a copy of the window
+that the search unit takes at the end of M10. A readout row or a window write in the
+second cycle therefore cannot change what the muon sees, and every muon uses the
+window that stood in its M10, as with eight units. The stages from
 the minimum tree on may then run one cycle later, which puts the write-back at 18
 cycles at most. The history still ages by cycle, and since the muons are now an even
 number of cycles apart it still covers all the writes that a read cannot see.
@@ -845,15 +849,19 @@ specification and *mds interface*. Its runs are below.
      - window, threshold and table writes while muons and rows are in flight, where
        the bench accepts each outcome that the model allows for the write's timing.
        A muon accepted after a window or table write has completed must use the new
-       value.
+       value. It starts with 16 window writes on muons back to back, issued 0 to 15
+       ``clk`` cycles after the first muon of their event. At DISTANCE_UNITS = 4 some of
+       them land between the two halves of a muon's search, and every muon there would
+       give a third result if its halves were tested against different windows.
    * - ``compute_reset``
      - compute reset alone in mid-traffic at the minimum length and at random phases,
        in each cycle from three before an AHB transfer's address phase to eleven after
        it, an access at each of the first six ``hclk`` edges after it ends, a reset
        while a buffer is half filled, and the sticky status bit
    * - ``fabric_reset``
-     - fabric reset alone in mid-traffic, with the streams checked bit-exact, and an
-       AHB access at every distance from the edge where the reset ends
+     - fabric reset alone in mid-traffic, with the streams checked bit-exact, an AHB
+       access at every distance from the edge where the reset ends, and one at each of
+       the second to seventh ``hclk`` edges after it, served from the fifth
    * - ``both_resets``
      - both resets together and released in either order, with an access right after
    * - ``ahb``
@@ -861,8 +869,8 @@ specification and *mds interface*. Its runs are below.
        from another slave, back-to-back transfers, counter clears
    * - ``random`` (two runs)
      - random traffic with random gaps, backpressure and words taken back by the
-       producers, and status reads checked against the ring order of the buffers, one
-       with ``hclk`` at 2,503 ps
+       producers, and status reads checked against the ring order of the buffers and
+       the states that the port events allow, one with ``hclk`` at 2,503 ps
 
 Every run starts with both resets held for exactly the minimum length and released in
 either order, and carries these checks at the ports:
@@ -878,13 +886,34 @@ either order, and carries these checks at the ports:
 * with both domains out of reset, a mapped transfer completes within 16 ``hclk``
   cycles
 
-``make sim-bench-fail`` shows the bench's checks at work. It runs the bench on ten
+The simulator's synchronizers never resolve late, so the bench holds the slave to the
+earlier of the two limits that *mds interface* gives for each reset.
+
+Status reads during traffic cannot be checked for exact states. A read is performed in
+some ``clk`` cycle between its address phase and its completion, and the cycles in
+which a buffer becomes filling, filled, reading or free depend on the cluster writer's
+waits and on the readout's row schedule (empty rows skipped, rows given up to muon
+reads, rows held back by the candidate stream), which no port shows. The bench instead
+holds each buffer's state to the range that the port events allow (*mds interface*,
+Counters and status), which pins a buffer to filled while its event's muons are in
+the pipeline.
+
+``make sim-bench-fail`` shows the bench's checks at work. It runs the bench on 14
 copies of the RTL with one planted fault each, such as a ready output that falls an
-edge late or a table entry that the lookup keeps after a write, and each copy must
-fail the run that covers it with that check's message.
+edge late, a table entry that the lookup keeps after a write, a second half of the
+search that takes the window afresh, or a status view that shows a filled buffer as
+searched. Each copy must fail the run that covers it with that check's message. A
+fault that only the slice with four distance units can show runs on that top.
 
 The same twelve runs also run with the slice built at DISTANCE_UNITS = 4 (``make
 sim-du4``), which covers R2 and R10.
+
+The events counter saturates only after 65,535 events, which takes far longer than
+sign-off allows for the whole bench. A run of its own, ``event_counter``, is therefore
+not among the twelve and runs with ``make sim-long``. It sends events with no cluster
+and no muon and checks that the counter reads 0xFFFE one event before saturation,
+0xFFFF at it and 700 events after it, 0 after a write, and counts again from there.
+``make sim-bench-fail`` runs it on a copy whose counter wraps.
 
 Sign-off's bench stays at the ports, and three of its mutants change nothing there. Two
 of them are checked by the project's own runs instead (``make check-inside``), which

@@ -13,7 +13,8 @@ segment's configuration while the slice is idle, streams its words and compares 
     e W            expected candidate word
     v N            the next event has N possible outcomes, each an "a U" line (unmatched muons of
                    that outcome) followed by its e lines
-    W E K V        window V written while event E is in the search, after its first muon (word K)
+    W E K V [D]    window V written while event E is in the search, after its first muon (word K),
+                   and D clk cycles after that muon is taken where D is given
     L E K N V      table entry N written with V at the same point as a window
     T E J V        threshold V written while event E's candidates are held after J words
     n D U E        dropped clusters, unmatched muons and events counted by the segment
@@ -43,8 +44,9 @@ class CaseFile:
 
     def segment(self, events, table=None, window=None, threshold=None, repeat=1, counters=True,
                 window_switches=None, threshold_switches=None, table_switches=None, partial_clusters=(),
-                after_reset=False):
+                after_reset=False, window_delays=None):
         window_switches = window_switches or {}
+        window_delays = window_delays or {}
         threshold_switches = threshold_switches or {}
         table_switches = table_switches or {}
         model = self.model
@@ -75,7 +77,8 @@ class CaseFile:
         lines.extend(f"c {word:016x}" for word in partial_clusters)
         for index, (clusters, muons) in enumerate(events):
             if index in window_switches:
-                lines.append(f"W {index:x} {muon_first:x} {window_switches[index]:06x}")
+                delay = f" {window_delays[index]:x}" if index in window_delays else ""
+                lines.append(f"W {index:x} {muon_first:x} {window_switches[index]:06x}{delay}")
             if index in threshold_switches:
                 hold, value = threshold_switches[index]
                 lines.append(f"T {index:x} {hold:x} {value:04x}")
@@ -682,32 +685,83 @@ def extremes_case():
     return case
 
 
+SWITCH_LOW = 50
+SWITCH_HIGH = 200
+
+
+def half_window_winner(event, word, table, first_window, second_window):
+    """Winning candidate index when candidates 0-3 are tested against one window and 4-7 against another."""
+    factor, _ = table[mds.field(word, 21, 5)]
+    eta = mds.word_eta(word)
+    phi_depth = mds.propagate(mds.field(word, 0, 16), mds.word_phi(word), factor)
+    best = None
+    for eta_bin, phi_bin in mds.neighbourhood(eta, phi_depth):
+        bank = mds.bank_of(eta_bin, phi_bin)
+        for slot in range(mds.SLOTS):
+            stored = event.slots.get((eta_bin, phi_bin, slot))
+            if stored is None:
+                continue
+            index = 2 * bank + slot
+            distance = (mds.word_eta(stored) - eta) ** 2 + (mds.word_phi(stored) - phi_depth) ** 2
+            window = first_window if index < 4 else second_window
+            if distance <= window and (best is None or (distance, index) < best):
+                best = (distance, index)
+    return best[1] if best else None
+
+
+def window_switch_event(rng, blocks, rising, table, old_window):
+    """Each muon sees one cluster of candidates 0-3 and one of 4-7; either window gives another winner,
+    and a muon whose second half were tested against the new window would give a third."""
+    near, far = (6, 8), (12, 5)
+    first, second = (near, far) if rising else (far, near)
+    clusters = []
+    muons = []
+    for eta_pair, phi_pair in blocks:
+        eta = 64 * (2 * eta_pair + 1)
+        phi = 128 * (2 * phi_pair + 1)
+        clusters.append(cluster(rng, eta - first[0], phi - first[1], 300 + rng.randrange(100)))
+        clusters.append(cluster(rng, eta + second[0], phi + second[1], 300 + rng.randrange(100)))
+        muons.append(muon(rng, 0, eta, phi))
+    rng.shuffle(clusters)
+
+    new_window = SWITCH_HIGH if rising else SWITCH_LOW
+    event = mds.Slice().fill(clusters)
+    for word in muons:
+        before = half_window_winner(event, word, table, old_window, old_window)
+        after = half_window_winner(event, word, table, new_window, new_window)
+        mixed = half_window_winner(event, word, table, old_window, new_window)
+        assert len({before, after, mixed}) == 3, "the two windows and their mix must give three winners"
+    return close_event(clusters), close_event(muons)
+
+
 def midconfig_case():
     case = CaseFile("midconfig", 505)
     rng = case.random
-    low, high = 50, 200
+    low, high = SWITCH_LOW, SWITCH_HIGH
+    blocks = [(i, j) for i in range(8) for j in range(4)]
 
-    def switch_event(blocks, rising):
-        """Each muon sees one cluster of candidates 0-3 and one of 4-7; either window gives another winner."""
-        near, far = (6, 8), (12, 5)
-        first, second = (near, far) if rising else (far, near)
-        clusters = []
-        muons = []
-        for eta_pair, phi_pair in blocks:
-            eta = 64 * (2 * eta_pair + 1)
-            phi = 128 * (2 * phi_pair + 1)
-            clusters.append(cluster(rng, eta - first[0], phi - first[1], 300 + rng.randrange(100)))
-            clusters.append(cluster(rng, eta + second[0], phi + second[1], 300 + rng.randrange(100)))
-            muons.append(muon(rng, 0, eta, phi))
-        rng.shuffle(clusters)
-        return close_event(clusters), close_event(muons)
+    # Window writes one clk cycle later from event to event, on muons back to back, so that with
+    # four distance units some write lands between the two halves of a muon's search. A generator
+    # of its own keeps the segment below unchanged.
+    sweep = random.Random(5051)
+    events = []
+    window_switches = {}
+    window_delays = {}
+    window = low
+    for delay in range(16):
+        rising = window == low
+        events.append(window_switch_event(sweep, sweep.sample(blocks, 16), rising, flat_table(7), window))
+        window = high if rising else low
+        window_switches[len(events) - 1] = window
+        window_delays[len(events) - 1] = delay
+    case.segment(events, table=flat_table(7), window=low, threshold=0, window_switches=window_switches,
+                 window_delays=window_delays)
 
     def plain_event():
         clusters = close_event([cluster(rng, rng.randrange(1024), rng.randrange(1024), rng.randrange(2000))
                                 for _ in range(64)])
         return clusters, muons_near(rng, config, clusters, 8, spread=5, stray=0)
 
-    blocks = [(i, j) for i in range(8) for j in range(4)]
     config = mds.Config()
     config.table = flat_table(7)
     events = []
@@ -717,7 +771,7 @@ def midconfig_case():
     for round_index in range(12):
         events.append(plain_event())
         rising = window == low
-        events.append(switch_event(rng.sample(blocks, 16), rising))
+        events.append(window_switch_event(rng, rng.sample(blocks, 16), rising, config.table, window))
         window = high if rising else low
         window_switches[len(events) - 1] = window
     events.append(plain_event())
@@ -787,6 +841,14 @@ def reset_case():
     full = (clusters, muons_near(rng, config, clusters, 16))
     case.segment([], table=config.table, window=30 * 30, threshold=6, counters=False, partial_clusters=half)
     case.segment([full] + events[:2], table=config.table, window=30 * 30, threshold=6, after_reset=True)
+    return case
+
+
+def event_counter_case():
+    """One event with no cluster and no muon, which the long run of the events counter repeats."""
+    case = CaseFile("event_counter", 909)
+    rng = case.random
+    case.segment([([empty_word(rng)], [empty_word(rng)])], counters=False)
     return case
 
 
@@ -883,7 +945,7 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     cases = [workload_case(), forwarding_case(), events_case(), extremes_case(), midconfig_case(),
              saturate_case(), reset_case(), random_case("random_1", 1001), random_case("random_2", 1002),
-             registers_case()]
+             registers_case(), event_counter_case()]
     for case in cases:
         path = case.write(arguments.out)
         print(f"{os.path.relpath(path, ROOT)}: {len(case.lines)} lines")

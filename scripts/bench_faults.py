@@ -60,10 +60,22 @@ FAULTS = [
         "+test=compute_reset +seed=1", r"write at hclk edge 5 after rst_n rose answered ERROR",
     ),
     (
+        "late_fabric_release", "rtl/ahb_bridge.sv",
+        "    .d    (compute_reset),",
+        "    .d    (compute_reset_late),",
+        "+test=fabric_reset +seed=2", r"write at hclk edge 5 after hresetn rose answered ERROR",
+    ),
+    (
         "status_swapped", "rtl/config_regs.sv",
         "reset_seen, 4'd0, buffer_states}",
         "reset_seen, 4'd0, buffer_states[11:6], buffer_states[2:0], buffer_states[5:3]}",
         "+test=random +case=random_1 +seed=6", r"holds an illegal buffer state",
+    ),
+    (
+        "filled_shown_searched", "rtl/config_regs.sv",
+        "reset_seen, 4'd0, buffer_states}",
+        "reset_seen, 4'd0, shown_states}",
+        "+test=random +case=random_1 +seed=6", r"status [0-9a-f]+ during traffic: buffer \d reads state 3, outside",
     ),
     (
         "event_number_short", "rtl/event_control.sv",
@@ -96,11 +108,28 @@ FAULTS = [
         "  assign cache_hit = cached_valid && table_index == cached_index;\n"
         "  assign table_factor = cache_hit ? cached_entry[15:0] : table_entry[table_index][15:0];\n"
         "  assign table_deposit = cache_hit ? cached_entry[31:16] : table_entry[table_index][31:16];",
-        "+test=midconfig", r"BENCH FAIL midconfig: event \d+ \(\d+ words\) matches none of its outcomes",
+        "+test=midconfig", r"BENCH FAIL midconfig: segment 1 event \d+ \(\d+ words\) matches none of its outcomes",
+    ),
+    (
+        "window_taken_afresh", "rtl/search.sv",
+        "        .window           (reading[4] ? window_held : window),",
+        "        .window           (window),",
+        "+test=midconfig", r"BENCH FAIL midconfig: segment 0 event \d+ \(\d+ words\) matches none of its outcomes",
+    ),
+    (
+        "events_counter_wraps", "rtl/config_regs.sv",
+        "    end else if (count_event && event_count != 16'hFFFF) begin",
+        "    end else if (count_event) begin",
+        "+test=event_counter", r"BENCH FAIL event_counter: register 094: expected 0000ffff got",
     ),
 ]
 
-# The late release needs two more synchronizers in front of the bridge's own.
+# A fault that only the slice with four distance units can show runs on that top, the others on the first.
+TOPS = {
+    "window_taken_afresh": "mds_du4_tb",
+}
+
+# A late release needs two more synchronizers in front of the bridge's own.
 EXTRA = {
     "late_compute_release": (
         "  logic acknowledge_synced;\n",
@@ -112,7 +141,18 @@ EXTRA = {
         "  synchronizer #(.RESET_VALUE(1'b1)) slow_second (.clk(hclk), .reset(reset), .d(compute_reset_slow),\n"
         "    .q(compute_reset_late));\n",
     ),
+    "filled_shown_searched": (
+        "  logic [31:0] register_value;\n",
+        "  logic [31:0] register_value;\n"
+        "  logic [11:0] shown_states;\n"
+        "  always_comb begin\n"
+        "    for (int n = 0; n < 4; n++) begin\n"
+        "      shown_states[3*n +: 3] = buffer_states[3*n +: 3] == 3'd2 ? 3'd3 : buffer_states[3*n +: 3];\n"
+        "    end\n"
+        "  end\n",
+    ),
 }
+EXTRA["late_fabric_release"] = EXTRA["late_compute_release"]
 
 
 def replace_once(text, old, new, what):
@@ -130,14 +170,20 @@ def plant(source, name, old, new):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("files", nargs="+", help="the design, models, bench and top, as the simulator takes them")
-    parser.add_argument("--simulator", required=True, help="command that compiles and runs the files at once")
+    parser.add_argument("files", nargs="+", help="the design, models and bench, as the simulator takes them")
+    parser.add_argument("--tops", nargs="+", required=True,
+                        help="bench tops, one module a file and named after it; the first is the default")
+    parser.add_argument("--simulator", required=True,
+                        help="command that compiles and runs the files at once, with {top} for the top's name")
     parser.add_argument("--period", required=True, help="clk period in ns, as the runs get it")
     parser.add_argument("--work", default="build/tb/faults")
     parser.add_argument("--only", help="run only the faults whose names contain this text")
     args = parser.parse_args()
 
+    if "{top}" not in args.simulator:
+        parser.error("the simulator command has no {top}")
     work = Path(args.work)
+    tops = {Path(file).stem: file for file in args.tops}
     failures = 0
     for name, path, pattern, replacement, run, message in FAULTS:
         if args.only and args.only not in name:
@@ -156,8 +202,14 @@ def main():
             failures += 1
             continue
 
-        files = [str(copy) if file == path else file for file in args.files]
-        command = shlex.split(args.simulator) + files + shlex.split(run) + [f"+period_ns={args.period}"]
+        top = TOPS.get(name, Path(args.tops[0]).stem)
+        if top not in tops:
+            print(f"{name}: FAIL, its top {top} is not among the tops")
+            failures += 1
+            continue
+        files = [str(copy) if file == path else file for file in args.files] + [tops[top]]
+        simulator = shlex.split(args.simulator.replace("{top}", top))
+        command = simulator + files + shlex.split(run) + [f"+period_ns={args.period}"]
         log = folder / "run.log"
         with open(log, "w") as handle:
             subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, check=False)
@@ -166,9 +218,9 @@ def main():
         passed = re.search(r"^BENCH PASS$", output, flags=re.M) and "BENCH FAIL" not in output
         if caught:
             line = next(line for line in output.splitlines() if re.search(message, line))
-            print(f"{name}: caught by {run}: {line.strip()[:140]}")
+            print(f"{name}: caught by {run} on {top}: {line.strip()[:140]}")
         elif passed:
-            print(f"{name}: FAIL, {run} passed on the faulty copy ({log})")
+            print(f"{name}: FAIL, {run} passed on the faulty copy on {top} ({log})")
             failures += 1
         else:
             lines = [line for line in output.splitlines() if "BENCH FAIL" in line or "rror" in line]
