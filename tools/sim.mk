@@ -20,8 +20,8 @@ VERILATOR_BUILD = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 
 
 POPPY_SIM = poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_tb $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/mds_tb.sv
 
-# One run a line of the runs file; a run passes when its last line of its own is BENCH PASS and
-# nothing failed. Verilator's closing lines start with "- " and are skipped.
+# One run a line of the runs file (the third argument); a run passes when its last line of its own is
+# BENCH PASS and nothing failed. Verilator's closing lines start with "- " and are skipped.
 define SIM_RUN_ALL
 	@mkdir -p $(2); status=0; \
 	while IFS= read -r run; do \
@@ -35,7 +35,7 @@ define SIM_RUN_ALL
 	  figure=$$(sed -n 's/^FIGURE cycles_per_event //p' $(2)/$$name.log); \
 	  printf '%-48s %-4s %6d ms %s\n' "$$name" $$verdict $$milliseconds "$${figure:+cycles_per_event $$figure}"; \
 	  [ $$verdict = pass ] || grep -m 3 'BENCH FAIL\|%Error\|%Fatal' $(2)/$$name.log; \
-	done < $(SIM_DIR)/runs.txt; \
+	done < $(3); \
 	exit $$status
 endef
 
@@ -63,11 +63,19 @@ $(SIM_DIR)/verilator_du4/Vmds_du4_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/m
 	    || { grep -A3 '%Error' $(SIM_DIR)/verilator_du4.log | head -40; exit 1; }
 
 sim: $(SIM_DIR)/verilator/Vmds_tb $(SIM_DIR)/runs.txt $(SIM_CASES)
-	$(call SIM_RUN_ALL,$(SIM_DIR)/verilator/Vmds_tb,$(SIM_DIR)/logs)
+	$(call SIM_RUN_ALL,$(SIM_DIR)/verilator/Vmds_tb,$(SIM_DIR)/logs,$(SIM_DIR)/runs.txt)
 
 # The second top builds the slice with DISTANCE_UNITS = 4; the bench itself is the same.
 sim-du4: $(SIM_DIR)/verilator_du4/Vmds_du4_tb $(SIM_DIR)/runs.txt $(SIM_CASES)
-	$(call SIM_RUN_ALL,$(SIM_DIR)/verilator_du4/Vmds_du4_tb,$(SIM_DIR)/logs_du4)
+	$(call SIM_RUN_ALL,$(SIM_DIR)/verilator_du4/Vmds_du4_tb,$(SIM_DIR)/logs_du4,$(SIM_DIR)/runs.txt)
+
+# The events counter saturates only after 65,535 events, more than sign-off's time for the bench
+# allows, so this run of the same bench is not among design.json's runs.
+.PHONY: sim-long
+sim-long: $(SIM_DIR)/verilator/Vmds_tb $(SIM_CASES)
+	@mkdir -p $(SIM_DIR)
+	@echo "+test=event_counter" > $(SIM_DIR)/long_runs.txt
+	$(call SIM_RUN_ALL,$(SIM_DIR)/verilator/Vmds_tb,$(SIM_DIR)/logs_long,$(SIM_DIR)/long_runs.txt)
 
 # Every flop and memory of the slice starts from a random state in two-state simulation, checked
 # against a four-state run; the bench's own power-up reset must bring it to order.
@@ -90,13 +98,13 @@ sim-4state: $(SIM_CASES)
 	$(call SIM_CHECK_LOG,$(SIM_DIR)/poppy/four_state.log)
 
 # The bench on copies of the RTL with one planted fault each; every copy must fail the run that covers
-# it, with that check's own message.
+# it, with that check's own message. The script puts the top of each fault's run in place of {top}.
 BENCH_FAULTS = python3 scripts/bench_faults.py --period $(SIM_PERIOD) \
-	--simulator "poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_tb --seed 1"
+	--simulator "poppy sim --threads 1 --build-threads $(SIM_THREADS) --top {top} --seed 1"
 
 .PHONY: sim-bench-fail
 sim-bench-fail: $(SIM_CASES)
-	$(BENCH_FAULTS) --work $(SIM_DIR)/faults $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/mds_tb.sv
+	$(BENCH_FAULTS) --work $(SIM_DIR)/faults $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) --tops tb/mds_tb.sv tb/mds_du4_tb.sv
 
 # The case files are generated; this rewrites them and shows any difference from the checkout.
 sim-cases:
