@@ -267,5 +267,5 @@ signoff: final
 signoff-checks:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
 	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail handoff check-handoff-fail \
-	    sim-bench-fail check-inside check-inside-fail
+	    sim-bench-fail sim-long check-inside check-inside-fail
 # ---- end of test targets ----
