@@ -10,10 +10,11 @@ slices share no state, only clocks, resets and the AHB fabric. Ports, word forma
 registers are in *mds interface*, and the design behind them is in *mds specification*.
 
 The layout of release 1.0 is the one that sign-off passed in run r07 (commit 2143a47)
-and again in the release run. Every figure below carries the run that measured it, in
-the form "r07", so that a later run can replace it. Figures marked "r07 layout" come
-from ``make handoff`` on that layout. Figures that rest on the register-file macro's typical-only view
-(paths through the macros, power and IR drop) are estimates and are marked so.
+and again in the release run r08 (commit 300ba82), which rebuilt it from a clean clone.
+Every figure below carries the run that measured it, in the form "r07", so that a
+later run can replace it. Figures marked "r07 layout" come from ``make handoff`` on
+that layout. Figures that rest on the register-file macro's typical-only view (paths
+through the macros, power and IR drop) are estimates and are marked so.
 
 
 What the slice needs from its neighbours

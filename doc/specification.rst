@@ -660,7 +660,8 @@ minimum tree take about 5,200 cells where 14,800 were estimated. The propagation
 multiply is a single 16 x 16 radix-4 Booth array of about 1,400 cells, against 8,200
 estimated. And most of the other units are registers with a few gates each (the
 occupancy and table arrays, the pipeline stages). The clock tree and repair then add
-about 5,400 cells (run r03), so the routed slice holds 26,402 cells. We neither pad
+about 5,400 cells (run r03), so the routed slice held 26,402 cells, and 23,639 once the
+hold repair had been cut to its causes (run r06). We neither pad
 nor cut the function to reach the first estimate of 50,000. The planned size is
 therefore corrected to about 25,000 placed cells, and the limit on synthesized cells
 is taken from that figure.

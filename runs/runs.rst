@@ -83,8 +83,17 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r06
+   * - r08
+     - 300ba82
+     - release 1.0: whole sign-off with the release bars, PASS, and the own checks
+     - +58.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - as r06
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
-``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``. The RTL freeze and the outline it fixes
+``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``, ``r08-release.rst``. The RTL freeze and the outline it fixes
 are in ``freeze.rst``. ``signoff.csv`` holds the figures that sign-off's record check
 compares against, written by run r07.
