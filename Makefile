@@ -201,49 +201,6 @@ flow-ci: place check-floorplan $(EQUIVALENCE_TARGET) early
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# ---- Checks that reach inside the slice ----
-# Sign-off's bench stays at the ports, so these own runs bind two checks into the slice: no
-# macro is read or written once the compute reset has held for a clock edge, and every clock
-# gate's test enable is scan_en. The fail target plants a lost reset of the bank ports' read
-# enable, and an inverted test enable on their read address gate, in copies of the RTL.
-INSIDE_DIR := build/tb/inside
-INSIDE_BENCH := tb/mds_checks.sv $(SIM_BENCH) tb/mds_tb.sv tb/mds_inside_tb.sv
-INSIDE_RUNS := +test=compute_reset+seed=1 +test=both_resets+seed=3 +test=workload +test=random+case=random_1+seed=6
-.PHONY: check-inside check-inside-fail
-
-define INSIDE_BUILD
-	@rm -rf $(1) && mkdir -p $(1)
-	$(VERILATOR_BUILD) --top-module mds_inside_tb -Mdir $(1) $(2) $(SIM_MODELS) $(INSIDE_BENCH) > $(1)/build.log 2>&1 \
-	    || { grep -A3 '%Error' $(1)/build.log | head -20; exit 1; }
-endef
-
-check-inside: $(SIM_CASES)
-	$(call INSIDE_BUILD,$(INSIDE_DIR)/good,$(SIM_RTL))
-	@for run in $(INSIDE_RUNS); do \
-	    $(INSIDE_DIR)/good/Vmds_inside_tb $$(echo $$run | sed 's/+/ +/g') +period_ns=$(SIM_PERIOD) \
-	        > $(INSIDE_DIR)/good/$$run.log 2>&1; \
-	    if [ "$$(grep -v '^- ' $(INSIDE_DIR)/good/$$run.log | tail -n 1)" = "BENCH PASS" ] \
-	        && ! grep -q 'BENCH FAIL\|%Error' $(INSIDE_DIR)/good/$$run.log; then echo "check-inside: $$run pass"; \
-	    else echo "check-inside: $$run FAIL"; grep -m 3 'BENCH FAIL\|%Error' $(INSIDE_DIR)/good/$$run.log; exit 1; fi; done
-
-check-inside-fail: $(SIM_CASES)
-	@for fault in read_enable_reset read_gate_test_enable; do \
-	    rm -rf $(INSIDE_DIR)/$$fault/rtl && mkdir -p $(INSIDE_DIR)/$$fault/rtl && cp $(SIM_RTL) $(INSIDE_DIR)/$$fault/rtl/; done
-	@sed -i "s/^      read_enable <= '0;/      read_enable <= muon_read ? muon_read_enable : readout_read_enable;/" \
-	    $(INSIDE_DIR)/read_enable_reset/rtl/bank_port.sv
-	@sed -i '0,/^    .test_enable(scan_en),/s//    .test_enable(~scan_en),/' $(INSIDE_DIR)/read_gate_test_enable/rtl/bank_port.sv
-	@for fault in read_enable_reset:"macro read at clk edge" read_gate_test_enable:"test enable 1 while scan_en is 0"; do \
-	    name=$${fault%%:*}; work=$(INSIDE_DIR)/$$name; \
-	    ! cmp -s rtl/bank_port.sv $$work/rtl/bank_port.sv || { echo "check-inside-fail: $$name planted nothing"; exit 1; }; \
-	    $(MAKE) --no-print-directory inside-build INSIDE_WORK=$$work/build INSIDE_RTL="$(addprefix $$work/rtl/,$(notdir $(SIM_RTL)))" || exit 1; \
-	    $$work/build/Vmds_inside_tb +test=compute_reset +seed=1 +period_ns=$(SIM_PERIOD) > $$work/run.log 2>&1; \
-	    grep -q "$${fault#*:}" $$work/run.log || { echo "check-inside-fail: $$name was not caught"; tail -3 $$work/run.log; exit 1; }; \
-	    echo "check-inside-fail: $$name: $$(grep -m 1 "$${fault#*:}" $$work/run.log | sed 's/^.*BENCH FAIL/BENCH FAIL/')"; done
-
-.PHONY: inside-build
-inside-build:
-	$(call INSIDE_BUILD,$(INSIDE_WORK),$(INSIDE_RTL))
-
 # ---- Test targets (sim, signoff, ci) ----
 SIGNOFF_JOBS ?= 8
 .PHONY: bench test ci signoff signoff-checks
@@ -254,7 +211,7 @@ bench:
 
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:
-	scripts/run_checks.sh bench sim-du4 sim-bench-fail flow-ci check-scan check-slvt check-latency \
+	scripts/run_checks.sh bench sim-du4 sim-bench-fail check-inside flow-ci check-scan check-slvt check-latency \
 	    check-scripts-fail check-floorplan-fail
 
 # Whole sign-off from a clean checkout to GDS, then the own checks that sign-off does not make.
@@ -267,5 +224,5 @@ signoff: final
 signoff-checks:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
 	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail handoff check-handoff-fail \
-	    sim-bench-fail sim-long check-inside check-inside-fail
+	    sim-bench-fail sim-long check-inside
 # ---- end of test targets ----

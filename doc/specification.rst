@@ -899,7 +899,7 @@ holds each buffer's state to the range that the port events allow (*mds interfac
 Counters and status), which pins a buffer to filled while its event's muons are in
 the pipeline.
 
-``make sim-bench-fail`` shows the bench's checks at work. It runs the bench on 14
+``make sim-bench-fail`` shows the bench's checks at work. It runs the bench on 16
 copies of the RTL with one planted fault each, such as a ready output that falls an
 edge late, a table entry that the lookup keeps after a write, a second half of the
 search that takes the window afresh, or a status view that shows a filled buffer as
@@ -926,8 +926,8 @@ bind two checks into the slice and run ``compute_reset``, ``both_resets``,
 * every clock gate's test enable is ``scan_en``, which an inverted test enable on a
   bank port's read address gate breaks (mutant 19)
 
-``make check-inside-fail`` plants each of these two faults in a copy of the RTL and
-shows that ``compute_reset`` then fails. Both mutants stay survivors of sign-off's
+``make sim-bench-fail`` also plants each of these two faults in a copy of the RTL and
+shows that ``compute_reset`` then fails with the check's message. Both mutants stay survivors of sign-off's
 draw, since its bench cannot see them. The third (mutant 29) sets bit 10 of the
 compute side's address to 0 in the threshold compare. No port can show it, because
 the bridge hands the compute side only the addresses of mapped registers, which all

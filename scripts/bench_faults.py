@@ -122,11 +122,30 @@ FAULTS = [
         "    end else if (count_event) begin",
         "+test=event_counter", r"BENCH FAIL event_counter: register 094: expected 0000ffff got",
     ),
+    (
+        "read_enable_reset", "rtl/bank_port.sv",
+        "      read_enable <= '0;",
+        "      read_enable <= muon_read ? muon_read_enable : readout_read_enable;",
+        "+test=compute_reset +seed=1", r"BENCH FAIL \S+macro_access: macro read at clk edge \d+ of the compute reset",
+    ),
+    (
+        "read_gate_test_enable", "rtl/bank_port.sv",
+        "    .enable     (muon_read | readout_read),\n    .test_enable(scan_en),",
+        "    .enable     (muon_read | readout_read),\n    .test_enable(~scan_en),",
+        "+test=compute_reset +seed=1", r"BENCH FAIL \S+gate_check: test enable 1 while scan_en is 0",
+    ),
 ]
 
 # A fault that only the slice with four distance units can show runs on that top, the others on the first.
 TOPS = {
     "window_taken_afresh": "mds_du4_tb",
+    "read_enable_reset": "mds_inside_tb",
+    "read_gate_test_enable": "mds_inside_tb",
+}
+
+# The top with the checks bound inside the slice wraps the first top and needs the checks' file.
+NEEDS = {
+    "mds_inside_tb": ["tb/mds_checks.sv", "tb/mds_tb.sv"],
 }
 
 # A late release needs two more synchronizers in front of the bridge's own.
@@ -207,7 +226,7 @@ def main():
             print(f"{name}: FAIL, its top {top} is not among the tops")
             failures += 1
             continue
-        files = [str(copy) if file == path else file for file in args.files] + [tops[top]]
+        files = [str(copy) if file == path else file for file in args.files] + NEEDS.get(top, []) + [tops[top]]
         simulator = shlex.split(args.simulator.replace("{top}", top))
         command = simulator + files + shlex.split(run) + [f"+period_ns={args.period}"]
         log = folder / "run.log"
