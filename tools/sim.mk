@@ -104,7 +104,24 @@ BENCH_FAULTS = python3 scripts/bench_faults.py --period $(SIM_PERIOD) \
 
 .PHONY: sim-bench-fail
 sim-bench-fail: $(SIM_CASES)
-	$(BENCH_FAULTS) --work $(SIM_DIR)/faults $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) --tops tb/mds_tb.sv tb/mds_du4_tb.sv
+	$(BENCH_FAULTS) --work $(SIM_DIR)/faults $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+	    --tops tb/mds_tb.sv tb/mds_du4_tb.sv tb/mds_inside_tb.sv
+
+# Own runs with two checks bound inside the slice, which sign-off's bench may not reach: no
+# macro access once the compute reset has held a clock edge, and every clock gate's test enable
+# on scan_en. The planted faults above show both failing.
+INSIDE_RUNS := +test=compute_reset+seed=1 +test=both_resets+seed=3 +test=workload +test=random+case=random_1+seed=6
+
+.PHONY: check-inside
+check-inside: $(SIM_CASES)
+	@mkdir -p $(SIM_DIR)/inside
+	@for run in $(INSIDE_RUNS); do \
+	    poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_inside_tb --seed 1 $(SIM_RTL) $(SIM_MODELS) \
+	        tb/mds_checks.sv $(SIM_BENCH) tb/mds_tb.sv tb/mds_inside_tb.sv $$(echo $$run | sed 's/+/ +/g') \
+	        +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/inside/$$run.log 2>&1; \
+	    if grep -q '^BENCH PASS$$' $(SIM_DIR)/inside/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/inside/$$run.log; then \
+	        echo "check-inside: $$run pass"; \
+	    else echo "check-inside: $$run FAIL"; grep -m 3 'BENCH FAIL\|rror' $(SIM_DIR)/inside/$$run.log; exit 1; fi; done
 
 # The case files are generated; this rewrites them and shows any difference from the checkout.
 sim-cases:
