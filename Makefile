@@ -176,7 +176,8 @@ $(GDS): $(SUMS)/gds.sum $(FINAL)
 # Each view must be there and not empty. The abstract and the GDS are held to the die and the
 # interface's pin edges, the constraints of each mode must stand alone, and the timing views must
 # give every port the slack that the flat slice has.
-HANDOFF_FILES := mds.lef mds_func.sdc mds_shift.sdc mds.v mds.gds mds_SS.lib mds_FF.lib mds_SS.spef mds_FF.spef
+HANDOFF_FILES := mds.lef mds_func.sdc mds_shift.sdc mds.v mds.gds mds_SS.lib mds_FF.lib mds_TT.lib \
+    mds_SS.spef mds_FF.spef mds_TT.spef
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
 CHECK_ABSTRACT = python3 scripts/check_abstract.py --def $(FINAL_DIR)/mds.def --interface doc/interface.rst \
     --netlist $(HANDOFF_DIR)/mds.v --horizontal-layer $(call KIT,set pin_layer_horizontal) \

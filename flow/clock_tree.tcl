@@ -23,14 +23,13 @@ slack_report tree
 set count_before [llength [[block] getInsts]]
 repair_design
 repair_timing -setup -setup_margin $tree_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+insert_hold_cells tree $hold_margin 4
 
-# Hold cells at the macro pins drive two pins across the pair channel, and the weakest of them
-# break the slew limit. Sizing them up costs delay, so hold is repaired again until no slew
-# violation is left.
+# A hold cell that drives a far pin can break the slew limit. Sizing it up costs delay, so hold
+# is mended again until no slew violation is left.
 for {set round 0} {$round < 4 && [sta::max_slew_violation_count] > 0} {incr round} {
     repair_design
-    repair_timing -hold -hold_margin $hold_margin
+    insert_hold_cells tree $hold_margin 4
 }
 puts "clock tree: [expr {[llength [[block] getInsts]] - $count_before}] cells added by repair"
 

@@ -7,7 +7,7 @@ set_thread_count $::env(THREADS)
 # The stages up to placement time the slow corner alone. Those behind the clock tree load slow
 # and fast as two corners.
 proc read_kit {{corners {}}} {
-    global tech_lef cell_lefs macro_lef slow_libs fast_libs macro_lib layout_dont_use layout_free
+    global tech_lef cell_lefs macro_lef slow_libs fast_libs typical_libs macro_lib layout_dont_use layout_free
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
@@ -158,38 +158,86 @@ proc cell_report {label} {
     report_design_area
 }
 
+# Walk back from a macro's input pin through cells of one input, as far as a register, a clock
+# gate or a cell of several inputs, which ends the walk. Synthesis puts an inverter or a gate in
+# front of most macro pins, and repair and the tree add buffers there. The result holds the cells
+# in order from the pin, the last one being where the walk ended.
+proc macro_input_cells {pin} {
+    set cells {}
+    set net [$pin getNet]
+    while {$net ne "NULL" && [set driver [driver_cell $net]] ne ""} {
+        lappend cells $driver
+        set inputs [input_pins $driver]
+        if {[[$driver getMaster] isSequential] || [llength $inputs] != 1} {
+            break
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return $cells
+}
+
+# Connected input pins of the macros, clock pins included
+proc macro_input_pins {} {
+    global macro_master
+    set pins {}
+    foreach macro [instances_of $macro_master] {
+        foreach pin [$macro getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
 # The cells in front of the macros' inputs join their bank's group, so that the placer keeps them
 # in the pair channel beside the pins. Left out, the placer puts them beyond the macros, and their
-# wires cross the macros on M6. Synthesis puts an inverter or a gate in front of most macro pins,
-# and repair and the tree add buffers there. The walk goes back from each pin through cells of one
-# input and ends at a register, a clock gate or a cell of several inputs.
+# wires cross the macros on M6.
 proc gather_bank_cells {} {
     global macro_master
+    set pairs {}
     set macros [instances_of $macro_master]
+    foreach macro $macros {
+        dict set pairs [$macro getName] [expr {[lsearch $macros $macro] / 2}]
+    }
     set gathered 0
-    foreach pair {0 1 2 3} {
-        set group [[block] findGroup bank_port_$pair]
-        foreach macro [lrange $macros [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-            foreach pin [$macro getITerms] {
-                if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
-                    continue
-                }
-                set net [$pin getNet]
-                while {$net ne "NULL" && [set driver [driver_cell $net]] ne ""} {
-                    if {[$driver getGroup] eq "NULL"} {
-                        $group addInst $driver
-                        incr gathered
-                    }
-                    set inputs [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-                    if {[[$driver getMaster] isSequential] || [llength $inputs] != 1} {
-                        break
-                    }
-                    set net [[lindex $inputs 0] getNet]
-                }
+    foreach pin [macro_input_pins] {
+        set group [[block] findGroup bank_port_[dict get $pairs [[$pin getInst] getName]]]
+        foreach cell [macro_input_cells $pin] {
+            if {[$cell getGroup] eq "NULL"} {
+                $group addInst $cell
+                incr gathered
             }
         }
     }
     puts "bank cells: $gathered cells joined the channels"
+}
+
+# The clock gate that a clock pin hangs behind, or "free" for the ungated tree. The walk goes
+# back through buffers and inverters of the tree.
+proc clock_branch {pin} {
+    set net [$pin getNet]
+    while {$net ne "NULL" && [set driver [driver_cell $net]] ne ""} {
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set inputs [input_pins $driver]
+        if {[llength $inputs] != 1} {
+            return free
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return free
+}
+
+proc input_pins {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
 }
 
 proc driver_cell {net} {
@@ -199,6 +247,59 @@ proc driver_cell {net} {
         }
     }
     return ""
+}
+
+# Hold cells by hand
+# Each endpoint below the margin at FF gets one hold cell in front of its pin, round by round, so
+# that an endpoint short by a few ps takes one cell. The repair command pads such endpoints with
+# two or three cells each, and at global route it gave 195 cells to 63 endpoints that were short
+# by 2 ps on average. The loads of an input port's buffer share one cell behind it, a slower
+# one, because their registers can be clocked 30 ps after the mean arrival that the port's
+# minimum delay of 0 counts from. An endpoint with little setup slack is left to the repair
+# command, which weighs both checks.
+set hold_cell_index 0
+proc insert_hold_cells {label margin rounds} {
+    global hold_cell port_hold_cell hold_setup_reserve
+    set added 0
+    set left {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set short [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $margin]
+        set port_nets {}
+        set inserted 0
+        foreach path $short {
+            set endpoint [get_property $path endpoint]
+            set net [get_nets -of_objects $endpoint]
+            set driver [driver_cell [[block] findNet [get_full_name $net]]]
+            set behind_port [expr {$driver ne "" && [string match input* [$driver getName]]}]
+            set setup [get_property [expr {$behind_port ? [get_pins [$driver getName]/Y] : $endpoint}] slack_max]
+            if {$setup < $hold_setup_reserve} {
+                dict set left [get_full_name $endpoint] 1
+                continue
+            }
+            set name ${label}_hold_[incr ::hold_cell_index]
+            if {$behind_port} {
+                if {[dict exists $port_nets [get_full_name $net]]} {
+                    continue
+                }
+                dict set port_nets [get_full_name $net] 1
+                insert_buffer -net [get_full_name $net] -buffer_cell $port_hold_cell -buffer_name $name -net_name $name
+            } else {
+                insert_buffer -load_pins $endpoint -buffer_cell $hold_cell -buffer_name $name -net_name $name
+            }
+            incr inserted
+        }
+        incr added $inserted
+        if {$inserted == 0} {
+            break
+        }
+    }
+    puts "$label: $added hold cells in front of endpoints below $margin ps"
+    if {[dict size $left]} {
+        puts "$label: [dict size $left] endpoints with less than $hold_setup_reserve ps of setup slack go to the repair"
+        repair_timing -hold -hold_margin [expr {$margin - 0.1}]
+    }
+    return $added
 }
 
 # Markers in a report of the router's checker

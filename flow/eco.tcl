@@ -24,23 +24,7 @@ if {$setup_slack < 0 || $hold_short} {
         repair_timing -setup -setup_margin 0
     }
 
-    # Hold by hand
-    # Each endpoint below the margin gets one hold cell in front of its pin, for up to three
-    # rounds. A repair run would also pad hundreds of endpoints that meet narrowly.
-    set added 0
-    for {set round 0} {$round < 3} {incr round} {
-        set short [find_timing_paths -path_delay min -corner fast -group_path_count 10000 \
-            -endpoint_path_count 1 -slack_max $eco_hold_margin]
-        if {[llength $short] == 0} {
-            break
-        }
-        foreach path $short {
-            insert_buffer -load_pins [get_property $path endpoint] -buffer_cell $eco_hold_cell \
-                -buffer_name eco_hold_$added -net_name eco_hold_$added
-            incr added
-        }
-    }
-    puts "eco: $added hold cells in front of endpoints below $eco_hold_margin ps"
+    insert_hold_cells eco $eco_hold_margin 3
     gather_bank_cells
     detailed_placement
     global_connect

@@ -25,8 +25,8 @@ estimate_parasitics -global_routing
 slack_report global_route
 
 # Repair
-# Setup is repaired at SS and hold at FF on the routes' parasitics, and the routes of the cells
-# that move or come in are updated in place. Setup repair runs only where slack is short of its
+# Setup is repaired at SS and hold mended at FF on the routes' parasitics, and the routes of the
+# cells that move or come in are updated in place. Setup repair runs only where slack is short of its
 # margin, because it also resizes about 1,100 cells on paths that meet, most of them to a faster
 # threshold, which costs leakage for nothing.
 global_route -start_incremental
@@ -34,7 +34,7 @@ repair_design
 if {[sta::worst_slack_cmd max] < 1e-12 * $route_setup_margin} {
     repair_timing -setup -setup_margin $route_setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+insert_hold_cells route $hold_margin 3
 gather_bank_cells
 detailed_placement
 global_connect
@@ -64,7 +64,7 @@ set hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
 if {$setup_slack < $route_least_setup_slack} {
     lappend failures "setup slack [format %.1f $setup_slack] ps"
 }
-if {$hold_slack < 0} {
+if {$hold_slack < $route_least_hold_slack} {
     lappend failures "hold slack [format %.1f $hold_slack] ps"
 }
 if {[llength $failures]} {

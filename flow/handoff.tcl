@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set corner $::env(CORNER)
-set tag [dict get {slow SS fast FF} $corner]
+set tag [dict get {slow SS fast FF typical TT} $corner]
 set handoff_dir $flow_dir/handoff
 file mkdir $handoff_dir/work
 
@@ -32,7 +32,7 @@ proc write_model {path} {
 }
 
 # Kit and final database
-# Each session loads one corner, because with both loaded the fast view would get the slow
+# Each session loads one corner, because with several loaded the fast view would get the slow
 # clock-to-output and hide hold misses at the top.
 read_kit [list $corner]
 read_db $flow_dir/final/mds.odb

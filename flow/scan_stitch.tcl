@@ -41,16 +41,6 @@ proc clock_port {iterm} {
     return ""
 }
 
-proc input_pins {inst} {
-    set found {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend found $iterm
-        }
-    }
-    return $found
-}
-
 # A flop samples the other clock when its data cone, a few gates deep, holds a flop of the other
 # domain, as in a first synchronizer stage or a register that a synchronized handshake qualifies.
 proc samples_other_clock {inst domain} {
@@ -87,27 +77,6 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The clock gate that a flop hangs behind, or "free"
-proc clock_branch {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || [$driver getTypeName] eq "dbBTerm"} {
-            return free
-        }
-        set source [$driver getInst]
-        if {[string match ICG* [[$source getMaster] getName]]} {
-            return [$source getName]
-        }
-        set inputs [input_pins $source]
-        if {[llength $inputs] != 1} {
-            return free
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return free
-}
-
 # Bands of equal count from south to north. In each band the chain runs east through the lower
 # half and back west through the upper half, so it starts and ends near the west edge.
 # Gated branches get their clocks up to a few tens of ps apart, and a shift path from one branch
@@ -118,7 +87,7 @@ proc order_chains {flops count} {
     set slice [dbu $scan_slice_width]
     set placed [lmap inst $flops {
         lassign [center $inst] x y
-        list $inst $x $y [expr {$x / $slice}] [clock_branch $inst]
+        list $inst $x $y [expr {$x / $slice}] [clock_branch [$inst findITerm CLK]]
     }]
     set placed [lsort -integer -index 2 $placed]
     set chains {}
@@ -162,7 +131,7 @@ proc branch_hops {chain} {
     set hops 0
     set previous ""
     foreach inst $chain {
-        set branch [clock_branch $inst]
+        set branch [clock_branch [$inst findITerm CLK]]
         if {$previous ne "" && $branch ne $previous} {
             incr hops
         }

@@ -17,9 +17,11 @@ foreach vt $vt_tags {
     }
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
 }
-# Behind the clock tree, setup is repaired at SS and hold at FF. The macro has one typical view,
-# which serves both corners under the derates of the constraints.
+# Behind the clock tree, setup is repaired at SS and hold at FF. The TT libraries serve only the
+# hand-off view. The macro has one typical view, which serves every corner under the derates of
+# the constraints.
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set typical_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
 # The thinnest cells are barred for pin access, as in the kit's own flow, but the hold buffers
 # stay free for hold repair.
 set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
@@ -114,26 +116,31 @@ set slvt_limit 0.32
 # mean arrival. The leaves aim at 70 ps of slew at SS, which keeps the typical corner under 60.
 set clock_max_skew 40
 set clock_max_sink_slew 70
+# The tree is built of LVT buffers. They cut its insertion delay at SS from about 340 to 270 ps,
+# and with it the on-chip variation that hold sees between branches of different clock gates.
+set clock_tree_buffers [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_L }]
 # Clock buffer in front of the registers that launch into the macro pins
 set launch_delay_cell BUFx4_ASAP7_75t_R
 
 # Repair behind the tree
-# The setup margin carries slack into routing. Hold is repaired at FF to the limit, which
-# already holds the specification's 8 ps of uncertainty, and no further. On estimated
-# parasitics the margin is a hair under zero, because the repair otherwise pads every endpoint
-# that meets narrowly (about 500 here) for crosstalk, which sign-off does not ask for. The ECO
-# stage repairs on extracted parasitics to 2 ps, which covers the 1.7 ps by which sign-off read
-# hold worse than the flow in run r05.
+# The setup margin carries slack into routing. Hold is mended at FF to the limit, which already
+# holds the specification's 8 ps of uncertainty, and no further, with one hold cell in front of
+# each short endpoint in a round. The ECO stage mends to 2 ps on extracted parasitics, which
+# covers the 1.7 ps by which sign-off read hold worse than the flow in run r05.
 set tree_setup_margin 20
 set route_setup_margin 10
-set hold_margin -0.1
+set hold_margin 0
 set eco_hold_margin 2
-set eco_hold_cell HB1xp67_ASAP7_75t_R
+set hold_cell HB1xp67_ASAP7_75t_R
+set port_hold_cell HB4xp67_ASAP7_75t_R
+# Setup slack at SS that an endpoint must have to take a hold cell by hand
+set hold_setup_reserve 60
 
 # Detailed routing and fill
 # Detailed routing starts from global routes that miss setup by 10 ps at most, which the router
-# usually gains back, and meet hold.
+# usually gains back, and hold by 1 ps at most, which the ECO stage mends on extracted parasitics.
 set route_least_setup_slack -10
+set route_least_hold_slack -1
 # Each threshold has its own fillers, whose implant matches the cells beside them.
 set fill_cells [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 

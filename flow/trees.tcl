@@ -4,7 +4,7 @@
 # The macros' clock pins sit behind their own clock gates, which are sinks of the register tree
 # like any other gate. scan_en already has its buffer tree from the repair at placement.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -buf_list $clock_tree_buffers
 
 # Macro input launch
 # Every macro input needs 50 ps of hold, more than a register and an inverter give at FF, and
@@ -12,23 +12,13 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_sl
 # macro pins therefore get their clock one buffer later, which the macro inputs' setup, a short
 # hop across the channel, can spare.
 set launch_flops {}
-foreach macro [instances_of $macro_master] {
-    foreach pin [$macro getITerms] {
-        if {![$pin isInputSignal] || [[$pin getMTerm] getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL"} {
-            continue
-        }
-        set net [$pin getNet]
-        while {$net ne "NULL" && [set driver [driver_cell $net]] ne ""} {
-            if {[[$driver getMaster] isSequential]} {
-                dict set launch_flops [$driver getName] 1
-                break
-            }
-            set inputs [lmap term [$driver getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-            if {[llength $inputs] != 1} {
-                break
-            }
-            set net [[lindex $inputs 0] getNet]
-        }
+foreach pin [macro_input_pins] {
+    if {[[$pin getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set last [lindex [macro_input_cells $pin] end]
+    if {$last ne "" && [[$last getMaster] isSequential]} {
+        dict set launch_flops [$last getName] 1
     }
 }
 # The first and last flops of a scan chain are registers at the scan ports, which must stay

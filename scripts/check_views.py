@@ -11,7 +11,7 @@ from pathlib import Path
 
 TIMER = ["sta", "-no_splash", "-exit"]
 TIMING_SCRIPT = Path(__file__).with_name("view_timing.tcl")
-CORNERS = {"SS": "slow_libs", "FF": "fast_libs"}
+CORNERS = {"SS": "slow_libs", "FF": "fast_libs", "TT": "typical_libs"}
 
 # Clocks and scan enable of each sign-off mode, from the specification
 MODES = {
@@ -247,7 +247,7 @@ def check_timing(args, work):
     jobs = []
     views = {}
     for liberty in args.liberty:
-        corner = re.search(r"_(SS|FF)\.lib$", liberty.name)
+        corner = re.search(rf"_({'|'.join(CORNERS)})\.lib$", liberty.name)
         if not corner:
             print(f"views FAIL: {liberty.name} names no corner")
             failures += 1
@@ -293,7 +293,7 @@ def check_timing(args, work):
             print(f"views FAIL: {side} timing at {corner}: {(errors or [f'exit {code}'])[0][:160]}")
             failures += 1
 
-    for corner in sorted({job[0] for job in jobs}, reverse=True):
+    for corner in [corner for corner in CORNERS if corner in {job[0] for job in jobs}]:
         try:
             flat = read_report(work / f"flat_{corner}.tsv")
             model = read_report(work / f"model_{corner}.tsv")

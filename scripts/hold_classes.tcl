@@ -4,35 +4,11 @@
 #   STAGE=routed: the same for the endpoints that the ECO stage mends on extracted parasitics.
 #   STAGE=cells: the hold cells of a database (DATABASE, a stage's name) are classed by the pins
 #   that they drive, and by the port that feeds a chain that starts at one.
+#   STAGE=branches: on the final layout with extracted parasitics, the clock arrival of the
+#   leaves of each clock gate at SS and FF, against the mean of all registers.
 
 source flow/common.tcl
 set stage $::env(STAGE)
-
-# Clock branch of a clock pin: the clock gate that it hangs behind, or the free tree
-proc clock_branch {pin} {
-    set net [$pin getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
-        set driver [driver_cell $net]
-        if {$driver eq "NULL" || $driver eq ""} {
-            return free
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master]} {
-            return [$driver getName]
-        }
-        set input ""
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} {
-                set input $iterm
-            }
-        }
-        if {$input eq ""} {
-            return free
-        }
-        set net [$input getNet]
-    }
-    return free
-}
 
 proc clock_pin_of {inst} {
     foreach name {CLK wclk} {
@@ -78,6 +54,50 @@ proc tally {table_name key field value} {
         dict set table [list $key $field] [expr {[dict exists $table [list $key $field]] ? \
             [dict get $table [list $key $field]] + $value : $value}]
     }
+}
+
+# Leaves of each clock branch
+# Arrivals are midway between early and late, as sign-off takes them for the port budgets.
+if {$stage eq "branches"} {
+    open_clocked_stage final/mds
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    foreach corner {slow fast} {
+        set arrivals {}
+        foreach pin [all_registers -clock_pins] {
+            set inst [[block] findInst [get_full_name [$pin instance]]]
+            set clock [clock_pin_of $inst]
+            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+            if {$clock eq "" || [[$inst getMaster] isBlock] || ![regexp {\(clk \^\) r ([\d.]+):([\d.]+)} $text -> early late]} {
+                continue
+            }
+            # The macros' launch registers are clocked later on purpose and count apart.
+            set branch [clock_branch $clock]
+            if {[string match macro_launch* [[driver_cell [$clock getNet]] getName]]} {
+                append branch " (later launch)"
+            }
+            dict lappend arrivals $branch [expr {($early + $late) / 2}]
+        }
+        set all [concat {*}[dict values $arrivals]]
+        set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+        set offsets {}
+        set spreads {}
+        dict for {branch times} $arrivals {
+            set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+            set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+            if {$branch ne "free" && ![string match "* (later launch)" $branch]} {
+                lappend offsets $offset
+                lappend spreads $spread
+            }
+            puts [format "gate %-4s %-58s leaves %4d  offset %6.1f  spread %5.1f" $corner $branch \
+                [llength $times] $offset $spread]
+        }
+        set free [dict get $arrivals free]
+        puts [format "branches %s: %d registers, mean arrival %.1f ps, %d free (offset %.1f ps), %d gates with\
+            offsets %.1f to %.1f ps and leaves spread by up to %.1f ps" $corner [llength $all] $mean [llength $free] \
+            [expr {[tcl::mathop::+ {*}$free] / [llength $free] - $mean}] [llength $offsets] \
+            [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::max {*}$spreads]]
+    }
+    exit
 }
 
 if {$stage in {tree routed}} {
@@ -184,7 +204,7 @@ read_db $flow_dir/$::env(DATABASE).odb
 # A chain starts at a port where the net into its first hold cell comes from an input port, or
 # from the buffer that the flow puts behind one.
 proc fed_by_port {inst} {
-    while {[regexp {^(eco_)?hold} [$inst getName]]} {
+    while {[regexp {^((eco|route|tree)_)?hold} [$inst getName]]} {
         set input ""
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
@@ -205,7 +225,7 @@ proc fed_by_port {inst} {
 set classes {}
 set chains 0
 foreach inst [[block] getInsts] {
-    if {![regexp {^(eco_)?hold} [$inst getName]]} {
+    if {![regexp {^((eco|route|tree)_)?hold} [$inst getName]]} {
         continue
     }
     set kinds {}
@@ -228,7 +248,7 @@ foreach inst [[block] getInsts] {
                         continue
                     }
                     set load_inst [$load getInst]
-                    if {[regexp {^(eco_)?hold} [$load_inst getName]]} {
+                    if {[regexp {^((eco|route|tree)_)?hold} [$load_inst getName]]} {
                         if {[$load_inst getName] ni $seen} {
                             lappend seen [$load_inst getName]
                             lappend next $load_inst
