@@ -66,8 +66,8 @@ $(FINAL): $(SUMS)/final.sum $(FILL)
 	@cat $(REPORTS)/final.txt
 
 # Hand-off views, one laypnr session for each corner, then one for each sign-off mode and view
-# kind: the constraints of each mode at SS, and each mode's own model at SS and FF, which only the
-# hand-off check reads. The mode sessions read the parasitics of the view sessions.
+# kind: the constraints of each mode at SS, and each mode's own model at SS, FF and TT, which only
+# the hand-off check reads. The mode sessions read the parasitics of the view sessions.
 HANDOFF_SETTINGS := tools/handoff_views.tcl
 HANDOFF = CORNER=$(1) VIEW_SETTINGS=$(HANDOFF_SETTINGS) \
     laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/handoff_$(2).log flow/handoff.tcl > /dev/null
@@ -77,23 +77,30 @@ $(HANDOFF_VIEWS): $(SUMS)/handoff.sum $(FINAL)
 	rm -rf $(HANDOFF_DIR)
 	$(call HANDOFF,slow,SS)
 	$(call HANDOFF,fast,FF)
+	$(call HANDOFF,typical,TT)
 	$(call HANDOFF_MODE,func,constraints,slow)
 	$(call HANDOFF_MODE,shift,constraints,slow)
 	$(call HANDOFF_MODE,func,model,slow)
 	$(call HANDOFF_MODE,func,model,fast)
+	$(call HANDOFF_MODE,func,model,typical)
 	$(call HANDOFF_MODE,shift,model,slow)
 	$(call HANDOFF_MODE,shift,model,fast)
-	@grep -h "^handoff:\|WARNING" $(LOGS)/handoff_SS.log $(LOGS)/handoff_FF.log
+	$(call HANDOFF_MODE,shift,model,typical)
+	@grep -h "^handoff:\|WARNING" $(LOGS)/handoff_SS.log $(LOGS)/handoff_FF.log $(LOGS)/handoff_TT.log
 	@grep -h "^handoff:" $(LOGS)/handoff_*_*.log
 	touch $@
 
-# Hold endpoints before repair and hold cells at each stage, by kind, for the run records
+# Hold endpoints before repair, hold cells at each stage by kind, and the clock arrival of each
+# clock gate's leaves, for the run records
 .PHONY: hold-report
 hold-report: $(FINAL)
 	STAGE=tree laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_tree.log scripts/hold_classes.tcl > /dev/null
 	grep -h "^class\|^branches\|^hold endpoints" $(LOGS)/hold_tree.log > $(REPORTS)/hold_classes.txt
 	STAGE=routed laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_routed.log scripts/hold_classes.tcl > /dev/null
 	grep -h "^class\|^branches\|^hold endpoints" $(LOGS)/hold_routed.log >> $(REPORTS)/hold_classes.txt
+	STAGE=branches laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_branches.log scripts/hold_classes.tcl > /dev/null
+	grep -h "^branches\|^gate" $(LOGS)/hold_branches.log > $(REPORTS)/clock_branches.txt
+	grep -h "^branches" $(LOGS)/hold_branches.log >> $(REPORTS)/hold_classes.txt
 	for stage in 6_clock_tree 7_global_route 9_eco final/mds; do \
 	    STAGE=cells DATABASE=$$stage laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_cells.log \
 	        scripts/hold_classes.tcl > /dev/null && \
