@@ -125,12 +125,13 @@ set launch_delay_cell BUFx4_ASAP7_75t_R
 # Repair behind the tree
 # The setup margin carries slack into routing. Hold is mended at FF to the limit, which already
 # holds the specification's 8 ps of uncertainty, and no further, with one hold cell in front of
-# each short endpoint in a round. The ECO stage mends to 2 ps on extracted parasitics, which
-# covers the 1.7 ps by which sign-off read hold worse than the flow in run r05.
+# each short endpoint in a round. The ECO stage mends to 3.6 ps on extracted parasitics, which
+# keeps release 1.0's 1.9 ps at sign-off, since sign-off has read hold up to 1.7 ps worse than the
+# flow (run r05).
 set tree_setup_margin 20
 set route_setup_margin 10
 set hold_margin 0
-set eco_hold_margin 2
+set eco_hold_margin 3.6
 set hold_cell HB1xp67_ASAP7_75t_R
 set port_hold_cell HB4xp67_ASAP7_75t_R
 # Setup slack at SS that an endpoint must have to take a hold cell by hand
