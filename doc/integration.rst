@@ -2,18 +2,20 @@
 mds integration notes
 =====================
 
-Release 1.0 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
+Release 1.1 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
 correlator chip places 18 of them, one per detector region. Each slice takes its
 region's clusters and linked muons, subtracts the muons' minimum-ionizing deposits from
 the nearest clusters and sends the surviving clusters on as neutral candidates. The
 slices share no state, only clocks, resets and the AHB fabric. Ports, word formats and
 registers are in *mds interface*, and the design behind them is in *mds specification*.
 
-The layout of release 1.0 is the one that sign-off passed in run r07 (commit 2143a47)
-and again in the release run r08 (commit 300ba82), which rebuilt it from a clean clone.
-Every figure below carries the run that measured it, in the form "r07", so that a
-later run can replace it. Figures marked "r07 layout" come from ``make handoff`` on
-that layout. Figures that rest on the register-file macro's typical-only view (paths
+The layout of release 1.1 is the one that sign-off passed in the record run r10 and
+again in the release run r11, which rebuilt it from a clean clone. Release 1.1 keeps the
+RTL, the outline, the pins and the power grid of release 1.0 and changes the clock tree
+and the hold cells (``runs/r09-tree.rst``). Every figure below carries the run that
+measured it, in the form "r10", so that a later run can replace it. Figures marked "r10
+layout" come from ``make handoff`` on that layout. Figures of release 1.0 that the new
+layout leaves unchanged (pins, grid, chains) keep their run, r07. Figures that rest on the register-file macro's typical-only view (paths
 through the macros, power and IR drop) are estimates and are marked so.
 
 
@@ -67,7 +69,7 @@ reset leaves its domain on the second edge of that domain's clock after the pin 
 The derivation of the length is in *mds specification*, Resets.
 
 The clock trees of the slice start at the pins, and the timing views give their
-insertion delay to the chip's clock tree. These figures are from the views of the r07
+insertion delay to the chip's clock tree. These figures are from the views of the r10
 layout, at the smallest input slew. The latest ``clk`` registers are the 264 that
 launch into the macro pins, whose clock comes one buffer later on purpose
 (*mds specification*, Clocks, clock gating and scan).
@@ -79,18 +81,18 @@ launch into the macro pins, whose clock comes one buffer later on purpose
    * - clock
      - SS
      - FF
+     - TT
      - pin (west edge, y)
-     - run
    * - ``clk``
-     - 255 to 343 ps
-     - 139 to 193 ps
+     - 193 to 281 ps
+     - 115 to 168 ps
+     - 143 to 208 ps
      - 27.37 um
-     - r07 layout
    * - ``hclk``
-     - 74 to 91 ps
-     - 38 to 49 ps
+     - 70 to 79 ps
+     - 41 to 48 ps
+     - 51 to 59 ps
      - 13.84 um
-     - r07 layout
 
 ``rst_n`` sits at y = 32.84 um and ``hresetn`` at 39.37 um on the west edge (r07 layout).
 
@@ -305,30 +307,35 @@ and the GDS are copies of the final ones.
      - FF
      - the same with the FF libraries and ``mds_FF.spef``
      - not read by sign-off
+   * - Liberty
+     - ``mds_TT.lib``
+     - TT
+     - the same with the TT libraries and ``mds_TT.spef``, for the chip's power at TT
+     - not read by sign-off
    * - SPEF
-     - ``mds_SS.spef``, ``mds_FF.spef``
-     - SS, FF
+     - ``mds_SS.spef``, ``mds_FF.spef``, ``mds_TT.spef``
+     - SS, FF, TT
      - the router's extraction of the routed wires with the kit's rules
      - sign-off extracts its own
    * - SDC
      - ``mds_func.sdc``, ``mds_shift.sdc``
      - SS
      - the constraints of each sign-off mode, as sign-off reads them, written out whole
-     - the constraints of run r07
+     - the constraints of run r10
    * - netlist
      - ``mds.v``
      - none
      - the final Verilog netlist, with scan stitched, without taps, fillers and supply pins
-     - the netlist of the layout of r07
+     - the netlist of the layout of r10
    * - GDS
      - ``mds.gds``
      - none
      - the merged GDS, with the standard cells and empty macro cells
-     - the GDS that passed DRC and LVS in r07, apart from its date stamps
+     - the GDS that passed DRC and LVS in r10, apart from its date stamps
 
-The kit has one set of extraction rules, so the two SPEF files hold the same wires with
+The kit has one set of extraction rules, so the three SPEF files hold the same wires with
 the same capacitance. The macro's view is typical-only (0.7 V, 25 C), so the slice is
-timed at SS and FF with a 10% derate on the macros, and the timing views carry that
+timed at every corner with a 10% derate on the macros, and the timing views carry that
 estimate in every arc through a macro.
 
 Constraints
@@ -361,25 +368,25 @@ in the clocks and in ``scan_en``.
 The port budgets count from the mean clock arrival at the slice's registers, as at
 sign-off. The written files take that arrival from one register, the one nearest the
 mean at SS, through ``-reference_pin``, so they serve the slice with its own netlist
-and SPEF. Timed that way with the router's SPEF, the slice reads setup +52.2 ps at SS
-in mode func against sign-off's +58.9 ps, and hold +2.4 ps at FF against +1.9 ps
-(r07 layout). Sign-off extracts its own parasitics, so the figures differ by a few ps.
+and SPEF. Timed that way with the router's SPEF, the slice reads setup +46.7 ps at SS
+in mode func against sign-off's +52.1 ps, and hold +3.8 ps at FF against +2.6 ps
+(r10 layout). Sign-off extracts its own parasitics, so the figures differ by a few ps.
 
 Timing views and modes
 ----------------------
 
-The two timing views were made from the flow's mode of the constraints, with both
+The three timing views were made from the flow's mode of the constraints, with both
 functional clocks, the functional budgets and ``scan_en`` free, and without the
 ``set_driving_cell`` lines, since a model would count the clock pin's driver into every
 arc. Those constraints are written out beside the views as
-``work/mds_views_SS.sdc`` and ``work/mds_views_FF.sdc``.
+``work/mds_views_SS.sdc``, ``work/mds_views_FF.sdc`` and ``work/mds_views_TT.sdc``.
 
 We hand over one view per corner for both modes. The arcs of a timing model do not
 depend on the clock periods, and case analysis only removes paths, so the flow's
 mode holds the arcs of both sign-off modes. ``make handoff`` also writes a model in
 each sign-off mode, which only the hand-off check reads, and compares it with the
-view. On the r07 layout each mode's model held no arc that the view lacks, its arcs
-matched the view's within 0.09 ps, and the
+view. On the r10 layout each mode's model held no arc that the view lacks, its arcs
+matched the view's within 0.16 ps, and the
 view's only extra arcs were those of ``scan_en``, which both modes hold constant. The
 chip therefore reads the same view in both modes and sets ``scan_en`` as the mode
 requires. Arcs of inputs that shift mode leaves unused (the stream inputs, for
@@ -388,8 +395,8 @@ example) stay in the view, where they are only pessimistic and have 10 ns to mee
 At the top
 ----------
 
-The chip times the slices at SS with ``mds_SS.lib`` and at FF with ``mds_FF.lib``,
-each with the same corner's kit libraries. The port budgets of *mds interface*, Ports,
+The chip times the slices at SS with ``mds_SS.lib`` and at FF with ``mds_FF.lib``, and
+reads their power at TT with ``mds_TT.lib``, each with the same corner's kit libraries. The port budgets of *mds interface*, Ports,
 are what the slice assumed of its neighbours, and at the top the chip times the real
 paths through the views instead. The slice's own SDC files are not for the top. They
 re-time the slice alone from ``mds.v`` and its SPEF.
@@ -401,8 +408,8 @@ re-time the slice alone from ``mds.v`` and its SPEF.
   (``-cell_check``).
 * **Clock tree.** The chip balances its tree to the slice's clock pins with the
   insertion delays of the views (Clocks and resets).
-* **Hold inside the slice.** Sign-off met hold at FF with +1.9 ps past the
-  specification's 8 ps uncertainty (r07), and the slice keeps no margin beyond that.
+* **Hold inside the slice.** Sign-off met hold at FF with +2.6 ps past the
+  specification's 8 ps uncertainty (r10), and the slice keeps no margin beyond that.
   A flat timing of the chip that reads ``mds.v`` and its SPEF must apply the same
   8 ps, and may read hold inside a slice a few ps worse than the slice alone, for
   its own extraction and clock arrival. Such a miss is mended by an ECO of the slice
@@ -417,7 +424,7 @@ re-time the slice alone from ``mds.v`` and its SPEF.
   arcs are idle. In mode shift the chip times them as ordinary arcs of ``hclk``. If its
   shift clocks are asynchronous, it cuts their hold and bounds their setup, and it must
   then leave out ``-ignore_clock_latency`` or lower the bound by the ``hclk`` insertion
-  delay (up to 87 ps at SS), because the view's arc already subtracts that delay.
+  delay (up to 79 ps at SS), because the view's arc already subtracts that delay.
 * **Resets.** The views give ``rst_n`` and ``hresetn`` only a recovery arc to their
   clock and no hold arc. Inside, the slice bounds each reset wire from its pin to the
   synchronizer at 500 ps, and sign-off met that. The chip treats both pins as
@@ -433,7 +440,7 @@ them failing on a copy of a view with one fault: a pin on the wrong layer, a str
 M3 left open, a constraints file that sources another file, and a setup arc 20 ps too
 long.
 
-.. list-table:: Results on the r07 layout
+.. list-table:: Results on the r10 layout
    :header-rows: 1
    :widths: 22 52 26
 
@@ -446,14 +453,15 @@ long.
      - pass, south 132, north 74, west 109 pins
    * - constraints
      - no path of a machine, no file read, the mode's clocks and ``scan_en``, and a clean
-       read by OpenSTA with the netlist and SPEF at SS and FF
+       read by OpenSTA with the netlist and SPEF at SS, FF and TT
      - pass
    * - timing views
      - slack of every port with a budget, for setup and hold and each capturing clock,
        from the view in a wrapper against the flat slice with its SPEF, both in OpenSTA
        with the same budgets; and each mode's own model against the view
-     - 548 port checks at each corner, largest difference 0.69 ps at SS (``hreadyout``
-       setup) and 0.35 ps at FF (``cluster_ready`` setup)
+     - 548 port checks at each corner, largest difference 0.71 ps at SS
+       (``candidate_valid`` setup), 0.47 ps at FF and 0.54 ps at TT (``cluster_ready``
+       setup)
 
 The tolerance is 2 ps per port. The largest differences, up to about 1 ps, are at the
 outputs, whose delays the view looks up between the points of its load tables while

@@ -1,12 +1,65 @@
 ===============
-mds release 1.0
+mds release 1.1
 ===============
 
-Release 1.0 is the first signed-off ``mds`` slice that the correlator chip can
-integrate. Its figures come from commit 300ba82, built from a clean clone, and
-the release run r08 of the sign-off command with ``--release`` gave SIGNOFF PASS.
-The design is frozen at RTL commit 1d2941f, and the outline is the one fixed at RTL
-freeze, 247.05 x 49.41 um.
+Release 1.1 is the second signed-off ``mds`` slice. It keeps the RTL (commit 1d2941f),
+the testbench, the outline, the pins and the power grid of release 1.0, and changes the
+clock tree and the way hold is mended, so that the layout carries 258 hold cells where
+1.0 carried 560. Its figures come from the record run r10 and the release run r11 of
+the sign-off command with ``--release``, which gave SIGNOFF PASS from a clean clone.
+The hand-off gains a TT timing view, since the chip reads power at TT.
+
+Release 1.0 stays buildable: check out commit 300ba82 and run the same targets (``make
+signoff SIGNOFF_FLAGS=--release``, ``make handoff``).
+
+Changes since release 1.0
+=========================
+
+* The clock tree is built of LVT buffers. Its insertion delay at SS falls from 321 to
+  361 ps to 250 to 281 ps, and so does the on-chip variation that hold sees between the
+  branches of different clock gates.
+* Hold is mended by hand behind the tree and at global route, one hold cell in front of
+  each short endpoint per round, as the ECO stage already did. The repair command had
+  given two or three cells to endpoints that were short by a few ps. The loads of an
+  input port's buffer share one slower cell, and endpoints with little setup slack are
+  left to the repair command.
+* The ECO stage mends hold to 3.6 ps on the router's extraction, which keeps sign-off's
+  hold at FF above release 1.0's +1.9 ps.
+* ``make handoff`` writes and checks ``mds_TT.lib`` and ``mds_TT.spef``.
+* The layout scripts share one walk of the clock branches and one of the macros'
+  fan-in, and ``make hold-report`` also gives the arrival of each clock gate's leaves.
+
+.. list-table:: Figures of release 1.0 (r08) and 1.1 (r10)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - hold cells: scan shift, register to register, macro inputs, input ports
+     - 212, 103, 134, 110 (560 with 1 mixed)
+     - 53, 53, 16, 136 (258)
+   * - cells placed
+     - 23,639
+     - 23,423
+   * - ``clk`` latency at SS (tree builder), clock gates' offsets from the mean at FF
+     - 321 to 361 ps, -8.6 to +6.6 ps
+     - 250 to 281 ps, -6.6 to +5.2 ps
+   * - setup at SS, func / shift
+     - +58.9 / +107.7 ps
+     - +52.1 / +122.7 ps
+   * - hold at FF
+     - +1.9 ps
+     - +2.6 ps
+   * - clock skew, port skew (SS)
+     - 66.0 ps, 8.3 ps
+     - 71.8 ps, 14.1 ps
+   * - power on the workload, of which the clock network (estimates)
+     - 33.734 mW, 1.655 mW
+     - 33.657 mW, 1.599 mW
+   * - static IR drop (estimate)
+     - 0.54%
+     - 0.50%
 
 Contents
 ========
@@ -43,14 +96,14 @@ how it is made.
      - the die, the interface's pin edges and layers, M9 supply pins, obstructions on
        M1 to M9
    * - Liberty
-     - ``mds_SS.lib``, ``mds_FF.lib``
+     - ``mds_SS.lib``, ``mds_FF.lib``, ``mds_TT.lib``
      - the flat slice's slack at every port, within 2 ps, at the same corner
    * - SPEF
-     - ``mds_SS.spef``, ``mds_FF.spef``
+     - ``mds_SS.spef``, ``mds_FF.spef``, ``mds_TT.spef``
      - read with the netlist in the comparison above
    * - constraints
      - ``mds_func.sdc``, ``mds_shift.sdc``
-     - standalone, read by OpenSTA at SS and FF with the netlist
+     - standalone, read by OpenSTA at SS, FF and TT with the netlist
    * - netlist
      - ``mds.v``
      - the final netlist that sign-off judged
@@ -64,16 +117,17 @@ Estimates
 
 The register-file macro has a typical-only timing view (0.7 V, 25 C), so every path
 through a macro is timed with a 10% derate, and its power is its Liberty figure plus
-the specification's 3 mW. The timing of those paths, the power (33.7 mW on the workload)
-and the static IR drop (0.54%) are estimates for that reason.
+the specification's 3 mW. The timing of those paths, the power (33.7 mW on the
+workload) and the static IR drop (0.50%) are estimates for that reason.
 
 Open items
 ==========
 
 Nothing that sign-off checks is open. The README's status lists the known limits of
 the release with their reasons: three mutants that no port shows (two of them caught by
-the own runs of ``make check-inside``), the estimates above, hold met with +1.9 ps past
-the 8 ps uncertainty, skew between gated branches that a later tree could remove, the
-table registers' distance from the propagator, the reset pin's slew buffers, no TT
-timing view, and the bench's gaps on status reads, threshold writes in flight and
-counter clears.
+the own runs of ``make check-inside``), the estimates above, hold met with a few ps past
+the 8 ps uncertainty, two targets of the tree recovery that were missed (the skew
+between gated branches at the remaining hold endpoints, and 106 scan and register hold
+cells against 100), input ports that take more hold cells than in 1.0, the table
+registers' distance from the propagator, the reset pin's slew buffers, and the bench's
+gaps on status reads, threshold writes in flight and counter clears.

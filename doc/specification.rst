@@ -455,6 +455,13 @@ test enable is ``scan_en``. ``hclk`` feeds a small tree at the west end. All pat
 between the two clocks end on a synchronizer or on a held register and are bounded as
 described above.
 
+Both trees are built of LVT buffers. The ``clk`` tree is then 250 to 281 ps deep at SS
+(run r09), where RVT buffers gave 321 to 361 ps. The 5% derates act on the depth below
+the point where two branches part, so a shallower tree leaves less on-chip variation
+between the leaves of different clock gates, which a scan hop from QN to SI has only
+20 to 35 ps at FF to absorb. Hold is mended one cell at a time, in front of each short
+endpoint (see ``runs/r09-tree.rst``).
+
 Every macro input needs 50 ps of hold, a little more than a port register and the
 inverter in front of the pin give at FF. The registers that launch into the macro pins
 therefore get their clock one buffer (BUFx4) after the rest of their leaf, about 20 ps
@@ -661,7 +668,8 @@ multiply is a single 16 x 16 radix-4 Booth array of about 1,400 cells, against 8
 estimated. And most of the other units are registers with a few gates each (the
 occupancy and table arrays, the pipeline stages). The clock tree and repair then add
 about 5,400 cells (run r03), so the routed slice held 26,402 cells, and 23,639 once the
-hold repair had been cut to its causes (run r06). We neither pad
+hold repair had been cut to its causes (run r06), and 23,423 with the LVT tree of
+release 1.1 (run r09). We neither pad
 nor cut the function to reach the first estimate of 50,000. The planned size is
 therefore corrected to about 25,000 placed cells, and the limit on synthesized cells
 is taken from that figure.

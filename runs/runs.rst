@@ -92,8 +92,28 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r06
+   * - r09
+     - 01fad26 to 28c3a05
+     - clock tree and hold recovery: tries at the tree stage and to GDS, sign-off's timing,
+       clock, power, IR and electrical groups on each kept layout
+     - +52.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - die as r06, 23,423 cells, 258 hold cells
+   * - r10
+     - 28c3a05
+     - whole sign-off with ``--record``, PASS
+     - +52.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - as r09
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
-``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``, ``r08-release.rst``. The RTL freeze and the outline it fixes
-are in ``freeze.rst``. ``signoff.csv`` holds the figures that sign-off's record check
-compares against, written by run r07.
+``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
+``r08-release.rst``, ``r09-tree.rst`` (with r10). The RTL freeze and the outline it
+fixes are in ``freeze.rst``. ``signoff.csv`` holds the figures that sign-off's record
+check compares against, written by run r10.

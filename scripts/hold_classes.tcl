@@ -10,6 +10,12 @@
 source flow/common.tcl
 set stage $::env(STAGE)
 
+# The macros' launch registers hang on their own delay buffers and are clocked later on purpose.
+proc later_launch {pin} {
+    set driver [driver_cell [$pin getNet]]
+    return [expr {$driver ne "" && [string match macro_launch* [$driver getName]]}]
+}
+
 proc clock_pin_of {inst} {
     foreach name {CLK wclk} {
         set iterm [$inst findITerm $name]
@@ -72,7 +78,7 @@ if {$stage eq "branches"} {
             }
             # The macros' launch registers are clocked later on purpose and count apart.
             set branch [clock_branch $clock]
-            if {[string match macro_launch* [[driver_cell [$clock getNet]] getName]]} {
+            if {[later_launch $clock]} {
                 append branch " (later launch)"
             }
             dict lappend arrivals $branch [expr {($early + $late) / 2}]
@@ -152,7 +158,11 @@ if {$stage in {tree routed}} {
             if {$capture_clock ne "" && $launch_clock ne ""} {
                 set capture_branch [clock_branch $capture_clock]
                 set launch_branch [clock_branch $launch_clock]
-                if {$capture_branch eq $launch_branch} {
+                if {[later_launch $capture_clock]} {
+                    set relation "into later launch"
+                } elseif {[later_launch $launch_clock]} {
+                    set relation "from later launch"
+                } elseif {$capture_branch eq $launch_branch} {
                     set relation [expr {$capture_branch eq "free" ? "both free" : "same gate"}]
                 } elseif {$launch_branch eq "free"} {
                     set relation "free to gated"
