@@ -209,27 +209,30 @@ adds the specification's allowance of 3 mW a macro on top of it.
      - run
    * - power on the sustained workload (full events back to back)
      - 33.7 mW
-     - r07
+     - r10
+   * - of which the clock network
+     - 1.6 mW
+     - r10
    * - of which the eight macros, including the 24 mW allowance
      - 29.7 mW
-     - r07
+     - r10
    * - supply current at 0.7 V
      - 48 mA
-     - r07
+     - r10
    * - power density over the die
      - 2.8 W/mm²
-     - r07
+     - r10
    * - static IR drop inside the slice, each rail
-     - 0.54% (3.76 mV)
-     - r07
+     - 0.50% (3.47 mV)
+     - r10
    * - 18 slices on the workload
      - 0.61 W, 0.87 A
-     - r07
+     - r10
 
 The IR figure takes every M9 strap of the slice as an ideal supply. The specification
 allows 3% per rail (21 mV at 0.7 V) from the chip's supply to the cells, and the drops of
-the slice and of the chip grid add. With 0.54% taken inside the slice, the chip's grid
-may drop at most 2.46% (17.2 mV) per rail on its way to the slice's M9 straps, at their
+the slice and of the chip grid add. With 0.50% taken inside the slice, the chip's grid
+may drop at most 2.50% (17.5 mV) per rail on its way to the slice's M9 straps, at their
 worst point, while all 18 slices run the workload.
 
 

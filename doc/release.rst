@@ -6,8 +6,8 @@ Release 1.1 is the second signed-off ``mds`` slice. It keeps the RTL (commit 1d2
 the testbench, the outline, the pins and the power grid of release 1.0, and changes the
 clock tree and the way hold is mended, so that the layout carries 258 hold cells where
 1.0 carried 560. Its figures come from the record run r10 and the release run r11 of
-the sign-off command with ``--release``, which gave SIGNOFF PASS from a clean clone.
-The hand-off gains a TT timing view, since the chip reads power at TT.
+the sign-off command with ``--release`` at commit 67275a0, which gave SIGNOFF PASS from
+a clean clone. The hand-off gains a TT timing view, since the chip reads power at TT.
 
 Release 1.0 stays buildable: check out commit 300ba82 and run the same targets (``make
 signoff SIGNOFF_FLAGS=--release``, ``make handoff``).
@@ -29,7 +29,7 @@ Changes since release 1.0
 * The layout scripts share one walk of the clock branches and one of the macros'
   fan-in, and ``make hold-report`` also gives the arrival of each clock gate's leaves.
 
-.. list-table:: Figures of release 1.0 (r08) and 1.1 (r10)
+.. list-table:: Figures of release 1.0 (r08) and 1.1 (r11)
    :header-rows: 1
    :widths: 44 28 28
 

@@ -111,9 +111,18 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r09
+   * - r11
+     - 67275a0
+     - release 1.1: whole sign-off with the release bars, PASS, and the own checks
+     - +52.1
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - as r09
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
-``r08-release.rst``, ``r09-tree.rst`` (with r10). The RTL freeze and the outline it
+``r08-release.rst``, ``r09-tree.rst`` (with r10), ``r11-release.rst``. The RTL freeze and the outline it
 fixes are in ``freeze.rst``. ``signoff.csv`` holds the figures that sign-off's record
 check compares against, written by run r10.
