@@ -249,6 +249,11 @@ proc driver_cell {net} {
     return ""
 }
 
+# Hold cells, whether the flow put them in by hand (named after their stage) or the repair did
+proc is_hold_cell {inst} {
+    return [regexp {^((eco|route|tree)_)?hold} [$inst getName]]
+}
+
 # Hold cells by hand
 # Each endpoint below the margin at FF gets one hold cell in front of its pin, round by round, so
 # that an endpoint short by a few ps takes one cell. The repair command pads such endpoints with

@@ -32,7 +32,7 @@ foreach {-> length} [regexp -all -inline -line {^M\d\s+([\d.]+)um} $wire_report]
 
 set hold_cells 0
 foreach inst [[block] getInsts] {
-    if {[regexp {^((eco|route|tree)_)?hold} [$inst getName]]} {
+    if {[is_hold_cell $inst]} {
         incr hold_cells
     }
 }

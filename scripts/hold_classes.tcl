@@ -214,7 +214,7 @@ read_db $flow_dir/$::env(DATABASE).odb
 # A chain starts at a port where the net into its first hold cell comes from an input port, or
 # from the buffer that the flow puts behind one.
 proc fed_by_port {inst} {
-    while {[regexp {^((eco|route|tree)_)?hold} [$inst getName]]} {
+    while {[is_hold_cell $inst]} {
         set input ""
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
@@ -235,7 +235,7 @@ proc fed_by_port {inst} {
 set classes {}
 set chains 0
 foreach inst [[block] getInsts] {
-    if {![regexp {^((eco|route|tree)_)?hold} [$inst getName]]} {
+    if {![is_hold_cell $inst]} {
         continue
     }
     set kinds {}
@@ -258,7 +258,7 @@ foreach inst [[block] getInsts] {
                         continue
                     }
                     set load_inst [$load getInst]
-                    if {[regexp {^((eco|route|tree)_)?hold} [$load_inst getName]]} {
+                    if {[is_hold_cell $load_inst]} {
                         if {[$load_inst getName] ni $seen} {
                             lappend seen [$load_inst getName]
                             lappend next $load_inst
