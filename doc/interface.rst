@@ -361,22 +361,24 @@ The registers are 32 bits wide at word addresses. Unused bits read 0 and ignore 
    * - 0x08C
      - dropped clusters
      - [15:0] third and later clusters of a bin, saturating at 0xFFFF
-     - RO, a write clears
+     - RO, a write subtracts
      - 0
    * - 0x090
      - unmatched muons
      - [15:0] muons without a qualifying candidate, saturating
-     - RO, a write clears
+     - RO, a write subtracts
      - 0
    * - 0x094
      - events
      - [15:0] events whose last candidate word was accepted, saturating
-     - RO, a write clears
+     - RO, a write subtracts
      - 0
 
 Bit 16 of status is set by each compute reset and cleared by writing 1 to it. A write
-to a counter clears it whatever the data. Reads have no side effects. A compute reset
-returns all registers to the values in the table.
+to a counter subtracts its data [15:0] from the counter, saturating at 0, and bits
+[31:16] are ignored (release 1.2; in releases 1.0 and 1.1 a write cleared the counter
+whatever the data). Reads have no side effects. A compute reset returns all registers
+to the values in the table.
 
 
 AHB-Lite behaviour
@@ -582,8 +584,30 @@ the ports:
 Counters and status
 -------------------
 
-A counter that would count in the same ``clk`` cycle as a write that clears it is
-cleared, and that count is lost.
+From release 1.2 a write to a counter subtracts and does not clear. In the ``clk``
+cycle of the write's access, the counter's next value is its value minus the write
+data [15:0], or 0 where the data is larger; a count in that same cycle is then added,
+saturating at 0xFFFF. So:
+
+* software that reads a counter and writes back the value it read loses no count as
+  long as the counter stays below 0xFFFF in between: the counts that arrived between
+  the read's ``clk`` cycle and the write's stay in the counter, and a count in the
+  write's own cycle is kept too. A counter that saturates in between keeps only what
+  it counted above the value read (read 0xFFFE, five counts, write back 0xFFFE: the
+  counter holds 1), and a read of 0xFFFF means counts were already lost;
+* writing 0xFFFF still clears the counter, a count in the write's own cycle aside,
+  which then leaves it at 1;
+* writing 0 changes nothing, and a counter at 0xFFFF stays there under a count.
+
+A compute reset clears the counters and wins over a write in flight: in every
+``clk`` cycle in which the synchronized compute reset is asserted the counters are
+cleared whatever is written or counted, and a write whose access comes after the
+reset subtracts from 0, which leaves 0, or 1 with a count in that cycle. How a
+transfer in flight ends under the reset is given under Resets. Reads keep no side
+effects, and no other register changed in release 1.2.
+
+In releases 1.0 and 1.1 a write cleared its counter whatever the data, and a count in
+the write's own ``clk`` cycle was lost with the counts between the read and the write.
 
 A read of the status register returns the buffer states that stood in the ``clk``
 cycle of the access, which lies between the transfer's address phase and its

@@ -308,6 +308,18 @@ writer can refill it while its last candidates are still going out. The event nu
 counts input events since the compute reset, starting at 0 and wrapping at 1,024. The
 events counter counts events whose last word has been accepted at the port.
 
+The three counters (dropped clusters, unmatched muons, events) are 16 bits wide and
+saturate at 0xFFFF. As released in 1.2, a write to a counter subtracts its data [15:0]
+from it, saturating at 0, and a count in the write's ``clk`` cycle is added after the
+subtraction, saturating at 0xFFFF. Bits [31:16] are ignored. Software that reads a
+counter and writes back the value it read therefore loses no count while the counter
+stays below 0xFFFF, and writing 0xFFFF still clears it. A compute reset clears the
+counters in every cycle it is asserted, whatever is written or counted. Releases 1.0
+and 1.1 cleared a counter on any write, losing a count in the write's own cycle and
+those between the read and the write. Release 1.2 makes the change as an ECO on the
+routed database of release 1.1 (*mds release notes*, Release 1.2). Only the counters'
+next-state logic changes, and the write data registers gain loads. No flop is added.
+
 
 Configuration and the clock crossing
 ====================================
