@@ -1,6 +1,6 @@
 # Own checks: scan shift, SLVT share and muon latency, with Poppy as the simulator
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 1
 CHECK_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final/mds.v) $(FLOW_DIR)/5_place.v)
 
@@ -9,7 +9,7 @@ SCAN_SIMULATOR := poppy sim --top scan_shift_tb -nospecify --threads $(CHECK_THR
 LATENCY_SIMULATOR := poppy sim --top latency_top --threads $(CHECK_THREADS)
 
 SCAN_SHIFT = python3 scripts/scan_shift.py --simulator "$(SCAN_SIMULATOR)"
-CHECK_LATENCY = python3 scripts/check_latency.py --simulator "$(LATENCY_SIMULATOR)"
+CHECK_LATENCY = python3 scripts/check_latency.py --simulator "$(LATENCY_SIMULATOR)" --design $(DESIGN_JSON)
 
 .PHONY: checks check-scan check-slvt check-latency check-scripts-fail
 checks: check-scan check-slvt check-latency

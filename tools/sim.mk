@@ -1,15 +1,18 @@
 # Simulation: the testbench in Verilator as sign-off builds and runs it, and short Poppy runs
 
-SIM_DIR := build/tb
+SIM_DIR ?= build/tb
 SIM_THREADS ?= 2
 SIM_SEEDS ?= 1 2 3
 
 # Design files, runs and clock period come from design.json, so these targets run what sign-off runs.
-SIM_JSON = python3 -c 'import json; design = json.load(open("design.json")); print($(1))'
+# The ECO's checks give the patched copy's design description and testbench folder.
+DESIGN_JSON ?= design.json
+TB ?= tb
+SIM_JSON = python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($(1))'
 SIM_RTL := $(shell $(call SIM_JSON," ".join(design["files"])))
 SIM_PERIOD := $(shell $(call SIM_JSON,design["clocks"][0]["period_ns"]))
-SIM_MODELS := rtl/models/fakeregfile_128x64.sv tb/ICGx1_ASAP7_75t_R.sv
-SIM_BENCH := tb/mds_bench.sv
+SIM_MODELS := rtl/models/fakeregfile_128x64.sv $(TB)/ICGx1_ASAP7_75t_R.sv
+SIM_BENCH := $(TB)/mds_bench.sv
 SIM_CASES := $(wildcard tests/cases/*.case)
 
 # Split functions and -O1, as sign-off builds the bench, keep the C++ compile of the flat slice
@@ -18,7 +21,7 @@ SIM_OPT ?= -O1
 VERILATOR_BUILD = verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) \
 	--output-split-cfuncs 1000 --output-groups 2 -MAKEFLAGS "OPT_FAST=$(SIM_OPT) OPT_GLOBAL=$(SIM_OPT)"
 
-POPPY_SIM = poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_tb $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/mds_tb.sv
+POPPY_SIM = poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_tb $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(TB)/mds_tb.sv
 
 # One run a line of the runs file (the third argument); a run passes when its last line of its own is
 # BENCH PASS and nothing failed. Verilator's closing lines start with "- " and are skipped.
@@ -47,17 +50,17 @@ endef
 
 .PHONY: sim sim-du4 sim-random sim-4state sim-cases
 
-$(SIM_DIR)/runs.txt: design.json
+$(SIM_DIR)/runs.txt: $(DESIGN_JSON)
 	@mkdir -p $(SIM_DIR)
 	@$(call SIM_JSON,"\n".join(design["bench"]["plusargs"])) > $@
 	@test -s $@ || { echo "design.json lists no bench runs"; exit 1; }
 
-$(SIM_DIR)/verilator/Vmds_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/mds_tb.sv
+$(SIM_DIR)/verilator/Vmds_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(TB)/mds_tb.sv
 	@mkdir -p $(SIM_DIR)
 	$(VERILATOR_BUILD) --top-module mds_tb -Mdir $(SIM_DIR)/verilator $^ > $(SIM_DIR)/verilator.log 2>&1 \
 	    || { grep -A3 '%Error' $(SIM_DIR)/verilator.log | head -40; exit 1; }
 
-$(SIM_DIR)/verilator_du4/Vmds_du4_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) tb/mds_du4_tb.sv
+$(SIM_DIR)/verilator_du4/Vmds_du4_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(TB)/mds_du4_tb.sv
 	@mkdir -p $(SIM_DIR)
 	$(VERILATOR_BUILD) --top-module mds_du4_tb -Mdir $(SIM_DIR)/verilator_du4 $^ > $(SIM_DIR)/verilator_du4.log 2>&1 \
 	    || { grep -A3 '%Error' $(SIM_DIR)/verilator_du4.log | head -40; exit 1; }
@@ -105,7 +108,7 @@ BENCH_FAULTS = python3 scripts/bench_faults.py --period $(SIM_PERIOD) \
 .PHONY: sim-bench-fail
 sim-bench-fail: $(SIM_CASES)
 	$(BENCH_FAULTS) --work $(SIM_DIR)/faults $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
-	    --tops tb/mds_tb.sv tb/mds_du4_tb.sv tb/mds_inside_tb.sv
+	    --tops $(TB)/mds_tb.sv $(TB)/mds_du4_tb.sv $(TB)/mds_inside_tb.sv
 
 # Own runs with two checks bound inside the slice, which sign-off's bench may not reach: no
 # macro access once the compute reset has held a clock edge, and every clock gate's test enable
@@ -117,7 +120,7 @@ check-inside: $(SIM_CASES)
 	@mkdir -p $(SIM_DIR)/inside
 	@for run in $(INSIDE_RUNS); do \
 	    poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_inside_tb --seed 1 $(SIM_RTL) $(SIM_MODELS) \
-	        tb/mds_checks.sv $(SIM_BENCH) tb/mds_tb.sv tb/mds_inside_tb.sv $$(echo $$run | sed 's/+/ +/g') \
+	        $(TB)/mds_checks.sv $(SIM_BENCH) $(TB)/mds_tb.sv $(TB)/mds_inside_tb.sv $$(echo $$run | sed 's/+/ +/g') \
 	        +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/inside/$$run.log 2>&1; \
 	    if grep -q '^BENCH PASS$$' $(SIM_DIR)/inside/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/inside/$$run.log; then \
 	        echo "check-inside: $$run pass"; \
@@ -131,9 +134,9 @@ sim-cases:
 # Four states on the layout's netlist, from time zero, with the kit cell models that the scan
 # check writes; the bench's own check fails on any unknown control output after reset.
 SIM_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final/mds.v) $(FLOW_DIR)/5_place.v)
-SIM_CELLS := build/checks/scan/cells.v
+SIM_CELLS := $(CHECKS_DIR)/scan/cells.v
 POPPY_NETLIST_SIM = poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_tb -nospecify \
-	$(SIM_CELLS) rtl/models/fakeregfile_128x64.sv $(SIM_BENCH) tb/mds_tb.sv
+	$(SIM_CELLS) rtl/models/fakeregfile_128x64.sv $(SIM_BENCH) $(TB)/mds_tb.sv
 
 .PHONY: sim-4state-netlist sim-4state-netlist-fail
 sim-4state-netlist: check-scan
