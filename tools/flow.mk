@@ -151,6 +151,7 @@ $(EQUIVALENCE_DIR)/passed: $(SUMS)/equivalence.sum $(PLACE_CHECKED) $(SYNTH_NETL
 
 # Functional ECO of release 1.2: synthesis of the patched copy with the frozen script, then the
 # layout stages on the final database of release 1.1
+ifneq ($(FLOW_DIR),$(ECO_DIR))
 ECO_LAYOUT = FLOW_DIR=$(ECO_DIR) laypnr -threads $(THREADS) -no_splash -exit -log $(ECO_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null
 
 $(ECO_SYNTH_NETLIST): $(SUMS)/eco_synth.sum | $(ECO_SOURCE)
@@ -169,3 +170,4 @@ $(ECO_FINAL): $(SUMS)/functional_eco_timing.sum $(ECO_ROUTED)
 	$(call ECO_LAYOUT,functional_eco_timing) || { grep -h "^eco\|rror" $(ECO_DIR)/logs/functional_eco_timing.log; exit 1; }
 	@grep -h "^eco" $(ECO_DIR)/logs/functional_eco_timing.log
 	@cat $(ECO_DIR)/reports/final.txt
+endif
