@@ -255,8 +255,12 @@ check-eco-removed: $(ECO_REMOVED)
 	         echo "check-eco-removed: signoff/mds_eco.removed.toml differs from $(ECO_REMOVED)"; exit 1; }
 	@echo "check-eco-removed: signoff/mds_eco.removed.toml is the one just made"
 
+# The ECO's checks run this Makefile again with the ECO's folder as the flow's, where the base
+# layout's rules name the ECO's files.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
 $(ECO_GDS): $(SUMS)/gds.sum $(ECO_FINAL)
 	$(call GDS_MERGE,$(ECO_FINAL_DIR)/mds.def,$@,$(ECO_DIR)/logs/gds.log)
+endif
 
 # The ECO's own checks and hand-off views run the targets above on the ECO's layout and the patched
 # copy. The base layout's floorplan and scan stitching stay as they are ([frozen] in its sign-off),
@@ -283,6 +287,21 @@ eco-bench-fail: $(ECO_SOURCE)
 	@grep -m 1 'BENCH FAIL' $(ECO_DIR)/tb/bench_fail/ahb.log \
 	    || { echo "eco-bench-fail: failed for another reason"; tail -5 $(ECO_DIR)/tb/bench_fail/ahb.log; exit 1; }
 	@echo "eco-bench-fail: the patched testbench fails the RTL of release 1.1 as it must"
+
+# The base layout must be release 1.1's, as its release run r11 built it at 8 threads.
+BASE_CHECKSUMS := 776acfe834599c37e600bfe49a2bcdbd $(FINAL_DIR)/mds.def dd40a0a2e77ddbdd32363d189fbbeef2 $(FINAL_DIR)/mds.v
+.PHONY: check-base
+check-base: $(FINAL)
+	@printf '%s  %s\n' $(BASE_CHECKSUMS) | md5sum --check --strict \
+	    || { echo "check-base: the base layout is not release 1.1's (THREADS=$(THREADS))"; exit 1; }
+
+# The ECO's corner of the layout with its cells highlighted, and the routed layout
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/reports/eco_cells.png
+	$(ECO_MAKE) $(ECO_DIR)/reports/final.png
+$(ECO_DIR)/reports/eco_cells.png: $(ECO_FINAL) scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL_DIR)/mds.def CELLS=$(ECO_DIR)/eco_cells.txt AREA="10 0 95 25" IMAGE=$@ \
+	    openroad -no_splash -exit scripts/eco_picture.tcl > $(ECO_DIR)/logs/eco_picture.log 2>&1
 
 # Sign-off's bench group on the patched copy
 eco-bench: $(ECO_SOURCE)
@@ -313,7 +332,7 @@ signoff: final eco
 	$(MAKE) signoff-checks
 
 signoff-checks:
-	scripts/run_checks.sh check-floorplan check-floorplan-fail sim-bench-fail check-eco-removed \
+	scripts/run_checks.sh check-base check-floorplan check-floorplan-fail sim-bench-fail check-eco-removed \
 	    $(addprefix eco-,$(ECO_CHECKS)) eco-bench-fail
 
 # The own checks of release 1.1, on its layout

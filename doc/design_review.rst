@@ -146,3 +146,85 @@ the fix that *mds specification* now carries and the run that covers it.
        searched only after its last muon leaves M16.
      - ``forwarding``, which fails on a copy whose forwarding ignores the muon ten
        places ahead
+
+
+Release 1.2: counters that a write decrements
+=============================================
+
+The change of release 1.2 and its ECO plan were read against concrete cases before the
+patch was laid out: a write and a count in one cycle, a write larger than the count, a
+counter at 0xFFFF, a write in flight across a compute reset and the first write after
+one. The rule itself held in every case, proved for all 2\ :sup:`34` inputs of the
+next-state function and run cycle by cycle on ``config_regs``. The faults were in the
+first layout of the ECO and in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - serious
+     - The first ECO layout missed setup on all 48 counter D pins at SS by up to 195 ps.
+       A write to 0x08C runs from ``address[3]`` through the decode and 22 new cells,
+       ripple adders of FAx1 among them, and arrives at 1,366 ps against 1,171 ps. The
+       write data and address registers launch behind the capture clock gate, 40 ps
+       after the counters' clock.
+     - The ECO stage repairs the new cells on placement parasitics with every start
+       cell held, and sizes them again after routing on parasitics extracted as
+       sign-off extracts them, until the counters have 40 ps of setup.
+     - ``make eco`` (the stage stops on a remaining miss), sign-off of
+       ``mds_eco``: +57.0 ps (run r12)
+   * - E2
+     - minor
+     - The timing stage wrote its final database and ended without error with 48
+       failing endpoints, printed the counters' slack unscaled, and no GDS was made.
+     - The stage exits 1 on any setup or hold miss after its rounds, prints ps, and
+       ``make eco`` merges the GDS.
+     - ``make eco``
+   * - E3
+     - minor
+     - The sign-off configuration excepted one removed cell where the ECO removes 201,
+       so the frozen placement check would fail, and its reason was not written.
+     - The cone script writes the list, grouped by counter and with its reason, and
+       ``make check-eco-removed`` holds the committed copy to it.
+     - sign-off frozen: 7 of 7, cells_removed 201 (run r12)
+   * - E4
+     - minor
+     - Read 0xFFFE, five counts saturate the counter, write back 0xFFFE: the counter
+       holds 1, so "read and write back loses no count" is too strong.
+     - *mds interface* and *mds specification* limit the claim to a counter that stays
+       below 0xFFFF and give this example.
+     - ``saturate`` (writes at 0xFFFF under counts)
+   * - E5
+     - note
+     - The specification cited release notes that had no 1.2 section and said that the
+       write data changes, where its registers only gain loads.
+     - Release 1.2 section in *mds release notes*, sentence reworded.
+     - reading
+   * - E6
+     - note
+     - The 1.1 bench writes a random word to a counter and expects 0. Under 1.2 that
+       passes only by chance, and ``event_counter`` fails at 0xFFFF.
+     - ``check_counters`` and ``event_counter`` follow the new rule, and the patch adds
+       the tests listed in *mds release notes*, Release 1.2.
+     - all twelve runs, ``event_counter``
+   * - E7
+     - note
+     - No case file exercises the subtraction: cases regenerated with the patched model
+       are unchanged, and the model's write with a count has no caller.
+     - The bench computes what each counter must read from the case's totals and the
+       values it wrote, and predicts each count from the binning and matching rules.
+     - ``random`` runs (write-back pairs, timed writes)
+   * - E8
+     - note
+     - The cone script checks a register's polarity by its output pin only, and reused
+       a repair inverter of the base layout on the worst path of E1.
+     - None needed: synthesis keeps every register's polarity, and sign-off's equiv and
+       rtl checks compare the registers' next state.
+     - sign-off equiv and rtl (run r12)
+
