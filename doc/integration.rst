@@ -2,20 +2,23 @@
 mds integration notes
 =====================
 
-Release 1.1 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
+Release 1.2 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
 correlator chip places 18 of them, one per detector region. Each slice takes its
 region's clusters and linked muons, subtracts the muons' minimum-ionizing deposits from
 the nearest clusters and sends the surviving clusters on as neutral candidates. The
 slices share no state, only clocks, resets and the AHB fabric. Ports, word formats and
 registers are in *mds interface*, and the design behind them is in *mds specification*.
 
-The layout of release 1.1 is the one that sign-off passed in the record run r10 and
-again in the release run r11, which rebuilt it from a clean clone. Release 1.1 keeps the
-RTL, the outline, the pins and the power grid of release 1.0 and changes the clock tree
-and the hold cells (``runs/r09-tree.rst``). Every figure below carries the run that
-measured it, in the form "r10", so that a later run can replace it. Figures marked "r10
-layout" come from ``make handoff`` on that layout. Figures of release 1.0 that the new
-layout leaves unchanged (pins, grid, chains) keep their run, r07. Figures that rest on the register-file macro's typical-only view (paths
+The layout of release 1.2 is the layout of release 1.1 (record run r10, release run
+r11) with the counters' next-state logic replaced by an ECO, which sign-off passed in
+the record run r13 (``runs/r12-eco.rst``). The ECO keeps every cell of 1.1 in its
+place, the pins, the power grid and the clock tree, so figures that only those set
+stay as 1.1 measured them. Every figure below carries the run that measured it, in the
+form "r13", so that a later run can replace it. Figures marked "r13 layout" come from
+``make handoff`` on the ECO's layout, and those marked "r10 layout" from the same
+target on the layout of 1.1, which the ECO leaves unchanged for them. Figures of
+release 1.0 that the later layouts leave unchanged (pins, grid, chains) keep their run,
+r07. Figures that rest on the register-file macro's typical-only view (paths
 through the macros, power and IR drop) are estimates and are marked so.
 
 
@@ -35,6 +38,12 @@ What the slice needs from its neighbours
   threshold only while the slice is idle (*mds interface*, Requests that meet), or the
   point at which a new value takes effect depends on timing. A compute reset clears
   the configuration, and software can see it from bit 16 of the status register.
+* **Counter writes (changed in release 1.2).** A write to a counter (0x08C, 0x090,
+  0x094) subtracts its data [15:0] instead of clearing it. Software that reads a counter
+  and writes back the value it read keeps the counts that arrived in between, and
+  writing 0xFFFF still clears it (*mds interface*, Counters and status). Software
+  written for release 1.1 that clears with another value, 0 for one, must write
+  0xFFFF or the value it read.
 * **Candidate rate.** A full event (256 clusters, 16 muons) every 300 cycles needs a
   consumer that takes up to 256 words an event. If the consumer holds
   ``candidate_ready`` low, the four event buffers fill and ``cluster_ready`` falls
@@ -208,31 +217,31 @@ adds the specification's allowance of 3 mW a macro on top of it.
      - value
      - run
    * - power on the sustained workload (full events back to back)
-     - 33.7 mW
-     - r10
+     - 33.4 mW
+     - r13
    * - of which the clock network
      - 1.6 mW
-     - r10
+     - r13
    * - of which the eight macros, including the 24 mW allowance
-     - 29.7 mW
-     - r10
+     - 29.5 mW
+     - r13
    * - supply current at 0.7 V
      - 48 mA
-     - r10
+     - r13
    * - power density over the die
-     - 2.8 W/mm²
-     - r10
+     - 2.7 W/mm²
+     - r13
    * - static IR drop inside the slice, each rail
-     - 0.50% (3.47 mV)
-     - r10
+     - 0.49% (3.45 mV)
+     - r13
    * - 18 slices on the workload
-     - 0.61 W, 0.87 A
-     - r10
+     - 0.60 W, 0.86 A
+     - r13
 
 The IR figure takes every M9 strap of the slice as an ideal supply. The specification
 allows 3% per rail (21 mV at 0.7 V) from the chip's supply to the cells, and the drops of
-the slice and of the chip grid add. With 0.50% taken inside the slice, the chip's grid
-may drop at most 2.50% (17.5 mV) per rail on its way to the slice's M9 straps, at their
+the slice and of the chip grid add. With 0.49% taken inside the slice, the chip's grid
+may drop at most 2.51% (17.5 mV) per rail on its way to the slice's M9 straps, at their
 worst point, while all 18 slices run the workload.
 
 
@@ -279,8 +288,8 @@ eight macros are not on the chains. ``scan_en`` must be held at 0 in functional 
 Hand-off views
 ==============
 
-``make handoff`` writes these views from the final layout into ``build/flow/handoff/``
-and checks them (see Checks of the views). The router writes the abstract, the timing
+``make handoff`` writes these views from the ECO's final layout into
+``build/eco/handoff/`` and checks them (see Checks of the views). The router writes the abstract, the timing
 views, the parasitics and the constraints in sessions of one corner each. The netlist
 and the GDS are copies of the final ones.
 
@@ -324,17 +333,17 @@ and the GDS are copies of the final ones.
      - ``mds_func.sdc``, ``mds_shift.sdc``
      - SS
      - the constraints of each sign-off mode, as sign-off reads them, written out whole
-     - the constraints of run r10
+     - the constraints of run r13
    * - netlist
      - ``mds.v``
      - none
      - the final Verilog netlist, with scan stitched, without taps, fillers and supply pins
-     - the netlist of the layout of r10
+     - the netlist of the layout of r13
    * - GDS
      - ``mds.gds``
      - none
      - the merged GDS, with the standard cells and empty macro cells
-     - the GDS that passed DRC and LVS in r10, apart from its date stamps
+     - the GDS that passed DRC and LVS in r13, apart from its date stamps
 
 The kit has one set of extraction rules, so the three SPEF files hold the same wires with
 the same capacitance. The macro's view is typical-only (0.7 V, 25 C), so the slice is
@@ -371,9 +380,10 @@ in the clocks and in ``scan_en``.
 The port budgets count from the mean clock arrival at the slice's registers, as at
 sign-off. The written files take that arrival from one register, the one nearest the
 mean at SS, through ``-reference_pin``, so they serve the slice with its own netlist
-and SPEF. Timed that way with the router's SPEF, the slice reads setup +46.7 ps at SS
-in mode func against sign-off's +52.1 ps, and hold +3.8 ps at FF against +2.6 ps
-(r10 layout). Sign-off extracts its own parasitics, so the figures differ by a few ps.
+and SPEF. Timed that way with the router's SPEF, the slice reads setup +41.0 ps at SS
+in mode func against sign-off's +57.0 ps, and hold +3.8 ps at FF against +2.6 ps
+(r13 layout). Sign-off extracts its own parasitics, so the figures differ by a few ps
+on hold and up to 18 ps on the counters' setup paths (``runs/r12-eco.rst``).
 
 Timing views and modes
 ----------------------
@@ -388,7 +398,7 @@ We hand over one view per corner for both modes. The arcs of a timing model do n
 depend on the clock periods, and case analysis only removes paths, so the flow's
 mode holds the arcs of both sign-off modes. ``make handoff`` also writes a model in
 each sign-off mode, which only the hand-off check reads, and compares it with the
-view. On the r10 layout each mode's model held no arc that the view lacks, its arcs
+view. On the r13 layout each mode's model held no arc that the view lacks, its arcs
 matched the view's within 0.16 ps, and the
 view's only extra arcs were those of ``scan_en``, which both modes hold constant. The
 chip therefore reads the same view in both modes and sets ``scan_en`` as the mode
@@ -412,11 +422,13 @@ re-time the slice alone from ``mds.v`` and its SPEF.
 * **Clock tree.** The chip balances its tree to the slice's clock pins with the
   insertion delays of the views (Clocks and resets).
 * **Hold inside the slice.** Sign-off met hold at FF with +2.6 ps past the
-  specification's 8 ps uncertainty (r10), and the slice keeps no margin beyond that.
+  specification's 8 ps uncertainty (r10, and r13 after the ECO), and the slice keeps
+  no margin beyond that.
   A flat timing of the chip that reads ``mds.v`` and its SPEF must apply the same
   8 ps, and may read hold inside a slice a few ps worse than the slice alone, for
-  its own extraction and clock arrival. Such a miss is mended by an ECO of the slice
-  (``flow/eco.tcl`` repairs to a margin set in the layout settings).
+  its own extraction and clock arrival. Such a miss is mended by an ECO of the slice,
+  as a round of ``flow/functional_eco_timing.tcl`` on the ECO's layout, whose hold
+  allowance is set in ``flow/functional_eco_settings.tcl``.
 * **Crossings.** The bounds between ``clk`` and ``hclk`` inside the slice
   (``set_max_delay -ignore_clock_latency`` of 1,000 ps, with hold cut) hold only paths
   from register to register inside it, and sign-off met them. A timing model has no
@@ -443,7 +455,7 @@ them failing on a copy of a view with one fault: a pin on the wrong layer, a str
 M3 left open, a constraints file that sources another file, and a setup arc 20 ps too
 long.
 
-.. list-table:: Results on the r10 layout
+.. list-table:: Results on the r13 layout
    :header-rows: 1
    :widths: 22 52 26
 
@@ -462,7 +474,7 @@ long.
      - slack of every port with a budget, for setup and hold and each capturing clock,
        from the view in a wrapper against the flat slice with its SPEF, both in OpenSTA
        with the same budgets; and each mode's own model against the view
-     - 548 port checks at each corner, largest difference 0.71 ps at SS
+     - 548 port checks at each corner, largest difference 0.73 ps at SS
        (``candidate_valid`` setup), 0.47 ps at FF and 0.54 ps at TT (``cluster_ready``
        setup)
 

@@ -953,6 +953,40 @@ compute side's address to 0 in the threshold compare. No port can show it, becau
 the bridge hands the compute side only the addresses of mapped registers, which all
 lie below 0x100, so that bit is 0 in every access that reaches the compare.
 
+Release 1.2 tests the counters' new rule with a patched copy of the testbench
+(``eco/bench.patch``), which keeps every check above and changes the ones that followed
+the clear of release 1.1. Each segment's counters are checked against the model's
+totals less what software drained in the segment, and then emptied by writes of 0,
+part of the value, a random word and the rest or 0xFFFF, each with random bits
+[31:16] and each read back. ``event_counter`` checks at 0xFFFF that a write of 0
+leaves 0xFFFF, a write of d leaves 0xFFFF - d and 0xFFFF clears. The patch adds:
+
+* in both ``random`` runs, eight more rounds of all segments while software reads each
+  counter and writes back what it read, 33 to 41 pairs a counter, and the values
+  written back plus the last read must equal the model's totals exactly. Timed writes
+  steer one counting word (an event's last candidate word, a dropped cluster or an
+  unmatched muon) into the ``clk`` cycle of a counter write of 0, part of the value,
+  all of it or more, 43 to 71 a counter, and each is read back. A run with fewer than
+  24 of either fails.
+* in ``saturate``, 48 more passes with the dropped and unmatched counters at 0xFFFF
+  under counts, with writes of 0 that must read 0xFFFF and small writes that must
+  subtract
+* in ``compute_reset``, ``rst_n`` falling in each ``clk`` cycle from three before to ten
+  after the end of a counter write's address phase, then a counter write at each of
+  the first six ``hclk`` edges after the release, and all counters reading 0
+* in ``make check-inside``, a check bound into ``config_regs`` that holds each
+  counter's next value to the rule in every cycle and counts the cycles in which a
+  write meets a count. In the random run each counter must see at least eight of
+  them, two with data above the value, and it sees 42 to 45.
+
+A count added before the subtraction differs from the rule only where a write of more
+than the value meets a count, or at 0xFFFF, and the ports cannot tell it from a count
+one cycle earlier. Only the bound check catches it, as it alone catches a write that
+beats the first cycle of a compute reset. The events counter is saturated only in
+``event_counter``. ``make eco-bench-fail`` shows the patched testbench failing on the
+RTL of release 1.1. ``make sim-bench-fail`` plants its faults in the frozen RTL, since
+the counter text of its ``events_counter_wraps`` fault is gone from the patched copy.
+
 Short scripts of the project cover what the sign-off command does not: a scan shift
 simulation through all nine chains on the netlist, a short four-state simulation in
 which no control output is unknown after reset, an activity report of the macro clock

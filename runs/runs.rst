@@ -120,9 +120,30 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r09
+   * - r12
+     - 95789fb to 4a8f06a
+     - counter ECO of release 1.2 on the r11 layout: cone exchange, repair and routing
+       tries, then sign-off of ``mds_eco`` without the function group, PASS but for
+       goals and record
+     - -195.2 (flow, first routed try) to +57.0
+     - 0 at the end
+     - +2.6
+     - 0
+     - 0
+     - die as r06, 23,621 cells (399 added, 201 removed, 0 moved)
+   * - r13
+     - 4a8f06a
+     - whole sign-off of ``mds_eco`` with ``--record``, PASS, and the own checks (18 of 18)
+     - +57.0
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - as r12
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
-``r08-release.rst``, ``r09-tree.rst`` (with r10), ``r11-release.rst``. The RTL freeze and the outline it
-fixes are in ``freeze.rst``. ``signoff.csv`` holds the figures that sign-off's record
-check compares against, written by run r10.
+``r08-release.rst``, ``r09-tree.rst`` (with r10), ``r11-release.rst``, ``r12-eco.rst``
+(with r13). The RTL freeze and the outline it fixes are in ``freeze.rst``.
+``signoff.csv`` holds the figures that sign-off's record check compares against: those
+of ``mds`` written by run r10, those of ``mds_eco`` by run r13.
