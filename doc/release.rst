@@ -23,8 +23,11 @@ and the pins unchanged and 860 nets routed again (``runs/r12-eco.rst``). Sign-of
 judges the ECO's layout with its own configuration, ``signoff/mds_eco.toml``, which has
 the locked limits, a ``[frozen]`` table against the 1.1 layout and the ECO's goals.
 
-Release 1.1 is rebuilt from commit 67275a0 and release 1.0 from commit 300ba82, each
-with ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``.
+Release 1.2 is commit d7389c4. Its release run r14 rebuilt both layouts from a clean
+clone and ended in SIGNOFF PASS for ``mds`` and ``mds_eco`` with the release bars, and
+the own checks passed (``runs/r14-release.rst``). Release 1.1 is rebuilt from commit
+67275a0 and release 1.0 from commit 300ba82, each with ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff``.
 
 Changes since release 1.1
 -------------------------
@@ -41,7 +44,7 @@ Changes since release 1.1
   patched copy. ``make handoff`` writes the views of the ECO's layout into
   ``build/eco/handoff/``.
 
-.. list-table:: Figures of release 1.1 (r10, r11) and 1.2 (r13)
+.. list-table:: Figures of release 1.1 (r10, r11) and 1.2 (r13, r14)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -80,7 +83,7 @@ Open items
 ----------
 
 Nothing that either sign-off configuration checks is open. The ECO's own targets are met
-in r13: no start cell moved, 399 cells added against at most 400, and only the 201
+in r13 and r14: no start cell moved, 399 cells added against at most 400, and only the 201
 cells of the counters' old next-state logic removed. The limits of release 1.1 stay as
 its notes below give them, and the ECO adds these:
 

@@ -140,10 +140,20 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r12
+   * - r14
+     - d7389c4
+     - release 1.2: the 1.1 layout and the ECO from a clean clone, whole sign-off of both
+       with the release bars, PASS, and the own checks (18 of 18)
+     - +57.0
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - as r12
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
 ``r08-release.rst``, ``r09-tree.rst`` (with r10), ``r11-release.rst``, ``r12-eco.rst``
-(with r13). The RTL freeze and the outline it fixes are in ``freeze.rst``.
+(with r13), ``r14-release.rst``. The RTL freeze and the outline it fixes are in ``freeze.rst``.
 ``signoff.csv`` holds the figures that sign-off's record check compares against: those
 of ``mds`` written by run r10, those of ``mds_eco`` by run r13.
