@@ -11,7 +11,8 @@ patches, and ``make eco`` lays them onto a copy under ``build/eco/src``, synthes
 copy with the frozen synthesis script and runs the two ECO stages on the 1.1 database.
 Layout figures marked "flow" come from those stages at 8 threads; the others come from
 sign-off of ``signoff/mds_eco.toml`` without the function group (``--only
-logic,timing,layout,decks,project``, at commit 95789fb plus the stage as committed).
+logic,timing,layout,decks,project``) on the layout of commit 95789fb, which the record
+run r13 and the release run r14 rebuilt with the same DEF and netlist.
 
 How the cones are exchanged
 ---------------------------
