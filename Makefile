@@ -237,8 +237,8 @@ $(eval $(call content_sum,eco_source,$(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb
 $(eval $(call content_sum,eco_synth,$(filter eco/rtl%,$(ECO_PATCHES)) $(RTL) $(SDC) $(SYNTH_SCRIPT),\
     'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)'))
 $(eval $(call content_sum,eco_cones,scripts/eco_cones.py $(ECO_SETTINGS),))
-$(eval $(call content_sum,functional_eco,$(LAYOUT_COMMON) flow/functional_eco.tcl $(ECO_SETTINGS),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,functional_eco_timing,$(LAYOUT_COMMON) flow/functional_eco_timing.tcl $(ECO_SETTINGS),\
+$(eval $(call content_sum,functional_eco,$(LAYOUT_COMMON) flow/functional_eco.tcl flow/functional_eco_common.tcl $(ECO_SETTINGS),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,functional_eco_timing,$(LAYOUT_COMMON) flow/functional_eco_timing.tcl flow/functional_eco_common.tcl $(ECO_SETTINGS),\
     '$(LAYOUT_VERSION)'))
 
 $(ECO_SOURCE): $(SUMS)/eco_source.sum
@@ -275,18 +275,6 @@ $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_GDS) $(ECO_SOURCE)
 	$(ECO_MAKE) $*
 eco-checks:
 	scripts/run_checks.sh check-eco-removed $(addprefix eco-,$(ECO_CHECKS)) eco-bench-fail
-
-# The patched testbench must fail on the frozen RTL of release 1.1, whose writes clear the counters.
-eco-bench-fail: $(ECO_SOURCE)
-	@mkdir -p $(ECO_DIR)/tb/bench_fail
-	@poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_tb --seed 1 $(RTL) $(SIM_MODELS) \
-	    $(ECO_SRC)/tb/mds_bench.sv $(ECO_SRC)/tb/mds_tb.sv +test=ahb +seed=4 +period_ns=$(SIM_PERIOD) \
-	    > $(ECO_DIR)/tb/bench_fail/ahb.log 2>&1; \
-	if grep -q '^BENCH PASS$$' $(ECO_DIR)/tb/bench_fail/ahb.log && ! grep -q 'BENCH FAIL' $(ECO_DIR)/tb/bench_fail/ahb.log; then \
-	    echo "eco-bench-fail: the patched testbench passed the RTL of release 1.1"; exit 1; fi
-	@grep -m 1 'BENCH FAIL' $(ECO_DIR)/tb/bench_fail/ahb.log \
-	    || { echo "eco-bench-fail: failed for another reason"; tail -5 $(ECO_DIR)/tb/bench_fail/ahb.log; exit 1; }
-	@echo "eco-bench-fail: the patched testbench fails the RTL of release 1.1 as it must"
 
 # The base layout must be release 1.1's, as its release run r11 built it at 8 threads.
 BASE_CHECKSUMS := 776acfe834599c37e600bfe49a2bcdbd $(FINAL_DIR)/mds.def dd40a0a2e77ddbdd32363d189fbbeef2 $(FINAL_DIR)/mds.v

@@ -1,8 +1,7 @@
 # Functional ECO of release 1.2 on the routed database of release 1.1: the counters' new
 # next-state cones replace the old ones, and only their nets are routed again.
 
-source flow/common.tcl
-source flow/functional_eco_settings.tcl
+source flow/functional_eco_common.tcl
 set base_db $::env(BASE_DB)
 set cones $::env(CONES)
 set report_dir $flow_dir/reports
@@ -19,7 +18,7 @@ set_wires
 # Start cells and their places
 set start_places {}
 foreach inst [[block] getInsts] {
-    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    dict set start_places [$inst getName] [$inst getLocation]
 }
 puts "eco: [dict size $start_places] cells in the base layout"
 
@@ -52,11 +51,8 @@ proc eco_remove {name} {
     if {$inst eq "NULL"} {
         error "eco: cell $name to remove is not in the base layout"
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched_nets [$net getName] 1
-        }
+    foreach name [signal_nets $inst] {
+        dict set touched_nets $name 1
     }
     odb::dbInst_destroy $inst
     incr removed_cells
@@ -92,7 +88,7 @@ proc eco_d {register kind net_name} {
 source $cones
 global_connect
 
-# Nets that lost every pin go; so do those left with no driver.
+# Nets that lost every pin go.
 set dropped_nets 0
 foreach name [dict keys $touched_nets] {
     set net [[block] findNet $name]
@@ -203,11 +199,8 @@ set added 0
 foreach inst [[block] getInsts] {
     if {![dict exists $start_places [$inst getName]]} {
         incr added
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched_nets [$net getName] 1
-            }
+        foreach name [signal_nets $inst] {
+            dict set touched_nets $name 1
         }
     }
 }

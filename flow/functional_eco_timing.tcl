@@ -1,8 +1,7 @@
 # Setup and hold rounds of the functional ECO, on parasitics extracted as sign-off extracts them,
 # then the ECO's final database, DEF and netlist
 
-source flow/common.tcl
-source flow/functional_eco_settings.tcl
+source flow/functional_eco_common.tcl
 open_clocked_stage 11_functional_eco
 set report_dir $flow_dir/reports
 set final_dir $flow_dir/final
@@ -129,11 +128,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # The ECO's cells may have moved in legalization, so all their nets are routed again.
     foreach inst [[block] getInsts] {
         if {[is_eco_cell $inst]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set touched [$net getName] 1
-                }
+            foreach name [signal_nets $inst] {
+                dict set touched $name 1
             }
         }
     }
