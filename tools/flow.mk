@@ -148,26 +148,3 @@ $(EQUIVALENCE_DIR)/passed: $(SUMS)/equivalence.sum $(PLACE_CHECKED) $(SYNTH_NETL
 	    || { tail -20 $(realpath $(LOGS))/eqcheck.log; exit 1; }
 	tail -3 $(LOGS)/eqcheck.log
 	touch $@
-
-# Functional ECO of release 1.2: synthesis of the patched copy with the frozen script, then the
-# layout stages on the final database of release 1.1
-ifneq ($(FLOW_DIR),$(ECO_DIR))
-ECO_LAYOUT = FLOW_DIR=$(ECO_DIR) laypnr -threads $(THREADS) -no_splash -exit -log $(ECO_DIR)/logs/$(1).log flow/$(1).tcl > /dev/null
-
-$(ECO_SYNTH_NETLIST): $(SUMS)/eco_synth.sum | $(ECO_SOURCE)
-	@mkdir -p $(@D) $(ECO_DIR)/logs
-	gatesyn $(SYNTH_SCRIPT) $(@D) $(THREADS) "DISTANCE_UNITS $(DISTANCE_UNITS)" \
-	    $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) > $(ECO_DIR)/logs/synth.log 2>&1
-	@grep -h "FLOW-040" $(ECO_DIR)/logs/synth.log
-
-$(ECO_ROUTED): $(SUMS)/functional_eco.sum $(ECO_CONES) $(FINAL)
-	BASE_DB=$(FINAL) CONES=$(ECO_CONES) $(call ECO_LAYOUT,functional_eco) \
-	    || { grep -h "^eco\|rror" $(ECO_DIR)/logs/functional_eco.log; exit 1; }
-	@grep -h "^eco" $(ECO_DIR)/logs/functional_eco.log
-
-$(ECO_FINAL): $(SUMS)/functional_eco_timing.sum $(ECO_ROUTED)
-	@mkdir -p $(ECO_FINAL_DIR)
-	$(call ECO_LAYOUT,functional_eco_timing) || { grep -h "^eco\|rror" $(ECO_DIR)/logs/functional_eco_timing.log; exit 1; }
-	@grep -h "^eco" $(ECO_DIR)/logs/functional_eco_timing.log
-	@cat $(ECO_DIR)/reports/final.txt
-endif

@@ -5,7 +5,6 @@ SIM_THREADS ?= 2
 SIM_SEEDS ?= 1 2 3
 
 # Design files, runs and clock period come from design.json, so these targets run what sign-off runs.
-# The ECO's checks give the patched copy's design description and testbench folder.
 DESIGN_JSON ?= design.json
 TB ?= tb
 SIM_JSON = python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print($(1))'
@@ -157,15 +156,3 @@ sim-4state-netlist-fail: check-scan
 	@grep -q 'unknown stream control output' $(SIM_DIR)/netlist/cut.log \
 	    || { echo "sim-4state-netlist-fail: failed for another reason"; tail -5 $(SIM_DIR)/netlist/cut.log; exit 1; }
 	@echo "sim-4state-netlist-fail: the cut netlist fails as it must"
-
-# The patched testbench must fail on the frozen RTL of release 1.1, whose writes clear the counters.
-eco-bench-fail: $(ECO_SOURCE)
-	@mkdir -p $(ECO_DIR)/tb/bench_fail
-	@poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_tb --seed 1 $(RTL) $(SIM_MODELS) \
-	    $(ECO_SRC)/tb/mds_bench.sv $(ECO_SRC)/tb/mds_tb.sv +test=ahb +seed=4 +period_ns=$(SIM_PERIOD) \
-	    > $(ECO_DIR)/tb/bench_fail/ahb.log 2>&1; \
-	if grep -q '^BENCH PASS$$' $(ECO_DIR)/tb/bench_fail/ahb.log && ! grep -q 'BENCH FAIL' $(ECO_DIR)/tb/bench_fail/ahb.log; then \
-	    echo "eco-bench-fail: the patched testbench passed the RTL of release 1.1"; exit 1; fi
-	@grep -m 1 'BENCH FAIL' $(ECO_DIR)/tb/bench_fail/ahb.log \
-	    || { echo "eco-bench-fail: failed for another reason"; tail -5 $(ECO_DIR)/tb/bench_fail/ahb.log; exit 1; }
-	@echo "eco-bench-fail: the patched testbench fails the RTL of release 1.1 as it must"
