@@ -52,22 +52,6 @@ GDS := $(FINAL_DIR)/mds.gds
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_VIEWS := $(HANDOFF_DIR)/views.done
 
-# Functional ECO of release 1.2
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCE := $(ECO_SRC)/design.json
-ECO_SETTINGS := flow/functional_eco_settings.tcl
-ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/mds.v
-ECO_CONES := $(ECO_DIR)/cones.tcl
-ECO_REMOVED := $(ECO_DIR)/removed.toml
-ECO_ROUTED := $(ECO_DIR)/11_functional_eco.odb
-ECO_FINAL_DIR := $(ECO_DIR)/final
-ECO_FINAL := $(ECO_FINAL_DIR)/mds.odb
-ECO_GDS := $(ECO_FINAL_DIR)/mds.gds
-ECO_REGISTERS = $(call KIT,source $(ECO_SETTINGS); set eco_registers)
-LEFS = $(call KIT,concat $$tech_lef $$cell_lefs $$macro_lef)
-
 include $(sort $(wildcard tools/*.mk))
 PICTURE_VERSION := $(shell openroad -version 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
@@ -98,7 +82,7 @@ cts: $(CLOCK_TREE)
 route: $(ECO)
 final: $(GDS)
 handoff-views: $(HANDOFF_DIR)/passed
-handoff: eco-handoff-views
+handoff: handoff-views
 
 # Judgement of the constraints on the placed layout
 early: $(PLACE_CHECKED)
@@ -219,85 +203,9 @@ flow-ci: place check-floorplan $(EQUIVALENCE_TARGET) early
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# ---- Release 1.2: the counter ECO on the routed layout of release 1.1 ----
-# The patches of eco/ go onto a copy of the frozen RTL, model and testbench under build/. Its
-# synthesis gives the counters' new next-state cones, which the ECO stages put into the final
-# database of release 1.1; only their cells and nets change.
-
-.PHONY: eco-source eco-synth eco-cones eco-route eco-final eco check-eco-removed
-eco-source: $(ECO_SOURCE)
-eco-synth: $(ECO_SYNTH_NETLIST)
-eco-cones: $(ECO_CONES)
-eco-route: $(ECO_ROUTED)
-eco-final: $(ECO_GDS)
-eco: check-eco-removed $(ECO_GDS)
-
-$(eval $(call content_sum,eco_source,$(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*/*.sv) model/mds_model.py \
-    model/gen_cases.py design.json scripts/eco_source.py,))
-$(eval $(call content_sum,eco_synth,$(filter eco/rtl%,$(ECO_PATCHES)) $(RTL) $(SDC) $(SYNTH_SCRIPT),\
-    'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)'))
-$(eval $(call content_sum,eco_cones,scripts/eco_cones.py $(ECO_SETTINGS),))
-$(eval $(call content_sum,functional_eco,$(LAYOUT_COMMON) flow/functional_eco.tcl flow/functional_eco_common.tcl $(ECO_SETTINGS),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,functional_eco_timing,$(LAYOUT_COMMON) flow/functional_eco_timing.tcl flow/functional_eco_common.tcl $(ECO_SETTINGS),\
-    '$(LAYOUT_VERSION)'))
-
-$(ECO_SOURCE): $(SUMS)/eco_source.sum
-	python3 scripts/eco_source.py --out $(ECO_SRC)
-
-$(ECO_CONES) $(ECO_REMOVED) &: $(SUMS)/eco_cones.sum $(ECO_SYNTH_NETLIST) $(FINAL)
-	python3 scripts/eco_cones.py --old $(FINAL_DIR)/mds.v --new $(ECO_SYNTH_NETLIST) \
-	    --registers '$(ECO_REGISTERS)' --lef $(LEFS) --out $(ECO_CONES) --removed $(ECO_REMOVED)
-
-# The committed list of removed cells, which the ECO's sign-off reads, must be the one just made.
-check-eco-removed: $(ECO_REMOVED)
-	@cmp -s $(ECO_REMOVED) signoff/mds_eco.removed.toml \
-	    || { diff $(ECO_REMOVED) signoff/mds_eco.removed.toml | head; \
-	         echo "check-eco-removed: signoff/mds_eco.removed.toml differs from $(ECO_REMOVED)"; exit 1; }
-	@echo "check-eco-removed: signoff/mds_eco.removed.toml is the one just made"
-
-# The ECO's checks run this Makefile again with the ECO's folder as the flow's, where the base
-# layout's rules name the ECO's files.
-ifneq ($(FLOW_DIR),$(ECO_DIR))
-$(ECO_GDS): $(SUMS)/gds.sum $(ECO_FINAL)
-	$(call GDS_MERGE,$(ECO_FINAL_DIR)/mds.def,$@,$(ECO_DIR)/logs/gds.log)
-endif
-
-# The ECO's own checks and hand-off views run the targets above on the ECO's layout and the patched
-# copy. The base layout's floorplan and scan stitching stay as they are ([frozen] in its sign-off),
-# so the floorplan checks stay on the base layout.
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_SOURCE) TB=$(ECO_SRC)/tb \
-    SIM_DIR=$(ECO_DIR)/tb CHECKS_DIR=$(ECO_DIR)/checks -o $(ECO_FINAL) -o $(ECO_GDS)
-ECO_CHECKS := check-scan check-slvt check-latency sim-4state sim-random sim-4state-netlist check-scripts-fail \
-    sim-4state-netlist-fail handoff-views check-handoff-fail sim-long check-inside
-
-.PHONY: eco-checks eco-handoff eco-bench eco-bench-fail $(addprefix eco-,$(ECO_CHECKS))
-$(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_GDS) $(ECO_SOURCE)
-	$(ECO_MAKE) $*
-eco-checks:
-	scripts/run_checks.sh check-eco-removed $(addprefix eco-,$(ECO_CHECKS)) eco-bench-fail
-
-# The base layout must be release 1.1's, as its release run r11 built it at 8 threads.
-BASE_CHECKSUMS := 776acfe834599c37e600bfe49a2bcdbd $(FINAL_DIR)/mds.def dd40a0a2e77ddbdd32363d189fbbeef2 $(FINAL_DIR)/mds.v
-.PHONY: check-base
-check-base: $(FINAL)
-	@printf '%s  %s\n' $(BASE_CHECKSUMS) | md5sum --check --strict \
-	    || { echo "check-base: the base layout is not release 1.1's (THREADS=$(THREADS))"; exit 1; }
-
-# The ECO's corner of the layout with its cells highlighted, and the routed layout
-.PHONY: eco-picture
-eco-picture: $(ECO_DIR)/reports/eco_cells.png
-	$(ECO_MAKE) $(ECO_DIR)/reports/final.png
-$(ECO_DIR)/reports/eco_cells.png: $(ECO_FINAL) scripts/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL_DIR)/mds.def CELLS=$(ECO_DIR)/eco_cells.txt AREA="10 0 95 25" IMAGE=$@ \
-	    openroad -no_splash -exit scripts/eco_picture.tcl > $(ECO_DIR)/logs/eco_picture.log 2>&1
-
-# Sign-off's bench group on the patched copy
-eco-bench: $(ECO_SOURCE)
-	signoff run signoff/mds_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco_bench
-
 # ---- Test targets (sim, signoff, ci) ----
 SIGNOFF_JOBS ?= 8
-.PHONY: bench test ci signoff signoff-checks signoff-checks-base
+.PHONY: bench test ci signoff signoff-checks
 
 # The bench, its coverage and mutants and the locked limits, as sign-off judges them
 bench:
@@ -306,25 +214,16 @@ bench:
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:
 	scripts/run_checks.sh bench sim-du4 sim-bench-fail check-inside flow-ci check-scan check-slvt check-latency \
-	    check-scripts-fail check-floorplan-fail eco-bench
+	    check-scripts-fail check-floorplan-fail
 
 # Whole sign-off from a clean checkout to GDS, then the own checks that sign-off does not make.
 # A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-# Release 1.2 signs off the base layout of release 1.1 and the ECO on it. The own checks run on the
-# ECO's layout and the patched copy, but for the floorplan checks and the planted faults of the
-# frozen testbench, which stay on the base.
-signoff: final eco
+signoff: final
 	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/mds_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-checks
 
 signoff-checks:
-	scripts/run_checks.sh check-base check-floorplan check-floorplan-fail sim-bench-fail check-eco-removed \
-	    $(addprefix eco-,$(ECO_CHECKS)) eco-bench-fail
-
-# The own checks of release 1.1, on its layout
-signoff-checks-base:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
 	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail handoff-views \
 	    check-handoff-fail sim-bench-fail sim-long check-inside

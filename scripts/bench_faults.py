@@ -118,8 +118,9 @@ FAULTS = [
     ),
     (
         "events_counter_wraps", "rtl/config_regs.sv",
-        "    end else if (count_event && event_count != 16'hFFFF) begin",
-        "    end else if (count_event) begin",
+        "      event_count <= counter_next(event_count, events_write, write_data[15:0], count_event);",
+        "      event_count <= events_write ? counter_next(event_count, events_write, write_data[15:0], count_event)\n"
+        "                                  : event_count + {15'd0, count_event};",
         "+test=event_counter", r"BENCH FAIL event_counter: register 094: expected 0000ffff got",
     ),
     (

@@ -1,4 +1,4 @@
-# Sign-off settings shared by the slice as released in 1.1 and by the ECO of release 1.2
+# Sign-off settings shared by the two speed grades of the slice, 1.0 GHz and 1.2 GHz
 
 [[macro]]
 name = "fakeregfile_128x64"
