@@ -66,20 +66,24 @@ $(FINAL): $(SUMS)/final.sum $(FILL)
 	@cat $(REPORTS)/final.txt
 
 # Hand-off views, one laypnr session for each corner, then one for each sign-off mode and view
-# kind: the constraints of each mode at SS, and each mode's own model at SS, FF and TT, which only
-# the hand-off check reads. The mode sessions read the parasitics of the view sessions.
+# kind: the constraints of each mode and speed grade at SS, and each mode's own model at SS, FF
+# and TT, which only the hand-off check reads. The mode sessions read the parasitics of the view sessions.
 HANDOFF_SETTINGS := tools/handoff_views.tcl
 HANDOFF = CORNER=$(1) VIEW_SETTINGS=$(HANDOFF_SETTINGS) \
     laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/handoff_$(2).log flow/handoff.tcl > /dev/null
 HANDOFF_MODE = SIGNOFF_MODE=$(1) MODE_VIEW=$(2) $(call HANDOFF,$(3),$(1)_$(2)_$(3))
+HANDOFF_GRADE = CLK_PERIOD_PS=$(2) SPEED_GRADE=$(3) SIGNOFF_MODE=$(1) MODE_VIEW=constraints \
+    $(call HANDOFF,slow,$(1)_constraints_$(3))
 
 $(HANDOFF_VIEWS): $(SUMS)/handoff.sum $(FINAL)
 	rm -rf $(HANDOFF_DIR)
 	$(call HANDOFF,slow,SS)
 	$(call HANDOFF,fast,FF)
 	$(call HANDOFF,typical,TT)
-	$(call HANDOFF_MODE,func,constraints,slow)
-	$(call HANDOFF_MODE,shift,constraints,slow)
+	$(call HANDOFF_GRADE,func,1000,1000mhz)
+	$(call HANDOFF_GRADE,shift,1000,1000mhz)
+	$(call HANDOFF_GRADE,func,833,1200mhz)
+	$(call HANDOFF_GRADE,shift,833,1200mhz)
 	$(call HANDOFF_MODE,func,model,slow)
 	$(call HANDOFF_MODE,func,model,fast)
 	$(call HANDOFF_MODE,func,model,typical)
