@@ -9,7 +9,10 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/flow
 THREADS ?= 8
 DISTANCE_UNITS ?= 8
-export PLATFORM_DIR FLOW_DIR THREADS
+# The layout is built for the 1.2 GHz bin and signed off at both; the constraints read the
+# compute period from the environment.
+CLK_PERIOD_PS ?= 833
+export PLATFORM_DIR FLOW_DIR THREADS CLK_PERIOD_PS
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/mds.sdc
@@ -56,11 +59,11 @@ include $(sort $(wildcard tools/*.mk))
 PICTURE_VERSION := $(shell openroad -version 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
-$(eval $(call content_sum,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT),'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)'))
-$(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT),'DISTANCE_UNITS=$(DISTANCE_UNITS)' 'CLK_PERIOD_PS=$(CLK_PERIOD_PS)' '$(SYNTH_VERSION)'))
+$(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pin_table.txt flow/power_grid.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,scan,$(LAYOUT_COMMON) flow/scan_insert.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,global_place,$(LAYOUT_COMMON) flow/global_place.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/scan_stitch.tcl flow/pins.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/scan_stitch.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/detail_place.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,place_report,$(LAYOUT_COMMON) flow/place_report.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,clock_tree,$(LAYOUT_COMMON) flow/clock_tree.tcl flow/trees.tcl,'$(LAYOUT_VERSION)'))
@@ -84,9 +87,16 @@ final: $(GDS)
 handoff-views: $(HANDOFF_DIR)/passed
 handoff: handoff-views
 
-# Judgement of the constraints on the placed layout
+# Judgement of the constraints on the placed layout, at the faster bin
 early: $(PLACE_CHECKED)
-	signoff run signoff/mds.toml -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out $(FLOW_DIR)/early
+	signoff run signoff/mds_1200mhz.toml -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out $(FLOW_DIR)/early
+
+# The 1.2 GHz bin's design description is design.json with the compute clock at 833 ps.
+.PHONY: design-bins check-design-bins
+design-bins:
+	python3 scripts/bin_design.py --period-ns 0.833 --out design_1200mhz.json
+check-design-bins:
+	python3 scripts/bin_design.py --period-ns 0.833 --out design_1200mhz.json --check
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PLACE_CHECKED) scripts/check_floorplan.tcl
@@ -124,12 +134,12 @@ check-handoff-fail: $(HANDOFF_DIR)/passed
 	    echo "$$(basename $$lef): $$(grep -m1 "$${fault#*:}" $$lef.out | sed 's/^ *//')"; done
 
 	@# constraints: the func mode file sources the sign-off helper
-	@sed '1i source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/mds_func.sdc > $(HANDOFF_BAD)/mds_func.sdc
-	@if $(CHECK_VIEWS) sdc --sdc $(HANDOFF_BAD)/mds_func.sdc --work $(HANDOFF_BAD)/sdc > $(HANDOFF_BAD)/sdc.out 2>&1; then \
+	@sed '1i source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/mds_func_1200mhz.sdc > $(HANDOFF_BAD)/mds_func_1200mhz.sdc
+	@if $(CHECK_VIEWS) sdc --sdc $(HANDOFF_BAD)/mds_func_1200mhz.sdc --work $(HANDOFF_BAD)/sdc > $(HANDOFF_BAD)/sdc.out 2>&1; then \
 	    echo "check-handoff-fail: a constraints file that sources another passed"; exit 1; fi
-	@grep -q "^sdc FAIL: mds_func.sdc line 1, absolute path" $(HANDOFF_BAD)/sdc.out \
+	@grep -q "^sdc FAIL: mds_func_1200mhz.sdc line 1, absolute path" $(HANDOFF_BAD)/sdc.out \
 	    || { echo "check-handoff-fail: the constraints check failed for another reason"; cat $(HANDOFF_BAD)/sdc.out; exit 1; }
-	@echo "mds_func.sdc: $$(grep -m1 '^sdc FAIL' $(HANDOFF_BAD)/sdc.out)"
+	@echo "mds_func_1200mhz.sdc: $$(grep -m1 '^sdc FAIL' $(HANDOFF_BAD)/sdc.out)"
 
 	@# timing view: the setup arc of cluster_valid 20 ps longer at SS
 	@perl -0pe 's{(pin\("cluster_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{)(.*?\})}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?\d+(?:\.\d+)?/$$&+20/ger)}se' \
@@ -177,8 +187,8 @@ $(GDS): $(SUMS)/gds.sum $(FINAL)
 # Each view must be there and not empty. The abstract and the GDS are held to the die and the
 # interface's pin edges, the constraints of each mode must stand alone, and the timing views must
 # give every port the slack that the flat slice has.
-HANDOFF_FILES := mds.lef mds_func.sdc mds_shift.sdc mds.v mds.gds mds_SS.lib mds_FF.lib mds_TT.lib \
-    mds_SS.spef mds_FF.spef mds_TT.spef
+HANDOFF_FILES := mds.lef mds_func_1000mhz.sdc mds_shift_1000mhz.sdc mds_func_1200mhz.sdc mds_shift_1200mhz.sdc \
+    mds.v mds.gds mds_SS.lib mds_FF.lib mds_TT.lib mds_SS.spef mds_FF.spef mds_TT.spef
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
 CHECK_ABSTRACT = python3 scripts/check_abstract.py --def $(FINAL_DIR)/mds.def --interface doc/interface.rst \
     --netlist $(HANDOFF_DIR)/mds.v --horizontal-layer $(call KIT,set pin_layer_horizontal) \
@@ -203,13 +213,46 @@ flow-ci: place check-floorplan $(EQUIVALENCE_TARGET) early
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# ---- Release 1.2's layout, the start of the drop-in check ----
+# Release 1.2 is rebuilt from its own commit, in a tree of its own under build/, at the 8 threads
+# of its release run, and must give that run's DEF (r14). Its database stays there.
+RELEASE_1_2_COMMIT := d7389c4
+RELEASE_1_2 := build/release_1.2
+RELEASE_1_2_DEF_MD5 := 874a108812c4f128b91b64c37f578866
+
+.PHONY: release-1.2 check-dropin-fail
+release-1.2: $(RELEASE_1_2)/mds.def
+$(RELEASE_1_2)/mds.def:
+	rm -rf $(RELEASE_1_2) && mkdir -p $(RELEASE_1_2)/src
+	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)/src
+	env -u FLOW_DIR -u CLK_PERIOD_PS $(MAKE) -C $(RELEASE_1_2)/src eco THREADS=8 > $(RELEASE_1_2)/build.log 2>&1 \
+	    || { tail -20 $(RELEASE_1_2)/build.log; exit 1; }
+	echo "$(RELEASE_1_2_DEF_MD5)  $(RELEASE_1_2)/src/build/eco/final/mds.def" | md5sum --check --strict \
+	    || { echo "release-1.2: the rebuilt DEF is not release 1.2's"; exit 1; }
+	cp $(RELEASE_1_2)/src/build/eco/final/mds.def $@
+
+# The drop-in check must fail on a copy of the final layout whose M9 straps are 1 um further east.
+DROPIN_BAD := build/dropin_bad
+check-dropin-fail: $(GDS) $(RELEASE_1_2)/mds.def
+	rm -rf $(DROPIN_BAD) && mkdir -p $(DROPIN_BAD)
+	python3 scripts/shift_layer.py --layer M9 --dx 1.0 $(FINAL_DIR)/mds.def $(DROPIN_BAD)/mds.def
+	cp $(GDS) $(DROPIN_BAD)/mds.gds
+	if signoff run signoff/mds_1200mhz.toml --only frozen -D layout=$(DROPIN_BAD) --out build/signoff/dropin_bad \
+	    > $(DROPIN_BAD)/signoff.log 2>&1; then echo "check-dropin-fail: a layout with moved M9 straps passed"; exit 1; fi
+	grep -q "M9" $(DROPIN_BAD)/signoff.log \
+	    || { echo "check-dropin-fail: failed for another reason"; tail -20 $(DROPIN_BAD)/signoff.log; exit 1; }
+	grep -m 3 "FAIL" $(DROPIN_BAD)/signoff.log
+	echo "check-dropin-fail: the layout with moved M9 straps fails the drop-in check as it must"
+
 # ---- Test targets (sim, signoff, ci) ----
 SIGNOFF_JOBS ?= 8
 .PHONY: bench test ci signoff signoff-checks
 
-# The bench, its coverage and mutants and the locked limits, as sign-off judges them
-bench:
+# The bench, its coverage and mutants and the locked limits, as sign-off judges them, then the
+# bench again at the 1.2 GHz bin's period
+bench: check-design-bins
 	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run signoff/mds_1200mhz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench_1200mhz
 
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:
@@ -219,12 +262,13 @@ test ci:
 # Whole sign-off from a clean checkout to GDS, then the own checks that sign-off does not make.
 # A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-signoff: final
+signoff: final release-1.2
+	signoff run signoff/mds_1200mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-checks
 
 signoff-checks:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
 	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail handoff-views \
-	    check-handoff-fail sim-bench-fail sim-long check-inside
+	    check-handoff-fail sim-bench-fail sim-long check-inside check-dropin-fail
 # ---- end of test targets ----

@@ -8,11 +8,19 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
     set mode flow
 }
+
+# Speed grade
+# One layout serves the 1.0 GHz and the 1.2 GHz bins. The compute period of mode func comes from
+# CLK_PERIOD_PS, which each bin's sign-off sets and the layout flow sets to the faster bin.
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "CLK_PERIOD_PS is not set: 1000 for the 1.0 GHz bin, 833 for the 1.2 GHz bin"
+}
+set compute_period $::env(CLK_PERIOD_PS)
 if {$mode eq "shift"} {
     set clk_period 10000
     set hclk_period 10000
 } else {
-    set clk_period 1000
+    set clk_period $compute_period
     set hclk_period 2500
 }
 
@@ -55,10 +63,10 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Crossings between clk and hclk
 # Every path between the clocks ends on a synchronizer or on a register that a synchronized
-# request or acknowledge qualifies, so one compute period without clock latency bounds it and
-# hold is cut.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# request or acknowledge qualifies, so one compute period of the bin without clock latency
+# bounds it and hold is cut.
+set_max_delay $compute_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $compute_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 

@@ -40,7 +40,8 @@ set_wires
 set ::clock_tree_built 1
 
 # One sign-off mode
-# Sign-off names the mode in SIGNOFF_MODE. The session reads the parasitics of the view session
+# Sign-off names the mode in SIGNOFF_MODE, and the compute period of the speed grade comes in
+# CLK_PERIOD_PS with the grade's name in SPEED_GRADE. The session reads the parasitics of the view session
 # at its corner first, so that the port budgets count from the mean clock arrival that sign-off
 # measures. The constraints are written whole, with that arrival resolved to a register's clock
 # pin and no file sourced. The mode's own model is kept aside, only to show that the views of
@@ -54,7 +55,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     } else {
         read_sdc $sdc_file
         set_propagated_clock [all_clocks]
-        write_sdc -digits 4 $handoff_dir/mds_$mode.sdc
+        write_sdc -digits 4 $handoff_dir/mds_${mode}_$::env(SPEED_GRADE).sdc
     }
     puts "handoff: $::env(MODE_VIEW) of mode $mode at $tag"
     exit

@@ -13,10 +13,12 @@ TIMER = ["sta", "-no_splash", "-exit"]
 TIMING_SCRIPT = Path(__file__).with_name("view_timing.tcl")
 CORNERS = {"SS": "slow_libs", "FF": "fast_libs", "TT": "typical_libs"}
 
-# Clocks and scan enable of each sign-off mode, from the specification
+# Clocks and scan enable of each sign-off mode in each speed grade, from the specification
 MODES = {
-    "func": {"clk": 1000.0, "hclk": 2500.0, "scan_en": "0"},
-    "shift": {"clk": 10000.0, "hclk": 10000.0, "scan_en": "1"},
+    "func_1000mhz": {"mode": "func", "clk": 1000.0, "hclk": 2500.0, "scan_en": "0"},
+    "shift_1000mhz": {"mode": "shift", "clk": 10000.0, "hclk": 10000.0, "scan_en": "1"},
+    "func_1200mhz": {"mode": "func", "clk": 833.0, "hclk": 2500.0, "scan_en": "0"},
+    "shift_1200mhz": {"mode": "shift", "clk": 10000.0, "hclk": 10000.0, "scan_en": "1"},
 }
 
 # What ties a file to this machine: an absolute path, the build folder, the environment, or
@@ -180,9 +182,11 @@ def liberty_arcs(text):
 def check_modes(args, corner, view_arcs):
     """Each sign-off mode's own model must hold no arc that the view lacks or times otherwise."""
     failures = 0
-    for mode in MODES:
+    # A mode's arcs do not depend on the compute period, so each mode's model is made once, with
+    # the constraints of the faster grade.
+    for mode in dict.fromkeys(entry["mode"] for entry in MODES.values()):
         path = args.handoff / "work" / f"mds_{mode}_{corner}.lib"
-        sdc = args.handoff / f"mds_{mode}.sdc"
+        sdc = args.handoff / f"mds_{mode}_1200mhz.sdc"
         if not path.exists() or not sdc.exists():
             print(f"views FAIL: {path.name} or {sdc.name} not found")
             failures += 1

@@ -4,14 +4,6 @@
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/mds.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mds.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -75,3 +67,13 @@ reason = "asynchronous fabric reset pin into its reset synchronizer"
 scheme = "reset"
 from = ["compute_reset_sync.rst_n_out"]
 reason = "the compute domain's synchronized reset, seen by the fabric side through its own synchronizer"
+
+# Drop-in for release 1.2
+# The slice takes the chip's slots of release 1.2, so its ports, pin shapes, pin order, outline
+# and M9 supply straps must be that release's. The kept pins leave the supply terminals out, so
+# the M9 layer is compared as well. make builds release 1.2's layout from its own commit.
+[frozen]
+start = "build/release_1.2/mds.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M9"]
+reason = "release 2.0 drops into the slots of release 1.2"

@@ -1,0 +1,23 @@
+# Sign-off of the slice at 1.2 GHz, on the same layout as the 1.0 GHz bin
+include = ["signoff/mds_1200mhz.limits.toml", "signoff/mds.common.toml"]
+design = "design_1200mhz.json"
+patience = 3
+
+# the layout's folder; the drop-in check's bad-input run gives another
+[vars]
+layout = "build/flow/final"
+
+[files]
+synth = "build/flow/synth/mds.v"
+def = "$layout/mds.def"
+gds = "$layout/mds.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mds.sdc"]
+vars = { CLK_PERIOD_PS = "833" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mds.sdc"]
+vars = { CLK_PERIOD_PS = "833" }
