@@ -319,3 +319,22 @@ proc drc_count {report} {
     close $file
     return $count
 }
+
+# Parasitics of the routed layout, extracted as sign-off extracts them
+# The technology LEF gives the cuts no resistance, so the cuts take the kit's via resistances
+# (kOhm in its RC file) first. Without them hold read up to 1.7 ps better than sign-off at FF.
+# Both corners read the one extraction, as sign-off's do.
+proc extract_routed {spef} {
+    global platform_dir
+    set rc_file [open $platform_dir/setRC.tcl]
+    foreach {-> via kohm} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $rc_file]] {
+        [[ord::get_db_tech] findLayer $via] setResistance [expr {1000.0 * $kohm}]
+    }
+    close $rc_file
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}

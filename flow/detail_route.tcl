@@ -14,7 +14,6 @@ save_stage 8_detail_route
 # Routed timing
 # Extraction drops the router's patches from the database, so it runs after the database is
 # saved. Its parasitics go to the next stage with it.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-write_spef $flow_dir/8_detail_route.spef
+extract_routed $flow_dir/8_detail_route.spef
 slack_report detail_route
 path_reports detail_route

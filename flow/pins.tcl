@@ -1,22 +1,29 @@
-# Port pins by edge: streams in from the south, candidates out to the north, the rest west
+# Port pins, where release 1.2 has them
 
-# The stream pins stand over the middle gap, where the cluster writer and propagator below the
-# search take the inputs and the readout above it drives the candidates.
+# The slice must drop into the chip's slots for release 1.2, so every port pin keeps that
+# release's layer, place and size (flow/pin_table.txt). Those places were chosen by edge: the
+# streams in from the south and the candidates out to the north, over the middle gap where the
+# cluster writer, propagator and readout meet them, and the AHB slave, clocks, resets and scan
+# on the west edge.
 proc place_port_pins {} {
-    global pin_groups pin_layer_horizontal pin_layer_vertical macro_master
-    set macros [instances_of $macro_master]
-    set begin [microns [[[lindex $macros 3] getBBox] xMax]]
-    set end [microns [[[lindex $macros 4] getBBox] xMin]]
+    set ports [lmap port [concat [all_inputs] [all_outputs]] { get_name $port }]
+    set file [open flow/pin_table.txt]
     set placed {}
-    foreach {edge patterns} $pin_groups {
-        set side [dict get {south bottom north top} $edge]
-        set names [lmap port [get_ports $patterns] { get_name $port }]
-        set_io_pin_constraint -pin_names $names -region $side:[format %.3f $begin]-[format %.3f $end]
-        lappend placed {*}$names
+    foreach line [split [read $file] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line name layer x y width height
+        if {$name ni $ports} {
+            error "pins: $name of the pin table is no port of the design"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+        lappend placed $name
     }
-    set west [lmap port [all_inputs] { get_name $port }]
-    lappend west {*}[lmap port [all_outputs] { get_name $port }]
-    set west [lmap name $west { expr {$name in $placed ? [continue] : $name} }]
-    set_io_pin_constraint -pin_names $west -region left:*
-    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+    close $file
+    set missing [lmap name $ports { expr {$name in $placed ? [continue] : $name} }]
+    if {[llength $missing]} {
+        error "pins: [llength $missing] ports are not in the pin table, such as [lindex $missing 0]"
+    }
+    puts "pins: [llength $placed] port pins placed from the pin table"
 }

@@ -214,8 +214,4 @@ foreach {domain count} [list clk $compute_chains hclk $fabric_chains] {
     }
 }
 
-# The scan ports move next to their chains' ends.
-source flow/pins.tcl
-place_port_pins
-
 save_stage 4_stitch

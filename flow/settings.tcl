@@ -112,8 +112,9 @@ set setup_margin 0
 set slvt_limit 0.32
 
 # Clock tree
-# Skew stays under 40 ps, so that the registers at the ports lie within sign-off's 50 ps of the
-# mean arrival. The leaves aim at 70 ps of slew at SS, which keeps the typical corner under 60.
+# Skew stays under 40 ps, so that the registers at the ports lie within sign-off's bound of 5% of
+# the period from the mean arrival (41.7 ps at 1.2 GHz). The leaves aim at 70 ps of slew at SS,
+# which keeps the typical corner under 60.
 set clock_max_skew 40
 set clock_max_sink_slew 70
 # The tree is built of LVT buffers. They cut its insertion delay at SS from about 340 to 270 ps,
@@ -125,13 +126,13 @@ set launch_delay_cell BUFx4_ASAP7_75t_R
 # Repair behind the tree
 # The setup margin carries slack into routing. Hold is mended at FF to the limit, which already
 # holds the specification's 8 ps of uncertainty, and no further, with one hold cell in front of
-# each short endpoint in a round. The ECO stage mends to 3.6 ps on extracted parasitics, which
-# keeps release 1.0's 1.9 ps at sign-off, since sign-off has read hold up to 1.7 ps worse than the
-# flow (run r05).
+# each short endpoint in a round. The ECO stage times the routed layout on parasitics extracted
+# as sign-off extracts them, and mends hold to 1.5 ps there, because on the same extraction the
+# flow still read hold 1.2 ps better than sign-off (release 1.2's ECO, run r12).
 set tree_setup_margin 20
 set route_setup_margin 10
 set hold_margin 0
-set eco_hold_margin 3.6
+set eco_hold_margin 1.5
 set hold_cell HB1xp67_ASAP7_75t_R
 set port_hold_cell HB4xp67_ASAP7_75t_R
 # Setup slack at SS that an endpoint must have to take a hold cell by hand
