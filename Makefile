@@ -91,12 +91,15 @@ handoff: handoff-views
 early: $(PLACE_CHECKED)
 	signoff run signoff/mds_1200mhz.toml -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out $(FLOW_DIR)/early
 
-# The 1.2 GHz bin's design description is design.json with the compute clock at 833 ps.
+# The 1.2 GHz bin's design description is design.json with the compute clock at 833 ps. The bench
+# makes its clock from two equal halves at 1 ps resolution, so it runs it at 834 ps, and its own
+# edge arithmetic must use that period; sign-off takes the workload within 1% of the SDC's 833 ps.
+BIN_DESIGN := python3 scripts/bin_design.py --target-ns 0.833 --period-ns 0.834 --out design_1200mhz.json
 .PHONY: design-bins check-design-bins
 design-bins:
-	python3 scripts/bin_design.py --period-ns 0.833 --out design_1200mhz.json
+	$(BIN_DESIGN)
 check-design-bins:
-	python3 scripts/bin_design.py --period-ns 0.833 --out design_1200mhz.json --check
+	$(BIN_DESIGN) --check
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PLACE_CHECKED) scripts/check_floorplan.tcl

@@ -20,9 +20,9 @@ module fakeregfile_128x64 (
   logic [6:0]  read_address;
   logic [6:0]  write_address;
   logic [63:0] write_mask;
-  time         read_time;
-  time         write_time;
-  time         collision_time;
+  realtime     read_time;
+  realtime     write_time;
+  realtime     collision_time;
   bit          read_seen;
   bit          write_seen;
   bit          collision_seen;
@@ -38,16 +38,17 @@ module fakeregfile_128x64 (
   end
 
   // The two clocks can rise in either order within one time step, so each port keeps the time and
-  // address of its last access and the port that comes second marks the collision.
+  // address of its last access and the port that comes second marks the collision. The times are
+  // real, because $time rounds to whole ns and gives two edges of a clock faster than 1 GHz one time.
 
   // Read port
   always @(posedge rclk) begin
     if (ren_in) begin
       read_register <= memory[raddr_in];
       read_address = raddr_in;
-      read_time = $time;
+      read_time = $realtime;
       read_seen = 1'b1;
-      if (write_seen && write_time == $time && write_address == raddr_in) begin
+      if (write_seen && write_time == $realtime && write_address == raddr_in) begin
         read_collision <= write_mask;
       end else begin
         read_collision <= '0;
@@ -65,11 +66,11 @@ module fakeregfile_128x64 (
       end
       write_address = waddr_in;
       write_mask = wmask_in;
-      write_time = $time;
+      write_time = $realtime;
       write_seen = 1'b1;
-      if (read_seen && read_time == $time && read_address == waddr_in) begin
+      if (read_seen && read_time == $realtime && read_address == waddr_in) begin
         write_collision <= wmask_in;
-        collision_time = $time;
+        collision_time = $realtime;
         collision_seen = 1'b1;
       end
     end
