@@ -14,10 +14,16 @@ neutral candidates. The chip carries 18 slices, one per region, and they share n
 The slice is one flat hard macro on ASAP7, and ``mds`` names the module, the layout
 level and the sign-off configuration alike. It holds about 25,000 placed standard cells and
 eight 128x64 1R1W register-file macros (``fakeregfile_128x64``). The compute clock
-``clk`` runs at 1.0 GHz and carries the three streams and the whole datapath. The
-fabric clock ``hclk`` runs at 400 MHz, asynchronous to ``clk``, and carries only the
-AHB-Lite slave through which software sets the configuration. Ports, word formats,
-registers and the outcome of each collision are given in *mds interface*.
+``clk`` carries the three streams and the whole datapath. The fabric clock ``hclk``
+runs at 400 MHz, asynchronous to ``clk``, and carries only the AHB-Lite slave through
+which software sets the configuration. Ports, word formats, registers and the outcome
+of each collision are given in *mds interface*.
+
+One layout serves two speed grades, a 1.0 GHz bin and a 1.2 GHz bin, which differ only
+in the period of ``clk``. The layout is implemented at 1.2 GHz and signed off at both
+frequencies, and each bin's sign-off runs the testbench and the power workload at its
+own period. The 1.2 GHz slice is a drop-in for the slice of release 1.2, with the same
+die of 247.05 x 49.41 um, the same pins and the same M9 supply straps.
 
 
 Function and data flow
@@ -181,9 +187,9 @@ against the window in M10 and candidates 4 to 7 in M11, against a copy of the wi
 that the search unit takes at the end of M10. A readout row or a window write in the
 second cycle therefore cannot change what the muon sees, and every muon uses the
 window that stood in its M10, as with eight units. The stages from
-the minimum tree on may then run one cycle later, which puts the write-back at 18
-cycles at most. The history still ages by cycle, and since the muons are now an even
-number of cycles apart it still covers all the writes that a read cannot see.
+the minimum tree on then run one cycle later, which puts the write-back at 18 cycles
+at most, while the read stays at the edge ending M6. The forwarding history is
+therefore one entry deeper than with eight units (see Forwarding and the update loop).
 
 
 Forwarding and the update loop
@@ -241,6 +247,32 @@ write-back is the oldest history entry, so K takes 90 and writes 80. A history o
 entries would let K take 100 from the read and write 90, and A's deposit would be lost.
 Had a muon in cycle 1 also won X, it would take A's 90 from the result register at M14
 and write 80, and K would find that newer 80 in the history and write 70.
+
+With four distance units the write moves to the edge ending M17 and the read does not
+move, so the muon j cycles ahead commits at edge 18 - j and the writes of the muons
+up to eleven cycles ahead are missing from the read data. The history then holds ten
+entries. The muons are not an even number of cycles apart at four units, because
+``muon_ready`` falls only for the cycle after an accept: a muon that waits a cycle at
+the port can follow the one ahead by 3 or 11 cycles. A muon accepted 11 cycles after A
+on the same cluster reads at the edge of A's write and takes A's energy from the tenth
+entry, and one accepted 12 cycles after A finds it in the read data.
+
+.. list-table:: Forwarding depth for each setting
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - DISTANCE_UNITS
+     - write-back edge
+     - muons missing from the read (cycles ahead)
+     - history entries
+   * - 8
+     - 17
+     - 1 to 10
+     - 9
+   * - 4
+     - 18
+     - 1 to 11
+     - 10
 
 
 Events in flight
@@ -458,6 +490,14 @@ occupancy and the skid buffers all clear on the first edge with the gates open, 
 Clocks, clock gating and scan
 =============================
 
+Both speed grades use the clocks below on the same layout. In mode ``func`` the
+compute period is 1,000 ps in the 1.0 GHz bin and 833 ps in the 1.2 GHz bin, and the
+constraints take it from the sign-off of the bin. Synthesis and the layout flow, with
+its trees and repair, run at 833 ps. ``hclk`` stays at 400 MHz and shift mode at 10 ns
+in both bins. The stream port delays do not scale with the period, so the 1.2 GHz bin
+leaves the slice less of each port cycle (see Sizes and margins). Paths between the
+two clocks are bounded by one compute period of the bin.
+
 ``clk`` enters on the west edge and feeds one tree along the strip. The 16 macro clock
 pins hang on that register tree, each behind a clock gate of its own inside
 ``sram_128x64`` that opens only in a cycle with a read or a write. Other ``clock_gate``
@@ -479,7 +519,8 @@ inverter in front of the pin give at FF. The registers that launch into the macr
 therefore get their clock one buffer (BUFx4) after the rest of their leaf, about 20 ps
 at FF and 35 ps at SS, which the short setup path across the pair channel can spare.
 Registers that are also the first or last flop of a scan chain keep their clock,
-because registers at ports must stay within 50 ps of the mean arrival.
+because registers at ports must stay within 5% of the period of the mean arrival
+(41.7 ps at 1.2 GHz).
 
 Scan uses eight chains on ``clk`` (``scan_in[7:0]``, ``scan_out[7:0]``) and one on
 ``hclk`` (``scan_in[8]``, ``scan_out[8]``), so no chain crosses a clock. In the RTL
@@ -748,28 +789,205 @@ M7 read path
 
 The read data of the outer pairs travel about 130 um to the search unit. The macro has
 a typical-only timing view (0.7 V, 25 C), so it is timed at SS and FF with a 10%
-derate, and this budget is an estimate.
+derate, and this budget is an estimate. The items are the same in both bins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 25 25
 
    * - item
-     - ps
+     - 1.0 GHz bin (ps)
+     - 1.2 GHz bin (ps)
    * - macro access, 218 ps with the 10% derate
+     - 240
      - 240
    * - wire from the outer pair, about 130 um
      - 130
+     - 130
    * - setup uncertainty
+     - 30
      - 30
    * - capture flop setup
      - 10
-   * - total, of a 1,000 ps cycle
+     - 10
+   * - total
      - 410
+     - 410
+   * - cycle
+     - 1,000
+     - 833
+   * - left
+     - 590
+     - 423
 
-The remaining 590 ps cover the skew between a gated macro clock and the capture flops.
+What is left covers the skew between a gated macro clock and the capture flops.
 The same distance bounds the M5 path to the far read registers and the M15 path to the
 far write registers, each of which has a full cycle for the wire.
+
+Timing budgets at 1.2 GHz
+-------------------------
+
+The layout is implemented at 833 ps, so the 1.2 GHz bin sets the budgets of the paths
+that the pipeline fixes. The table below derives them again for that period. The M7
+items are the planned ones above, and every other item is rounded from the worst path
+of its kind on the final layout of run r15 at SS. A register path has the whole
+period. A port path has the period less the port delay, counted from the mean clock
+arrival at the port registers, which gives 433 ps for an input and 383 ps for an
+output. The crossing and reset bounds are timed without clock latency against their
+own limits.
+
+.. list-table:: Budgets at 833 ps
+   :header-rows: 1
+   :widths: 24 10 52 14
+
+   * - path
+     - limit (ps)
+     - items (ps)
+     - left (ps)
+   * - M7 read, macro to the search unit's capture registers (estimate)
+     - 833
+     - the four items of the M7 table above, 410 in all
+     - 423
+   * - M14 update loop in ``energy_update``
+     - 833
+     - clock to Q 110, 2:1 select 55, 16-bit subtract 330, saturate 25, setup 20,
+       uncertainty 30
+     - 263
+   * - M15 write-back to the far bank's port registers
+     - 833
+     - clock to Q 145, fan-out of the request 220, wire and the port's write select
+       230, setup 50, uncertainty 30
+     - 158
+   * - M0 to M1 table lookup, into the propagator
+     - 833
+     - clock to Q 145, index decode and fan-out 130, select of the 32 entries 310,
+       setup 25, uncertainty 30
+     - 193
+   * - C1 valid-bit read-modify-write in ``cluster_writer``
+     - 833
+     - clock to Q 70, buffer and bin decode with fan-out 285, valid-bit select and slot
+       choice 330, setup 20, uncertainty 30
+     - 98
+   * - stream input (``muon_valid`` to the ready register)
+     - 433
+     - input buffer and handshake logic 285, setup 20, uncertainty 30
+     - 98
+   * - stream output (``cluster_ready``)
+     - 383
+     - clock to Q 130, inverter and reset gate 90, output buffer 50, uncertainty 30
+     - 83
+   * - enable of a macro clock gate
+     - 833
+     - clock to Q 135, inverter 35, gate setup 70, uncertainty 30
+     - 563
+   * - crossing from ``clk`` to ``hclk``
+     - 833
+     - clock to Q 60, reset buffers and wire 220, setup 40
+     - 513
+   * - crossing from ``hclk`` to ``clk``
+     - 833
+     - clock to Q 105, logic 90, setup 30
+     - 608
+   * - reset pin ``rst_n`` to its synchronizer
+     - 500
+     - buffers and wire 125, recovery -15
+     - 390
+
+Run r15 is the first layout at 833 ps. The table below gives the worst path of each
+kind at SS, in mode ``func`` with ``scan_en`` at 0, on the placed database with ideal
+clocks and estimated wires and on the final layout with propagated clocks and
+extracted parasitics. Figures through the macro are estimates.
+
+.. list-table:: Worst paths at 833 ps in run r15 (SS, slack in ps)
+   :header-rows: 1
+   :widths: 16 32 9 34 9
+
+   * - path
+     - worst at placement
+     - slack
+     - worst on the final layout
+     - slack
+   * - M7 read (estimate)
+     - ``bank[3]`` slot 1 macro to ``nearest.capture[7]``
+     - 479.8
+     - the same
+     - 484.6
+   * - M14 update loop
+     - ``update.result_energy[11]`` to ``[6]``
+     - 272.8
+     - ``update.result_energy[1]`` to ``[7]``
+     - 265.2
+   * - M15 write-back
+     - ``update.write_request[3]`` to ``bank[3].port.write_enable[0]``
+     - 134.1
+     - the same
+     - 130.6
+   * - M0 to M1 lookup
+     - ``muons.eta_0[5]`` to ``muons.factor_1[8]``
+     - 279.7
+     - ``muons.eta_0[6]`` to ``muons.carried_1[6]``
+     - 177.1
+   * - C1 read-modify-write
+     - ``clusters.input_buffer.out_data[22]`` to ``clusters.c1_occupied[0]``
+     - 6.5
+     - ``clusters.fill_pointer[1]`` to ``clusters.c1_occupied[0]``
+     - 78.6
+   * - stream inputs
+     - ``muon_valid`` to ``muons.ready_held``
+     - 24.2
+     - ``candidate_ready`` to the enable of ``candidates.output_buffer.spare_gate``
+     - 58.3
+   * - stream outputs
+     - ``compute_reset_sync.rst_n_out`` to ``candidate_valid``
+     - 102.4
+     - ``clusters.input_buffer.spare_valid`` to ``cluster_ready``
+     - 57.1
+   * - macro clock gates
+     - ``bank[1].port.write_enable[1]`` to its slot 1 write gate
+     - 578.7
+     - ``bank[0].port.read_enable[1]`` to its slot 1 read gate
+     - 500.3
+   * - crossing, ``clk`` to ``hclk``
+     - ``compute_reset_sync.rst_n_out`` to ``bridge.compute_reset_sync.first_stage``
+     - 557.2
+     - the same
+     - 512.2
+   * - crossing, ``hclk`` to ``clk``
+     - ``bridge.request`` to ``registers.request_sync.first_stage``
+     - 604.2
+     - the same
+     - 607.7
+   * - reset bound
+     - ``rst_n`` to ``compute_reset_sync.rst_n_out``
+     - 249.4
+     - the same
+     - 389.6
+   * - M5 to M6 read enable
+     - ``muons.stage_valid[5]`` to ``bank[1].port.read_enable[0]``
+     - 51.3
+     - ``muons.carried_5[27]`` to ``bank[3].port.read_enable[0]``
+     - 52.9
+
+The slack on the final layout differs from what the budget leaves by the clock skew
+between the two ends of a path, less the reconvergence pessimism. In run r15 it cost
+most where the path ends on a clock gate, which sits higher in the tree than the
+registers. The macro clock gates lose 64 ps against the bank port registers that
+drive them, and the gate behind ``candidate_ready`` loses 92 ps against the mean
+arrival that the input delay counts from. The M7 read gains about 60 ps instead,
+because its wire took about 35 ps on the final layout and not 130. Its capture flop,
+a scan flop, needed 32 ps of setup, and the gated macro clock reached the macro 23 ps
+after the clock of the capture registers.
+
+At placement the C1 read-modify-write and the ``muon_valid`` input were the tightest
+paths, at 6.5 and 24.2 ps, and the repair behind the tree brought them to 78.6 and
+60.9 ps. On the final layout the stream ports are the tightest of these budgets, with
+57 to 86 ps on the six port groups. The worst setup path of the final layout belongs to
+none of them. It is the sum of squares in a distance unit
+(``nearest.one_cycle.unit[2].scorer.sum_row[0]`` to ``distance[16]``), at 24.3 ps. The
+lookup from a table register itself (``registers.gen_table[21].entry[22]`` to
+``muons.carried_1[6]``) has 334.6 ps, and the ``hresetn`` bound 478.8 ps. Timed at
+1,000 ps, the same final layout has at least 191.3 ps of setup slack on ``clk`` and
+224.1 ps at the stream ports.
 
 Forwarding depth and write-back latency
 ---------------------------------------
@@ -1009,7 +1227,8 @@ Targets
 =======
 
 Timing targets are at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF. The
-targets themselves come from the Statement of Work, Targets.
+targets themselves come from the Statement of Work, Targets. Both speed grades are held
+to every target below on the one layout, and they differ only in the compute clock.
 
 .. list-table::
    :header-rows: 1
@@ -1017,14 +1236,18 @@ targets themselves come from the Statement of Work, Targets.
 
    * - target
      - value
+   * - speed grades
+     - 1.0 GHz and 1.2 GHz bins on one layout, implemented at 1.2 GHz and signed off at
+       both, each with the testbench and the power workload at its own period
    * - compute clock
-     - 1.0 GHz, setup uncertainty 30 ps
+     - 1.0 GHz (1,000 ps) or 1.2 GHz (833 ps) by bin, setup uncertainty 30 ps
    * - fabric clock
      - 400 MHz, asynchronous, setup uncertainty 75 ps
    * - hold
      - 8 ps uncertainty, SS and FF
    * - stream ports
-     - 400 ps input delay, 450 ps output delay
+     - 400 ps input delay, 450 ps output delay in both bins, from the mean clock arrival
+       at the port registers
    * - AHB-Lite ports
      - 55% of the ``hclk`` period each way
    * - modes
@@ -1032,6 +1255,8 @@ targets themselves come from the Statement of Work, Targets.
    * - outline
      - 5:1, long edges north and south, 52% starting utilization, fixed at RTL freeze
        as 247.05 x 49.41 um
+   * - drop-in
+     - the 1.2 GHz slice keeps the die, the pins and the M9 supply straps of release 1.2
    * - placed cells
      - about 25,000 (corrected from the first estimate of 50,000)
    * - die area
