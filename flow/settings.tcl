@@ -127,12 +127,13 @@ set launch_delay_cell BUFx4_ASAP7_75t_R
 # The setup margin carries slack into routing. Hold is mended at FF to the limit, which already
 # holds the specification's 8 ps of uncertainty, and no further, with one hold cell in front of
 # each short endpoint in a round. The ECO stage times the routed layout on parasitics extracted
-# as sign-off extracts them, and mends hold to 1.5 ps there, because on the same extraction the
-# flow still read hold 1.2 ps better than sign-off (release 1.2's ECO, run r12).
+# as sign-off extracts them, and mends hold to 2.5 ps there. Sign-off also times an early path
+# with wire capacitances 5% below the late path's, which one extraction does not give, and on
+# the same extraction it read the worst scan hop 1.75 ps worse than the flow (run r16).
 set tree_setup_margin 20
 set route_setup_margin 10
 set hold_margin 0
-set eco_hold_margin 1.5
+set eco_hold_margin 2.5
 set hold_cell HB1xp67_ASAP7_75t_R
 set port_hold_cell HB4xp67_ASAP7_75t_R
 # Setup slack at SS that an endpoint must have to take a hold cell by hand
