@@ -242,10 +242,10 @@ check-dropin-fail: $(GDS) $(RELEASE_1_2)/mds.def
 	cp $(GDS) $(DROPIN_BAD)/mds.gds
 	if signoff run signoff/mds_1200mhz.toml --only frozen -D layout=$(DROPIN_BAD) --out build/signoff/dropin_bad \
 	    > $(DROPIN_BAD)/signoff.log 2>&1; then echo "check-dropin-fail: a layout with moved M9 straps passed"; exit 1; fi
-	grep -q "M9" $(DROPIN_BAD)/signoff.log \
+	@grep -q "fail layer/M9:" $(DROPIN_BAD)/signoff.log \
 	    || { echo "check-dropin-fail: failed for another reason"; tail -20 $(DROPIN_BAD)/signoff.log; exit 1; }
-	grep -m 3 "FAIL" $(DROPIN_BAD)/signoff.log
-	echo "check-dropin-fail: the layout with moved M9 straps fails the drop-in check as it must"
+	@grep -m 1 "fail layer/M9:" $(DROPIN_BAD)/signoff.log | sed 's/^ *//'
+	@echo "check-dropin-fail: the layout with moved M9 straps fails the drop-in check as it must"
 
 # ---- Test targets (sim, signoff, ci) ----
 SIGNOFF_JOBS ?= 8

@@ -228,3 +228,96 @@ first layout of the ECO and in the documents.
        rtl checks compare the registers' next state.
      - sign-off equiv and rtl (run r12)
 
+
+
+Release 2.0: the 1.2 GHz speed grade
+====================================
+
+The plan for the 1.2 GHz bin was read against the requirements, the specification's
+limits of both bins and the sign-off rules before any timing work. S1 to S7 are the
+faults of that reading. M1 and B1 came from the first layout at 833 ps (run r15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - S1
+     - serious
+     - Both bins shared one design description (``clk`` at 1.0 ns) and one power
+       workload. Sign-off runs the bench at the description's first clock, and its
+       power check fails when the workload's clock is slower than the signed-off
+       period by more than 1%, so the 1.2 GHz bin had no power and no IR drop, and a
+       description at 0.833 ns would fail the 1.0 GHz bin instead.
+     - Each bin's sign-off configuration names its own design description
+       (``design.json``, ``design_1200mhz.json``), and the power workload runs at that
+       bin's period.
+     - whole sign-off of both bins on the 2.0 layout: power and ir pass in each (run r16)
+   * - S2
+     - serious
+     - The drop-in check named ports, pins, pin order and outline. The frozen check
+       skips supply terminals, so an M9 grid offset by 1 um moves all 46 supply pins
+       and every kept item still passes.
+     - The ``[frozen]`` table also compares the M9 layer (``layers = ["M9"]``) against
+       release 1.2's layout, rebuilt from its commit (``make release-1.2``).
+     - sign-off frozen on the 2.0 layout (run r16), ``make check-dropin-fail`` on a copy
+       with the M9 straps 1 um east
+   * - S3
+     - serious
+     - Three attempts that ended at -60 ps placed would leave no routed layout to
+       sign off, against the plan's fallback of releasing the 1.0 GHz bin on the new
+       layout.
+     - After a third miss the best netlist is routed anyway and both bins are signed off
+       on it. Not needed in the end: the first placement at 833 ps met with +6.5 ps.
+     - runs r15 and r16
+   * - S4
+     - minor
+     - The own port skew target of 50 ps was looser than sign-off's bar at 833 ps, 5% of
+       the period or 41.7 ps.
+     - The tree's skew bound and its reason follow the period; the 1.2 GHz bin is held
+       to sign-off's bar.
+     - sign-off clocks at 1.2 GHz (run r16)
+   * - S5
+     - minor
+     - A period derived from 1.2 GHz (833.33 ps) exceeds the locked 0.833 ns by more
+       than sign-off's rounding.
+     - The constraints give 833 ps exactly, and the crossing bound the same.
+     - sign-off sdc at 1.2 GHz (run r16)
+   * - S6
+     - minor
+     - Folding release 1.2's patches removes the counter text that the planted fault of
+       the events counter matches, and the patched-copy bench would apply patches that
+       are already in the sources.
+     - The planted fault matches the new counter text, and the patched-copy bench left
+       CI with the ECO stages.
+     - ``make sim-bench-fail`` (``events_counter_wraps``), CI
+   * - S7
+     - minor
+     - The specification said that four distance units keep the forwarding history
+       because muons are then an even number of cycles apart, but ``muon_ready`` falls
+       only for the cycle after an accept, so muons 3 or 11 cycles apart are legal. A
+       stage moved by that argument would lose the deposit of the muon 11 cycles ahead.
+     - The specification gives the history depth for each setting with its reason (ten
+       entries at four units, nine at eight).
+     - four-unit case with two muons on one cluster at the history's depth and one
+       beyond (``history_edge``)
+   * - M1
+     - serious
+     - The register-file model marked a read and a write of one word as one edge when
+       their ``$time`` agreed, which rounds to whole ns. At 833 ps two edges in a row
+       can round to the same ns, so a read in the cycle after a write returned X for the
+       written bits. The forwarding run failed at every period below 1 ns.
+     - The model compares ``$realtime``.
+     - bench at 0.834 ns, 12 of 12 runs (run r16)
+   * - B1
+     - minor
+     - The bench makes its clock of two equal halves at 1 ps, so +period_ns=0.833
+       gives 834 ps, while it places reset edges at multiples of 833 ps. After 100 us a
+       reset fell on a clock edge and ``compute_reset`` failed.
+     - The 1.2 GHz description gives the bench 0.834 ns, within sign-off's 1% of the
+       SDC's 833 ps. The bench itself is the specification's and stays as it is.
+     - ``compute_reset`` at 0.834 ns (run r16)

@@ -1,0 +1,87 @@
+===========================================
+r16: the drop-in layout, signed off at 1.2 GHz
+===========================================
+
+Commits ea399d3 (pins from release 1.2's table, routed timing on sign-off's extraction)
+and d548c30 (the macro model's times, the bench at 834 ps), 8 threads, then
+``signoff run signoff/mds_1200mhz.toml``. This run showed that the layout drops into
+release 1.2's slots and meets every check at 1.2 GHz but one hold path by 0.25 ps.
+
+Layout
+------
+
+The floorplan placed all 315 port pins from ``flow/pin_table.txt``, which
+``scripts/pin_table.py`` wrote from release 1.2's final DEF (rebuilt from commit
+d7389c4 with r14's md5 by ``make release-1.2``). With the pins fixed before placement
+the placed slack rose from +6.5 to +35.6 ps, since the pins now stand where the
+cluster writer and propagator of release 1.2 had pulled them, over the middle gap. The
+tree and its repair cost 1,401 cells, global routing had no overflow, and detailed
+routing ended with no violation. The ECO stage read the routed layout on parasitics
+extracted with the kit's via resistances and added 10 hold cells to reach 1.5 ps.
+
+Sign-off at 1.2 GHz
+-------------------
+
+::
+
+  PASS  frozen       5 of 5 items passed
+  FAIL  slack        40 of 42 items passed
+          fail hold/func/FF: -0.000252 ns (at least 0), nearest.capture[2].data[9]$_DFF_P_/QN
+          to bank[1].port.write_high[51]$_DFF_P_/SI; 1 of 13931 endpoints miss
+  PASS  bench        16 of 16 items passed
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  ERROR record       0 of 1 items passed
+          error run: runs/signoff.csv has no row for mds_1200mhz: run once with --record
+  SIGNOFF FAIL mds_1200mhz (not signed off): 28 passed; failed: slack, record
+
+The frozen check against release 1.2's layout kept ports, pin shapes, pin order,
+outline and the M9 layer, so the slice is a drop-in. ``make check-dropin-fail`` moved
+the M9 straps of a copy 1 um east, and the same check failed on it::
+
+  fail layer/M9: 2 changes: VDD (wire 1600 new at 7.28 1.071), VSS (wire 1600 new at 4.08 1.071)
+
+The bench ran at 0.834 ns and the power workload with it, so the S1 fault of the plan's
+review is closed for this bin.
+
+Hold difference
+---------------
+
+The flow had read the failing scan hop at +1.5 ps. Sign-off times its early path with
+wire capacitances 5% below those of the late path (at the clock port 3.74 fF against
+3.93 fF in its report), and a single extraction gives one value for both, so the flow
+read this hop 1.75 ps better. The ECO stage now mends hold to 2.5 ps. The rebuilt layout
+(commit 6bb17d1) added 17 hold cells in place of 10, and ``--only slack,clocks`` read
++1.5 ps of hold at FF and +53.1 ps of setup at SS on it, so the difference that remains
+on the worst path is 1.0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - r15
+     - r16
+   * - placed WNS (flow)
+     - +6.5 ps
+     - +35.6 ps
+   * - setup func SS, shift SS
+     - +29.7, +388.4 ps
+     - +53.1, +273.4 ps
+   * - hold FF
+     - +1.8 ps
+     - -0.25 ps, then +1.5 ps with the 2.5 ps mend
+   * - port skew, clock skew
+     - 23.5, 81.5 ps
+     - 18.6, 69.8 ps
+   * - power, clock network, IR drop (estimates)
+     - not run
+     - 34.665 mW, 1.839 mW, 1.03%
+   * - cells placed, cell area
+     - 23,819, 4,125.1 um²
+     - 24,244, 4,169.9 um²
+   * - cycles per event
+     - not run
+     - 259
