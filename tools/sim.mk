@@ -156,3 +156,42 @@ sim-4state-netlist-fail: check-scan
 	@grep -q 'unknown stream control output' $(SIM_DIR)/netlist/cut.log \
 	    || { echo "sim-4state-netlist-fail: failed for another reason"; tail -5 $(SIM_DIR)/netlist/cut.log; exit 1; }
 	@echo "sim-4state-netlist-fail: the cut netlist fails as it must"
+
+# Runs beyond design.json's twelve, one a line of tests/extra_runs.txt after the name of its top. Each
+# top's binary is linked under that name, so the run's line is the command; the first two tops reuse
+# the builds of sim and sim-du4. The third binds the project's inside checks, whose closing counts
+# follow BENCH PASS, so its runs pass as in check-inside.
+SIM_EXTRA_RUNS := tests/extra_runs.txt
+SIM_EXTRA_BIN := $(abspath $(SIM_DIR))/extra/bin
+
+$(SIM_DIR)/verilator_inside/Vmds_inside_tb: $(SIM_RTL) $(SIM_MODELS) $(TB)/mds_checks.sv $(TB)/mds_read_hold_check.sv \
+    $(SIM_BENCH) $(TB)/mds_tb.sv $(TB)/mds_inside_tb.sv
+	@mkdir -p $(SIM_DIR)
+	$(VERILATOR_BUILD) --top-module mds_inside_tb -Mdir $(SIM_DIR)/verilator_inside $^ > $(SIM_DIR)/verilator_inside.log 2>&1 \
+	    || { grep -A3 '%Error' $(SIM_DIR)/verilator_inside.log | head -40; exit 1; }
+
+.PHONY: sim-extra
+sim-extra: $(SIM_DIR)/verilator/Vmds_tb $(SIM_DIR)/verilator_du4/Vmds_du4_tb $(SIM_DIR)/verilator_inside/Vmds_inside_tb \
+    $(SIM_EXTRA_RUNS) $(SIM_CASES)
+	@mkdir -p $(SIM_EXTRA_BIN) $(SIM_DIR)/logs_extra
+	@ln -sf $(abspath $(SIM_DIR))/verilator/Vmds_tb $(SIM_EXTRA_BIN)/mds_tb
+	@ln -sf $(abspath $(SIM_DIR))/verilator_du4/Vmds_du4_tb $(SIM_EXTRA_BIN)/mds_du4_tb
+	@ln -sf $(abspath $(SIM_DIR))/verilator_inside/Vmds_inside_tb $(SIM_EXTRA_BIN)/mds_inside_tb
+	@grep -v '^#' $(SIM_EXTRA_RUNS) | grep . > $(SIM_DIR)/extra/all_runs.txt
+	@if grep -v '^mds_tb \|^mds_du4_tb \|^mds_inside_tb ' $(SIM_DIR)/extra/all_runs.txt; then \
+	    echo "$(SIM_EXTRA_RUNS): the lines above name no known top"; exit 1; fi
+	@grep -v '^mds_inside_tb ' $(SIM_DIR)/extra/all_runs.txt > $(SIM_DIR)/extra/runs.txt || true
+	@grep '^mds_inside_tb ' $(SIM_DIR)/extra/all_runs.txt > $(SIM_DIR)/extra/inside_runs.txt || true
+	$(call SIM_RUN_ALL,env PATH=$(SIM_EXTRA_BIN):$$PATH,$(SIM_DIR)/logs_extra,$(SIM_DIR)/extra/runs.txt)
+	@status=0; \
+	while IFS= read -r run; do \
+	  name=$$(echo "$$run" | sed 's/ +/,/g'); log=$(SIM_DIR)/logs_extra/$$name.log; \
+	  start=$$(date +%s%N); \
+	  env PATH=$(SIM_EXTRA_BIN):$$PATH $$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $$log; then verdict=pass; \
+	  else verdict=FAIL; status=1; fi; \
+	  printf '%-48s %-4s %6d ms\n' "$$name" $$verdict $$milliseconds; \
+	  [ $$verdict = pass ] || grep -m 3 'BENCH FAIL\|%Error\|%Fatal' $$log; \
+	done < $(SIM_DIR)/extra/inside_runs.txt; \
+	exit $$status
