@@ -259,8 +259,8 @@ bench: check-design-bins
 
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:
-	scripts/run_checks.sh bench sim-du4 sim-bench-fail check-inside flow-ci check-scan check-slvt check-latency \
-	    check-scripts-fail check-floorplan-fail
+	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside flow-ci check-scan check-slvt \
+	    check-latency check-scripts-fail check-floorplan-fail
 
 # Whole sign-off from a clean checkout to GDS, then the own checks that sign-off does not make.
 # A release run adds SIGNOFF_FLAGS=--release.
@@ -273,5 +273,5 @@ signoff: final release-1.2
 signoff-checks:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
 	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail handoff-views \
-	    check-handoff-fail sim-bench-fail sim-long check-inside check-dropin-fail
+	    check-handoff-fail sim-extra sim-bench-fail sim-long check-inside check-dropin-fail
 # ---- end of test targets ----

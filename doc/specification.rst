@@ -1137,7 +1137,7 @@ holds each buffer's state to the range that the port events allow (*mds interfac
 Counters and status), which pins a buffer to filled while its event's muons are in
 the pipeline.
 
-``make sim-bench-fail`` shows the bench's checks at work. It runs the bench on 16
+``make sim-bench-fail`` shows the bench's checks at work. It runs the bench on 19
 copies of the RTL with one planted fault each, such as a ready output that falls an
 edge late, a table entry that the lookup keeps after a write, a second half of the
 search that takes the window afresh, or a status view that shows a filled buffer as
@@ -1171,13 +1171,12 @@ compute side's address to 0 in the threshold compare. No port can show it, becau
 the bridge hands the compute side only the addresses of mapped registers, which all
 lie below 0x100, so that bit is 0 in every access that reaches the compare.
 
-Release 1.2 tests the counters' new rule with a patched copy of the testbench
-(``eco/bench.patch``), which keeps every check above and changes the ones that followed
-the clear of release 1.1. Each segment's counters are checked against the model's
+Since release 1.2 the testbench follows the counters' rule, where release 1.1's bench
+followed the clear. Each segment's counters are checked against the model's
 totals less what software drained in the segment, and then emptied by writes of 0,
 part of the value, a random word and the rest or 0xFFFF, each with random bits
 [31:16] and each read back. ``event_counter`` checks at 0xFFFF that a write of 0
-leaves 0xFFFF, a write of d leaves 0xFFFF - d and 0xFFFF clears. The patch adds:
+leaves 0xFFFF, a write of d leaves 0xFFFF - d and 0xFFFF clears. It also holds:
 
 * in both ``random`` runs, eight more rounds of all segments while software reads each
   counter and writes back what it read, 33 to 41 pairs a counter, and the values
@@ -1201,9 +1200,32 @@ A count added before the subtraction differs from the rule only where a write of
 than the value meets a count, or at 0xFFFF, and the ports cannot tell it from a count
 one cycle earlier. Only the bound check catches it, as it alone catches a write that
 beats the first cycle of a compute reset. The events counter is saturated only in
-``event_counter``. ``make eco-bench-fail`` shows the patched testbench failing on the
-RTL of release 1.1. ``make sim-bench-fail`` plants its faults in the frozen RTL, since
-the counter text of its ``events_counter_wraps`` fault is gone from the patched copy.
+``event_counter``, and ``events_counter_wraps`` plants a counter that wraps when no
+write meets the count.
+
+Five more runs stand beside the twelve in ``tests/extra_runs.txt`` (``make
+sim-extra``), each with a planted fault in ``make sim-bench-fail`` that it must catch:
+
+* ``far_candidates``, with eight and four distance units: candidates 128 to 255 phi
+  counts away, near ties and window edges at six windows. A carry bit of a distance
+  unit's squares that only such a difference reaches (mutant 5 of a second draw with
+  another seed) changes the winner or the window test.
+* ``history_edge``, with four distance units: muons that hit one cluster 10 to 12
+  cycles apart, so that some muons read at the edge at which the muon 11 cycles ahead
+  writes. The case cannot set the spacings, which come from the random run's gaps; a
+  run gives about 500 pairs each of 11 and 12 cycles. A history one entry short at four
+  units fails it.
+* ``ahb`` and ``compute_reset`` with a check bound into ``config_regs`` that the read
+  holding register loads only at the end of a read access. A load on writes too
+  (mutant 105 of the second draw) shows at no port, because the fabric side samples
+  the register once, at the end of the read that loaded it, and no access can come
+  between.
+
+At 1.2 GHz the bench runs its clock at 834 ps. It makes the clock from two equal halves
+at 1 ps and places reset edges at multiples of its period, so at 833 ps its edges drift
+from its own arithmetic. The register-file model compares access times in
+``$realtime``, because ``$time`` rounds to whole ns and gives two edges of a clock
+faster than 1 GHz the same time.
 
 Short scripts of the project cover what the sign-off command does not: a scan shift
 simulation through all nine chains on the netlist, a short four-state simulation in

@@ -938,15 +938,227 @@ def registers_case():
     return case
 
 
+# Far candidates
+# A candidate 128 or more phi counts from its muon sets the upper bits of the phi square, which the
+# window edge segments never reach. Each muon gets a block of 2 x 2 bins as its neighbourhood, and
+# blocks at the region's edges let the clamped neighbourhood reach 127 eta and 255 phi counts.
+
+FAR_WINDOWS = [16900, 25604, 32929, 40000, 46660, 59449]
+FAR_PHI = 128
+
+
+def block_muon_range(block):
+    """Muon positions, relative to the block, whose neighbourhood is exactly the block."""
+    block_eta, block_phi = block
+    eta_range = (0, 95) if block_eta == 0 else ((32, 127) if block_eta == 7 else (32, 95))
+    phi_range = (0, 191) if block_phi == 0 else ((64, 255) if block_phi == 3 else (64, 191))
+    return eta_range, phi_range
+
+
+def bin_positions(index):
+    i, j = candidate_bin(index)
+    return [(eta, phi) for eta in range(64 * i, 64 * i + 64) for phi in range(128 * j, 128 * j + 128)]
+
+
+BIN_POSITIONS = [bin_positions(index) for index in range(8)]
+
+
+def squared(first, second):
+    return (first[0] - second[0]) ** 2 + (first[1] - second[1]) ** 2
+
+
+def far_offsets():
+    table = {}
+    for d_eta in range(-127, 128):
+        for d_phi in list(range(-255, -FAR_PHI + 1)) + list(range(FAR_PHI, 256)):
+            table.setdefault(d_eta * d_eta + d_phi * d_phi, []).append((d_eta, d_phi))
+    return table
+
+
+FAR_OFFSETS = far_offsets()
+
+
+def far_target(rng, block, index, value):
+    """A candidate position at value from a muon position, with the phi difference far."""
+    eta_range, phi_range = block_muon_range(block)
+    i, j = candidate_bin(index)
+    fitting = []
+    for d_eta, d_phi in FAR_OFFSETS.get(value, []):
+        eta_low, eta_high = max(eta_range[0], 64 * i - d_eta), min(eta_range[1], 64 * i + 63 - d_eta)
+        phi_low, phi_high = max(phi_range[0], 128 * j - d_phi), min(phi_range[1], 128 * j + 127 - d_phi)
+        if eta_low <= eta_high and phi_low <= phi_high:
+            fitting.append((d_eta, d_phi, eta_low, eta_high, phi_low, phi_high))
+    if not fitting:
+        return None
+    d_eta, d_phi, eta_low, eta_high, phi_low, phi_high = rng.choice(fitting)
+    muon_position = (rng.randint(eta_low, eta_high), rng.randint(phi_low, phi_high))
+    return (muon_position[0] + d_eta, muon_position[1] + d_phi), muon_position
+
+
+def far_block(rng, block, index, kind, window):
+    """Candidate positions by index and the muon position of one test, or None if they do not fit.
+
+    kind "wins" and "loses" set a rival at another index zero to three counts from the target, on the
+    winning or the losing side of the tie rule; "inside" and "outside" put the target at the window
+    or one count beyond it, alone in the window."""
+    if kind in ("wins", "loses"):
+        eta_range, phi_range = block_muon_range(block)
+        for _ in range(400):
+            muon_position = (rng.randint(*eta_range), rng.randint(*phi_range))
+            fitting = [position for position in BIN_POSITIONS[index]
+                       if abs(position[1] - muon_position[1]) >= FAR_PHI]
+            if fitting:
+                break
+        else:
+            return None
+        target = rng.choice(fitting)
+        distance = squared(target, muon_position)
+        rival = rng.choice([other for other in range(8) if other != index])
+        steps = [step for step in (0, 1, 2, 3) if step > 0 or (rival > index) == (kind == "wins")]
+        step = rng.choice(steps)
+        wanted = distance + step if kind == "wins" else distance - step
+        options = [position for position in BIN_POSITIONS[rival] if squared(position, muon_position) == wanted]
+        if not options:
+            return None
+        positions = {index: target, rival: rng.choice(options)}
+        bound = max(distance, wanted)
+    else:
+        placed = far_target(rng, block, index, window if kind == "inside" else window + 1)
+        if placed is None:
+            return None
+        target, muon_position = placed
+        positions = {index: target}
+        bound = max(window, squared(target, muon_position))
+
+    # slot 0 of a bank comes before its slot 1, far enough never to win or to qualify
+    for placed_index in list(positions):
+        if placed_index % 2 == 1 and placed_index - 1 not in positions:
+            options = [position for position in BIN_POSITIONS[placed_index - 1]
+                       if squared(position, muon_position) > bound + FAR_MARGIN]
+            if not options:
+                return None
+            positions[placed_index - 1] = rng.choice(options)
+    return positions, muon_position
+
+
+def far_events(rng, kinds, window):
+    """A test of each kind at every index, each in a block of its own. An event takes the tests
+    that find a free block, and each event also gets two crowded bins and three muons with an empty
+    neighbourhood, which feed the counters."""
+    tests = [(kind, index) for kind in kinds for index in range(8)]
+    rng.shuffle(tests)
+    events = []
+    while tests:
+        blocks = [(block_eta, block_phi) for block_eta in range(8) for block_phi in range(4)]
+        rng.shuffle(blocks)
+        spare = blocks[:5]
+        blocks = blocks[5:]
+        bins = []
+        muons = []
+        waiting = []
+        for kind, index in tests:
+            placed = None
+            for _ in range(60):
+                block = rng.choice(blocks) if blocks else None
+                placed = far_block(rng, block, index, kind, window) if block else None
+                if placed is not None:
+                    blocks.remove(block)
+                    break
+            if placed is None:
+                waiting.append((kind, index))
+                continue
+            positions, (muon_eta, muon_phi) = placed
+            eta_start, phi_start = 128 * block[0], 256 * block[1]
+            assert mds.neighbourhood(eta_start + muon_eta, phi_start + muon_phi)[0] == (2 * block[0], 2 * block[1])
+            for bank in range(4):
+                pair = [positions[slot] for slot in (2 * bank, 2 * bank + 1) if slot in positions]
+                if pair:
+                    bins.append([cluster(rng, eta_start + eta, phi_start + phi, rng.randrange(300, 2000))
+                                 for eta, phi in pair])
+            muons.append(muon(rng, 0, eta_start + muon_eta, phi_start + muon_phi))
+        assert len(waiting) < len(tests), f"no block for a far test in a window of {window}"
+        tests = waiting
+
+        for block in spare[:2]:
+            eta_bin, phi_bin = 2 * block[0] + rng.randrange(2), 2 * block[1] + rng.randrange(2)
+            bins.append([cluster(rng, *in_bin(rng, eta_bin, phi_bin), rng.randrange(300, 2000)) for _ in range(3)])
+        for block in spare[2:]:
+            eta_range, phi_range = block_muon_range(block)
+            muons.append(muon(rng, 0, 128 * block[0] + rng.randint(*eta_range),
+                              256 * block[1] + rng.randint(*phi_range)))
+
+        order = [number for number, words in enumerate(bins) for _ in words]
+        rng.shuffle(order)
+        clusters = [bins[number].pop(0) for number in order]
+        rng.shuffle(muons)
+        events.append((close_event(clusters), close_event(muons)))
+    return events
+
+
+def far_candidates_case():
+    """Near ties and window edges at distances of 128 phi counts and more, for every candidate."""
+    case = CaseFile("far_candidates", 1101)
+    rng = case.random
+    # This window admits every candidate, and the window test still adds it into the sum.
+    events = [event for _ in range(3) for event in far_events(rng, ["wins", "loses"], None)]
+    case.segment(events, table=flat_table(25), window=0x1FFFF, threshold=0)
+    for window in FAR_WINDOWS:
+        case.segment(far_events(rng, ["inside", "outside"], window), window=window)
+    return case
+
+
+# Forwarding at the edge of the history
+# Each event's muons hit five or six clusters in turn, so with muons back to back two hits on one
+# cluster are ten or twelve cycles apart with four distance units. The random run's gaps move some
+# of them by a cycle, which puts a write at the very edge of the read or one cycle beyond it.
+
+def history_edge_case():
+    case = CaseFile("history_edge", 1202)
+    rng = case.random
+    for deposit in (37, 53, 29, 61):
+        events = []
+        for number in range(8):
+            turn = 5 if number % 2 == 0 else 6
+            bins = rng.sample([(eta_bin, phi_bin) for eta_bin in range(16) for phi_bin in range(8)], turn + 4)
+            targets = [cluster(rng, *in_bin(rng, *place), rng.randrange(1500, 3000)) for place in bins[:turn]]
+            crowds = [cluster(rng, *in_bin(rng, *place), 400) for place in bins[turn:turn + 2] for _ in range(3)]
+            hits = [muon(rng, 0, mds.word_eta(targets[i % turn]), mds.word_phi(targets[i % turn]))
+                    for i in range(18)]
+            strays = [muon(rng, 0, *in_bin(rng, *place)) for place in bins[turn + 2:]]
+            clusters = targets + crowds
+            rng.shuffle(clusters)
+            events.append((close_event(clusters), close_event(hits + strays)))
+        case.segment(events, table=flat_table(deposit), window=0, threshold=0)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--only", nargs="+", metavar="NAME", help="write only these cases")
     arguments = parser.parse_args()
+    makers = {
+        "workload": workload_case,
+        "forwarding": forwarding_case,
+        "events": events_case,
+        "extremes": extremes_case,
+        "midconfig": midconfig_case,
+        "saturate": saturate_case,
+        "reset": reset_case,
+        "random_1": lambda: random_case("random_1", 1001),
+        "random_2": lambda: random_case("random_2", 1002),
+        "registers": registers_case,
+        "event_counter": event_counter_case,
+        "far_candidates": far_candidates_case,
+        "history_edge": history_edge_case,
+    }
+    names = arguments.only or list(makers)
+    unknown = [name for name in names if name not in makers]
+    if unknown:
+        parser.error(f"no case named {', '.join(unknown)}")
     os.makedirs(arguments.out, exist_ok=True)
-    cases = [workload_case(), forwarding_case(), events_case(), extremes_case(), midconfig_case(),
-             saturate_case(), reset_case(), random_case("random_1", 1001), random_case("random_2", 1002),
-             registers_case(), event_counter_case()]
-    for case in cases:
+    for name in names:
+        case = makers[name]()
         path = case.write(arguments.out)
         print(f"{os.path.relpath(path, ROOT)}: {len(case.lines)} lines")
 

@@ -135,6 +135,36 @@ FAULTS = [
         "    .enable     (muon_read | readout_read),\n    .test_enable(~scan_en),",
         "+test=compute_reset +seed=1", r"BENCH FAIL \S+gate_check: test enable 1 while scan_en is 0",
     ),
+    # One carry of one distance unit's squares, so the planted tree looks for that unit in its own name.
+    (
+        "square_carry_inverted", "rtl/carry_save_tree.sv",
+        "        assign majority = (a & b) | (a & c) | (b & c);",
+        "        logic planted;\n"
+        "        initial begin\n"
+        "          string path;\n"
+        "          path = $sformatf(\"%m\");\n"
+        "          planted = 1'b0;\n"
+        "          for (int i = 0; i + 7 <= path.len(); i++) planted |= path.substr(i, i + 6) == \"unit[4]\";\n"
+        "        end\n"
+        "        assign majority = (a & (planted && level == 1 && group == 1 ? b ^ (WIDTH'(1) << 11) : b))\n"
+        "                        | (a & c) | (b & c);",
+        "+test=random +case=far_candidates +seed=11", r"BENCH FAIL random: event \d+ word \d+: expected",
+    ),
+    (
+        "read_hold_on_writes", "rtl/config_regs.sv",
+        "    .enable     (access & ~write),",
+        "    .enable     (access),",
+        "+test=ahb +seed=4", r"BENCH FAIL \S+hold_check: read holding register changed from",
+    ),
+    # The muon eleven cycles ahead writes at the edge of the read, which the macro model answers with
+    # unknown energy bits. Two states give a wrong residual, and four states hold the readout.
+    (
+        "history_short_du4", "rtl/energy_update.sv",
+        "  localparam int HISTORY = (DISTANCE_UNITS == 4) ? 10 : 9;",
+        "  localparam int HISTORY = 9;",
+        "+test=random +case=history_edge +seed=12",
+        r"BENCH FAIL random: (event \d+ word \d+: expected|stalled: \d+ of \d+ events out)",
+    ),
 ]
 
 # A fault that only the slice with four distance units can show runs on that top, the others on the first.
@@ -142,12 +172,15 @@ TOPS = {
     "window_taken_afresh": "mds_du4_tb",
     "read_enable_reset": "mds_inside_tb",
     "read_gate_test_enable": "mds_inside_tb",
+    "read_hold_on_writes": "mds_inside_tb",
+    "history_short_du4": "mds_du4_tb",
 }
 
 # The top with the checks bound inside the slice wraps the first top and needs the checks' file.
 NEEDS = {
     "mds_inside_tb": ["tb/mds_checks.sv", "tb/mds_tb.sv"],
 }
+NEEDS["mds_inside_tb"].append("tb/mds_read_hold_check.sv")
 
 # A late release needs two more synchronizers in front of the bridge's own.
 EXTRA = {
