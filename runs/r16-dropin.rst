@@ -85,3 +85,65 @@ on the worst path is 1.0 ps.
    * - cycles per event
      - not run
      - 259
+
+r17: record runs of both bins
+-----------------------------
+
+Commit 6bb17d1, the layout above rebuilt with the 2.5 ps mend, then ``signoff run
+signoff/mds_1200mhz.toml --record`` and ``signoff run signoff/mds.toml --record``, which
+wrote ``runs/signoff.csv`` (the rows of ``mds`` from run r10 and of ``mds_eco`` from run
+r13 gave way), then ``make signoff-checks`` and ``make hold-report``::
+
+  SIGNOFF PASS mds_1200mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  figures: bench_cycles_per_event=259 ... power_mw=34.665 period_ns=0.833
+  setup_slack_ns=0.053136 hold_slack_ns=0.001485
+  SIGNOFF PASS mds: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  figures: bench_cycles_per_event=260 ... power_mw=33.28 period_ns=1
+  setup_slack_ns=0.22014 hold_slack_ns=0.001485
+  16 passed, 0 failed
+
+Both bins read the same hold (+1.5 ps at FF), port skew (18.6 ps) and frozen check
+(5 of 5), since the period moves neither. Mutants read 90% in both and the control draw
+100% at 1.2 GHz and 95% at 1.0 GHz, where mutant 96's proof ran out of time as in
+earlier runs. The own checks flushed all nine chains on the final netlist, read SLVT
+at 7.7% (1,878 of 24,251 cells), muon to write-back at 17 cycles (18 at four units),
+and moved the M9 straps of a copy to see the drop-in check fail.
+
+The hold report measured the two recovery targets of release 1.1 on the new tree.
+Scan shift and register-to-register hold cells number 81 (27 and 54), under the target
+of 100, so that row left ``signoff/pending``. Hops between gated branches that were
+short before repair read 14.3 ps at macro inputs and 17.4 ps in scan chains against
+10 ps, so that row stays with the new figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - r14 (1.2, 1.0 GHz)
+     - r17, 1.0 GHz bin
+     - r17, 1.2 GHz bin
+   * - setup func SS, shift SS
+     - +57.0, +121.4 ps
+     - +220.1, +273.4 ps
+     - +53.1, +273.4 ps
+   * - hold FF
+     - +2.6 ps
+     - +1.5 ps
+     - +1.5 ps
+   * - power, clock network (estimates)
+     - 33.378, 1.580 mW
+     - 33.280, 1.552 mW
+     - 34.665, 1.839 mW
+   * - IR drop (estimate)
+     - 0.49%
+     - 0.86%
+     - 1.03%
+   * - cells placed, SLVT share
+     - 23,621, 3.5%
+     - 24,251, 7.7%
+     - 24,251, 7.7%
+   * - hold cells, of them scan and register to register
+     - 258, 106
+     - 233, 81
+     - 233, 81

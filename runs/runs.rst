@@ -150,10 +150,43 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r12
+   * - r15
+     - cef32ba
+     - first layout at 833 ps (release 1.2 folded in), placed +6.5 ps (flow); sign-off
+       of the 1.2 GHz bin FAIL on the bench (macro model, bench period), every layout
+       check passed
+     - +29.7 at 833 ps
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 4,125.1 um² cells, 23,819 cells
+   * - r16
+     - d548c30
+     - pins from release 1.2, sign-off's extraction in the flow; sign-off of the 1.2 GHz
+       bin FAIL on one hold path by 0.25 ps (and no record yet), frozen drop-in check
+       passed
+     - +53.1 at 833 ps
+     - 0
+     - -0.25
+     - 0
+     - 0
+     - 4,169.9 um², 24,244 cells
+   * - r17
+     - 6bb17d1
+     - hold mended to 2.5 ps in the ECO stage; record runs of both bins, SIGNOFF PASS at
+       1.2 GHz (29 passed) and at 1.0 GHz (29 passed), own checks 16 of 16
+     - +53.1 at 833 ps, +220.1 at 1,000 ps
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 4,170.4 um², 24,251 cells
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
 ``r08-release.rst``, ``r09-tree.rst`` (with r10), ``r11-release.rst``, ``r12-eco.rst``
-(with r13), ``r14-release.rst``. The RTL freeze and the outline it fixes are in ``freeze.rst``.
-``signoff.csv`` holds the figures that sign-off's record check compares against: those
-of ``mds`` written by run r10, those of ``mds_eco`` by run r13.
+(with r13), ``r14-release.rst``, ``r15-speed-grade.rst``, ``r16-dropin.rst`` (with r17).
+The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
+figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
+``mds_1200mhz`` written by the record runs r17.
