@@ -115,6 +115,12 @@ of 100, so that row left ``signoff/pending``. Hops between gated branches that w
 short before repair read 14.3 ps at macro inputs and 17.4 ps in scan chains against
 10 ps, so that row stays with the new figures.
 
+Utilization of the core (cells and macros over 11,571 um²) went from 52.1% at the
+floorplan to 53.4% after placement, 55.5% after the tree and its repair and 56.0% at
+the end, inside the floorplan check's bound. The layout holds 630 cells more than
+release 1.2's (24,251 against 23,621): 223 more buffers and 169 more inverters from
+the repair at 833 ps, and 312 more HB delay cells (669 against 357).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
