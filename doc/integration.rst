@@ -2,23 +2,24 @@
 mds integration notes
 =====================
 
-Release 1.2 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
+Release 2.0 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
 correlator chip places 18 of them, one per detector region. Each slice takes its
 region's clusters and linked muons, subtracts the muons' minimum-ionizing deposits from
 the nearest clusters and sends the surviving clusters on as neutral candidates. The
 slices share no state, only clocks, resets and the AHB fabric. Ports, word formats and
 registers are in *mds interface*, and the design behind them is in *mds specification*.
 
-The layout of release 1.2 is the layout of release 1.1 (record run r10, release run
-r11) with the counters' next-state logic replaced by an ECO, which sign-off passed in
-the record run r13 (``runs/r12-eco.rst``). The ECO keeps every cell of 1.1 in its
-place, the pins, the power grid and the clock tree, so figures that only those set
-stay as 1.1 measured them. Every figure below carries the run that measured it, in the
-form "r13", so that a later run can replace it. Figures marked "r13 layout" come from
-``make handoff`` on the ECO's layout, and those marked "r10 layout" from the same
-target on the layout of 1.1, which the ECO leaves unchanged for them. Figures of
-release 1.0 that the later layouts leave unchanged (pins, grid, chains) keep their run,
-r07. Figures that rest on the register-file macro's typical-only view (paths
+One layout serves two speed grades, a 1.0 GHz bin and a 1.2 GHz bin, which differ only
+in the period of ``clk``. The layout is built at 1.2 GHz (833 ps) and signed off once for
+each bin. Either bin drops into the chip's slots of release 1.2, with the same die, the
+same pins and the same M9 supply straps, and it has the function of release 1.2, counter
+write rule included. The 1.0 GHz bin of release 2.0 is therefore a new layout of the same
+slice, not release 1.2's.
+
+Every figure below carries the run that measured it, in the form "r17", so that a later
+run can replace it. The record run r17 signed off both bins on the one layout. Figures
+marked "r17 layout" come from ``make handoff`` or from the layout flow's own reports on
+that layout. Figures that rest on the register-file macro's typical-only view (paths
 through the macros, power and IR drop) are estimates and are marked so.
 
 
@@ -44,10 +45,10 @@ What the slice needs from its neighbours
   writing 0xFFFF still clears it (*mds interface*, Counters and status). Software
   written for release 1.1 that clears with another value, 0 for one, must write
   0xFFFF or the value it read.
-* **Candidate rate.** A full event (256 clusters, 16 muons) every 300 cycles needs a
-  consumer that takes up to 256 words an event. If the consumer holds
-  ``candidate_ready`` low, the four event buffers fill and ``cluster_ready`` falls
-  until it resumes.
+* **Candidate rate.** A full event (256 clusters, 16 muons) every 300 ``clk`` cycles
+  (300 ns in the 1.0 GHz bin, 250 ns in the 1.2 GHz bin) needs a consumer that takes up
+  to 256 words an event. If the consumer holds ``candidate_ready`` low, the four event
+  buffers fill and ``cluster_ready`` falls until it resumes.
 
 The AHB fabric gives the slice a 4 KB region (``haddr[11:0]``). Only word accesses to
 0x000 to 0x094 complete with OKAY.
@@ -63,13 +64,20 @@ Clocks and resets
    * - pin
      - requirement
    * - ``clk``
-     - 1.0 GHz compute clock
+     - compute clock, 1.0 GHz (1,000 ps) or 1.2 GHz (833 ps) by bin
    * - ``hclk``
      - 400 MHz fabric clock, asynchronous to ``clk``
    * - ``rst_n``
      - compute reset, active low, asynchronous at the pin
    * - ``hresetn``
      - fabric reset, active low, asynchronous at the pin
+
+Both bins run ``hclk`` at 400 MHz and shift mode at 10 ns. Sign-off timed the 1.0 GHz bin
+with ``clk`` at 1,000 ps and the 1.2 GHz bin at 833 ps, and ran each bin's testbench and
+power workload at its own period. The 1.2 GHz testbench runs ``clk`` at 834 ps, because it
+builds the clock of two equal halves at 1 ps, and sign-off takes that as within 1% of
+833 ps. Inside the slice, every path between ``clk`` and ``hclk`` is bounded by one
+compute period of the bin (1,000 or 833 ps), without clock latency.
 
 Both clocks must run while either reset is low. Each reset must stay low for at least
 16 ``hclk`` cycles (40 ns), and either may fall or rise at any time relative to the
@@ -78,9 +86,9 @@ reset leaves its domain on the second edge of that domain's clock after the pin 
 The derivation of the length is in *mds specification*, Resets.
 
 The clock trees of the slice start at the pins, and the timing views give their
-insertion delay to the chip's clock tree. These figures are from the views of the r10
-layout, at the smallest input slew. The latest ``clk`` registers are the 264 that
-launch into the macro pins, whose clock comes one buffer later on purpose
+insertion delay to the chip's clock tree. These figures are from the views of the r17
+layout, at the smallest input slew, and hold for both bins. The latest ``clk`` registers
+are the 265 that launch into the macro pins, whose clock comes one buffer later on purpose
 (*mds specification*, Clocks, clock gating and scan).
 
 .. list-table:: Insertion delay inside the slice, from the clock pin to the registers
@@ -94,16 +102,16 @@ launch into the macro pins, whose clock comes one buffer later on purpose
      - pin (west edge, y)
    * - ``clk``
      - 193 to 281 ps
-     - 115 to 168 ps
-     - 143 to 208 ps
+     - 118 to 170 ps
+     - 146 to 209 ps
      - 27.37 um
    * - ``hclk``
-     - 70 to 79 ps
-     - 41 to 48 ps
-     - 51 to 59 ps
+     - 79 to 91 ps
+     - 46 to 54 ps
+     - 58 to 67 ps
      - 13.84 um
 
-``rst_n`` sits at y = 32.84 um and ``hresetn`` at 39.37 um on the west edge (r07 layout).
+``rst_n`` sits at y = 32.84 um and ``hresetn`` at 39.37 um on the west edge (r17 layout).
 
 
 Outline, pins and blockage
@@ -115,7 +123,16 @@ origin at the lower left corner of the die. Every pin is a 24 x 84 nm shape on t
 on M5 along the north and south edges and on M4 along the west edge. The east edge has
 no pin.
 
-.. list-table:: Pins by edge (r07 layout)
+Every pin has the layer, place and size that it has in release 1.2. The floorplan places
+every port pin from ``flow/pin_table.txt``, which was written from release 1.2's final
+DEF, so a new netlist cannot move them. Sign-off's frozen check compares the ports, the
+pin shapes, the pin order, the outline and the M9 layer with release 1.2's layout,
+rebuilt from that release's commit, and it passed for both bins in r17. The same check
+failed, as it must, on a copy of the layout whose M9 straps had been moved 1 um east
+(``make check-dropin-fail``, in the own checks of r17), so a moved supply strap is caught
+as well as a moved pin.
+
+.. list-table:: Pins by edge (r17 layout, as in release 1.2)
    :header-rows: 1
    :widths: 10 46 8 8 28
 
@@ -161,7 +178,8 @@ Supply
 ``VDD`` and ``VSS`` are pins on M9. Each net has 23 straps, 1.6 um wide, that run
 north to south from y = 1.071 to 48.339 um at a pitch of 10.8 um. The first ``VSS``
 strap starts at x = 2.28 um and the first ``VDD`` strap at 5.48 um, so a ``VSS`` and a
-``VDD`` strap stand in pairs 3.2 um apart. Below them the slice has its own mesh.
+``VDD`` strap stand in pairs 3.2 um apart. The straps are those of release 1.2. Below
+them the slice has its own mesh.
 
 .. list-table:: Power grid inside the slice
    :header-rows: 1
@@ -207,55 +225,64 @@ Power and IR drop
 =================
 
 All figures here are estimates, because the macro has a typical-only view and sign-off
-adds the specification's allowance of 3 mW a macro on top of it.
+adds the specification's allowance of 3 mW a macro on top of it. Each bin ran the
+sustained workload (full events back to back) at its own period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 26 14
+   :widths: 48 18 18 16
 
    * - figure
-     - value
+     - 1.0 GHz bin
+     - 1.2 GHz bin
      - run
-   * - power on the sustained workload (full events back to back)
-     - 33.4 mW
-     - r13
+   * - power on the sustained workload
+     - 33.3 mW
+     - 34.7 mW
+     - r17
    * - of which the clock network
      - 1.6 mW
-     - r13
+     - 1.8 mW
+     - r17
    * - of which the eight macros, including the 24 mW allowance
      - 29.5 mW
-     - r13
+     - 30.2 mW
+     - r17
    * - supply current at 0.7 V
      - 48 mA
-     - r13
+     - 50 mA
+     - r17
    * - power density over the die
      - 2.7 W/mm²
-     - r13
+     - 2.8 W/mm²
+     - r17
    * - static IR drop inside the slice, each rail
-     - 0.49% (3.45 mV)
-     - r13
+     - 0.86% (6.04 mV)
+     - 1.03% (7.20 mV)
+     - r17
    * - 18 slices on the workload
      - 0.60 W, 0.86 A
-     - r13
+     - 0.62 W, 0.89 A
+     - r17
 
 The IR figure takes every M9 strap of the slice as an ideal supply. The specification
 allows 3% per rail (21 mV at 0.7 V) from the chip's supply to the cells, and the drops of
-the slice and of the chip grid add. With 0.49% taken inside the slice, the chip's grid
-may drop at most 2.51% (17.5 mV) per rail on its way to the slice's M9 straps, at their
-worst point, while all 18 slices run the workload.
+the slice and of the chip grid add. With 1.03% taken inside the slice in the 1.2 GHz bin,
+the chip's grid may drop at most 1.97% (13.8 mV) per rail on its way to the slice's M9
+straps, at their worst point, while all 18 slices run the workload.
 
 
 Scan
 ====
 
 The slice has nine scan chains, stitched by location in the layout. In shift mode
-``scan_en`` is 1, both clocks run at 10 ns (100 MHz), the reset pins are held high and
-data shifts on the rising edge of the chain's clock. Every scan port has 40% of the
-shift period (4 ns) outside the slice. The ASAP7 scan flop has only a QN output, and
-each flop's QN drives the next flop's scan input, so every flop inverts and a chain
-with an odd number of flops shifts out the complement of what went in.
+``scan_en`` is 1, both clocks run at 10 ns (100 MHz) in either bin, the reset pins are
+held high and data shifts on the rising edge of the chain's clock. Every scan port has
+40% of the shift period (4 ns) outside the slice. The ASAP7 scan flop has only a QN
+output, and each flop's QN drives the next flop's scan input, so every flop inverts and
+a chain with an odd number of flops shifts out the complement of what went in.
 
-.. list-table:: Scan chains (r07 netlist)
+.. list-table:: Scan chains (r17 layout)
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -288,10 +315,11 @@ eight macros are not on the chains. ``scan_en`` must be held at 0 in functional 
 Hand-off views
 ==============
 
-``make handoff`` writes these views from the ECO's final layout into
-``build/eco/handoff/`` and checks them (see Checks of the views). The router writes the abstract, the timing
+``make handoff`` writes these views from the final layout into ``build/flow/handoff/``
+and checks them (see Checks of the views). The router writes the abstract, the timing
 views, the parasitics and the constraints in sessions of one corner each. The netlist
-and the GDS are copies of the final ones.
+and the GDS are copies of the final ones. Both bins use the same views, apart from the
+constraints, of which there is one file for each mode and bin.
 
 .. list-table::
    :header-rows: 1
@@ -312,7 +340,7 @@ and the GDS are copies of the final ones.
      - ``mds_SS.lib``
      - SS
      - timing model of the flat slice with the SS libraries and ``mds_SS.spef``, in the
-       flow's mode
+       flow's mode at 833 ps
      - not read by sign-off
    * - Liberty
      - ``mds_FF.lib``
@@ -330,89 +358,116 @@ and the GDS are copies of the final ones.
      - the router's extraction of the routed wires with the kit's rules
      - sign-off extracts its own
    * - SDC
-     - ``mds_func.sdc``, ``mds_shift.sdc``
+     - ``mds_func_1000mhz.sdc``, ``mds_shift_1000mhz.sdc``, ``mds_func_1200mhz.sdc``,
+       ``mds_shift_1200mhz.sdc``
      - SS
-     - the constraints of each sign-off mode, as sign-off reads them, written out whole
-     - the constraints of run r13
+     - the constraints of each sign-off mode in each bin, as sign-off reads them,
+       written out whole
+     - the constraints of run r17, for each bin
    * - netlist
      - ``mds.v``
      - none
      - the final Verilog netlist, with scan stitched, without taps, fillers and supply pins
-     - the netlist of the layout of r13
+     - the netlist of the layout of r17
    * - GDS
      - ``mds.gds``
      - none
      - the merged GDS, with the standard cells and empty macro cells
-     - the GDS that passed DRC and LVS in r13, apart from its date stamps
+     - the GDS that passed DRC and LVS in r17, apart from its date stamps
 
 The kit has one set of extraction rules, so the three SPEF files hold the same wires with
 the same capacitance. The macro's view is typical-only (0.7 V, 25 C), so the slice is
 timed at every corner with a 10% derate on the macros, and the timing views carry that
-estimate in every arc through a macro.
+estimate in every arc through a macro. One Liberty file per corner serves both bins,
+because the arcs of a timing model do not depend on the clock period.
 
 Constraints
 -----------
 
 Each SDC stands alone. It sources no file and names no path, and OpenSTA reads it
-with the netlist and the kit's libraries of either corner. The two modes differ only
-in the clocks and in ``scan_en``.
+with the netlist and the kit's libraries of either corner. The two modes of a bin differ
+in the clocks, in ``scan_en`` and in the port budgets. The two bins differ only in the
+period of ``clk`` in mode func, in the budgets of the scan ports on ``clk``, which are 40%
+of its period, and in the crossing bound, which is one compute period of the bin in both
+modes. The stream budgets do not scale with the period, so the 1.2 GHz bin leaves the
+slice 167 ps less of each stream port's cycle (*mds specification*, Sizes and margins).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 32
+   :widths: 24 11 11 9 11 34
 
    * - file
      - ``clk``
      - ``hclk``
      - ``scan_en``
+     - crossing bound
      - port budgets
-   * - ``mds_func.sdc``
+   * - ``mds_func_1000mhz.sdc``
      - 1,000 ps
      - 2,500 ps
      - 0
-     - as in *mds interface*, Ports
-   * - ``mds_shift.sdc``
+     - 1,000 ps
+     - streams 400 ps in and 450 ps out, AHB 1,375 ps, scan on ``clk`` 400 ps
+   * - ``mds_shift_1000mhz.sdc``
      - 10,000 ps
      - 10,000 ps
      - 1
+     - 1,000 ps
+     - 4,000 ps on every port
+   * - ``mds_func_1200mhz.sdc``
+     - 833 ps
+     - 2,500 ps
+     - 0
+     - 833 ps
+     - streams 400 ps in and 450 ps out, AHB 1,375 ps, scan on ``clk`` 333.2 ps
+   * - ``mds_shift_1200mhz.sdc``
+     - 10,000 ps
+     - 10,000 ps
+     - 1
+     - 833 ps
      - 4,000 ps on every port
 
 The port budgets count from the mean clock arrival at the slice's registers, as at
-sign-off. The written files take that arrival from one register, the one nearest the
-mean at SS, through ``-reference_pin``, so they serve the slice with its own netlist
-and SPEF. Timed that way with the router's SPEF, the slice reads setup +41.0 ps at SS
-in mode func against sign-off's +57.0 ps, and hold +3.8 ps at FF against +2.6 ps
-(r13 layout). Sign-off extracts its own parasitics, so the figures differ by a few ps
-on hold and up to 18 ps on the counters' setup paths (``runs/r12-eco.rst``).
+sign-off, and the budgets in mode func are those of *mds interface*, Ports. The written
+files take that arrival from one register, the one nearest the mean at SS, through
+``-reference_pin``, so they serve the slice with its own netlist and SPEF. Timed that
+way with the router's SPEF on the r17 layout, the slice reads setup +46.0 ps at SS in
+mode func of the 1.2 GHz bin and +213.0 ps in the 1.0 GHz bin, against sign-off's
+figures of +53.1 ps and +220.1 ps in r17, and hold +2.5 ps at FF in both bins against
+sign-off's +1.5 ps. Sign-off extracts its own parasitics and times an early path with
+wire capacitances 5% below the late path's, which one extraction cannot give
+(``runs/r16-dropin.rst``), so the figures differ by about 1 ps on hold and 7 ps on
+setup.
 
 Timing views and modes
 ----------------------
 
 The three timing views were made from the flow's mode of the constraints, with both
-functional clocks, the functional budgets and ``scan_en`` free, and without the
-``set_driving_cell`` lines, since a model would count the clock pin's driver into every
-arc. Those constraints are written out beside the views as
+functional clocks (``clk`` at 833 ps), the functional budgets and ``scan_en`` free, and
+without the ``set_driving_cell`` lines, since a model would count the clock pin's driver
+into every arc. Those constraints are written out beside the views as
 ``work/mds_views_SS.sdc``, ``work/mds_views_FF.sdc`` and ``work/mds_views_TT.sdc``.
 
 We hand over one view per corner for both modes. The arcs of a timing model do not
 depend on the clock periods, and case analysis only removes paths, so the flow's
 mode holds the arcs of both sign-off modes. ``make handoff`` also writes a model in
 each sign-off mode, which only the hand-off check reads, and compares it with the
-view. On the r13 layout each mode's model held no arc that the view lacks, its arcs
-matched the view's within 0.16 ps, and the
-view's only extra arcs were those of ``scan_en``, which both modes hold constant. The
-chip therefore reads the same view in both modes and sets ``scan_en`` as the mode
-requires. Arcs of inputs that shift mode leaves unused (the stream inputs, for
+view. On the r17 layout each mode's model held no arc that the view lacks, its arcs
+matched the view's within 0.10 ps in mode func and 0.73 ps in mode shift, and the view's
+only extra arcs were those of ``scan_en``, which both modes hold constant. The chip
+therefore reads the same view in both modes and both bins, and sets ``scan_en`` as the
+mode requires. Arcs of inputs that shift mode leaves unused (the stream inputs, for
 example) stay in the view, where they are only pessimistic and have 10 ns to meet.
 
 At the top
 ----------
 
 The chip times the slices at SS with ``mds_SS.lib`` and at FF with ``mds_FF.lib``, and
-reads their power at TT with ``mds_TT.lib``, each with the same corner's kit libraries. The port budgets of *mds interface*, Ports,
-are what the slice assumed of its neighbours, and at the top the chip times the real
-paths through the views instead. The slice's own SDC files are not for the top. They
-re-time the slice alone from ``mds.v`` and its SPEF.
+reads their power at TT with ``mds_TT.lib``, each with the same corner's kit libraries.
+It clocks a slice at the period of its bin, and the views are the same for both. The
+port budgets of *mds interface*, Ports, are what the slice assumed of its neighbours,
+and at the top the chip times the real paths through the views instead. The slice's own
+SDC files are not for the top. They re-time the slice alone from ``mds.v`` and its SPEF.
 
 * **Derates.** The setup and hold arcs of the views already hold the slice's 5% OCV
   (10% on the macros). The clock-to-output arcs hold none, and the chip's own 5%
@@ -421,16 +476,16 @@ re-time the slice alone from ``mds.v`` and its SPEF.
   (``-cell_check``).
 * **Clock tree.** The chip balances its tree to the slice's clock pins with the
   insertion delays of the views (Clocks and resets).
-* **Hold inside the slice.** Sign-off met hold at FF with +2.6 ps past the
-  specification's 8 ps uncertainty (r10, and r13 after the ECO), and the slice keeps
-  no margin beyond that.
+* **Hold inside the slice.** Sign-off met hold at FF with +1.5 ps in both bins past the
+  specification's 8 ps uncertainty (r17), and the slice keeps no margin beyond that.
   A flat timing of the chip that reads ``mds.v`` and its SPEF must apply the same
   8 ps, and may read hold inside a slice a few ps worse than the slice alone, for
   its own extraction and clock arrival. Such a miss is mended by an ECO of the slice,
-  as a round of ``flow/functional_eco_timing.tcl`` on the ECO's layout, whose hold
-  allowance is set in ``flow/functional_eco_settings.tcl``.
+  as a further round of the layout's ECO stage (``flow/eco.tcl``) with a larger hold
+  allowance than its 2.5 ps (``eco_hold_margin`` in ``flow/settings.tcl``).
 * **Crossings.** The bounds between ``clk`` and ``hclk`` inside the slice
-  (``set_max_delay -ignore_clock_latency`` of 1,000 ps, with hold cut) hold only paths
+  (``set_max_delay -ignore_clock_latency`` of one compute period, 1,000 ps in the
+  1.0 GHz files and 833 ps in the 1.2 GHz files, with hold cut) hold only paths
   from register to register inside it, and sign-off met them. A timing model has no
   inner paths, so the chip needs nothing for them.
 * **scan_en.** This is the one port whose paths cross clocks. It is timed against
@@ -439,7 +494,8 @@ re-time the slice alone from ``mds.v`` and its SPEF.
   arcs are idle. In mode shift the chip times them as ordinary arcs of ``hclk``. If its
   shift clocks are asynchronous, it cuts their hold and bounds their setup, and it must
   then leave out ``-ignore_clock_latency`` or lower the bound by the ``hclk`` insertion
-  delay (up to 79 ps at SS), because the view's arc already subtracts that delay.
+  delay (up to 91 ps at SS, r17 layout), because the view's arc already subtracts that
+  delay.
 * **Resets.** The views give ``rst_n`` and ``hresetn`` only a recovery arc to their
   clock and no hold arc. Inside, the slice bounds each reset wire from its pin to the
   synchronizer at 500 ps, and sign-off met that. The chip treats both pins as
@@ -455,7 +511,7 @@ them failing on a copy of a view with one fault: a pin on the wrong layer, a str
 M3 left open, a constraints file that sources another file, and a setup arc 20 ps too
 long.
 
-.. list-table:: Results on the r13 layout
+.. list-table:: Results on the r17 layout
    :header-rows: 1
    :widths: 22 52 26
 
@@ -467,27 +523,26 @@ long.
        gives, supply pins on M9, M1 to M9 covered, the GDS's top cell and its empty cells
      - pass, south 132, north 74, west 109 pins
    * - constraints
-     - no path of a machine, no file read, the mode's clocks and ``scan_en``, and a clean
-       read by OpenSTA with the netlist and SPEF at SS, FF and TT
-     - pass
+     - no path of a machine, no file read, the clocks of the mode and bin and ``scan_en``,
+       and a clean read by OpenSTA with the netlist and SPEF at SS, FF and TT
+     - pass, all four files
    * - timing views
      - slack of every port with a budget, for setup and hold and each capturing clock,
        from the view in a wrapper against the flat slice with its SPEF, both in OpenSTA
        with the same budgets; and each mode's own model against the view
-     - 548 port checks at each corner, largest difference 0.73 ps at SS
-       (``candidate_valid`` setup), 0.47 ps at FF and 0.54 ps at TT (``cluster_ready``
-       setup)
+     - 548 port checks at each corner, largest difference 0.53 ps at SS, 0.40 ps at
+       FF and 0.35 ps at TT (``candidate_data`` setup at each)
 
-The tolerance is 2 ps per port. The largest differences, up to about 1 ps, are at the
-outputs, whose delays the view looks up between the points of its load tables while
+The tolerance is 2 ps per port. The largest differences, about half a picosecond, are at
+the outputs, whose delays the view looks up between the points of its load tables while
 the flat timing computes them at the 10 fF load itself. Two picoseconds is a quarter of
 the specification's 8 ps hold uncertainty, so an error that passes the check stays well
-inside that margin. In the comparison both sides count
-the budgets from the clock edge at the slice's clock pin, because the view has no
-register to refer to, and this moves both slacks alike. Paths that only a
-``set_max_delay`` bounds (the resets, and ``scan_en`` into ``hclk``) are listed and
-not compared, for the reasons given in At the top. Of the 315 port bits, 37 have no path
-on either side: the 36 reserved bits of the cluster and muon words and ``htrans[0]``.
+inside that margin. In the comparison both sides count the budgets from the clock edge
+at the slice's clock pin, because the view has no register to refer to, and this moves
+both slacks alike. Paths that only a ``set_max_delay`` bounds (the resets, and
+``scan_en`` into ``hclk``) are listed and not compared, for the reasons given in At the
+top. Of the 315 port bits, 37 have no path on either side: the 36 reserved bits of the
+cluster and muon words and ``htrans[0]``.
 
 
 The macros in the GDS
@@ -497,9 +552,10 @@ The kit has no layout for the register-file macro, so ``mds.gds`` holds an empty
 named ``fakeregfile_128x64``, placed eight times. The chip's GDS merge must supply the
 layout of that cell under exactly that name, or the macros stay empty on the chip.
 
-Sign-off checked the slice without that layout. Its LVS (7 of 7 items in run r07)
-takes a macro without a GDS as a black box given by the pins of its LEF. The kit has
-no LVS deck, so sign-off traces the GDS's metal and vias to the pins of every cell and
-macro, supplies included, and extracts no devices. Its report of run r07 notes both. DRC (0 markers in r07) also takes the macro as a black box. Once the
-macro's layout is merged, the chip's own DRC and LVS have to cover the macro and the
-slice's wires at its pins, which no check of the slice could see.
+Sign-off checked the slice without that layout. Its LVS (7 of 7 items in run r17) takes
+a macro without a GDS as a black box given by the pins of its LEF. The kit has no LVS
+deck, so sign-off traces the GDS's metal and vias to the pins of every cell and macro,
+supplies included, and extracts no devices. Its report of run r17 notes both. DRC (0
+markers in r17) also takes the macro as a black box. Once the macro's layout is merged,
+the chip's own DRC and LVS have to cover the macro and the slice's wires at its pins,
+which no check of the slice could see.

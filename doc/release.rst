@@ -2,6 +2,152 @@
 mds release notes
 =================
 
+Release 2.0
+===========
+
+Release 2.0 adds a 1.2 GHz speed grade of the slice that drops into the chip's slots of
+release 1.2: the same die, ports, pins, pin order and M9 supply straps. Its function is
+that of release 1.2, counter write rule included, and only the period of ``clk`` changes
+(833 ps in place of 1,000 ps). The 1.0 GHz bin now comes from the same new layout, which
+is built at 833 ps and signed off once at each period, so a chip may take either bin in
+the same slot. The port budgets stay absolute (400 ps in and 450 ps out on the streams,
+55% of ``hclk`` on the AHB), so the 1.2 GHz bin leaves the neighbours the same time
+outside the slice as before. *mds integration notes* gives the views and figures of
+each bin.
+
+The release is built from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``.
+It builds the layout from synthesis to GDS at 833 ps, rebuilds release 1.2's layout from
+its commit for the drop-in check, signs off the 1.2 GHz bin (``signoff/mds_1200mhz.toml``)
+and then the 1.0 GHz bin (``signoff/mds.toml``) on that one layout, and runs the own
+checks, which include the hand-off views, their bad inputs and the drop-in check's bad
+input. ``make handoff`` writes the views into ``build/flow/handoff/``, with one Liberty
+per corner for both bins and one SDC for each mode and bin (``mds_func_1000mhz.sdc``,
+``mds_shift_1000mhz.sdc``, ``mds_func_1200mhz.sdc``, ``mds_shift_1200mhz.sdc``).
+
+Release 2.0 is signed off by its release run r18 from a clean clone, and the README's
+table of releases names its commit. The figures below come
+from the record runs r17, which signed off both bins on the same layout, and from the own
+checks and hold report that followed them (``runs/r16-dropin.rst``).
+
+.. list-table:: Figures of release 1.2 (r14) and of release 2.0 in each bin (r17)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - 1.2 at 1.0 GHz (r14)
+     - 2.0 at 1.0 GHz (r17)
+     - 2.0 at 1.2 GHz (r17)
+   * - setup at SS, func / shift
+     - +57.0 / +121.4 ps
+     - +220.1 / +273.4 ps
+     - +53.1 / +273.4 ps
+   * - hold at FF
+     - +2.6 ps
+     - +1.5 ps
+     - +1.5 ps
+   * - port skew, clock skew (SS)
+     - 14.0 ps, 71.7 ps
+     - 18.6 ps, 69.8 ps
+     - 18.6 ps, 69.8 ps
+   * - cells placed, cell area
+     - 23,621, 4,109.1 um²
+     - 24,251, 4,170.4 um²
+     - 24,251, 4,170.4 um²
+   * - SLVT share (own check), hold cells (hold report)
+     - 3.5%, 258
+     - 7.7%, 233
+     - 7.7%, 233
+   * - power on the workload, of which the clock network (estimates)
+     - 33.378 mW, 1.580 mW
+     - 33.280 mW, 1.552 mW
+     - 34.665 mW, 1.839 mW
+   * - static IR drop (estimate)
+     - 0.49%
+     - 0.86%
+     - 1.03%
+   * - cycles per event, muon to write-back
+     - 260, 17
+     - 260, 17
+     - 259, 17
+   * - coverage of lines and branches, mutants caught (all, control)
+     - 99.6%, 98.9%, 90%, 100%
+     - 99.6%, 98.9%, 90%, 95%
+     - 99.6%, 98.9%, 90%, 100%
+
+Changes since release 1.2
+-------------------------
+
+* The counter rule of release 1.2 is folded into the sources. ``config_regs``, the
+  reference model and the testbench hold it, and the patches in ``eco/``, the 1.1 base
+  layout, the functional ECO stages and their sign-off configuration have left the
+  build, so ``make final`` lays out the folded RTL. The planted fault of the events
+  counter matches the new counter text, and the bench on a patched copy has left CI.
+* Speed grades. The constraints take the compute period of mode func, and the crossing
+  bound with it, from ``CLK_PERIOD_PS`` (1000 or 833). Synthesis and the layout flow run
+  at 833 ps. Each bin has its own sign-off configuration and design description
+  (``signoff/mds.toml`` with ``design.json``, ``signoff/mds_1200mhz.toml`` with
+  ``design_1200mhz.json``), so its bench and power workload run at its own period. CI's
+  early check runs at 1.2 GHz and the bench group at both periods. The specification
+  derives the budgets again at 833 ps.
+* The port pins are placed from ``flow/pin_table.txt``, written from release 1.2's final
+  DEF, and scan stitching no longer moves them. Sign-off's ``[frozen]`` check compares
+  ports, pins, pin order, outline and the M9 layer with release 1.2's layout, which
+  ``make release-1.2`` rebuilds from commit d7389c4, and ``make check-dropin-fail`` shows
+  it failing on a copy with the M9 straps 1 um east.
+* The routed stages time the layout on parasitics extracted with the kit's via
+  resistances, as sign-off extracts them, and the ECO stage mends hold to 2.5 ps in place
+  of the 3.6 ps of the 1.1 layout. Sign-off times an early path with wire capacitances 5%
+  below the late path's, and on the same extraction it read the worst scan hop 1.75 ps
+  worse than the flow (``runs/r16-dropin.rst``).
+* The register-file model compares access times with ``$realtime``. With ``$time``, which
+  rounds to whole ns, a read in the cycle after a write of the same word returned X at
+  any period below 1 ns.
+* The 1.2 GHz design description runs the bench at 0.834 ns. The bench makes its clock of
+  two equal halves at 1 ps, so 0.833 ns gave an 834 ps clock against its own edge
+  arithmetic at 833 ps, and the compute reset run failed. Sign-off takes 834 ps as within
+  1% of the constraints' 833 ps.
+* Five extra bench runs stand in ``tests/extra_runs.txt`` (``make sim-extra``, in CI and
+  the own checks), each with a fault planted by ``make sim-bench-fail`` that it catches.
+  ``far_candidates`` (eight and four distance units) kills a carry bit of a distance
+  unit's squares at the ports, mutant 5 of a second draw. ``history_edge`` (four units)
+  puts muons on one cluster 10 to 12 cycles apart, the case of review finding S7. The
+  ``ahb`` and ``compute_reset`` runs bind a check into ``config_regs`` that catches a read
+  holding register loaded on writes too (mutant 105 of the second draw), which no port
+  shows.
+
+Open items
+----------
+
+Both configurations ended in SIGNOFF PASS in r17, with the frozen check against release
+1.2's layout passing in each, and the own checks passed 16 of 16. Nothing that sign-off
+checks is open, and these limits remain:
+
+* The 1.2 GHz bench and power workload run ``clk`` at 834 ps, 0.12% slower than the
+  833 ps that the constraints time. Sign-off accepts up to 1%.
+* Hold is met at FF with +1.5 ps past the 8 ps uncertainty in both bins. The flow reads
+  the worst hold path about 1 ps better than sign-off, which the ECO stage's 2.5 ps
+  allowance covers (``runs/r16-dropin.rst``).
+* The timing of paths through the macros, the power and the IR drop are estimates,
+  because the macro has a typical-only view. The IR drop of the 1.2 GHz bin, 1.03%,
+  leaves the chip's grid 1.97% of the 3% per rail (*mds integration notes*, Power and IR
+  drop).
+* Mutants 11, 19 and 29 survive in both bins' draws, as in release 1.2. The control draw
+  of the 1.0 GHz bin also left one survivor in ``readout`` (95 in its report), so it reads
+  95% where the 1.2 GHz bin reads 100%.
+* One target of release 1.1's tree recovery stays on the pending list, which sign-off
+  does not judge: hops between gated branches at hold endpoints read 14.3 ps at macro
+  inputs and 17.4 ps in the scan chains against 10 ps (r17 layout). The other, at most
+  100 scan and register-to-register hold cells, is met with 81 and has left the list.
+
+Older releases
+--------------
+
+Each older release is rebuilt from a checkout of its commit with ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff``: release 1.2 from d7389c4, release 1.1
+from 67275a0 and release 1.0 from 300ba82. A rebuild compares the project with the
+limits and testbench of its own time, so sign-off's lock check of an older release
+reads a difference against today's locked files.
+
 Release 1.2
 ===========
 

@@ -104,8 +104,9 @@ r13 gave way), then ``make signoff-checks`` and ``make hold-report``::
 
 Both bins read the same hold (+1.5 ps at FF), port skew (18.6 ps) and frozen check
 (5 of 5), since the period moves neither. Mutants read 90% in both and the control draw
-100% at 1.2 GHz and 95% at 1.0 GHz, where mutant 96's proof ran out of time as in
-earlier runs. The own checks flushed all nine chains on the final netlist, read SLVT
+100% at 1.2 GHz and 95% at 1.0 GHz, where the proof of mutant 95 (``~r0_valid``
+stuck at 1 in the readout, numbered 96 in earlier runs) ran out of time as in r07, r08
+and r11. The own checks flushed all nine chains on the final netlist, read SLVT
 at 7.7% (1,878 of 24,251 cells), muon to write-back at 17 cycles (18 at four units),
 and moved the M9 straps of a copy to see the drop-in check fail.
 
