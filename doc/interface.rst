@@ -28,7 +28,7 @@ block on which the pin is placed.
      - 1
      -
      - west
-     - compute clock, 1.0 GHz
+     - compute clock, 1.0 GHz or 1.2 GHz by speed grade
    * - ``rst_n``
      - in
      - 1

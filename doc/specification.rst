@@ -1236,12 +1236,15 @@ chains and routing layers). The design is one level, so the flat timing is that 
 sign-off run.
 
 Sign-off runs the sign-off command on the one level ``mds``, in modes ``func`` and
-``shift`` at the SS and FF corners. It covers the testbench on RTL and netlists,
+``shift`` at the SS and FF corners, once for each speed grade on the same layout
+(``signoff/mds.toml`` at 1.0 GHz, ``signoff/mds_1200mhz.toml`` at 1.2 GHz). Each run also
+compares the ports, pin shapes, pin order, outline and M9 straps with release 1.2's
+layout, which make rebuilds from its commit, so that the slice stays a drop-in. It covers the testbench on RTL and netlists,
 coverage and mutants, equivalence, the clock-domain crossings, timing with extracted
 parasitics and 5% OCV, port budgets, electrical rules, the power grid and static IR
-drop, DRC and LVS. CI runs the lock, design and bench checks, the flow through global
-placement, an equivalence check of that netlist against the RTL and the early
-sign-off check. A full rebuild from a clean checkout runs everything, and each miss
+drop, DRC and LVS. CI runs the lock, design and bench checks at both periods, the
+flow through global placement at 833 ps, an equivalence check of that netlist against
+the RTL and the early sign-off check of the 1.2 GHz bin. A full rebuild from a clean checkout runs everything, and each miss
 stays in the pending list with its figure until it is fixed.
 
 
