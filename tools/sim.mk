@@ -157,41 +157,32 @@ sim-4state-netlist-fail: check-scan
 	    || { echo "sim-4state-netlist-fail: failed for another reason"; tail -5 $(SIM_DIR)/netlist/cut.log; exit 1; }
 	@echo "sim-4state-netlist-fail: the cut netlist fails as it must"
 
-# Runs beyond design.json's twelve, one a line of tests/extra_runs.txt after the name of its top. Each
-# top's binary is linked under that name, so the run's line is the command; the first two tops reuse
-# the builds of sim and sim-du4. The third binds the project's inside checks, whose closing counts
-# follow BENCH PASS, so its runs pass as in check-inside.
+# Runs beyond design.json's twelve, one a line of tests/extra_runs.txt after the name of its top:
+# mds_tb, mds_du4_tb, or mds_inside_tb with the inside checks bound. They run on Poppy, which
+# compiles the slice in seconds where each Verilator build of the bench takes minutes. A run
+# passes when it prints BENCH PASS alone on a line and no BENCH FAIL, as in check-inside, since
+# the inside checks print their counts after BENCH PASS.
 SIM_EXTRA_RUNS := tests/extra_runs.txt
-SIM_EXTRA_BIN := $(abspath $(SIM_DIR))/extra/bin
-
-$(SIM_DIR)/verilator_inside/Vmds_inside_tb: $(SIM_RTL) $(SIM_MODELS) $(TB)/mds_checks.sv $(TB)/mds_read_hold_check.sv \
-    $(SIM_BENCH) $(TB)/mds_tb.sv $(TB)/mds_inside_tb.sv
-	@mkdir -p $(SIM_DIR)
-	$(VERILATOR_BUILD) --top-module mds_inside_tb -Mdir $(SIM_DIR)/verilator_inside $^ > $(SIM_DIR)/verilator_inside.log 2>&1 \
-	    || { grep -A3 '%Error' $(SIM_DIR)/verilator_inside.log | head -40; exit 1; }
+SIM_EXTRA_TOPS := mds_tb:$(TB)/mds_tb.sv mds_du4_tb:$(TB)/mds_du4_tb.sv \
+    mds_inside_tb:$(TB)/mds_checks.sv+$(TB)/mds_read_hold_check.sv+$(TB)/mds_tb.sv+$(TB)/mds_inside_tb.sv
 
 .PHONY: sim-extra
-sim-extra: $(SIM_DIR)/verilator/Vmds_tb $(SIM_DIR)/verilator_du4/Vmds_du4_tb $(SIM_DIR)/verilator_inside/Vmds_inside_tb \
-    $(SIM_EXTRA_RUNS) $(SIM_CASES)
-	@mkdir -p $(SIM_EXTRA_BIN) $(SIM_DIR)/logs_extra
-	@ln -sf $(abspath $(SIM_DIR))/verilator/Vmds_tb $(SIM_EXTRA_BIN)/mds_tb
-	@ln -sf $(abspath $(SIM_DIR))/verilator_du4/Vmds_du4_tb $(SIM_EXTRA_BIN)/mds_du4_tb
-	@ln -sf $(abspath $(SIM_DIR))/verilator_inside/Vmds_inside_tb $(SIM_EXTRA_BIN)/mds_inside_tb
-	@grep -v '^#' $(SIM_EXTRA_RUNS) | grep . > $(SIM_DIR)/extra/all_runs.txt
-	@if grep -v '^mds_tb \|^mds_du4_tb \|^mds_inside_tb ' $(SIM_DIR)/extra/all_runs.txt; then \
-	    echo "$(SIM_EXTRA_RUNS): the lines above name no known top"; exit 1; fi
-	@grep -v '^mds_inside_tb ' $(SIM_DIR)/extra/all_runs.txt > $(SIM_DIR)/extra/runs.txt || true
-	@grep '^mds_inside_tb ' $(SIM_DIR)/extra/all_runs.txt > $(SIM_DIR)/extra/inside_runs.txt || true
-	$(call SIM_RUN_ALL,env PATH=$(SIM_EXTRA_BIN):$$PATH,$(SIM_DIR)/logs_extra,$(SIM_DIR)/extra/runs.txt)
+sim-extra: $(SIM_EXTRA_RUNS) $(SIM_CASES)
+	@mkdir -p $(SIM_DIR)/extra
+	@grep -v '^#' $(SIM_EXTRA_RUNS) | grep . > $(SIM_DIR)/extra/runs.txt
+	@test -s $(SIM_DIR)/extra/runs.txt || { echo "$(SIM_EXTRA_RUNS) lists no run"; exit 1; }
 	@status=0; \
-	while IFS= read -r run; do \
-	  name=$$(echo "$$run" | sed 's/ +/,/g'); log=$(SIM_DIR)/logs_extra/$$name.log; \
+	while read -r top arguments; do \
+	  files=$$(for entry in $(SIM_EXTRA_TOPS); do [ "$${entry%%:*}" = "$$top" ] && echo "$${entry#*:}" | tr + ' '; done); \
+	  if [ -z "$$files" ]; then echo "$(SIM_EXTRA_RUNS): $$top is no known top"; status=1; continue; fi; \
+	  name=$$top,$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); log=$(SIM_DIR)/extra/$$name.log; \
 	  start=$$(date +%s%N); \
-	  env PATH=$(SIM_EXTRA_BIN):$$PATH $$run +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	  poppy sim --threads 1 --build-threads $(SIM_THREADS) --top $$top --seed 1 $(SIM_RTL) $(SIM_MODELS) \
+	      $(SIM_BENCH) $$files $$arguments +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $$log; then verdict=pass; \
+	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
 	  else verdict=FAIL; status=1; fi; \
-	  printf '%-48s %-4s %6d ms\n' "$$name" $$verdict $$milliseconds; \
-	  [ $$verdict = pass ] || grep -m 3 'BENCH FAIL\|%Error\|%Fatal' $$log; \
-	done < $(SIM_DIR)/extra/inside_runs.txt; \
+	  printf '%-56s %-4s %6d ms\n' "$$name" $$verdict $$milliseconds; \
+	  [ $$verdict = pass ] || grep -m 3 'BENCH FAIL\|rror' $$log; \
+	done < $(SIM_DIR)/extra/runs.txt; \
 	exit $$status
