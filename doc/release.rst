@@ -24,8 +24,9 @@ input. ``make handoff`` writes the views into ``build/flow/handoff/``, with one 
 per corner for both bins and one SDC for each mode and bin (``mds_func_1000mhz.sdc``,
 ``mds_shift_1000mhz.sdc``, ``mds_func_1200mhz.sdc``, ``mds_shift_1200mhz.sdc``).
 
-Release 2.0 is signed off by its release run r18 from a clean clone, and the README's
-table of releases names its commit. The figures below come
+Release 2.0 is commit 054d9a6. Its release run r18 rebuilt the layout of the record runs
+r17 bit for bit from a clean clone and ended in SIGNOFF PASS for both bins with the
+release bars, and the own checks passed 17 of 17 (``runs/r18-release.rst``). The figures below come
 from the record runs r17, which signed off both bins on the same layout, and from the own
 checks and hold report that followed them (``runs/r16-dropin.rst``).
 
