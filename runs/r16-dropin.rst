@@ -1,6 +1,6 @@
-===========================================
+==============================================
 r16: the drop-in layout, signed off at 1.2 GHz
-===========================================
+==============================================
 
 Commits ea399d3 (pins from release 1.2's table, routed timing on sign-off's extraction)
 and d548c30 (the macro model's times, the bench at 834 ps), 8 threads, then
