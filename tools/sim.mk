@@ -59,17 +59,15 @@ $(SIM_DIR)/verilator/Vmds_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(TB)/mds_tb
 	$(VERILATOR_BUILD) --top-module mds_tb -Mdir $(SIM_DIR)/verilator $^ > $(SIM_DIR)/verilator.log 2>&1 \
 	    || { grep -A3 '%Error' $(SIM_DIR)/verilator.log | head -40; exit 1; }
 
-$(SIM_DIR)/verilator_du4/Vmds_du4_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(TB)/mds_du4_tb.sv
-	@mkdir -p $(SIM_DIR)
-	$(VERILATOR_BUILD) --top-module mds_du4_tb -Mdir $(SIM_DIR)/verilator_du4 $^ > $(SIM_DIR)/verilator_du4.log 2>&1 \
-	    || { grep -A3 '%Error' $(SIM_DIR)/verilator_du4.log | head -40; exit 1; }
-
 sim: $(SIM_DIR)/verilator/Vmds_tb $(SIM_DIR)/runs.txt $(SIM_CASES)
 	$(call SIM_RUN_ALL,$(SIM_DIR)/verilator/Vmds_tb,$(SIM_DIR)/logs,$(SIM_DIR)/runs.txt)
 
-# The second top builds the slice with DISTANCE_UNITS = 4; the bench itself is the same.
-sim-du4: $(SIM_DIR)/verilator_du4/Vmds_du4_tb $(SIM_DIR)/runs.txt $(SIM_CASES)
-	$(call SIM_RUN_ALL,$(SIM_DIR)/verilator_du4/Vmds_du4_tb,$(SIM_DIR)/logs_du4,$(SIM_DIR)/runs.txt)
+# The second top builds the slice with DISTANCE_UNITS = 4; the bench itself is the same. Its
+# twelve runs go on Poppy (POPPY_RUN_ALL below), in about 20 s, where one Verilator build of this
+# top took 9 to 13 minutes in CI.
+sim-du4: $(SIM_DIR)/runs.txt $(SIM_CASES)
+	@sed 's/^/mds_du4_tb /' $(SIM_DIR)/runs.txt > $(SIM_DIR)/runs_du4.txt
+	$(call POPPY_RUN_ALL,$(SIM_DIR)/runs_du4.txt,$(SIM_DIR)/logs_du4)
 
 # The events counter saturates only after 65,535 events, more than sign-off's time for the bench
 # allows, so this run of the same bench is not among design.json's runs.
@@ -157,32 +155,37 @@ sim-4state-netlist-fail: check-scan
 	    || { echo "sim-4state-netlist-fail: failed for another reason"; tail -5 $(SIM_DIR)/netlist/cut.log; exit 1; }
 	@echo "sim-4state-netlist-fail: the cut netlist fails as it must"
 
-# Runs beyond design.json's twelve, one a line of tests/extra_runs.txt after the name of its top:
-# mds_tb, mds_du4_tb, or mds_inside_tb with the inside checks bound. They run on Poppy, which
-# compiles the slice in seconds where each Verilator build of the bench takes minutes. A run
-# passes when it prints BENCH PASS alone on a line and no BENCH FAIL, as in check-inside, since
-# the inside checks print their counts after BENCH PASS.
-SIM_EXTRA_RUNS := tests/extra_runs.txt
-SIM_EXTRA_TOPS := mds_tb:$(TB)/mds_tb.sv mds_du4_tb:$(TB)/mds_du4_tb.sv \
+# Runs on Poppy, one a line of a runs file: the name of the top (mds_tb, mds_du4_tb, or
+# mds_inside_tb with the inside checks bound), then the plusargs. A run passes when it prints BENCH
+# PASS alone on a line and no BENCH FAIL, as in check-inside, since the inside checks print their
+# counts after BENCH PASS.
+POPPY_TOPS := mds_tb:$(TB)/mds_tb.sv mds_du4_tb:$(TB)/mds_du4_tb.sv \
     mds_inside_tb:$(TB)/mds_checks.sv+$(TB)/mds_read_hold_check.sv+$(TB)/mds_tb.sv+$(TB)/mds_inside_tb.sv
-
-.PHONY: sim-extra
-sim-extra: $(SIM_EXTRA_RUNS) $(SIM_CASES)
-	@mkdir -p $(SIM_DIR)/extra
-	@grep -v '^#' $(SIM_EXTRA_RUNS) | grep . > $(SIM_DIR)/extra/runs.txt
-	@test -s $(SIM_DIR)/extra/runs.txt || { echo "$(SIM_EXTRA_RUNS) lists no run"; exit 1; }
-	@status=0; \
+define POPPY_RUN_ALL
+	@mkdir -p $(2); status=0; \
+	test -s $(1) || { echo "$(1) lists no run"; exit 1; }; \
 	while read -r top arguments; do \
-	  files=$$(for entry in $(SIM_EXTRA_TOPS); do [ "$${entry%%:*}" = "$$top" ] && echo "$${entry#*:}" | tr + ' '; done); \
-	  if [ -z "$$files" ]; then echo "$(SIM_EXTRA_RUNS): $$top is no known top"; status=1; continue; fi; \
-	  name=$$top,$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); log=$(SIM_DIR)/extra/$$name.log; \
+	  files=$$(for entry in $(POPPY_TOPS); do [ "$${entry%%:*}" = "$$top" ] && echo "$${entry#*:}" | tr + ' '; done); \
+	  if [ -z "$$files" ]; then echo "$(1): $$top is no known top"; status=1; continue; fi; \
+	  name=$$top,$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); log=$(2)/$$name.log; \
 	  start=$$(date +%s%N); \
 	  poppy sim --threads 1 --build-threads $(SIM_THREADS) --top $$top --seed 1 $(SIM_RTL) $(SIM_MODELS) \
 	      $(SIM_BENCH) $$files $$arguments +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
 	  else verdict=FAIL; status=1; fi; \
-	  printf '%-56s %-4s %6d ms\n' "$$name" $$verdict $$milliseconds; \
+	  figure=$$(sed -n 's/^FIGURE cycles_per_event //p' $$log); \
+	  printf '%-56s %-4s %6d ms %s\n' "$$name" $$verdict $$milliseconds "$${figure:+cycles_per_event $$figure}"; \
 	  [ $$verdict = pass ] || grep -m 3 'BENCH FAIL\|rror' $$log; \
-	done < $(SIM_DIR)/extra/runs.txt; \
+	done < $(1); \
 	exit $$status
+endef
+
+# Runs beyond design.json's twelve, one a line of tests/extra_runs.txt
+SIM_EXTRA_RUNS := tests/extra_runs.txt
+
+.PHONY: sim-extra
+sim-extra: $(SIM_EXTRA_RUNS) $(SIM_CASES)
+	@mkdir -p $(SIM_DIR)/extra
+	@grep -v '^#' $(SIM_EXTRA_RUNS) | grep . > $(SIM_DIR)/extra/runs.txt || true
+	$(call POPPY_RUN_ALL,$(SIM_DIR)/extra/runs.txt,$(SIM_DIR)/extra)
