@@ -61,10 +61,10 @@ own, the branch target of release 1.1's tree recovery, which sign-off does not j
      - 16, 24, 99.6% / 98.9%
      - 16, 24, 99.6% / 98.9%
 
-The own checks ran ``make sim-extra`` on Verilator builds, as at commit 054d9a6. Commits
-d6d0b73 and b8d9ef5 later moved those five runs and the twelve runs at four distance
-units (``make sim-du4``, CI only) to Poppy for CI's time; CI at b8d9ef5 passed them in
-16 s and took 534 s in all.
+The own checks ran ``make sim-extra`` as at commit 054d9a6. Commits d6d0b73 and b8d9ef5
+later moved those five runs and the twelve runs at four distance units (``make sim-du4``,
+CI only) to another simulator for CI's time (``tools/README.rst``); CI at b8d9ef5 passed
+them in 16 s and took 534 s in all.
 
 Not run here: the bench at 0.833 ns, which its own clock cannot make (the 1.2 GHz bin's
 bench runs at 0.834 ns), and ``make hold-report``, whose figures come from the r17
