@@ -1,5 +1,14 @@
 # Sign-off settings shared by the two speed grades of the slice, 1.0 GHz and 1.2 GHz
 
+# One layout serves both. Its folder is a variable, which the drop-in check's bad-input run sets.
+[vars]
+layout = "build/flow/final"
+
+[files]
+synth = "build/flow/synth/mds.v"
+def = "$layout/mds.def"
+gds = "$layout/mds.gds"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]

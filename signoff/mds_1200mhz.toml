@@ -3,15 +3,6 @@ include = ["signoff/mds_1200mhz.limits.toml", "signoff/mds.common.toml"]
 design = "design_1200mhz.json"
 patience = 3
 
-# the layout's folder; the drop-in check's bad-input run gives another
-[vars]
-layout = "build/flow/final"
-
-[files]
-synth = "build/flow/synth/mds.v"
-def = "$layout/mds.def"
-gds = "$layout/mds.gds"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/mds.sdc"]
