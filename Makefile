@@ -64,7 +64,7 @@ $(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pin
 $(eval $(call content_sum,scan,$(LAYOUT_COMMON) flow/scan_insert.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,global_place,$(LAYOUT_COMMON) flow/global_place.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/scan_stitch.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/detail_place.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/detail_place.tcl flow/spares.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,place_report,$(LAYOUT_COMMON) flow/place_report.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,clock_tree,$(LAYOUT_COMMON) flow/clock_tree.tcl flow/trees.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,global_route,$(LAYOUT_COMMON) flow/global_route.tcl,'$(LAYOUT_VERSION)'))
@@ -120,6 +120,56 @@ check-floorplan-fail: $(PLACE_CHECKED) scripts/check_floorplan.tcl
 	        echo "check-floorplan-fail: $$bad passed"; exit 1; fi; \
 	    grep -m 3 '^FAIL' $(FLOW_DIR)/bad/check_floorplan_$$bad.log; \
 	    echo "check-floorplan-fail: $$bad fails as it must"; done
+
+# Spare cells against the specification's tables, on the final layout where it is built and
+# on the placed one in CI
+.PHONY: check-spares check-spares-fail
+SPARES_DEF = $(firstword $(wildcard $(FINAL_DIR)/mds.def) $(FLOW_DIR)/5_place.def)
+CHECK_SPARES = python3 scripts/check_spares.py --spec doc/specification.rst \
+    --lef $(call KIT,concat $$cell_lefs $$macro_lef)
+check-spares: $(PLACE_CHECKED) scripts/check_spares.py
+	$(CHECK_SPARES) --def $(SPARES_DEF)
+
+# The spare check must fail on a copy of the layout without one group, and on one where one
+# input has come off its tie
+SPARES_BAD := $(FLOW_DIR)/bad/spares
+check-spares-fail: $(PLACE_CHECKED) scripts/check_spares.py
+	@rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	@sed '/^ *- spare_search_1_[a-z0-9]* [A-Za-z0-9_]* + /d' $(SPARES_DEF) > $(SPARES_BAD)/group_removed.def
+	@sed 's/( spare_search_1_nand2a A ) //' $(SPARES_DEF) > $(SPARES_BAD)/input_untied.def
+	@for fault in group_removed:"search: 6 groups, the specification gives 7" \
+	    input_untied:"spare_search_1_nand2a/A: not tied"; do \
+	    def=$(SPARES_BAD)/$${fault%%:*}.def; \
+	    ! cmp -s $(SPARES_DEF) $$def || { echo "check-spares-fail: $$def has no fault"; exit 1; }; \
+	    if $(CHECK_SPARES) --def $$def > $$def.out 2>&1; then echo "check-spares-fail: $$def passed"; exit 1; fi; \
+	    grep -q "$${fault#*:}" $$def.out || { echo "check-spares-fail: $$def failed for another reason"; cat $$def.out; exit 1; }; \
+	    echo "$$(basename $$def): $$(grep -m1 "$${fault#*:}" $$def.out)"; done
+	@echo "check-spares-fail: both faults fail as they must"
+
+# Base layers of the release
+# A metal-only change starts from the layout rebuilt from the release commit, which must place
+# every cell as the release did. base-digest writes the digest of a release's final layout, and
+# check-digest compares a rebuild with it. DIGEST_NOTE names the run and commit in the file.
+.PHONY: base-digest check-digest check-digest-fail
+BASE_DIGEST := flow/base_layers.digest
+DIGEST_NOTE ?=
+base-digest: $(FINAL)
+	python3 scripts/base_digest.py $(FINAL_DIR)/mds.def --write $(BASE_DIGEST) --note "$(DIGEST_NOTE)"
+check-digest: $(FINAL) scripts/base_digest.py
+	python3 scripts/base_digest.py $(FINAL_DIR)/mds.def --check $(BASE_DIGEST)
+
+# The digest check must fail on a copy of the final layout with one cell one site further east.
+check-digest-fail: $(FINAL) scripts/base_digest.py
+	@mkdir -p $(FLOW_DIR)/bad
+	@perl -pe 'if (!$$done && /^\s*- \S+ \S+ \+ PLACED \( (\d+) (\d+) \)/) { my ($$x, $$y) = ($$1, $$2); my $$east = $$x + 54; s/\( $$x $$y \)/( $$east $$y )/; $$done = 1 }' \
+	    $(FINAL_DIR)/mds.def > $(FLOW_DIR)/bad/moved_cell.def
+	@! cmp -s $(FINAL_DIR)/mds.def $(FLOW_DIR)/bad/moved_cell.def || { echo "check-digest-fail: no cell moved"; exit 1; }
+	@if python3 scripts/base_digest.py $(FLOW_DIR)/bad/moved_cell.def --check $(BASE_DIGEST) \
+	    > $(FLOW_DIR)/bad/moved_cell.out 2>&1; then echo "check-digest-fail: a moved cell passed"; exit 1; fi
+	@grep -q "^digest FAIL: row at y" $(FLOW_DIR)/bad/moved_cell.out \
+	    || { echo "check-digest-fail: failed for another reason"; cat $(FLOW_DIR)/bad/moved_cell.out; exit 1; }
+	@grep -m1 "^digest FAIL: row" $(FLOW_DIR)/bad/moved_cell.out
+	@echo "check-digest-fail: the layout with one cell moved fails as it must"
 
 # The hand-off checks on copies of the views with one fault each must fail
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
@@ -191,7 +241,7 @@ $(GDS): $(SUMS)/gds.sum $(FINAL)
 # interface's pin edges, the constraints of each mode must stand alone, and the timing views must
 # give every port the slack that the flat slice has.
 HANDOFF_FILES := mds.lef mds_func_1000mhz.sdc mds_shift_1000mhz.sdc mds_func_1200mhz.sdc mds_shift_1200mhz.sdc \
-    mds.v mds.gds mds_SS.lib mds_FF.lib mds_TT.lib mds_SS.spef mds_FF.spef mds_TT.spef
+    mds.v mds.gds mds_SS.lib mds_FF.lib mds_TT.lib mds_SS.spef mds_FF.spef mds_TT.spef mds_spares.txt
 HANDOFF_CHECK := $(HANDOFF_DIR)/check
 CHECK_ABSTRACT = python3 scripts/check_abstract.py --def $(FINAL_DIR)/mds.def --interface doc/interface.rst \
     --netlist $(HANDOFF_DIR)/mds.v --horizontal-layer $(call KIT,set pin_layer_horizontal) \
@@ -199,10 +249,11 @@ CHECK_ABSTRACT = python3 scripts/check_abstract.py --def $(FINAL_DIR)/mds.def --
 CHECK_VIEWS = python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --jobs $(THREADS)
 
 $(HANDOFF_DIR)/passed: $(HANDOFF_VIEWS) $(GDS) doc/interface.rst scripts/check_abstract.py scripts/check_views.py \
-    scripts/view_timing.tcl
+    scripts/view_timing.tcl scripts/check_spares.py doc/specification.rst
 	rm -rf $@ $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)
 	cp $(FINAL_DIR)/mds.v $(GDS) $(HANDOFF_DIR)/
+	$(CHECK_SPARES) --def $(FINAL_DIR)/mds.def --list $(HANDOFF_DIR)/mds_spares.txt
 	@cd $(HANDOFF_DIR) && for view in $(HANDOFF_FILES); do \
 	    test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 	$(CHECK_ABSTRACT) --lef $(HANDOFF_DIR)/mds.lef --gds $(HANDOFF_DIR)/mds.gds \
@@ -260,7 +311,7 @@ bench: check-design-bins
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:
 	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside flow-ci check-scan check-slvt \
-	    check-latency check-scripts-fail check-floorplan-fail
+	    check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail
 
 # Whole sign-off from a clean checkout to GDS, then the own checks that sign-off does not make.
 # A release run adds SIGNOFF_FLAGS=--release.
@@ -273,5 +324,6 @@ signoff: final release-1.2
 signoff-checks:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
 	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail handoff-views \
-	    check-handoff-fail sim-extra sim-bench-fail sim-long check-inside check-dropin-fail
+	    check-handoff-fail sim-extra sim-bench-fail sim-long check-inside check-dropin-fail check-spares \
+	    check-spares-fail
 # ---- end of test targets ----

@@ -644,6 +644,210 @@ buffers of the macro inputs.
      -
 
 
+Spare cells and metal-only changes
+==================================
+
+Once the masks are cut, a fix should cost only metal. From release 2.1 the layout
+therefore carries a reserve of spare cells, and a later change rewires them in M1 to M7
+while every cell, fill cell and base layer stays where it is.
+
+The reserve is built from groups. A group holds eleven cells and a tie cell: two NAND2,
+two NOR2, two inverters, one AO22, one XOR2, two hold delay cells and one scan flop of
+the design's own flop cell. A group in a bank port channel adds four larger delay
+cells, because every macro input needs about 50 ps of hold at FF and a change in metal
+cannot add a cell. Every spare is LVT. LVT is not restricted, so the SLVT share does
+not move, and a flavour cannot be changed in metal later.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - kind
+     - cell
+     - in
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - every group
+   * - nand2a
+     - ``NAND2x1_ASAP7_75t_L``
+     - every group
+   * - nand2b
+     - ``NAND2x1_ASAP7_75t_L``
+     - every group
+   * - nor2a
+     - ``NOR2x1_ASAP7_75t_L``
+     - every group
+   * - nor2b
+     - ``NOR2x1_ASAP7_75t_L``
+     - every group
+   * - inva
+     - ``INVx1_ASAP7_75t_L``
+     - every group
+   * - invb
+     - ``INVx1_ASAP7_75t_L``
+     - every group
+   * - ao22
+     - ``AO22x1_ASAP7_75t_L``
+     - every group
+   * - xor2
+     - ``XOR2x1_ASAP7_75t_L``
+     - every group
+   * - delaya
+     - ``HB1xp67_ASAP7_75t_L``
+     - every group
+   * - delayb
+     - ``HB1xp67_ASAP7_75t_L``
+     - every group
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - every group
+   * - delayc
+     - ``HB4xp67_ASAP7_75t_L``
+     - bank port channels
+   * - delayd
+     - ``HB4xp67_ASAP7_75t_L``
+     - bank port channels
+   * - delaye
+     - ``HB4xp67_ASAP7_75t_L``
+     - bank port channels
+   * - delayf
+     - ``HB4xp67_ASAP7_75t_L``
+     - bank port channels
+
+Each unit gets one group for about 750 of its placed cells, and two at least, so the
+channels, the event control and the west end, where the AHB slave sits, have two each.
+Synthesis flattens the units and keeps only the register names, so the cell counts
+below take every other cell with the unit of the first register or macro that its
+output reaches (``scripts/unit_cells.tcl`` on the placed layout of run r17). With 31
+groups of 12 cells and 8 channel groups of 16, the reserve holds 500 cells, 461 of them
+usable and 39 ties, or 2.0% of the placed cells.
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+   :widths: 22 20 12 16 30
+
+   * - region
+     - instance
+     - groups
+     - spare flop clock
+     - unit cells (run r17)
+   * - search
+     - ``nearest``
+     - 7
+     - ``clk``
+     - 5,556
+   * - cluster_writer
+     - ``clusters``
+     - 6
+     - ``clk``
+     - 4,827
+   * - readout
+     - ``candidates``
+     - 4
+     - ``clk``
+     - 3,307
+   * - muon_propagator
+     - ``muons``
+     - 4
+     - ``clk``
+     - 2,940
+   * - config_regs
+     - ``registers``
+     - 4
+     - ``clk``
+     - 2,684
+   * - energy_update
+     - ``update``
+     - 2
+     - ``clk``
+     - 976
+   * - event_control
+     - ``events``
+     - 2
+     - ``clk``
+     - 274
+   * - ahb_bridge
+     - ``bridge``
+     - 2
+     - ``hclk``
+     - 236
+   * - bank_port_0
+     - ``bank[0].port``
+     - 2
+     - ``clk``
+     - 354
+   * - bank_port_1
+     - ``bank[1].port``
+     - 2
+     - ``clk``
+     - 264
+   * - bank_port_2
+     - ``bank[2].port``
+     - 2
+     - ``clk``
+     - 313
+   * - bank_port_3
+     - ``bank[3].port``
+     - 2
+     - ``clk``
+     - 273
+
+A unit's groups sit at the middle of equal shares of its registers, taken along the
+unit's longer extent, so they follow the unit wherever the placer put it. The channel
+groups stay inside their bank's channel, and no other group enters a channel. A group
+is one run of cells in one row, on the nearest free sites of a row outside the macro
+halos and outside the two rows at the north and south edges of the core, which lie
+under the signal pins. The flow inserts the spares after the repair at placement and
+before detailed placement. By then the placer has put each unit, and the clock tree
+that follows takes the spare flops as sinks. The spares are FIRM, so legalization
+moves the other cells around them.
+
+Every input of a spare is tied low through its group's tie cell, and every output is
+open. Gates and tie cells are ``dont_touch``, so the repairs behind the clock tree leave
+them alone. The spare flops are not ``dont_touch``, because the tree builder must
+connect their clock pins. Each spare flop is a sink of the ungated tree of the clock of
+the registers it sits among: ``hclk`` beside the fabric side of the AHB slave and
+``clk`` everywhere else. Its D, scan enable and scan input are tied low, and it is on
+none of the nine chains, which keep their lengths. The spare cells take part in every
+check like the other cells and are counted in the cell total. The names follow
+``spare_<region>_<group>_<kind>``, for example ``spare_search_3_xor2``.
+
+``make check-spares`` holds a layout to the two tables above: the groups of each
+region, the kinds and cells of each group, the place of each group, the ties, the open
+outputs and the clock of each spare flop. CI runs it on the placed layout and
+``make signoff-checks`` on the final one, and it must fail on a layout with one group
+removed and on one with one input untied (``make check-spares-fail``). The hand-off
+folder lists the groups by region with their places (``mds_spares.txt``).
+
+Rules for a metal-only change
+-----------------------------
+
+A change in metal is a script on the routed database of the release it fixes. It
+clears ``dont_touch`` on the spares it takes, connects their pins, destroys the wires
+of each touched net, routes those nets again and extracts. No cell is added, moved or
+removed, so nothing is refilled. The script is written with the first change that
+needs it, and these rules hold for it.
+
+- Routed databases are not committed, so the change starts from the layout rebuilt
+  from the release commit. That rebuild must match the release's digest of its base
+  layers (every instance with its master, location and orientation, fill cells
+  included), committed as ``flow/base_layers.digest`` and written by
+  ``scripts/base_digest.py``. The release run checks it (``make check-digest``), and
+  it must fail on a rebuild with one cell moved (``make check-digest-fail``). The tool
+  versions of the release stand in the tools notes, because another version can place
+  cells elsewhere.
+- Each speed grade has its own sign-off configuration for the change, with that
+  grade's limits, the same ``[frozen]`` table (``base_layers``, ports, pins, pin order,
+  outline, and the M8 and M9 layers) and the same goals, so that neither grade ships
+  without timing, port skew and power at its own period. ``make signoff`` runs both.
+- A spare flop that joins the logic joins the nearest chain of its clock in metal,
+  with its scan input from the chain, its scan output onward and its scan enable on the
+  local ``scan_en`` net, so full scan is kept. A function that needs a gated register
+  uses a hold multiplexer in front of an ungated spare flop.
+- A fix at a macro input changes the D logic of the existing port register, which
+  keeps its hold cells, rather than adding a register.
+
+
 Sizes and margins
 =================
 

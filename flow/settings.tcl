@@ -111,6 +111,37 @@ set setup_margin 0
 # The chip's leakage budget allows SLVT in at most 32% of the cells.
 set slvt_limit 0.32
 
+# Spare cells
+# About 2% of the placed cells, for fixes in metal only. Each unit gets groups in proportion to
+# its cells, and two at least, and its spare flops take the clock of its own registers (derived
+# in the specification, Spare cells). Columns: unit, its instance in the RTL, groups, clock.
+set spare_groups {
+    search          nearest         7 clk
+    cluster_writer  clusters        6 clk
+    readout         candidates      4 clk
+    muon_propagator muons           4 clk
+    config_regs     registers       4 clk
+    energy_update   update          2 clk
+    event_control   events          2 clk
+    ahb_bridge      bridge          2 hclk
+    bank_port_0     bank[0].port    2 clk
+    bank_port_1     bank[1].port    2 clk
+    bank_port_2     bank[2].port    2 clk
+    bank_port_3     bank[3].port    2 clk
+}
+# Cells of a group by kind, then the four delay cells that a channel group adds for the 50 ps of
+# hold at the macro inputs. All are LVT, because a flavour cannot be changed in metal and LVT is
+# not restricted.
+set spare_cells {
+    nand2a NAND2x1 nand2b NAND2x1 nor2a NOR2x1 nor2b NOR2x1 inva INVx1 invb INVx1
+    ao22 AO22x1 xor2 XOR2x1 delaya HB1xp67 delayb HB1xp67 flop SDFHx1
+}
+set spare_channel_cells {delayc HB4xp67 delayd HB4xp67 delaye HB4xp67 delayf HB4xp67}
+set spare_tie TIELOx1
+set spare_flavour L
+# Rows at the north and south edges of the core, under the signal pins, that take no group
+set spare_edge_rows 2
+
 # Clock tree
 # Skew stays under 40 ps, so that the registers at the ports lie within sign-off's bound of 5% of
 # the period from the mean arrival (41.7 ps at 1.2 GHz). The leaves aim at 70 ps of slew at SS,

@@ -200,8 +200,9 @@ foreach bterm [[block] getBTerms] {
 check [expr {![llength $sides]}] "pins by edge: streams in south, candidates north, the rest west [lrange $sides 0 4]"
 
 # Scan chains
+# Spare flops stay off the chains, and their own check holds them to that.
 proc scan_flop {inst} {
-    return [string match SDFH* [[$inst getMaster] getName]]
+    return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
 }
 
 # Loads of a net, through buffers and inverters

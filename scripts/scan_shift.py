@@ -213,8 +213,9 @@ def trace_chains(instances, aliases, inputs, modules, macro_outputs):
         on_chain.update(flops)
         chains.append((index, len(flops), inversions % 2, domain))
 
+    # Spare flops stay off the chains, and their own check holds them to that.
     off_chain = sorted(name for name, (cell, _) in instances.items()
-                       if SCAN_FLOP.match(cell) and name not in on_chain)
+                       if SCAN_FLOP.match(cell) and name not in on_chain and not name.startswith("spare_"))
     if off_chain:
         problems.append(f"{len(off_chain)} scan flops on no chain, e.g. {', '.join(off_chain[:3])}")
     return chains, problems
