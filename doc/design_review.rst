@@ -321,3 +321,82 @@ faults of that reading. M1 and B1 came from the first layout at 833 ps (run r15)
      - The 1.2 GHz description gives the bench 0.834 ns, within sign-off's 1% of the
        SDC's 833 ps. The bench itself is the specification's and stays as it is.
      - ``compute_reset`` at 0.834 ns (run r16)
+
+
+Release 2.1: spare cells and metal-only changes
+===============================================
+
+The plan for the spare reserve and for later changes in metal was read against the
+requirements, the whole specification and the sign-off rules. P1 to P7 are the faults of
+that reading. P3 and P4 concern the change script, which is written with the first change
+that needs it, so their runs come with that change. F1 to F5 came from reading the
+records of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - P1
+     - serious
+     - Routed databases are not committed, so a change in metal runs on the layout
+       rebuilt from the release commit, and the frozen check compares the change with
+       that same rebuild. A rebuild with another tool version or thread count moves
+       cells, ``base_layers`` still passes, and the new metal no longer fits the masks.
+     - The release commits a digest of its base layers (every instance with master,
+       location and orientation, fill included), and the change first checks its
+       rebuilt start against it. The tools notes give the release's tool versions.
+     - ``make check-digest`` in the release run, ``make check-digest-fail`` (one cell
+       moved)
+   * - P2
+     - serious
+     - A fix at a bank port that adds a register on a macro input needs about 50 ps of
+       hold at FF plus 8 ps of uncertainty, which the flow met with about five buffers an
+       input. Small logic gates cannot give that delay, and a new scan hop has the same
+       problem.
+     - Each group carries two hold delay cells and each channel group four more (HB4). A
+       fix at a macro input changes the D logic of the existing port register, which
+       keeps its hold cells.
+     - ``make check-spares`` (kinds by region)
+   * - P3
+     - serious
+     - The layout serves both speed grades, but the plan gave a change one sign-off
+       configuration, which holds one grade's limits. The other grade would ship with
+       no timing, port skew or power at its period.
+     - A change has one configuration per grade with the same ``[frozen]`` table and
+       goals, and ``make signoff`` runs both.
+     - both grades' sign-off with the first metal-only change
+   * - P4
+     - minor
+     - A spare flop added to a chain by scan input and output alone keeps its scan
+       enable tied low, so in shift it takes D and breaks the rest of the chain. The
+       spares' ``dont_touch`` also keeps their pins from being connected, and a refill
+       contradicts a change that moves no cell.
+     - The change connects scan enable to the local ``scan_en`` net, clears
+       ``dont_touch`` on the spares it takes and does not refill.
+     - scan shift through every chain after the first metal-only change
+   * - P5
+     - minor
+     - Spare flops on ``hclk`` beside the configuration registers and at the west end
+       serve a fix to a ``clk`` counter or the compute side of the handshake only
+       through a crossing without a synchronizer.
+     - Each spare flop takes the clock of the registers it sits among, ``hclk`` only
+       beside the fabric side of the AHB slave.
+     - ``make check-spares`` (clock of each spare flop), sign-off crossings
+   * - P6
+     - minor
+     - Spares in RVT are slower for no gain, since LVT is not restricted, and a flavour
+       cannot be changed in metal. A fix on a 1.2 GHz path closed with LVT cells would
+       pay the RVT delay and the detour.
+     - Every spare is LVT.
+     - ``make check-spares`` (cells), ``make check-slvt``
+   * - P7
+     - minor
+     - The plan's power density (3.5 W/mm²) came from the first 282 x 56 um estimate,
+       while 55 mW over the frozen 247.05 x 49.41 um die is about 4.5 W/mm².
+     - The plan gives the die's figure and the measured power of release 2.0.
+     - sign-off power and IR of both bins on the 2.1 layout

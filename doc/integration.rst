@@ -312,6 +312,71 @@ reset synchronizer flops (ASAP7 has no scan flop with an asynchronous reset) and
 eight macros are not on the chains. ``scan_en`` must be held at 0 in functional mode.
 
 
+Spare cells
+===========
+
+From release 2.1 the slice carries 39 groups of spare cells (500 cells, 461 of them
+usable and 39 tie cells), so that a fix after the masks are cut can be made in metal
+only. They are ordinary placed cells of the GDS and the netlist, counted in the cell
+total, with every input tied low through the group's tie cell and every output open.
+They draw only leakage, and the 39 spare flops add 39 sinks to the ungated clock trees.
+The spare flops are on no scan chain, so the chains keep the lengths above. Names
+follow ``spare_<region>_<group>_<kind>``, and *mds specification*, Spare cells and
+metal-only changes, gives the cells of a group and the rules for a change. The hand-off
+folder lists every group with its place (``mds_spares.txt``).
+
+.. list-table:: Spare groups by region
+   :header-rows: 1
+   :widths: 24 12 16 48
+
+   * - region
+     - groups
+     - flop clock
+     - place
+   * - search
+     - 7
+     - ``clk``
+     - search gap, x 90 to 150 um
+   * - cluster_writer
+     - 6
+     - ``clk``
+     - south band and east side gap, x 105 to 235 um
+   * - readout
+     - 4
+     - ``clk``
+     - search gap, x 90 to 160 um
+   * - muon_propagator
+     - 4
+     - ``clk``
+     - search gap and pair 1, x 70 to 145 um
+   * - config_regs
+     - 4
+     - ``clk``
+     - west side gap, x 35 to 45 um
+   * - energy_update
+     - 2
+     - ``clk``
+     - north of the search gap, x 105 to 130 um
+   * - event_control
+     - 2
+     - ``clk``
+     - x 150 to 160 um
+   * - ahb_bridge
+     - 2
+     - ``hclk``
+     - west end, x 10 to 12 um
+   * - bank_port_0 to bank_port_3
+     - 2 each
+     - ``clk``
+     - each pair's channel, one group above the middle and one below, with four
+       more delay cells each
+
+The places are those of the layout of release 2.1 (``mds_spares.txt`` gives each
+group's centre). A metal-only change keeps every cell where it is, so the abstract, the
+pins and the timing views of the ports change only where the change touches them, and
+the chip sees a new GDS and new views with the same footprint.
+
+
 Hand-off views
 ==============
 
@@ -374,6 +439,12 @@ constraints, of which there is one file for each mode and bin.
      - none
      - the merged GDS, with the standard cells and empty macro cells
      - the GDS that passed DRC and LVS in r17, apart from its date stamps
+   * - spare list
+     - ``mds_spares.txt``
+     - none
+     - the spare groups of the final layout by region, with each group's centre,
+       written by the spare check
+     - the groups that the spare check passed
 
 The kit has one set of extraction rules, so the three SPEF files hold the same wires with
 the same capacitance. The macro's view is typical-only (0.7 V, 25 C), so the slice is
