@@ -304,7 +304,10 @@ faults of that reading. M1 and B1 came from the first layout at 833 ps (run r15)
      - The specification gives the history depth for each setting with its reason (ten
        entries at four units, nine at eight).
      - four-unit case with two muons on one cluster at the history's depth and one
-       beyond (``history_edge``)
+       beyond (``history_edge``), and the same at set spacings with eight and four
+       units (``history_depth_8``, ``history_depth_4``). Each fails on a history one
+       entry short, and ``history_depth_8`` on an update moved a cycle later
+       (``make sim-bench-fail``)
    * - M1
      - serious
      - The register-file model marked a read and a write of one word as one edge when

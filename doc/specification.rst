@@ -1407,7 +1407,7 @@ beats the first cycle of a compute reset. The events counter is saturated only i
 ``event_counter``, and ``events_counter_wraps`` plants a counter that wraps when no
 write meets the count.
 
-Five more runs stand beside the twelve in ``tests/extra_runs.txt`` (``make
+Seven more runs stand beside the twelve in ``tests/extra_runs.txt`` (``make
 sim-extra``), each with a planted fault in ``make sim-bench-fail`` that it must catch:
 
 * ``far_candidates``, with eight and four distance units: candidates 128 to 255 phi
@@ -1419,11 +1419,19 @@ sim-extra``), each with a planted fault in ``make sim-bench-fail`` that it must 
   writes. The case cannot set the spacings, which come from the random run's gaps; a
   run gives about 500 pairs each of 11 and 12 cycles. A history one entry short at four
   units fails it.
+* ``history_depth_8`` and ``history_depth_4``, with eight and four distance units: every
+  hit on a cluster stands exactly at the history's depth behind the previous hit on it
+  (10 and 11 cycles) or one cycle beyond (11 and 12). Bits [40:36] of each muon word,
+  which the slice ignores, give its spacing from the muon ahead, and the bench top of
+  these runs takes the word in that cycle and fails the run otherwise. A history one
+  entry short fails each of them. With eight units an update a cycle later and no
+  deeper history fails too, at the spacings of 11 only.
 * ``ahb`` and ``compute_reset`` with a check bound into ``config_regs`` that the read
   holding register loads only at the end of a read access. A load on writes too
   (mutant 105 of the second draw) shows at no port, because the fabric side samples
   the register once, at the end of the read that loaded it, and no access can come
-  between.
+  between. ``make check-inside`` binds the same check in its four runs, and its
+  ``compute_reset`` run fails on that load.
 
 At 1.2 GHz the bench runs its clock at 834 ps. It makes the clock from two equal halves
 at 1 ps and places reset edges at multiples of its period, so at 833 ps its edges drift

@@ -1132,6 +1132,64 @@ def history_edge_case():
     return case
 
 
+# Forwarding at the history's depth, at set spacings
+# The read misses the writes of the muons up to 10 cycles ahead with eight distance units and up to
+# 11 with four, where the write comes a cycle later. The deepest of them writes at the edge of the
+# read and only the history's oldest entry has it; one cycle further back the read has the write.
+# Bits [40:36] of a muon word, reserved bits that the slice ignores, give the clk cycles by which it
+# follows the muon ahead, and the paced bench top takes it exactly then. The muons of an event hit a turn of
+# clusters in order with spacings that add up to the same total over any turn, so every hit stands
+# that many cycles behind the previous hit on its cluster.
+
+HISTORY_DEPTH = {8: 10, 4: 11}
+SPACING_BITS = 5
+
+
+def paced_muon(rng, position, spacing=0):
+    reserved = rng.getrandbits(26) & ~((1 << SPACING_BITS) - 1) | spacing
+    return mds.muon_word(0, *position, reserved=reserved)
+
+
+def spacings(rng, total, count, least):
+    """count spacings of at least least cycles that add up to total"""
+    parts = [least] * count
+    for _ in range(total - least * count):
+        parts[rng.randrange(count)] += 1
+    return parts
+
+
+def history_depth_case(units, seed):
+    depth = HISTORY_DEPTH[units]
+    least = 2 if units == 4 else 1
+    case = CaseFile(f"history_depth_{units}", seed)
+    case.lines.append(f"// hits on one cluster {depth} cycles apart, the forwarding history's depth with {units} "
+                      f"distance units, and {depth + 1} apart, where the read has the write")
+    case.lines.append("// muon bits [40:36] give the clk cycles from the muon ahead")
+    rng = case.random
+    for deposit, total in ((37, depth), (53, depth + 1), (29, depth), (61, depth + 1)):
+        widest = total // least
+        events = []
+        for turn in (widest, 1, 2, 3, widest, widest - 2, widest - 1, widest):
+            pattern = spacings(rng, total, turn, least)
+            bins = rng.sample([(eta_bin, phi_bin) for eta_bin in range(16) for phi_bin in range(8)], turn + 4)
+            if turn > 1 and rng.random() < 0.5:
+                bins[1] = bins[0]
+            targets = [cluster(rng, *in_bin(rng, *place), rng.randrange(1500, 3000)) for place in bins[:turn]]
+            crowds = [cluster(rng, *in_bin(rng, *place), 400) for place in bins[turn:turn + 2] for _ in range(3)]
+            hits = [paced_muon(rng, (mds.word_eta(targets[i % turn]), mds.word_phi(targets[i % turn])),
+                               pattern[i % turn] if i > 0 else 0) for i in range(24)]
+            strays = [paced_muon(rng, in_bin(rng, *place)) for place in bins[turn + 2:]]
+            clusters = targets + crowds
+            rng.shuffle(clusters)
+            stored = mds.Slice().fill(clusters)
+            for number, word in enumerate(hits):
+                key, _ = mds.Slice().search(stored, word, 0, flat_table(deposit))
+                assert key and stored.slots[key] == targets[number % turn] & mds.STORED_MASK, "a hit wins its target"
+            events.append((close_event(clusters), close_event(hits + strays)))
+        case.segment(events, table=flat_table(deposit), window=0, threshold=0)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
@@ -1151,6 +1209,8 @@ def main():
         "event_counter": event_counter_case,
         "far_candidates": far_candidates_case,
         "history_edge": history_edge_case,
+        "history_depth_8": lambda: history_depth_case(8, 1303),
+        "history_depth_4": lambda: history_depth_case(4, 1304),
     }
     names = arguments.only or list(makers)
     unknown = [name for name in names if name not in makers]

@@ -8,6 +8,10 @@ import subprocess
 import sys
 from pathlib import Path
 
+# Winner fields from the search to the update, and their widths
+WINNER = [("valid", ""), ("empty", ""), ("last", ""), ("buffer", "[1:0] "), ("deposit", "[15:0] "), ("match", ""),
+          ("bank", "[1:0] "), ("slot", ""), ("row", "[4:0] "), ("energy", "[15:0] ")]
+
 # Each fault: a name, the RTL file that gets it, the text to find (exactly once) and its replacement,
 # the run that must catch it, and a pattern of the failure message that the run must print.
 FAULTS = [
@@ -165,15 +169,43 @@ FAULTS = [
         "+test=random +case=history_edge +seed=12",
         r"BENCH FAIL random: (event \d+ word \d+: expected|stalled: \d+ of \d+ events out)",
     ),
+    # The same at the history's depth, 10 cycles with eight units and 11 with four, at set spacings
+    (
+        "history_short_du8", "rtl/energy_update.sv",
+        "  localparam int HISTORY = (DISTANCE_UNITS == 4) ? 10 : 9;",
+        "  localparam int HISTORY = (DISTANCE_UNITS == 4) ? 10 : 8;",
+        "+test=random +case=history_depth_8 +seed=13",
+        r"BENCH FAIL random: (event \d+ word \d+: expected|stalled: \d+ of \d+ events out)",
+    ),
+    (
+        "history_short_du4_paced", "rtl/energy_update.sv",
+        "  localparam int HISTORY = (DISTANCE_UNITS == 4) ? 10 : 9;",
+        "  localparam int HISTORY = 9;",
+        "+test=random +case=history_depth_4 +seed=14",
+        r"BENCH FAIL random: (event \d+ word \d+: expected|stalled: \d+ of \d+ events out)",
+    ),
+    # The update a cycle later, as with four units, with the history of eight: the muon 11 cycles ahead
+    # then writes at the edge of the read, which only the case's spacings of 11 reach.
+    (
+        "update_late", "rtl/mds.sv",
+        "".join(f"    .{'winner_' + name:<15}(winner_{name}),\n" for name, _ in WINNER),
+        "".join(f"    .{'winner_' + name:<15}(late_{name}),\n" for name, _ in WINNER),
+        "+test=random +case=history_depth_8 +seed=13",
+        r"BENCH FAIL random: (event \d+ word \d+: expected|stalled: \d+ of \d+ events out)",
+    ),
 ]
 
-# A fault that only the slice with four distance units can show runs on that top, the others on the first.
+# A fault that only the slice with four distance units, the inside checks or muons at set spacings can
+# show runs on that top, the others on the first.
 TOPS = {
     "window_taken_afresh": "mds_du4_tb",
     "read_enable_reset": "mds_inside_tb",
     "read_gate_test_enable": "mds_inside_tb",
     "read_hold_on_writes": "mds_inside_tb",
     "history_short_du4": "mds_du4_tb",
+    "history_short_du8": "mds_paced_tb",
+    "history_short_du4_paced": "mds_paced_du4_tb",
+    "update_late": "mds_paced_tb",
 }
 
 # The top with the checks bound inside the slice wraps the first top and needs the checks' file.
@@ -181,6 +213,8 @@ NEEDS = {
     "mds_inside_tb": ["tb/mds_checks.sv", "tb/mds_tb.sv"],
 }
 NEEDS["mds_inside_tb"].append("tb/mds_read_hold_check.sv")
+# The paced top with four distance units sets the parameter of the paced top.
+NEEDS["mds_paced_du4_tb"] = ["tb/mds_paced_tb.sv"]
 
 # A late release needs two more synchronizers in front of the bridge's own.
 EXTRA = {
@@ -206,6 +240,15 @@ EXTRA = {
     ),
 }
 EXTRA["late_fabric_release"] = EXTRA["late_compute_release"]
+EXTRA["update_late"] = (
+    "  // Update\n",
+    "".join(f"  logic {width}late_{name};\n" for name, width in WINNER)
+    + "  always_ff @(posedge clk) begin\n"
+    + "".join(f"    late_{name} <= winner_{name};\n" for name, _ in WINNER)
+    + "    if (reset) late_valid <= 1'b0;\n"
+    + "  end\n\n"
+    + "  // Update\n",
+)
 
 
 def replace_once(text, old, new, what):
