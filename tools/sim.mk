@@ -105,11 +105,13 @@ BENCH_FAULTS = python3 scripts/bench_faults.py --period $(SIM_PERIOD) \
 .PHONY: sim-bench-fail
 sim-bench-fail: $(SIM_CASES)
 	$(BENCH_FAULTS) --work $(SIM_DIR)/faults $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
-	    --tops $(TB)/mds_tb.sv $(TB)/mds_du4_tb.sv $(TB)/mds_inside_tb.sv
+	    --tops $(TB)/mds_tb.sv $(TB)/mds_du4_tb.sv $(TB)/mds_inside_tb.sv \
+	    $(TB)/mds_paced_tb.sv $(TB)/mds_paced_du4_tb.sv
 
-# Own runs with two checks bound inside the slice, which sign-off's bench may not reach: no
-# macro access once the compute reset has held a clock edge, and every clock gate's test enable
-# on scan_en. The planted faults above show both failing.
+# Own runs with the checks bound inside the slice, which sign-off's bench may not reach: no macro
+# access once the compute reset has held a clock edge, every clock gate's test enable on scan_en,
+# the counters' write rule, and a read holding register that only reads load. The planted faults
+# above show the macro, gate and read holding checks failing.
 INSIDE_RUNS := +test=compute_reset+seed=1 +test=both_resets+seed=3 +test=workload +test=random+case=random_1+seed=6
 
 .PHONY: check-inside
@@ -117,7 +119,8 @@ check-inside: $(SIM_CASES)
 	@mkdir -p $(SIM_DIR)/inside
 	@for run in $(INSIDE_RUNS); do \
 	    poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_inside_tb --seed 1 $(SIM_RTL) $(SIM_MODELS) \
-	        $(TB)/mds_checks.sv $(SIM_BENCH) $(TB)/mds_tb.sv $(TB)/mds_inside_tb.sv $$(echo $$run | sed 's/+/ +/g') \
+	        $(TB)/mds_checks.sv $(TB)/mds_read_hold_check.sv $(SIM_BENCH) $(TB)/mds_tb.sv $(TB)/mds_inside_tb.sv \
+	        $$(echo $$run | sed 's/+/ +/g') \
 	        +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/inside/$$run.log 2>&1; \
 	    if grep -q '^BENCH PASS$$' $(SIM_DIR)/inside/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/inside/$$run.log; then \
 	        echo "check-inside: $$run pass"; \
@@ -155,12 +158,14 @@ sim-4state-netlist-fail: check-scan
 	    || { echo "sim-4state-netlist-fail: failed for another reason"; tail -5 $(SIM_DIR)/netlist/cut.log; exit 1; }
 	@echo "sim-4state-netlist-fail: the cut netlist fails as it must"
 
-# Runs on Poppy, one a line of a runs file: the name of the top (mds_tb, mds_du4_tb, or
-# mds_inside_tb with the inside checks bound), then the plusargs. A run passes when it prints BENCH
-# PASS alone on a line and no BENCH FAIL, as in check-inside, since the inside checks print their
-# counts after BENCH PASS.
+# Runs on Poppy, one a line of a runs file: the name of the top (mds_tb, mds_du4_tb, mds_inside_tb
+# with the inside checks bound, or mds_paced_tb and mds_paced_du4_tb, which take each muon at the
+# spacing its word gives), then the plusargs. A run passes when it prints BENCH PASS alone on a line
+# and no BENCH FAIL, as in check-inside, since the inside checks and the paced tops print after
+# BENCH PASS.
 POPPY_TOPS := mds_tb:$(TB)/mds_tb.sv mds_du4_tb:$(TB)/mds_du4_tb.sv \
-    mds_inside_tb:$(TB)/mds_checks.sv+$(TB)/mds_read_hold_check.sv+$(TB)/mds_tb.sv+$(TB)/mds_inside_tb.sv
+    mds_inside_tb:$(TB)/mds_checks.sv+$(TB)/mds_read_hold_check.sv+$(TB)/mds_tb.sv+$(TB)/mds_inside_tb.sv \
+    mds_paced_tb:$(TB)/mds_paced_tb.sv mds_paced_du4_tb:$(TB)/mds_paced_tb.sv+$(TB)/mds_paced_du4_tb.sv
 define POPPY_RUN_ALL
 	@mkdir -p $(2); status=0; \
 	test -s $(1) || { echo "$(1) lists no run"; exit 1; }; \
