@@ -56,7 +56,7 @@ HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_VIEWS := $(HANDOFF_DIR)/views.done
 
 include $(sort $(wildcard tools/*.mk))
-PICTURE_VERSION := $(shell openroad -version 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 $(eval $(call content_sum,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT),'DISTANCE_UNITS=$(DISTANCE_UNITS)' 'CLK_PERIOD_PS=$(CLK_PERIOD_PS)' '$(SYNTH_VERSION)'))
@@ -68,15 +68,15 @@ $(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/detail_place.tcl flow/spar
 $(eval $(call content_sum,place_report,$(LAYOUT_COMMON) flow/place_report.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,clock_tree,$(LAYOUT_COMMON) flow/clock_tree.tcl flow/trees.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,global_route,$(LAYOUT_COMMON) flow/global_route.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,detail_route,$(LAYOUT_COMMON) flow/detail_route.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,detail_route,$(LAYOUT_COMMON) flow/detail_route.tcl flow/extract.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
 $(eval $(call content_sum,eco,$(LAYOUT_COMMON) flow/eco.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,fill,$(LAYOUT_COMMON) flow/fill.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl flow/extract.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
 $(eval $(call content_sum,gds,flow/settings.tcl flow/merge_gds.py,'$(KLAYOUT_VERSION)'))
 $(eval $(call content_sum,handoff,$(LAYOUT_COMMON) flow/handoff.tcl $(HANDOFF_SETTINGS),'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,equivalence,$(RTL) flow/settings.tcl flow/common.tcl flow/functional_netlist.tcl,'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
-$(eval $(call content_sum,picture,flow/settings.tcl flow/picture.tcl,'$(PICTURE_VERSION)'))
-$(eval $(call content_sum,final_picture,flow/settings.tcl flow/picture.tcl,'$(PICTURE_VERSION)'))
+$(eval $(call content_sum,picture,flow/settings.tcl flow/picture.tcl,'$(OPENROAD_VERSION)'))
+$(eval $(call content_sum,final_picture,flow/settings.tcl flow/picture.tcl,'$(OPENROAD_VERSION)'))
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN)

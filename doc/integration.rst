@@ -420,8 +420,9 @@ constraints, of which there is one file for each mode and bin.
    * - SPEF
      - ``mds_SS.spef``, ``mds_FF.spef``, ``mds_TT.spef``
      - SS, FF, TT
-     - the router's extraction of the routed wires with the kit's rules
-     - sign-off extracts its own
+     - the final stage's extraction with the kit's rules and via resistances, made as
+       sign-off makes its own
+     - equal to sign-off's extraction
    * - SDC
      - ``mds_func_1000mhz.sdc``, ``mds_shift_1000mhz.sdc``, ``mds_func_1200mhz.sdc``,
        ``mds_shift_1200mhz.sdc``
@@ -505,10 +506,10 @@ files take that arrival from one register, the one nearest the mean at SS, throu
 way with the router's SPEF on the r17 layout, the slice reads setup +46.0 ps at SS in
 mode func of the 1.2 GHz bin and +213.0 ps in the 1.0 GHz bin, against sign-off's
 figures of +53.1 ps and +220.1 ps in r17, and hold +2.5 ps at FF in both bins against
-sign-off's +1.5 ps. Sign-off extracts its own parasitics and times an early path with
-wire capacitances 5% below the late path's, which one extraction cannot give
-(``runs/r16-dropin.rst``), so the figures differ by about 1 ps on hold and 7 ps on
-setup.
+sign-off's +1.5 ps. Sign-off extracts its own parasitics with OpenROAD, whose wire loads
+differ from those of the router's extraction (2.95 fF against 2.61 fF on the net of the
+``clk`` port, for example), so the figures differ by about 1 ps on hold and 7 ps on setup.
+Both read one SPEF file at every corner.
 
 Timing views and modes
 ----------------------
@@ -553,7 +554,7 @@ SDC files are not for the top. They re-time the slice alone from ``mds.v`` and i
   8 ps, and may read hold inside a slice a few ps worse than the slice alone, for
   its own extraction and clock arrival. Such a miss is mended by an ECO of the slice,
   as a further round of the layout's ECO stage (``flow/eco.tcl``) with a larger hold
-  allowance than its 2.5 ps (``eco_hold_margin`` in ``flow/settings.tcl``).
+  allowance than its 0.6 ps (``eco_hold_margin`` in ``flow/settings.tcl``).
 * **Crossings.** The bounds between ``clk`` and ``hclk`` inside the slice
   (``set_max_delay -ignore_clock_latency`` of one compute period, 1,000 ps in the
   1.0 GHz files and 833 ps in the 1.2 GHz files, with hold cut) hold only paths

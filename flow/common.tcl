@@ -320,20 +320,15 @@ proc drc_count {report} {
     return $count
 }
 
-# Parasitics of the routed layout, extracted as sign-off extracts them
-# The technology LEF gives the cuts no resistance, so the cuts take the kit's via resistances
-# (kOhm in its RC file) first. Without them hold read up to 1.7 ps better than sign-off at FF.
-# Both corners read the one extraction, as sign-off's do.
-proc extract_routed {spef} {
-    global platform_dir
-    set rc_file [open $platform_dir/setRC.tcl]
-    foreach {-> via kohm} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $rc_file]] {
-        [[ord::get_db_tech] findLayer $via] setResistance [expr {1000.0 * $kohm}]
-    }
-    close $rc_file
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
+# Parasitics of the routed layout, from its saved DEF
+# OpenROAD extracts them in a session of its own, as sign-off does, and writes the same SPEF
+# file as sign-off. The router's own extraction loaded the wires differently (2.61 fF on the
+# clock port's net, against 2.95 fF) and read hold up to 1.7 ps better at FF. The kit has one
+# set of rules, so both corners read the one file, as at sign-off.
+proc extract_routed {def spef} {
+    global flow_dir
+    set log $flow_dir/logs/extract_[file rootname [file tail $spef]].log
+    exec env DEF=$def SPEF=$spef openroad -no_splash -threads $::env(THREADS) -exit flow/extract.tcl >& $log
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }

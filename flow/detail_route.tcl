@@ -12,8 +12,7 @@ report_wire_length -summary -detailed_route
 save_stage 8_detail_route
 
 # Routed timing
-# Extraction drops the router's patches from the database, so it runs after the database is
-# saved. Its parasitics go to the next stage with it.
-extract_routed $flow_dir/8_detail_route.spef
+# The parasitics go to the next stage with the database.
+extract_routed $flow_dir/8_detail_route.def $flow_dir/8_detail_route.spef
 slack_report detail_route
 path_reports detail_route

@@ -11,8 +11,7 @@ write_def $final_dir/mds.def
 write_verilog -remove_cells [concat $tap_master $fill_cells] $final_dir/mds.v
 
 # Figures
-# They come after the files, because extraction drops the router's patches.
-extract_routed $final_dir/mds.spef
+extract_routed $final_dir/mds.def $final_dir/mds.spef
 set summary [slack_report final]
 path_reports final
 report_clock_skew -digits 1 > $report_dir/skew_final.rpt

@@ -62,14 +62,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Abstract
-# The abstract comes ahead of extraction, which drops the router's patches.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/mds.lef
 }
 
 # Parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/mds_$tag.spef
+# The final stage's extraction, which equals sign-off's, serves every corner.
+file copy -force $flow_dir/final/mds.spef $handoff_dir/mds_$tag.spef
 read_spef -corner $corner $handoff_dir/mds_$tag.spef
 
 # Timing view

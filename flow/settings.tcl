@@ -157,14 +157,13 @@ set launch_delay_cell BUFx4_ASAP7_75t_R
 # Repair behind the tree
 # The setup margin carries slack into routing. Hold is mended at FF to the limit, which already
 # holds the specification's 8 ps of uncertainty, and no further, with one hold cell in front of
-# each short endpoint in a round. The ECO stage times the routed layout on parasitics extracted
-# as sign-off extracts them, and mends hold to 2.5 ps there. Sign-off also times an early path
-# with wire capacitances 5% below the late path's, which one extraction does not give, and on
-# the same extraction it read the worst scan hop 1.75 ps worse than the flow (run r16).
+# each short endpoint in a round. The ECO stage times the routed layout on sign-off's extraction
+# and mends hold to 0.6 ps there, because on the same parasitics the router's timer reads one
+# macro's read enable 0.58 ps better than sign-off and every other endpoint within 0.12 ps.
 set tree_setup_margin 20
 set route_setup_margin 10
 set hold_margin 0
-set eco_hold_margin 2.5
+set eco_hold_margin 0.6
 set hold_cell HB1xp67_ASAP7_75t_R
 set port_hold_cell HB4xp67_ASAP7_75t_R
 # Setup slack at SS that an endpoint must have to take a hold cell by hand

@@ -66,7 +66,9 @@ proc tally {table_name key field value} {
 # Arrivals are midway between early and late, as sign-off takes them for the port budgets.
 if {$stage eq "branches"} {
     open_clocked_stage final/mds
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    foreach corner {slow fast} {
+        read_spef -corner $corner $flow_dir/final/mds.spef
+    }
     foreach corner {slow fast} {
         set arrivals {}
         foreach pin [all_registers -clock_pins] {
