@@ -111,6 +111,17 @@ hold-report: $(FINAL)
 	    grep -h "^hold cells" $(LOGS)/hold_cells.log | sed "s|^|$$stage: |" >> $(REPORTS)/hold_classes.txt || exit 1; done
 	cat $(REPORTS)/hold_classes.txt
 
+# Hold at FF of the final layout as the flow reads it, against a sign-off run on that layout
+# (SIGNOFF_DIR), in both sign-off modes
+SIGNOFF_DIR ?= build/signoff/mds_1200mhz
+.PHONY: hold-correlation
+hold-correlation: $(FINAL)
+	for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode SIGNOFF_DIR=$(SIGNOFF_DIR) REPORT=$(REPORTS)/hold_correlation_$$mode.txt \
+	        laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_correlation_$$mode.log \
+	        scripts/hold_correlation.tcl > /dev/null || exit 1; \
+	    cat $(REPORTS)/hold_correlation_$$mode.txt; done
+
 # Equivalence of the placed netlist with the RTL, in functional mode
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder behind build/, with its inputs one level below.
