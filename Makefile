@@ -9,10 +9,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/flow
 THREADS ?= 8
 DISTANCE_UNITS ?= 8
-# The layout is built for the 1.2 GHz bin and signed off at both; the constraints read the
-# compute period from the environment.
-CLK_PERIOD_PS ?= 833
-export PLATFORM_DIR FLOW_DIR THREADS CLK_PERIOD_PS
+# The layout is built for the 1.2 GHz bin and signed off at both. The constraints take the
+# compute period from the design description that DESIGN_DESCRIPTION names.
+DESIGN_DESCRIPTION ?= design_1200mhz.json
+BIN_DESCRIPTIONS := design.json design_1200mhz.json
+export PLATFORM_DIR FLOW_DIR THREADS DESIGN_DESCRIPTION
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/mds.sdc
@@ -59,7 +60,7 @@ include $(sort $(wildcard tools/*.mk))
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
-$(eval $(call content_sum,synth,$(RTL) $(SDC) $(SYNTH_SCRIPT),'DISTANCE_UNITS=$(DISTANCE_UNITS)' 'CLK_PERIOD_PS=$(CLK_PERIOD_PS)' '$(SYNTH_VERSION)'))
+$(eval $(call content_sum,synth,$(RTL) $(SDC) $(DESIGN_DESCRIPTION) $(SYNTH_SCRIPT),'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)'))
 $(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pin_table.txt flow/power_grid.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,scan,$(LAYOUT_COMMON) flow/scan_insert.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,global_place,$(LAYOUT_COMMON) flow/global_place.tcl,'$(LAYOUT_VERSION)'))
@@ -73,7 +74,7 @@ $(eval $(call content_sum,eco,$(LAYOUT_COMMON) flow/eco.tcl,'$(LAYOUT_VERSION)')
 $(eval $(call content_sum,fill,$(LAYOUT_COMMON) flow/fill.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl flow/extract.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
 $(eval $(call content_sum,gds,flow/settings.tcl flow/merge_gds.py,'$(KLAYOUT_VERSION)'))
-$(eval $(call content_sum,handoff,$(LAYOUT_COMMON) flow/handoff.tcl $(HANDOFF_SETTINGS),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,handoff,$(LAYOUT_COMMON) $(BIN_DESCRIPTIONS) flow/handoff.tcl $(HANDOFF_SETTINGS),'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,equivalence,$(RTL) flow/settings.tcl flow/common.tcl flow/functional_netlist.tcl,'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
 $(eval $(call content_sum,picture,flow/settings.tcl flow/picture.tcl,'$(OPENROAD_VERSION)'))
 $(eval $(call content_sum,final_picture,flow/settings.tcl flow/picture.tcl,'$(OPENROAD_VERSION)'))
@@ -91,15 +92,31 @@ handoff: handoff-views
 early: $(PLACE_CHECKED)
 	signoff run signoff/mds_1200mhz.toml -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out $(FLOW_DIR)/early
 
-# The 1.2 GHz bin's design description is design.json with the compute clock at 833 ps. The bench
-# makes its clock from two equal halves at 1 ps resolution, so it runs it at 834 ps, and its own
-# edge arithmetic must use that period; sign-off takes the workload within 1% of the SDC's 833 ps.
-BIN_DESIGN := python3 scripts/bin_design.py --target-ns 0.833 --period-ns 0.834 --out design_1200mhz.json
-.PHONY: design-bins check-design-bins
-design-bins:
-	$(BIN_DESIGN)
+# Design descriptions of the bins
+# Each bin's description gives the compute clock's period twice, target_ns for the constraints
+# and period_ns for the bench. The bench makes its clock from two equal halves at 1 ps
+# resolution, so at 1.2 GHz it runs 1 ps slower than the constraints. Sign-off takes a workload
+# period within 1% of the constraints' period.
+.PHONY: check-design-bins check-design-bins-fail
+CHECK_DESIGN_BINS := python3 scripts/check_design_bins.py
 check-design-bins:
-	$(BIN_DESIGN) --check
+	$(CHECK_DESIGN_BINS) $(BIN_DESCRIPTIONS)
+
+# The check must fail on a 1.2 GHz description that names another file, and on one whose bench
+# runs at the 1.0 GHz period.
+DESIGN_BINS_BAD := build/design_bins_bad
+check-design-bins-fail:
+	@rm -rf $(DESIGN_BINS_BAD) && mkdir -p $(DESIGN_BINS_BAD)
+	@sed 's|"rtl/readout.sv"|"rtl/readout_fast.sv"|' design_1200mhz.json > $(DESIGN_BINS_BAD)/files.json
+	@sed '0,/"period_ns": [0-9.]*/s//"period_ns": 1.0/' design_1200mhz.json > $(DESIGN_BINS_BAD)/slow_bench.json
+	@for fault in files:"differs from design.json at /files" slow_bench:"more than 1%"; do \
+	    bad=$(DESIGN_BINS_BAD)/$${fault%%:*}.json; \
+	    ! cmp -s design_1200mhz.json $$bad || { echo "check-design-bins-fail: $$bad has no fault"; exit 1; }; \
+	    if $(CHECK_DESIGN_BINS) design.json $$bad > $$bad.out 2>&1; then echo "check-design-bins-fail: $$bad passed"; exit 1; fi; \
+	    grep -q "$${fault#*:}" $$bad.out \
+	        || { echo "check-design-bins-fail: $$bad failed for another reason"; cat $$bad.out; exit 1; }; \
+	    echo "$$(basename $$bad): $$(grep -m1 "$${fault#*:}" $$bad.out)"; done
+	@echo "check-design-bins-fail: both faults fail as they must"
 
 # Floorplan and scan targets on the placed layout
 check-floorplan: $(PLACE_CHECKED) scripts/check_floorplan.tcl
@@ -249,7 +266,7 @@ CHECK_ABSTRACT = python3 scripts/check_abstract.py --def $(FINAL_DIR)/mds.def --
 CHECK_VIEWS = python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --jobs $(THREADS)
 
 $(HANDOFF_DIR)/passed: $(HANDOFF_VIEWS) $(GDS) doc/interface.rst scripts/check_abstract.py scripts/check_views.py \
-    scripts/view_timing.tcl scripts/check_spares.py doc/specification.rst
+    scripts/view_timing.tcl scripts/check_spares.py doc/specification.rst $(BIN_DESCRIPTIONS)
 	rm -rf $@ $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)
 	cp $(FINAL_DIR)/mds.v $(GDS) $(HANDOFF_DIR)/
@@ -279,7 +296,7 @@ release-1.2: $(RELEASE_1_2)/mds.def
 $(RELEASE_1_2)/mds.def:
 	rm -rf $(RELEASE_1_2) && mkdir -p $(RELEASE_1_2)/src
 	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)/src
-	env -u FLOW_DIR -u CLK_PERIOD_PS $(MAKE) -C $(RELEASE_1_2)/src eco THREADS=8 > $(RELEASE_1_2)/build.log 2>&1 \
+	env -u FLOW_DIR -u DESIGN_DESCRIPTION $(MAKE) -C $(RELEASE_1_2)/src eco THREADS=8 > $(RELEASE_1_2)/build.log 2>&1 \
 	    || { tail -20 $(RELEASE_1_2)/build.log; exit 1; }
 	echo "$(RELEASE_1_2_DEF_MD5)  $(RELEASE_1_2)/src/build/eco/final/mds.def" | md5sum --check --strict \
 	    || { echo "release-1.2: the rebuilt DEF is not release 1.2's"; exit 1; }
@@ -311,7 +328,7 @@ bench: check-design-bins
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:
 	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside flow-ci check-scan check-slvt \
-	    check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail
+	    check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail check-design-bins-fail
 
 # Whole sign-off from a clean checkout to GDS, then the own checks that sign-off does not make.
 # A release run adds SIGNOFF_FLAGS=--release.
@@ -325,5 +342,5 @@ signoff-checks:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
 	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail handoff-views \
 	    check-handoff-fail sim-extra sim-bench-fail sim-long check-inside check-dropin-fail check-spares \
-	    check-spares-fail
+	    check-spares-fail check-design-bins-fail check-digest check-digest-fail
 # ---- end of test targets ----

@@ -10,12 +10,21 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # Speed grade
-# One layout serves the 1.0 GHz and the 1.2 GHz bins. The compute period of mode func comes from
-# CLK_PERIOD_PS, which each bin's sign-off sets and the layout flow sets to the faster bin.
-if {![info exists ::env(CLK_PERIOD_PS)]} {
-    error "CLK_PERIOD_PS is not set: 1000 for the 1.0 GHz bin, 833 for the 1.2 GHz bin"
+# One layout serves the 1.0 GHz and the 1.2 GHz bins. The compute period of mode func is the
+# target_ns of clk in the bin's design description, named by DESIGN_DESCRIPTION (a path from the
+# project's root), which each bin's sign-off sets and the layout flow sets to the faster bin. The
+# file is read with regexp because not every reader of this file has Tcl's json package.
+if {![info exists ::env(DESIGN_DESCRIPTION)]} {
+    error "DESIGN_DESCRIPTION is not set: design.json for the 1.0 GHz bin, design_1200mhz.json for the 1.2 GHz bin"
 }
-set compute_period $::env(CLK_PERIOD_PS)
+set description [open $::env(DESIGN_DESCRIPTION)]
+set description_text [read $description]
+close $description
+if {![regexp {\{[^{}]*"port"\s*:\s*"clk"[^{}]*\}} $description_text compute_clock]
+        || ![regexp {"target_ns"\s*:\s*([0-9.eE+-]+)} $compute_clock -> target_ns]} {
+    error "$::env(DESIGN_DESCRIPTION) gives clk no target_ns"
+}
+set compute_period [expr {round(1000 * $target_ns)}]
 if {$mode eq "shift"} {
     set clk_period 10000
     set hclk_period 10000

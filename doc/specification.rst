@@ -492,11 +492,12 @@ Clocks, clock gating and scan
 
 Both speed grades use the clocks below on the same layout. In mode ``func`` the
 compute period is 1,000 ps in the 1.0 GHz bin and 833 ps in the 1.2 GHz bin, and the
-constraints take it from the sign-off of the bin. Synthesis and the layout flow, with
-its trees and repair, run at 833 ps. ``hclk`` stays at 400 MHz and shift mode at 10 ns
-in both bins. The stream port delays do not scale with the period, so the 1.2 GHz bin
-leaves the slice less of each port cycle (see Sizes and margins). Paths between the
-two clocks are bounded by one compute period of the bin.
+constraints take it from the bin's design description (``target_ns`` of ``clk``),
+which the bin's sign-off names. Synthesis and the layout flow, with its trees and
+repair, run at 833 ps from the 1.2 GHz bin's description. ``hclk`` stays at 400 MHz
+and shift mode at 10 ns in both bins. The stream port delays do not scale with the
+period, so the 1.2 GHz bin leaves the slice less of each port cycle (see Sizes and
+margins). Paths between the two clocks are bounded by one compute period of the bin.
 
 ``clk`` enters on the west edge and feeds one tree along the strip. The 16 macro clock
 pins hang on that register tree, each behind a clock gate of its own inside

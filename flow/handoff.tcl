@@ -40,12 +40,12 @@ set_wires
 set ::clock_tree_built 1
 
 # One sign-off mode
-# Sign-off names the mode in SIGNOFF_MODE, and the compute period of the speed grade comes in
-# CLK_PERIOD_PS with the grade's name in SPEED_GRADE. The session reads the parasitics of the view session
-# at its corner first, so that the port budgets count from the mean clock arrival that sign-off
-# measures. The constraints are written whole, with that arrival resolved to a register's clock
-# pin and no file sourced. The mode's own model is kept aside, only to show that the views of
-# the flow's mode hold its arcs.
+# Sign-off names the mode in SIGNOFF_MODE, and the speed grade's design description, which gives
+# the compute period, comes in DESIGN_DESCRIPTION with the grade's name in SPEED_GRADE. The
+# session reads the parasitics of the view session at its corner first, so that the port budgets
+# count from the mean clock arrival that sign-off measures. The constraints are written whole,
+# with that arrival resolved to a register's clock pin and no file sourced. The mode's own model
+# is kept aside, only to show that the views of the flow's mode hold its arcs.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
     read_spef -corner $corner $handoff_dir/mds_$tag.spef

@@ -2,6 +2,7 @@
 """Hand-off constraints and timing views of the slice, held against its flat timing."""
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -13,13 +14,21 @@ TIMER = ["sta", "-no_splash", "-exit"]
 TIMING_SCRIPT = Path(__file__).with_name("view_timing.tcl")
 CORNERS = {"SS": "slow_libs", "FF": "fast_libs", "TT": "typical_libs"}
 
-# Clocks and scan enable of each sign-off mode in each speed grade, from the specification
-MODES = {
-    "func_1000mhz": {"mode": "func", "clk": 1000.0, "hclk": 2500.0, "scan_en": "0"},
-    "shift_1000mhz": {"mode": "shift", "clk": 10000.0, "hclk": 10000.0, "scan_en": "1"},
-    "func_1200mhz": {"mode": "func", "clk": 833.0, "hclk": 2500.0, "scan_en": "0"},
-    "shift_1200mhz": {"mode": "shift", "clk": 10000.0, "hclk": 10000.0, "scan_en": "1"},
-}
+# Design description of each speed grade, whose clk target_ns is the compute period
+GRADES = {"1000mhz": "design.json", "1200mhz": "design_1200mhz.json"}
+
+
+def compute_period(design):
+    clock = next(clock for clock in json.loads(Path(design).read_text())["clocks"] if clock["port"] == "clk")
+    return round(1000 * clock["target_ns"], 3)
+
+
+# Clocks and scan enable of each sign-off mode in each speed grade. The shift and hclk periods are
+# the specification's.
+MODES = {}
+for grade, design in GRADES.items():
+    MODES[f"func_{grade}"] = {"mode": "func", "clk": compute_period(design), "hclk": 2500.0, "scan_en": "0"}
+    MODES[f"shift_{grade}"] = {"mode": "shift", "clk": 10000.0, "hclk": 10000.0, "scan_en": "1"}
 
 # What ties a file to this machine: an absolute path, the build folder, the environment, or
 # another file read in

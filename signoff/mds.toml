@@ -3,13 +3,14 @@ include = ["signoff/mds.limits.toml", "signoff/mds.common.toml"]
 design = "design.json"
 patience = 3
 
-# The layout is built at 1.2 GHz; this bin reads it at the 1.0 GHz compute period.
+# The layout is built at 1.2 GHz. This bin's constraints take the 1.0 GHz compute period from
+# its design description.
 [[mode]]
 name = "func"
 sdc = ["constraints/mds.sdc"]
-vars = { CLK_PERIOD_PS = "1000" }
+vars = { DESIGN_DESCRIPTION = "design.json" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mds.sdc"]
-vars = { CLK_PERIOD_PS = "1000" }
+vars = { DESIGN_DESCRIPTION = "design.json" }

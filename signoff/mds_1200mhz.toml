@@ -6,9 +6,9 @@ patience = 3
 [[mode]]
 name = "func"
 sdc = ["constraints/mds.sdc"]
-vars = { CLK_PERIOD_PS = "833" }
+vars = { DESIGN_DESCRIPTION = "design_1200mhz.json" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mds.sdc"]
-vars = { CLK_PERIOD_PS = "833" }
+vars = { DESIGN_DESCRIPTION = "design_1200mhz.json" }
