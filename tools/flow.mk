@@ -7,9 +7,12 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null
 
 # Synthesis at the slow corner
+# gatesyn only warns (SDC-002) where a line of the constraints fails, such as a missing design
+# description, and would go on without the compute clock, so the run fails on such a warning.
 $(SYNTH_NETLIST): $(SUMS)/synth.sum
 	@mkdir -p $(@D) $(LOGS)
 	gatesyn $(SYNTH_SCRIPT) $(@D) $(THREADS) "DISTANCE_UNITS $(DISTANCE_UNITS)" $(RTL) > $(LOGS)/synth.log 2>&1
+	@! grep -h "SDC-002.*$(SDC):" $(LOGS)/synth.log
 	@grep -h "FLOW-040" $(LOGS)/synth.log
 
 # Layout stages, each saving its database and DEF in $(FLOW_DIR)
@@ -72,7 +75,7 @@ HANDOFF_SETTINGS := tools/handoff_views.tcl
 HANDOFF = CORNER=$(1) VIEW_SETTINGS=$(HANDOFF_SETTINGS) \
     laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/handoff_$(2).log flow/handoff.tcl > /dev/null
 HANDOFF_MODE = SIGNOFF_MODE=$(1) MODE_VIEW=$(2) $(call HANDOFF,$(3),$(1)_$(2)_$(3))
-HANDOFF_GRADE = CLK_PERIOD_PS=$(2) SPEED_GRADE=$(3) SIGNOFF_MODE=$(1) MODE_VIEW=constraints \
+HANDOFF_GRADE = DESIGN_DESCRIPTION=$(2) SPEED_GRADE=$(3) SIGNOFF_MODE=$(1) MODE_VIEW=constraints \
     $(call HANDOFF,slow,$(1)_constraints_$(3))
 
 $(HANDOFF_VIEWS): $(SUMS)/handoff.sum $(FINAL)
@@ -80,10 +83,10 @@ $(HANDOFF_VIEWS): $(SUMS)/handoff.sum $(FINAL)
 	$(call HANDOFF,slow,SS)
 	$(call HANDOFF,fast,FF)
 	$(call HANDOFF,typical,TT)
-	$(call HANDOFF_GRADE,func,1000,1000mhz)
-	$(call HANDOFF_GRADE,shift,1000,1000mhz)
-	$(call HANDOFF_GRADE,func,833,1200mhz)
-	$(call HANDOFF_GRADE,shift,833,1200mhz)
+	$(call HANDOFF_GRADE,func,design.json,1000mhz)
+	$(call HANDOFF_GRADE,shift,design.json,1000mhz)
+	$(call HANDOFF_GRADE,func,design_1200mhz.json,1200mhz)
+	$(call HANDOFF_GRADE,shift,design_1200mhz.json,1200mhz)
 	$(call HANDOFF_MODE,func,model,slow)
 	$(call HANDOFF_MODE,func,model,fast)
 	$(call HANDOFF_MODE,func,model,typical)

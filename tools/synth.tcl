@@ -42,7 +42,9 @@ foreach {name value} $parameters {
     lappend read_options -parameter $name=$value
 }
 read_rtl -top mds {*}$read_options $rtl_files
-read_sdc -read_dir /opt/signoff [file join [pwd] constraints mds.sdc]
+# The constraints source sign-off's helper and read the bin's design description in the
+# project's root.
+read_sdc -read_dir /opt/signoff -read_dir [pwd] [file join [pwd] constraints mds.sdc]
 
 # Clock gates of the RTL stay, also those that are always open.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
