@@ -74,7 +74,12 @@ set pin_groups {
 
 # Power grid
 set grid_rail_width 0.018
-set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+# M5 straps every 3.24 um. The offset puts a strap of each net within about 2 um of every rail
+# end beside a macro halo, against up to 5.3 um at the former pitch of 5.4 um, where clock
+# buffers at a rail end set the worst IR drop. It suits the macro places of the floorplan and
+# must be found again if they move. A pitch of 2.7 um took too many M4 tracks for the via
+# stacks, and global routing kept one track of overflow.
+set grid_m5 {width 0.12 spacing 0.072 pitch 3.24 offset 0.960}
 set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # M6 and M8 both run east-west, so narrow M7 straps under the M9 straps join them.
 set grid_m7 {width 0.544 spacing 2.656 pitch 10.8 offset 2.528}
