@@ -22,7 +22,9 @@ proc write_units {path} {
         if {[[$inst getMaster] isBlock]} {
             continue
         }
-        if {[regexp {^([a-z_]+)(\\?\[|\.)} [$inst getName] -> unit]} {
+        if {[string match spare_* [$inst getName]]} {
+            dict set labels [$inst getName] spare
+        } elseif {[regexp {^([a-z_]+)(\\?\[|\.)} [$inst getName] -> unit]} {
             dict set labels [$inst getName] $unit
         } else {
             lappend open $inst

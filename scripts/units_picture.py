@@ -18,6 +18,7 @@ COLOURS = {
     "registers": (225, 200, 0),
     "bridge": (225, 200, 0),
     "events": (225, 200, 0),
+    "spare": (0, 0, 0),
 }
 OTHER = (110, 110, 110)
 BACKGROUND = (255, 255, 255)
