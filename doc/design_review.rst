@@ -403,3 +403,45 @@ records of release 2.0.
        while 55 mW over the frozen 247.05 x 49.41 um die is about 4.5 W/mm².
      - The plan gives the die's figure and the measured power of release 2.0.
      - sign-off power and IR of both bins on the 2.1 layout
+   * - F1
+     - minor
+     - The IR drop rose from 0.49% (r14) to 0.86% at 1.0 GHz and 1.03% at 1.2 GHz (r17)
+       on an unchanged grid. M1 rails beside the macro halos ran up to 5.3 um past their
+       last via to M5, because the first M5 strap there is cut by the halo, and the 2.0
+       tree put seven leaf buffers (49 uW) on one such rail end.
+     - M5 straps every 3.24 um, so that every rail end beside a halo is within about
+       2 um of a strap.
+     - ``runs/r21-ir-drop.rst`` (r21), sign-off ir of both bins on the 2.1 layout (r22)
+   * - F2
+     - minor
+     - The flow read the worst hold path about 1 ps better than sign-off, and the 2.0
+       records put it down to a 5% lower wire capacitance on early paths. Sign-off's
+       corners read one SPEF file, and the difference came from the router's own
+       extraction.
+     - The routed stages time on the same OpenROAD extraction as sign-off, and the ECO
+       stage mends hold to 0.6 ps, the largest difference left near zero slack.
+     - ``make hold-correlation`` on the r17 and r22 layouts (``runs/r19-spares.rst``)
+   * - F3
+     - minor
+     - The four-unit history case took its spacings from the random gaps of the run, so
+       no case put two hits on one cluster exactly at the history's depth.
+     - Directed cases at the depth and one cycle beyond, with eight and four units, on a
+       bench top that takes each muon at the spacing its word gives.
+     - ``history_depth_8``, ``history_depth_4``, and their faults in ``make
+       sim-bench-fail``
+   * - F4
+     - minor
+     - ``make check-inside`` did not bind the read holding register's check added for
+       mutant 105, so only the extra runs could catch that mutant inside the slice.
+     - check-inside binds it in its four runs.
+     - ``make check-inside`` (its compute_reset run fails on mutant 105)
+   * - F5
+     - minor
+     - The periods 833, 834 and 1,000 ps stood in the Makefile, both sign-off
+       configurations, the view check and the tools' make include, so a change of one bin
+       could leave one place behind.
+     - The constraints, the flow, the hand-off and the view check read each bin's period
+       from its design description, and CI holds the two descriptions to the same content
+       but the compute clock.
+     - ``make check-design-bins`` and ``check-design-bins-fail`` in CI, sign-off sdc of
+       both bins (r22)

@@ -17,9 +17,11 @@ write rule included. The 1.0 GHz bin of release 2.0 is therefore a new layout of
 slice, not release 1.2's.
 
 Every figure below carries the run that measured it, in the form "r17", so that a later
-run can replace it. The record run r17 signed off both bins on the one layout. Figures
-marked "r17 layout" come from ``make handoff`` or from the layout flow's own reports on
-that layout. Figures that rest on the register-file macro's typical-only view (paths
+run can replace it. The record run r17 signed off both bins on release 2.0's layout and
+the record runs r22 on release 2.1's. Figures marked "r17 layout" come from ``make
+handoff`` or from the layout flow's own reports on release 2.0's layout. Release 2.1 keeps
+its pins, outline, M9 straps and chains, and its views are rebuilt by the same targets;
+the figures that release 2.1 changed carry r22. Figures that rest on the register-file macro's typical-only view (paths
 through the macros, power and IR drop) are estimates and are marked so.
 
 
@@ -195,7 +197,7 @@ them the slice has its own mesh.
      - rails along the rows
    * - M5
      - 0.12
-     - 5.4
+     - 3.24 (5.4 before release 2.1)
      - straps down to the rails, and four of each net over each macro to its M4 supply pins
    * - M6
      - 0.288
@@ -237,38 +239,38 @@ sustained workload (full events back to back) at its own period.
      - 1.2 GHz bin
      - run
    * - power on the sustained workload
-     - 33.3 mW
-     - 34.7 mW
-     - r17
+     - 33.4 mW
+     - 34.9 mW
+     - r22
    * - of which the clock network
-     - 1.6 mW
-     - 1.8 mW
-     - r17
+     - 1.7 mW
+     - 2.0 mW
+     - r22
    * - of which the eight macros, including the 24 mW allowance
      - 29.5 mW
      - 30.2 mW
-     - r17
+     - r22
    * - supply current at 0.7 V
      - 48 mA
      - 50 mA
-     - r17
+     - r22
    * - power density over the die
      - 2.7 W/mm²
-     - 2.8 W/mm²
-     - r17
+     - 2.9 W/mm²
+     - r22
    * - static IR drop inside the slice, each rail
-     - 0.86% (6.04 mV)
-     - 1.03% (7.20 mV)
-     - r17
+     - 0.49% (3.44 mV)
+     - 0.50% (3.52 mV)
+     - r22
    * - 18 slices on the workload
      - 0.60 W, 0.86 A
-     - 0.62 W, 0.89 A
-     - r17
+     - 0.63 W, 0.90 A
+     - r22
 
 The IR figure takes every M9 strap of the slice as an ideal supply. The specification
 allows 3% per rail (21 mV at 0.7 V) from the chip's supply to the cells, and the drops of
-the slice and of the chip grid add. With 1.03% taken inside the slice in the 1.2 GHz bin,
-the chip's grid may drop at most 1.97% (13.8 mV) per rail on its way to the slice's M9
+the slice and of the chip grid add. With 0.50% taken inside the slice in the 1.2 GHz bin,
+the chip's grid may drop at most 2.50% (17.5 mV) per rail on its way to the slice's M9
 straps, at their worst point, while all 18 slices run the workload.
 
 

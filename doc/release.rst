@@ -2,6 +2,115 @@
 mds release notes
 =================
 
+Release 2.1
+===========
+
+Release 2.1 adds a reserve of spare cells to the layout, so that a fix after the masks
+are cut can be made in metal only. It keeps the function, the ports, pins, pin order,
+outline and M9 straps of release 2.0, and with them the drop-in for release 1.2, and it
+is signed off again in both bins, 1.0 GHz and 1.2 GHz, on its one layout. *mds
+specification*, Spare cells and metal-only changes, gives the groups and the rules for
+a change, and *mds integration notes*, Spare cells, lists the groups by region.
+
+The release is built from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``
+and its views with ``make handoff``, as for release 2.0. The own checks now include the
+spare check and the digest check of the base layers, each with its bad input.
+
+The release run r23 rebuilds the layout from a clean clone with the release bars and
+checks it against the committed digest of its base layers. The figures below come from
+the record runs r22 on commit 1c72ff4 (``runs/r19-spares.rst``).
+
+.. list-table:: Figures of release 2.0 (r17) and release 2.1 (r22)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - 2.0, 1.0 GHz
+     - 2.0, 1.2 GHz
+     - 2.1, 1.0 GHz
+     - 2.1, 1.2 GHz
+   * - setup at SS, func / shift
+     - +220.1 / +273.4 ps
+     - +53.1 / +273.4 ps
+     - +178.1 / +178.1 ps (clk +213.0)
+     - +46.0 / +178.1 ps
+   * - hold at FF
+     - +1.5 ps
+     - +1.5 ps
+     - +0.8 ps
+     - +0.8 ps
+   * - port skew, clock skew (SS)
+     - 18.6 ps, 69.8 ps
+     - 18.6 ps, 69.8 ps
+     - 15.5 ps, 71.4 ps
+     - 15.5 ps, 71.4 ps
+   * - cells placed (spares), cell area
+     - 24,251 (none), 4,170.4 um²
+     - 24,251 (none), 4,170.4 um²
+     - 24,086 (500), 4,183.9 um²
+     - 24,086 (500), 4,183.9 um²
+   * - SLVT share (own check), hold cells (hold report)
+     - 7.7%, 233
+     - 7.7%, 233
+     - 8.4%, 196
+     - 8.4%, 196
+   * - power on the workload, of which the clock network (estimates)
+     - 33.280 mW, 1.552 mW
+     - 34.665 mW, 1.839 mW
+     - 33.439 mW, 1.657 mW
+     - 34.854 mW, 1.966 mW
+   * - static IR drop (estimate)
+     - 0.86%
+     - 1.03%
+     - 0.49%
+     - 0.50%
+
+Changes since release 2.0
+-------------------------
+
+* Spare cells. ``flow/spares.tcl`` inserts 39 groups (500 cells, all LVT) after the
+  repair at placement and before detailed placement, among each unit's registers, with
+  every input tied low through the group's tie cell, open outputs and the spare flops on
+  the ungated tree of their neighbours' clock. ``make check-spares`` holds a layout to
+  the specification's tables, in CI on the placed layout and in the own checks on the
+  final one, and ``make check-spares-fail`` sees it fail on one group removed and on one
+  input untied. The hand-off folder lists the groups (``mds_spares.txt``).
+* Base layers. ``scripts/base_digest.py`` writes the digest of the final layout's
+  instances (``flow/base_layers.digest``, committed with the release), and ``make
+  check-digest`` holds a rebuild to it, which ``make check-digest-fail`` sees fail on a
+  copy with one cell moved. The tools notes give the release's tool versions.
+* IR drop. The rise of release 2.0 came from clock buffers on M1 rail ends beside the
+  macro halos, up to 5.3 um from the last via to M5 (``runs/r21-ir-drop.rst``). The M5
+  straps now stand every 3.24 um, and the drop is back to release 1.2's level.
+* Hold correlation. The routed stages take their parasitics from the same OpenROAD
+  extraction as sign-off (``flow/extract.tcl``). The difference of about 1 ps came from
+  the router's own extraction, not from a derate of early paths as the 2.0 notes said,
+  and the ECO stage now mends hold to 0.6 ps in place of 2.5 ps.
+* Periods. Each bin's compute period comes from its design description alone
+  (``target_ns`` of ``clk``), which the constraints read through ``DESIGN_DESCRIPTION``.
+  ``make check-design-bins`` holds the two descriptions to the same content but the
+  compute clock.
+* Tests. ``history_depth_8`` and ``history_depth_4`` put hits on one cluster exactly at
+  the forwarding history's depth and one cycle beyond, on a bench top that takes each
+  muon at the spacing its word gives, and each fails on a history one entry short.
+  ``make check-inside`` binds the read holding register's check as well.
+
+Open items
+----------
+
+* One target of release 1.1's tree recovery stays on the pending list: hops between
+  gated branches at hold endpoints read 10.6 ps at macro inputs and 19.5 ps in the scan
+  chains against 10 ps (r22 layout).
+* The metal-only change script, and the runs of review findings P3 and P4, come with the
+  first change that needs them.
+* The 1.2 GHz bench and power workload run ``clk`` at 834 ps, 0.12% slower than the
+  833 ps that the constraints time. Sign-off accepts up to 1%.
+* Hold is met at FF with +0.8 ps past the 8 ps uncertainty in both bins. The timing of
+  paths through the macros, the power and the IR drop are estimates, because the macro
+  has a typical-only view.
+* Mutants 11, 19 and 29 survive in both bins' draws, and 95 in the 1.0 GHz control draw, as in release 2.0. The setup of the 1.2 GHz bin is 7.1 ps below release 2.0's, and the worst figure at 1.0 GHz is now the compute reset pin's bounded path to its synchronizer; both are explained from their paths in ``runs/r19-spares.rst``.
+
+
 Release 2.0
 ===========
 

@@ -1250,12 +1250,18 @@ macro.
    * - measured by sign-off on the workload (run r04)
      - 33.8
 
-These figures rest on the macro's typical-only view. The slice draws about 55 mW in
-0.016 mm², about 3.5 W/mm², so the grid is a dense mesh to M9 from the first
-floorplan. It has M1 rails, M5 and M6 straps with at least two M5 straps of each net
+These figures rest on the macro's typical-only view. The plan's 55 mW over the frozen
+die of 247.05 x 49.41 um (0.0122 mm²) is about 4.5 W/mm², and the workload measured
+34.9 mW at 1.2 GHz, about 2.9 W/mm² (run r22), so the grid is a dense mesh to M9 from the
+first floorplan. It has M1 rails, M5 and M6 straps with at least two M5 straps of each net
 across each macro to reach its M4 supply pins, and M8 and M9 straps, with the block's
 supply pins on M9. At 0.7 V the slice draws about 80 mA, and the limit of 3% per rail
 is about 21 mV. The IR check on the first routed layout read 0.50% on each rail (run r04), with the block's M9 pins as ideal supplies.
+The M5 straps stand every 3.24 um. The first M5 strap beside a macro is cut by the macro
+grid's halo, and at the earlier pitch of 5.4 um the M1 rails there ran up to 5.3 um past
+their last via to M5. Clock buffers on such rail ends set the drop of release 2.0
+(1.03%, run r17), and with a strap within about 2 um of every rail end the drop is back
+at the macro pins (0.50%, run r22).
 
 
 Verification

@@ -193,10 +193,52 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - as r17
 
+   * - r19
+     - 375de83
+     - spare cells in the 2.0 flow, to GDS; sign-off's layout, logic and timing checks of
+       the 1.2 GHz bin passed (10), whole sign-off stopped by hand
+     - +66.8 at 833 ps
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 4,177.5 um², 23,735 cells
+   * - r20
+     - 7e8917c
+     - routed stages on sign-off's extraction, ECO hold margin 0.6 ps; whole sign-off of
+       the 1.2 GHz bin PASS (30), IR drop 1.04%
+     - +66.8 at 833 ps
+     - 0
+     - +0.37
+     - 0
+     - 0
+     - 4,175.6 um², 23,715 cells
+   * - r21
+     - 1b64725 with the M5 pitch of 1c72ff4
+     - the r17 netlist on M5 straps every 3.24 um, at four threads; sign-off power, ir,
+       frozen, grid, drc, routing and slack passed, IR drop 0.48% and 0.50%
+     - +36.5 at 833 ps
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - not read
+   * - r22
+     - 1c72ff4
+     - release 2.1's layout; record runs of both bins, SIGNOFF PASS at 1.2 GHz (29) and at
+       1.0 GHz (29)
+     - +46.0 at 833 ps, +213.0 at 1,000 ps
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 4,183.9 um², 24,086 cells (500 spares)
+
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
 ``r08-release.rst``, ``r09-tree.rst`` (with r10), ``r11-release.rst``, ``r12-eco.rst``
-(with r13), ``r14-release.rst``, ``r15-speed-grade.rst``, ``r16-dropin.rst`` (with r17), ``r18-release.rst``.
+(with r13), ``r14-release.rst``, ``r15-speed-grade.rst``, ``r16-dropin.rst`` (with r17), ``r18-release.rst``,
+``r19-spares.rst`` (with r20 and r22), ``r21-ir-drop.rst``.
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
-``mds_1200mhz`` written by the record runs r17.
+``mds_1200mhz`` written by the record runs r22.
