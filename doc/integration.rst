@@ -129,9 +129,9 @@ Every pin has the layer, place and size that it has in release 1.2. The floorpla
 every port pin from ``flow/pin_table.txt``, which was written from release 1.2's final
 DEF, so a new netlist cannot move them. Sign-off's frozen check compares the ports, the
 pin shapes, the pin order, the outline and the M9 layer with release 1.2's layout,
-rebuilt from that release's commit, and it passed for both bins in r17. The same check
+rebuilt from that release's commit, and it passed for both bins in r17 and r22. The same check
 failed, as it must, on a copy of the layout whose M9 straps had been moved 1 um east
-(``make check-dropin-fail``, in the own checks of r17), so a moved supply strap is caught
+(``make check-dropin-fail``, in the own checks of r17 and of r22), so a moved supply strap is caught
 as well as a moved pin.
 
 .. list-table:: Pins by edge (r17 layout, as in release 1.2)
@@ -284,7 +284,7 @@ held high and data shifts on the rising edge of the chain's clock. Every scan po
 output, and each flop's QN drives the next flop's scan input, so every flop inverts and
 a chain with an odd number of flops shifts out the complement of what went in.
 
-.. list-table:: Scan chains (r17 layout)
+.. list-table:: Scan chains (r17 and r22 layouts)
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -431,17 +431,17 @@ constraints, of which there is one file for each mode and bin.
      - SS
      - the constraints of each sign-off mode in each bin, as sign-off reads them,
        written out whole
-     - the constraints of run r17, for each bin
+     - the constraints of run r22, for each bin
    * - netlist
      - ``mds.v``
      - none
      - the final Verilog netlist, with scan stitched, without taps, fillers and supply pins
-     - the netlist of the layout of r17
+     - the netlist of the layout of r22
    * - GDS
      - ``mds.gds``
      - none
      - the merged GDS, with the standard cells and empty macro cells
-     - the GDS that passed DRC and LVS in r17, apart from its date stamps
+     - the GDS that passed DRC and LVS in r22, apart from its date stamps
    * - spare list
      - ``mds_spares.txt``
      - none
@@ -505,13 +505,11 @@ The port budgets count from the mean clock arrival at the slice's registers, as 
 sign-off, and the budgets in mode func are those of *mds interface*, Ports. The written
 files take that arrival from one register, the one nearest the mean at SS, through
 ``-reference_pin``, so they serve the slice with its own netlist and SPEF. Timed that
-way with the router's SPEF on the r17 layout, the slice reads setup +46.0 ps at SS in
-mode func of the 1.2 GHz bin and +213.0 ps in the 1.0 GHz bin, against sign-off's
-figures of +53.1 ps and +220.1 ps in r17, and hold +2.5 ps at FF in both bins against
-sign-off's +1.5 ps. Sign-off extracts its own parasitics with OpenROAD, whose wire loads
-differ from those of the router's extraction (2.95 fF against 2.61 fF on the net of the
-``clk`` port, for example), so the figures differ by about 1 ps on hold and 7 ps on setup.
-Both read one SPEF file at every corner.
+way with the hand-off SPEF on the r22 layout, the slice reads setup +46.0 ps at SS in
+mode func of the 1.2 GHz bin and +178.1 ps in the 1.0 GHz bin, sign-off's figures in
+r22, and hold +0.6 ps at FF in both bins against sign-off's +0.8 ps. From release 2.1
+the hand-off SPEF is the final stage's OpenROAD extraction, the same file as sign-off's,
+and one SPEF serves every corner.
 
 Timing views and modes
 ----------------------
@@ -550,8 +548,8 @@ SDC files are not for the top. They re-time the slice alone from ``mds.v`` and i
   (``-cell_check``).
 * **Clock tree.** The chip balances its tree to the slice's clock pins with the
   insertion delays of the views (Clocks and resets).
-* **Hold inside the slice.** Sign-off met hold at FF with +1.5 ps in both bins past the
-  specification's 8 ps uncertainty (r17), and the slice keeps no margin beyond that.
+* **Hold inside the slice.** Sign-off met hold at FF with +0.8 ps in both bins past the
+  specification's 8 ps uncertainty (r22), and the slice keeps no margin beyond that.
   A flat timing of the chip that reads ``mds.v`` and its SPEF must apply the same
   8 ps, and may read hold inside a slice a few ps worse than the slice alone, for
   its own extraction and clock arrival. Such a miss is mended by an ECO of the slice,
@@ -585,7 +583,7 @@ them failing on a copy of a view with one fault: a pin on the wrong layer, a str
 M3 left open, a constraints file that sources another file, and a setup arc 20 ps too
 long.
 
-.. list-table:: Results on the r17 layout
+.. list-table:: Results on the r22 layout
    :header-rows: 1
    :widths: 22 52 26
 
@@ -604,8 +602,8 @@ long.
      - slack of every port with a budget, for setup and hold and each capturing clock,
        from the view in a wrapper against the flat slice with its SPEF, both in OpenSTA
        with the same budgets; and each mode's own model against the view
-     - 548 port checks at each corner, largest difference 0.53 ps at SS, 0.40 ps at
-       FF and 0.35 ps at TT (``candidate_data`` setup at each)
+     - 548 port checks at each corner, largest difference 0.46 ps at SS and 0.36 ps at
+       FF (``candidate_data`` setup) and 0.40 ps at TT (``hreadyout`` setup)
 
 The tolerance is 2 ps per port. The largest differences, about half a picosecond, are at
 the outputs, whose delays the view looks up between the points of its load tables while
@@ -626,10 +624,10 @@ The kit has no layout for the register-file macro, so ``mds.gds`` holds an empty
 named ``fakeregfile_128x64``, placed eight times. The chip's GDS merge must supply the
 layout of that cell under exactly that name, or the macros stay empty on the chip.
 
-Sign-off checked the slice without that layout. Its LVS (7 of 7 items in run r17) takes
+Sign-off checked the slice without that layout. Its LVS (7 of 7 items in runs r17 and r22) takes
 a macro without a GDS as a black box given by the pins of its LEF. The kit has no LVS
 deck, so sign-off traces the GDS's metal and vias to the pins of every cell and macro,
-supplies included, and extracts no devices. Its report of run r17 notes both. DRC (0
-markers in r17) also takes the macro as a black box. Once the macro's layout is merged,
+supplies included, and extracts no devices. Its reports of runs r17 and r22 note both. DRC (0
+markers in r17 and r22) also takes the macro as a black box. Once the macro's layout is merged,
 the chip's own DRC and LVS have to cover the macro and the slice's wires at its pins,
 which no check of the slice could see.

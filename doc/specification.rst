@@ -1348,7 +1348,7 @@ holds each buffer's state to the range that the port events allow (*mds interfac
 Counters and status), which pins a buffer to filled while its event's muons are in
 the pipeline.
 
-``make sim-bench-fail`` shows the bench's checks at work. It runs the bench on 19
+``make sim-bench-fail`` shows the bench's checks at work. It runs the bench on 22
 copies of the RTL with one planted fault each, such as a ready output that falls an
 edge late, a table entry that the lookup keeps after a write, a second half of the
 search that takes the window afresh, or a status view that shows a filled buffer as
@@ -1451,7 +1451,8 @@ simulation through all nine chains on the netlist, a short four-state simulation
 which no control output is unknown after reset, an activity report of the macro clock
 enables on the workload, and a script in CI that holds the placed design to the
 floorplan and scan targets (utilization, keep-outs, pin sides, macro orientation,
-chains and routing layers). The design is one level, so the flat timing is that of the
+chains and routing layers), the spare check against the tables of Spare cells and
+metal-only changes, and the digest check of a rebuilt release layout. The design is one level, so the flat timing is that of the
 sign-off run.
 
 Sign-off runs the sign-off command on the one level ``mds``, in modes ``func`` and

@@ -212,6 +212,14 @@ sets the shift mode's figure in both bins (+178.1 ps, against +273.4 ps in r17).
 worst path of ``clk`` at 1.0 GHz reads +213.0 ps, 7.1 ps below r17, and is the distance
 unit path above.
 
+One step of r22's flow read worse than its result. After the tree, the hold repair put
+an HB4 delay cell behind the input buffer of ``muon_data[63]``, shared by that port's
+loads, and three setup paths of ``clk`` through it read as low as -102.9 ps at the tree
+stage. The repair at global route took them back to +39.8 ps, and the routed layout has
++46.0 ps. The hold step asks for 60 ps of setup slack before it adds a cell, while that HB4,
+driving 6.1 fF of shared loads, took 158 ps. This is left
+as it is in release 2.1, since the later repair mends it and sign-off passes.
+
 The hold report on r22 (``make hold-report``) counts 196 hold cells (233 in r17), of
 which 49 register to register and 23 in scan shift, 72 against the recovery bar of 100.
 Hops between gated branches that were short before repair read 10.6 ps at the macro
