@@ -16,9 +16,11 @@ The release is built from a clean checkout with ``make signoff SIGNOFF_FLAGS=--r
 and its views with ``make handoff``, as for release 2.0. The own checks now include the
 spare check and the digest check of the base layers, each with its bad input.
 
-The release run r23 rebuilds the layout from a clean clone with the release bars and
-checks it against the committed digest of its base layers. The figures below come from
-the record runs r22 on commit 1c72ff4 (``runs/r19-spares.rst``).
+Release 2.1 is commit c9b5207. Its release run r23 rebuilt the layout of the record runs
+r22 bit for bit from a clean clone, matched the committed digest of its base layers,
+and ended in SIGNOFF PASS for both bins with the release bars, and the own checks passed
+22 of 22 (``runs/r23-release.rst``). The figures below come from the record runs r22 on
+commit 1c72ff4 (``runs/r19-spares.rst``), which r23 repeated.
 
 .. list-table:: Figures of release 2.0 (r17) and release 2.1 (r22)
    :header-rows: 1
