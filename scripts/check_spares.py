@@ -69,7 +69,7 @@ def read_plan(spec):
 
 def read_lef_pins(paths):
     """Pin directions and sizes of each macro in the LEF files."""
-    pins, sizes, units = {}, {}, 1000
+    pins, sizes = {}, {}
     for path in paths:
         master = pin = None
         for line in open(path, encoding="utf-8"):
@@ -193,12 +193,14 @@ def main():
         return None, None, inversions
 
     # Unit registers, for the check that a group sits among them
+    # the instance is the first part of a register's name, or the first two in a bank
     registers = defaultdict(list)
     sequential = re.compile(r"^(SDF|DFF|ASYNC|DHL|DLL)")
     for name, (master, x, y, orient) in components.items():
         if sequential.match(master) and not name.startswith("spare_"):
-            registers[name.split(".")[0].split("[")[0] if "[" not in name.split(".")[0] else
-                      ".".join(name.split(".")[:2])].append(centre(name))
+            parts = name.split(".")
+            instance = ".".join(parts[:2]) if "[" in parts[0] else parts[0]
+            registers[instance].append(centre(name))
 
     listing = []
     counts = {}
