@@ -1,13 +1,5 @@
-# Sign-off settings shared by the two speed grades of the slice, 1.0 GHz and 1.2 GHz
-
-# One layout serves both. Its folder is a variable, which the drop-in check's bad-input run sets.
-[vars]
-layout = "build/flow/final"
-
-[files]
-synth = "build/flow/synth/mds.v"
-def = "$layout/mds.def"
-gds = "$layout/mds.gds"
+# Sign-off settings shared by the two speed grades of the slice, 1.0 GHz and 1.2 GHz, and by
+# the configurations of a metal-only change. Each configuration names its own files.
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -76,13 +68,3 @@ reason = "asynchronous fabric reset pin into its reset synchronizer"
 scheme = "reset"
 from = ["compute_reset_sync.rst_n_out"]
 reason = "the compute domain's synchronized reset, seen by the fabric side through its own synchronizer"
-
-# Drop-in for release 1.2
-# The slice takes the chip's slots of release 1.2, so its ports, pin shapes, pin order, outline
-# and M9 supply straps must be that release's. The kept pins leave the supply terminals out, so
-# the M9 layer is compared as well. make builds release 1.2's layout from its own commit.
-[frozen]
-start = "build/release_1.2/mds.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-layers = ["M9"]
-reason = "release 2.0 drops into the slots of release 1.2"

@@ -1,5 +1,5 @@
 # Sign-off of the slice at 1.0 GHz, one flat level
-include = ["signoff/mds.limits.toml", "signoff/mds.common.toml"]
+include = ["signoff/mds.limits.toml", "signoff/mds.common.toml", "signoff/mds.release21.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # Sign-off of the slice at 1.2 GHz, on the same layout as the 1.0 GHz bin
-include = ["signoff/mds_1200mhz.limits.toml", "signoff/mds.common.toml"]
+include = ["signoff/mds_1200mhz.limits.toml", "signoff/mds.common.toml", "signoff/mds.release21.toml"]
 design = "design_1200mhz.json"
 patience = 3
 
