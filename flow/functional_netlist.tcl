@@ -2,7 +2,8 @@
 
 source flow/common.tcl
 read_kit
-read_db $flow_dir/5_place.odb
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$flow_dir/5_place.odb"}]
+read_db $database
 
 # The RTL ties scan_out low and the layout drives it from the chains, so the check compares
 # the design with those ports taken off. The database itself is not saved again.
@@ -11,5 +12,6 @@ foreach bterm [[block] getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-file mkdir $flow_dir/equivalence/netlist
-write_verilog -remove_cells [list $tap_master] $flow_dir/equivalence/netlist/mds.v
+set netlist [expr {[info exists ::env(EQUIVALENCE_NETLIST)] ? $::env(EQUIVALENCE_NETLIST) : "$flow_dir/equivalence/netlist/mds.v"}]
+file mkdir [file dirname $netlist]
+write_verilog -remove_cells [concat $tap_master $fill_cells] $netlist

@@ -133,12 +133,22 @@ def main():
     parser.add_argument("--spec", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--list", help="write the groups by region to this file")
+    parser.add_argument("--taken", help="spares that a metal-only change took, one a line, name first")
     args = parser.parse_args()
 
     regions, kinds = read_plan(args.spec)
     pins, sizes = read_lef_pins(args.lef)
     components, nets, pin_net, rows, def_regions = read_def(args.def_file)
     problems = []
+
+    # Spares taken by a change are checked for their new connections instead of their ties
+    taken = set()
+    if args.taken:
+        for line in open(args.taken, encoding="utf-8"):
+            if line.strip() and not line.startswith("#"):
+                taken.add(line.split()[0])
+        for name in sorted(taken - set(components)):
+            problems.append(f"{name}: listed as taken, but not in the layout")
 
     # Groups by name
     groups = defaultdict(dict)
@@ -263,6 +273,12 @@ def main():
                     net = pin_net.get((name, pin))
                     if kind == "tie":
                         continue
+                    if name in taken and pin != "CLK":
+                        if direction == "OUTPUT" and not (net and len(nets[net]) > 1):
+                            problems.append(f"{name}/{pin}: listed as taken, but its output is open")
+                        elif direction != "OUTPUT" and (net is None or net == tie_net):
+                            problems.append(f"{name}/{pin}: listed as taken, but {'open' if net is None else 'tied'}")
+                        continue
                     if direction == "OUTPUT":
                         if net and len(nets[net]) > 1:
                             problems.append(f"{name}/{pin}: output connected to {net}")
@@ -281,8 +297,9 @@ def main():
                           if (inst, pin) != (tie, "L") and (inst, pin) not in tied_pins]
                 if others:
                     problems.append(f"{tie}: drives {', '.join(others[:3])} outside its group")
+            used = sum(1 for name in members.values() if name in taken)
             listing.append(f"{region:16s} {label:26s} {middle[0]:7.1f} {middle[1]:6.1f}  {len(members)} cells, "
-                           f"flop on {plan['clock']}")
+                           f"{used} taken, flop on {plan['clock']}")
 
     cells = sum(len(members) for members in groups.values())
     flops = sum(1 for members in groups.values() if "flop" in members)
@@ -297,7 +314,8 @@ def main():
         print(f"spares FAIL: {len(problems) - 40} more")
     summary = ", ".join(f"{region} {count}" for region, count in counts.items())
     verdict = "FAIL" if problems else "pass"
-    print(f"spares: {cells} cells in {len(groups)} groups ({summary}), {flops} spare flops: {verdict}")
+    print(f"spares: {cells} cells in {len(groups)} groups ({summary}), {flops} spare flops, "
+          f"{len(taken)} taken: {verdict}")
     return 1 if problems else 0
 
 
