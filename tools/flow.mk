@@ -125,6 +125,16 @@ hold-correlation: $(FINAL)
 	        scripts/hold_correlation.tcl > /dev/null || exit 1; \
 	    cat $(REPORTS)/hold_correlation_$$mode.txt; done
 
+# Setup slack of the threshold's paths into the readout at each bin, on the final layout
+.PHONY: threshold-slack
+threshold-slack: $(FINAL)
+	@mkdir -p $(REPORTS) $(LOGS)
+	for description in $(BIN_DESCRIPTIONS); do \
+	    LAYOUT=$(FINAL_DIR) DESIGN_DESCRIPTION=$$description REPORT=$(REPORTS)/threshold_$${description%.json}.txt \
+	        laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/threshold_$${description%.json}.log \
+	        scripts/threshold_slack.tcl > /dev/null || exit 1; \
+	    head -4 $(REPORTS)/threshold_$${description%.json}.txt; done
+
 # Equivalence of the placed netlist with the RTL, in functional mode
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder behind build/, with its inputs one level below.
@@ -135,16 +145,18 @@ space := $(subst ,, )
 SLOW_LIBS = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_lib]' | tclsh)
 
 
-.PHONY: eqcheck
-eqcheck: $(EQUIVALENCE_DIR)/passed
-$(EQUIVALENCE_DIR)/passed: $(SUMS)/equivalence.sum $(PLACE_CHECKED) $(SYNTH_NETLIST)
-	rm -rf $(EQUIVALENCE_DIR)
-	mkdir -p $(EQUIVALENCE_DIR)/reference
+# The job: reference from the RTL (first argument), the layout's netlist from a database
+# (second), in a folder (third), with the hints of the synthesis stages (fourth), logs in the
+# fifth.
+define EQUIVALENCE_RUN
+	rm -rf $(3)
+	mkdir -p $(3)/reference $(5)
 	gatesyn ref --top mds $(addprefix --lib ,$(SLOW_LIBS)) -G DISTANCE_UNITS=$(DISTANCE_UNITS) \
-	    --remove-port scan_out --findings $(EQUIVALENCE_DIR)/reference/findings.txt \
-	    -o $(EQUIVALENCE_DIR)/reference/mds.v $(RTL) > $(LOGS)/reference.log 2>&1
-	$(call LAYOUT,functional_netlist)
-	cp -r $(FLOW_DIR)/synth/stages $(EQUIVALENCE_DIR)/stages
+	    --remove-port scan_out --findings $(3)/reference/findings.txt \
+	    -o $(3)/reference/mds.v $(1) > $(5)/reference.log 2>&1
+	DATABASE=$(2) EQUIVALENCE_NETLIST=$(3)/netlist/mds.v laypnr -threads $(THREADS) -no_splash -exit \
+	    -log $(5)/functional_netlist.log flow/functional_netlist.tcl > /dev/null
+	cp -r $(4) $(3)/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['reference/mds.v', 'reference/mds.v.boxes']"; \
 	  echo "  - ['netlist/mds.v', 'reference/mds.v.boxes']"; \
@@ -161,8 +173,40 @@ $(EQUIVALENCE_DIR)/passed: $(SUMS)/equivalence.sum $(PLACE_CHECKED) $(SYNTH_NETL
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
-	} > $(EQUIVALENCE_DIR)/job.yaml
-	cd $$(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > $(realpath $(LOGS))/eqcheck.log 2>&1 \
-	    || { tail -20 $(realpath $(LOGS))/eqcheck.log; exit 1; }
-	tail -3 $(LOGS)/eqcheck.log
+	} > $(3)/job.yaml
+	cd $$(realpath $(3)) && eqcheck --config job.yaml > $$(realpath $(5))/eqcheck.log 2>&1 \
+	    || { tail -20 $(5)/eqcheck.log; exit 1; }
+	tail -3 $(5)/eqcheck.log
+endef
+
+.PHONY: eqcheck
+eqcheck: $(EQUIVALENCE_DIR)/passed
+$(EQUIVALENCE_DIR)/passed: $(SUMS)/equivalence.sum $(PLACE_CHECKED) $(SYNTH_NETLIST)
+	$(call EQUIVALENCE_RUN,$(RTL),$(FLOW_DIR)/5_place.odb,$(EQUIVALENCE_DIR),$(FLOW_DIR)/synth/stages,$(LOGS))
 	touch $@
+
+# Release 2.2: synthesis of the patched copy, the change on the routed 2.1 layout once its base
+# layers match the release's digest, and the equivalence of the changed netlist with the patched
+# RTL. The spare flop that the change takes holds the new register, which the checker pairs by
+# its function. The hints are those of the 2.1 synthesis, whose netlist the change keeps.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
+$(ECO_SYNTH_NETLIST): $(SUMS)/eco_synth.sum $(ECO_SOURCE)
+	@mkdir -p $(@D) $(ECO_DIR)/logs
+	gatesyn $(SYNTH_SCRIPT) $(@D) $(THREADS) "DISTANCE_UNITS $(DISTANCE_UNITS)" $$(ls $(ECO_SRC)/rtl/*.sv | sort) \
+	    > $(ECO_DIR)/logs/synth.log 2>&1
+	@! grep -h "SDC-002.*$(SDC):" $(ECO_DIR)/logs/synth.log
+	@grep -h "FLOW-040" $(ECO_DIR)/logs/synth.log
+
+$(ECO_FINAL): $(SUMS)/zero_residual.sum $(FINAL) scripts/base_digest.py
+	python3 scripts/base_digest.py $(FINAL_DIR)/mds.def --check $(BASE_DIGEST)
+	@mkdir -p $(ECO_DIR)/logs
+	ECO_DIR=$(ECO_DIR) laypnr -threads $(THREADS) -no_splash -exit -log $(ECO_DIR)/logs/zero_residual.log \
+	    flow/zero_residual.tcl > /dev/null || { tail -5 $(ECO_DIR)/logs/zero_residual.log; exit 1; }
+	@cat $(ECO_DIR)/reports/zero_residual.txt
+
+.PHONY: eco-eqcheck
+eco-eqcheck: $(ECO_DIR)/equivalence/passed
+$(ECO_DIR)/equivalence/passed: $(SUMS)/eco_equivalence.sum $(ECO_FINAL) $(ECO_SOURCE) $(SYNTH_NETLIST)
+	$(call EQUIVALENCE_RUN,$$(ls $(ECO_SRC)/rtl/*.sv | sort),$(ECO_FINAL),$(ECO_DIR)/equivalence,$(FLOW_DIR)/synth/stages,$(ECO_DIR)/logs)
+	touch $@
+endif

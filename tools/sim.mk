@@ -13,6 +13,8 @@ SIM_PERIOD := $(shell $(call SIM_JSON,design["clocks"][0]["period_ns"]))
 SIM_MODELS := rtl/models/fakeregfile_128x64.sv $(TB)/ICGx1_ASAP7_75t_R.sv
 SIM_BENCH := $(TB)/mds_bench.sv
 SIM_CASES := $(wildcard tests/cases/*.case)
+# Plusargs added to every own run; the patched copy of a change names its cases here.
+SIM_PLUSARGS ?=
 
 # Split functions and -O1, as sign-off builds the bench, keep the C++ compile of the flat slice
 # near a minute and a half; Verilator's own -Os takes about ten.
@@ -29,7 +31,7 @@ define SIM_RUN_ALL
 	while IFS= read -r run; do \
 	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
 	  start=$$(date +%s%N); \
-	  $(1) $$run +period_ns=$(SIM_PERIOD) > $(2)/$$name.log 2>&1; \
+	  $(1) $$run $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) > $(2)/$$name.log 2>&1; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  last=$$(grep -v '^- ' $(2)/$$name.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|%Fatal' $(2)/$$name.log; then verdict=pass; \
@@ -84,7 +86,7 @@ sim-random: $(SIM_CASES)
 	@for seed in $(SIM_SEEDS); do \
 	  log=$(SIM_DIR)/poppy/random_$$seed.log; \
 	  $(POPPY_SIM) --two-state=random:$$seed --two-state-module mds --seed $$seed \
-	      +test=both_resets +seed=$$seed +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+	      +test=both_resets +seed=$$seed $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 	  if [ $$? -eq 0 ] && grep -q 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "$$log: pass"; \
 	  else echo "$$log: FAIL"; grep -m 5 'BENCH FAIL\|rror' $$log; exit 1; fi; \
 	done
@@ -93,14 +95,14 @@ sim-random: $(SIM_CASES)
 # has acted (cluster_ready, muon_ready, candidate_valid, hreadyout, hresp).
 sim-4state: $(SIM_CASES)
 	@mkdir -p $(SIM_DIR)/poppy
-	$(POPPY_SIM) --seed 1 +test=events +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy/four_state.log 2>&1 \
+	$(POPPY_SIM) --seed 1 +test=events $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/poppy/four_state.log 2>&1 \
 	    || { grep -m 5 'BENCH FAIL\|rror' $(SIM_DIR)/poppy/four_state.log; exit 1; }
 	$(call SIM_CHECK_LOG,$(SIM_DIR)/poppy/four_state.log)
 
 # The bench on copies of the RTL with one planted fault each; every copy must fail the run that covers
 # it, with that check's own message. The script puts the top of each fault's run in place of {top}.
 BENCH_FAULTS = python3 scripts/bench_faults.py --period $(SIM_PERIOD) \
-	--simulator "poppy sim --threads 1 --build-threads $(SIM_THREADS) --top {top} --seed 1"
+	--simulator "poppy sim --threads 1 --build-threads $(SIM_THREADS) --top {top} --seed 1 $(SIM_PLUSARGS)"
 
 .PHONY: sim-bench-fail
 sim-bench-fail: $(SIM_CASES)
@@ -121,7 +123,7 @@ check-inside: $(SIM_CASES)
 	    poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_inside_tb --seed 1 $(SIM_RTL) $(SIM_MODELS) \
 	        $(TB)/mds_checks.sv $(TB)/mds_read_hold_check.sv $(SIM_BENCH) $(TB)/mds_tb.sv $(TB)/mds_inside_tb.sv \
 	        $$(echo $$run | sed 's/+/ +/g') \
-	        +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/inside/$$run.log 2>&1; \
+	        $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/inside/$$run.log 2>&1; \
 	    if grep -q '^BENCH PASS$$' $(SIM_DIR)/inside/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/inside/$$run.log; then \
 	        echo "check-inside: $$run pass"; \
 	    else echo "check-inside: $$run FAIL"; grep -m 3 'BENCH FAIL\|rror' $(SIM_DIR)/inside/$$run.log; exit 1; fi; done
@@ -141,7 +143,7 @@ POPPY_NETLIST_SIM = poppy sim --threads 1 --build-threads $(SIM_THREADS) --top m
 .PHONY: sim-4state-netlist sim-4state-netlist-fail
 sim-4state-netlist: check-scan
 	@mkdir -p $(SIM_DIR)/netlist
-	$(POPPY_NETLIST_SIM) $(SIM_NETLIST) --seed 1 +test=events +period_ns=$(SIM_PERIOD) \
+	$(POPPY_NETLIST_SIM) $(SIM_NETLIST) --seed 1 +test=events $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) \
 	    > $(SIM_DIR)/netlist/four_state.log 2>&1 || { grep -m 5 'BENCH FAIL\|rror' $(SIM_DIR)/netlist/four_state.log; exit 1; }
 	$(call SIM_CHECK_LOG,$(SIM_DIR)/netlist/four_state.log)
 
@@ -150,7 +152,7 @@ sim-4state-netlist-fail: check-scan
 	@mkdir -p $(SIM_DIR)/netlist
 	@perl -pe 's/\.Y\(cluster_ready\)\)/.Y(cluster_ready_cut))/' $(SIM_NETLIST) > $(SIM_DIR)/netlist/cut.v
 	@! cmp -s $(SIM_NETLIST) $(SIM_DIR)/netlist/cut.v || { echo "sim-4state-netlist-fail: nothing to cut"; exit 1; }
-	@$(POPPY_NETLIST_SIM) $(SIM_DIR)/netlist/cut.v --seed 1 +test=events +period_ns=$(SIM_PERIOD) \
+	@$(POPPY_NETLIST_SIM) $(SIM_DIR)/netlist/cut.v --seed 1 +test=events $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) \
 	    > $(SIM_DIR)/netlist/cut.log 2>&1; \
 	if grep -q 'BENCH PASS' $(SIM_DIR)/netlist/cut.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/netlist/cut.log; then \
 	    echo "sim-4state-netlist-fail: the cut netlist passed"; exit 1; fi
@@ -175,7 +177,7 @@ define POPPY_RUN_ALL
 	  name=$$top,$$(echo "$$arguments" | sed 's/^+//; s/ +/,/g'); log=$(2)/$$name.log; \
 	  start=$$(date +%s%N); \
 	  poppy sim --threads 1 --build-threads $(SIM_THREADS) --top $$top --seed 1 $(SIM_RTL) $(SIM_MODELS) \
-	      $(SIM_BENCH) $$files $$arguments +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	      $(SIM_BENCH) $$files $$arguments $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
 	  else verdict=FAIL; status=1; fi; \
