@@ -379,7 +379,7 @@ eco-checks:
 
 check-eco-floorplan: $(ECO_GDS) scripts/check_floorplan.tcl
 	@mkdir -p $(ECO_DIR)/logs
-	FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(ECO_FINAL_DIR)/mds.def \
+	FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(ECO_FINAL_DIR)/mds.def SPARES_TAKEN=$(ECO_TAKEN) \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO" | tee $(ECO_DIR)/logs/check_floorplan.log
 
 # The spare check must fail on the changed layout when one spare that the change took is missing
@@ -399,9 +399,11 @@ check-eco-spares-fail: $(ECO_GDS) scripts/check_spares.py
 eco-bench: $(ECO_SOURCE)
 	signoff run signoff/mds_zero_residual_1200mhz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco_bench
 
-# The routed layout of the change, with the spares taken marked
-eco-picture: $(ECO_GDS)
-	$(ECO_MAKE) $(ECO_DIR)/reports/final.png
+# The west end of the changed layout, with the spares taken and the new nets highlighted
+eco-picture: $(ECO_DIR)/reports/zero_residual.png
+$(ECO_DIR)/reports/zero_residual.png: $(ECO_GDS) scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL_DIR)/mds.def CELLS=$(ECO_TAKEN) AREA="0 0 80 49.41" IMAGE=$@ \
+	    openroad -no_splash -exit scripts/eco_picture.tcl > $(ECO_DIR)/logs/eco_picture.log 2>&1
 
 # ---- Test targets (sim, signoff, ci) ----
 SIGNOFF_JOBS ?= 8

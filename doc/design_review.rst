@@ -331,8 +331,8 @@ Release 2.1: spare cells and metal-only changes
 
 The plan for the spare reserve and for later changes in metal was read against the
 requirements, the whole specification and the sign-off rules. P1 to P7 are the faults of
-that reading. P3 and P4 concern the change script, which is written with the first change
-that needs it, so their runs come with that change. F1 to F5 came from reading the
+that reading. P3 and P4 concern the change script, which was written with the first change
+that needed it (release 2.2), and their runs come with that change. F1 to F5 came from reading the
 records of release 2.0.
 
 .. list-table::
@@ -372,7 +372,8 @@ records of release 2.0.
        no timing, port skew or power at its period.
      - A change has one configuration per grade with the same ``[frozen]`` table and
        goals, and ``make signoff`` runs both.
-     - both grades' sign-off with the first metal-only change
+     - both grades' sign-off of the zero-residual change: record runs r26, release run
+       r27
    * - P4
      - minor
      - A spare flop added to a chain by scan input and output alone keeps its scan
@@ -381,7 +382,8 @@ records of release 2.0.
        contradicts a change that moves no cell.
      - The change connects scan enable to the local ``scan_en`` net, clears
        ``dont_touch`` on the spares it takes and does not refill.
-     - scan shift through every chain after the first metal-only change
+     - ``make eco-check-scan`` (nine chains flush, one of them a bit longer) and
+       ``make check-eco-floorplan`` on the changed layout, r25 and r27
    * - P5
      - minor
      - Spare flops on ``hclk`` beside the configuration registers and at the west end
@@ -445,3 +447,72 @@ records of release 2.0.
        but the compute clock.
      - ``make check-design-bins`` and ``check-design-bins-fail`` in CI, sign-off sdc of
        both bins (r22)
+
+
+Release 2.2: the zero-residual rule in metal
+============================================
+
+The plan for the zero-residual rule as a metal-only change was read against the
+requirements, the whole specification and the earlier rows. Z1 and Z2 are the faults of
+that reading. G1 to G3 came from the change's own first runs (r24, r25).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - Z1
+     - serious
+     - The fallback that holds the floor in a spare flop left its load value and reset
+       open. Loaded from the floor of the register's output, the flop takes the old
+       threshold's floor: after 0, a write of 2 makes the readout compare with 3 and drop
+       a residual of 2, and a write of 0 after 2 emits a residual of 0. Loaded from the
+       write data but without reset, a compute reset alone after a write of 2 leaves the
+       bit at 0 while the register returns to 0, so a cluster of energy 0 is emitted, and
+       at power-up the bit is unknown.
+     - The flop's next value is 1 while the compute reset is asserted, the floor of the
+       write data on a threshold write and its own value otherwise, with the reset through
+       its D logic from the reset net of the threshold register. The RTL patch holds the
+       same register (``threshold_floor``) with the same reset value.
+     - the patched bench in gate simulation of both grades (r26), its compute reset and
+       threshold write cases, ``make eco-sim-4state-netlist``, ``make eco-eqcheck`` with
+       the register mapped to the spare flop
+   * - Z2
+     - minor
+     - The listed cases ran only at thresholds 0 and 1. A change that ties the readout's
+       threshold bit 0 high passes them all, yet at threshold 2 it compares with 3 and
+       drops a residual of 2. The cases at threshold 1 give the same output on 2.1 and
+       2.2, so they cannot fail on the 2.1 RTL, and no case read the register back.
+     - Cases at thresholds 2 and 3 with residuals of the threshold minus 1, the threshold
+       and 0, read-backs of 0 and 1, and only the threshold-0 cases must fail on 2.1.
+     - the patched bench on the RTL and on both grades' netlists (r26), ``make
+       eco-bench-fail`` (2.1 RTL, and bit 0 forced to 1)
+   * - G1
+     - minor
+     - The floorplan check takes every spare flop as off the chains, so on the changed
+       layout its walk stopped at the spare flop that joined chain 1, after 75 flops.
+     - A spare flop in the change's list of spares taken counts as a scan flop
+       (``SPARES_TAKEN``).
+     - ``make check-eco-floorplan`` (nine chains, every scan flop once)
+   * - G2
+     - minor
+     - The drop-in table against release 1.2 stood in the file that every configuration
+       includes, and included tables add up, so a change configuration would have held
+       the changed layout to release 1.2 as well as to 2.1, against the plan.
+     - The 2.1 configurations take the drop-in table from a file of their own, and the
+       change configurations include only their own frozen table. The drop-in follows,
+       because the change keeps the 2.1 layout's pins, outline and M9.
+     - sign-off frozen of both change configurations (r25, r26)
+   * - G3
+     - minor
+     - The own equivalence check of the changed netlist, with the hints of the 2.1
+       synthesis, ended without an answer (exit 2): those hints lack the new register, and
+       the checker found no partner for the spare flop.
+     - The hints are the stages of the patched copy's synthesis, with the new register
+       mapped to the spare flop that holds it. With them the check passes under the same
+       claims as the 2.1 check.
+     - ``make eco-eqcheck`` (r25)

@@ -315,8 +315,8 @@ sequence of events.
      - last
      - last word of the event
 
-An event gives one word per stored cluster whose residual is at or above the
-threshold, in order of row, then bank, then slot, where row is
+An event gives one word per stored cluster whose residual is at or above the larger of
+the threshold and 1, in order of row, then bank, then slot, where row is
 ``{eta_bin[3:1], phi_bin[2:1]}`` and bank is ``2*eta_bin[0] + phi_bin[0]``. The last of
 them has ``last = 1``. An event without a survivor gives exactly one word, with bits 71
 and 70 set, the event number in [69:60] and all other bits 0. Bins 0, 1, 8 and 9 (row 0) thus come
@@ -349,7 +349,8 @@ The registers are 32 bits wide at word addresses. Unused bits read 0 and ignore 
      - 0
    * - 0x084
      - threshold
-     - [15:0] smallest residual that is emitted (0.25 GeV per LSB)
+     - [15:0] smallest residual that is emitted (0.25 GeV per LSB); a residual of 0 is
+       never emitted, from release 2.2
      - RW
      - 0
    * - 0x088
@@ -580,6 +581,14 @@ the ports:
 * The candidates of an event whose last muon word is accepted after the threshold write
   has completed use the new threshold. Candidates accepted before the write's address
   phase used the old one. The candidates in between may use either, split at one point.
+
+From release 2.2 the readout compares each residual with the larger of the threshold
+and 1, so a residual of 0 never leaves the slice. At threshold 0, a cluster that a muon
+emptied, one whose subtraction saturated and one that arrived with energy 0 are all
+dropped, and an event whose stored clusters all read 0 gives the one empty last word.
+The register reads back the value written, 0 included, and a compute reset returns it
+to 0, which the readout again takes as 1. Releases up to 2.1 emitted residuals of 0 at
+threshold 0.
 
 Counters and status
 -------------------

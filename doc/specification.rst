@@ -335,6 +335,28 @@ slot and the 10-bit event number. The last survivor has ``last = 1``, and an eve
 without a survivor gives one empty last word. An event therefore gives between 1 and
 256 words.
 
+From release 2.2 a cluster whose residual is 0 is never emitted, whatever the
+threshold. A candidate of zero energy carries no deposit to the particle-flow block and
+only takes a word slot on the candidate stream, so the readout compares each residual
+with the larger of the threshold and 1. With a threshold of 1 or more nothing changes.
+With a threshold of 0, a cluster that a muon emptied and a cluster that arrived with
+energy 0 are both dropped, and an event whose stored clusters all read 0 gives the one
+empty last word. As an example, take threshold 0 and an event with three clusters in
+output order, of energy 12, 0 and 40, where one muon with deposit 12 wins the first.
+Release 2.2 emits one word, the cluster of 40 with ``last = 1``. Releases up to 2.1
+emitted three words, with residuals 0, 0 and 40. The threshold register still reads
+back what was written, and the counters and event numbers do not change.
+
+Bit 0 of the floored value is a register of its own (``threshold_floor`` in
+``config_regs``). It is set while the compute reset is asserted, takes ``wdata[0]`` or 1
+when ``wdata[15:1]`` is 0 on a threshold write, and holds otherwise, so a write applies
+from the cycle after it, as before. The readout compares with
+``{threshold[15:1], threshold_floor}``. A floor of the register's output would have put
+a 15-input zero detector, about 200 to 250 ps at SS, in front of the comparators, whose
+paths from the threshold had 87.4 ps of slack at 1.2 GHz on the 2.1 layout (run r24).
+Release 2.2 makes the change in metal on the routed 2.1 layout (see Spare cells and
+metal-only changes).
+
 A buffer is free again as soon as its last row is in the row buffer, so the cluster
 writer can refill it while its last candidates are still going out. The event number
 counts input events since the compute reset, starting at 0 and wrapping at 1,024. The
@@ -826,8 +848,7 @@ Rules for a metal-only change
 A change in metal is a script on the routed database of the release it fixes. It
 clears ``dont_touch`` on the spares it takes, connects their pins, destroys the wires
 of each touched net, routes those nets again and extracts. No cell is added, moved or
-removed, so nothing is refilled. The script is written with the first change that
-needs it, and these rules hold for it.
+removed, so nothing is refilled. These rules hold for every such change.
 
 - Routed databases are not committed, so the change starts from the layout rebuilt
   from the release commit. That rebuild must match the release's digest of its base
@@ -839,14 +860,49 @@ needs it, and these rules hold for it.
   cells elsewhere.
 - Each speed grade has its own sign-off configuration for the change, with that
   grade's limits, the same ``[frozen]`` table (``base_layers``, ports, pins, pin order,
-  outline, and the M8 and M9 layers) and the same goals, so that neither grade ships
-  without timing, port skew and power at its own period. ``make signoff`` runs both.
+  outline, clock tree, and the M8 and M9 layers) and the same goals (no cell added,
+  removed, resized or moved), so that neither grade ships without timing, port skew and
+  power at its own period. ``make signoff`` runs both.
 - A spare flop that joins the logic joins the nearest chain of its clock in metal,
   with its scan input from the chain, its scan output onward and its scan enable on the
   local ``scan_en`` net, so full scan is kept. A function that needs a gated register
   uses a hold multiplexer in front of an ungated spare flop.
 - A fix at a macro input changes the D logic of the existing port register, which
   keeps its hold cells, rather than adding a register.
+- The RTL, model and testbench changes stand as patches in ``eco/``, which make applies
+  to a copy under ``build/eco/src``, so that the release's own sources still rebuild its
+  layout. Equivalence proves the changed netlist equal to the patched RTL.
+
+The zero-residual change of release 2.2
+---------------------------------------
+
+``flow/zero_residual.tcl`` is the first such change. It opens the final database of
+the 2.1 layout, after ``make`` has checked its digest, and finds what it reads by query
+of the netlist: the one inverter behind threshold bit 0 whose fan-out reaches only the
+readout's registers, the write and hold enables and the reset that the D logic of all
+sixteen threshold flops shares, and the sixteen write data bits in both polarities.
+The logic is written as a table of rows (new net, spare kind, input nets). A 15-input
+zero detector on the write data (seven NOR2 on pairs of bits, then NAND2, NOR2 and
+NAND2 levels), the floor (a NAND2), the register's multiplexer (the AO22, with an
+inverter for the held value) and the reset (a NOR2 and an inverter) make 19 gates.
+Each row takes the free spare of its kind nearest to its inputs' drivers. The groups of
+the bank port channels are left out, since only they can serve a fix at a macro input.
+The flop is the ``clk`` spare flop nearest to the threshold register and the readout's
+inverter, whose input moves to it. It joins the chain in front of the nearest ``clk``
+scan flop, with that flop's scan input and scan enable.
+
+The script destroys the wires of every net whose pins changed (the new nets, the tie
+nets of the groups it touched and the nets that gained or lost a load, 47 in all),
+routes them with the incremental global route and the detailed router, and checks the
+antenna rules. A violation would be repaired with layer jumps only, since a diode is a
+cell. It then compares every instance's master, location and orientation with the
+start and stops on any difference, writes the database, DEF, netlist and SPEF, and
+lists the spares it took in ``build/eco/reports/spares_taken.txt``. The spare check
+(``make eco-check-spares``) reads that list: a spare taken must be connected, the rest
+are checked as before, and a list without one spare taken must fail
+(``make check-eco-spares-fail``). The change takes 20 spares of five groups, two at the
+west end (``ahb_bridge``, gates only) and three of ``config_regs``
+(``runs/r24-zero-residual.rst``).
 
 
 Sizes and margins

@@ -200,9 +200,22 @@ foreach bterm [[block] getBTerms] {
 check [expr {![llength $sides]}] "pins by edge: streams in south, candidates north, the rest west [lrange $sides 0 4]"
 
 # Scan chains
-# Spare flops stay off the chains, and their own check holds them to that.
+# Spare flops stay off the chains, and their own check holds them to that. A spare flop that a
+# metal-only change took joins a chain, and SPARES_TAKEN names the change's list of them.
+set taken {}
+if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
+    set file [open $::env(SPARES_TAKEN)]
+    foreach line [split [read $file] \n] {
+        if {[llength $line]} {
+            dict set taken [lindex $line 0] 1
+        }
+    }
+    close $file
+}
 proc scan_flop {inst} {
-    return [expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
+    global taken
+    set spare [expr {[string match spare_* [$inst getName]] && ![dict exists $taken [$inst getName]]}]
+    return [expr {[string match SDFH* [[$inst getMaster] getName]] && !$spare}]
 }
 
 # Loads of a net, through buffers and inverters
