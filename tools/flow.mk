@@ -147,7 +147,7 @@ SLOW_LIBS = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$m
 
 # The job: reference from the RTL (first argument), the layout's netlist from a database
 # (second), in a folder (third), with the hints of the synthesis stages (fourth), logs in the
-# fifth.
+# fifth, and a command that edits the hints (sixth, optional).
 define EQUIVALENCE_RUN
 	rm -rf $(3)
 	mkdir -p $(3)/reference $(5)
@@ -157,6 +157,7 @@ define EQUIVALENCE_RUN
 	DATABASE=$(2) EQUIVALENCE_NETLIST=$(3)/netlist/mds.v laypnr -threads $(THREADS) -no_splash -exit \
 	    -log $(5)/functional_netlist.log flow/functional_netlist.tcl > /dev/null
 	cp -r $(4) $(3)/stages
+	$(6)
 	{ echo "input_paths:"; \
 	  echo "  - ['reference/mds.v', 'reference/mds.v.boxes']"; \
 	  echo "  - ['netlist/mds.v', 'reference/mds.v.boxes']"; \
@@ -174,8 +175,8 @@ define EQUIVALENCE_RUN
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
 	} > $(3)/job.yaml
-	cd $$(realpath $(3)) && eqcheck --config job.yaml > $$(realpath $(5))/eqcheck.log 2>&1 \
-	    || { tail -20 $(5)/eqcheck.log; exit 1; }
+	log=$$(realpath $(5))/eqcheck.log; cd $$(realpath $(3)) && eqcheck --config job.yaml > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }
 	tail -3 $(5)/eqcheck.log
 endef
 
@@ -187,8 +188,9 @@ $(EQUIVALENCE_DIR)/passed: $(SUMS)/equivalence.sum $(PLACE_CHECKED) $(SYNTH_NETL
 
 # Release 2.2: synthesis of the patched copy, the change on the routed 2.1 layout once its base
 # layers match the release's digest, and the equivalence of the changed netlist with the patched
-# RTL. The spare flop that the change takes holds the new register, which the checker pairs by
-# its function. The hints are those of the 2.1 synthesis, whose netlist the change keeps.
+# RTL. The hints are the stages of the patched copy's synthesis, whose registers keep the names of
+# the 2.1 netlist, with the new register mapped to the spare flop that holds it. With the 2.1
+# synthesis's hints, which lack the register, the search ended without an answer (exit 2).
 ifneq ($(FLOW_DIR),$(ECO_DIR))
 $(ECO_SYNTH_NETLIST): $(SUMS)/eco_synth.sum $(ECO_SOURCE)
 	@mkdir -p $(@D) $(ECO_DIR)/logs
@@ -206,7 +208,11 @@ $(ECO_FINAL): $(SUMS)/zero_residual.sum $(FINAL) scripts/base_digest.py
 
 .PHONY: eco-eqcheck
 eco-eqcheck: $(ECO_DIR)/equivalence/passed
-$(ECO_DIR)/equivalence/passed: $(SUMS)/eco_equivalence.sum $(ECO_FINAL) $(ECO_SOURCE) $(SYNTH_NETLIST)
-	$(call EQUIVALENCE_RUN,$$(ls $(ECO_SRC)/rtl/*.sv | sort),$(ECO_FINAL),$(ECO_DIR)/equivalence,$(FLOW_DIR)/synth/stages,$(ECO_DIR)/logs)
+ECO_MAP_FLOOR = flop=$$(awk '$$3 == "zero_residual_threshold_floor" { print $$1 }' $(ECO_TAKEN)); \
+	    test -n "$$flop" && grep -q "^registers.threshold_floor	kept	" $(ECO_DIR)/equivalence/stages/ladder.txt && \
+	    sed -i "s/^\(registers.threshold_floor	kept	\)[^	]*/\1$$flop/" $(ECO_DIR)/equivalence/stages/ladder.txt
+$(ECO_DIR)/equivalence/passed: $(SUMS)/eco_equivalence.sum $(ECO_FINAL) $(ECO_SYNTH_NETLIST)
+	$(call EQUIVALENCE_RUN,$$(ls $(ECO_SRC)/rtl/*.sv | sort),$(ECO_FINAL),$(ECO_DIR)/equivalence,$(ECO_DIR)/synth/stages,\
+	    $(ECO_DIR)/logs,$(ECO_MAP_FLOOR))
 	touch $@
 endif
