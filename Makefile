@@ -366,7 +366,8 @@ endif
 # of the 2.1 layout are the change's too, so the floorplan check reads the 2.1 floorplan with the
 # changed layout.
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_SOURCE) TB=$(ECO_SRC)/tb \
-    SIM_DIR=$(ECO_DIR)/tb CHECKS_DIR=$(ECO_DIR)/checks SIM_PLUSARGS=+cases=$(ECO_CASES) SPARES_TAKEN=$(ECO_TAKEN) \
+    SIM_DIR=$(ECO_DIR)/tb CHECKS_DIR=$(ECO_DIR)/checks SIM_PLUSARGS=+cases=$(ECO_CASES) SIM_ROOT=$(ECO_SRC) \
+    SPARES_TAKEN=$(ECO_TAKEN) \
     -o $(ECO_FINAL) -o $(ECO_GDS) -o $(ECO_DIR)/reports/place.passed
 ECO_CHECKS := check-scan check-slvt check-latency sim-4state sim-random sim-4state-netlist check-scripts-fail \
     sim-4state-netlist-fail handoff-views check-handoff-fail sim-extra sim-bench-fail sim-long check-inside \
@@ -394,6 +395,11 @@ check-eco-spares-fail: $(ECO_GDS) scripts/check_spares.py
 	    || { echo "check-eco-spares-fail: failed for another reason"; cat $(ECO_DIR)/bad/spares.out; exit 1; }; \
 	grep -m1 "^spares FAIL: $$missing" $(ECO_DIR)/bad/spares.out
 	@echo "check-eco-spares-fail: the list without one spare taken fails as it must"
+
+# The patched bench must fail on the copy with the compare of release 2.1 and on the copy whose
+# floored bit 0 is tied high.
+eco-bench-fail: $(ECO_SOURCE)
+	$(ECO_MAKE) sim-bench-fail BENCH_FAULT_SET=zero_residual SIM_DIR=$(ECO_DIR)/tb/zero_residual
 
 # Sign-off's bench group on the patched copy, at the 1.2 GHz bin's period
 eco-bench: $(ECO_SOURCE)

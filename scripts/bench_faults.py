@@ -2,6 +2,7 @@
 """Runs the testbench on copies of the RTL with one planted fault each; every copy must fail."""
 
 import argparse
+import os
 import re
 import shlex
 import subprocess
@@ -195,6 +196,31 @@ FAULTS = [
     ),
 ]
 
+# Faults of the zero-residual change of release 2.2, planted in its patched copy. The first two give
+# back the compare of release 2.1, so a residual of 0 leaves at threshold 0. The third keeps the
+# floored bit at 1 whatever the threshold, so a residual of 2 is lost at threshold 2.
+ZERO_RESIDUAL_FAULTS = [
+    (
+        "zero_residual_kept", "rtl/mds.sv",
+        "    .threshold        ({threshold[15:1], threshold_floor}),",
+        "    .threshold        (threshold),",
+        "+test=extremes", r"BENCH FAIL extremes: event \d+ word \d+: expected [0-9a-f]+ got [0-9a-f]{14}0000",
+    ),
+    (
+        "zero_residual_kept_after_reset", "rtl/mds.sv",
+        "    .threshold        ({threshold[15:1], threshold_floor}),",
+        "    .threshold        (threshold),",
+        "+test=compute_reset +seed=1", r"BENCH FAIL compute_reset: event 0 word 0: expected c0+ got",
+    ),
+    (
+        "threshold_bit0_forced", "rtl/mds.sv",
+        "    .threshold        ({threshold[15:1], threshold_floor}),",
+        "    .threshold        ({threshold[15:1], 1'b1}),",
+        "+test=extremes", r"BENCH FAIL extremes: event \d+ word \d+: expected [0-9a-f]{14}0002 got",
+    ),
+]
+FAULT_SETS = {"release": FAULTS, "zero_residual": ZERO_RESIDUAL_FAULTS}
+
 # A fault that only the slice with four distance units, the inside checks or muons at set spacings can
 # show runs on that top, the others on the first.
 TOPS = {
@@ -274,6 +300,9 @@ def main():
     parser.add_argument("--period", required=True, help="clk period in ns, as the runs get it")
     parser.add_argument("--work", default="build/tb/faults")
     parser.add_argument("--only", help="run only the faults whose names contain this text")
+    parser.add_argument("--set", choices=sorted(FAULT_SETS), default="release",
+                        help="the faults of the release's sources, or those of a change's patched copy")
+    parser.add_argument("--root", default="", help="folder of the copy that the files lie in")
     args = parser.parse_args()
 
     if "{top}" not in args.simulator:
@@ -281,9 +310,10 @@ def main():
     work = Path(args.work)
     tops = {Path(file).stem: file for file in args.tops}
     failures = 0
-    for name, path, pattern, replacement, run, message in FAULTS:
+    for name, path, pattern, replacement, run, message in FAULT_SETS[args.set]:
         if args.only and args.only not in name:
             continue
+        path = os.path.join(args.root, path)
         folder = work / name
         folder.mkdir(parents=True, exist_ok=True)
         if path not in args.files:
@@ -303,7 +333,8 @@ def main():
             print(f"{name}: FAIL, its top {top} is not among the tops")
             failures += 1
             continue
-        files = [str(copy) if file == path else file for file in args.files] + NEEDS.get(top, []) + [tops[top]]
+        needs = [os.path.join(args.root, file) for file in NEEDS.get(top, [])]
+        files = [str(copy) if file == path else file for file in args.files] + needs + [tops[top]]
         simulator = shlex.split(args.simulator.replace("{top}", top))
         command = simulator + files + shlex.split(run) + [f"+period_ns={args.period}"]
         log = folder / "run.log"
