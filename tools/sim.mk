@@ -29,7 +29,7 @@ POPPY_SIM = poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_tb $(
 define SIM_RUN_ALL
 	@mkdir -p $(2); status=0; \
 	while IFS= read -r run; do \
-	  name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
+	  name=$$(echo "$$run" | sed 's/ +cases=[^ ]*//; s/^+//; s/ +/,/g'); \
 	  start=$$(date +%s%N); \
 	  $(1) $$run $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) > $(2)/$$name.log 2>&1; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
@@ -101,7 +101,10 @@ sim-4state: $(SIM_CASES)
 
 # The bench on copies of the RTL with one planted fault each; every copy must fail the run that covers
 # it, with that check's own message. The script puts the top of each fault's run in place of {top}.
-BENCH_FAULTS = python3 scripts/bench_faults.py --period $(SIM_PERIOD) \
+# A change's copy gives its folder (SIM_ROOT) and may take its own set of faults (BENCH_FAULT_SET).
+SIM_ROOT ?=
+BENCH_FAULT_SET ?= release
+BENCH_FAULTS = python3 scripts/bench_faults.py --period $(SIM_PERIOD) --set $(BENCH_FAULT_SET) $(if $(SIM_ROOT),--root $(SIM_ROOT)) \
 	--simulator "poppy sim --threads 1 --build-threads $(SIM_THREADS) --top {top} --seed 1 $(SIM_PLUSARGS)"
 
 .PHONY: sim-bench-fail
