@@ -1378,6 +1378,21 @@ specification and *mds interface*. Its runs are below.
        producers, and status reads checked against the ring order of the buffers and
        the states that the port events allow, one with ``hclk`` at 2,503 ps
 
+Release 2.2's bench (``eco/bench.patch`` and ``eco/cases.patch``, on the patched copy)
+keeps the twelve runs and adds to three of them. ``extremes`` gains four segments at
+thresholds 3, 2, 1 and 0, each of 22 events with residuals of 0, of the threshold less
+one, of the threshold and above it. The zeros come from clusters emptied by exactly one
+or two deposits, from subtractions that saturate and from clusters that arrive with
+energy 0. Five events in each segment have every stored cluster below the threshold,
+and 10 to 15 have their last stored cluster below it (in row 31, in a row after every
+survivor, in the survivor's own bin, and behind zeros over several rows).
+``midconfig`` gains a segment of threshold writes 0, 2, 0, 1, 2, 1, 0 in traffic on rows
+that hold residuals 0, 1, 2 and 3, each write followed by a read-back and by an event
+checked at the new value. ``compute_reset`` writes 2 and reads it back, resets the
+compute side alone, reads 0 back and then sends clusters of energy 0, none of which may
+leave. Only the threshold-0 events fail on the 2.1 RTL, and ``extremes`` fails at
+threshold 2 on a copy whose floored bit 0 is tied high (``make eco-bench-fail``).
+
 Every run starts with both resets held for exactly the minimum length and released in
 either order, and carries these checks at the ports:
 
