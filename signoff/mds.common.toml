@@ -11,9 +11,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow; scan_en is held low in functional mode"
 
-[power]
-workload = "test=workload"
-
 # Reserved and unused inputs
 [[allow]]
 what = "unread_input"

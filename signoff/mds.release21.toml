@@ -9,6 +9,9 @@ synth = "build/flow/synth/mds.v"
 def = "$layout/mds.def"
 gds = "$layout/mds.gds"
 
+[power]
+workload = "test=workload"
+
 # Drop-in for release 1.2
 # The slice takes the chip's slots of release 1.2, so its ports, pin shapes, pin order, outline
 # and M9 supply straps must be that release's. The kept pins leave the supply terminals out, so

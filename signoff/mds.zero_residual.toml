@@ -6,6 +6,10 @@ synth = "build/eco/synth/mds.v"
 def = "build/eco/final/mds.def"
 gds = "build/eco/final/mds.gds"
 
+# The copy's runs read its own cases, which their names show.
+[power]
+workload = "test=workload,cases=cases"
+
 # The change is made in metal alone. Every cell, fill cell and base layer of the 2.1 layout, its
 # pins, outline and clock tree, and its M8 and M9 straps stay as they are. The drop-in for
 # release 1.2 follows, since the 2.1 layout passes it with the same pins, outline and M9.
