@@ -348,11 +348,12 @@ eco: $(ECO_GDS) eco-eqcheck
 ifneq ($(FLOW_DIR),$(ECO_DIR))
 $(eval $(call content_sum,eco_source,$(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*/*.sv) model/mds_model.py \
     model/gen_cases.py $(BIN_DESCRIPTIONS) scripts/eco_source.py,))
-$(eval $(call content_sum,eco_synth,$(ECO_PATCHES) $(RTL) $(SDC) $(DESIGN_DESCRIPTION) $(SYNTH_SCRIPT),\
+$(eval $(call content_sum,eco_synth,$(filter eco/rtl%,$(ECO_PATCHES)) $(RTL) $(SDC) $(DESIGN_DESCRIPTION) $(SYNTH_SCRIPT),\
     'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)'))
 $(eval $(call content_sum,zero_residual,$(LAYOUT_COMMON) flow/zero_residual.tcl flow/extract.tcl $(BASE_DIGEST),\
     '$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
-$(eval $(call content_sum,eco_equivalence,$(ECO_PATCHES) $(RTL) flow/settings.tcl flow/common.tcl flow/functional_netlist.tcl,\
+$(eval $(call content_sum,eco_equivalence,$(filter eco/rtl%,$(ECO_PATCHES)) $(RTL) flow/settings.tcl flow/common.tcl \
+    flow/functional_netlist.tcl,\
     'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
 
 $(ECO_SOURCE): $(SUMS)/eco_source.sum

@@ -2,7 +2,7 @@
 mds integration notes
 =====================
 
-Release 2.0 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
+Release 2.2 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
 correlator chip places 18 of them, one per detector region. Each slice takes its
 region's clusters and linked muons, subtracts the muons' minimum-ionizing deposits from
 the nearest clusters and sends the surviving clusters on as neutral candidates. The
@@ -14,15 +14,17 @@ in the period of ``clk``. The layout is built at 1.2 GHz (833 ps) and signed off
 each bin. Either bin drops into the chip's slots of release 1.2, with the same die, the
 same pins and the same M9 supply straps, and it has the function of release 1.2, counter
 write rule included. The 1.0 GHz bin of release 2.0 is therefore a new layout of the same
-slice, not release 1.2's.
+slice, not release 1.2's. Release 2.2 changes the layout of release 2.1 in metal only,
+so that a residual of 0 never leaves the slice (*mds interface*, Window and threshold).
+Every cell, fill cell and base layer, the pins, the outline, the clock tree and the M8
+and M9 straps are those of release 2.1.
 
-Every figure below carries the run that measured it, in the form "r17", so that a later
-run can replace it. The record run r17 signed off both bins on release 2.0's layout and
-the record runs r22 on release 2.1's. Figures marked "r17 layout" come from ``make
-handoff`` or from the layout flow's own reports on release 2.0's layout. Release 2.1 keeps
-its pins, outline, M9 straps and chains, and its views are rebuilt by the same targets;
-the figures that release 2.1 changed carry r22. Figures that rest on the register-file macro's typical-only view (paths
-through the macros, power and IR drop) are estimates and are marked so.
+Every figure below carries the run that measured it, in the form "r26", so that a later
+run can replace it. The record runs r17 signed off both bins on release 2.0's layout,
+r22 on release 2.1's and r26 on release 2.2's. Figures marked "r25" come from ``make
+handoff`` or the change's own reports on release 2.2's layout, before its record runs,
+on the same layout. Figures that rest on the register-file macro's typical-only view
+(paths through the macros, power and IR drop) are estimates and are marked so.
 
 
 What the slice needs from its neighbours
@@ -88,8 +90,9 @@ reset leaves its domain on the second edge of that domain's clock after the pin 
 The derivation of the length is in *mds specification*, Resets.
 
 The clock trees of the slice start at the pins, and the timing views give their
-insertion delay to the chip's clock tree. These figures are from the views of the r17
-layout, at the smallest input slew, and hold for both bins. The latest ``clk`` registers
+insertion delay to the chip's clock tree. These figures are from the views of release
+2.2 (r25), at the smallest input slew, and hold for both bins. Release 2.2 keeps the
+tree of 2.1, so they are also 2.1's. The latest ``clk`` registers
 are the 265 that launch into the macro pins, whose clock comes one buffer later on purpose
 (*mds specification*, Clocks, clock gating and scan).
 
@@ -103,17 +106,18 @@ are the 265 that launch into the macro pins, whose clock comes one buffer later 
      - TT
      - pin (west edge, y)
    * - ``clk``
-     - 193 to 281 ps
-     - 118 to 170 ps
-     - 146 to 209 ps
+     - 193 to 299 ps
+     - 123 to 175 ps
+     - 148 to 219 ps
      - 27.37 um
    * - ``hclk``
-     - 79 to 91 ps
-     - 46 to 54 ps
-     - 58 to 67 ps
+     - 54 to 65 ps
+     - 32 to 42 ps
+     - 40 to 50 ps
      - 13.84 um
 
-``rst_n`` sits at y = 32.84 um and ``hresetn`` at 39.37 um on the west edge (r17 layout).
+``rst_n`` sits at y = 32.84 um and ``hresetn`` at 39.37 um on the west edge (r25, the
+places of release 1.2).
 
 
 Outline, pins and blockage
@@ -129,12 +133,14 @@ Every pin has the layer, place and size that it has in release 1.2. The floorpla
 every port pin from ``flow/pin_table.txt``, which was written from release 1.2's final
 DEF, so a new netlist cannot move them. Sign-off's frozen check compares the ports, the
 pin shapes, the pin order, the outline and the M9 layer with release 1.2's layout,
-rebuilt from that release's commit, and it passed for both bins in r17 and r22. The same check
+rebuilt from that release's commit, and it passed for both bins in r17 and r22. Release
+2.2's sign-off holds its pins, outline and M9 straps to the 2.1 layout instead (r26),
+so the drop-in follows from 2.1's. The same check
 failed, as it must, on a copy of the layout whose M9 straps had been moved 1 um east
 (``make check-dropin-fail``, in the own checks of r17 and of r22), so a moved supply strap is caught
 as well as a moved pin.
 
-.. list-table:: Pins by edge (r17 layout, as in release 1.2)
+.. list-table:: Pins by edge (r25, as in release 1.2)
    :header-rows: 1
    :widths: 10 46 8 8 28
 
@@ -284,7 +290,7 @@ held high and data shifts on the rising edge of the chain's clock. Every scan po
 output, and each flop's QN drives the next flop's scan input, so every flop inverts and
 a chain with an odd number of flops shifts out the complement of what went in.
 
-.. list-table:: Scan chains (r17 and r22 layouts)
+.. list-table:: Scan chains (release 2.2, r25)
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -293,12 +299,12 @@ a chain with an odd number of flops shifts out the complement of what went in.
      - clock
      - flops
      - out, relative to in
-   * - 0, 1, 2, 4, 5, 6
+   * - 0, 2, 4, 5, 6
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk``
      - 799
      - inverted
-   * - 3, 7
+   * - 1, 3, 7
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk``
      - 800
@@ -309,6 +315,8 @@ a chain with an odd number of flops shifts out the complement of what went in.
      - 86
      - true
 
+Release 2.2 put one spare flop on chain 1, which was 799 flops long and inverting in
+releases 2.0 and 2.1, so the chip's scan patterns for the slice must be made again.
 No chain crosses a clock, and no chain ends on a synchronizer's first stage. The four
 reset synchronizer flops (ASAP7 has no scan flop with an asynchronous reset) and the
 eight macros are not on the chains. ``scan_en`` must be held at 0 in functional mode.
@@ -322,7 +330,7 @@ usable and 39 tie cells), so that a fix after the masks are cut can be made in m
 only. They are ordinary placed cells of the GDS and the netlist, counted in the cell
 total, with every input tied low through the group's tie cell and every output open.
 They draw only leakage, and the 39 spare flops add 39 sinks to the ungated clock trees.
-The spare flops are on no scan chain, so the chains keep the lengths above. Names
+A spare flop is on no scan chain until a change takes it. Names
 follow ``spare_<region>_<group>_<kind>``, and *mds specification*, Spare cells and
 metal-only changes, gives the cells of a group and the rules for a change. The hand-off
 folder lists every group with its place (``mds_spares.txt``).
@@ -377,6 +385,40 @@ The places are those of the layout of release 2.1 (``mds_spares.txt`` gives each
 group's centre). A metal-only change keeps every cell where it is, so the abstract, the
 pins and the timing views of the ports change only where the change touches them, and
 the chip sees a new GDS and new views with the same footprint.
+
+Release 2.2 took 20 spares of five groups for the zero-residual rule
+(``runs/r24-zero-residual.rst``), and ``mds_spares.txt`` of its hand-off gives the count
+taken in each group. The reserve left is below.
+
+.. list-table:: Reserve left after release 2.2 (usable cells, ties not counted)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - region
+     - usable in 2.1
+     - taken in 2.2
+     - left
+   * - config_regs
+     - 44
+     - 14 (seven of group 0 with its flop, the NAND2 and NOR2 of group 1, three of
+       group 2)
+     - 30
+   * - ahb_bridge
+     - 22
+     - 6 (NOR2 and NAND2 gates of both groups)
+     - 16
+   * - every other region
+     - 395
+     - 0
+     - 395
+   * - total
+     - 461
+     - 20
+     - 441
+
+Of the ``config_regs`` groups, group 0 keeps its XOR2, one inverter and its two delay
+cells, groups 1 and 2 keep their flops, and group 3 is whole. The two ``hclk`` flops of
+the AHB groups are untouched.
 
 
 Hand-off views
@@ -524,9 +566,10 @@ We hand over one view per corner for both modes. The arcs of a timing model do n
 depend on the clock periods, and case analysis only removes paths, so the flow's
 mode holds the arcs of both sign-off modes. ``make handoff`` also writes a model in
 each sign-off mode, which only the hand-off check reads, and compares it with the
-view. On the r17 layout each mode's model held no arc that the view lacks, its arcs
-matched the view's within 0.10 ps in mode func and 0.73 ps in mode shift, and the view's
-only extra arcs were those of ``scan_en``, which both modes hold constant. The chip
+view. On release 2.2's views (r25) each mode's model held no arc that the view lacks,
+its 1,582 arcs matched the view's within 0.00 ps in mode func and within 0.80 ps (SS),
+0.37 ps (FF) and 0.42 ps (TT) in mode shift, and the view's only extra arcs were the
+eight of ``scan_en``, which both modes hold constant. The chip
 therefore reads the same view in both modes and both bins, and sets ``scan_en`` as the
 mode requires. Arcs of inputs that shift mode leaves unused (the stream inputs, for
 example) stay in the view, where they are only pessimistic and have 10 ns to meet.
@@ -566,7 +609,7 @@ SDC files are not for the top. They re-time the slice alone from ``mds.v`` and i
   arcs are idle. In mode shift the chip times them as ordinary arcs of ``hclk``. If its
   shift clocks are asynchronous, it cuts their hold and bounds their setup, and it must
   then leave out ``-ignore_clock_latency`` or lower the bound by the ``hclk`` insertion
-  delay (up to 91 ps at SS, r17 layout), because the view's arc already subtracts that
+  delay (up to 65 ps at SS, r25), because the view's arc already subtracts that
   delay.
 * **Resets.** The views give ``rst_n`` and ``hresetn`` only a recovery arc to their
   clock and no hold arc. Inside, the slice bounds each reset wire from its pin to the

@@ -243,12 +243,35 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r22
+   * - r24
+     - 71d2de8
+     - release 2.2's change on the r22 layout: threshold paths read (+87.4 ps at 833 ps on
+       bit 0), registered floor chosen, change script run three times, the third taken
+       (20 spares, 47 nets routed again)
+     - +46.1 at 833 ps (flow)
+     - 0
+     - +0.8 (flow)
+     - 0
+     - 0 (router)
+     - as r22, no cell moved
+   * - r25
+     - 71d2de8 to 13e3ebc
+     - the change judged without the bench: both configurations' layout groups pass
+       (frozen 8 of 8, 0 cells added, removed, resized or moved, 51 nets rerouted), own
+       equivalence and floorplan check mended (G3, G1), 2.2 views
+     - +46.0 at 833 ps, +177.4 at 1,000 ps
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - as r22
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
 ``r08-release.rst``, ``r09-tree.rst`` (with r10), ``r11-release.rst``, ``r12-eco.rst``
 (with r13), ``r14-release.rst``, ``r15-speed-grade.rst``, ``r16-dropin.rst`` (with r17), ``r18-release.rst``,
-``r19-spares.rst`` (with r20 and r22), ``r21-ir-drop.rst``, ``r23-release.rst``.
+``r19-spares.rst`` (with r20 and r22), ``r21-ir-drop.rst``, ``r23-release.rst``,
+``r24-zero-residual.rst`` (with r25 and r26).
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
 ``mds_1200mhz`` written by the record runs r22.
