@@ -234,7 +234,8 @@ Power and IR drop
 
 All figures here are estimates, because the macro has a typical-only view and sign-off
 adds the specification's allowance of 3 mW a macro on top of it. Each bin ran the
-sustained workload (full events back to back) at its own period.
+sustained workload (full events back to back) at its own period. Release 2.2 reads the
+same figures as release 2.1 (r22).
 
 .. list-table::
    :header-rows: 1
@@ -247,31 +248,31 @@ sustained workload (full events back to back) at its own period.
    * - power on the sustained workload
      - 33.4 mW
      - 34.9 mW
-     - r22
+     - r26
    * - of which the clock network
      - 1.7 mW
      - 2.0 mW
-     - r22
+     - r26
    * - of which the eight macros, including the 24 mW allowance
      - 29.5 mW
      - 30.2 mW
-     - r22
+     - r26
    * - supply current at 0.7 V
      - 48 mA
      - 50 mA
-     - r22
+     - r26
    * - power density over the die
      - 2.7 W/mm²
      - 2.9 W/mm²
-     - r22
+     - r26
    * - static IR drop inside the slice, each rail
      - 0.49% (3.44 mV)
      - 0.50% (3.52 mV)
-     - r22
+     - r26
    * - 18 slices on the workload
      - 0.60 W, 0.86 A
      - 0.63 W, 0.90 A
-     - r22
+     - r26
 
 The IR figure takes every M9 strap of the slice as an ideal supply. The specification
 allows 3% per rail (21 mV at 0.7 V) from the chip's supply to the cells, and the drops of
@@ -424,8 +425,9 @@ the AHB groups are untouched.
 Hand-off views
 ==============
 
-``make handoff`` writes these views from the final layout into ``build/flow/handoff/``
-and checks them (see Checks of the views). The router writes the abstract, the timing
+``make handoff`` writes these views from release 2.2's changed layout into
+``build/eco/handoff/`` and checks them (see Checks of the views). ``make handoff-2.1``
+writes release 2.1's into ``build/flow/handoff/`` with the same targets. The router writes the abstract, the timing
 views, the parasitics and the constraints in sessions of one corner each. The netlist
 and the GDS are copies of the final ones. Both bins use the same views, apart from the
 constraints, of which there is one file for each mode and bin.
@@ -473,22 +475,22 @@ constraints, of which there is one file for each mode and bin.
      - SS
      - the constraints of each sign-off mode in each bin, as sign-off reads them,
        written out whole
-     - the constraints of run r22, for each bin
+     - the constraints of runs r26, for each bin
    * - netlist
      - ``mds.v``
      - none
      - the final Verilog netlist, with scan stitched, without taps, fillers and supply pins
-     - the netlist of the layout of r22
+     - the netlist of the changed layout of r26
    * - GDS
      - ``mds.gds``
      - none
      - the merged GDS, with the standard cells and empty macro cells
-     - the GDS that passed DRC and LVS in r22, apart from its date stamps
+     - the GDS that passed DRC and LVS in r26, apart from its date stamps
    * - spare list
      - ``mds_spares.txt``
      - none
-     - the spare groups of the final layout by region, with each group's centre,
-       written by the spare check
+     - the spare groups of the final layout by region, with each group's centre and the
+       count of its spares that release 2.2 took, written by the spare check
      - the groups that the spare check passed
 
 The kit has one set of extraction rules, so the three SPEF files hold the same wires with
@@ -547,9 +549,9 @@ The port budgets count from the mean clock arrival at the slice's registers, as 
 sign-off, and the budgets in mode func are those of *mds interface*, Ports. The written
 files take that arrival from one register, the one nearest the mean at SS, through
 ``-reference_pin``, so they serve the slice with its own netlist and SPEF. Timed that
-way with the hand-off SPEF on the r22 layout, the slice reads setup +46.0 ps at SS in
-mode func of the 1.2 GHz bin and +178.1 ps in the 1.0 GHz bin, sign-off's figures in
-r22, and hold +0.6 ps at FF in both bins against sign-off's +0.8 ps. From release 2.1
+way with release 2.2's hand-off SPEF (r25), the slice reads setup +46.0 ps at SS in
+mode func of the 1.2 GHz bin and +177.4 ps in the 1.0 GHz bin, and hold +0.8 ps at FF in
+both bins, sign-off's figures in r26. From release 2.1
 the hand-off SPEF is the final stage's OpenROAD extraction, the same file as sign-off's,
 and one SPEF serves every corner.
 
@@ -592,7 +594,7 @@ SDC files are not for the top. They re-time the slice alone from ``mds.v`` and i
 * **Clock tree.** The chip balances its tree to the slice's clock pins with the
   insertion delays of the views (Clocks and resets).
 * **Hold inside the slice.** Sign-off met hold at FF with +0.8 ps in both bins past the
-  specification's 8 ps uncertainty (r22), and the slice keeps no margin beyond that.
+  specification's 8 ps uncertainty (r26), and the slice keeps no margin beyond that.
   A flat timing of the chip that reads ``mds.v`` and its SPEF must apply the same
   8 ps, and may read hold inside a slice a few ps worse than the slice alone, for
   its own extraction and clock arrival. Such a miss is mended by an ECO of the slice,
@@ -626,7 +628,7 @@ them failing on a copy of a view with one fault: a pin on the wrong layer, a str
 M3 left open, a constraints file that sources another file, and a setup arc 20 ps too
 long.
 
-.. list-table:: Results on the r22 layout
+.. list-table:: Results on release 2.2's views (r25)
    :header-rows: 1
    :widths: 22 52 26
 
@@ -646,7 +648,7 @@ long.
        from the view in a wrapper against the flat slice with its SPEF, both in OpenSTA
        with the same budgets; and each mode's own model against the view
      - 548 port checks at each corner, largest difference 0.46 ps at SS and 0.36 ps at
-       FF (``candidate_data`` setup) and 0.40 ps at TT (``hreadyout`` setup)
+       FF (``candidate_data`` setup) and 0.41 ps at TT (``hreadyout`` setup)
 
 The tolerance is 2 ps per port. The largest differences, about half a picosecond, are at
 the outputs, whose delays the view looks up between the points of its load tables while
@@ -667,10 +669,10 @@ The kit has no layout for the register-file macro, so ``mds.gds`` holds an empty
 named ``fakeregfile_128x64``, placed eight times. The chip's GDS merge must supply the
 layout of that cell under exactly that name, or the macros stay empty on the chip.
 
-Sign-off checked the slice without that layout. Its LVS (7 of 7 items in runs r17 and r22) takes
+Sign-off checked the slice without that layout. Its LVS (7 of 7 items in runs r17, r22 and r26) takes
 a macro without a GDS as a black box given by the pins of its LEF. The kit has no LVS
 deck, so sign-off traces the GDS's metal and vias to the pins of every cell and macro,
-supplies included, and extracts no devices. Its reports of runs r17 and r22 note both. DRC (0
-markers in r17 and r22) also takes the macro as a black box. Once the macro's layout is merged,
+supplies included, and extracts no devices. Its reports of runs r17, r22 and r26 note both. DRC (0
+markers in r17, r22 and r26) also takes the macro as a black box. Once the macro's layout is merged,
 the chip's own DRC and LVS have to cover the macro and the slice's wires at its pins,
 which no check of the slice could see.

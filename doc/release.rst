@@ -2,6 +2,113 @@
 mds release notes
 =================
 
+Release 2.2
+===========
+
+Release 2.2 changes one rule that the particle-flow block sees: a cluster whose residual
+is 0 is never emitted, whatever the threshold. With a threshold of 1 or more nothing
+changes. With a threshold of 0, clusters that a muon emptied and clusters that arrived
+with energy 0 are dropped, and an event whose stored clusters all read 0 gives the one
+empty last word. The threshold register still reads back what was written, and the
+counters and event numbers do not change (*mds interface*, Window and threshold).
+
+The change is made in metal only on the routed layout of release 2.1, with 20 of its 461
+usable spare cells, and both speed grades are signed off again on the changed layout.
+Every cell, fill cell and base layer, the pins, the outline, the clock tree and the M8
+and M9 straps are release 2.1's, and with them the drop-in for release 1.2. The chip
+sees a new GDS, netlist, SPEF and timing views with the same footprint, and chain 1 of
+the scan chains is one flop longer (800, true), so the slice's scan patterns must be
+made again.
+
+The release is built from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``
+and its views with ``make handoff``. ``make signoff`` rebuilds the 2.1 layout, checks
+its digest, applies the change and signs off both change configurations and the own
+checks on the changed layout. Release 2.1's own sign-off stays available as ``make
+signoff-2.1`` and its views as ``make handoff-2.1``.
+
+@RELEASE_RUN@ The figures below come from the record runs r26 on commit 2be4040
+(``runs/r24-zero-residual.rst``).
+
+.. list-table:: Figures of release 2.1 (r22) and release 2.2 (r26)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - 2.1, 1.0 GHz
+     - 2.1, 1.2 GHz
+     - 2.2, 1.0 GHz
+     - 2.2, 1.2 GHz
+   * - setup at SS, func / shift
+     - +178.1 / +178.1 ps (clk +213.0)
+     - +46.0 / +178.1 ps
+     - +177.4 / +177.4 ps
+     - +46.0 / +177.4 ps
+   * - threshold bit 0 into the readout (flow's timer, sign-off's extraction)
+     - +254.4 ps
+     - +87.4 ps
+     - +240.7 ps
+     - +73.7 ps
+   * - hold at FF
+     - +0.8 ps
+     - +0.8 ps
+     - +0.8 ps
+     - +0.8 ps
+   * - cells placed (spares taken), cell area
+     - 24,086 (none), 4,183.9 um²
+     - 24,086 (none), 4,183.9 um²
+     - 24,086 (20), 4,183.9 um²
+     - 24,086 (20), 4,183.9 um²
+   * - power on the workload, of which the clock network (estimates)
+     - 33.439 mW, 1.657 mW
+     - 34.854 mW, 1.966 mW
+     - 33.439 mW, 1.657 mW
+     - 34.854 mW, 1.966 mW
+   * - static IR drop (estimate)
+     - 0.49%
+     - 0.50%
+     - 0.49%
+     - 0.50%
+
+Changes since release 2.1
+-------------------------
+
+* Zero residuals. The readout compares each residual with the larger of the threshold
+  and 1. Bit 0 of that value is a register of its own (``threshold_floor``), set in
+  compute reset and loaded with the floor of the write data on a threshold write, so a
+  write applies from the cycle after it as before. The combinational floor of the plan
+  would have added 200 to 250 ps at SS in front of a path with 87.4 ps of slack at
+  1.2 GHz (r24). The RTL, model, case generator and testbench changes are the patches in
+  ``eco/``.
+* The change in metal. ``flow/zero_residual.tcl`` finds the nets it needs by query,
+  takes the nearest free spares, rewires them, routes the 47 touched nets again and
+  proves that no cell moved. The flop joins chain 1 with its scan enable. Equivalence
+  proves the changed netlist equal to the patched RTL (``make eco-eqcheck``).
+* Sign-off. One configuration per speed grade for the change, each with its locked
+  limits and the same frozen table and goals. The drop-in table against release 1.2
+  moved to the 2.1 configurations' own file, so that the change's configurations do not
+  take it.
+* Tests. ``extremes``, ``midconfig`` and ``compute_reset`` gain the cases of the rule at
+  thresholds 0 to 3, threshold writes in traffic with read-backs, and a compute reset
+  alone after a write of 2. The bench fails on the 2.1 RTL (threshold-0 events only)
+  and on a copy with bit 0 tied high (``make eco-bench-fail``), and the spare check
+  fails on a list without one spare taken (``make check-eco-spares-fail``).
+* Integration notes. The clock insertion delays, pin places and per-mode arc figures
+  are re-read from the 2.2 views (the ``hclk`` insertion is 54 to 65 ps at SS, where the
+  notes still gave release 2.0's 91 ps), with the reserve left per region.
+
+Open items
+----------
+
+* The branch skew target of release 1.1's tree recovery stays on the pending list
+  (10.6 ps at macro inputs and 19.5 ps in scan hops against 10 ps, 2.1's tree).
+* No drawn mutant falls on the new logic, which planted faults and probes cover instead.
+* The 2.1 flow keeps the tree-stage hold cell behind ``muon_data[63]``'s input buffer
+  that the global-route repair mends, and the paced bench tops depend on three
+  internals of the locked bench. Both are listed in the README with their causes.
+* The 1.2 GHz bench runs at 834 ps, and paths through the macros, power and IR drop
+  are estimates, as in release 2.1.
+
+
 Release 2.1
 ===========
 

@@ -234,9 +234,12 @@ layout, the bench patch not yet written): every check passed, and ``goals`` fail
 for the missing bench figure. The frozen table held (8 of 8 items), with 0 cells added,
 removed, resized or moved and ``nets_rerouted = 51`` (sign-off counts four more than the
 script, among them nets that the router moved to make way). Setup +46.0 ps at 1.2 GHz
-and +177.4 ps at 1.0 GHz (r22: +178.1 ps, the reset pin's bounded path, whose reset net
-now reaches the north ``config_regs`` group as well), hold +0.8 ps, DRC 0, LVS 7 of 7,
-equiv and rtl 6 of 6 each, crossings 8 of 8::
+and +177.4 ps at 1.0 GHz (r22: +178.1 ps), hold +0.8 ps, DRC 0, LVS 7 of 7, equiv and
+rtl 6 of 6 each, crossings 8 of 8. The 0.7 ps at 1.0 GHz are on the reset pin's bounded
+path to its synchronizer, whose cells the change did not touch. The router moved the
+wire of one net of its buffer chain (``rebuffer1``'s output, 3.48 to 3.63 fF) to make
+way for the new wires, one of the four nets beyond the script's 47 that sign-off counts
+as rerouted::
 
     PASS  frozen       8 of 8 items passed, 132 s
     PASS  slack        42 of 42 items passed, 171 s
@@ -254,3 +257,104 @@ hints. With the list of spares taken and with the patched copy's synthesis hints
 pass. The 2.2 views (``make handoff``) passed their checks: the abstract, the four SDC
 files, and the three timing views within 2 ps of the flat slice at 548 port checks each,
 with each mode's model inside the view (func within 0.00 ps, shift within 0.80 ps at SS).
+
+The west end of the changed layout, with the spares taken (bright) and the new nets
+(yellow), is ``runs/r24-zero-residual.png`` (``make eco-picture``).
+
+r26: record runs of both change configurations
+----------------------------------------------
+
+The first record run of the 1.2 GHz configuration (commit 13e3ebc) failed ``power`` and
+``ir``: the shared ``[power] workload = "test=workload"`` named no run of the patched
+copy, whose runs carry the copy's cases folder and are named ``test=workload,cases=cases``::
+
+    ERROR power        0 of 1 items passed, 128 s
+            error run: power.workload is plusargs, or one of the bench's runs:
+            test=workload,cases=cases, test=forwarding,cases=cases, ...
+    SIGNOFF FAIL mds_zero_residual_1200mhz (not signed off): 27 passed; failed: power, ir
+
+Each configuration now names its workload in its own file (commit 0acdad2), and the
+record runs at commit 2be4040 passed, first the 1.2 GHz configuration, then the 1.0 GHz
+one, both with ``--record`` (``runs/signoff.csv``)::
+
+    SIGNOFF PASS mds_zero_residual_1200mhz: 29 passed; not applicable: antenna, rebuilt,
+    levels, faults, record
+    SIGNOFF PASS mds_zero_residual: 29 passed; not applicable: antenna, rebuilt, levels,
+    faults, record
+
+.. list-table:: Release 2.1 (r22) against release 2.2 (r26)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - 2.1, 1.0 GHz
+     - 2.1, 1.2 GHz
+     - 2.2, 1.0 GHz
+     - 2.2, 1.2 GHz
+   * - setup at SS, func / shift
+     - +178.1 / +178.1 ps
+     - +46.0 / +178.1 ps
+     - +177.4 / +177.4 ps
+     - +46.0 / +177.4 ps
+   * - hold at FF / SS
+     - +0.8 / +13.3 ps
+     - +0.8 / +13.3 ps
+     - +0.8 / +13.2 ps
+     - +0.8 / +13.2 ps
+   * - port skew, clock skew
+     - 15.5, 71.4 ps
+     - 15.5, 71.4 ps
+     - 15.5, 71.4 ps
+     - 15.5, 71.4 ps
+   * - cells added, removed, resized, moved; nets rerouted
+     -
+     -
+     - 0, 0, 0, 0; 51
+     - 0, 0, 0, 0; 51
+   * - bench, gatesim
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+   * - cycles per event
+     - 260
+     - 259
+     - 260
+     - 259
+   * - coverage, lines and branches
+     - 99.6%, 98.9%
+     - 99.6%, 98.9%
+     - 99.6%, 98.9%
+     - 99.6%, 98.9%
+   * - mutants, all and control
+     - 90%, 95%
+     - 90%, 100%
+     - 90%, 95%
+     - 90%, 100%
+   * - power, of which the clock network (estimates)
+     - 33.439, 1.657 mW
+     - 34.854, 1.966 mW
+     - 33.439, 1.657 mW
+     - 34.854, 1.966 mW
+   * - static IR drop (estimate)
+     - 0.49%
+     - 0.50%
+     - 0.49%
+     - 0.50%
+
+The survivors are those of release 2.1 (11, 19 and 29, and 95 in the 1.0 GHz control
+draw), each explained in the README. None lies in the new logic, which no mutant of
+the draw reached; the planted faults of ``make eco-bench-fail`` and the bench's own
+probes of the floor (reset to 0, loaded from bit 0 alone or the zero test alone, on any
+write, or with bits [7:1] only in the zero test) cover it, and each failed as it must.
+Power and IR read as in 2.1 to the reported digits, as 20 small gates that switch only on
+threshold writes should leave them.
+
+The own checks on the changed layout (``make eco-checks``, commit 13e3ebc, on this
+layout) passed 21 of 21: the equivalence of the changed netlist with the patched RTL,
+the floorplan check with the spares taken, the scan flush of the nine chains, SLVT 8.4%,
+latency 17 and 18 cycles, four-state runs of the RTL and the netlist, the random starts,
+the hand-off views and their bad inputs, the extra runs, the 22 planted faults of 2.1 on
+the patched copy, the long counter run, the inside checks, the spare check and its bad
+input, the threshold path slack, the three faults of the change and the digest check's
+bad input.

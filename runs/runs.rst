@@ -265,6 +265,17 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r22
+   * - r26
+     - 2be4040
+     - release 2.2's record runs of both change configurations, SIGNOFF PASS at 1.2 GHz
+       (29) and at 1.0 GHz (29); a first 1.2 GHz run (13e3ebc) failed power and ir on
+       the workload's name
+     - +46.0 at 833 ps, +177.4 at 1,000 ps
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 4,183.9 um², 24,086 cells (20 spares taken), 0 added, removed, resized or moved
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
@@ -274,4 +285,5 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r24-zero-residual.rst`` (with r25 and r26).
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
-``mds_1200mhz`` written by the record runs r22.
+``mds_1200mhz`` written by the record runs r22, and those of ``mds_zero_residual`` and
+``mds_zero_residual_1200mhz`` written by the record runs r26.
