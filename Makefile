@@ -343,7 +343,7 @@ check-dropin-fail: $(GDS) $(RELEASE_1_2)/mds.def
 eco-source: $(ECO_SOURCE)
 eco-synth: $(ECO_SYNTH_NETLIST)
 eco-layout: $(ECO_GDS)
-eco: $(ECO_GDS) eco-eqcheck
+eco: $(ECO_GDS) eco-equivalence
 
 ifneq ($(FLOW_DIR),$(ECO_DIR))
 $(eval $(call content_sum,eco_source,$(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*/*.sv) model/mds_model.py \
@@ -376,7 +376,7 @@ ECO_CHECKS := check-scan check-slvt check-latency sim-4state sim-random sim-4sta
 $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_GDS) $(ECO_SOURCE)
 	$(ECO_MAKE) $*
 eco-checks:
-	scripts/run_checks.sh eco-eqcheck check-eco-floorplan $(addprefix eco-,$(ECO_CHECKS)) check-eco-spares-fail \
+	scripts/run_checks.sh eco-equivalence check-eco-floorplan $(addprefix eco-,$(ECO_CHECKS)) check-eco-spares-fail \
 	    eco-bench-fail check-digest-fail
 
 check-eco-floorplan: $(ECO_GDS) scripts/check_floorplan.tcl

@@ -479,7 +479,7 @@ that reading. G1 to G3 came from the change's own first runs (r24, r25).
        its D logic from the reset net of the threshold register. The RTL patch holds the
        same register (``threshold_floor``) with the same reset value.
      - the patched bench in gate simulation of both grades (r26), its compute reset and
-       threshold write cases, ``make eco-sim-4state-netlist``, ``make eco-eqcheck`` with
+       threshold write cases, ``make eco-sim-4state-netlist``, ``make eco-equivalence`` with
        the register mapped to the spare flop
    * - Z2
      - minor
@@ -515,4 +515,4 @@ that reading. G1 to G3 came from the change's own first runs (r24, r25).
      - The hints are the stages of the patched copy's synthesis, with the new register
        mapped to the spare flop that holds it. With them the check passes under the same
        claims as the 2.1 check.
-     - ``make eco-eqcheck`` (r25)
+     - ``make eco-equivalence`` (r25)

@@ -82,7 +82,7 @@ Changes since release 2.1
 * The change in metal. ``flow/zero_residual.tcl`` finds the nets it needs by query,
   takes the nearest free spares, rewires them, routes the 47 touched nets again and
   proves that no cell moved. The flop joins chain 1 with its scan enable. Equivalence
-  proves the changed netlist equal to the patched RTL (``make eco-eqcheck``).
+  proves the changed netlist equal to the patched RTL (``make eco-equivalence``).
 * Sign-off. One configuration per speed grade for the change, each with its locked
   limits and the same frozen table and goals. The drop-in table against release 1.2
   moved to the 2.1 configurations' own file, so that the change's configurations do not
