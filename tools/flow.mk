@@ -206,8 +206,8 @@ $(ECO_FINAL): $(SUMS)/zero_residual.sum $(FINAL) scripts/base_digest.py
 	    flow/zero_residual.tcl > /dev/null || { tail -5 $(ECO_DIR)/logs/zero_residual.log; exit 1; }
 	@cat $(ECO_DIR)/reports/zero_residual.txt
 
-.PHONY: eco-eqcheck
-eco-eqcheck: $(ECO_DIR)/equivalence/passed
+.PHONY: eco-equivalence
+eco-equivalence: $(ECO_DIR)/equivalence/passed
 ECO_MAP_FLOOR = flop=$$(awk '$$3 == "zero_residual_threshold_floor" { print $$1 }' $(ECO_TAKEN)); \
 	    test -n "$$flop" && grep -q "^registers.threshold_floor	kept	" $(ECO_DIR)/equivalence/stages/ladder.txt && \
 	    sed -i "s/^\(registers.threshold_floor	kept	\)[^	]*/\1$$flop/" $(ECO_DIR)/equivalence/stages/ladder.txt
