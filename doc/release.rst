@@ -26,7 +26,11 @@ its digest, applies the change and signs off both change configurations and the 
 checks on the changed layout. Release 2.1's own sign-off stays available as ``make
 signoff-2.1`` and its views as ``make handoff-2.1``.
 
-@RELEASE_RUN@ The figures below come from the record runs r26 on commit 2be4040
+Release 2.2 is commit c8eefa5. Its release run r27 rebuilt the 2.1 layout bit for bit
+from a clean clone, matched the committed digest of its base layers, made the change
+with the DEF of the record runs r26, and ended in SIGNOFF PASS for both grades with the
+release bars, and the own checks on the changed layout passed 21 of 21
+(``runs/r27-release.rst``). The figures below come from the record runs r26 on commit 2be4040
 (``runs/r24-zero-residual.rst``).
 
 .. list-table:: Figures of release 2.1 (r22) and release 2.2 (r26)

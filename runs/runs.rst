@@ -276,13 +276,24 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - 4,183.9 um², 24,086 cells (20 spares taken), 0 added, removed, resized or moved
+   * - r27
+     - c8eefa5
+     - release 2.2: the 2.1 layout from a clean clone, digest matched, the change, whole
+       sign-off of both change configurations with the release bars, PASS (30 each), own
+       checks 21 of 21
+     - +46.0 at 833 ps, +177.4 at 1,000 ps
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - as r26
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
 ``r08-release.rst``, ``r09-tree.rst`` (with r10), ``r11-release.rst``, ``r12-eco.rst``
 (with r13), ``r14-release.rst``, ``r15-speed-grade.rst``, ``r16-dropin.rst`` (with r17), ``r18-release.rst``,
 ``r19-spares.rst`` (with r20 and r22), ``r21-ir-drop.rst``, ``r23-release.rst``,
-``r24-zero-residual.rst`` (with r25 and r26).
+``r24-zero-residual.rst`` (with r25 and r26), ``r27-release.rst``.
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
 ``mds_1200mhz`` written by the record runs r22, and those of ``mds_zero_residual`` and
