@@ -408,9 +408,10 @@ eco-bench: $(ECO_SOURCE)
 
 # The west end of the changed layout, with the spares taken and the new nets highlighted
 eco-picture: $(ECO_DIR)/reports/zero_residual.png
-$(ECO_DIR)/reports/zero_residual.png: $(ECO_GDS) scripts/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL_DIR)/mds.def CELLS=$(ECO_TAKEN) AREA="0 0 80 49.41" IMAGE=$@ \
-	    openroad -no_splash -exit scripts/eco_picture.tcl > $(ECO_DIR)/logs/eco_picture.log 2>&1
+$(ECO_DIR)/reports/zero_residual.png: $(ECO_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL_DIR)/mds.def CELLS=$(ECO_TAKEN) NETS="zero_residual_*" \
+	    AREA="0 0 80 49.41" RESOLUTION=0.06 IMAGE=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(ECO_DIR)/logs/eco_picture.log 2>&1
 
 # ---- Test targets (sim, signoff, ci) ----
 SIGNOFF_JOBS ?= 8

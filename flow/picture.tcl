@@ -1,8 +1,9 @@
 # Picture of a stage's DEF, drawn by OpenROAD's viewer without a window
 #   DEF, IMAGE and optionally HEATMAP (a heat map's name), LAYERS (with their signal and clock
 #   wires), AREA (x1 y1 x2 y2 in um, drawn at 30 nm a pixel) and RESOLUTION (um a pixel, 0.1
-#   by default) in the environment. With UNITS set, it writes each cell's box and unit to that
-#   file instead, for scripts/units_picture.py.
+#   by default, or 0.03 with AREA) in the environment. CELLS names a file whose lines start
+#   with cells to highlight, and NETS a pattern of nets to highlight. With UNITS set, it writes
+#   each cell's box and unit to that file instead, for scripts/units_picture.py.
 
 source flow/settings.tcl
 read_lef $tech_lef
@@ -87,8 +88,23 @@ proc draw {} {
     if {[info exists ::env(HEATMAP)] && $::env(HEATMAP) ne ""} {
         gui::set_display_controls "Heat Maps/$::env(HEATMAP)" visible true
     }
+    if {[info exists ::env(CELLS)]} {
+        set file [open $::env(CELLS)]
+        foreach line [split [string trim [read $file]] \n] {
+            gui::highlight_inst [lindex $line 0] 0
+        }
+        close $file
+    }
+    if {[info exists ::env(NETS)]} {
+        foreach net [[ord::get_db_block] getNets] {
+            if {[string match $::env(NETS) [$net getName]]} {
+                gui::highlight_net [$net getName] 1
+            }
+        }
+    }
     if {[info exists ::env(AREA)]} {
-        save_image -area $::env(AREA) -resolution 0.03 $::env(IMAGE)
+        set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.03}]
+        save_image -area $::env(AREA) -resolution $resolution $::env(IMAGE)
     } else {
         set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
         save_image -resolution $resolution $::env(IMAGE)

@@ -54,9 +54,10 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# The registers of the readout, where the threshold's cone ends
-proc readout_register {inst} {
-    return [string match candidates.* [$inst getName]]
+proc mean_point {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 # Registers that a pin's combinational fan-out reaches
@@ -100,8 +101,8 @@ foreach load [$threshold_0_net getITerms] {
     if {![$load isInputSignal] || [$load getInst] eq $threshold_0} {
         continue
     }
-    set registers [fanout_registers $load]
-    if {[llength $registers] && [llength [lsearch -all -inline -not [lmap inst $registers { readout_register $inst }] 1]] == 0} {
+    set registers [lmap inst [fanout_registers $load] { $inst getName }]
+    if {[llength $registers] && ![llength [lsearch -all -inline -not -glob $registers candidates.*]]} {
         lappend readout_loads $load
     }
 }
@@ -205,8 +206,7 @@ proc take {kind point} {
     return $best
 }
 
-set target [list [expr {([lindex [centre $threshold_0] 0] + [lindex [centre [$readout_input getInst]] 0]) / 2}] \
-    [expr {([lindex [centre $threshold_0] 1] + [lindex [centre [$readout_input getInst]] 1]) / 2}]]
+set target [mean_point [list [centre $threshold_0] [centre [$readout_input getInst]]]]
 set flop ""
 foreach inst [dict get $free flop] {
     if {[string match spare_ahb_bridge_* [$inst getName]]} {
@@ -267,10 +267,7 @@ proc rewire {inst pin net} {
 }
 foreach {name kind pins} $logic {
     set inputs [dict map {pin net} $pins { net_of $net }]
-    set xs [lmap net [dict values $inputs] { lindex [net_point $net] 0 }]
-    set ys [lmap net [dict values $inputs] { lindex [net_point $net] 1 }]
-    set point [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set cell [take $kind $point]
+    set cell [take $kind [mean_point [lmap net [dict values $inputs] { net_point $net }]]]
     $cell setDoNotTouch 0
     dict for {pin net} $inputs {
         rewire $cell $pin $net
