@@ -62,8 +62,9 @@ The change script, ``flow/zero_residual.tcl``, ran three times on this layout:
 * The second routed clean but took four gates of the ``bank_port_0`` channel group,
   which the reserve keeps for fixes at the macro inputs (review row P2). The script now
   leaves the channel groups out.
-* The third is the change of release 2.2 (commit 71d2de8; the script's later edits are
-  comments and a named distance, and gave the same layout).
+* The third is the change of release 2.2 (commit 71d2de8). The script's later edits
+  (comments, a named distance, and at 1ff594e one helper for the mean point) gave the
+  same DEF and netlist each time it ran again.
 
 .. list-table:: The change's gates and the spares they took (x, y of the cell's origin in um)
    :header-rows: 1
