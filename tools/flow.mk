@@ -186,33 +186,3 @@ $(EQUIVALENCE_DIR)/passed: $(SUMS)/equivalence.sum $(PLACE_CHECKED) $(SYNTH_NETL
 	$(call EQUIVALENCE_RUN,$(RTL),$(FLOW_DIR)/5_place.odb,$(EQUIVALENCE_DIR),$(FLOW_DIR)/synth/stages,$(LOGS))
 	touch $@
 
-# Release 2.2: synthesis of the patched copy, the change on the routed 2.1 layout once its base
-# layers match the release's digest, and the equivalence of the changed netlist with the patched
-# RTL. The hints are the stages of the patched copy's synthesis, whose registers keep the names of
-# the 2.1 netlist, with the new register mapped to the spare flop that holds it. With the 2.1
-# synthesis's hints, which lack the register, the search ended without an answer (exit 2).
-ifneq ($(FLOW_DIR),$(ECO_DIR))
-$(ECO_SYNTH_NETLIST): $(SUMS)/eco_synth.sum $(ECO_SOURCE)
-	@mkdir -p $(@D) $(ECO_DIR)/logs
-	gatesyn $(SYNTH_SCRIPT) $(@D) $(THREADS) "DISTANCE_UNITS $(DISTANCE_UNITS)" $$(ls $(ECO_SRC)/rtl/*.sv | sort) \
-	    > $(ECO_DIR)/logs/synth.log 2>&1
-	@! grep -h "SDC-002.*$(SDC):" $(ECO_DIR)/logs/synth.log
-	@grep -h "FLOW-040" $(ECO_DIR)/logs/synth.log
-
-$(ECO_FINAL): $(SUMS)/zero_residual.sum $(FINAL) scripts/base_digest.py
-	python3 scripts/base_digest.py $(FINAL_DIR)/mds.def --check $(BASE_DIGEST)
-	@mkdir -p $(ECO_DIR)/logs
-	ECO_DIR=$(ECO_DIR) laypnr -threads $(THREADS) -no_splash -exit -log $(ECO_DIR)/logs/zero_residual.log \
-	    flow/zero_residual.tcl > /dev/null || { tail -5 $(ECO_DIR)/logs/zero_residual.log; exit 1; }
-	@cat $(ECO_DIR)/reports/zero_residual.txt
-
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO_DIR)/equivalence/passed
-ECO_MAP_FLOOR = flop=$$(awk '$$3 == "zero_residual_threshold_floor" { print $$1 }' $(ECO_TAKEN)); \
-	    test -n "$$flop" && grep -q "^registers.threshold_floor	kept	" $(ECO_DIR)/equivalence/stages/ladder.txt && \
-	    sed -i "s/^\(registers.threshold_floor	kept	\)[^	]*/\1$$flop/" $(ECO_DIR)/equivalence/stages/ladder.txt
-$(ECO_DIR)/equivalence/passed: $(SUMS)/eco_equivalence.sum $(ECO_FINAL) $(ECO_SYNTH_NETLIST)
-	$(call EQUIVALENCE_RUN,$$(ls $(ECO_SRC)/rtl/*.sv | sort),$(ECO_FINAL),$(ECO_DIR)/equivalence,$(ECO_DIR)/synth/stages,\
-	    $(ECO_DIR)/logs,$(ECO_MAP_FLOOR))
-	touch $@
-endif

@@ -101,10 +101,9 @@ sim-4state: $(SIM_CASES)
 
 # The bench on copies of the RTL with one planted fault each; every copy must fail the run that covers
 # it, with that check's own message. The script puts the top of each fault's run in place of {top}.
-# A change's copy gives its folder (SIM_ROOT) and may take its own set of faults (BENCH_FAULT_SET).
+# A change's patched copy gives its folder (SIM_ROOT).
 SIM_ROOT ?=
-BENCH_FAULT_SET ?= release
-BENCH_FAULTS = python3 scripts/bench_faults.py --period $(SIM_PERIOD) --set $(BENCH_FAULT_SET) $(if $(SIM_ROOT),--root $(SIM_ROOT)) \
+BENCH_FAULTS = python3 scripts/bench_faults.py --period $(SIM_PERIOD) $(if $(SIM_ROOT),--root $(SIM_ROOT)) \
 	--simulator "poppy sim --threads 1 --build-threads $(SIM_THREADS) --top {top} --seed 1 $(SIM_PLUSARGS)"
 
 .PHONY: sim-bench-fail
