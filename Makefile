@@ -22,7 +22,7 @@ SUMS := $(FLOW_DIR)/sums
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan place cts route final handoff handoff-2.1 early check-floorplan check-floorplan-fail check-handoff-fail \
+.PHONY: all synth floorplan place cts route final handoff handoff-views early check-floorplan check-floorplan-fail check-handoff-fail \
     flow-ci picture clean-flow FORCE
 all: place
 
@@ -56,19 +56,6 @@ GDS := $(FINAL_DIR)/mds.gds
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_VIEWS := $(HANDOFF_DIR)/views.done
 
-# Release 2.2, the metal-only change on the 2.1 layout (its rules are further below)
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCE := $(ECO_SRC)/design.json
-ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/mds.v
-ECO_FINAL_DIR := $(ECO_DIR)/final
-ECO_FINAL := $(ECO_FINAL_DIR)/mds.odb
-ECO_GDS := $(ECO_FINAL_DIR)/mds.gds
-ECO_TAKEN := $(ECO_DIR)/reports/spares_taken.txt
-ECO_CONFIGS := signoff/mds_zero_residual_1200mhz.toml signoff/mds_zero_residual.toml
-ECO_CASES := $(ECO_SRC)/tests/cases
-
 include $(sort $(wildcard tools/*.mk))
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
@@ -99,9 +86,7 @@ cts: $(CLOCK_TREE)
 route: $(ECO)
 final: $(GDS)
 handoff-views: $(HANDOFF_DIR)/passed
-# The views of release 2.2; those of the 2.1 layout stay buildable
-handoff: eco-handoff-views
-handoff-2.1: handoff-views
+handoff: handoff-views
 
 # Judgement of the constraints on the placed layout, at the faster bin
 early: $(PLACE_CHECKED)
@@ -331,88 +316,6 @@ check-dropin-fail: $(GDS) $(RELEASE_1_2)/mds.def
 	@grep -m 1 "fail layer/M9:" $(DROPIN_BAD)/signoff.log | sed 's/^ *//'
 	@echo "check-dropin-fail: the layout with moved M9 straps fails the drop-in check as it must"
 
-# ---- Release 2.2: the zero-residual rule as a metal-only change on the 2.1 layout ----
-# The patches of eco/ go onto a copy of the frozen RTL, model, testbench and cases under build/,
-# whose synthesis is the reference of sign-off's equivalence check. The change script rewires
-# spare cells of the rebuilt 2.1 layout once its base layers match the release's digest. The
-# change's own checks run this Makefile again with the change's folder as the flow's, where the
-# rules of the 2.1 layout name the change's files.
-
-.PHONY: eco-source eco-synth eco-layout eco eco-bench eco-checks eco-picture check-eco-floorplan \
-    check-eco-spares-fail eco-bench-fail
-eco-source: $(ECO_SOURCE)
-eco-synth: $(ECO_SYNTH_NETLIST)
-eco-layout: $(ECO_GDS)
-eco: $(ECO_GDS) eco-equivalence
-
-ifneq ($(FLOW_DIR),$(ECO_DIR))
-$(eval $(call content_sum,eco_source,$(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv tb/*/*.sv) model/mds_model.py \
-    model/gen_cases.py $(BIN_DESCRIPTIONS) scripts/eco_source.py,))
-$(eval $(call content_sum,eco_synth,$(filter eco/rtl%,$(ECO_PATCHES)) $(RTL) $(SDC) $(DESIGN_DESCRIPTION) $(SYNTH_SCRIPT),\
-    'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)'))
-$(eval $(call content_sum,zero_residual,$(LAYOUT_COMMON) flow/zero_residual.tcl flow/extract.tcl $(BASE_DIGEST),\
-    '$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
-$(eval $(call content_sum,eco_equivalence,$(filter eco/rtl%,$(ECO_PATCHES)) $(RTL) flow/settings.tcl flow/common.tcl \
-    flow/functional_netlist.tcl,\
-    'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
-
-$(ECO_SOURCE): $(SUMS)/eco_source.sum
-	python3 scripts/eco_source.py --out $(ECO_SRC)
-
-$(ECO_GDS): $(SUMS)/gds.sum $(ECO_FINAL)
-	@$(call GDS_MERGE,$(ECO_FINAL_DIR)/mds.def,$@,$(ECO_DIR)/logs/gds.log)
-endif
-
-# The change's own checks, on its layout and the patched copy. The floorplan, pins and chains
-# of the 2.1 layout are the change's too, so the floorplan check reads the 2.1 floorplan with the
-# changed layout.
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_SOURCE) TB=$(ECO_SRC)/tb \
-    SIM_DIR=$(ECO_DIR)/tb CHECKS_DIR=$(ECO_DIR)/checks SIM_PLUSARGS=+cases=$(ECO_CASES) SIM_ROOT=$(ECO_SRC) \
-    SPARES_TAKEN=$(ECO_TAKEN) \
-    -o $(ECO_FINAL) -o $(ECO_GDS) -o $(ECO_DIR)/reports/place.passed
-ECO_CHECKS := check-scan check-slvt check-latency sim-4state sim-random sim-4state-netlist check-scripts-fail \
-    sim-4state-netlist-fail handoff-views check-handoff-fail sim-extra sim-bench-fail sim-long check-inside \
-    check-spares threshold-slack
-$(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_GDS) $(ECO_SOURCE)
-	$(ECO_MAKE) $*
-eco-checks:
-	scripts/run_checks.sh eco-equivalence check-eco-floorplan $(addprefix eco-,$(ECO_CHECKS)) check-eco-spares-fail \
-	    eco-bench-fail check-digest-fail
-
-check-eco-floorplan: $(ECO_GDS) scripts/check_floorplan.tcl
-	@mkdir -p $(ECO_DIR)/logs
-	FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(ECO_FINAL_DIR)/mds.def SPARES_TAKEN=$(ECO_TAKEN) \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO" | tee $(ECO_DIR)/logs/check_floorplan.log
-
-# The spare check must fail on the changed layout when one spare that the change took is missing
-# from the list of spares taken.
-check-eco-spares-fail: $(ECO_GDS) scripts/check_spares.py
-	@mkdir -p $(ECO_DIR)/bad
-	@sed '1d' $(ECO_TAKEN) > $(ECO_DIR)/bad/spares_taken.txt
-	@missing=$$(head -1 $(ECO_TAKEN) | cut -d' ' -f1); \
-	if $(CHECK_SPARES) --def $(ECO_FINAL_DIR)/mds.def --taken $(ECO_DIR)/bad/spares_taken.txt \
-	    > $(ECO_DIR)/bad/spares.out 2>&1; then echo "check-eco-spares-fail: a spare taken but not listed passed"; exit 1; fi; \
-	grep -q "^spares FAIL: $$missing/[A-Z0-9]*: \(not tied\|output connected\)" $(ECO_DIR)/bad/spares.out \
-	    || { echo "check-eco-spares-fail: failed for another reason"; cat $(ECO_DIR)/bad/spares.out; exit 1; }; \
-	grep -m1 "^spares FAIL: $$missing" $(ECO_DIR)/bad/spares.out
-	@echo "check-eco-spares-fail: the list without one spare taken fails as it must"
-
-# The patched bench must fail on the copy with the compare of release 2.1 and on the copy whose
-# floored bit 0 is tied high.
-eco-bench-fail: $(ECO_SOURCE)
-	$(ECO_MAKE) sim-bench-fail BENCH_FAULT_SET=zero_residual SIM_DIR=$(ECO_DIR)/tb/zero_residual
-
-# Sign-off's bench group on the patched copy, at the 1.2 GHz bin's period
-eco-bench: $(ECO_SOURCE)
-	signoff run signoff/mds_zero_residual_1200mhz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/eco_bench
-
-# The west end of the changed layout, with the spares taken and the new nets highlighted
-eco-picture: $(ECO_DIR)/reports/zero_residual.png
-$(ECO_DIR)/reports/zero_residual.png: $(ECO_GDS) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL_DIR)/mds.def CELLS=$(ECO_TAKEN) NETS="zero_residual_*" \
-	    AREA="0 0 80 49.41" RESOLUTION=0.06 IMAGE=$@ \
-	    openroad -no_splash -exit flow/picture.tcl > $(ECO_DIR)/logs/eco_picture.log 2>&1
-
 # ---- Test targets (sim, signoff, ci) ----
 SIGNOFF_JOBS ?= 8
 .PHONY: bench test ci signoff signoff-checks
@@ -426,23 +329,15 @@ bench: check-design-bins
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:
 	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside flow-ci check-scan check-slvt \
-	    check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail check-design-bins-fail \
-	    eco-bench
+	    check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail check-design-bins-fail
 
-# Whole sign-off from a clean checkout to GDS: the 2.1 layout rebuilt and held to its digest, the
-# change of release 2.2 on it, both speed grades' sign-off of the change, and the own checks on
-# the changed layout. A release run adds SIGNOFF_FLAGS=--release.
+# Whole sign-off from a clean checkout to GDS: the layout, both speed grades' sign-off and the own
+# checks. A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-signoff: $(ECO_GDS) $(ECO_SOURCE) $(ECO_SYNTH_NETLIST)
-	status=0; for config in $(ECO_CONFIGS); do signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
-	$(MAKE) eco-checks || status=1; exit $$status
-
-# Release 2.1's sign-off of both speed grades and its own checks, on the 2.1 layout
-.PHONY: signoff-2.1
-signoff-2.1: final release-1.2
-	signoff run signoff/mds_1200mhz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-checks
+signoff: final release-1.2
+	status=0; for config in signoff/mds_1200mhz.toml signoff/mds.toml; do \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
+	$(MAKE) signoff-checks || status=1; exit $$status
 
 signoff-checks:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \

@@ -19,6 +19,7 @@ module config_regs (
   output logic [15:0] table_deposit,
   output logic [20:0] window,
   output logic [15:0] threshold,
+  output logic        threshold_floor,
   input  logic [11:0] buffer_states,
   input  logic        count_dropped,
   input  logic        count_unmatched,
@@ -148,6 +149,18 @@ module config_regs (
       if (threshold_write) begin
         threshold <= write_data[15:0];
       end
+    end
+  end
+
+  // Floored threshold bit 0
+  // From release 2.2 the readout compares with the larger of the threshold and 1, so a residual of
+  // 0 never leaves. Bit 0 of that value is kept in a flop of its own, loaded with the floor of the
+  // write data, because the floor of the register's output was too slow for the readout at 1.2 GHz.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      threshold_floor <= 1'b1;
+    end else if (threshold_write) begin
+      threshold_floor <= write_data[0] | (write_data[15:1] == 15'd0);
     end
   end
 

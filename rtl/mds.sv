@@ -72,6 +72,7 @@ module mds #(
   logic [15:0] table_deposit;
   logic [20:0] window;
   logic [15:0] threshold;
+  logic        threshold_floor;
   logic [11:0] buffer_states;
   logic        count_dropped;
   logic        count_unmatched;
@@ -115,6 +116,7 @@ module mds #(
     .table_deposit  (table_deposit),
     .window         (window),
     .threshold      (threshold),
+    .threshold_floor(threshold_floor),
     .buffer_states  (buffer_states),
     .count_dropped  (count_dropped),
     .count_unmatched(count_unmatched),
@@ -359,7 +361,7 @@ module mds #(
     .row_read_enable  (row_read_enable),
     .row_address      (row_address),
     .read_data        (readout_data),
-    .threshold        (threshold),
+    .threshold        ({threshold[15:1], threshold_floor}),
     .candidate_valid  (candidate_valid),
     .candidate_ready  (candidate_ready),
     .candidate_data   (candidate_data),

@@ -196,10 +196,10 @@ FAULTS = [
     ),
 ]
 
-# Faults of the zero-residual change of release 2.2, planted in its patched copy. The first two give
-# back the compare of release 2.1, so a residual of 0 leaves at threshold 0. The third keeps the
-# floored bit at 1 whatever the threshold, so a residual of 2 is lost at threshold 2.
-ZERO_RESIDUAL_FAULTS = [
+# Faults of the zero-residual rule. The first two give back the compare of release 2.1, so a residual
+# of 0 leaves at threshold 0. The third keeps the floored bit at 1 whatever the threshold, so a
+# residual of 2 is lost at threshold 2.
+FAULTS += [
     (
         "zero_residual_kept", "rtl/mds.sv",
         "    .threshold        ({threshold[15:1], threshold_floor}),",
@@ -219,7 +219,6 @@ ZERO_RESIDUAL_FAULTS = [
         "+test=extremes", r"BENCH FAIL extremes: event \d+ word \d+: expected [0-9a-f]{14}0002 got",
     ),
 ]
-FAULT_SETS = {"release": FAULTS, "zero_residual": ZERO_RESIDUAL_FAULTS}
 
 # A fault that only the slice with four distance units, the inside checks or muons at set spacings can
 # show runs on that top, the others on the first.
@@ -300,8 +299,6 @@ def main():
     parser.add_argument("--period", required=True, help="clk period in ns, as the runs get it")
     parser.add_argument("--work", default="build/tb/faults")
     parser.add_argument("--only", help="run only the faults whose names contain this text")
-    parser.add_argument("--set", choices=sorted(FAULT_SETS), default="release",
-                        help="the faults of the release's sources, or those of a change's patched copy")
     parser.add_argument("--root", default="", help="folder of the copy that the files lie in")
     args = parser.parse_args()
 
@@ -310,7 +307,7 @@ def main():
     work = Path(args.work)
     tops = {Path(file).stem: file for file in args.tops}
     failures = 0
-    for name, path, pattern, replacement, run, message in FAULT_SETS[args.set]:
+    for name, path, pattern, replacement, run, message in FAULTS:
         if args.only and args.only not in name:
             continue
         path = os.path.join(args.root, path)

@@ -12,13 +12,8 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(LAYOUT)/mds.spef
 }
 
-# The threshold flops and, on the changed layout of release 2.2, the spare flop that holds the
-# floored bit 0
+# The threshold flops and the flop of the floored bit 0
 set starts [get_pins -quiet {registers.threshold*/CLK}]
-set floor_net [[ord::get_db_block] findNet zero_residual_threshold_floor_n]
-if {$floor_net ne "NULL"} {
-    lappend starts [get_pins [[[$floor_net getFirstOutput] getInst] getName]/CLK]
-}
 if {![llength $starts]} {
     error "no threshold register in $::env(LAYOUT)/mds.odb"
 }
