@@ -189,33 +189,41 @@ module cluster_writer (
   end
 
   // A free buffer's bits are dead, so the buffer is cleared in every cycle in which the first word
-  // of its event waits in C0, which keeps the clear off the stall chain of C1 and C2.
+  // of its event waits in C0, which keeps the clear off the stall chain of C1 and C2. Each bank's
+  // bits of a buffer have their own clock gate, because a cluster write sets a bit of one bank and
+  // a gate over the whole buffer clocked its 256 flops in nearly every cycle of a fill.
   for (genvar b = 0; b < 4; b++) begin : buffer_bits
-    logic           clear;
-    logic           set;
-    logic           clock;
-    logic [255:0]   bits;
+    logic clear;
+    logic set;
 
     assign clear = c0_valid & ~in_event & buffer_free[b] & (fill_pointer == 2'(b));
     assign set   = c1_go & c1_sets & (c1_buffer == 2'(b));
 
-    // Enabled during reset, so that a reset clears a buffer whatever its gate was doing.
-    clock_gate gate (
-      .clk        (clk),
-      .enable     (reset | clear | set),
-      .test_enable(scan_en),
-      .gated_clk  (clock)
-    );
+    for (genvar k = 0; k < 4; k++) begin : bank_bits
+      logic        bank_set;
+      logic        clock;
+      logic [63:0] bits;
 
-    always_ff @(posedge clock) begin
-      if (reset | clear) begin
-        bits <= '0;
-      end else if (set) begin
-        bits <= bits | set_mask;
+      assign bank_set = set & (c1_bank == 2'(k));
+
+      // Enabled during reset, so that a reset clears the bits whatever the gate was doing.
+      clock_gate gate (
+        .clk        (clk),
+        .enable     (reset | clear | bank_set),
+        .test_enable(scan_en),
+        .gated_clk  (clock)
+      );
+
+      always_ff @(posedge clock) begin
+        if (reset | clear) begin
+          bits <= '0;
+        end else begin
+          bits <= bits | set_mask[64*k +: 64];
+        end
       end
-    end
 
-    assign occupancy[b] = bits;
+      assign occupancy[b][k] = bits;
+    end
   end
 
   // Occupancy reads for the muon neighbourhood and the readout rows, row first and buffer last

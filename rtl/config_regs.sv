@@ -107,7 +107,17 @@ module config_regs (
 
   // Propagation table
   // Every entry has its own clock gate, which also opens during reset so that the entry clears.
+  // The entry gates hang on a gate of the whole table, so that their 32 clock pins rest between
+  // table writes.
   logic [31:0] table_entry [32];
+  logic        table_clock;
+
+  clock_gate table_gate (
+    .clk        (clk),
+    .enable     ((write_access & table_selected) | reset),
+    .test_enable(scan_en),
+    .gated_clk  (table_clock)
+  );
 
   for (genvar n = 0; n < 32; n++) begin : gen_table
     logic        entry_write;
@@ -117,7 +127,7 @@ module config_regs (
     assign entry_write = write_access & table_selected & (address[6:2] == n);
 
     clock_gate entry_gate (
-      .clk        (clk),
+      .clk        (table_clock),
       .enable     (entry_write | reset),
       .test_enable(scan_en),
       .gated_clk  (entry_clock)
@@ -138,28 +148,42 @@ module config_regs (
   assign table_deposit = table_entry[table_index][31:16];
 
   // Window and threshold
-  always_ff @(posedge clk) begin
+  // Both registers load only on their writes, and their gates open during reset so that they clear.
+  logic window_clock;
+  logic threshold_clock;
+
+  clock_gate window_gate (
+    .clk        (clk),
+    .enable     (window_write | reset),
+    .test_enable(scan_en),
+    .gated_clk  (window_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
     if (reset) begin
       window <= '0;
-      threshold <= '0;
     end else begin
-      if (window_write) begin
-        window <= write_data[20:0];
-      end
-      if (threshold_write) begin
-        threshold <= write_data[15:0];
-      end
+      window <= write_data[20:0];
     end
   end
+
+  clock_gate threshold_gate (
+    .clk        (clk),
+    .enable     (threshold_write | reset),
+    .test_enable(scan_en),
+    .gated_clk  (threshold_clock)
+  );
 
   // Floored threshold bit 0
   // From release 2.2 the readout compares with the larger of the threshold and 1, so a residual of
   // 0 never leaves. Bit 0 of that value is kept in a flop of its own, loaded with the floor of the
   // write data, because the floor of the register's output was too slow for the readout at 1.2 GHz.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge threshold_clock) begin
     if (reset) begin
+      threshold       <= '0;
       threshold_floor <= 1'b1;
-    end else if (threshold_write) begin
+    end else begin
+      threshold       <= write_data[15:0];
       threshold_floor <= write_data[0] | (write_data[15:1] == 15'd0);
     end
   end
@@ -199,7 +223,19 @@ module config_regs (
     end
   endfunction
 
-  always_ff @(posedge clk) begin
+  // Each counter is clocked only when it counts, is written or is reset.
+  logic dropped_clock;
+  logic unmatched_clock;
+  logic events_clock;
+
+  clock_gate dropped_gate (
+    .clk        (clk),
+    .enable     (count_dropped | dropped_write | reset),
+    .test_enable(scan_en),
+    .gated_clk  (dropped_clock)
+  );
+
+  always_ff @(posedge dropped_clock) begin
     if (reset) begin
       dropped_count <= '0;
     end else begin
@@ -207,7 +243,14 @@ module config_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate unmatched_gate (
+    .clk        (clk),
+    .enable     (count_unmatched | unmatched_write | reset),
+    .test_enable(scan_en),
+    .gated_clk  (unmatched_clock)
+  );
+
+  always_ff @(posedge unmatched_clock) begin
     if (reset) begin
       unmatched_count <= '0;
     end else begin
@@ -215,7 +258,14 @@ module config_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate events_gate (
+    .clk        (clk),
+    .enable     (count_event | events_write | reset),
+    .test_enable(scan_en),
+    .gated_clk  (events_clock)
+  );
+
+  always_ff @(posedge events_clock) begin
     if (reset) begin
       event_count <= '0;
     end else begin

@@ -3,6 +3,7 @@
 module event_control (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
 
   input  logic            take,
   input  logic [1:0]      take_buffer,
@@ -29,11 +30,20 @@ module event_control (
   localparam logic [2:0] READING  = 3'd4;
 
   logic [9:0] event_count;
+  logic       count_clock;
 
-  always_ff @(posedge clk) begin
+  // The event number and each buffer's copy of it change once an event, so they sit behind gates.
+  clock_gate count_gate (
+    .clk        (clk),
+    .enable     (take | reset),
+    .test_enable(scan_en),
+    .gated_clk  (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     if (reset) begin
       event_count <= '0;
-    end else if (take) begin
+    end else begin
       event_count <= event_count + 10'd1;
     end
   end
@@ -41,11 +51,15 @@ module event_control (
   for (genvar b = 0; b < 4; b++) begin : buffer
     logic [2:0] state;
     logic [9:0] number;
+    logic       taken;
+    logic       number_clock;
+
+    assign taken = take && take_buffer == 2'(b);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         state <= FREE;
-      end else if (take && take_buffer == 2'(b)) begin
+      end else if (taken) begin
         state <= FILLING;
       end else if (fill_done && fill_buffer == 2'(b)) begin
         state <= FILLED;
@@ -58,10 +72,15 @@ module event_control (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (take && take_buffer == 2'(b)) begin
-        number <= event_count;
-      end
+    clock_gate number_gate (
+      .clk        (clk),
+      .enable     (taken),
+      .test_enable(scan_en),
+      .gated_clk  (number_clock)
+    );
+
+    always_ff @(posedge number_clock) begin
+      number <= event_count;
     end
 
     assign event_numbers[b]        = number;

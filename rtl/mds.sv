@@ -142,6 +142,7 @@ module mds #(
   event_control events (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .take           (take),
     .take_buffer    (take_buffer),
     .fill_done      (fill_done),

@@ -88,10 +88,17 @@ module readout (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_start) begin
-      event_number <= event_numbers[pointer];
-    end
+  logic number_clock;
+
+  clock_gate number_gate (
+    .clk        (clk),
+    .enable     (read_start),
+    .test_enable(scan_en),
+    .gated_clk  (number_clock)
+  );
+
+  always_ff @(posedge number_clock) begin
+    event_number <= event_numbers[pointer];
   end
 
   assign row_read        = issue & (row_occupancy != 8'd0);
