@@ -114,6 +114,16 @@ hold-report: $(FINAL)
 	    grep -h "^hold cells" $(LOGS)/hold_cells.log | sed "s|^|$$stage: |" >> $(REPORTS)/hold_classes.txt || exit 1; done
 	cat $(REPORTS)/hold_classes.txt
 
+# Workload power of the tree, global route and final stages, estimated from the ports' activity
+POWER_STAGES := 6_clock_tree 7_global_route final/mds
+.PHONY: power-estimate
+power-estimate: $(FINAL) $(POWER_VCD)
+	for stage in $(POWER_STAGES); do \
+	    DATABASE=$$stage POWER_VCD=$(POWER_VCD) REPORT=$(REPORTS)/power_$$(basename $$stage).txt \
+	        laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/power_$$(basename $$stage).log \
+	        tools/power_estimate.tcl > /dev/null || { tail -3 $(LOGS)/power_$$(basename $$stage).log; exit 1; }; \
+	    cat $(REPORTS)/power_$$(basename $$stage).txt; done
+
 # Hold at FF of the final layout as the flow reads it, against a sign-off run on that layout
 # (SIGNOFF_DIR), in both sign-off modes
 SIGNOFF_DIR ?= build/signoff/mds_1200mhz

@@ -198,3 +198,12 @@ sim-extra: $(SIM_EXTRA_RUNS) $(SIM_CASES)
 	@mkdir -p $(SIM_DIR)/extra
 	@grep -v '^#' $(SIM_EXTRA_RUNS) | grep . > $(SIM_DIR)/extra/runs.txt || true
 	$(call POPPY_RUN_ALL,$(SIM_DIR)/extra/runs.txt,$(SIM_DIR)/extra)
+
+# Port activity of the workload run, for the layout's power estimates. The window starts after reset
+# and configuration.
+$(POWER_VCD): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(TB)/mds_tb.sv tb/mds_ports_tb.sv tests/cases/workload.case
+	@mkdir -p $(@D)
+	poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_ports_tb --seed 1 $(SIM_RTL) $(SIM_MODELS) \
+	    $(SIM_BENCH) $(TB)/mds_tb.sv tb/mds_ports_tb.sv +test=workload +period_ns=$(SIM_PERIOD) +vcd=$@ \
+	    +vcd_from_ns=2000 > $(@D)/workload.log 2>&1 || { rm -f $@; tail -5 $(@D)/workload.log; exit 1; }
+	$(call SIM_CHECK_LOG,$(@D)/workload.log)
