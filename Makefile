@@ -55,6 +55,8 @@ FINAL := $(FINAL_DIR)/mds.odb
 GDS := $(FINAL_DIR)/mds.gds
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_VIEWS := $(HANDOFF_DIR)/views.done
+# Ports of the workload run, whose activity drives the layout's power estimates
+POWER_VCD := build/power/workload.vcd
 
 include $(sort $(wildcard tools/*.mk))
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)

@@ -260,11 +260,11 @@ proc is_hold_cell {inst} {
 # two or three cells each, and at global route it gave 195 cells to 63 endpoints that were short
 # by 2 ps on average. The loads of an input port's buffer share one cell behind it, a slower
 # one, because their registers can be clocked 30 ps after the mean arrival that the port's
-# minimum delay of 0 counts from. An endpoint with little setup slack is left to the repair
-# command, which weighs both checks.
+# minimum delay of 0 counts from. An endpoint whose setup slack is less than the delay of the cell
+# it would take is left to the repair command, which weighs both checks.
 set hold_cell_index 0
 proc insert_hold_cells {label margin rounds} {
-    global hold_cell port_hold_cell hold_setup_reserve
+    global hold_cell port_hold_cell hold_setup_reserve port_hold_setup_reserve
     set added 0
     set left {}
     for {set round 0} {$round < $rounds} {incr round} {
@@ -278,7 +278,7 @@ proc insert_hold_cells {label margin rounds} {
             set driver [driver_cell [[block] findNet [get_full_name $net]]]
             set behind_port [expr {$driver ne "" && [string match input* [$driver getName]]}]
             set setup [get_property [expr {$behind_port ? [get_pins [$driver getName]/Y] : $endpoint}] slack_max]
-            if {$setup < $hold_setup_reserve} {
+            if {$setup < ($behind_port ? $port_hold_setup_reserve : $hold_setup_reserve)} {
                 dict set left [get_full_name $endpoint] 1
                 continue
             }
@@ -301,7 +301,7 @@ proc insert_hold_cells {label margin rounds} {
     }
     puts "$label: $added hold cells in front of endpoints below $margin ps"
     if {[dict size $left]} {
-        puts "$label: [dict size $left] endpoints with less than $hold_setup_reserve ps of setup slack go to the repair"
+        puts "$label: [dict size $left] endpoints with less setup slack than their hold cell's delay go to the repair"
         repair_timing -hold -hold_margin [expr {$margin - 0.1}]
     }
     return $added

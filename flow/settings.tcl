@@ -23,8 +23,11 @@ foreach vt $vt_tags {
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 set typical_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
 # The thinnest cells are barred for pin access, as in the kit's own flow, but the hold buffers
-# stay free for hold repair.
-set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# stay free for hold repair. Every clock gate's clock pin hangs on the ungated trunk, and the gates
+# of the DC kind load it with 5.75 fF against 2.13 fF for the others, so they are barred too. A
+# gate that drives many flops gets a buffer behind it instead, which runs only while the gate is
+# open.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
 set layout_free {HB*}
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -171,8 +174,11 @@ set hold_margin 0
 set eco_hold_margin 0.6
 set hold_cell HB1xp67_ASAP7_75t_R
 set port_hold_cell HB4xp67_ASAP7_75t_R
-# Setup slack at SS that an endpoint must have to take a hold cell by hand
+# Setup slack at SS that an endpoint must have to take a hold cell by hand: at least the cell's
+# delay. The cell shared behind an input port's buffer drives all of the port's loads, and an HB4
+# there took 166 ps at SS on 6.9 fF (muon_data[63], tree stage of r28), so a port net needs more.
 set hold_setup_reserve 60
+set port_hold_setup_reserve 170
 
 # Detailed routing and fill
 # Detailed routing starts from global routes that miss setup by 10 ps at most, which the router
