@@ -207,3 +207,37 @@ $(POWER_VCD): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(TB)/mds_tb.sv tb/mds_ports
 	    $(SIM_BENCH) $(TB)/mds_tb.sv tb/mds_ports_tb.sv +test=workload +period_ns=$(SIM_PERIOD) +vcd=$@ \
 	    +vcd_from_ns=2000 > $(@D)/workload.log 2>&1 || { rm -f $@; tail -5 $(@D)/workload.log; exit 1; }
 	$(call SIM_CHECK_LOG,$(@D)/workload.log)
+
+# Macro clock openings by kind (cluster write, search read, write-back, readout read) on a run of the
+# bench top that counts them inside the slice, against the function's need from the case through the
+# model. The run reads ACCESS_TEST's case from the folder that SIM_PLUSARGS names with +cases=, else
+# from tests/cases; the typical-occupancy workload is SIM_PLUSARGS=+cases=tests/cases/typical.
+ACCESS_TEST ?= workload
+ACCESS_CASES ?= $(or $(patsubst +cases=%,%,$(filter +cases=%,$(SIM_PLUSARGS))),tests/cases)
+ACCESS_DIR = $(SIM_DIR)/access
+ACCESS_NAME = $(ACCESS_TEST)$(if $(filter-out tests/cases,$(ACCESS_CASES)),_$(subst /,_,$(ACCESS_CASES)))
+ACCESS_LOG = $(ACCESS_DIR)/$(ACCESS_NAME).log
+MACRO_ACCESSES = python3 scripts/macro_accesses.py --case $(ACCESS_CASES)/$(ACCESS_TEST).case
+
+.PHONY: macro-accesses macro-accesses-fail
+macro-accesses: $(ACCESS_CASES)/$(ACCESS_TEST).case
+	@mkdir -p $(ACCESS_DIR)
+	@poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_access_tb --seed 1 $(SIM_RTL) $(SIM_MODELS) \
+	    $(SIM_BENCH) tb/mds_access_tb.sv +test=$(ACCESS_TEST) $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) \
+	    > $(ACCESS_LOG) 2>&1 || { grep -m 5 'BENCH FAIL\|rror' $(ACCESS_LOG); exit 1; }
+	$(MACRO_ACCESSES) $(ACCESS_LOG)
+
+# The same log with one cluster write taken out of its first event, of the total and of the gated
+# write edges must fail for that reason.
+macro-accesses-fail: macro-accesses
+	@perl -pe 'if (!$$done && s/^(FIGURE macro_openings_event\d+_cluster_write )([1-9]\d*)$$/$$1.($$2-1)/e) { $$done = 1 } \
+	    s/^(FIGURE macro_(openings_cluster_write|gated_edges_write) )([1-9]\d*)$$/$$1.($$3-1)/e' \
+	    $(ACCESS_LOG) > $(ACCESS_DIR)/$(ACCESS_NAME)_write_taken.log
+	@test $$(diff $(ACCESS_LOG) $(ACCESS_DIR)/$(ACCESS_NAME)_write_taken.log | grep -c '^>') -eq 3 \
+	    || { echo "macro-accesses-fail: no cluster write to take out of $(ACCESS_LOG)"; exit 1; }
+	@if $(MACRO_ACCESSES) $(ACCESS_DIR)/$(ACCESS_NAME)_write_taken.log > $(ACCESS_DIR)/$(ACCESS_NAME)_write_taken.out 2>&1; then \
+	    echo "macro-accesses-fail: the log with one cluster write less passed"; exit 1; fi
+	@grep -q '^macro_accesses: FAIL: openings below the need: cluster_write: ' $(ACCESS_DIR)/$(ACCESS_NAME)_write_taken.out \
+	    || { echo "macro-accesses-fail: failed for another reason"; cat $(ACCESS_DIR)/$(ACCESS_NAME)_write_taken.out; exit 1; }
+	@grep '^macro_accesses: FAIL' $(ACCESS_DIR)/$(ACCESS_NAME)_write_taken.out
+	@echo "macro-accesses-fail: the log with one cluster write less fails as it must"
