@@ -226,6 +226,77 @@ check-handoff-fail: $(HANDOFF_DIR)/passed
 	@echo "mds_SS.lib: $$(grep -m1 '^views FAIL' $(HANDOFF_BAD)/views.out)"
 	@echo "check-handoff-fail: the four faults fail as they must"
 
+# Clock arcs of the ports against release 2.2's
+# The chip balances its clock to the slice's insertion delays, so a new layout must keep every
+# clock arc of the stream, candidate and AHB ports within 10 ps of release 2.2's at SS and at FF.
+# The table was written by scripts/port_arcs.py --write from release 2.2's views (its header says
+# which and how). The views are read where they are, make handoff writes them, and HANDOFF_DIR
+# may name another folder of views.
+.PHONY: check-port-arcs check-port-arcs-fail
+PORT_ARCS := flow/port_arcs_2.2.txt
+PORT_ARCS_TOLERANCE ?= 10
+CHECK_PORT_ARCS = python3 scripts/port_arcs.py --tolerance $(PORT_ARCS_TOLERANCE)
+check-port-arcs: scripts/port_arcs.py $(PORT_ARCS)
+	$(CHECK_PORT_ARCS) --check $(PORT_ARCS) --views $(HANDOFF_DIR)
+
+# The arc check must fail on a copy of the views whose setup arc of cluster_valid at SS is 11 ps
+# longer, for that arc alone. Its table is written from the unchanged views, which must pass it,
+# so that the fault shows whatever layout the views are of.
+PORT_ARCS_BAD := $(FLOW_DIR)/bad/port_arcs
+check-port-arcs-fail: scripts/port_arcs.py
+	@rm -rf $(PORT_ARCS_BAD) && mkdir -p $(PORT_ARCS_BAD)/views
+	@cp $(HANDOFF_DIR)/mds_FF.lib $(PORT_ARCS_BAD)/views/
+	@perl -0pe 's{(pin\("cluster_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{)(.*?\})}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?\d+(?:\.\d+)?/$$&+11/ger)}se' \
+	    $(HANDOFF_DIR)/mds_SS.lib > $(PORT_ARCS_BAD)/views/mds_SS.lib
+	@! cmp -s $(HANDOFF_DIR)/mds_SS.lib $(PORT_ARCS_BAD)/views/mds_SS.lib || { echo "check-port-arcs-fail: no arc to change"; exit 1; }
+	@$(CHECK_PORT_ARCS) --write $(PORT_ARCS_BAD)/reference.txt --views $(HANDOFF_DIR) \
+	    --note "the unchanged views of check-port-arcs-fail" > $(PORT_ARCS_BAD)/reference.out
+	@$(CHECK_PORT_ARCS) --check $(PORT_ARCS_BAD)/reference.txt --views $(HANDOFF_DIR) > $(PORT_ARCS_BAD)/unchanged.out \
+	    || { echo "check-port-arcs-fail: the unchanged views fail"; tail -3 $(PORT_ARCS_BAD)/unchanged.out; exit 1; }
+	@if $(CHECK_PORT_ARCS) --check $(PORT_ARCS_BAD)/reference.txt --views $(PORT_ARCS_BAD)/views \
+	    > $(PORT_ARCS_BAD)/moved.out 2>&1; then echo "check-port-arcs-fail: a setup arc 11 ps longer passed"; exit 1; fi
+	@grep -q "^FAIL  cluster_valid  11.00 ps  SS clk setup_rising - rise_constraint at " $(PORT_ARCS_BAD)/moved.out \
+	    && test "$$(grep -c '^FAIL' $(PORT_ARCS_BAD)/moved.out)" = 1 \
+	    || { echo "check-port-arcs-fail: the check failed for another reason"; grep -m5 'FAIL' $(PORT_ARCS_BAD)/moved.out; exit 1; }
+	@grep -m1 '^FAIL' $(PORT_ARCS_BAD)/moved.out
+	@tail -1 $(PORT_ARCS_BAD)/moved.out
+	@echo "check-port-arcs-fail: the setup arc of cluster_valid 11 ps longer fails as it must"
+
+# Power of a sign-off run by unit and by cell class, with the clock network traced in the final
+# DEF. POWER_RUN is a run folder with the power check in it, POWER_CONFIG its configuration, which
+# gives the macro allowance that sign-off adds to power_mw but not to instances.tsv.
+.PHONY: power-split power-split-fail
+POWER_RUN ?= build/signoff/mds_1200mhz
+POWER_CONFIG ?= signoff/mds_1200mhz.toml
+POWER_DEF ?= $(FINAL_DIR)/mds.def
+POWER_SPLIT_DIR ?= build/power_split/$(notdir $(POWER_RUN))
+POWER_SPLIT = python3 scripts/power_split.py --def $(POWER_DEF) --config $(POWER_CONFIG) --report $(POWER_RUN)/report.json
+power-split: scripts/power_split.py
+	$(POWER_SPLIT) --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
+	    --out $(POWER_SPLIT_DIR)
+
+# The split must fail on a copy of instances.tsv with one line cut short, on one without a row,
+# and on the true table with a macro allowance that does not match the report.
+POWER_SPLIT_BAD := build/power_split/bad
+power-split-fail: scripts/power_split.py
+	@rm -rf $(POWER_SPLIT_BAD) && mkdir -p $(POWER_SPLIT_BAD)
+	@awk -F'\t' -v OFS='\t' '$$1 == "clkbuf_0_clk" { print $$1, $$2, substr($$3, 1, 6); next } { print }' \
+	    $(POWER_RUN)/power/instances.tsv > $(POWER_SPLIT_BAD)/line_cut.tsv
+	@awk -F'\t' '$$1 != "clkbuf_0_clk"' $(POWER_RUN)/power/instances.tsv > $(POWER_SPLIT_BAD)/row_dropped.tsv
+	@cp $(POWER_RUN)/power/instances.tsv $(POWER_SPLIT_BAD)/allowance.tsv
+	@for fault in line_cut:"3 fields where 6 are needed" \
+	    row_dropped:"DEF instances not in instances.tsv (1): clkbuf_0_clk" \
+	    allowance:"sum of total power in instances.tsv"; do \
+	    name=$${fault%%:*}; table=$(POWER_SPLIT_BAD)/$$name.tsv; options=; \
+	    if [ $$name = allowance ]; then options="--macro-mw fakeregfile_128x64=2.9"; \
+	    else ! cmp -s $(POWER_RUN)/power/instances.tsv $$table || { echo "power-split-fail: $$table has no fault"; exit 1; }; fi; \
+	    if $(POWER_SPLIT) --instances $$table $$options --out $(POWER_SPLIT_BAD)/$$name > $(POWER_SPLIT_BAD)/$$name.out 2>&1; \
+	    then echo "power-split-fail: $$name passed"; exit 1; fi; \
+	    grep -q "^power split FAIL: .*$${fault#*:}" $(POWER_SPLIT_BAD)/$$name.out \
+	        || { echo "power-split-fail: $$name failed for another reason"; cat $(POWER_SPLIT_BAD)/$$name.out; exit 1; }; \
+	    echo "$$name: $$(grep -m1 "$${fault#*:}" $(POWER_SPLIT_BAD)/$$name.out)"; done
+	@echo "power-split-fail: all three faults fail as they must"
+
 # Pictures of the placement, plain and with the placement density as a heat map, and of the
 # final layout with its routing
 picture: $(REPORTS)/place.png $(REPORTS)/final.png $(REPORTS)/units.png
