@@ -23,11 +23,11 @@ foreach vt $vt_tags {
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 set typical_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
 # The thinnest cells are barred for pin access, as in the kit's own flow, but the hold buffers
-# stay free for hold repair. Every clock gate's clock pin hangs on the ungated trunk, and the gates
-# of the DC kind load it with 5.75 fF against 2.13 fF for the others, so they are barred too. A
-# gate that drives many flops gets a buffer behind it instead, which runs only while the gate is
-# open.
-set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
+# stay free for hold repair. Every clock gate's clock pin hangs on the ungated trunk and toggles in
+# every cycle, so the gates stay at the smallest size: the DC kind loads the clock with 5.75 fF
+# against 2.13 fF, and the larger plain ones draw more internal power on each edge. A gate that
+# drives many flops gets a buffer behind it instead, which runs only while the gate is open.
+set layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7* ICGx2_* ICGx3_* ICGx4_* ICGx5_*}
 set layout_free {HB*}
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -182,9 +182,11 @@ set port_hold_setup_reserve 170
 
 # Detailed routing and fill
 # Detailed routing starts from global routes that miss setup by 10 ps at most, which the router
-# usually gains back, and hold by 1 ps at most, which the ECO stage mends on extracted parasitics.
+# usually gains back, and hold by 2 ps at most, which the ECO stage mends on extracted parasitics.
+# The sizing pass at the end of the global route's repair can take a macro input that the hold
+# step had just met back to -1.2 ps (bank[2] read address, r28's layout).
 set route_least_setup_slack -10
-set route_least_hold_slack -1
+set route_least_hold_slack -2
 # Each threshold has its own fillers, whose implant matches the cells beside them.
 set fill_cells [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 

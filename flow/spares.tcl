@@ -24,6 +24,20 @@ proc median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
+# The medians of x and y apart can fall between a unit's clusters of registers, so a group takes
+# the place of the register nearest to them.
+proc nearest_point {points target} {
+    lassign $target x y
+    set best {}
+    foreach point $points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $point]
+        }
+    }
+    return [lindex $best 1]
+}
+
 proc group_sites {flops groups} {
     set xs [lmap inst $flops { lindex [centre $inst] 0 }]
     set ys [lmap inst $flops { lindex [centre $inst] 1 }]
@@ -33,7 +47,8 @@ proc group_sites {flops groups} {
     for {set group 0} {$group < $groups} {incr group} {
         set share [lrange $sorted [expr {$group * [llength $sorted] / $groups}] \
             [expr {($group + 1) * [llength $sorted] / $groups - 1}]]
-        lappend sites [list [median [lmap point $share { lindex $point 0 }]] [median [lmap point $share { lindex $point 1 }]]]
+        set middle [list [median [lmap point $share { lindex $point 0 }]] [median [lmap point $share { lindex $point 1 }]]]
+        lappend sites [nearest_point $share $middle]
     }
     return $sites
 }
