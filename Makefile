@@ -72,7 +72,7 @@ $(eval $(call content_sum,place_report,$(LAYOUT_COMMON) flow/place_report.tcl,'$
 $(eval $(call content_sum,clock_tree,$(LAYOUT_COMMON) flow/clock_tree.tcl flow/trees.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,global_route,$(LAYOUT_COMMON) flow/global_route.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,detail_route,$(LAYOUT_COMMON) flow/detail_route.tcl flow/extract.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
-$(eval $(call content_sum,eco,$(LAYOUT_COMMON) flow/eco.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,eco,$(LAYOUT_COMMON) flow/eco.tcl flow/hold_endpoints.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
 $(eval $(call content_sum,fill,$(LAYOUT_COMMON) flow/fill.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl flow/extract.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
 $(eval $(call content_sum,gds,flow/settings.tcl flow/merge_gds.py,'$(KLAYOUT_VERSION)'))

@@ -263,8 +263,35 @@ proc is_hold_cell {inst} {
 # minimum delay of 0 counts from. An endpoint whose setup slack is less than the delay of the cell
 # it would take is left to the repair command, which weighs both checks.
 set hold_cell_index 0
-proc insert_hold_cells {label margin rounds} {
+
+# One hold cell in front of an endpoint, or behind the buffer of the input port that feeds it,
+# unless its setup slack is less than the cell's delay. Returns 1 for a cell, 0 for an endpoint
+# left to the repair command (named in the dict variable left) or one whose port net has a cell.
+proc hold_cell_at {label endpoint port_nets_name left_name} {
     global hold_cell port_hold_cell hold_setup_reserve port_hold_setup_reserve
+    upvar $port_nets_name port_nets $left_name left
+    set net [get_nets -of_objects $endpoint]
+    set driver [driver_cell [[block] findNet [get_full_name $net]]]
+    set behind_port [expr {$driver ne "" && [string match input* [$driver getName]]}]
+    set setup [get_property [expr {$behind_port ? [get_pins [$driver getName]/Y] : $endpoint}] slack_max]
+    if {$setup < ($behind_port ? $port_hold_setup_reserve : $hold_setup_reserve)} {
+        dict set left [get_full_name $endpoint] 1
+        return 0
+    }
+    set name ${label}_hold_[incr ::hold_cell_index]
+    if {$behind_port} {
+        if {[dict exists $port_nets [get_full_name $net]]} {
+            return 0
+        }
+        dict set port_nets [get_full_name $net] 1
+        insert_buffer -net [get_full_name $net] -buffer_cell $port_hold_cell -buffer_name $name -net_name $name
+    } else {
+        insert_buffer -load_pins $endpoint -buffer_cell $hold_cell -buffer_name $name -net_name $name
+    }
+    return 1
+}
+
+proc insert_hold_cells {label margin rounds} {
     set added 0
     set left {}
     for {set round 0} {$round < $rounds} {incr round} {
@@ -273,26 +300,7 @@ proc insert_hold_cells {label margin rounds} {
         set port_nets {}
         set inserted 0
         foreach path $short {
-            set endpoint [get_property $path endpoint]
-            set net [get_nets -of_objects $endpoint]
-            set driver [driver_cell [[block] findNet [get_full_name $net]]]
-            set behind_port [expr {$driver ne "" && [string match input* [$driver getName]]}]
-            set setup [get_property [expr {$behind_port ? [get_pins [$driver getName]/Y] : $endpoint}] slack_max]
-            if {$setup < ($behind_port ? $port_hold_setup_reserve : $hold_setup_reserve)} {
-                dict set left [get_full_name $endpoint] 1
-                continue
-            }
-            set name ${label}_hold_[incr ::hold_cell_index]
-            if {$behind_port} {
-                if {[dict exists $port_nets [get_full_name $net]]} {
-                    continue
-                }
-                dict set port_nets [get_full_name $net] 1
-                insert_buffer -net [get_full_name $net] -buffer_cell $port_hold_cell -buffer_name $name -net_name $name
-            } else {
-                insert_buffer -load_pins $endpoint -buffer_cell $hold_cell -buffer_name $name -net_name $name
-            }
-            incr inserted
+            incr inserted [hold_cell_at $label [get_property $path endpoint] port_nets left]
         }
         incr added $inserted
         if {$inserted == 0} {
@@ -300,11 +308,54 @@ proc insert_hold_cells {label margin rounds} {
         }
     }
     puts "$label: $added hold cells in front of endpoints below $margin ps"
+    repair_left_hold $label $left $margin
+    return $added
+}
+
+# One hold cell in front of each listed endpoint, where its setup slack allows
+proc insert_listed_hold_cells {label endpoints} {
+    global hold_cell hold_setup_reserve
+    set added 0
+    foreach name [dict keys $endpoints] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "$label: no pin $name"
+        }
+        if {[get_property $pin slack_max] < $hold_setup_reserve} {
+            puts "$label: $name keeps its hold miss, since its setup slack is short of the cell's delay"
+            continue
+        }
+        set cell ${label}_hold_[incr ::hold_cell_index]
+        insert_buffer -load_pins $pin -buffer_cell $hold_cell -buffer_name $cell -net_name $cell
+        incr added
+    }
+    puts "$label: $added hold cells in front of the [dict size $endpoints] endpoints that the fast corner alone reads below the margin"
+    return $added
+}
+
+proc repair_left_hold {label left margin} {
     if {[dict size $left]} {
         puts "$label: [dict size $left] endpoints with less setup slack than their hold cell's delay go to the repair"
         repair_timing -hold -hold_margin [expr {$margin - 0.1}]
     }
-    return $added
+}
+
+# Hold at FF as sign-off times it, in a session of the fast corner alone on a routed DEF and its
+# parasitics: the endpoints below the margin, with their slack in ps
+proc fast_hold_endpoints {def spef margin} {
+    global flow_dir
+    set list $flow_dir/reports/hold_fast_[file rootname [file tail $def]].txt
+    set log $flow_dir/logs/hold_fast_[file rootname [file tail $def]].log
+    exec env DEF=$def SPEF=$spef MARGIN=$margin LIST=$list openroad -no_splash -threads $::env(THREADS) -exit \
+        flow/hold_endpoints.tcl >& $log
+    set found {}
+    set file [open $list]
+    while {[gets $file line] >= 0} {
+        lassign $line endpoint slack
+        dict set found $endpoint $slack
+    }
+    close $file
+    return $found
 }
 
 # Markers in a report of the router's checker
