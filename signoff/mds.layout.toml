@@ -1,4 +1,4 @@
-# Files and drop-in table of the release 2.1 layout, shared by both speed grades
+# Files and drop-in table of the layout, shared by both speed grades
 
 # The layout's folder is a variable, which the drop-in check's bad-input run sets.
 [vars]
@@ -20,4 +20,4 @@ workload = "test=workload"
 start = "build/release_1.2/mds.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M9"]
-reason = "release 2.0 drops into the slots of release 1.2"
+reason = "the slice drops into the slots of release 1.2, as every release since 2.0 does"
