@@ -275,6 +275,11 @@ power-split: scripts/power_split.py
 	$(POWER_SPLIT) --instances $(POWER_RUN)/power/instances.tsv --activity $(POWER_RUN)/activity/activity.tcl \
 	    --out $(POWER_SPLIT_DIR)
 
+# Sign-off's power check alone on the typical-occupancy workload, for the record
+.PHONY: power-typical
+power-typical: $(GDS)
+	signoff run signoff/mds_typical_1200mhz.toml -j $(SIGNOFF_JOBS) --only power --out build/signoff/typical
+
 # The split must fail on a copy of instances.tsv with one line cut short, on one without a row,
 # and on the true table with a macro allowance that does not match the report.
 POWER_SPLIT_BAD := build/power_split/bad
@@ -402,7 +407,8 @@ bench: check-design-bins
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:
 	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside flow-ci check-scan check-slvt \
-	    check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail check-design-bins-fail
+	    check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail check-design-bins-fail \
+	    macro-accesses-fail
 
 # Whole sign-off from a clean checkout to GDS: the layout, both speed grades' sign-off and the own
 # checks. A release run adds SIGNOFF_FLAGS=--release.
@@ -416,5 +422,6 @@ signoff-checks:
 	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
 	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail handoff-views \
 	    check-handoff-fail sim-extra sim-bench-fail sim-long check-inside check-dropin-fail check-spares \
-	    check-spares-fail check-design-bins-fail check-digest check-digest-fail
+	    check-spares-fail check-design-bins-fail check-digest check-digest-fail macro-accesses-fail power-split \
+	    power-split-fail check-port-arcs check-port-arcs-fail
 # ---- end of test targets ----

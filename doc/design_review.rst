@@ -479,8 +479,8 @@ that reading. G1 to G3 came from the change's own first runs (r24, r25).
        its D logic from the reset net of the threshold register. The RTL patch holds the
        same register (``threshold_floor``) with the same reset value.
      - the patched bench in gate simulation of both grades (r26), its compute reset and
-       threshold write cases, ``make eco-sim-4state-netlist``, ``make eco-equivalence`` with
-       the register mapped to the spare flop
+       threshold write cases, the four-state netlist run and the equivalence check with the
+       register mapped to the spare flop (release 2.2, commit c8eefa5, r27)
    * - Z2
      - minor
      - The listed cases ran only at thresholds 0 and 1. A change that ties the readout's
@@ -489,8 +489,8 @@ that reading. G1 to G3 came from the change's own first runs (r24, r25).
        2.2, so they cannot fail on the 2.1 RTL, and no case read the register back.
      - Cases at thresholds 2 and 3 with residuals of the threshold minus 1, the threshold
        and 0, read-backs of 0 and 1, and only the threshold-0 cases must fail on 2.1.
-     - the patched bench on the RTL and on both grades' netlists (r26), ``make
-       eco-bench-fail`` (2.1 RTL, and bit 0 forced to 1)
+     - the patched bench on the RTL and on both grades' netlists (r26), the planted faults
+       of the 2.1 compare and of bit 0 forced to 1 (``make sim-bench-fail``)
    * - G1
      - minor
      - The floorplan check takes every spare flop as off the chains, so on the changed
@@ -515,4 +515,75 @@ that reading. G1 to G3 came from the change's own first runs (r24, r25).
      - The hints are the stages of the patched copy's synthesis, with the new register
        mapped to the spare flop that holds it. With them the check passes under the same
        claims as the 2.1 check.
-     - ``make eco-equivalence`` (r25)
+     - the change's equivalence check (r25, release 2.2)
+
+
+Release 3.0: power recovery on a new layout
+===========================================
+
+The plan for release 3.0 was read against the requirements, the whole specification, the
+locked limits and the sign-off rules. W1 to W5 are the faults of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - W1
+     - serious
+     - The plan had the distance units read the capture registers that the readout's rows
+       also land in. Holding them between muons would stop the readout from draining, and
+       not holding them leaves twice as many readout operands as muon ones. At four units
+       an enable that loads once a muon scores candidates 4 to 7 on the data of 0 to 3.
+     - Operand registers of the units' own, loaded only on search reads, and only if the
+       split shows the units' toggling above their cost. The RTL already has them: the
+       search captures each slot in its own register behind a gate that opens only on a
+       search read of an occupied slot (``nearest.capture``), and the readout captures
+       its rows in registers of its own (``candidates.capture``). Nothing was added.
+     - the split of r28 (the search unit 0.22 mW in all), the bench at eight and four
+       distance units (r31, ``make sim-du4``), latency 17 and 18 cycles
+       (``make check-latency``)
+   * - W2
+     - serious
+     - Clocking the input capture registers early puts them ahead of the mean port
+       register arrival, past sign-off's 41.7 ps, and moves the hold need onto the copies
+       they drive and their scan hops.
+     - The input registers are brought to the mean arrival, never ahead of it, and the
+       hold cells on those paths are counted. Not done in 3.0: the skid buffer's spare
+       register still sits about 20 ps behind the mean at FF, and the input paths keep
+       108 hold cells (open, README).
+     - sign-off's port skew of both grades (r31, r32), ``make hold-report`` (input port 108,
+       scan 92, register 19)
+   * - W3
+     - serious
+     - The workload sends events back to back, so its length follows the slice. A slice
+       that took 288 cycles an event instead of 259 reads about 10% less power with no
+       energy saved.
+     - The targets are energies on the locked workload (the logic's and the slice's own),
+       with cycles per event at most release 2.2's and the power settings of 2.2, as goals
+       of the 3.0 configurations.
+     - the goals of ``signoff/mds_1200mhz.toml`` and ``signoff/mds.toml`` (r31, r32)
+   * - W4
+     - serious
+     - The chip balances its clock to the slice's insertion delays, so a shallower tree
+       would move every port's timing against the neighbouring blocks while the frozen
+       check of pins and outline still passes.
+     - The views' clock arcs at the stream, candidate and AHB ports are held within 10 ps
+       of release 2.2's at SS and FF by an own comparison (``scripts/port_arcs.py``,
+       ``flow/port_arcs_2.2.txt``). The 3.0 tree keeps the mean arrival (SS 257.7 ps
+       against 250.4, FF 148.3 against 148.6), but the port paths of a new placement
+       differ by more than 10 ps on 230 of 292 pins (open, README).
+     - ``make check-port-arcs`` and ``check-port-arcs-fail`` (a view with one arc moved
+       by 11 ps)
+   * - W5
+     - minor
+     - The plan trimmed SLVT for leakage at the typical corner, where sign-off measures
+       power at 25 C and leakage is small, so the figure would barely move while setup at
+       833 ps paid.
+     - SLVT is not a lever for the measured figure and is left to the repair's choice
+       under the 32% limit.
+     - ``make check-slvt`` (11.0%, 2.2 had 8.4%), logic leakage in the split of r31

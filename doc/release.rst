@@ -2,6 +2,116 @@
 mds release notes
 =================
 
+Release 3.0
+===========
+
+Release 3.0 is a new layout of release 2.2's function that draws less power. The die,
+pins, pin order and M9 straps are release 1.2's, as in every release since 2.0, and the
+function, the registers and the port timing rules are release 2.2's. On the locked
+workload at 1.2 GHz the slice draws 33.706 mW against 34.854 mW, with the clock network
+at 1.165 mW against 1.966 mW, and on the typical-occupancy workload (events of about 64
+clusters and 4 muons, 300 cycles apart) 27.969 mW against 28.933 mW.
+
+The chip sees a new GDS, LEF, netlist, SPEF and timing views. The footprint is the same,
+but the views' port timing is not: the mean clock arrival at the registers is kept
+within 7.3 ps, while the clock arcs of 230 of the 292 stream, candidate and AHB port pins
+differ from release 2.2's by more than 10 ps, so the chip must be timed again with the
+3.0 views. The scan chains are stitched anew, so the slice's scan patterns must be made
+again. The spare reserve is whole (500 cells, none taken), with a new digest of the base
+layers for the next metal-only change.
+
+The release is built from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``
+and its views with ``make handoff``. Releases 2.1 and 2.2 are rebuilt from their own
+commits (c9b5207, c8eefa5). The figures below come from the record runs r31 and r32 on
+commit 3200458 (``runs/r29-power-recovery.rst``).
+
+.. list-table:: Release 2.2 (r26, r28) and release 3.0 (r31, r32)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - 2.2, 1.0 GHz
+     - 2.2, 1.2 GHz
+     - 3.0, 1.0 GHz
+     - 3.0, 1.2 GHz
+   * - power on the workload (estimates)
+     - 33.439 mW
+     - 34.854 mW
+     - 32.473 mW
+     - 33.706 mW
+   * - clock network / registers / combinational
+     - 1.657 / 1.529 / 0.750 mW
+     - 1.966 / 1.792 / 0.870 mW
+     - 0.984 / 1.213 / 0.765 mW
+     - 1.165 / 1.418 / 0.887 mW
+   * - logic energy, slice's own energy
+     - 29.192, 69.998 nJ
+     - 29.538, 69.278 nJ
+     - 21.965, 62.838 nJ
+     - 22.145, 61.952 nJ
+   * - cycles per event
+     - 260
+     - 259
+     - 260
+     - 259
+   * - setup at SS, func / shift
+     - +177.4 / +177.4 ps
+     - +46.0 / +177.4 ps
+     - +221.2 / +357.5 ps
+     - +54.2 / +357.5 ps
+   * - hold at FF / SS
+     - +0.8 / +13.2 ps
+     - +0.8 / +13.2 ps
+     - +0.7 / +14.1 ps
+     - +0.7 / +14.1 ps
+   * - cells placed, SLVT share, hold cells
+     - 24,086, 8.4%, 196
+     - 24,086, 8.4%, 196
+     - 24,498, 11.0%, 263
+     - 24,498, 11.0%, 263
+   * - static IR drop (estimate)
+     - 0.49%
+     - 0.50%
+     - 0.49%
+     - 0.50%
+
+Changes since release 2.2
+-------------------------
+
+* Sources. Release 2.2's patches are folded into the RTL, model, case generator and
+  testbench, so the project equals the specification's locked testbench and cases. The
+  threshold's bit 0 floor stays a register (``registers.threshold_floor``).
+* Clock gates. The occupancy bits have a gate for each bank of each event buffer instead
+  of one for the buffer. The window, threshold, counters, event number and the buffers'
+  and readout's copies of it load behind gates, and the table entries' gates hang on a
+  gate of the whole table. The layout bars the DC clock gates and keeps every gate at
+  ICGx1, since a gate's clock pin toggles in every cycle.
+* Flow. The tree stage's hold step keeps a setup reserve of 170 ps, the delay of the
+  largest cell it puts behind a port, which ends the tree-stage miss behind
+  ``muon_data[63]``. The ECO stage also gives a hold cell to every endpoint that a
+  session of the fast corner alone reads below 0.6 ps. Spare groups take the place of a
+  register of their unit.
+* Sign-off. Both configurations carry the energy goals (logic at most 25.107 nJ and the
+  slice's own at most 62.350 nJ at 1.2 GHz, recorded at 1.0 GHz) and the cycles per event
+  of release 2.2.
+* Measures. The power split by unit and cell class (``make power-split``), the macro
+  openings by kind against the need (``make macro-accesses``), the typical-occupancy
+  workload (``make power-typical``), the layout tool's power estimate by stage (``make
+  power-estimate``) and the views' clock arcs against release 2.2's (``make
+  check-port-arcs``), each with its bad input where it is a check.
+
+Open items
+----------
+
+* The views' clock arcs at the ports (62 of 292 pins within 10 ps of release 2.2's).
+* Hold cells: 108 behind input ports (target 55) and 111 on scan hops and register
+  paths (target 100), and clock branches at hold endpoints 20.3 and 29.1 ps (target
+  10 ps), all in ``signoff/pending``.
+* SLVT at 11.0% against 2.2's 8.4%, within the 32% limit.
+* The 1.2 GHz bench runs at 834 ps, and paths through the macros, power and IR drop
+  are estimates.
+
+
 Release 2.2
 ===========
 

@@ -524,14 +524,29 @@ margins). Paths between the two clocks are bounded by one compute period of the 
 ``clk`` enters on the west edge and feeds one tree along the strip. The 16 macro clock
 pins hang on that register tree, each behind a clock gate of its own inside
 ``sram_128x64`` that opens only in a cycle with a read or a write. Other ``clock_gate``
-cells sit in front of each table entry, the occupancy of each buffer, the pipeline
-stages behind their valid bits and the readout buffers. All gates are ICGs whose
-test enable is ``scan_en``. ``hclk`` feeds a small tree at the west end. All paths
-between the two clocks end on a synchronizer or on a held register and are bounded as
-described above.
+cells sit in front of each table entry, the occupancy bits of each bank in each buffer,
+the window, the threshold, each counter, the event numbers, the pipeline stages behind
+their valid bits and the readout buffers. Every register that loads only on an enable
+(a write, a count, an event's start) is behind a gate that opens on that enable and
+during reset, and the 32 table entry gates hang on one gate of the whole table, so their
+clock pins rest between table writes. Only control state with a reset that can change
+in any cycle (valid bits, pointers, buffer states), the forwarding history's valid bits,
+the synchronizers and the spare flops run free: 128 flops on ``clk`` and 43 on ``hclk``
+besides the spare flops (r31). All gates
+are ICGs whose test enable is ``scan_en``. ``hclk`` feeds a small tree at the west end.
+All paths between the two clocks end on a synchronizer or on a held register and are
+bounded as described above.
+
+Every gate's clock pin hangs on the ungated part of the tree, which toggles in every
+cycle, so the layout keeps the gates at the smallest size (ICGx1). The larger gates of
+the DC kind load the clock with 5.75 fF against 2.13 fF, and sizing had chosen them for
+121 of 154 gates in release 2.2. A gate that drives many flops gets a buffer behind it,
+which runs only while the gate is open (``runs/r29-power-recovery.rst``).
 
 Both trees are built of LVT buffers. The ``clk`` tree is then 250 to 281 ps deep at SS
-(run r09), where RVT buffers gave 321 to 361 ps. The 5% derates act on the depth below
+(run r09), where RVT buffers gave 321 to 361 ps. The tree of release 3.0 reaches its
+registers at a mean of 257.7 ps at SS and 148.3 ps at FF, against 250.4 and 148.6 ps in
+release 2.2, so the chip's clock balance to the slice stays. The 5% derates act on the depth below
 the point where two branches part, so a shallower tree leaves less on-chip variation
 between the leaves of different clock gates, which a scan hop from QN to SI has only
 20 to 35 ps at FF to absorb. Hold is mended one cell at a time, in front of each short
@@ -871,38 +886,23 @@ removed, so nothing is refilled. These rules hold for every such change.
   keeps its hold cells, rather than adding a register.
 - The RTL, model and testbench changes stand as patches in ``eco/``, which make applies
   to a copy under ``build/eco/src``, so that the release's own sources still rebuild its
-  layout. Equivalence proves the changed netlist equal to the patched RTL.
+  layout. Equivalence proves the changed netlist equal to the patched RTL. The next new
+  layout folds the patches into the sources, as release 3.0 did with 2.2's.
 
 The zero-residual change of release 2.2
 ---------------------------------------
 
-``flow/zero_residual.tcl`` is the first such change. It opens the final database of
-the 2.1 layout, after ``make`` has checked its digest, and finds what it reads by query
-of the netlist: the one inverter behind threshold bit 0 whose fan-out reaches only the
-readout's registers, the write and hold enables and the reset that the D logic of all
-sixteen threshold flops shares, and the sixteen write data bits in both polarities.
-The logic is written as a table of rows (new net, spare kind, input nets). A 15-input
-zero detector on the write data (seven NOR2 on pairs of bits, then NAND2, NOR2 and
-NAND2 levels), the floor (a NAND2), the register's multiplexer (the AO22, with an
-inverter for the held value) and the reset (a NOR2 and an inverter) make 19 gates.
-Each row takes the free spare of its kind nearest to its inputs' drivers. The groups of
-the bank port channels are left out, since only they can serve a fix at a macro input.
-The flop is the ``clk`` spare flop nearest to the threshold register and the readout's
-inverter, whose input moves to it. It joins the chain in front of the nearest ``clk``
-scan flop, with that flop's scan input and scan enable.
-
-The script destroys the wires of every net whose pins changed (the new nets, the tie
-nets of the groups it touched and the nets that gained or lost a load, 47 in all),
-routes them with the incremental global route and the detailed router, and checks the
-antenna rules. A violation would be repaired with layer jumps only, since a diode is a
-cell. It then compares every instance's master, location and orientation with the
-start and stops on any difference, writes the database, DEF, netlist and SPEF, and
-lists the spares it took in ``build/eco/reports/spares_taken.txt``. The spare check
-(``make eco-check-spares``) reads that list: a spare taken must be connected, the rest
-are checked as before, and a list without one spare taken must fail
-(``make check-eco-spares-fail``). The change takes 20 spares of five groups, two at the
-west end (``ahb_bridge``, gates only) and three of ``config_regs``
-(``runs/r24-zero-residual.rst``).
+Release 2.2 made the first such change, with ``flow/zero_residual.tcl`` on the final
+database of the 2.1 layout (commit c8eefa5). It found by query of the netlist the
+inverter behind threshold bit 0, the write and hold enables and the reset of the
+threshold flops and the write data, and built a 15-input zero detector on the write data,
+the floor and the register's multiplexer from 19 spare gates and one spare flop of five
+groups near the threshold register, leaving the bank port channels' groups alone. It
+destroyed and rerouted the wires of the 47 nets whose pins changed, checked that no
+instance had moved and listed the spares it took (``runs/r24-zero-residual.rst``).
+Release 3.0 folds the rule into the RTL, so the floor is an ordinary register of
+``config_regs`` (``threshold_floor``) on the new layout, and its spare reserve is whole
+again.
 
 
 Sizes and margins
@@ -1378,8 +1378,8 @@ specification and *mds interface*. Its runs are below.
        producers, and status reads checked against the ring order of the buffers and
        the states that the port events allow, one with ``hclk`` at 2,503 ps
 
-Release 2.2's bench (``eco/bench.patch`` and ``eco/cases.patch``, on the patched copy)
-keeps the twelve runs and adds to three of them. ``extremes`` gains four segments at
+Release 2.2's bench, which release 3.0 folded into ``tb/`` and the case generator, keeps
+the twelve runs and adds to three of them. ``extremes`` gains four segments at
 thresholds 3, 2, 1 and 0, each of 22 events with residuals of 0, of the threshold less
 one, of the threshold and above it. The zeros come from clusters emptied by exactly one
 or two deposits, from subtractions that saturate and from clusters that arrive with
@@ -1391,7 +1391,7 @@ that hold residuals 0, 1, 2 and 3, each write followed by a read-back and by an 
 checked at the new value. ``compute_reset`` writes 2 and reads it back, resets the
 compute side alone, reads 0 back and then sends clusters of energy 0, none of which may
 leave. Only the threshold-0 events fail on the 2.1 RTL, and ``extremes`` fails at
-threshold 2 on a copy whose floored bit 0 is tied high (``make eco-bench-fail``).
+threshold 2 on a copy whose floored bit 0 is tied high (``make sim-bench-fail``).
 
 Every run starts with both resets held for exactly the minimum length and released in
 either order, and carries these checks at the ports:

@@ -287,14 +287,66 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r26
+   * - r28
+     - c8eefa5
+     - the 3.0 baseline: sign-off's power check alone on release 2.2's layout at both
+       bins, split by unit and cell class, macro openings at the need, typical-occupancy
+       run 28.933 mW
+     - as r27
+     - 0
+     - as r27
+     - 0
+     - 0
+     - as r26
+   * - r29
+     - 68c8e56 and the DC gates barred
+     - first whole sign-off of release 3.0's sources at 1.2 GHz: FAIL, hold -1.9 ps at two
+       input registers, record against 2.2's figures; power 33.815 mW
+     - +29.6 at 833 ps
+     - 0
+     - -1.9
+     - 0
+     - 0
+     - 4,140.9 um², 24,264 cells
+   * - r30
+     - b8608bd, 54b1ddf
+     - sign-off's slack and power checks on the ICGx1 layout (hold -0.65 ps at two input
+       registers, 33.705 mW), then slack on the layout with the ECO's fast-corner hold
+       list: 42 of 42
+     - +38.1 at 833 ps (flow)
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - as r31
+   * - r31
+     - 3200458
+     - release 3.0's record run at 1.2 GHz, SIGNOFF PASS (29), energy goals met (logic
+       22.145 nJ, slice's own 61.952 nJ)
+     - +54.2 at 833 ps
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 4,136.9 um², 24,498 cells (500 spares)
+   * - r32
+     - 3200458
+     - release 3.0's record run at 1.0 GHz, SIGNOFF PASS (29), logic 21.965 nJ and the slice's own 62.838 nJ (recorded)
+     - +221.2 at 1,000 ps
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - as r31
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
 ``r08-release.rst``, ``r09-tree.rst`` (with r10), ``r11-release.rst``, ``r12-eco.rst``
 (with r13), ``r14-release.rst``, ``r15-speed-grade.rst``, ``r16-dropin.rst`` (with r17), ``r18-release.rst``,
 ``r19-spares.rst`` (with r20 and r22), ``r21-ir-drop.rst``, ``r23-release.rst``,
-``r24-zero-residual.rst`` (with r25 and r26), ``r27-release.rst``.
+``r24-zero-residual.rst`` (with r25 and r26), ``r27-release.rst``, ``r28-power-baseline.rst``,
+``r29-power-recovery.rst`` (with r30 to r32), ``r33-release.rst``.
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
-``mds_1200mhz`` written by the record runs r22, and those of ``mds_zero_residual`` and
-``mds_zero_residual_1200mhz`` written by the record runs r26.
+``mds_1200mhz`` written by the record runs r31 and r32, and those of release 2.2's change
+configurations written by the record runs r26.
