@@ -574,7 +574,7 @@ locked limits and the sign-off rules. W1 to W5 are the faults of that reading.
        check of pins and outline still passes.
      - The views' clock arcs at the stream, candidate and AHB ports are held within 10 ps
        of release 2.2's at SS and FF by an own comparison (``scripts/port_arcs.py``,
-       ``flow/port_arcs_2.2.txt``). The 3.0 tree keeps the mean arrival (SS 257.7 ps
+       ``flow/port_arcs_2.2.txt``). The 3.0 tree keeps the mean arrival (SS 257.6 ps
        against 250.4, FF 148.3 against 148.6), but the port paths of a new placement
        differ by more than 10 ps on 230 of 292 pins (open, README).
      - ``make check-port-arcs`` and ``check-port-arcs-fail`` (a view with one arc moved

@@ -2,7 +2,7 @@
 mds integration notes
 =====================
 
-Release 2.2 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
+Release 3.0 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
 correlator chip places 18 of them, one per detector region. Each slice takes its
 region's clusters and linked muons, subtracts the muons' minimum-ionizing deposits from
 the nearest clusters and sends the surviving clusters on as neutral candidates. The
@@ -12,19 +12,24 @@ registers are in *mds interface*, and the design behind them is in *mds specific
 One layout serves two speed grades, a 1.0 GHz bin and a 1.2 GHz bin, which differ only
 in the period of ``clk``. The layout is built at 1.2 GHz (833 ps) and signed off once for
 each bin. Either bin drops into the chip's slots of release 1.2, with the same die, the
-same pins and the same M9 supply straps, and it has the function of release 1.2, counter
-write rule included. The 1.0 GHz bin of release 2.0 is therefore a new layout of the same
-slice, not release 1.2's. Release 2.2 changes the layout of release 2.1 in metal only,
-so that a residual of 0 never leaves the slice (*mds interface*, Window and threshold).
-Every cell, fill cell and base layer, the pins, the outline, the clock tree and the M8
-and M9 straps are those of release 2.1.
+same pins and the same M9 supply straps. Release 3.0 has the function of release 2.2,
+that is release 1.2's function with its counter write rule, and 2.2's rule that a
+residual of 0 never leaves the slice (*mds interface*, Window and threshold). Release 2.2
+made that rule as a metal-only change of release 2.1's layout. Release 3.0 holds it in
+the RTL and lays the slice out anew, with more of its registers behind clock gates, so
+that it draws less power. The die, the pins and the supply grid carry over. Every cell,
+the clock tree and the signal wiring are new, and so are the timing views, with which
+the chip must time the slice again (see At the top).
 
-Every figure below carries the run that measured it, in the form "r26", so that a later
-run can replace it. The record runs r17 signed off both bins on release 2.0's layout,
-r22 on release 2.1's and r26 on release 2.2's. Figures marked "r25" come from ``make
-handoff`` or the change's own reports on release 2.2's layout, before its record runs,
-on the same layout. Figures that rest on the register-file macro's typical-only view
-(paths through the macros, power and IR drop) are estimates and are marked so.
+Every figure below carries the run that measured it, in the form "r31", so that a later
+run can replace it. The record runs r31 (1.2 GHz) and r32 (1.0 GHz) signed off release
+3.0's layout at commit 3200458. Figures marked "r31" that sign-off does not report come
+from ``make handoff`` and the own checks on that same layout. Release 2.2's figures are
+kept where a comparison helps, marked with its record runs (r26), its hand-off (r25) or
+its power baseline (r28), and a figure that release 3.0 leaves unchanged keeps the run
+that first measured it (r17, r22). Figures that rest on the register-file macro's
+typical-only view (paths through the macros, power and IR drop) are estimates and are
+marked so.
 
 
 What the slice needs from its neighbours
@@ -91,10 +96,9 @@ The derivation of the length is in *mds specification*, Resets.
 
 The clock trees of the slice start at the pins, and the timing views give their
 insertion delay to the chip's clock tree. These figures are from the views of release
-2.2 (r25), at the smallest input slew, and hold for both bins. Release 2.2 keeps the
-tree of 2.1, so they are also 2.1's. The latest ``clk`` registers
-are the 265 that launch into the macro pins, whose clock comes one buffer later on purpose
-(*mds specification*, Clocks, clock gating and scan).
+3.0 (r31), at the smallest input slew, and hold for both bins. The latest ``clk``
+registers are the 265 that launch into the macro pins, whose clock comes one buffer later
+on purpose (*mds specification*, Clocks, clock gating and scan).
 
 .. list-table:: Insertion delay inside the slice, from the clock pin to the registers
    :header-rows: 1
@@ -106,18 +110,25 @@ are the 265 that launch into the macro pins, whose clock comes one buffer later 
      - TT
      - pin (west edge, y)
    * - ``clk``
-     - 193 to 299 ps
-     - 123 to 175 ps
-     - 148 to 219 ps
+     - 194 to 312 ps
+     - 119 to 181 ps
+     - 146 to 226 ps
      - 27.37 um
    * - ``hclk``
-     - 54 to 65 ps
-     - 32 to 42 ps
-     - 40 to 50 ps
+     - 61 to 76 ps
+     - 37 to 48 ps
+     - 46 to 58 ps
      - 13.84 um
 
-``rst_n`` sits at y = 32.84 um and ``hresetn`` at 39.37 um on the west edge (r25, the
-places of release 1.2).
+The new ``clk`` tree reaches the registers at about the same mean time as release
+2.2's. Sign-off reads the mean arrival of ``clk`` as 257.6 ps at SS and 148.3 ps at FF
+(r31), against 250.4 and 148.6 ps in release 2.2 (r26), and that of ``hclk`` as 97.1 ps
+at SS against 86.3 ps. The spread is wider than release 2.2's, whose ``clk`` tree took
+193 to 299 ps at SS and 123 to 175 ps at FF (r25), and the paths at the ports have
+changed more than the tree (see At the top).
+
+``rst_n`` sits at y = 32.84 um and ``hresetn`` at 39.37 um on the west edge, the places
+of release 1.2 (r25, and unchanged in r31).
 
 
 Outline, pins and blockage
@@ -133,14 +144,17 @@ Every pin has the layer, place and size that it has in release 1.2. The floorpla
 every port pin from ``flow/pin_table.txt``, which was written from release 1.2's final
 DEF, so a new netlist cannot move them. Sign-off's frozen check compares the ports, the
 pin shapes, the pin order, the outline and the M9 layer with release 1.2's layout,
-rebuilt from that release's commit, and it passed for both bins in r17 and r22. Release
-2.2's sign-off holds its pins, outline and M9 straps to the 2.1 layout instead (r26),
-so the drop-in follows from 2.1's. The same check
-failed, as it must, on a copy of the layout whose M9 straps had been moved 1 um east
-(``make check-dropin-fail``, in the own checks of r17 and of r22), so a moved supply strap is caught
-as well as a moved pin.
+rebuilt from that release's commit. It passed for both bins on the layouts of release
+2.0 (r17) and 2.1 (r22), and on the new layout of release 3.0 it found 0 changes in all
+five items (r31, r32). Release 2.2's sign-off held its pins, outline and M9 straps to the
+2.1 layout instead (r26). The same check failed, as it must, on a copy of the layout
+whose M9 straps had been moved 1 um east (``make check-dropin-fail``, in the own checks
+of r17 and of r22), so a moved supply strap is caught as well as a moved pin. That
+bad-input run has not been repeated on release 3.0's layout. Note that the frozen check
+holds the shapes only, and says nothing about the timing at the pins, which release 3.0
+does change.
 
-.. list-table:: Pins by edge (r25, as in release 1.2)
+.. list-table:: Pins by edge (as in release 1.2, r31)
    :header-rows: 1
    :widths: 10 46 8 8 28
 
@@ -186,8 +200,9 @@ Supply
 ``VDD`` and ``VSS`` are pins on M9. Each net has 23 straps, 1.6 um wide, that run
 north to south from y = 1.071 to 48.339 um at a pitch of 10.8 um. The first ``VSS``
 strap starts at x = 2.28 um and the first ``VDD`` strap at 5.48 um, so a ``VSS`` and a
-``VDD`` strap stand in pairs 3.2 um apart. The straps are those of release 1.2. Below
-them the slice has its own mesh.
+``VDD`` strap stand in pairs 3.2 um apart. The straps are those of release 1.2, and the
+frozen check found no change in M9 (r31, r32). Below them the slice has its own mesh,
+which release 3.0 keeps.
 
 .. list-table:: Power grid inside the slice
    :header-rows: 1
@@ -234,8 +249,7 @@ Power and IR drop
 
 All figures here are estimates, because the macro has a typical-only view and sign-off
 adds the specification's allowance of 3 mW a macro on top of it. Each bin ran the
-sustained workload (full events back to back) at its own period. Release 2.2 reads the
-same figures as release 2.1 (r22).
+sustained workload (full events back to back) at its own period.
 
 .. list-table::
    :header-rows: 1
@@ -246,39 +260,53 @@ same figures as release 2.1 (r22).
      - 1.2 GHz bin
      - run
    * - power on the sustained workload
-     - 33.4 mW
-     - 34.9 mW
-     - r26
+     - 32.5 mW
+     - 33.7 mW
+     - r32, r31
    * - of which the clock network
-     - 1.7 mW
-     - 2.0 mW
-     - r26
+     - 1.0 mW
+     - 1.2 mW
+     - r32, r31
    * - of which the eight macros, including the 24 mW allowance
      - 29.5 mW
      - 30.2 mW
-     - r26
+     - r32, r31
    * - supply current at 0.7 V
+     - 46 mA
      - 48 mA
-     - 50 mA
-     - r26
+     - r32, r31
    * - power density over the die
      - 2.7 W/mm²
-     - 2.9 W/mm²
-     - r26
+     - 2.8 W/mm²
+     - r32, r31
    * - static IR drop inside the slice, each rail
-     - 0.49% (3.44 mV)
-     - 0.50% (3.52 mV)
-     - r26
+     - 0.49% (3.43 mV)
+     - 0.50% (3.51 mV)
+     - r32, r31
    * - 18 slices on the workload
-     - 0.60 W, 0.86 A
-     - 0.63 W, 0.90 A
-     - r26
+     - 0.58 W, 0.84 A
+     - 0.61 W, 0.87 A
+     - r32, r31
+   * - power on the typical-occupancy case
+     - not measured
+     - 28.0 mW
+     - r31 layout, power check alone
+
+Release 3.0 draws 1.15 mW less than release 2.2 in the 1.2 GHz bin, where 2.2 drew
+34.854 mW (r26, r28), and 0.97 mW less in the 1.0 GHz bin (33.439 mW). The whole saving
+is in the logic. At 1.2 GHz the clock network fell from 1.97 to 1.16 mW and the
+registers from 1.79 to 1.42 mW, while the macros' group stayed at 30.2 mW, because their
+openings were already at the function's need (r28). Cycles per event are unchanged (259
+at 1.2 GHz, 260 at 1.0 GHz), so the energy of an event falls with the power. The
+typical-occupancy case (24 events of 56 to 72 clusters and 4 muons, one every 300
+cycles) was run only at 1.2 GHz, with sign-off's power check alone on the layout of r31.
+It read 27.97 mW, against 28.933 mW for release 2.2 (r28).
 
 The IR figure takes every M9 strap of the slice as an ideal supply. The specification
 allows 3% per rail (21 mV at 0.7 V) from the chip's supply to the cells, and the drops of
-the slice and of the chip grid add. With 0.50% taken inside the slice in the 1.2 GHz bin,
-the chip's grid may drop at most 2.50% (17.5 mV) per rail on its way to the slice's M9
-straps, at their worst point, while all 18 slices run the workload.
+the slice and of the chip grid add. With 0.50% taken inside the slice in the 1.2 GHz bin
+(r31), the chip's grid may drop at most 2.50% (17.5 mV) per rail on its way to the
+slice's M9 straps, at their worst point, while all 18 slices run the workload.
 
 
 Scan
@@ -291,7 +319,7 @@ held high and data shifts on the rising edge of the chain's clock. Every scan po
 output, and each flop's QN drives the next flop's scan input, so every flop inverts and
 a chain with an odd number of flops shifts out the complement of what went in.
 
-.. list-table:: Scan chains (release 2.2, r25)
+.. list-table:: Scan chains (release 3.0, r31)
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -300,12 +328,12 @@ a chain with an odd number of flops shifts out the complement of what went in.
      - clock
      - flops
      - out, relative to in
-   * - 0, 2, 4, 5, 6
+   * - 0, 1, 3, 4, 6
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk``
      - 799
      - inverted
-   * - 1, 3, 7
+   * - 2, 5, 7
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk``
      - 800
@@ -316,11 +344,14 @@ a chain with an odd number of flops shifts out the complement of what went in.
      - 86
      - true
 
-Release 2.2 put one spare flop on chain 1, which was 799 flops long and inverting in
-releases 2.0 and 2.1, so the chip's scan patterns for the slice must be made again.
-No chain crosses a clock, and no chain ends on a synchronizer's first stage. The four
-reset synchronizer flops (ASAP7 has no scan flop with an asynchronous reset) and the
-eight macros are not on the chains. ``scan_en`` must be held at 0 in functional mode.
+Chain 1 is again 799 flops long and inverting, as in releases 2.0 and 2.1, because the
+spare flop that release 2.2 put on it is gone and the threshold floor is now an ordinary
+scan flop of ``config_regs``. Chains 2, 5 and 7 hold 800 flops. The chains are stitched on
+a new placement, so the chip's scan patterns for the slice must be made again from
+release 3.0's netlist. No chain crosses a clock, and no chain ends on a synchronizer's
+first stage. The four reset synchronizer flops (ASAP7 has no scan flop with an
+asynchronous reset) and the eight macros are not on the chains. ``scan_en`` must be
+held at 0 in functional mode.
 
 
 Spare cells
@@ -330,13 +361,14 @@ From release 2.1 the slice carries 39 groups of spare cells (500 cells, 461 of t
 usable and 39 tie cells), so that a fix after the masks are cut can be made in metal
 only. They are ordinary placed cells of the GDS and the netlist, counted in the cell
 total, with every input tied low through the group's tie cell and every output open.
-They draw only leakage, and the 39 spare flops add 39 sinks to the ungated clock trees.
-A spare flop is on no scan chain until a change takes it. Names
+The gates draw only leakage, and the 39 spare flops add 39 sinks to the ungated clock
+trees. All 500 spares drew 0.057 mW on the workload, nearly all of it at the flops'
+clock pins (r31). A spare flop is on no scan chain until a change takes it. Names
 follow ``spare_<region>_<group>_<kind>``, and *mds specification*, Spare cells and
 metal-only changes, gives the cells of a group and the rules for a change. The hand-off
 folder lists every group with its place (``mds_spares.txt``).
 
-.. list-table:: Spare groups by region
+.. list-table:: Spare groups by region (release 3.0, r31)
    :header-rows: 1
    :widths: 24 12 16 48
 
@@ -347,90 +379,92 @@ folder lists every group with its place (``mds_spares.txt``).
    * - search
      - 7
      - ``clk``
-     - search gap, x 90 to 150 um
+     - search gap and east side gap, and one group north of pair 3, x 110 to 217 um
    * - cluster_writer
      - 6
      - ``clk``
-     - south band and east side gap, x 105 to 235 um
+     - search gap, x 90 to 132 um
    * - readout
      - 4
      - ``clk``
-     - search gap, x 90 to 160 um
+     - search gap and east side gap, x 133 to 195 um
    * - muon_propagator
      - 4
      - ``clk``
-     - search gap and pair 1, x 70 to 145 um
+     - north and south of pair 1 and the search gap, x 67 to 130 um
    * - config_regs
      - 4
      - ``clk``
-     - west side gap, x 35 to 45 um
+     - west side gap, x 33 to 44 um
    * - energy_update
      - 2
      - ``clk``
-     - north of the search gap, x 105 to 130 um
+     - search gap, x 123 to 133 um
    * - event_control
      - 2
      - ``clk``
-     - x 150 to 160 um
+     - search gap, x 139 to 150 um
    * - ahb_bridge
      - 2
      - ``hclk``
-     - west end, x 10 to 12 um
+     - west end, south of pair 0, x 8 to 9 um
    * - bank_port_0 to bank_port_3
      - 2 each
      - ``clk``
      - each pair's channel, one group above the middle and one below, with four
        more delay cells each
 
-The places are those of the layout of release 2.1 (``mds_spares.txt`` gives each
-group's centre). A metal-only change keeps every cell where it is, so the abstract, the
-pins and the timing views of the ports change only where the change touches them, and
-the chip sees a new GDS and new views with the same footprint.
+The places are those of release 3.0's layout (``mds_spares.txt`` gives each group's
+centre). Each group sits at the register of its unit that lies nearest the middle of the
+group's share of the unit's registers, so the groups moved with the new placement and
+most of them lie elsewhere than in release 2.2. A metal-only change keeps every cell
+where it is, so the abstract, the pins and the timing views of the ports change only
+where the change touches them, and the chip sees a new GDS and new views with the same
+footprint.
 
-Release 2.2 took 20 spares of five groups for the zero-residual rule
-(``runs/r24-zero-residual.rst``), and ``mds_spares.txt`` of its hand-off gives the count
-taken in each group. The reserve left is below.
+Release 3.0 takes no spare. Release 2.2 took 20 spares of five groups for the
+zero-residual rule (run record *r24 to r26: the zero-residual change in metal*), and
+release 3.0 holds that rule in the RTL, so the whole reserve is free again. The spare
+check of release 3.0 found 39 groups of 500 cells with none taken (r31).
 
-.. list-table:: Reserve left after release 2.2 (usable cells, ties not counted)
+.. list-table:: Usable spares by release (ties not counted)
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - region
-     - usable in 2.1
-     - taken in 2.2
-     - left
+     - 2.1
+     - 2.2
+     - 3.0
    * - config_regs
      - 44
-     - 14 (seven of group 0 with its flop, the NAND2 and NOR2 of group 1, three of
-       group 2)
      - 30
+     - 44
    * - ahb_bridge
      - 22
-     - 6 (NOR2 and NAND2 gates of both groups)
      - 16
+     - 22
    * - every other region
      - 395
-     - 0
+     - 395
      - 395
    * - total
      - 461
-     - 20
      - 441
-
-Of the ``config_regs`` groups, group 0 keeps its XOR2, one inverter and its two delay
-cells, groups 1 and 2 keep their flops, and group 3 is whole. The two ``hclk`` flops of
-the AHB groups are untouched.
+     - 461
 
 
 Hand-off views
 ==============
 
-``make handoff`` writes these views from release 2.2's changed layout into
-``build/eco/handoff/`` and checks them (see Checks of the views). ``make handoff-2.1``
-writes release 2.1's into ``build/flow/handoff/`` with the same targets. The router writes the abstract, the timing
-views, the parasitics and the constraints in sessions of one corner each. The netlist
-and the GDS are copies of the final ones. Both bins use the same views, apart from the
-constraints, of which there is one file for each mode and bin.
+``make handoff`` writes these views from release 3.0's layout into
+``build/flow/handoff/`` and checks them (see Checks of the views). ``make signoff``
+builds that layout from a clean checkout, together with release 1.2's layout for the
+drop-in check, signs off both bins and runs the own checks. ``make handoff-2.1`` is gone
+with release 2.2's change stage, and the views of an older release come from ``make
+handoff`` in a checkout of its own commit (2.2 at c8eefa5, 2.1 at c9b5207). The router
+writes the abstract, the timing views, the parasitics and the constraints in sessions of
+one corner each. The netlist and the GDS are copies of the final ones. Both bins use the
+same views, apart from the constraints, of which there is one file for each mode and bin.
 
 .. list-table::
    :header-rows: 1
@@ -468,29 +502,30 @@ constraints, of which there is one file for each mode and bin.
      - SS, FF, TT
      - the final stage's extraction with the kit's rules and via resistances, made as
        sign-off makes its own
-     - equal to sign-off's extraction
+     - equal to sign-off's extraction in r31, apart from the date line
    * - SDC
      - ``mds_func_1000mhz.sdc``, ``mds_shift_1000mhz.sdc``, ``mds_func_1200mhz.sdc``,
        ``mds_shift_1200mhz.sdc``
      - SS
      - the constraints of each sign-off mode in each bin, as sign-off reads them,
        written out whole
-     - the constraints of runs r26, for each bin
+     - the constraints of runs r32 and r31, for each bin
    * - netlist
      - ``mds.v``
      - none
      - the final Verilog netlist, with scan stitched, without taps, fillers and supply pins
-     - the netlist of the changed layout of r26
+     - the netlist of the layout of r31 and r32
    * - GDS
      - ``mds.gds``
      - none
      - the merged GDS, with the standard cells and empty macro cells
-     - the GDS that passed DRC and LVS in r26, apart from its date stamps
+     - the GDS that passed DRC and LVS in r31 and r32, byte for byte
    * - spare list
      - ``mds_spares.txt``
      - none
      - the spare groups of the final layout by region, with each group's centre and the
-       count of its spares that release 2.2 took, written by the spare check
+       count of its spares that a metal-only change took (none in release 3.0), written
+       by the spare check
      - the groups that the spare check passed
 
 The kit has one set of extraction rules, so the three SPEF files hold the same wires with
@@ -549,11 +584,13 @@ The port budgets count from the mean clock arrival at the slice's registers, as 
 sign-off, and the budgets in mode func are those of *mds interface*, Ports. The written
 files take that arrival from one register, the one nearest the mean at SS, through
 ``-reference_pin``, so they serve the slice with its own netlist and SPEF. Timed that
-way with release 2.2's hand-off SPEF (r25), the slice reads setup +46.0 ps at SS in
-mode func of the 1.2 GHz bin and +177.4 ps in the 1.0 GHz bin, and hold +0.8 ps at FF in
-both bins, sign-off's figures in r26. From release 2.1
-the hand-off SPEF is the final stage's OpenROAD extraction, the same file as sign-off's,
-and one SPEF serves every corner.
+way with release 3.0's hand-off SPEF (r31), the slice reads setup +53.5 ps at SS in mode
+func of the 1.2 GHz bin and +220.5 ps in the 1.0 GHz bin, and hold +0.7 ps at FF in
+both bins. Sign-off read the same hold, and setup 0.7 ps better, +54.2 ps (r31) and
++221.2 ps (r32). It takes another register near the mean as its reference, and the worst
+setup path at SS starts at an input (``muon_valid``), so the choice of register moves it.
+From release 2.1 the hand-off SPEF is the final stage's OpenROAD extraction, the same
+file as sign-off's, and one SPEF serves every corner.
 
 Timing views and modes
 ----------------------
@@ -568,9 +605,9 @@ We hand over one view per corner for both modes. The arcs of a timing model do n
 depend on the clock periods, and case analysis only removes paths, so the flow's
 mode holds the arcs of both sign-off modes. ``make handoff`` also writes a model in
 each sign-off mode, which only the hand-off check reads, and compares it with the
-view. On release 2.2's views (r25) each mode's model held no arc that the view lacks,
-its 1,582 arcs matched the view's within 0.00 ps in mode func and within 0.80 ps (SS),
-0.37 ps (FF) and 0.42 ps (TT) in mode shift, and the view's only extra arcs were the
+view. On release 3.0's views (r31) each mode's model held no arc that the view lacks,
+its 1,582 arcs matched the view's within 0.00 ps in mode func and within 0.19 ps (SS),
+0.11 ps (FF) and 0.20 ps (TT) in mode shift, and the view's only extra arcs were the
 eight of ``scan_en``, which both modes hold constant. The chip
 therefore reads the same view in both modes and both bins, and sets ``scan_en`` as the
 mode requires. Arcs of inputs that shift mode leaves unused (the stream inputs, for
@@ -586,16 +623,65 @@ port budgets of *mds interface*, Ports, are what the slice assumed of its neighb
 and at the top the chip times the real paths through the views instead. The slice's own
 SDC files are not for the top. They re-time the slice alone from ``mds.v`` and its SPEF.
 
+Release 3.0 drops into the chip's floorplan, but not into timing that was closed with
+release 2.2's views. The mean clock arrival at the registers is kept (see Clocks and
+resets), but a new placement brings new input buffers, hold cells and output drivers at
+the ports, and so new clock arcs. Against release 2.2's views, only 62 of the 292 stream,
+candidate and AHB pins keep every clock arc within 10 ps at SS and FF (``make
+check-port-arcs``, r31). The chip must therefore time every slice again with release
+3.0's views before it takes the release. The table gives the range of each group's arcs
+in both releases.
+
+.. list-table:: Clock arcs at the ports at SS, at 0 ps slews and 10 fF
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - ports, arc
+     - release 2.2 (r25)
+     - release 3.0 (r31)
+   * - stream inputs, setup to ``clk``
+     - -70.3 to 78.6 ps
+     - -92.8 to 91.6 ps
+   * - stream inputs, hold to ``clk``
+     - 64.1 to 170.9 ps
+     - 104.2 to 174.1 ps
+   * - ``cluster_ready``, ``muon_ready``, ``clk`` to output (late)
+     - 424.5 to 476.6 ps
+     - 439.7 to 509.8 ps
+   * - ``candidate_ready``, setup and hold to ``clk``
+     - 50.4 to 83.6 ps, 161.6 to 171.3 ps
+     - 14.2 to 19.3 ps, 170.2 to 185.0 ps
+   * - candidate outputs, ``clk`` to output (late)
+     - 382.7 to 442.0 ps
+     - 385.8 to 480.7 ps
+   * - AHB inputs, setup to ``hclk``
+     - 4.6 to 524.0 ps
+     - -3.8 to 381.2 ps
+   * - AHB inputs, hold to ``hclk``
+     - -149.9 to 36.9 ps
+     - -117.4 to 42.3 ps
+   * - AHB outputs, ``hclk`` to output (late)
+     - 166.5 to 442.3 ps
+     - 193.1 to 468.8 ps
+
+The arcs moved both ways. The AHB address inputs need up to 145 ps less setup, but
+write data that needed no hold in release 2.2 now needs up to 42.3 ps (``hwdata[7]``
+went from -82.5 to +42.3 ps), and ``cluster_ready`` and ``candidate_valid`` reach their
+pins 85 and 63 ps later than before. Both of those are now driven by a hold buffer
+(HB1xp67) instead of a BUFx2, so at the tables' largest load (92 fF) they are more than
+400 ps later than in release 2.2. ``python3 scripts/port_arcs.py --summary`` prints the
+same ranges at FF.
+
 * **Derates.** The setup and hold arcs of the views already hold the slice's 5% OCV
   (10% on the macros). The clock-to-output arcs hold none, and the chip's own 5%
   derate on cell delays (``set_timing_derate -early 0.95 -late 1.05``) applies to them
   once, as in the slice's own timing. The chip must not derate the checks of the slice
   (``-cell_check``).
 * **Clock tree.** The chip balances its tree to the slice's clock pins with the
-  insertion delays of the views (Clocks and resets).
-* **Hold inside the slice.** Sign-off met hold at FF with +0.8 ps in both bins past the
-  specification's 8 ps uncertainty (r26), and the slice keeps no margin beyond that.
-  A flat timing of the chip that reads ``mds.v`` and its SPEF must apply the same
+  insertion delays of release 3.0's views (Clocks and resets), not with release 2.2's.
+* **Hold inside the slice.** Sign-off met hold at FF with +0.7 ps in both bins past the
+  specification's 8 ps uncertainty (r31, r32), and the slice keeps no margin beyond
+  that. A flat timing of the chip that reads ``mds.v`` and its SPEF must apply the same
   8 ps, and may read hold inside a slice a few ps worse than the slice alone, for
   its own extraction and clock arrival. Such a miss is mended by an ECO of the slice,
   as a further round of the layout's ECO stage (``flow/eco.tcl``) with a larger hold
@@ -611,7 +697,7 @@ SDC files are not for the top. They re-time the slice alone from ``mds.v`` and i
   arcs are idle. In mode shift the chip times them as ordinary arcs of ``hclk``. If its
   shift clocks are asynchronous, it cuts their hold and bounds their setup, and it must
   then leave out ``-ignore_clock_latency`` or lower the bound by the ``hclk`` insertion
-  delay (up to 65 ps at SS, r25), because the view's arc already subtracts that
+  delay (up to 76 ps at SS, r31), because the view's arc already subtracts that
   delay.
 * **Resets.** The views give ``rst_n`` and ``hresetn`` only a recovery arc to their
   clock and no hold arc. Inside, the slice bounds each reset wire from its pin to the
@@ -626,9 +712,10 @@ Checks of the views
 ``make handoff`` ends with three checks, and ``make check-handoff-fail`` shows each of
 them failing on a copy of a view with one fault: a pin on the wrong layer, a strip of
 M3 left open, a constraints file that sources another file, and a setup arc 20 ps too
-long.
+long. That run was last made on release 2.2's views and has not yet been repeated on
+release 3.0's.
 
-.. list-table:: Results on release 2.2's views (r25)
+.. list-table:: Results on release 3.0's views (r31)
    :header-rows: 1
    :widths: 22 52 26
 
@@ -647,11 +734,11 @@ long.
      - slack of every port with a budget, for setup and hold and each capturing clock,
        from the view in a wrapper against the flat slice with its SPEF, both in OpenSTA
        with the same budgets; and each mode's own model against the view
-     - 548 port checks at each corner, largest difference 0.46 ps at SS and 0.36 ps at
-       FF (``candidate_data`` setup) and 0.41 ps at TT (``hreadyout`` setup)
+     - 548 port checks at each corner, largest difference 0.85 ps at SS and 0.47 ps at
+       FF (``cluster_ready`` setup) and 0.45 ps at TT (``candidate_data`` setup)
 
-The tolerance is 2 ps per port. The largest differences, about half a picosecond, are at
-the outputs, whose delays the view looks up between the points of its load tables while
+The tolerance is 2 ps per port. The largest differences, under a picosecond, are at the
+outputs, whose delays the view looks up between the points of its load tables while
 the flat timing computes them at the 10 fF load itself. Two picoseconds is a quarter of
 the specification's 8 ps hold uncertainty, so an error that passes the check stays well
 inside that margin. In the comparison both sides count the budgets from the clock edge
@@ -669,10 +756,10 @@ The kit has no layout for the register-file macro, so ``mds.gds`` holds an empty
 named ``fakeregfile_128x64``, placed eight times. The chip's GDS merge must supply the
 layout of that cell under exactly that name, or the macros stay empty on the chip.
 
-Sign-off checked the slice without that layout. Its LVS (7 of 7 items in runs r17, r22 and r26) takes
-a macro without a GDS as a black box given by the pins of its LEF. The kit has no LVS
-deck, so sign-off traces the GDS's metal and vias to the pins of every cell and macro,
-supplies included, and extracts no devices. Its reports of runs r17, r22 and r26 note both. DRC (0
-markers in r17, r22 and r26) also takes the macro as a black box. Once the macro's layout is merged,
-the chip's own DRC and LVS have to cover the macro and the slice's wires at its pins,
-which no check of the slice could see.
+Sign-off checked the slice without that layout. Its LVS (7 of 7 items in runs r17, r22,
+r26, r31 and r32) takes a macro without a GDS as a black box given by the pins of its
+LEF. The kit has no LVS deck, so sign-off traces the GDS's metal and vias to the pins of
+every cell and macro, supplies included, and extracts no devices. Its reports of those
+runs note both. DRC (0 violations in the same runs) also takes the macro as a black box.
+Once the macro's layout is merged, the chip's own DRC and LVS have to cover the macro and
+the slice's wires at its pins, which no check of the slice could see.

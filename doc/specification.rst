@@ -545,8 +545,8 @@ which runs only while the gate is open (``runs/r29-power-recovery.rst``).
 
 Both trees are built of LVT buffers. The ``clk`` tree is then 250 to 281 ps deep at SS
 (run r09), where RVT buffers gave 321 to 361 ps. The tree of release 3.0 reaches its
-registers at a mean of 257.7 ps at SS and 148.3 ps at FF, against 250.4 and 148.6 ps in
-release 2.2, so the chip's clock balance to the slice stays. The 5% derates act on the depth below
+registers at a mean of 257.6 ps at SS and 148.3 ps at FF (r31), against 250.4 and 148.6 ps
+in release 2.2, so the chip's clock balance to the slice stays. The 5% derates act on the depth below
 the point where two branches part, so a shallower tree leaves less on-chip variation
 between the leaves of different clock gates, which a scan hop from QN to SI has only
 20 to 35 ps at FF to absorb. Hold is mended one cell at a time, in front of each short
@@ -830,8 +830,10 @@ usable and 39 ties, or 2.0% of the placed cells.
      - ``clk``
      - 273
 
-A unit's groups sit at the middle of equal shares of its registers, taken along the
-unit's longer extent, so they follow the unit wherever the placer put it. The channel
+A unit's groups sit at equal shares of its registers, taken along the unit's longer
+extent, each at the register nearest the middle of its share (the median x and median y
+apart can fall between two clusters of registers), so they follow the unit wherever the
+placer put it. The channel
 groups stay inside their bank's channel, and no other group enters a channel. A group
 is one run of cells in one row, on the nearest free sites of a row outside the macro
 halos and outside the two rows at the north and south edges of the core, which lie

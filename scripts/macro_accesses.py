@@ -1,29 +1,9 @@
 #!/usr/bin/env python3
-"""Macro clock openings by kind, from a run of the bench top tb/mds_access_tb.sv, against the function's need.
+"""Macro clock openings by kind, from a run of tb/mds_access_tb.sv, against the function's need.
 
-The bench top prints, for each event and in total, how often the eight macros' read and write clocks
-opened, by kind, in lines of sign-off's form 'FIGURE name number':
-
-    FIGURE macro_openings_eventN_KIND COUNT     event N (from 0), each kind
-    FIGURE macro_openings_KIND COUNT            the run, each kind
-    FIGURE macro_openings_events COUNT          events, counted as buffers taken for filling
-    FIGURE macro_gated_edges_read COUNT         rising edges of the eight gated read clocks
-    FIGURE macro_gated_edges_write COUNT        and of the write clocks
-    FIGURE macro_openings_unattributed COUNT    openings charged to no event and kind
-
-KIND is cluster_write, search_read, write_back or readout_read.
-
-The need comes from the case file through the reference model (model/mds_model.py):
-
-    cluster_write  one write per stored cluster (a third or later cluster of a bin is dropped)
-    search_read    one read per stored slot in the 2x2 neighbourhood of each muon (empty words read
-                   nothing); the read comes before the window test, so every such slot is needed
-    write_back     one write per muon that finds a qualifying cluster
-    readout_read   one read per stored slot, when the readout takes the event's rows
-
-The script prints a table per kind and fails (exit 1) if the run did not pass, a line of the log
-that names macro openings does not parse, a kind is missing, the events differ from the case's, or
-the openings of any kind fall below the need, in total or in an event.
+The need comes from the case through the reference model: a write per stored cluster, a read
+per stored slot in each muon's neighbourhood (the window test comes after the read) and per
+stored slot of the readout's rows, and a write-back per matched muon.
 """
 
 import argparse

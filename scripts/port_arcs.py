@@ -1,13 +1,6 @@
 #!/usr/bin/env python3
-"""Clock arcs of the slice's stream, candidate and AHB ports in the SS and FF timing views.
-
---write keeps every clock arc of those ports (each timing group whose related_pin is clk or
-hclk: setup_rising and hold_rising constraints of inputs, rising_edge delays of outputs) as a
-table with its indices, and --check compares the views of a new layout with such a table, so
-that a new layout stays a drop-in for the chip, which balances its clock to these arcs.
---summary prints the insertion delays of the clock pins and the range of the arcs by port
-group, for the integration notes.
-"""
+"""Clock arcs of the slice's stream, candidate and AHB ports in the SS and FF timing views, held
+to a table written from an earlier release's views."""
 
 import argparse
 import bisect
