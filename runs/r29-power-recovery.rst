@@ -194,6 +194,61 @@ against release 2.2's 28.933 mW, with the logic at 1.760 mW against 2.726 mW (cl
 network 0.857, registers 0.604, combinational 0.299 mW), 7,742.9 ns and 216.56 nJ, and
 the macro openings at the need.
 
+.. list-table:: Split by cell class at 1.2 GHz, r28 (2.2) against r31 (3.0), mW
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - class
+     - 2.2 cells
+     - 2.2
+     - 3.0 cells
+     - 3.0
+   * - clock tree buffers: ungated trunk
+     - 149
+     - 1.279
+     - 52
+     - 0.620
+   * - clock tree buffers under gates
+     - 461
+     - 0.457
+     - 612
+     - 0.397
+   * - clock gates
+     - 154
+     - 0.230
+     - 178
+     - 0.148
+   * - flops behind gates
+     - 6,168
+     - 1.295
+     - 6,314
+     - 1.136
+   * - free-running flops, spare flops apart
+     - 316
+     - 0.440
+     - 171
+     - 0.225
+   * - spares (39 flops among them)
+     - 500
+     - 0.057
+     - 500
+     - 0.057
+   * - hold cells and port buffers
+     - 398
+     - 0.078
+     - 918
+     - 0.083
+   * - datapath
+     - 15,940
+     - 0.792
+     - 15,753
+     - 0.804
+   * - macros' own Liberty power
+     - 8
+     - 6.226
+     - 8
+     - 6.237
+
 The clock network fell from 1.97 to 1.16 mW: the ungated trunk from 1.28 to 0.60 mW
 (149 to 47 buffers), the gates from 0.23 to 0.15 mW, and the free-running flops from
 0.50 to 0.28 mW with the spare flops. The registers behind gates fell from 1.30 to 1.14
