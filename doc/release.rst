@@ -22,8 +22,14 @@ layers for the next metal-only change.
 
 The release is built from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``
 and its views with ``make handoff``. Releases 2.1 and 2.2 are rebuilt from their own
-commits (c9b5207, c8eefa5). The figures below come from the record runs r31 and r32 on
-commit 3200458 (``runs/r29-power-recovery.rst``).
+commits (c9b5207, c8eefa5).
+
+Release 3.0 is commit b7cdfdf. Its release run r33 rebuilt the layout of the record
+runs bit for bit from a clean clone, matched the committed digest of its base layers,
+and ended in SIGNOFF PASS for both grades with the release bars. The own checks passed
+26 of 27: the comparison of the views' clock arcs with release 2.2's fails, as listed
+below (``runs/r33-release.rst``). The figures below come from the record runs r31 and
+r32 on commit 3200458 (``runs/r29-power-recovery.rst``).
 
 .. list-table:: Release 2.2 (r26, r28) and release 3.0 (r31, r32)
    :header-rows: 1

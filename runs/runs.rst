@@ -338,6 +338,17 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r31
+   * - r33
+     - b7cdfdf
+     - release 3.0: the layout and release 1.2's from a clean clone, digest matched, whole
+       sign-off of both bins with the release bars, PASS (30 each), own checks 26 of 27
+       (the views' clock arcs against 2.2's fail, listed)
+     - +54.2 at 833 ps, +221.2 at 1,000 ps
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - as r31
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
