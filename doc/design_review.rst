@@ -586,4 +586,5 @@ locked limits and the sign-off rules. W1 to W5 are the faults of that reading.
        833 ps paid.
      - SLVT is not a lever for the measured figure and is left to the repair's choice
        under the 32% limit.
-     - ``make check-slvt`` (11.0%, 2.2 had 8.4%), logic leakage in the split of r31
+     - ``make check-slvt`` (11.0%, 2.2 had 8.4%); leakage at TT 1.075 mW in r31, of it
+       0.044 mW in the logic (2.2: 1.074 and 0.043 mW, r28)
