@@ -223,7 +223,7 @@ MACRO_ACCESSES = python3 scripts/macro_accesses.py --case $(ACCESS_CASES)/$(ACCE
 macro-accesses: $(ACCESS_CASES)/$(ACCESS_TEST).case
 	@mkdir -p $(ACCESS_DIR)
 	@poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_access_tb --seed 1 $(SIM_RTL) $(SIM_MODELS) \
-	    $(SIM_BENCH) tb/mds_access_tb.sv +test=$(ACCESS_TEST) $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) \
+	    $(SIM_BENCH) $(TB)/mds_tb.sv tb/mds_access_tb.sv +test=$(ACCESS_TEST) $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) \
 	    > $(ACCESS_LOG) 2>&1 || { grep -m 5 'BENCH FAIL\|rror' $(ACCESS_LOG); exit 1; }
 	$(MACRO_ACCESSES) $(ACCESS_LOG)
 
