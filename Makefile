@@ -191,6 +191,11 @@ check-digest-fail: $(FINAL) scripts/base_digest.py
 	@grep -m1 "^digest FAIL: row" $(FLOW_DIR)/bad/moved_cell.out
 	@echo "check-digest-fail: the layout with one cell moved fails as it must"
 
+# A copy of a timing view (second) whose setup arc of cluster_valid is longer by the first argument
+# at every point of its rise table (third)
+LONGER_SETUP_ARC = perl -0pe 's{(pin\("cluster_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{)(.*?\})}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?\d+(?:\.\d+)?/$$&+$(1)/ger)}se' \
+	    $(2) > $(3)
+
 # The hand-off checks on copies of the views with one fault each must fail
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 check-handoff-fail: $(HANDOFF_DIR)/passed
@@ -215,8 +220,7 @@ check-handoff-fail: $(HANDOFF_DIR)/passed
 	@echo "mds_func_1200mhz.sdc: $$(grep -m1 '^sdc FAIL' $(HANDOFF_BAD)/sdc.out)"
 
 	@# timing view: the setup arc of cluster_valid 20 ps longer at SS
-	@perl -0pe 's{(pin\("cluster_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{)(.*?\})}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?\d+(?:\.\d+)?/$$&+20/ger)}se' \
-	    $(HANDOFF_DIR)/mds_SS.lib > $(HANDOFF_BAD)/mds_SS.lib
+	@$(call LONGER_SETUP_ARC,20,$(HANDOFF_DIR)/mds_SS.lib,$(HANDOFF_BAD)/mds_SS.lib)
 	@! cmp -s $(HANDOFF_DIR)/mds_SS.lib $(HANDOFF_BAD)/mds_SS.lib || { echo "check-handoff-fail: no arc to change"; exit 1; }
 	@if $(CHECK_VIEWS) timing --liberty $(HANDOFF_BAD)/mds_SS.lib --flat-from $(HANDOFF_CHECK)/views \
 	    --work $(HANDOFF_BAD)/views > $(HANDOFF_BAD)/views.out 2>&1; then \
@@ -246,8 +250,7 @@ PORT_ARCS_BAD := $(FLOW_DIR)/bad/port_arcs
 check-port-arcs-fail: scripts/port_arcs.py
 	@rm -rf $(PORT_ARCS_BAD) && mkdir -p $(PORT_ARCS_BAD)/views
 	@cp $(HANDOFF_DIR)/mds_FF.lib $(PORT_ARCS_BAD)/views/
-	@perl -0pe 's{(pin\("cluster_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{)(.*?\})}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?\d+(?:\.\d+)?/$$&+11/ger)}se' \
-	    $(HANDOFF_DIR)/mds_SS.lib > $(PORT_ARCS_BAD)/views/mds_SS.lib
+	@$(call LONGER_SETUP_ARC,11,$(HANDOFF_DIR)/mds_SS.lib,$(PORT_ARCS_BAD)/views/mds_SS.lib)
 	@! cmp -s $(HANDOFF_DIR)/mds_SS.lib $(PORT_ARCS_BAD)/views/mds_SS.lib || { echo "check-port-arcs-fail: no arc to change"; exit 1; }
 	@$(CHECK_PORT_ARCS) --write $(PORT_ARCS_BAD)/reference.txt --views $(HANDOFF_DIR) \
 	    --note "the unchanged views of check-port-arcs-fail" > $(PORT_ARCS_BAD)/reference.out

@@ -43,4 +43,7 @@ The one own check that failed is the comparison of the views' clock arcs with re
 (``runs/r29-power-recovery.rst``). Its bad input, a view with one arc moved by 11 ps
 against a table of the unchanged views, failed for that arc alone.
 
-Commits after b7cdfdf change documents and the docstrings of two scripts only.
+Commits after b7cdfdf change documents, the docstrings of two scripts, the macro
+openings' bench top (it wraps ``tb/mds_tb.sv`` instead of repeating its ports, and gave
+the same counts on both workloads) and one make function that the two bad inputs of the
+views share; no stage of the layout and no sign-off input.

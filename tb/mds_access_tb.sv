@@ -9,36 +9,8 @@
 
 module mds_access_tb;
 
-  wire        clk;
-  wire        rst_n;
-  wire        hclk;
-  wire        hresetn;
-  wire        cluster_valid;
-  wire        cluster_ready;
-  wire [63:0] cluster_data;
-  wire        muon_valid;
-  wire        muon_ready;
-  wire [63:0] muon_data;
-  wire        candidate_valid;
-  wire        candidate_ready;
-  wire [71:0] candidate_data;
-  wire        hsel;
-  wire [11:0] haddr;
-  wire [1:0]  htrans;
-  wire        hwrite;
-  wire [2:0]  hsize;
-  wire [31:0] hwdata;
-  wire        hready;
-  wire        hreadyout;
-  wire [31:0] hrdata;
-  wire        hresp;
-  wire        scan_en;
-  wire [8:0]  scan_in;
-  wire [8:0]  scan_out;
-
-  mds dut (.*);
-
-  mds_bench bench (.*);
+  // The bench top as sign-off runs it; the counting below looks inside its slice.
+  mds_tb top ();
 
   localparam int CLUSTER_WRITE = 0;
   localparam int SEARCH_READ   = 1;
@@ -68,15 +40,15 @@ module mds_access_tb;
   int              gated_writes[8];
 
   for (genvar k = 0; k < 4; k++) begin : bank
-    assign muon_read[k]     = dut.bank[k].port.muon_read;
-    assign muon_write[k]    = dut.bank[k].port.muon_write;
-    assign cluster_write[k] = dut.bank[k].port.cluster_write;
+    assign muon_read[k]     = top.dut.bank[k].port.muon_read;
+    assign muon_write[k]    = top.dut.bank[k].port.muon_write;
+    assign cluster_write[k] = top.dut.bank[k].port.cluster_write;
 
     for (genvar s = 0; s < 2; s++) begin : slot
-      assign read_enable[2*k+s]  = dut.bank[k].port.slot[s].macro.read_enable;
-      assign write_enable[2*k+s] = dut.bank[k].port.slot[s].macro.write_enable;
-      assign read_buffer[2*k+s]  = dut.bank[k].port.slot[s].macro.read_address[6:5];
-      assign write_buffer[2*k+s] = dut.bank[k].port.slot[s].macro.write_address[6:5];
+      assign read_enable[2*k+s]  = top.dut.bank[k].port.slot[s].macro.read_enable;
+      assign write_enable[2*k+s] = top.dut.bank[k].port.slot[s].macro.write_enable;
+      assign read_buffer[2*k+s]  = top.dut.bank[k].port.slot[s].macro.read_address[6:5];
+      assign write_buffer[2*k+s] = top.dut.bank[k].port.slot[s].macro.write_address[6:5];
 
       initial begin
         gated_reads[2*k+s] = 0;
@@ -84,11 +56,11 @@ module mds_access_tb;
       end
 
       // an unknown enable before the first reset gives edges to X, which open nothing
-      always @(posedge dut.bank[k].port.slot[s].macro.read_clock) begin
-        if (dut.bank[k].port.slot[s].macro.read_clock === 1'b1) gated_reads[2*k+s]++;
+      always @(posedge top.dut.bank[k].port.slot[s].macro.read_clock) begin
+        if (top.dut.bank[k].port.slot[s].macro.read_clock === 1'b1) gated_reads[2*k+s]++;
       end
-      always @(posedge dut.bank[k].port.slot[s].macro.write_clock) begin
-        if (dut.bank[k].port.slot[s].macro.write_clock === 1'b1) gated_writes[2*k+s]++;
+      always @(posedge top.dut.bank[k].port.slot[s].macro.write_clock) begin
+        if (top.dut.bank[k].port.slot[s].macro.write_clock === 1'b1) gated_writes[2*k+s]++;
       end
     end
   end
@@ -131,8 +103,8 @@ module mds_access_tb;
   // The enables are flops of the bank ports, so at the falling edge they hold what the next rising
   // edge latches into the gates. The choice of kind was made at the rising edge before, from the
   // bank port's inputs that we sampled at the falling edge before.
-  always @(negedge clk) begin
-    if (scan_en !== 1'b0) begin
+  always @(negedge top.clk) begin
+    if (top.scan_en !== 1'b0) begin
       $error("BENCH FAIL %m: scan_en is not 0, so the gates run on their test enable");
     end
     for (int m = 0; m < 8; m++) begin
@@ -157,8 +129,8 @@ module mds_access_tb;
     end
     // A buffer taken for filling in this cycle starts the next event; its last opening of the event
     // before was a readout read, which comes well before the buffer is free again.
-    if (dut.reset === 1'b0 && dut.take === 1'b1) begin
-      buffer_event[dut.take_buffer] = events;
+    if (top.dut.reset === 1'b0 && top.dut.take === 1'b1) begin
+      buffer_event[top.dut.take_buffer] = events;
       events++;
     end
   end
