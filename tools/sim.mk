@@ -114,21 +114,27 @@ sim-bench-fail: $(SIM_CASES)
 
 # Own runs with the checks bound inside the slice, which sign-off's bench may not reach: no macro
 # access once the compute reset has held a clock edge, every clock gate's test enable on scan_en,
-# the counters' write rule, and a read holding register that only reads load. The planted faults
-# above show the macro, gate and read holding checks failing.
-INSIDE_RUNS := +test=compute_reset+seed=1 +test=both_resets+seed=3 +test=workload +test=random+case=random_1+seed=6
+# the counters' write rule, a read holding register that only reads load, and the enable of each
+# gate of a register that loads on a write, a count or an event's start, cycle by cycle. Each run
+# goes on the slices with eight and four distance units. The planted faults above show the macro,
+# gate and read holding checks failing, and check-gates-fail below the gate enable check.
+INSIDE_RUNS := +test=compute_reset+seed=1 +test=both_resets+seed=3 +test=workload +test=random+case=random_1+seed=6 \
+    +test=midconfig
+INSIDE_TOPS := mds_inside_tb mds_inside_du4_tb
 
 .PHONY: check-inside
 check-inside: $(SIM_CASES)
 	@mkdir -p $(SIM_DIR)/inside
-	@for run in $(INSIDE_RUNS); do \
-	    poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_inside_tb --seed 1 $(SIM_RTL) $(SIM_MODELS) \
-	        $(TB)/mds_checks.sv $(TB)/mds_read_hold_check.sv $(SIM_BENCH) $(TB)/mds_tb.sv $(TB)/mds_inside_tb.sv \
-	        $$(echo $$run | sed 's/+/ +/g') \
-	        $(SIM_PLUSARGS) +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/inside/$$run.log 2>&1; \
-	    if grep -q '^BENCH PASS$$' $(SIM_DIR)/inside/$$run.log && ! grep -q 'BENCH FAIL' $(SIM_DIR)/inside/$$run.log; then \
-	        echo "check-inside: $$run pass"; \
-	    else echo "check-inside: $$run FAIL"; grep -m 3 'BENCH FAIL\|rror' $(SIM_DIR)/inside/$$run.log; exit 1; fi; done
+	@for top in $(INSIDE_TOPS); do for run in $(INSIDE_RUNS); do echo "$$top $$run" | sed 's/+/ +/g'; done; done \
+	    > $(SIM_DIR)/inside/runs.txt
+	$(call POPPY_RUN_ALL,$(SIM_DIR)/inside/runs.txt,$(SIM_DIR)/inside)
+
+# The gate enable check on copies of the RTL whose gates open where their rules keep them shut, on
+# both sizes of the slice. Each copy must fail naming its planted gate and no other.
+.PHONY: check-gates-fail
+check-gates-fail: $(SIM_CASES)
+	$(BENCH_FAULTS) --set gates --work $(SIM_DIR)/gate_faults $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) \
+	    --tops $(TB)/mds_inside_tb.sv $(TB)/mds_inside_du4_tb.sv
 
 # The case files are generated; this rewrites them and shows any difference from the checkout.
 sim-cases:
@@ -162,13 +168,14 @@ sim-4state-netlist-fail: check-scan
 	    || { echo "sim-4state-netlist-fail: failed for another reason"; tail -5 $(SIM_DIR)/netlist/cut.log; exit 1; }
 	@echo "sim-4state-netlist-fail: the cut netlist fails as it must"
 
-# Runs on Poppy, one a line of a runs file: the name of the top (mds_tb, mds_du4_tb, mds_inside_tb
-# with the inside checks bound, or mds_paced_tb and mds_paced_du4_tb, which take each muon at the
-# spacing its word gives), then the plusargs. A run passes when it prints BENCH PASS alone on a line
-# and no BENCH FAIL, as in check-inside, since the inside checks and the paced tops print after
-# BENCH PASS.
+# Runs on Poppy, one a line of a runs file: the name of the top (mds_tb, mds_du4_tb, mds_inside_tb and
+# mds_inside_du4_tb with the inside checks bound, or mds_paced_tb and mds_paced_du4_tb, which take each
+# muon at the spacing its word gives), then the plusargs. A run passes when it prints BENCH PASS alone
+# on a line and no BENCH FAIL, since the inside checks and the paced tops print after BENCH PASS.
+INSIDE_CHECKS := $(TB)/mds_checks.sv+$(TB)/mds_read_hold_check.sv+$(TB)/mds_gate_check.sv
 POPPY_TOPS := mds_tb:$(TB)/mds_tb.sv mds_du4_tb:$(TB)/mds_du4_tb.sv \
-    mds_inside_tb:$(TB)/mds_checks.sv+$(TB)/mds_read_hold_check.sv+$(TB)/mds_tb.sv+$(TB)/mds_inside_tb.sv \
+    mds_inside_tb:$(INSIDE_CHECKS)+$(TB)/mds_tb.sv+$(TB)/mds_inside_tb.sv \
+    mds_inside_du4_tb:$(INSIDE_CHECKS)+$(TB)/mds_du4_tb.sv+$(TB)/mds_inside_du4_tb.sv \
     mds_paced_tb:$(TB)/mds_paced_tb.sv mds_paced_du4_tb:$(TB)/mds_paced_tb.sv+$(TB)/mds_paced_du4_tb.sv
 define POPPY_RUN_ALL
 	@mkdir -p $(2); status=0; \
@@ -184,7 +191,9 @@ define POPPY_RUN_ALL
 	  if grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
 	  else verdict=FAIL; status=1; fi; \
 	  figure=$$(sed -n 's/^FIGURE cycles_per_event //p' $$log); \
-	  printf '%-56s %-4s %6d ms %s\n' "$$name" $$verdict $$milliseconds "$${figure:+cycles_per_event $$figure}"; \
+	  gates=$$(sed -n 's/^FIGURE gate_cycles //p' $$log); \
+	  printf '%-56s %-4s %6d ms %s%s\n' "$$name" $$verdict $$milliseconds "$${figure:+cycles_per_event $$figure }" \
+	      "$${gates:+gate_cycles $$gates}"; \
 	  [ $$verdict = pass ] || grep -m 3 'BENCH FAIL\|rror' $$log; \
 	done < $(1); \
 	exit $$status
