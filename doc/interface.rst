@@ -542,12 +542,12 @@ committed.
 Occupancy clear and read
 ------------------------
 
-A buffer's 256 valid bits are cleared in the cycle in which it is taken for filling,
-which is also the cycle in which the event's first word is in C1. That word sees all
-bits clear, and its bit is set at the same edge that clears the others. No other
-unit reads the buffer's valid bits then, because M5 reads only a filled buffer and the
-readout copies each row's valid bits into its row buffer before the buffer becomes
-free.
+A buffer's 256 valid bits are cleared while the event's first word waits for the buffer
+in C0, in every cycle in which the buffer is free, the last time at the edge that moves
+the word into C1. That word sees all bits clear in C1, and its bit is set at the edge
+that ends C1. No other unit reads the buffer's valid bits then, because M5 reads only a
+filled buffer and the readout copies each row's valid bits into its row buffer before
+the buffer becomes free.
 
 Table entry and lookup
 ----------------------

@@ -291,7 +291,7 @@ the status register shows as 3-bit codes. All start free after a compute reset.
    * - 0
      - free
      - the first word of an event reaches C1 while the buffer is at the cluster
-       pointer, and its occupancy is cleared in that cycle
+       pointer, and its occupancy is cleared while that word waits in C0
    * - 1
      - filling
      - the event's last cluster word leaves C3
@@ -526,16 +526,65 @@ pins hang on that register tree, each behind a clock gate of its own inside
 ``sram_128x64`` that opens only in a cycle with a read or a write. Other ``clock_gate``
 cells sit in front of each table entry, the occupancy bits of each bank in each buffer,
 the window, the threshold, each counter, the event numbers, the pipeline stages behind
-their valid bits and the readout buffers. Every register that loads only on an enable
-(a write, a count, an event's start) is behind a gate that opens on that enable and
-during reset, and the 32 table entry gates hang on one gate of the whole table, so their
-clock pins rest between table writes. Only control state with a reset that can change
-in any cycle (valid bits, pointers, buffer states), the forwarding history's valid bits,
-the synchronizers and the spare flops run free: 128 flops on ``clk`` and 43 on ``hclk``
-besides the spare flops (r31). All gates
-are ICGs whose test enable is ``scan_en``. ``hclk`` feeds a small tree at the west end.
-All paths between the two clocks end on a synchronizer or on a held register and are
-bounded as described above.
+their valid bits and the readout buffers. Every register that loads only on an enable (a
+write, a count, an event's start) is behind a gate that opens on that enable. Where the
+register has a reset, its gate also opens during reset. The 32 table entry gates hang on
+one gate of the whole table, so their clock pins rest between table writes. Only control
+state with a reset that can change in any cycle (valid bits, pointers, buffer states),
+the forwarding history's valid bits, the synchronizers and the spare flops run free: 128
+flops on ``clk`` and 43 on ``hclk`` besides the spare flops (r31). All gates are ICGs
+whose test enable is ``scan_en``. ``hclk`` feeds a small tree at the west end. All paths
+between the two clocks end on a synchronizer or on a held register and are bounded as
+described above.
+
+The table below gives the ``clk`` cycles in which each gate of these registers opens.
+A gate that opens in any other cycle costs power and shows at no port, because most of
+these registers load their own value or nothing new, so ``make check-inside`` holds every
+gate to this table in each cycle.
+
+.. list-table:: Gates of the registers that load on an enable
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - gate
+     - registers
+     - open in a ``clk`` cycle with
+   * - ``buffer_bits[b].bank_bits[k].gate`` in ``cluster_writer``
+     - 64 valid bits of bank k in buffer b
+     - reset, a clear of buffer b, or a cluster leaving C1 that takes a slot of bank k
+       in buffer b
+   * - ``table_gate`` in ``config_regs``
+     - clock pins of the 32 entry gates
+     - reset, or a write to any table entry
+   * - ``gen_table[n].entry_gate``
+     - table entry n
+     - reset, or a write to entry n
+   * - ``window_gate``
+     - window
+     - reset, or a write to the window
+   * - ``threshold_gate``
+     - threshold and ``threshold_floor``
+     - reset, or a write to the threshold
+   * - ``dropped_gate``, ``unmatched_gate``, ``events_gate``
+     - the counter
+     - reset, a write to the counter, or a count of it
+   * - ``count_gate`` in ``event_control``
+     - event number counter
+     - reset, or the first word of an event in C1
+   * - ``buffer[b].number_gate``
+     - event number of buffer b
+     - the first word of an event in C1 that takes buffer b
+   * - ``number_gate`` in ``readout``
+     - event number of the readout
+     - the readout starting a buffer
+
+A write opens its gates in the ``clk`` cycle of its access. A buffer is cleared while
+the first word of its event waits for it in C0, in every cycle in which that word is in
+C0 and the buffer is free, and the last of these cycles ends with the edge that moves
+the word into C1. An empty event therefore opens the four gates of its buffer too. The
+events counter counts in the cycle after the edge that accepts an event's last
+candidate word. The event numbers have no reset and load only at an event's start or
+the readout's start, so their gates stay shut during reset.
 
 Every gate's clock pin hangs on the ungated part of the tree, which toggles in every
 cycle, so the layout keeps the gates at the smallest size (ICGx1). The larger gates of
@@ -1441,7 +1490,8 @@ and no muon and checks that the counter reads 0xFFFE one event before saturation
 Sign-off's bench stays at the ports, and three of its mutants change nothing there. Two
 of them are checked by the project's own runs instead (``make check-inside``), which
 bind two checks into the slice and run ``compute_reset``, ``both_resets``,
-``workload`` and a random run:
+``workload``, ``midconfig`` and a random run, each with eight and with four distance
+units:
 
 * no macro is read or written once the compute reset has held for a clock edge, which
   a bank port's read enable that loses its reset breaks (mutant 11)
@@ -1510,8 +1560,23 @@ sim-extra``), each with a planted fault in ``make sim-bench-fail`` that it must 
   holding register loads only at the end of a read access. A load on writes too
   (mutant 105 of the second draw) shows at no port, because the fabric side samples
   the register once, at the end of the read that loaded it, and no access can come
-  between. ``make check-inside`` binds the same check in its four runs, and its
+  between. ``make check-inside`` binds the same check in its runs, and its
   ``compute_reset`` run fails on that load.
+
+``make check-inside`` also binds a check of the gates in the table of Clocks, clock
+gating and scan. It rebuilds each gate's enable from the synchronized reset, the
+configuration accesses, the counts, the candidate port, the cluster words leaving C0,
+the buffer states and the valid bits, compares it with the enable that the gate
+latches at every ``clk`` edge from the first reset on, and fails the run at the first
+difference, naming the gate. Counting openings would not do, because a gate opened on
+the wrong cycles can match a count (a bank's gate that opens on the writes to all four
+banks of its buffer still opens no more often than that buffer is written). ``make
+check-gates-fail`` runs it on nine copies of the RTL, each with one kind of gate
+opened too often: every bank's occupancy gates on any write to their buffer, the
+window gate on every configuration write, the threshold, table, events counter,
+readout number and buffer number gates always, the unmatched counter's gate on every
+configuration write, and the buffer number gates during reset. Each copy must fail on
+both sizes with the planted gate's name and no other gate's.
 
 At 1.2 GHz the bench runs its clock at 834 ps. It makes the clock from two equal halves
 at 1 ps and places reset edges at multiples of its period, so at 833 ps its edges drift

@@ -220,6 +220,74 @@ FAULTS += [
     ),
 ]
 
+# Faults of the clock gates of the registers that load on an enable, for the gate enable check bound
+# into the slice. Each opens one gate or one kind of gate in cycles where its rule keeps it closed, and
+# the check must name that gate. The occupancy, table, counter and readout number gates held open change
+# only power. The window, threshold and buffer number registers load whatever stands at their inputs
+# when their gates open, so the port bench can see those faults as well, and on the workload it sees
+# the window and buffer number faults. Every fault runs on the slices with eight and four distance units.
+def gate_message(gate):
+    return r"BENCH FAIL \S+gate_enables\S*: " + gate + r" enable 1 at the clk edge of .* its rule gives 0"
+
+
+GATE_FAULTS = [
+    (
+        "occupancy_every_bank", "rtl/cluster_writer.sv",
+        "      assign bank_set = set & (c1_bank == 2'(k));",
+        "      assign bank_set = set;",
+        "+test=workload", gate_message(r"clusters\.buffer_bits\[\d\]\.bank_bits\[\d\]\.gate"),
+    ),
+    (
+        "window_every_write", "rtl/config_regs.sv",
+        "    .enable     (window_write | reset),",
+        "    .enable     (write_access | reset),",
+        "+test=workload", gate_message(r"registers\.window_gate"),
+    ),
+    (
+        "threshold_open", "rtl/config_regs.sv",
+        "    .enable     (threshold_write | reset),",
+        "    .enable     (1'b1),",
+        "+test=workload", gate_message(r"registers\.threshold_gate"),
+    ),
+    (
+        "events_counter_open", "rtl/config_regs.sv",
+        "    .enable     (count_event | events_write | reset),",
+        "    .enable     (1'b1),",
+        "+test=workload", gate_message(r"registers\.events_gate"),
+    ),
+    (
+        "unmatched_counter_every_write", "rtl/config_regs.sv",
+        "    .enable     (count_unmatched | unmatched_write | reset),",
+        "    .enable     (count_unmatched | write_access | reset),",
+        "+test=workload", gate_message(r"registers\.unmatched_gate"),
+    ),
+    (
+        "readout_number_open", "rtl/readout.sv",
+        "    .enable     (read_start),",
+        "    .enable     (1'b1),",
+        "+test=workload", gate_message(r"candidates\.number_gate"),
+    ),
+    (
+        "buffer_number_open", "rtl/event_control.sv",
+        "      .enable     (taken),",
+        "      .enable     (1'b1),",
+        "+test=workload", gate_message(r"events\.buffer\[\d\]\.number_gate"),
+    ),
+    (
+        "buffer_number_in_reset", "rtl/event_control.sv",
+        "      .enable     (taken),",
+        "      .enable     (taken | reset),",
+        "+test=compute_reset +seed=1", gate_message(r"events\.buffer\[\d\]\.number_gate"),
+    ),
+    (
+        "table_open", "rtl/config_regs.sv",
+        "    .enable     ((write_access & table_selected) | reset),",
+        "    .enable     (1'b1),",
+        "+test=workload", gate_message(r"registers\.table_gate"),
+    ),
+]
+GATE_FAULTS += [(name + "_du4", *rest) for name, *rest in GATE_FAULTS]
+
 # A fault that only the slice with four distance units, the inside checks or muons at set spacings can
 # show runs on that top, the others on the first.
 TOPS = {
@@ -232,12 +300,14 @@ TOPS = {
     "history_short_du4_paced": "mds_paced_du4_tb",
     "update_late": "mds_paced_tb",
 }
+TOPS.update({name: "mds_inside_du4_tb" if name.endswith("_du4") else "mds_inside_tb" for name, *_ in GATE_FAULTS})
 
-# The top with the checks bound inside the slice wraps the first top and needs the checks' file.
+# The tops with the checks bound inside the slice wrap a top of each size and need the checks' files.
+INSIDE_CHECKS = ["tb/mds_checks.sv", "tb/mds_read_hold_check.sv", "tb/mds_gate_check.sv"]
 NEEDS = {
-    "mds_inside_tb": ["tb/mds_checks.sv", "tb/mds_tb.sv"],
+    "mds_inside_tb": INSIDE_CHECKS + ["tb/mds_tb.sv"],
+    "mds_inside_du4_tb": INSIDE_CHECKS + ["tb/mds_du4_tb.sv"],
 }
-NEEDS["mds_inside_tb"].append("tb/mds_read_hold_check.sv")
 # The paced top with four distance units sets the parameter of the paced top.
 NEEDS["mds_paced_du4_tb"] = ["tb/mds_paced_tb.sv"]
 
@@ -299,6 +369,8 @@ def main():
     parser.add_argument("--period", required=True, help="clk period in ns, as the runs get it")
     parser.add_argument("--work", default="build/tb/faults")
     parser.add_argument("--only", help="run only the faults whose names contain this text")
+    parser.add_argument("--set", choices=["bench", "gates"], default="bench",
+                        help="the port bench's faults, or the clock gate faults for the gate enable check")
     parser.add_argument("--root", default="", help="folder of the copy that the files lie in")
     args = parser.parse_args()
 
@@ -307,7 +379,7 @@ def main():
     work = Path(args.work)
     tops = {Path(file).stem: file for file in args.tops}
     failures = 0
-    for name, path, pattern, replacement, run, message in FAULTS:
+    for name, path, pattern, replacement, run, message in (GATE_FAULTS if args.set == "gates" else FAULTS):
         if args.only and args.only not in name:
             continue
         path = os.path.join(args.root, path)
@@ -340,9 +412,18 @@ def main():
         output = log.read_text()
         caught = re.search(message, output)
         passed = re.search(r"^BENCH PASS$", output, flags=re.M) and "BENCH FAIL" not in output
-        if caught:
+        # The gate check must name only the planted gate; its closing count of the gates is no other reason.
+        others = [line for line in output.splitlines() if args.set == "gates" and "BENCH FAIL" in line
+                  and "gate_enables" in line and not re.search(message, line)
+                  and not re.search(r"gate_enables: \d+ gates opened against their rules", line)]
+        if caught and others:
+            other = others[0][others[0].find("BENCH FAIL"):]
+            print(f"{name}: FAIL, {run} on {top} also failed for another reason: {other[:140]} ({log})")
+            failures += 1
+        elif caught:
             line = next(line for line in output.splitlines() if re.search(message, line))
-            print(f"{name}: caught by {run} on {top}: {line.strip()[:140]}")
+            line = line[line.find("BENCH FAIL"):] if "BENCH FAIL" in line else line.strip()
+            print(f"{name}: caught by {run} on {top}: {line[:140]}")
         elif passed:
             print(f"{name}: FAIL, {run} passed on the faulty copy on {top} ({log})")
             failures += 1
