@@ -196,3 +196,20 @@ $(EQUIVALENCE_DIR)/passed: $(SUMS)/equivalence.sum $(PLACE_CHECKED) $(SYNTH_NETL
 	$(call EQUIVALENCE_RUN,$(RTL),$(FLOW_DIR)/5_place.odb,$(EQUIVALENCE_DIR),$(FLOW_DIR)/synth/stages,$(LOGS))
 	touch $@
 
+
+# Release 3.1: output drivers on the routed 3.0 layout, in the change's own folder
+ifneq ($(FLOW_DIR),$(CHANGE_DIR))
+$(CHANGE_FINAL): $(SUMS)/output_drivers.sum $(DRIVER_LIST) $(FINAL)
+	@mkdir -p $(CHANGE_DIR)/logs $(CHANGE_FINAL_DIR)
+	FLOW_DIR=$(CHANGE_DIR) BASE_DIR=$(FLOW_DIR) DRIVER_LIST=$(DRIVER_LIST) laypnr -threads $(THREADS) -no_splash -exit \
+	    -log $(CHANGE_DIR)/logs/output_drivers.log flow/output_drivers.tcl > /dev/null \
+	    || { grep -h "^output drivers\|Error" $(CHANGE_DIR)/logs/output_drivers.log; exit 1; }
+	@cat $(CHANGE_REPORTS)/summary.txt
+
+# Equivalence of the changed netlist with the RTL
+.PHONY: drivers-equivalence
+drivers-equivalence: $(CHANGE_DIR)/equivalence/passed
+$(CHANGE_DIR)/equivalence/passed: $(CHANGE_FINAL) $(SUMS)/equivalence.sum
+	$(call EQUIVALENCE_RUN,$(RTL),$(CHANGE_FINAL),$(CHANGE_DIR)/equivalence,$(FLOW_DIR)/synth/stages,$(CHANGE_DIR)/logs)
+	touch $@
+endif
