@@ -57,6 +57,15 @@ HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_VIEWS := $(HANDOFF_DIR)/views.done
 # Ports of the workload run, whose activity drives the layout's power estimates
 POWER_VCD := build/power/workload.vcd
+# Release 3.1's change on the 3.0 layout (its rules are further below)
+CHANGE_DIR := build/drivers
+CHANGE_FINAL_DIR := $(CHANGE_DIR)/final
+CHANGE_FINAL := $(CHANGE_FINAL_DIR)/mds.odb
+CHANGE_GDS := $(CHANGE_FINAL_DIR)/mds.gds
+CHANGE_REPORTS := $(CHANGE_DIR)/reports
+CHANGE_CONFIGS := signoff/mds_drivers_1200mhz.toml signoff/mds_drivers.toml
+DRIVER_LIST := $(CHANGE_REPORTS)/drivers_3.0.txt
+CHANGE_DIGEST := flow/base_layers_3.1.digest
 
 include $(sort $(wildcard tools/*.mk))
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
@@ -88,7 +97,8 @@ cts: $(CLOCK_TREE)
 route: $(ECO)
 final: $(GDS)
 handoff-views: $(HANDOFF_DIR)/passed
-handoff: handoff-views
+# The hand-off is release 3.1's, on the changed layout (below).
+handoff: drivers-handoff
 
 # Judgement of the constraints on the placed layout, at the faster bin
 early: $(PLACE_CHECKED)
@@ -196,6 +206,11 @@ check-digest-fail: $(FINAL) scripts/base_digest.py
 LONGER_SETUP_ARC = perl -0pe 's{(pin\("cluster_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{)(.*?\})}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?\d+(?:\.\d+)?/$$&+$(1)/ger)}se' \
 	    $(2) > $(3)
 
+# The same for the late rise arc of cluster_ready. Its late group is the one without an sdf_cond
+# between timing_type and the tables.
+LATER_OUTPUT_ARC = perl -0pe 's{(pin\("cluster_ready"\).*?timing_type : rising_edge;\s*cell_rise\(\w+\) \{)(.*?\})}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?\d+(?:\.\d+)?/$$&+$(1)/ger)}se' \
+	    $(2) > $(3)
+
 # The hand-off checks on copies of the views with one fault each must fail
 HANDOFF_BAD := $(HANDOFF_DIR)/bad
 check-handoff-fail: $(HANDOFF_DIR)/passed
@@ -230,32 +245,56 @@ check-handoff-fail: $(HANDOFF_DIR)/passed
 	@echo "mds_SS.lib: $$(grep -m1 '^views FAIL' $(HANDOFF_BAD)/views.out)"
 	@echo "check-handoff-fail: the four faults fail as they must"
 
-# Clock arcs of the ports against release 2.2's
+# Clock arcs of the ports against release 3.0's
 # The chip balances its clock to the slice's insertion delays, so a new layout must keep every
-# clock arc of the stream, candidate and AHB ports within 10 ps of release 2.2's at SS and at FF.
-# The table was written by scripts/port_arcs.py --write from release 2.2's views (its header says
-# which and how). The views are read where they are, make handoff writes them, and HANDOFF_DIR
-# may name another folder of views.
-.PHONY: check-port-arcs check-port-arcs-fail
-PORT_ARCS := flow/port_arcs_2.2.txt
+# clock arc of the stream, candidate, AHB and scan ports within 10 ps of release 3.0's at SS and
+# at FF. The outputs that a layout change buffered are listed in the file that PORT_ARCS_CHANGED
+# names (one port a line). From the 10 fF output load up, each of them must have late arcs at SS
+# no later than 3.0's, early arcs at FF at most 10 ps earlier than the earlier of 3.0's and 2.2's,
+# and a drive slope at SS of at most 2.6 ps/fF. The tables were written by scripts/port_arcs.py
+# --write from the releases' views (their headers say which and how). The views are read where
+# they are, make handoff writes them, and HANDOFF_DIR may name another folder of views.
+.PHONY: check-port-arcs check-port-arcs-2.2 check-port-arcs-fail
+PORT_ARCS := flow/port_arcs_3.0.txt
+PORT_ARCS_EARLIER := flow/port_arcs_2.2.txt
+PORT_ARCS_CHANGED ?=
 PORT_ARCS_TOLERANCE ?= 10
 CHECK_PORT_ARCS = python3 scripts/port_arcs.py --tolerance $(PORT_ARCS_TOLERANCE)
-check-port-arcs: scripts/port_arcs.py $(PORT_ARCS)
-	$(CHECK_PORT_ARCS) --check $(PORT_ARCS) --views $(HANDOFF_DIR)
+check-port-arcs: scripts/port_arcs.py $(PORT_ARCS) $(PORT_ARCS_EARLIER) $(PORT_ARCS_CHANGED)
+	$(CHECK_PORT_ARCS) --check $(PORT_ARCS) --views $(HANDOFF_DIR) --early-reference $(PORT_ARCS_EARLIER) \
+	    $(if $(PORT_ARCS_CHANGED),--changed $(PORT_ARCS_CHANGED))
+
+# Release 3.0's record compared its views with release 2.2's alone
+check-port-arcs-2.2: scripts/port_arcs.py $(PORT_ARCS_EARLIER)
+	$(CHECK_PORT_ARCS) --check $(PORT_ARCS_EARLIER) --views $(HANDOFF_DIR)
 
 # The arc check must fail on a copy of the views whose setup arc of cluster_valid at SS is 11 ps
-# longer, for that arc alone. Its table is written from the unchanged views, which must pass it,
-# so that the fault shows whatever layout the views are of.
+# longer, for that arc alone, and on one whose late rise arc of cluster_ready at SS is 5 ps later,
+# with cluster_ready listed as changed, for the changed-output rule alone. Its table is written from
+# the unchanged views, which must pass it, so that the faults show whatever layout the views are of.
+# The second fault is checked with the slope bound lifted, because the hold cell that drives
+# cluster_ready in release 3.0 has about 6.5 ps/fF and would fail that bound as well.
 PORT_ARCS_BAD := $(FLOW_DIR)/bad/port_arcs
-check-port-arcs-fail: scripts/port_arcs.py
-	@rm -rf $(PORT_ARCS_BAD) && mkdir -p $(PORT_ARCS_BAD)/views
+CHECK_CHANGED_ARCS = $(CHECK_PORT_ARCS) --changed $(PORT_ARCS_BAD)/changed.txt --early-reference $(PORT_ARCS_EARLIER) \
+	--drive-slope 1000
+check-port-arcs-fail: scripts/port_arcs.py $(PORT_ARCS_EARLIER)
+	@rm -rf $(PORT_ARCS_BAD) && mkdir -p $(PORT_ARCS_BAD)/views $(PORT_ARCS_BAD)/later
 	@cp $(HANDOFF_DIR)/mds_FF.lib $(PORT_ARCS_BAD)/views/
 	@$(call LONGER_SETUP_ARC,11,$(HANDOFF_DIR)/mds_SS.lib,$(PORT_ARCS_BAD)/views/mds_SS.lib)
 	@! cmp -s $(HANDOFF_DIR)/mds_SS.lib $(PORT_ARCS_BAD)/views/mds_SS.lib || { echo "check-port-arcs-fail: no arc to change"; exit 1; }
+	@cp $(HANDOFF_DIR)/mds_FF.lib $(PORT_ARCS_BAD)/later/
+	@$(call LATER_OUTPUT_ARC,5,$(HANDOFF_DIR)/mds_SS.lib,$(PORT_ARCS_BAD)/later/mds_SS.lib)
+	@! cmp -s $(HANDOFF_DIR)/mds_SS.lib $(PORT_ARCS_BAD)/later/mds_SS.lib || { echo "check-port-arcs-fail: no output arc to change"; exit 1; }
+	@echo cluster_ready > $(PORT_ARCS_BAD)/changed.txt
 	@$(CHECK_PORT_ARCS) --write $(PORT_ARCS_BAD)/reference.txt --views $(HANDOFF_DIR) \
 	    --note "the unchanged views of check-port-arcs-fail" > $(PORT_ARCS_BAD)/reference.out
 	@$(CHECK_PORT_ARCS) --check $(PORT_ARCS_BAD)/reference.txt --views $(HANDOFF_DIR) > $(PORT_ARCS_BAD)/unchanged.out \
 	    || { echo "check-port-arcs-fail: the unchanged views fail"; tail -3 $(PORT_ARCS_BAD)/unchanged.out; exit 1; }
+	@$(CHECK_CHANGED_ARCS) --check $(PORT_ARCS_BAD)/reference.txt --views $(HANDOFF_DIR) > $(PORT_ARCS_BAD)/unchanged_output.out \
+	    || { echo "check-port-arcs-fail: the unchanged views fail with cluster_ready changed"; \
+	    grep -m5 'FAIL' $(PORT_ARCS_BAD)/unchanged_output.out; exit 1; }
+
+	@# setup arc of cluster_valid 11 ps longer
 	@if $(CHECK_PORT_ARCS) --check $(PORT_ARCS_BAD)/reference.txt --views $(PORT_ARCS_BAD)/views \
 	    > $(PORT_ARCS_BAD)/moved.out 2>&1; then echo "check-port-arcs-fail: a setup arc 11 ps longer passed"; exit 1; fi
 	@grep -q "^FAIL  cluster_valid  11.00 ps  SS clk setup_rising - rise_constraint at " $(PORT_ARCS_BAD)/moved.out \
@@ -263,7 +302,16 @@ check-port-arcs-fail: scripts/port_arcs.py
 	    || { echo "check-port-arcs-fail: the check failed for another reason"; grep -m5 'FAIL' $(PORT_ARCS_BAD)/moved.out; exit 1; }
 	@grep -m1 '^FAIL' $(PORT_ARCS_BAD)/moved.out
 	@tail -1 $(PORT_ARCS_BAD)/moved.out
-	@echo "check-port-arcs-fail: the setup arc of cluster_valid 11 ps longer fails as it must"
+
+	@# late rise arc of the changed output cluster_ready 5 ps later
+	@if $(CHECK_CHANGED_ARCS) --check $(PORT_ARCS_BAD)/reference.txt --views $(PORT_ARCS_BAD)/later \
+	    > $(PORT_ARCS_BAD)/later.out 2>&1; then echo "check-port-arcs-fail: a changed output 5 ps later passed"; exit 1; fi
+	@grep -q "^FAIL  cluster_ready  changed: SS clk rising_edge late cell_rise 5.00 ps later than the table at " \
+	    $(PORT_ARCS_BAD)/later.out && test "$$(grep -c '^FAIL' $(PORT_ARCS_BAD)/later.out)" = 1 \
+	    || { echo "check-port-arcs-fail: the changed output failed for another reason"; grep -m5 'FAIL' $(PORT_ARCS_BAD)/later.out; exit 1; }
+	@grep -m1 '^FAIL' $(PORT_ARCS_BAD)/later.out
+	@tail -1 $(PORT_ARCS_BAD)/later.out
+	@echo "check-port-arcs-fail: the setup arc 11 ps longer and the changed output 5 ps later fail as they must"
 
 # Power of a sign-off run by unit and by cell class, with the clock network traced in the final
 # DEF. POWER_RUN is a run folder with the power check in it, POWER_CONFIG its configuration, which
@@ -384,18 +432,107 @@ $(RELEASE_1_2)/mds.def:
 	    || { echo "release-1.2: the rebuilt DEF is not release 1.2's"; exit 1; }
 	cp $(RELEASE_1_2)/src/build/eco/final/mds.def $@
 
-# The drop-in check must fail on a copy of the final layout whose M9 straps are 1 um further east.
+# The drop-in check must fail on a copy of the changed layout whose M9 straps are 1 um further
+# east, against the change's table. DROPIN_CONFIG and DROPIN_LAYOUT name release 3.0's instead.
 DROPIN_BAD := build/dropin_bad
-check-dropin-fail: $(GDS) $(RELEASE_1_2)/mds.def
+DROPIN_CONFIG ?= signoff/mds_drivers_1200mhz.toml
+DROPIN_LAYOUT ?= $(CHANGE_FINAL_DIR)
+check-dropin-fail: $(CHANGE_GDS)
 	rm -rf $(DROPIN_BAD) && mkdir -p $(DROPIN_BAD)
-	python3 scripts/shift_layer.py --layer M9 --dx 1.0 $(FINAL_DIR)/mds.def $(DROPIN_BAD)/mds.def
-	cp $(GDS) $(DROPIN_BAD)/mds.gds
-	if signoff run signoff/mds_1200mhz.toml --only frozen -D layout=$(DROPIN_BAD) --out build/signoff/dropin_bad \
+	python3 scripts/shift_layer.py --layer M9 --dx 1.0 $(DROPIN_LAYOUT)/mds.def $(DROPIN_BAD)/mds.def
+	cp $(DROPIN_LAYOUT)/mds.gds $(DROPIN_BAD)/mds.gds
+	if signoff run $(DROPIN_CONFIG) --only frozen -D layout=$(DROPIN_BAD) --out build/signoff/dropin_bad \
 	    > $(DROPIN_BAD)/signoff.log 2>&1; then echo "check-dropin-fail: a layout with moved M9 straps passed"; exit 1; fi
 	@grep -q "fail layer/M9:" $(DROPIN_BAD)/signoff.log \
 	    || { echo "check-dropin-fail: failed for another reason"; tail -20 $(DROPIN_BAD)/signoff.log; exit 1; }
 	@grep -m 1 "fail layer/M9:" $(DROPIN_BAD)/signoff.log | sed 's/^ *//'
 	@echo "check-dropin-fail: the layout with moved M9 straps fails the drop-in check as it must"
+
+# ---- Release 3.1: output drivers as a change on the routed 3.0 layout ----
+# The 3.0 layout is rebuilt from its scripts and held to its digest, and the driver check lists
+# its output ports that a hold cell, a small or distant driver serves. The change gives each of
+# them a buffer next to its pin. The own checks run this Makefile again with the change's folder
+# as the flow's, where the rules of the 3.0 layout name the change's files.
+CHECK_DRIVERS = python3 scripts/output_drivers.py --lef $(call KIT,concat $$cell_lefs $$macro_lef)
+
+.PHONY: drivers drivers-layout drivers-handoff drivers-checks check-output-drivers check-output-drivers-fail \
+    check-drivers-floorplan drivers-picture change-digest
+drivers-layout: $(CHANGE_GDS)
+drivers: $(CHANGE_GDS) drivers-equivalence
+
+ifneq ($(FLOW_DIR),$(CHANGE_DIR))
+$(eval $(call content_sum,output_drivers,$(LAYOUT_COMMON) flow/output_drivers.tcl flow/extract.tcl \
+    flow/hold_endpoints.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
+
+# The list is rewritten only when it differs, so that the change runs again only for a new list.
+$(DRIVER_LIST): $(FINAL) $(BASE_DIGEST) scripts/output_drivers.py scripts/base_digest.py
+	@mkdir -p $(@D)
+	python3 scripts/base_digest.py $(FINAL_DIR)/mds.def --check $(BASE_DIGEST)
+	$(CHECK_DRIVERS) --def $(FINAL_DIR)/mds.def --netlist $(FINAL_DIR)/mds.v > $@.new || true
+	@grep -q "^output drivers FAIL: [0-9]* problems" $@.new || { echo "drivers: the check lists no port"; cat $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tail -1 $@
+
+$(CHANGE_GDS): $(SUMS)/gds.sum $(CHANGE_FINAL)
+	@$(call GDS_MERGE,$(CHANGE_FINAL_DIR)/mds.def,$@,$(CHANGE_DIR)/logs/gds.log)
+endif
+
+# The rule on a layout's netlist and DEF. DRIVERS_LAYOUT names another folder of a layout.
+DRIVERS_LAYOUT ?= $(CHANGE_FINAL_DIR)
+check-output-drivers: scripts/output_drivers.py
+	$(CHECK_DRIVERS) --def $(DRIVERS_LAYOUT)/mds.def --netlist $(DRIVERS_LAYOUT)/mds.v --table $(CHANGE_REPORTS)/drivers.txt \
+	    | tail -1
+
+# The rule must fail on the 3.0 layout, and on copies of the changed layout where one new buffer
+# is a hold cell, or stands 20 um further from its pin.
+DRIVERS_BAD := $(CHANGE_DIR)/bad/drivers
+check-output-drivers-fail: scripts/output_drivers.py
+	@rm -rf $(DRIVERS_BAD) && mkdir -p $(DRIVERS_BAD)
+	@sed 's/^\( *- driver_cluster_ready \)BUFx2_ASAP7_75t_SL /\1HB1xp67_ASAP7_75t_SL /' $(DRIVERS_LAYOUT)/mds.def \
+	    > $(DRIVERS_BAD)/hold_cell.def
+	@perl -pe 's/^(\s*- driver_candidate_valid \S+ \+ PLACED \( )(\d+)/$$1 . ($$2 - 20000)/e' $(DRIVERS_LAYOUT)/mds.def \
+	    > $(DRIVERS_BAD)/far.def
+	@for fault in hold_cell:"cluster_ready: driven by driver_cluster_ready, a hold cell" \
+	    far:"candidate_valid: driver driver_candidate_valid stands 2[0-9].[0-9]* um from its pin"; do \
+	    def=$(DRIVERS_BAD)/$${fault%%:*}.def; \
+	    ! cmp -s $(DRIVERS_LAYOUT)/mds.def $$def || { echo "check-output-drivers-fail: $$def has no fault"; exit 1; }; \
+	    if $(CHECK_DRIVERS) --def $$def --netlist $(DRIVERS_LAYOUT)/mds.v > $$def.out 2>&1; then \
+	        echo "check-output-drivers-fail: $$def passed"; exit 1; fi; \
+	    grep -q "$${fault#*:}" $$def.out && test "$$(grep -c '^output drivers FAIL: [a-z]' $$def.out)" = 1 \
+	        || { echo "check-output-drivers-fail: $$def failed for another reason"; grep FAIL $$def.out; exit 1; }; \
+	    echo "$$(basename $$def): $$(grep -m1 "$${fault#*:}" $$def.out)"; done
+	@if $(CHECK_DRIVERS) --def $(FINAL_DIR)/mds.def --netlist $(FINAL_DIR)/mds.v > $(DRIVERS_BAD)/release_3.0.out 2>&1; then \
+	    echo "check-output-drivers-fail: the 3.0 layout passed"; exit 1; fi
+	@echo "release 3.0: $$(tail -1 $(DRIVERS_BAD)/release_3.0.out)"
+	@echo "check-output-drivers-fail: the 3.0 layout and both faults fail as they must"
+
+# New digest of the base layers, for the next metal-only change on the 3.1 layout
+change-digest: $(CHANGE_GDS)
+	python3 scripts/base_digest.py $(CHANGE_FINAL_DIR)/mds.def --write $(CHANGE_DIGEST) --note "$(DIGEST_NOTE)"
+
+# The change's own checks, on its layout. The floorplan, pins and chains of the 3.0 layout are
+# the change's too, so the floorplan check reads the 3.0 floorplan with the changed layout.
+CHANGE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(CHANGE_DIR) CHECKS_DIR=$(CHANGE_DIR)/checks \
+    SIM_DIR=$(CHANGE_DIR)/tb BASE_DIGEST=$(CHANGE_DIGEST) POWER_RUN=build/signoff/mds_drivers_1200mhz \
+    POWER_CONFIG=signoff/mds_drivers_1200mhz.toml PORT_ARCS_CHANGED=$(CHANGE_REPORTS)/changed_ports.txt \
+    -o $(CHANGE_FINAL) -o $(CHANGE_GDS) -o $(CHANGE_REPORTS)/place.passed
+CHANGE_CHECKS := check-scan check-slvt check-latency sim-4state-netlist check-scripts-fail sim-4state-netlist-fail \
+    handoff-views check-handoff-fail check-spares check-spares-fail check-digest check-digest-fail power-split \
+    power-split-fail check-port-arcs check-port-arcs-fail
+$(addprefix drivers-,$(CHANGE_CHECKS)): drivers-%: $(CHANGE_GDS)
+	$(CHANGE_MAKE) $*
+drivers-handoff: drivers-handoff-views
+
+check-drivers-floorplan: $(CHANGE_GDS) scripts/check_floorplan.tcl
+	FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(CHANGE_FINAL_DIR)/mds.def \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO" | tee $(CHANGE_DIR)/logs/check_floorplan.log
+
+# The north edge of the changed layout near cluster_ready, with the new buffers and nets
+drivers-picture: $(CHANGE_REPORTS)/drivers.png
+$(CHANGE_REPORTS)/drivers.png: $(CHANGE_GDS) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(CHANGE_FINAL_DIR)/mds.def CELLS=$(CHANGE_REPORTS)/changed_cells.txt \
+	    NETS="driver_*" AREA="100 39.41 150 49.41" RESOLUTION=0.03 IMAGE=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > $(CHANGE_DIR)/logs/drivers_picture.log 2>&1
 
 # ---- Test targets (sim, signoff, ci) ----
 SIGNOFF_JOBS ?= 8
@@ -409,22 +546,25 @@ bench: check-design-bins
 
 # The README's test command: everything that CI runs, with one summary line at the end
 test ci:
-	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside flow-ci check-scan check-slvt \
-	    check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail check-design-bins-fail \
-	    macro-accesses-fail
+	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside check-gates-fail flow-ci check-scan \
+	    check-slvt check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail \
+	    check-design-bins-fail macro-accesses-fail
 
-# Whole sign-off from a clean checkout to GDS: the layout, both speed grades' sign-off and the own
-# checks. A release run adds SIGNOFF_FLAGS=--release.
+# Whole sign-off from a clean checkout to GDS: the 3.0 layout rebuilt and held to its digest,
+# release 3.1's change on it, both speed grades' sign-off of the change, and the own checks on the
+# changed layout. A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-signoff: final release-1.2
-	status=0; for config in signoff/mds_1200mhz.toml signoff/mds.toml; do \
-	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
+signoff: $(CHANGE_GDS)
+	status=0; for config in $(CHANGE_CONFIGS); do signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) signoff-checks || status=1; exit $$status
 
 signoff-checks:
-	scripts/run_checks.sh check-floorplan check-scan check-slvt check-latency sim-4state sim-random \
-	    sim-4state-netlist check-scripts-fail sim-4state-netlist-fail check-floorplan-fail handoff-views \
-	    check-handoff-fail sim-extra sim-bench-fail sim-long check-inside check-dropin-fail check-spares \
-	    check-spares-fail check-design-bins-fail check-digest check-digest-fail macro-accesses-fail power-split \
-	    power-split-fail check-port-arcs check-port-arcs-fail
+	scripts/run_checks.sh check-floorplan check-drivers-floorplan drivers-check-scan drivers-check-slvt check-latency \
+	    sim-4state sim-random drivers-sim-4state-netlist drivers-check-scripts-fail drivers-sim-4state-netlist-fail \
+	    check-floorplan-fail drivers-handoff-views drivers-check-handoff-fail sim-extra sim-bench-fail sim-long \
+	    check-inside check-gates-fail check-dropin-fail drivers-check-spares drivers-check-spares-fail check-design-bins-fail \
+	    check-digest check-digest-fail drivers-check-digest drivers-check-digest-fail macro-accesses-fail \
+	    drivers-power-split drivers-power-split-fail drivers-check-port-arcs drivers-check-port-arcs-fail \
+	    check-output-drivers check-output-drivers-fail drivers-equivalence
+
 # ---- end of test targets ----

@@ -1,5 +1,7 @@
 # Sign-off of the slice at 1.0 GHz, one flat level
-include = ["signoff/mds.limits.toml", "signoff/mds.common.toml", "signoff/mds.layout.toml"]
+include = [
+    "signoff/mds.limits.toml", "signoff/mds.common.toml", "signoff/mds.layout.toml", "signoff/mds.goals.toml",
+]
 design = "design.json"
 patience = 3
 
@@ -14,18 +16,3 @@ vars = { DESIGN_DESCRIPTION = "design.json" }
 name = "shift"
 sdc = ["constraints/mds.sdc"]
 vars = { DESIGN_DESCRIPTION = "design.json" }
-
-# Energies on the locked workload, recorded beside release 2.2's at this bin (r28: logic 29.192 nJ,
-# the slice's own 69.998 nJ); the targets of release 3.0 stand at 1.2 GHz.
-[[goal]]
-figure = "logic_energy_nj"
-value = "(power_mw - macro_power_mw) * workload_ns / 1000"
-
-[[goal]]
-figure = "slice_energy_nj"
-value = "workload_energy_nj - 24 * workload_ns / 1000"
-
-[[goal]]
-figure = "cycles_per_event_of_2_2"
-value = "bench_cycles_per_event"
-max = 260
