@@ -212,9 +212,25 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 
-# Every gap that a buffer left in the rows is filled again.
+# Every gap that a buffer left in the rows is filled again, and every site of every row holds a
+# cell, as after the fill stage.
 filler_placement -prefix $fill_prefix $fill_cells
 check_placement
+set row_area 0
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    incr row_area [expr {[$box dx] * [$box dy]}]
+}
+set cell_area 0
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        incr cell_area [expr {[$box dx] * [$box dy]}]
+    }
+}
+if {$cell_area != $row_area} {
+    error "output drivers: cells cover [format %.4f [expr {100.0 * $cell_area / $row_area}]]% of the rows"
+}
 set fill_added {}
 foreach inst [[block] getInsts] {
     if {[string match ${fill_prefix}* [$inst getName]]} {
@@ -287,7 +303,7 @@ close $file
 set listed [fast_hold_endpoints $final_dir/mds.def $final_dir/mds.spef $eco_hold_margin]
 set summary [slack_report drivers]
 append summary "\nbuffers added: [llength $added]; cells resized: [llength $resized] $resized; cells moved: [llength $moved]"
-append summary "\nfill removed: [llength $fill_removed]; fill added: [llength $fill_added]"
+append summary "\nfill removed: [llength $fill_removed]; fill added: [llength $fill_added]; every row is filled"
 append summary "\nnets routed again: [dict size $touched] port nets and [llength $added] new nets"
 append summary "\nrouter violations: $violations; antenna nets: $antenna_nets"
 append summary "\nendpoints below $eco_hold_margin ps at FF alone: [dict size $listed] [dict keys $listed]"
