@@ -6,6 +6,10 @@ LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null
 
+# The stages from synthesis to the final database belong to a layout built here. In the change's
+# own checks the flow's folder is the change's, whose final database is made by its own stage.
+ifneq ($(FLOW_DIR),$(CHANGE_DIR))
+
 # Synthesis at the slow corner
 # gatesyn only warns (SDC-002) where a line of the constraints fails, such as a missing design
 # description, and would go on without the compute clock, so the run fails on such a warning.
@@ -67,6 +71,7 @@ $(FINAL): $(SUMS)/final.sum $(FILL)
 	@mkdir -p $(FINAL_DIR)
 	$(call LAYOUT,final)
 	@cat $(REPORTS)/final.txt
+endif
 
 # Hand-off views, one laypnr session for each corner, then one for each sign-off mode and view
 # kind: the constraints of each mode and speed grade at SS, and each mode's own model at SS, FF
