@@ -380,8 +380,10 @@ GDS_MERGE = klayout -zz -r flow/merge_gds.py -rd tech=$(call KIT,set klayout_tec
 	    -rd lefs="$(call KIT,concat $$tech_lef $$cell_lefs $$macro_lef)" -rd cell_gds="$(call KIT,set cell_gds)" \
 	    -rd allow_empty=$(call KIT,set gds_allow_empty) -rd top=mds \
 	    -rd def_file=$(1) -rd out=$(2) > $(3) 2>&1 || { tail -5 $(3); exit 1; }; tail -1 $(3)
+ifneq ($(FLOW_DIR),$(CHANGE_DIR))
 $(GDS): $(SUMS)/gds.sum $(FINAL)
 	@$(call GDS_MERGE,$(FINAL_DIR)/mds.def,$@,$(LOGS)/gds.log)
+endif
 
 # Hand-off views for chip integration
 # Each view must be there and not empty. The abstract and the GDS are held to the die and the
@@ -511,11 +513,13 @@ change-digest: $(CHANGE_GDS)
 	python3 scripts/base_digest.py $(CHANGE_FINAL_DIR)/mds.def --write $(CHANGE_DIGEST) --note "$(DIGEST_NOTE)"
 
 # The change's own checks, on its layout. The floorplan, pins and chains of the 3.0 layout are
-# the change's too, so the floorplan check reads the 3.0 floorplan with the changed layout.
+# the change's too, so the floorplan check reads the 3.0 floorplan with the changed layout. There
+# the final database and GDS are the change's files, with no rule, so that a newer change makes
+# its views and checks again.
 CHANGE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(CHANGE_DIR) CHECKS_DIR=$(CHANGE_DIR)/checks \
     SIM_DIR=$(CHANGE_DIR)/tb BASE_DIGEST=$(CHANGE_DIGEST) POWER_RUN=build/signoff/mds_drivers_1200mhz \
     POWER_CONFIG=signoff/mds_drivers_1200mhz.toml PORT_ARCS_CHANGED=$(CHANGE_REPORTS)/changed_ports.txt \
-    -o $(CHANGE_FINAL) -o $(CHANGE_GDS) -o $(CHANGE_REPORTS)/place.passed
+    -o $(CHANGE_REPORTS)/place.passed
 CHANGE_CHECKS := check-scan check-slvt check-latency sim-4state-netlist check-scripts-fail sim-4state-netlist-fail \
     handoff-views check-handoff-fail check-spares check-spares-fail check-digest check-digest-fail power-split \
     power-split-fail check-port-arcs check-port-arcs-fail
