@@ -577,8 +577,8 @@ locked limits and the sign-off rules. W1 to W5 are the faults of that reading.
        ``flow/port_arcs_2.2.txt``). The 3.0 tree keeps the mean arrival (SS 257.6 ps
        against 250.4, FF 148.3 against 148.6), but the port paths of a new placement
        differ by more than 10 ps on 230 of 292 pins (open, README).
-     - ``make check-port-arcs`` and ``check-port-arcs-fail`` (a view with one arc moved
-       by 11 ps)
+     - ``make check-port-arcs-2.2`` (``make check-port-arcs`` in release 3.0) and
+       ``check-port-arcs-fail`` (a view with one arc moved by 11 ps)
    * - W5
      - minor
      - The plan trimmed SLVT for leakage at the typical corner, where sign-off measures
@@ -588,3 +588,68 @@ locked limits and the sign-off rules. W1 to W5 are the faults of that reading.
        under the 32% limit.
      - ``make check-slvt`` (11.0%, 2.2 had 8.4%); leakage at TT 1.075 mW in r31, of it
        0.044 mW in the logic (2.2: 1.074 and 0.043 mW, r28)
+
+Release 3.1: output drivers on the routed 3.0 layout
+====================================================
+
+The plan for release 3.1 was read against the requirements, the whole specification, the
+locked limits and the arc tables of the 3.0 views. D1 to D5 are the faults of that
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - D1
+     - serious
+     - The plan held a changed output both to 3.0's arc at 10 fF and to 2.2's at 92 fF
+       within 10 ps. 3.0's path ahead of the driver is 63 to 85 ps longer than 2.2's,
+       which leaves 117 to 137 ps of rise from 10 to 92 fF where a BUFx2 rises 174 to
+       258 ps, and a BUFx2 behind the hold cell moves the 10 fF arc earlier than 3.0's.
+     - Untouched pins stay within 10 ps of 3.0's. A changed output, from 10 fF up, has
+       late arcs at SS no later than 3.0's, early arcs at FF at most 10 ps earlier than
+       the earlier of 3.0's and 2.2's, and a slope at SS of at most 2.6 ps/fF. All 237
+       untouched pins and ``candidate_valid`` and ``cluster_ready`` meet it; the 72
+       ``candidate_data`` bits, which both references drive from a hold cell, do not
+       (open, README).
+     - ``make drivers-check-port-arcs`` against ``flow/port_arcs_3.0.txt`` (r34, r35),
+       and ``check-port-arcs-fail`` with a changed pin's late arc 5 ps later
+   * - D2
+     - serious
+     - A count of gate openings against cluster and configuration writes fails on the
+       correct design (an empty event, the event numbers, reset) and passes a bank gate
+       that opens on all four banks' writes.
+     - Each gate's enable is rebuilt from the specification's table of gate enables and
+       compared with its openings in every cycle. The event numbers have no reset, so
+       their gates stay shut in reset, and the table says so.
+     - ``make check-inside`` at eight and four distance units (10 runs), ``make
+       check-gates-fail`` (nine planted gates, each failing on both sizes)
+   * - D3
+     - minor
+     - A configuration holds one frozen table. The change's table against 3.0 without
+       layers would let a layout with M9 moved by 1 um pass.
+     - The change's table keeps ports, pins, pin order, outline, clock tree and logic
+       against 3.0, with the M8 and M9 layers (``signoff/mds.drivers.toml``).
+     - ``make check-dropin-fail`` (M9 moved by 1 um) against the change's configuration
+   * - D4
+     - minor
+     - Every row is filled, so a buffer displaces fill. A count that includes fill
+       exceeds the listed size, one that leaves it out leaves the gap unchecked.
+     - Sign-off's frozen figures count no fill: 74 cells added against 210 fill cells
+       removed and 38 added (r34). The change lists its fill, and its stage and
+       sign-off's placement check hold every row filled.
+     - the change's report ``fill.txt`` and summary, sign-off's frozen and placement
+       checks (r35, r36)
+   * - D5
+     - minor
+     - An added inverter changes the logic, and on ``scan_out`` inverts the chain's
+       unload against the chip's patterns.
+     - Drivers are added as buffers only; no inverting driver was listed, so none was
+       resized.
+     - sign-off's equiv and ``make drivers-equivalence`` on the changed netlist, the scan
+       flush on it (``make drivers-check-scan``)

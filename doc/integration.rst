@@ -2,7 +2,7 @@
 mds integration notes
 =====================
 
-Release 3.0 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
+Release 3.1 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
 correlator chip places 18 of them, one per detector region. Each slice takes its
 region's clusters and linked muons, subtracts the muons' minimum-ionizing deposits from
 the nearest clusters and sends the surviving clusters on as neutral candidates. The
@@ -12,24 +12,25 @@ registers are in *mds interface*, and the design behind them is in *mds specific
 One layout serves two speed grades, a 1.0 GHz bin and a 1.2 GHz bin, which differ only
 in the period of ``clk``. The layout is built at 1.2 GHz (833 ps) and signed off once for
 each bin. Either bin drops into the chip's slots of release 1.2, with the same die, the
-same pins and the same M9 supply straps. Release 3.0 has the function of release 2.2,
-that is release 1.2's function with its counter write rule, and 2.2's rule that a
-residual of 0 never leaves the slice (*mds interface*, Window and threshold). Release 2.2
-made that rule as a metal-only change of release 2.1's layout. Release 3.0 holds it in
-the RTL and lays the slice out anew, with more of its registers behind clock gates, so
-that it draws less power. The die, the pins and the supply grid carry over. Every cell,
-the clock tree and the signal wiring are new, and so are the timing views, with which
-the chip must time the slice again (see At the top).
+same pins and the same M9 supply straps. Release 3.0 laid the slice out anew, with the
+function of release 2.2 and more of its registers behind clock gates, so that it draws
+less power, and the chip times the slices with its views. Release 3.1 is a change on the
+routed 3.0 layout: each output that 3.0 drove from a hold cell (``cluster_ready``,
+``candidate_valid`` and the 72 bits of ``candidate_data``) now has a BUFx2 of its own
+next to its pin, with the hold cell ahead of it. No other cell moves, so every arc of the
+views that the change does not touch stays within 10 ps of 3.0's (see At the top).
 
-Every figure below carries the run that measured it, in the form "r31", so that a later
-run can replace it. The record runs r31 (1.2 GHz) and r32 (1.0 GHz) signed off release
-3.0's layout at commit 3200458. Figures marked "r31" that sign-off does not report come
-from ``make handoff`` and the own checks on that same layout. Release 2.2's figures are
-kept where a comparison helps, marked with its record runs (r26), its hand-off (r25) or
-its power baseline (r28), and a figure that release 3.0 leaves unchanged keeps the run
-that first measured it (r17, r22). Figures that rest on the register-file macro's
-typical-only view (paths through the macros, power and IR drop) are estimates and are
-marked so.
+Every figure below carries the run that measured it, in the form "r35", so that a later
+run can replace it. The record runs r35 (1.2 GHz) and r36 (1.0 GHz) signed off release
+3.1's layout, and r31 (1.2 GHz) and r32 (1.0 GHz) release 3.0's at commit 3200458.
+Figures marked "r31" hold for 3.1 too where the change leaves them (the clock tree, the
+supply, the scan chains and everything inside the slice but the output drivers), and
+figures marked "r35" that sign-off does not report come from ``make handoff`` and the own
+checks on the changed layout. Release 2.2's figures are kept where a comparison helps,
+marked with its record runs (r26), its hand-off (r25) or its power baseline (r28), and a
+figure that later releases leave unchanged keeps the run that first measured it (r17,
+r22). Figures that rest on the register-file macro's typical-only view (paths through the
+macros, power and IR drop) are estimates and are marked so.
 
 
 What the slice needs from its neighbours
@@ -262,35 +263,35 @@ sustained workload (full events back to back) at its own period.
    * - power on the sustained workload
      - 32.5 mW
      - 33.7 mW
-     - r32, r31
+     - r36, r35
    * - of which the clock network
      - 1.0 mW
      - 1.2 mW
-     - r32, r31
+     - r36, r35
    * - of which the eight macros, including the 24 mW allowance
      - 29.5 mW
      - 30.2 mW
-     - r32, r31
+     - r36, r35
    * - supply current at 0.7 V
      - 46 mA
      - 48 mA
-     - r32, r31
+     - r36, r35
    * - power density over the die
      - 2.7 W/mm²
      - 2.8 W/mm²
-     - r32, r31
+     - r36, r35
    * - static IR drop inside the slice, each rail
      - 0.49% (3.43 mV)
      - 0.50% (3.51 mV)
-     - r32, r31
+     - r36, r35
    * - 18 slices on the workload
      - 0.58 W, 0.84 A
      - 0.61 W, 0.87 A
-     - r32, r31
+     - r36, r35
    * - power on the typical-occupancy case
      - not measured
      - 28.0 mW
-     - r31 layout, power check alone
+     - r31 layout (3.0), power check alone
 
 Release 3.0 draws 1.15 mW less than release 2.2 in the 1.2 GHz bin, where 2.2 drew
 34.854 mW (r26, r28), and 0.97 mW less in the 1.0 GHz bin (33.439 mW). The whole saving
@@ -300,13 +301,15 @@ openings were already at the function's need (r28). Cycles per event are unchang
 at 1.2 GHz, 260 at 1.0 GHz), so the energy of an event falls with the power. The
 typical-occupancy case (24 events of 56 to 72 clusters and 4 muons, one every 300
 cycles) was run only at 1.2 GHz, with sign-off's power check alone on the layout of r31.
-It read 27.97 mW, against 28.933 mW for release 2.2 (r28).
+It read 27.97 mW, against 28.933 mW for release 2.2 (r28). Release 3.1's 74 output
+buffers add 0.013 mW at 1.2 GHz and 0.011 mW at 1.0 GHz (r35, r36).
 
 The IR figure takes every M9 strap of the slice as an ideal supply. The specification
 allows 3% per rail (21 mV at 0.7 V) from the chip's supply to the cells, and the drops of
 the slice and of the chip grid add. With 0.50% taken inside the slice in the 1.2 GHz bin
-(r31), the chip's grid may drop at most 2.50% (17.5 mV) per rail on its way to the
-slice's M9 straps, at their worst point, while all 18 slices run the workload.
+(r31, and r35 for 3.1), the chip's grid may drop at most 2.50% (17.5 mV) per rail on its way to the
+slice's M9 straps, at their worst point, while all 18 slices run the workload. Release
+3.1 reads the same drop (r35, r36).
 
 
 Scan
@@ -456,12 +459,12 @@ check of release 3.0 found 39 groups of 500 cells with none taken (r31).
 Hand-off views
 ==============
 
-``make handoff`` writes these views from release 3.0's layout into
-``build/flow/handoff/`` and checks them (see Checks of the views). ``make signoff``
-builds that layout from a clean checkout, together with release 1.2's layout for the
-drop-in check, signs off both bins and runs the own checks. ``make handoff-2.1`` is gone
-with release 2.2's change stage, and the views of an older release come from ``make
-handoff`` in a checkout of its own commit (2.2 at c8eefa5, 2.1 at c9b5207). The router
+``make handoff`` writes these views from release 3.1's layout into
+``build/drivers/handoff/`` and checks them (see Checks of the views). ``make signoff``
+builds the 3.0 layout from a clean checkout, holds it to 3.0's digest, makes the change
+on it, signs off both bins of the change and runs the own checks. The views of an older
+release come from ``make handoff`` in a checkout of its own commit (3.0 at b7cdfdf, 2.2 at
+c8eefa5, 2.1 at c9b5207). The router
 writes the abstract, the timing views, the parasitics and the constraints in sessions of
 one corner each. The netlist and the GDS are copies of the final ones. Both bins use the
 same views, apart from the constraints, of which there is one file for each mode and bin.
@@ -502,29 +505,29 @@ same views, apart from the constraints, of which there is one file for each mode
      - SS, FF, TT
      - the final stage's extraction with the kit's rules and via resistances, made as
        sign-off makes its own
-     - equal to sign-off's extraction in r31, apart from the date line
+     - equal to sign-off's extraction in r36 (and in r31 for 3.0), apart from the date line
    * - SDC
      - ``mds_func_1000mhz.sdc``, ``mds_shift_1000mhz.sdc``, ``mds_func_1200mhz.sdc``,
        ``mds_shift_1200mhz.sdc``
      - SS
      - the constraints of each sign-off mode in each bin, as sign-off reads them,
        written out whole
-     - the constraints of runs r32 and r31, for each bin
+     - the constraints of runs r36 and r35, for each bin
    * - netlist
      - ``mds.v``
      - none
      - the final Verilog netlist, with scan stitched, without taps, fillers and supply pins
-     - the netlist of the layout of r31 and r32
+     - the netlist of the layout of r35 and r36
    * - GDS
      - ``mds.gds``
      - none
      - the merged GDS, with the standard cells and empty macro cells
-     - the GDS that passed DRC and LVS in r31 and r32, byte for byte
+     - the GDS that passed DRC and LVS in r36, byte for byte
    * - spare list
      - ``mds_spares.txt``
      - none
      - the spare groups of the final layout by region, with each group's centre and the
-       count of its spares that a metal-only change took (none in release 3.0), written
+       count of its spares that a metal-only change took (none in release 3.1), written
        by the spare check
      - the groups that the spare check passed
 
@@ -605,7 +608,7 @@ We hand over one view per corner for both modes. The arcs of a timing model do n
 depend on the clock periods, and case analysis only removes paths, so the flow's
 mode holds the arcs of both sign-off modes. ``make handoff`` also writes a model in
 each sign-off mode, which only the hand-off check reads, and compares it with the
-view. On release 3.0's views (r31) each mode's model held no arc that the view lacks,
+view. On release 3.1's views (r35 layout), as on 3.0's (r31), each mode's model held no arc that the view lacks,
 its 1,582 arcs matched the view's within 0.00 ps in mode func and within 0.19 ps (SS),
 0.11 ps (FF) and 0.20 ps (TT) in mode shift, and the view's only extra arcs were the
 eight of ``scan_en``, which both modes hold constant. The chip
@@ -623,14 +626,82 @@ port budgets of *mds interface*, Ports, are what the slice assumed of its neighb
 and at the top the chip times the real paths through the views instead. The slice's own
 SDC files are not for the top. They re-time the slice alone from ``mds.v`` and its SPEF.
 
-Release 3.0 drops into the chip's floorplan, but not into timing that was closed with
-release 2.2's views. The mean clock arrival at the registers is kept (see Clocks and
-resets), but a new placement brings new input buffers, hold cells and output drivers at
-the ports, and so new clock arcs. Against release 2.2's views, only 62 of the 292 stream,
-candidate and AHB pins keep every clock arc within 10 ps at SS and FF (``make
-check-port-arcs``, r31). The chip must therefore time every slice again with release
-3.0's views before it takes the release. The table gives the range of each group's arcs
-in both releases.
+Release 3.1 drops into timing that was closed with release 3.0's views, apart from the
+74 outputs that it buffered. Against 3.0's views every clock arc of the other 237 stream,
+candidate, AHB and scan pins stays within 10 ps at SS and FF, most of them equal (``make
+drivers-check-port-arcs``, r35). A changed output must only improve what the chip relies
+on, from the specification's 10 fF up: its late arcs at SS no later than 3.0's, its early
+arcs at FF no more than 10 ps earlier than the earlier of 3.0's and 2.2's, and a drive
+slope at SS of at most 2.6 ps/fF, 2.2's BUFx2. ``cluster_ready`` and ``candidate_valid``
+meet all three. The 72 ``candidate_data`` bits meet the late and slope rules but not the
+early one, because 3.0 and 2.2 both drove them from a hold cell, whose delay grows about
+three times as fast with the load as the new buffer's.
+
+.. list-table:: Clock-to-output arcs of the changed outputs, at 0 ps clock slew
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - port, arc, load
+     - release 2.2 (r25)
+     - release 3.0 (r31)
+     - release 3.1 (r35)
+   * - ``cluster_ready``, late at SS, 10 fF
+     - 434.6 ps
+     - 509.8 ps
+     - 502.0 ps
+   * - ``cluster_ready``, late at SS, 92 fF
+     - 606.0 ps
+     - 1,043.2 ps
+     - 677.0 ps
+   * - ``cluster_ready``, early at FF, 10 fF and 92 fF
+     - 224.0, 306.4 ps
+     - 223.5, 459.4 ps
+     - 218.4, 301.4 ps
+   * - ``candidate_valid``, late at SS, 10 fF and 92 fF
+     - 422.0, 598.1 ps
+     - 480.7, 1,012.6 ps
+     - 467.3, 638.1 ps
+   * - ``candidate_valid``, early at FF, 10 fF and 92 fF
+     - 208.5, 292.1 ps
+     - 232.2, 466.8 ps
+     - 223.4, 305.6 ps
+   * - ``candidate_data``, late at SS, 10 fF
+     - 397.0 to 442.0 ps
+     - 401.4 to 459.3 ps
+     - 378.1 to 433.6 ps
+   * - ``candidate_data``, late at SS, 92 fF
+     - 615.0 to 1,065.0 ps
+     - 933.3 to 1,086.8 ps
+     - 558.9 to 614.4 ps
+   * - ``candidate_data``, early at FF, 10 fF
+     - 212.0 to 228.3 ps
+     - 209.1 to 229.4 ps
+     - 200.9 to 222.4 ps
+   * - ``candidate_data``, early at FF, 92 fF
+     - 299.2 to 478.0 ps
+     - 443.6 to 480.5 ps
+     - 282.4 to 303.6 ps
+
+The 3.0 views' tables of these pins end at 23.04 fF, so their 92 fF values are the
+tables' own linear extrapolation, as a timer reads them. The chip takes release 3.1 in
+three steps:
+
+1. Replace the views of every slice with release 3.1's and keep the clock tree balanced
+   as for 3.0. No clock arc moved and no input or untouched output arc moved by more
+   than 10 ps.
+2. ``cluster_ready`` and ``candidate_valid`` only gain setup at their receivers (8 and 13
+   ps at 10 fF, 366 and 374 ps at 92 fF), and their early arcs stay within 10 ps of the
+   earlier of 3.0's and 2.2's, so a receiver's hold that met with either release meets.
+3. Time hold again at the particle-flow block's ``candidate_data`` inputs. There the
+   early arcs at FF are up to 13 ps earlier than 3.0's at 10 fF and up to 208 ps earlier
+   at 92 fF (at the tables' largest clock slew). The slice still meets its own output
+   hold (minimum delay 0 from the mean clock arrival) at every load, with +37.2 ps at
+   least at 10 fF (r35).
+
+Against release 2.2's views, release 3.0 kept only 62 of the 292 stream, candidate and
+AHB pins within 10 ps (``make check-port-arcs-2.2``, r31), because its new placement
+brought new input buffers, hold cells and output drivers at the ports. The table gives
+the range of each group's arcs in 2.2 and 3.0.
 
 .. list-table:: Clock arcs at the ports at SS, at 0 ps slews and 10 fF
    :header-rows: 1
@@ -664,13 +735,7 @@ in both releases.
      - 166.5 to 442.3 ps
      - 193.1 to 468.8 ps
 
-The arcs moved both ways. The AHB address inputs need up to 145 ps less setup, but
-write data that needed no hold in release 2.2 now needs up to 42.3 ps (``hwdata[7]``
-went from -82.5 to +42.3 ps), and ``cluster_ready`` and ``candidate_valid`` reach their
-pins 85 and 63 ps later than before. Both of those are now driven by a hold buffer
-(HB1xp67) instead of a BUFx2, so at the tables' largest load (92 fF) they are more than
-400 ps later than in release 2.2. ``python3 scripts/port_arcs.py --summary`` prints the
-same ranges at FF.
+``python3 scripts/port_arcs.py --summary`` prints the same ranges at FF.
 
 * **Derates.** The setup and hold arcs of the views already hold the slice's 5% OCV
   (10% on the macros). The clock-to-output arcs hold none, and the chip's own 5%
@@ -678,7 +743,7 @@ same ranges at FF.
   once, as in the slice's own timing. The chip must not derate the checks of the slice
   (``-cell_check``).
 * **Clock tree.** The chip balances its tree to the slice's clock pins with the
-  insertion delays of release 3.0's views (Clocks and resets), not with release 2.2's.
+  insertion delays of release 3.0's views (Clocks and resets), which release 3.1 keeps.
 * **Hold inside the slice.** Sign-off met hold at FF with +0.7 ps in both bins past the
   specification's 8 ps uncertainty (r31, r32), and the slice keeps no margin beyond
   that. A flat timing of the chip that reads ``mds.v`` and its SPEF must apply the same
@@ -712,10 +777,10 @@ Checks of the views
 ``make handoff`` ends with three checks, and ``make check-handoff-fail`` shows each of
 them failing on a copy of a view with one fault: a pin on the wrong layer, a strip of
 M3 left open, a constraints file that sources another file, and a setup arc 20 ps too
-long. That run was last made on release 2.2's views and has not yet been repeated on
-release 3.0's.
+long. ``make drivers-check-handoff-fail`` ran them on release 3.1's views (r35 layout),
+and each fault failed as it must.
 
-.. list-table:: Results on release 3.0's views (r31)
+.. list-table:: Results on release 3.1's views (r35 layout)
    :header-rows: 1
    :widths: 22 52 26
 
@@ -734,8 +799,9 @@ release 3.0's.
      - slack of every port with a budget, for setup and hold and each capturing clock,
        from the view in a wrapper against the flat slice with its SPEF, both in OpenSTA
        with the same budgets; and each mode's own model against the view
-     - 548 port checks at each corner, largest difference 0.85 ps at SS and 0.47 ps at
-       FF (``cluster_ready`` setup) and 0.45 ps at TT (``candidate_data`` setup)
+     - 548 port checks at each corner, largest difference 0.73 ps at SS
+       (``candidate_data[52]`` setup), 0.35 ps at FF (``candidate_valid`` setup) and 0.43 ps
+       at TT (``scan_out[1]`` setup); on 3.0's views (r31) 0.85, 0.47 and 0.45 ps
 
 The tolerance is 2 ps per port. The largest differences, under a picosecond, are at the
 outputs, whose delays the view looks up between the points of its load tables while

@@ -2,6 +2,108 @@
 mds release notes
 =================
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0's routed layout with a buffer next to the pin of every output
+that 3.0 drove from a hold cell. Those were ``cluster_ready``, ``candidate_valid`` and the
+72 bits of ``candidate_data``, each on an HB1xp67, and each now has an SLVT BUFx2 of its
+own within 5.3 um of its pin, with the hold cell ahead of it. The function, the
+registers, the clock tree, the scan chains, the spare reserve and every other cell are
+3.0's, and so are the die, pins, pin order and M8 and M9 straps, which are release 1.2's.
+
+The chip sees a new GDS, LEF, netlist, SPEF and timing views. Every arc of the views
+that the change does not touch stays within 10 ps of 3.0's, so timing closed with 3.0's
+views holds, apart from the 74 changed outputs. ``cluster_ready`` and ``candidate_valid``
+reach their pins earlier at SS than in 3.0 (by 8 and 13 ps at 10 fF, 366 and 374 ps at
+92 fF), and their early arcs at FF stay within 10 ps of the earlier of 3.0's and 2.2's.
+The early arcs of ``candidate_data`` at FF are earlier than both releases' (up to 13 ps
+at 10 fF, up to 208 ps at 92 fF), so the chip must time hold again at the particle-flow
+block's candidate inputs (*mds integration notes*, At the top). The scan chains and
+patterns are 3.0's.
+
+The release is built from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``,
+which builds the 3.0 layout, holds it to 3.0's digest and makes the change on it, and its
+views with ``make handoff``. Release 3.0 is rebuilt from its own commit (b7cdfdf).
+
+RELEASE_PARAGRAPH The figures below come from the record runs r35 and r36 on commit
+a5c98ba (``runs/r34-output-drivers.rst``).
+
+.. list-table:: Release 3.0 (r31, r32) and release 3.1 (r35, r36)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - 3.0, 1.0 GHz
+     - 3.0, 1.2 GHz
+     - 3.1, 1.0 GHz
+     - 3.1, 1.2 GHz
+   * - power on the workload (estimates)
+     - 32.473 mW
+     - 33.706 mW
+     - 32.484 mW
+     - 33.719 mW
+   * - logic energy, slice's own energy
+     - 21.965, 62.838 nJ
+     - 22.145, 61.952 nJ
+     - 22.047, 62.920 nJ
+     - 22.227, 62.033 nJ
+   * - setup at SS, func / shift
+     - +221.2 / +357.5 ps
+     - +54.2 / +357.5 ps
+     - +221.2 / +357.5 ps
+     - +54.2 / +357.5 ps
+   * - hold at FF / SS
+     - +0.7 / +14.1 ps
+     - +0.7 / +14.1 ps
+     - +0.7 / +14.1 ps
+     - +0.7 / +14.1 ps
+   * - cells placed, SLVT share
+     - 24,498, 11.0%
+     - 24,498, 11.0%
+     - 24,572, 11.3%
+     - 24,572, 11.3%
+   * - cells added, resized, moved against 3.0
+     - none
+     - none
+     - 74, 1, 0
+     - 74, 1, 0
+
+Changes since release 3.0
+-------------------------
+
+* Output drivers. ``scripts/output_drivers.py`` lists each output with its driving
+  cell and fails one that a hold or delay cell, a logic gate, a flop or a buffer below
+  BUFx2 drives, or whose driver stands more than 10 um beyond the row nearest its pin
+  (``make check-output-drivers``, with its bad inputs in ``check-output-drivers-fail``).
+  ``flow/output_drivers.tcl`` mends the outputs that it lists on the routed 3.0 layout.
+  ``cluster_ready``'s hold cell takes the LVT flavour in place, so that its early arc at
+  FF stays within 10 ps of 2.2's.
+* Sign-off. ``signoff/mds_drivers_1200mhz.toml`` and ``signoff/mds_drivers.toml`` hold
+  the change to the 3.0 layout's ports, pins, pin order, outline, clock tree, logic and
+  M8 and M9 layers, with goals of 74 cells added, one resized, none moved or removed, and
+  3.0's energy goals. Sign-off's figures count no fill cell: the change removed 210 fill
+  cells and added 38, and every row stays filled.
+* Drop-in. The arc check compares the views with 3.0's (``flow/port_arcs_3.0.txt``),
+  with the rules for changed outputs, and the comparison with 2.2's stays as ``make
+  check-port-arcs-2.2``. A new base-layer digest (``flow/base_layers_3.1.digest``) serves
+  the next metal-only change.
+* Clock gates. ``make check-inside`` holds each clock gate of release 3.0 to the enable
+  that the specification's table gives it, in every cycle, at eight and four distance
+  units, and ``make check-gates-fail`` plants nine gate faults that it must catch.
+
+Open items
+----------
+
+* The early arcs of ``candidate_data`` at FF (above), in ``signoff/pending``.
+* Hold cells: 108 behind input ports (target 55) and 111 on scan hops and register
+  paths (target 100), and clock branches at hold endpoints 20.3 and 29.1 ps (target
+  10 ps), as in 3.0, in ``signoff/pending``.
+* The hold repair of the layout flow may still end an output on a hold cell; the rule
+  goes into the next new layout.
+* The 1.2 GHz bench runs at 834 ps, and paths through the macros, power and IR drop
+  are estimates.
+
 Release 3.0
 ===========
 

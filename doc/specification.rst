@@ -955,6 +955,31 @@ Release 3.0 folds the rule into the RTL, so the floor is an ordinary register of
 ``config_regs`` (``threshold_floor``) on the new layout, and its spare reserve is whole
 again.
 
+Output drivers of release 3.1
+-----------------------------
+
+Every output port (the stream and candidate ports, the AHB outputs and ``scan_out``) is
+driven by a buffer of at least BUFx2 drive that stands next to its pin: within 10 um of
+the row nearest the pin, counted from the buffer's centre. A hold or delay cell, a logic
+gate or a flop never drives a port, and hold delay that an output needs stands ahead of
+its buffer. ``scripts/output_drivers.py`` holds a layout to this rule (``make
+check-output-drivers``). On the 3.0 layout it found 74 outputs on an HB1xp67 that the
+hold repair had put in the place of the port buffer: ``cluster_ready``,
+``candidate_valid`` and ``candidate_data[71:0]``.
+
+Release 3.1 mends them on the routed 3.0 layout with ``flow/output_drivers.tcl``. The
+stage takes the ports that the check lists on the rebuilt 3.0 layout, after its digest
+matched, and gives each an SLVT BUFx2 at the nearest free sites of the six rows nearest
+its pin. The fill under the buffer is removed, the old driver moves onto a new net to the
+buffer's input, the gaps are filled again and every row is checked full. Only the port
+nets and the new nets are routed again, and the stage fails if any other cell moved or
+changed size. ``cluster_ready``'s hold cell takes the LVT flavour in place, which keeps
+its early arc at FF within 10 ps of release 2.2's. Drivers are added as buffers only,
+since an added inverter would change the logic, and on ``scan_out`` the chain's unload.
+Unlike a metal-only change, this one adds cells, so the base layers change and the change
+writes a new digest (``flow/base_layers_3.1.digest``). The spare reserve stays whole.
+The rule goes into the hold repair of the next new layout.
+
 
 Sizes and margins
 =================

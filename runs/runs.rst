@@ -349,6 +349,37 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r31
+   * - r34
+     - before c1d9067
+     - release 3.1's change on the 3.0 layout with every new buffer and hold cell in SLVT:
+       whole sign-off at 1.2 GHz, 29 checks pass, record not yet written; arc check
+       fails ``cluster_ready`` by 0.8 ps and the 72 ``candidate_data`` bits
+     - +54.2 at 833 ps
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 24,572 cells, 74 added
+   * - r35
+     - a5c98ba
+     - release 3.1's record run at 1.2 GHz, SIGNOFF PASS (29), logic 22.227 nJ and the
+       slice's own 62.033 nJ (recorded)
+     - +54.2 at 833 ps
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 24,572 cells, 74 added, 1 resized
+   * - r36
+     - a5c98ba
+     - release 3.1's record run at 1.0 GHz, SIGNOFF PASS (29), logic 22.047 nJ and the
+       slice's own 62.920 nJ (recorded)
+     - +221.2 at 1,000 ps
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - as r35
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
@@ -356,8 +387,11 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 (with r13), ``r14-release.rst``, ``r15-speed-grade.rst``, ``r16-dropin.rst`` (with r17), ``r18-release.rst``,
 ``r19-spares.rst`` (with r20 and r22), ``r21-ir-drop.rst``, ``r23-release.rst``,
 ``r24-zero-residual.rst`` (with r25 and r26), ``r27-release.rst``, ``r28-power-baseline.rst``,
-``r29-power-recovery.rst`` (with r30 to r32), ``r33-release.rst``.
+``r29-power-recovery.rst`` (with r30 to r32), ``r33-release.rst``,
+``r34-output-drivers.rst`` (with r35 and r36, and the tables ``r34-drivers-3.0.txt``,
+``r35-drivers-3.1.txt`` and ``r35-output-drivers.txt``).
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
-``mds_1200mhz`` written by the record runs r31 and r32, and those of release 2.2's change
-configurations written by the record runs r26.
+``mds_1200mhz`` written by release 3.0's record runs r31 and r32, and those of release
+3.1's change configurations, ``mds_drivers`` and ``mds_drivers_1200mhz``, written by the
+record runs r36 and r35.
