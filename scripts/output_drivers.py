@@ -27,8 +27,7 @@ def describe(master):
     size = re.search(r"x(p?)(\d+)f?$", base)
     if size:
         drive = float("0." + size[2]) if size[1] else float(size[2])
-    hold = re.match(r"^HB(\d)", base)
-    if hold:
+    if re.match(r"^HB\d", base):
         drive = None
     return base, drive, match["flavour"]
 
@@ -156,6 +155,8 @@ def main():
                      f"{distance:7.2f} {reach:6.2f} {loads:3d}  {', '.join(ahead) or '-'}")
 
         # The rule
+        # An inverter of that drive passes too, since a change may resize an existing inverting
+        # driver. It may not add one, which equivalence and the scan flush would show.
         if kind not in ("buffer", "inverter"):
             problems.append(f"{port}: driven by {inst}, a {kind} ({base}), not a buffer")
         elif drive is None or drive < MIN_DRIVE:
