@@ -457,7 +457,7 @@ check-dropin-fail: $(CHANGE_GDS)
 # as the flow's, where the rules of the 3.0 layout name the change's files.
 CHECK_DRIVERS = python3 scripts/output_drivers.py --lef $(call KIT,concat $$cell_lefs $$macro_lef)
 
-.PHONY: drivers drivers-layout drivers-handoff drivers-checks check-output-drivers check-output-drivers-fail \
+.PHONY: drivers drivers-layout drivers-handoff check-output-drivers check-output-drivers-fail \
     check-drivers-floorplan drivers-picture change-digest
 drivers-layout: $(CHANGE_GDS)
 drivers: $(CHANGE_GDS) drivers-equivalence
