@@ -26,7 +26,7 @@ The release is built from a clean checkout with ``make signoff SIGNOFF_FLAGS=--r
 which builds the 3.0 layout, holds it to 3.0's digest and makes the change on it, and its
 views with ``make handoff``. Release 3.0 is rebuilt from its own commit (b7cdfdf).
 
-RELEASE_PARAGRAPH The figures below come from the record runs r35 and r36 on commit
+Release 3.1's release run from a clean clone is pending. The figures below come from the record runs r35 and r36 on commit
 a5c98ba (``runs/r34-output-drivers.rst``).
 
 .. list-table:: Release 3.0 (r31, r32) and release 3.1 (r35, r36)

@@ -35,3 +35,39 @@ mds_1200mhz,slice_energy_nj,61.9516
 mds_1200mhz,synth_cells,20197
 mds_1200mhz,timed_endpoints,28232
 mds_1200mhz,wire_length_um,212715
+mds_drivers,bench_cycles,7416
+mds_drivers,bench_cycles_per_event,260
+mds_drivers,cell_area_um2,4142.29
+mds_drivers,core_area_um2,11571.1
+mds_drivers,cycles_per_event_of_2_2,260
+mds_drivers,die_area_um2,12206.7
+mds_drivers,excepted_endpoints,336
+mds_drivers,exceptions,8
+mds_drivers,hold_slack_ns,0.000655
+mds_drivers,logic_energy_nj,22.0473
+mds_drivers,max_delays_ns,1.5
+mds_drivers,period_ns,1
+mds_drivers,power_mw,32.4844
+mds_drivers,setup_slack_ns,0.221231
+mds_drivers,slice_energy_nj,62.92
+mds_drivers,synth_cells,20197
+mds_drivers,timed_endpoints,28232
+mds_drivers,wire_length_um,212806
+mds_drivers_1200mhz,bench_cycles,7653
+mds_drivers_1200mhz,bench_cycles_per_event,259
+mds_drivers_1200mhz,cell_area_um2,4142.29
+mds_drivers_1200mhz,core_area_um2,11571.1
+mds_drivers_1200mhz,cycles_per_event_of_2_2,259
+mds_drivers_1200mhz,die_area_um2,12206.7
+mds_drivers_1200mhz,excepted_endpoints,336
+mds_drivers_1200mhz,exceptions,8
+mds_drivers_1200mhz,hold_slack_ns,0.000655
+mds_drivers_1200mhz,logic_energy_nj,22.2268
+mds_drivers_1200mhz,max_delays_ns,1.333
+mds_drivers_1200mhz,period_ns,0.833
+mds_drivers_1200mhz,power_mw,33.7191
+mds_drivers_1200mhz,setup_slack_ns,0.054231
+mds_drivers_1200mhz,slice_energy_nj,62.0335
+mds_drivers_1200mhz,synth_cells,20197
+mds_drivers_1200mhz,timed_endpoints,28232
+mds_drivers_1200mhz,wire_length_um,212806
