@@ -26,7 +26,11 @@ The release is built from a clean checkout with ``make signoff SIGNOFF_FLAGS=--r
 which builds the 3.0 layout, holds it to 3.0's digest and makes the change on it, and its
 views with ``make handoff``. Release 3.0 is rebuilt from its own commit (b7cdfdf).
 
-Release 3.1's release run from a clean clone is pending. The figures below come from the record runs r35 and r36 on commit
+Release 3.1 is commit e577cea. Its release run r37 rebuilt the 3.0 layout and the change
+bit for bit from a clean clone, matched 3.0's digest, and ended in SIGNOFF PASS for both
+grades with the release bars. The own checks passed 33 of 34: the comparison of the
+views' clock arcs with 3.0's fails on the ``candidate_data`` bits, as listed below
+(``runs/r37-release.rst``). The figures below come from the record runs r35 and r36 on commit
 a5c98ba (``runs/r34-output-drivers.rst``).
 
 .. list-table:: Release 3.0 (r31, r32) and release 3.1 (r35, r36)

@@ -166,8 +166,8 @@ are 3.0's, so its setup and hold are 3.0's to the 0.1 ps. The control draw at 1.
 kept mutant 95 this time, as the 1.0 GHz draw did in 3.0; survivors 11, 19 and 29 are
 3.0's, and none lies in the output drivers, which the RTL does not hold.
 
-The own checks on the changed layout (``make signoff-checks``) passed 35 of 36: scan
-flush of nine chains (``i`` marks the inverted ones)::
+The own checks on the changed layout (``make signoff-checks``, run whole in the release
+run r37) passed 33 of 34. Lines from their logs (``i`` marks an inverted chain)::
 
     scan shift pass: 9 chains flush 864 bits, lengths 0:799i, 1:799i, 2:800, 3:799i, ...
     slvt pass: SLVT 2770 of 24572 cells (11.3%, limit 32%), LVT 3622, RVT 18180

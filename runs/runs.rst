@@ -380,6 +380,17 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r35
+   * - r37
+     - e577cea
+     - release 3.1: the 3.0 layout and the change from a clean clone, digest matched,
+       whole sign-off of both bins with the release bars, PASS (30 each), own checks 33
+       of 34 (the arc check fails on ``candidate_data``, listed)
+     - +54.2 at 833 ps, +221.2 at 1,000 ps
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - as r35
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
@@ -389,7 +400,7 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r24-zero-residual.rst`` (with r25 and r26), ``r27-release.rst``, ``r28-power-baseline.rst``,
 ``r29-power-recovery.rst`` (with r30 to r32), ``r33-release.rst``,
 ``r34-output-drivers.rst`` (with r35 and r36, and the tables ``r34-drivers-3.0.txt``,
-``r35-drivers-3.1.txt`` and ``r35-output-drivers.txt``).
+``r35-drivers-3.1.txt`` and ``r35-output-drivers.txt``), ``r37-release.rst``.
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
 ``mds_1200mhz`` written by release 3.0's record runs r31 and r32, and those of release
