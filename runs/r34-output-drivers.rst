@@ -36,9 +36,9 @@ HB1xp67 within 3.2 um of their pins:
      - BUFx2 SLVT
      - 1.2 um
 
-Release 2.2 already drove ``candidate_data`` from HB1xp67, so the issue that the views
-showed (``cluster_ready`` and ``candidate_valid``, 2.2 BUFx2) is three quarters of the
-list. Three ``scan_out`` bits stand 11.5 to 17.5 um from their pins because the west pair
+Release 2.2 already drove ``candidate_data`` from HB1xp67, so only ``cluster_ready`` and
+``candidate_valid``, where 2.2 had a BUFx2, moved against 2.2's views, and the other 72
+outputs of the list were on a hold cell in both releases. Three ``scan_out`` bits stand 11.5 to 17.5 um from their pins because the west pair
 of macros fills the west edge between y = 7.9 and 41.5 um. The rule therefore counts a
 driver's 10 um from the row nearest its pin (10.7 to 11.5 um from those pins), and the 74 hold cells are
 the whole list.
