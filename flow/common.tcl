@@ -358,6 +358,23 @@ proc fast_hold_endpoints {def spef margin} {
     return $found
 }
 
+# Share of the rows' area that cells cover, in percent, 100 exactly when every site holds a cell
+proc row_cover {} {
+    set row_area 0
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        incr row_area [expr {[$box dx] * [$box dy]}]
+    }
+    set cell_area 0
+    foreach inst [[block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            incr cell_area [expr {[$box dx] * [$box dy]}]
+        }
+    }
+    return [expr {$cell_area == $row_area ? 100 : 100.0 * $cell_area / $row_area}]
+}
+
 # Markers in a report of the router's checker
 proc drc_count {report} {
     set count 0

@@ -216,20 +216,9 @@ global_route -end_incremental
 # cell, as after the fill stage.
 filler_placement -prefix $fill_prefix $fill_cells
 check_placement
-set row_area 0
-foreach row [[block] getRows] {
-    set box [$row getBBox]
-    incr row_area [expr {[$box dx] * [$box dy]}]
-}
-set cell_area 0
-foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        incr cell_area [expr {[$box dx] * [$box dy]}]
-    }
-}
-if {$cell_area != $row_area} {
-    error "output drivers: cells cover [format %.4f [expr {100.0 * $cell_area / $row_area}]]% of the rows"
+set cover [row_cover]
+if {$cover != 100} {
+    error "output drivers: cells cover [format %.4f $cover]% of the rows"
 }
 set fill_added {}
 foreach inst [[block] getInsts] {
