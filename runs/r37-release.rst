@@ -45,3 +45,9 @@ were. Every bad input failed as it must, among them the M9 straps moved by 1 um 
 the change's table, a changed pin's late arc 5 ps later, a new buffer turned into a hold
 cell or moved 20 um away, the change's digest with one cell moved, and the 3.0 layout
 itself under the driver rule. ``make`` ended with exit 2 for that check.
+
+After the release, aa55be8 put the fill check that the output driver stage had copied
+from the fill stage into one procedure of ``flow/common.tcl``. A clean clone of that
+commit rebuilt the 3.0 layout and the change with ``make drivers-layout`` at 8 threads in
+4 minutes, with the DEFs of this run (md5 c1a49a09... and 11579f4d...) and the same
+netlist.
