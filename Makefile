@@ -18,11 +18,15 @@ export PLATFORM_DIR FLOW_DIR THREADS DESIGN_DESCRIPTION
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/mds.sdc
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(SDC)
+# A level of its own (the 2:1 outline) adds its settings, procedures and own stage scripts to the
+# shared stages' inputs. The strip's stages have no level, and their inputs are the shared files alone.
+LEVEL ?=
+LEVEL_INPUTS = $(if $(LEVEL),$(addprefix flow/$(LEVEL)/,level.tcl settings.tcl common.tcl) $(wildcard flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/*.txt))
 SUMS := $(FLOW_DIR)/sums
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: all synth floorplan place cts route final handoff handoff-views early check-floorplan check-floorplan-fail check-handoff-fail \
+.PHONY: all synth floorplan ports place cts route final handoff handoff-views early check-floorplan check-floorplan-fail check-handoff-fail \
     flow-ci picture clean-flow FORCE
 all: place
 
@@ -41,6 +45,8 @@ endef
 SYNTH_NETLIST := $(FLOW_DIR)/synth/mds.v
 FLOORPLAN := $(FLOW_DIR)/1_floorplan.odb
 SCAN := $(FLOW_DIR)/2_scan.odb
+PORTS := $(FLOW_DIR)/2_ports.odb
+PLACE_START := $(if $(LEVEL),$(PORTS),$(SCAN))
 GLOBAL_PLACE := $(FLOW_DIR)/3_global_place.odb
 STITCH := $(FLOW_DIR)/4_stitch.odb
 PLACE := $(FLOW_DIR)/5_place.odb
@@ -72,18 +78,19 @@ OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 $(eval $(call content_sum,synth,$(RTL) $(SDC) $(DESIGN_DESCRIPTION) $(SYNTH_SCRIPT),'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)'))
-$(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pin_table.txt flow/power_grid.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,scan,$(LAYOUT_COMMON) flow/scan_insert.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,global_place,$(LAYOUT_COMMON) flow/global_place.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/scan_stitch.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/detail_place.tcl flow/spares.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,place_report,$(LAYOUT_COMMON) flow/place_report.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,clock_tree,$(LAYOUT_COMMON) flow/clock_tree.tcl flow/trees.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,global_route,$(LAYOUT_COMMON) flow/global_route.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,detail_route,$(LAYOUT_COMMON) flow/detail_route.tcl flow/extract.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
-$(eval $(call content_sum,eco,$(LAYOUT_COMMON) flow/eco.tcl flow/hold_endpoints.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
-$(eval $(call content_sum,fill,$(LAYOUT_COMMON) flow/fill.tcl,'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl flow/extract.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
+$(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pin_table.txt flow/power_grid.tcl $(call LEVEL_INPUTS,floorplan),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,scan,$(LAYOUT_COMMON) flow/scan_insert.tcl $(call LEVEL_INPUTS,scan_insert),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,ports,$(LAYOUT_COMMON) $(call LEVEL_INPUTS,ports),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,global_place,$(LAYOUT_COMMON) flow/global_place.tcl $(call LEVEL_INPUTS,global_place),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/scan_stitch.tcl $(call LEVEL_INPUTS,scan_stitch),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/detail_place.tcl flow/spares.tcl $(call LEVEL_INPUTS,detail_place),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,place_report,$(LAYOUT_COMMON) flow/place_report.tcl $(call LEVEL_INPUTS,place_report),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,clock_tree,$(LAYOUT_COMMON) flow/clock_tree.tcl flow/trees.tcl $(call LEVEL_INPUTS,clock_tree),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,global_route,$(LAYOUT_COMMON) flow/global_route.tcl $(call LEVEL_INPUTS,global_route),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,detail_route,$(LAYOUT_COMMON) flow/detail_route.tcl flow/extract.tcl $(call LEVEL_INPUTS,detail_route),'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
+$(eval $(call content_sum,eco,$(LAYOUT_COMMON) flow/eco.tcl flow/hold_endpoints.tcl $(call LEVEL_INPUTS,eco),'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
+$(eval $(call content_sum,fill,$(LAYOUT_COMMON) flow/fill.tcl $(call LEVEL_INPUTS,fill),'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl flow/extract.tcl $(call LEVEL_INPUTS,final),'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
 $(eval $(call content_sum,gds,flow/settings.tcl flow/merge_gds.py,'$(KLAYOUT_VERSION)'))
 $(eval $(call content_sum,handoff,$(LAYOUT_COMMON) $(BIN_DESCRIPTIONS) flow/handoff.tcl $(HANDOFF_SETTINGS),'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,equivalence,$(RTL) flow/settings.tcl flow/common.tcl flow/functional_netlist.tcl,'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
@@ -92,6 +99,7 @@ $(eval $(call content_sum,final_picture,flow/settings.tcl flow/picture.tcl,'$(OP
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN)
+ports: $(PORTS)
 place: $(PLACE_CHECKED)
 cts: $(CLOCK_TREE)
 route: $(ECO)
@@ -375,7 +383,7 @@ $(REPORTS)/final.png: $(SUMS)/final_picture.sum $(FINAL)
 	    AREA="150 0 200 49.41" openroad -no_splash -exit flow/picture.tcl >> $(LOGS)/final_picture.log 2>&1
 
 # GDS of the final layout, merged by KLayout with the kit's layer map
-KIT = $(shell echo 'source flow/settings.tcl; puts [$(1)]' | tclsh)
+KIT = $(shell echo 'source flow/settings.tcl; $(if $(LEVEL),source flow/$(LEVEL)/settings.tcl;) puts [$(1)]' | tclsh)
 GDS_MERGE = klayout -zz -r flow/merge_gds.py -rd tech=$(call KIT,set klayout_tech) \
 	    -rd lefs="$(call KIT,concat $$tech_lef $$cell_lefs $$macro_lef)" -rd cell_gds="$(call KIT,set cell_gds)" \
 	    -rd allow_empty=$(call KIT,set gds_allow_empty) -rd top=mds \
@@ -537,6 +545,22 @@ $(CHANGE_REPORTS)/drivers.png: $(CHANGE_GDS) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(CHANGE_FINAL_DIR)/mds.def CELLS=$(CHANGE_REPORTS)/changed_cells.txt \
 	    NETS="driver_*" AREA="100 39.41 150 49.41" RESOLUTION=0.03 IMAGE=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(CHANGE_DIR)/logs/drivers_picture.log 2>&1
+
+# ---- Release 4.0: the slice in a 2:1 outline ----
+# The derivative is the same netlist on a layout of its own, in its own folder. Its floorplan,
+# pins, port stage and hold procedure are the level's own (flow/2to1/), read after the shared
+# settings and procedures, so the strip's stage inputs stay as released. Each target below runs
+# this Makefile again for the level, where the flow's rules build the derivative's stages.
+DERIVATIVE_DIR := build/2to1
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory LEVEL=2to1 FLOW_DIR=$(DERIVATIVE_DIR) CHECKS_DIR=$(DERIVATIVE_DIR)/checks \
+    SIM_DIR=$(DERIVATIVE_DIR)/tb
+DERIVATIVE_CONFIGS := signoff/mds_2to1_1200mhz.toml signoff/mds_2to1.toml
+
+.PHONY: derivative-layout
+derivative-layout:
+	$(DERIVATIVE_MAKE) final
+derivative-%:
+	$(DERIVATIVE_MAKE) $*
 
 # ---- Test targets (sim, signoff, ci) ----
 SIGNOFF_JOBS ?= 8

@@ -1,0 +1,30 @@
+# Layout settings of the 2:1 outline, read after the strip's, by stage
+
+# Floorplan
+# The strip's die area on a 2:1 die, with the strip's margins: a core of 2,877 sites by 279 rows
+# (derived in the specification, Outline of the 2:1 derivative).
+set die_width 157.518
+set die_height 77.49
+
+# Macros
+# One row of four pairs with the strip's channels. Pairs 0 and 1, and pairs 2 and 3, stand halo
+# to halo, so that the gap between pairs 1 and 2 is wide enough for rows with taps.
+set pair_gaps {2.0 middle 2.0}
+# The macros' data pins lie in their lowest 9.2 um and face south, so the row stands nearer the
+# north edge and the band south of it, which holds the search, is the deeper one. Rows of the
+# band north of the macro halos:
+set north_band_rows 45
+if {[info exists ::env(MACRO_ROW)]} {
+    set macro_row $::env(MACRO_ROW)
+} else {
+    set macro_row north
+}
+
+# Pins
+set pin_table flow/2to1/pin_table.txt
+
+# Port stage
+# Every port but the clocks gets a buffer of its own next to its pin, and a port's register that
+# the buffer alone serves stands beside it. Rows searched, nearest the pin first:
+set port_buffer_master BUFx2_ASAP7_75t_L
+set port_rows 12
