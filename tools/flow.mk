@@ -4,7 +4,9 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
-LAYOUT = laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null
+# A level of its own runs each stage through its launcher, which adds the level's settings.
+LAYOUT = $(if $(LEVEL),STAGE=$(1) )laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/$(1).log \
+    $(if $(LEVEL),flow/$(LEVEL)/level.tcl,flow/$(1).tcl) > /dev/null
 
 # The stages from synthesis to the final database belong to a layout built here. In the change's
 # own checks the flow's folder is the change's, whose final database is made by its own stage.
@@ -29,7 +31,14 @@ $(SCAN): $(SUMS)/scan.sum $(FLOORPLAN)
 	$(call LAYOUT,scan_insert)
 	@grep -h "^scan:" $(LOGS)/scan_insert.log
 
-$(GLOBAL_PLACE): $(SUMS)/global_place.sum $(SCAN)
+# The 2:1 outline's port stage stands between scan insertion and global placement.
+ifneq ($(LEVEL),)
+$(PORTS): $(SUMS)/ports.sum $(SCAN)
+	$(call LAYOUT,ports) || { grep -h "^ports:\|Error" $(LOGS)/ports.log; exit 1; }
+	@grep -h "^ports:" $(LOGS)/ports.log
+endif
+
+$(GLOBAL_PLACE): $(SUMS)/global_place.sum $(PLACE_START)
 	$(call LAYOUT,global_place)
 
 $(STITCH): $(SUMS)/stitch.sum $(GLOBAL_PLACE)
