@@ -546,6 +546,62 @@ $(CHANGE_REPORTS)/drivers.png: $(CHANGE_GDS) flow/picture.tcl
 	    NETS="driver_*" AREA="100 39.41 150 49.41" RESOLUTION=0.03 IMAGE=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(CHANGE_DIR)/logs/drivers_picture.log 2>&1
 
+# ---- The strip's stage inputs, as at 148f785 ----
+# Release 3.1's layouts are those that the rebuild of 148f785 gave, so the strip's stage inputs
+# must stay as they were there while the 2:1 derivative is added. The check makes the strip's
+# stage sums of a tree with that tree's own sum rules, in a folder of their own and with the
+# strip's settings, and compares them stage by stage with the table of 148f785.
+.PHONY: check-strip-inputs check-strip-inputs-fail strip-inputs-reference
+STRIP_COMMIT := 148f785
+STRIP_STAGES := synth floorplan scan global_place stitch place place_report clock_tree global_route detail_route eco \
+    fill final gds handoff equivalence picture final_picture output_drivers
+STRIP_INPUTS := flow/strip_inputs_3.1.sums
+STRIP_INPUTS_SCRIPT := python3 scripts/strip_inputs.py --stages $(STRIP_STAGES) --commit $(STRIP_COMMIT)
+# The sums of the tree in the first argument, in $(2)/sums, with the make output in $(2)/make.log
+STRIP_SUMS = rm -rf $(2) && mkdir -p $(2) && sums=$$(realpath $(2)) && \
+    { env -u MAKEFLAGS -u MFLAGS -u DESIGN_DESCRIPTION -u DISTANCE_UNITS $(MAKE) -k --no-print-directory -C $(1) \
+    FLOW_DIR=$$sums $(foreach stage,$(STRIP_STAGES),$$sums/sums/$(stage).sum) > $(2)/make.log 2>&1 || true; }
+CHECK_STRIP_INPUTS = $(call STRIP_SUMS,$(1),$(2)) && \
+    $(STRIP_INPUTS_SCRIPT) --sums $(2)/sums --log $(2)/make.log --check $(STRIP_INPUTS)
+
+check-strip-inputs: scripts/strip_inputs.py $(STRIP_INPUTS)
+	@$(call CHECK_STRIP_INPUTS,.,build/strip_inputs)
+
+# The table, from a clean tree of 148f785 with that commit's Makefile. STRIP_INPUTS_BUILT may name
+# a built flow's sums folder to compare with, and STRIP_INPUTS_NOTE says in the header what it is.
+STRIP_INPUTS_REFERENCE := build/strip_inputs_reference
+STRIP_INPUTS_BUILT ?=
+STRIP_INPUTS_NOTE ?=
+strip-inputs-reference: scripts/strip_inputs.py
+	rm -rf $(STRIP_INPUTS_REFERENCE) && mkdir -p $(STRIP_INPUTS_REFERENCE)/tree
+	git archive $(STRIP_COMMIT) | tar -x -C $(STRIP_INPUTS_REFERENCE)/tree
+	$(call STRIP_SUMS,$(STRIP_INPUTS_REFERENCE)/tree,$(STRIP_INPUTS_REFERENCE)/flow)
+	$(STRIP_INPUTS_SCRIPT) --sums $(STRIP_INPUTS_REFERENCE)/flow/sums --log $(STRIP_INPUTS_REFERENCE)/flow/make.log \
+	    --write $(STRIP_INPUTS) $(if $(STRIP_INPUTS_BUILT),--compare $(STRIP_INPUTS_BUILT)) --note \
+	    "Run on a clean tree of $$(git rev-parse $(STRIP_COMMIT)) (git archive) by the sum rules of that commit's \
+	    Makefile, with FLOW_DIR a new folder and no DESIGN_DESCRIPTION or DISTANCE_UNITS from outside, and the \
+	    tools whose versions each stage's first lines give. Each stage (## name) holds its \$$(SUMS)/<stage>.sum." \
+	    $(if $(STRIP_INPUTS_NOTE),"$(STRIP_INPUTS_NOTE)")
+
+# The check must fail on a copy of the committed tree whose flow/settings.tcl places denser, for
+# that file alone, in every stage that reads it.
+STRIP_INPUTS_BAD := build/strip_inputs_bad
+check-strip-inputs-fail: scripts/strip_inputs.py $(STRIP_INPUTS)
+	@rm -rf $(STRIP_INPUTS_BAD) && mkdir -p $(STRIP_INPUTS_BAD)/tree
+	@git archive HEAD | tar -x -C $(STRIP_INPUTS_BAD)/tree
+	@cp $(STRIP_INPUTS_BAD)/tree/flow/settings.tcl $(STRIP_INPUTS_BAD)/settings.tcl
+	@sed -i 's/^set place_density 0\.62$$/set place_density 0.63/' $(STRIP_INPUTS_BAD)/tree/flow/settings.tcl
+	@! cmp -s $(STRIP_INPUTS_BAD)/settings.tcl $(STRIP_INPUTS_BAD)/tree/flow/settings.tcl \
+	    || { echo "check-strip-inputs-fail: the copy's flow/settings.tcl is unchanged"; exit 1; }
+	@if $(call CHECK_STRIP_INPUTS,$(STRIP_INPUTS_BAD)/tree,$(STRIP_INPUTS_BAD)/flow) > $(STRIP_INPUTS_BAD)/check.out 2>&1; \
+	    then echo "check-strip-inputs-fail: the copy passed"; exit 1; fi
+	@fault="^strip inputs FAIL: [a-z_]*: flow/settings.tcl differs from $(STRIP_COMMIT)$$"; \
+	    test "$$(grep -c "$$fault" $(STRIP_INPUTS_BAD)/check.out)" = "$$(grep -c '  flow/settings.tcl$$' $(STRIP_INPUTS))" \
+	    && test "$$(grep -c '^strip inputs FAIL' $(STRIP_INPUTS_BAD)/check.out)" = "$$(grep -c "$$fault" $(STRIP_INPUTS_BAD)/check.out)" \
+	    || { echo "check-strip-inputs-fail: failed for another reason"; cat $(STRIP_INPUTS_BAD)/check.out; exit 1; }; \
+	    grep -m1 "$$fault" $(STRIP_INPUTS_BAD)/check.out
+	@tail -1 $(STRIP_INPUTS_BAD)/check.out
+	@echo "check-strip-inputs-fail: the copy with place_density 0.63 in flow/settings.tcl fails as it must"
 # ---- Release 4.0: the slice in a 2:1 outline ----
 # The derivative is the same netlist on a layout of its own, in its own folder. Its floorplan,
 # pins, port stage and hold procedure are the level's own (flow/2to1/), read after the shared
@@ -576,7 +632,7 @@ bench: check-design-bins
 test ci:
 	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside check-gates-fail flow-ci check-scan \
 	    check-slvt check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail \
-	    check-design-bins-fail macro-accesses-fail
+	    check-design-bins-fail macro-accesses-fail check-strip-inputs check-strip-inputs-fail
 
 # Whole sign-off from a clean checkout to GDS: the 3.0 layout rebuilt and held to its digest,
 # release 3.1's change on it, both speed grades' sign-off of the change, and the own checks on the
@@ -593,6 +649,6 @@ signoff-checks:
 	    check-inside check-gates-fail check-dropin-fail drivers-check-spares drivers-check-spares-fail check-design-bins-fail \
 	    check-digest check-digest-fail drivers-check-digest drivers-check-digest-fail macro-accesses-fail \
 	    drivers-power-split drivers-power-split-fail drivers-check-port-arcs drivers-check-port-arcs-fail \
-	    check-output-drivers check-output-drivers-fail drivers-equivalence
+	    check-output-drivers check-output-drivers-fail drivers-equivalence check-strip-inputs check-strip-inputs-fail
 
 # ---- end of test targets ----
