@@ -13,7 +13,7 @@ DISTANCE_UNITS ?= 8
 # compute period from the design description that DESIGN_DESCRIPTION names.
 DESIGN_DESCRIPTION ?= design_1200mhz.json
 BIN_DESCRIPTIONS := design.json design_1200mhz.json
-export PLATFORM_DIR FLOW_DIR THREADS DESIGN_DESCRIPTION
+export PLATFORM_DIR FLOW_DIR THREADS DESIGN_DESCRIPTION LEVEL
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/mds.sdc
@@ -609,14 +609,41 @@ check-strip-inputs-fail: scripts/strip_inputs.py $(STRIP_INPUTS)
 # this Makefile again for the level, where the flow's rules build the derivative's stages.
 DERIVATIVE_DIR := build/2to1
 DERIVATIVE_MAKE = $(MAKE) --no-print-directory LEVEL=2to1 FLOW_DIR=$(DERIVATIVE_DIR) CHECKS_DIR=$(DERIVATIVE_DIR)/checks \
-    SIM_DIR=$(DERIVATIVE_DIR)/tb
+    SIM_DIR=$(DERIVATIVE_DIR)/tb BASE_DIGEST=$(DERIVATIVE_DIGEST) POWER_RUN=build/signoff/mds_2to1_1200mhz \
+    POWER_CONFIG=signoff/mds_2to1_1200mhz.toml
 DERIVATIVE_CONFIGS := signoff/mds_2to1_1200mhz.toml signoff/mds_2to1.toml
+DERIVATIVE_DIGEST := flow/2to1/base_layers.digest
 
-.PHONY: derivative-layout
+.PHONY: derivative-layout derivative-handoff check-output-drivers-2to1 check-output-drivers-2to1-fail
 derivative-layout:
 	$(DERIVATIVE_MAKE) final
+derivative-handoff: derivative-handoff-views
 derivative-%:
 	$(DERIVATIVE_MAKE) $*
+
+# Output drivers
+# The port stage gives every output its buffer, so the rule of release 3.1 holds on the placed
+# and the final layout without a change.
+check-output-drivers-2to1: scripts/output_drivers.py
+	$(CHECK_DRIVERS) --def $(DERIVATIVE_DIR)/5_place.def --netlist $(DERIVATIVE_DIR)/5_place.v | tail -1
+	$(CHECK_DRIVERS) --def $(DERIVATIVE_DIR)/final/mds.def --netlist $(DERIVATIVE_DIR)/final/mds.v \
+	    --table $(DERIVATIVE_DIR)/reports/drivers.txt | tail -1
+
+# The rule must fail on a copy of the final layout whose buffer at cluster_ready is a hold cell.
+DERIVATIVE_DRIVERS_BAD := $(DERIVATIVE_DIR)/bad/drivers
+check-output-drivers-2to1-fail: scripts/output_drivers.py
+	@rm -rf $(DERIVATIVE_DRIVERS_BAD) && mkdir -p $(DERIVATIVE_DRIVERS_BAD)
+	@sed 's/^\( *- output_cluster_ready \)BUFx2_ASAP7_75t_L /\1HB1xp67_ASAP7_75t_L /' $(DERIVATIVE_DIR)/final/mds.def \
+	    > $(DERIVATIVE_DRIVERS_BAD)/hold_cell.def
+	@! cmp -s $(DERIVATIVE_DIR)/final/mds.def $(DERIVATIVE_DRIVERS_BAD)/hold_cell.def \
+	    || { echo "check-output-drivers-2to1-fail: no buffer at cluster_ready to change"; exit 1; }
+	@if $(CHECK_DRIVERS) --def $(DERIVATIVE_DRIVERS_BAD)/hold_cell.def --netlist $(DERIVATIVE_DIR)/final/mds.v \
+	    > $(DERIVATIVE_DRIVERS_BAD)/hold_cell.out 2>&1; then echo "check-output-drivers-2to1-fail: a hold cell as driver passed"; exit 1; fi
+	@grep -q "cluster_ready: driven by output_cluster_ready, a hold cell" $(DERIVATIVE_DRIVERS_BAD)/hold_cell.out \
+	    && test "$$(grep -c '^output drivers FAIL: [a-z]' $(DERIVATIVE_DRIVERS_BAD)/hold_cell.out)" = 1 \
+	    || { echo "check-output-drivers-2to1-fail: failed for another reason"; grep FAIL $(DERIVATIVE_DRIVERS_BAD)/hold_cell.out; exit 1; }
+	@grep -m1 "cluster_ready: driven by" $(DERIVATIVE_DRIVERS_BAD)/hold_cell.out
+	@echo "check-output-drivers-2to1-fail: the layout with a hold cell at cluster_ready fails as it must"
 
 # ---- Test targets (sim, signoff, ci) ----
 SIGNOFF_JOBS ?= 8

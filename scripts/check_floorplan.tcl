@@ -8,8 +8,12 @@ source flow/settings.tcl
 
 set target_utilization 0.52
 set utilization_tolerance 0.01
-# Outline fixed at RTL freeze
+# Outline fixed at RTL freeze, or the 2:1 outline of its own level (LEVEL=2to1)
 set frozen_die {247.05 49.41}
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "2to1"} {
+    source flow/2to1/settings.tcl
+    set frozen_die {157.52 77.49}
+}
 set frozen_margin 1.08
 set least_channel 14.0
 set top_signal_layer M7
@@ -60,7 +64,7 @@ proc macros {} {
 # Settings
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 lassign [split $signal_layers -] lowest highest
-check [expr {[list $die_width $die_height] eq $frozen_die && $core_margin == $frozen_margin}] \
+check [expr {[list [format %.2f $die_width] [format %.2f $die_height]] eq $frozen_die && $core_margin == $frozen_margin}] \
     "settings: die $die_width x $die_height um, core margin $core_margin um"
 check [expr {$pair_channel >= $least_channel}] "settings: pair channel $pair_channel um"
 check [expr {[lsearch $layer_order $lowest] >= 0 && [lsearch $layer_order $highest] <= [lsearch $layer_order $top_signal_layer]}] \
