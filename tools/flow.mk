@@ -86,8 +86,9 @@ endif
 # kind: the constraints of each mode and speed grade at SS, and each mode's own model at SS, FF
 # and TT, which only the hand-off check reads. The mode sessions read the parasitics of the view sessions.
 HANDOFF_SETTINGS := tools/handoff_views.tcl
-HANDOFF = CORNER=$(1) VIEW_SETTINGS=$(HANDOFF_SETTINGS) \
-    laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/handoff_$(2).log flow/handoff.tcl > /dev/null
+HANDOFF = CORNER=$(1) VIEW_SETTINGS=$(HANDOFF_SETTINGS) $(if $(LEVEL),STAGE=handoff )\
+    laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/handoff_$(2).log \
+    $(if $(LEVEL),flow/$(LEVEL)/level.tcl,flow/handoff.tcl) > /dev/null
 HANDOFF_MODE = SIGNOFF_MODE=$(1) MODE_VIEW=$(2) $(call HANDOFF,$(3),$(1)_$(2)_$(3))
 HANDOFF_GRADE = DESIGN_DESCRIPTION=$(2) SPEED_GRADE=$(3) SIGNOFF_MODE=$(1) MODE_VIEW=constraints \
     $(call HANDOFF,slow,$(1)_constraints_$(3))
