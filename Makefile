@@ -93,7 +93,7 @@ $(eval $(call content_sum,fill,$(LAYOUT_COMMON) flow/fill.tcl $(call LEVEL_INPUT
 $(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl flow/extract.tcl $(call LEVEL_INPUTS,final),'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
 $(eval $(call content_sum,gds,flow/settings.tcl flow/merge_gds.py,'$(KLAYOUT_VERSION)'))
 $(eval $(call content_sum,handoff,$(LAYOUT_COMMON) $(BIN_DESCRIPTIONS) flow/handoff.tcl $(HANDOFF_SETTINGS),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,equivalence,$(RTL) flow/settings.tcl flow/common.tcl flow/functional_netlist.tcl,'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
+$(eval $(call content_sum,equivalence,$(RTL) flow/settings.tcl flow/common.tcl flow/functional_netlist.tcl $(call LEVEL_INPUTS,functional_netlist),'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
 $(eval $(call content_sum,picture,flow/settings.tcl flow/picture.tcl,'$(OPENROAD_VERSION)'))
 $(eval $(call content_sum,final_picture,flow/settings.tcl flow/picture.tcl,'$(OPENROAD_VERSION)'))
 
@@ -109,8 +109,9 @@ handoff-views: $(HANDOFF_DIR)/passed
 handoff: drivers-handoff
 
 # Judgement of the constraints on the placed layout, at the faster bin
+EARLY_CONFIG ?= signoff/mds_1200mhz.toml
 early: $(PLACE_CHECKED)
-	signoff run signoff/mds_1200mhz.toml -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out $(FLOW_DIR)/early
+	signoff run $(EARLY_CONFIG) -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out $(FLOW_DIR)/early
 
 # Design descriptions of the bins
 # Each bin's description gives the compute clock's period twice, target_ns for the constraints
@@ -610,7 +611,7 @@ check-strip-inputs-fail: scripts/strip_inputs.py $(STRIP_INPUTS)
 DERIVATIVE_DIR := build/2to1
 DERIVATIVE_MAKE = $(MAKE) --no-print-directory LEVEL=2to1 FLOW_DIR=$(DERIVATIVE_DIR) CHECKS_DIR=$(DERIVATIVE_DIR)/checks \
     SIM_DIR=$(DERIVATIVE_DIR)/tb BASE_DIGEST=$(DERIVATIVE_DIGEST) POWER_RUN=build/signoff/mds_2to1_1200mhz \
-    POWER_CONFIG=signoff/mds_2to1_1200mhz.toml
+    POWER_CONFIG=signoff/mds_2to1_1200mhz.toml EARLY_CONFIG=signoff/mds_2to1_1200mhz.toml
 DERIVATIVE_CONFIGS := signoff/mds_2to1_1200mhz.toml signoff/mds_2to1.toml
 DERIVATIVE_DIGEST := flow/2to1/base_layers.digest
 
