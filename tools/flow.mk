@@ -179,8 +179,8 @@ define EQUIVALENCE_RUN
 	gatesyn ref --top mds $(addprefix --lib ,$(SLOW_LIBS)) -G DISTANCE_UNITS=$(DISTANCE_UNITS) \
 	    --remove-port scan_out --findings $(3)/reference/findings.txt \
 	    -o $(3)/reference/mds.v $(1) > $(5)/reference.log 2>&1
-	DATABASE=$(2) EQUIVALENCE_NETLIST=$(3)/netlist/mds.v laypnr -threads $(THREADS) -no_splash -exit \
-	    -log $(5)/functional_netlist.log flow/functional_netlist.tcl > /dev/null
+	DATABASE=$(2) EQUIVALENCE_NETLIST=$(3)/netlist/mds.v $(if $(LEVEL),STAGE=functional_netlist )laypnr -threads $(THREADS) \
+	    -no_splash -exit -log $(5)/functional_netlist.log $(if $(LEVEL),flow/$(LEVEL)/level.tcl,flow/functional_netlist.tcl) > /dev/null
 	cp -r $(4) $(3)/stages
 	$(6)
 	{ echo "input_paths:"; \
