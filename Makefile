@@ -105,8 +105,9 @@ cts: $(CLOCK_TREE)
 route: $(ECO)
 final: $(GDS)
 handoff-views: $(HANDOFF_DIR)/passed
-# The hand-off is release 3.1's, on the changed layout (below).
-handoff: drivers-handoff
+# The hand-off views of both products: release 3.1's on the changed layout and the 2:1 layout's
+# (below).
+handoff: drivers-handoff derivative-handoff
 
 # Judgement of the constraints on the placed layout, at the faster bin
 EARLY_CONFIG ?= signoff/mds_1200mhz.toml
@@ -615,7 +616,8 @@ DERIVATIVE_MAKE = $(MAKE) --no-print-directory LEVEL=2to1 FLOW_DIR=$(DERIVATIVE_
 DERIVATIVE_CONFIGS := signoff/mds_2to1_1200mhz.toml signoff/mds_2to1.toml
 DERIVATIVE_DIGEST := flow/2to1/base_layers.digest
 
-.PHONY: derivative-layout derivative-handoff check-output-drivers-2to1 check-output-drivers-2to1-fail
+.PHONY: derivative-layout derivative-handoff check-output-drivers-2to1 check-output-drivers-2to1-placed \
+    check-output-drivers-2to1-fail
 derivative-layout:
 	$(DERIVATIVE_MAKE) final
 derivative-handoff: derivative-handoff-views
@@ -625,8 +627,9 @@ derivative-%:
 # Output drivers
 # The port stage gives every output its buffer, so the rule of release 3.1 holds on the placed
 # and the final layout without a change.
-check-output-drivers-2to1: scripts/output_drivers.py
+check-output-drivers-2to1-placed: scripts/output_drivers.py
 	$(CHECK_DRIVERS) --def $(DERIVATIVE_DIR)/5_place.def --netlist $(DERIVATIVE_DIR)/5_place.v | tail -1
+check-output-drivers-2to1: check-output-drivers-2to1-placed
 	$(CHECK_DRIVERS) --def $(DERIVATIVE_DIR)/final/mds.def --netlist $(DERIVATIVE_DIR)/final/mds.v \
 	    --table $(DERIVATIVE_DIR)/reports/drivers.txt | tail -1
 
@@ -646,6 +649,68 @@ check-output-drivers-2to1-fail: scripts/output_drivers.py
 	@grep -m1 "cluster_ready: driven by" $(DERIVATIVE_DRIVERS_BAD)/hold_cell.out
 	@echo "check-output-drivers-2to1-fail: the layout with a hold cell at cluster_ready fails as it must"
 
+# Pins
+# The derivative's layout and abstract must have every signal pin where its pin table puts it,
+# and the table must keep each port on its interface edge and layer and each bus in bit order at
+# one spacing. PINS_DEF may name the placed DEF instead, with PINS_LEF left empty.
+PINS_TABLE ?= flow/2to1/pin_table.txt
+PINS_DEF ?= $(DERIVATIVE_DIR)/final/mds.def
+PINS_LEF ?= $(DERIVATIVE_DIR)/handoff/mds.lef
+CHECK_PINS := python3 scripts/check_pin_table.py
+
+.PHONY: check-pins-2to1 check-pins-2to1-fail check-pins-2to1-placed
+check-pins-2to1: $(PINS_TABLE) $(PINS_DEF) $(PINS_LEF) scripts/check_pin_table.py
+	$(CHECK_PINS) --table $(PINS_TABLE) --def $(PINS_DEF) $(if $(PINS_LEF),--lef $(PINS_LEF)) --rules
+
+# The comparison must fail on a copy of the DEF where candidate_data[3] and [4] have exchanged
+# places, and the rules on a copy of the table with the same exchange, each with exactly the
+# lines below (numbers left out). The rules take the die of PINS_DEF, whose lower left corner
+# must be at 0 0.
+PINS_BAD := $(DERIVATIVE_DIR)/bad/pins
+PINS_DIE = $(shell awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } \
+    /^DIEAREA/ { if ($$3 == 0 && $$4 == 0) printf "%.4f %.4f", $$7 / units, $$8 / units; exit }' $(PINS_DEF))
+# A copy of a DEF, and one of a pin table, with the places of candidate_data[3] and [4] exchanged.
+# The DEF's pins are found after a newline, never at ^ under /m, because perl then scans the
+# whole file ahead of every line and takes minutes.
+EXCHANGE_DEF_PINS = perl -0pe 'my $$text = $$_; \
+    my %at = map { $$text =~ /\n\s*- candidate_data\[$$_\] [^;]*?\+ (?:PLACED|FIXED|COVER) \( (-?\d+ -?\d+) \)/ \
+        ? ($$_ => $$1) : die "no placed candidate_data[$$_]\n" } 3, 4; \
+    s/(\n\s*- candidate_data\[([34])\] [^;]*?\+ (?:PLACED|FIXED|COVER) \( )-?\d+ -?\d+/$$1 . $$at{$$2 == 3 ? 4 : 3}/ge' \
+    $(1) > $(2)
+EXCHANGE_TABLE_ROWS = perl -0pe 'my $$text = $$_; \
+    my %at = map { $$text =~ /^candidate_data\[$$_\] (\S+(?: \S+){4})\n/m ? ($$_ => $$1) : die "no row candidate_data[$$_]\n" } 3, 4; \
+    s/^(candidate_data\[([34])\]) \S+(?: \S+){4}\n/"$$1 " . $$at{$$2 == 3 ? 4 : 3} . "\n"/mge' \
+    $(1) > $(2)
+PINS_FAULTS = grep '^pins FAIL: [a-z]' $(1) | sed -E 's/[0-9]+\.[0-9]+/N/g' | paste -sd '|'
+PINS_DEF_FAULTS := pins FAIL: candidate_data[3] in the DEF at (N, N) um, the table gives (N, N) um|$\
+    pins FAIL: candidate_data[4] in the DEF at (N, N) um, the table gives (N, N) um
+PINS_TABLE_FAULTS := pins FAIL: candidate_data[3], candidate_data[4] out of bit order on the north edge
+check-pins-2to1-fail: $(PINS_TABLE) $(PINS_DEF) $(PINS_LEF) scripts/check_pin_table.py
+	@rm -rf $(PINS_BAD) && mkdir -p $(PINS_BAD)
+
+	@# layout: the two pins' placements exchanged
+	@$(call EXCHANGE_DEF_PINS,$(PINS_DEF),$(PINS_BAD)/exchanged.def)
+	@! cmp -s $(PINS_DEF) $(PINS_BAD)/exchanged.def || { echo "check-pins-2to1-fail: the DEF copy has no fault"; exit 1; }
+	@if $(CHECK_PINS) --table $(PINS_TABLE) --def $(PINS_BAD)/exchanged.def $(if $(PINS_LEF),--lef $(PINS_LEF)) \
+	    > $(PINS_BAD)/exchanged_def.out 2>&1; then echo "check-pins-2to1-fail: the DEF copy passed"; exit 1; fi
+	@test "$$($(call PINS_FAULTS,$(PINS_BAD)/exchanged_def.out))" = "$(PINS_DEF_FAULTS)" \
+	    || { echo "check-pins-2to1-fail: the DEF copy failed for another reason"; cat $(PINS_BAD)/exchanged_def.out; exit 1; }
+	@grep '^pins FAIL: [a-z]' $(PINS_BAD)/exchanged_def.out | sed 's/^/exchanged.def: /'
+
+	@# rules: the two rows' places exchanged
+	@$(call EXCHANGE_TABLE_ROWS,$(PINS_TABLE),$(PINS_BAD)/exchanged_table.txt)
+	@! cmp -s $(PINS_TABLE) $(PINS_BAD)/exchanged_table.txt || { echo "check-pins-2to1-fail: the table copy has no fault"; exit 1; }
+	@if $(CHECK_PINS) --table $(PINS_BAD)/exchanged_table.txt --rules --die $(PINS_DIE) \
+	    > $(PINS_BAD)/exchanged_table.out 2>&1; then echo "check-pins-2to1-fail: the table copy passed the rules"; exit 1; fi
+	@test "$$($(call PINS_FAULTS,$(PINS_BAD)/exchanged_table.out))" = "$(PINS_TABLE_FAULTS)" \
+	    || { echo "check-pins-2to1-fail: the table copy failed for another reason"; cat $(PINS_BAD)/exchanged_table.out; exit 1; }
+	@grep '^pins FAIL: [a-z]' $(PINS_BAD)/exchanged_table.out | sed 's/^/exchanged_table.txt: /'
+	@echo "check-pins-2to1-fail: both copies fail as they must"
+
+# The placed layout's pins, with no abstract yet, in CI
+check-pins-2to1-placed:
+	$(MAKE) --no-print-directory check-pins-2to1 PINS_DEF=$(DERIVATIVE_DIR)/5_place.def PINS_LEF=
+
 # ---- Test targets (sim, signoff, ci) ----
 SIGNOFF_JOBS ?= 8
 .PHONY: bench test ci signoff signoff-checks
@@ -656,18 +721,22 @@ bench: check-design-bins
 	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 	signoff run signoff/mds_1200mhz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench_1200mhz
 
-# The README's test command: everything that CI runs, with one summary line at the end
+# The README's test command: everything that CI runs, with one summary line at the end. The 2:1
+# layout runs there to global placement, as the strip does.
 test ci:
 	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside check-gates-fail flow-ci check-scan \
 	    check-slvt check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail \
-	    check-design-bins-fail macro-accesses-fail check-strip-inputs check-strip-inputs-fail
+	    check-design-bins-fail macro-accesses-fail check-strip-inputs check-strip-inputs-fail derivative-flow-ci \
+	    derivative-check-floorplan-fail derivative-check-spares check-output-drivers-2to1-placed check-pins-2to1-placed
 
-# Whole sign-off from a clean checkout to GDS: the 3.0 layout rebuilt and held to its digest,
-# release 3.1's change on it, both speed grades' sign-off of the change, and the own checks on the
-# changed layout. A release run adds SIGNOFF_FLAGS=--release.
+# Whole sign-off from a clean checkout to GDS, both products: the 3.0 layout rebuilt and held to
+# its digest, release 3.1's change on it, the 2:1 layout, both speed grades' sign-off of each,
+# and the own checks. A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 signoff: $(CHANGE_GDS)
-	status=0; for config in $(CHANGE_CONFIGS); do signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
+	$(DERIVATIVE_MAKE) $(DERIVATIVE_DIR)/final/mds.gds
+	status=0; for config in $(CHANGE_CONFIGS) $(DERIVATIVE_CONFIGS); do \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) signoff-checks || status=1; exit $$status
 
 signoff-checks:
@@ -677,6 +746,11 @@ signoff-checks:
 	    check-inside check-gates-fail check-dropin-fail drivers-check-spares drivers-check-spares-fail check-design-bins-fail \
 	    check-digest check-digest-fail drivers-check-digest drivers-check-digest-fail macro-accesses-fail \
 	    drivers-power-split drivers-power-split-fail drivers-check-port-arcs drivers-check-port-arcs-fail \
-	    check-output-drivers check-output-drivers-fail drivers-equivalence check-strip-inputs check-strip-inputs-fail
+	    check-output-drivers check-output-drivers-fail drivers-equivalence check-strip-inputs check-strip-inputs-fail \
+	    derivative-check-floorplan derivative-check-floorplan-fail derivative-eqcheck derivative-check-scan \
+	    derivative-check-slvt derivative-sim-4state-netlist derivative-sim-4state-netlist-fail derivative-check-scripts-fail \
+	    derivative-handoff-views derivative-check-handoff-fail derivative-check-spares derivative-check-spares-fail \
+	    derivative-check-digest derivative-check-digest-fail derivative-power-split derivative-power-split-fail \
+	    check-output-drivers-2to1 check-output-drivers-2to1-fail check-pins-2to1 check-pins-2to1-fail
 
 # ---- end of test targets ----

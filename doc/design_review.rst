@@ -653,3 +653,73 @@ reading.
        resized.
      - sign-off's equiv and ``make drivers-equivalence`` on the changed netlist, the scan
        flush on it (``make drivers-check-scan``)
+
+Release 4.0: the slice in a 2:1 outline
+=======================================
+
+The plan for release 4.0 was read against the requirements, the whole specification, the
+released flow and pin table, and the macro's LEF. E1 to E6 are the faults of that
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - E1
+     - serious
+     - The flow inserts port buffers only at detailed placement and then repairs, and its
+       hold step puts an output's hold cell between the driver and the pin, so on a new
+       layout any output register ahead of the mean arrival gets a hold cell as its
+       driver again, as 74 outputs did on 3.0.
+     - A port stage of the outline's own, right after scan insertion, gives every port a
+       named BUFx2 next to its pin, with the register that it alone serves beside it,
+       both fixed, and the net to the pin dont_touch. The outline's hold procedure puts an
+       output's hold cell in front of the buffer (``flow/2to1/ports.tcl``,
+       ``flow/2to1/common.tcl``).
+     - ``make check-output-drivers-2to1`` on the placed and final layouts (118 outputs
+       pass, r39), ``check-output-drivers-2to1-fail`` with a hold cell as
+       ``cluster_ready``'s driver
+   * - E2
+     - serious
+     - New tree and hold rules in the shared settings and procedures would move cells of
+       the 3.0 layout, whose digest would no longer match, which only the 67-minute
+       release run would show.
+     - Every rule of the outline is in ``flow/2to1/``, read after the shared files; the
+       strip's stage inputs are unchanged.
+     - ``make check-strip-inputs`` in CI against the sums of 148f785 (19 stages), and
+       ``check-strip-inputs-fail`` with one shared setting changed
+   * - E3
+     - serious
+     - 3.1's pin order is the placer's of release 1.0, with the buses interleaved, so it
+       cannot also keep each bus in bit order at even spacing.
+     - The outline has a pin table of its own, written by a script, bus by bus in bit
+       order at one pitch (specification, The 2:1 outline of release 4.0).
+     - ``make check-pins-2to1`` on the final DEF and LEF, and ``check-pins-2to1-fail``
+       with two bits of one bus exchanged
+   * - E4
+     - minor
+     - The floorplan figures were light: the pairs span about 132 um, no 14 um gap is
+       left between every pair, the bands hold logic at about 62%, and a search north of
+       the row sees the outer read data after about 90 um.
+     - Two arrangements were placed and compared by read and update paths, the muon
+       fan-out, congestion and band density. The row moved north, with the data pins
+       facing the deeper south band, was chosen.
+     - run r38 (``runs/r38-2to1-floorplan.rst``)
+   * - E5
+     - minor
+     - The outline's hand-off views left out SPEF.
+     - SPEF at SS, FF and TT is among the outline's views.
+     - ``make derivative-handoff-views`` and its check (r39)
+   * - E6
+     - minor
+     - The energy goals and the tree targets can pull apart, since the one tree near
+       the 10 ps branch target drew about 0.8 mW more.
+     - The energy goals rank above the tree targets, and a tree target that is missed
+       is listed with its best figure.
+     - sign-off's goals in ``mds_2to1`` and ``mds_2to1_1200mhz`` (r40, r41); the hold
+       report's figures in ``signoff/pending``

@@ -981,6 +981,136 @@ writes a new digest (``flow/base_layers_3.1.digest``). The spare reserve stays w
 The rule goes into the hold repair of the next new layout.
 
 
+The 2:1 outline of release 4.0
+==============================
+
+A chip floorplan that does not stack the slices as strips takes the same slice in a
+squarer outline. Release 4.0 adds it as a second layout of the same netlist (release
+3.1's RTL at ``DISTANCE_UNITS`` = 8), with the same clocks, modes, port budgets and pin
+edges, signed off at both speed grades. The strip stays as released. Its layout level is
+``flow/2to1/``: a stage launcher, settings and procedures that are read after the shared
+ones, and stages of its own for the floorplan, the port stage, global placement, detailed
+placement and the netlist for equivalence. Every other stage is the strip's script, so
+the strip's stage inputs are unchanged, which ``make check-strip-inputs`` holds against
+release 3.1's commit in CI.
+
+The die is 157.518 x 77.49 um (see Outline of the 2:1 derivative). The macro cannot be
+turned, and two rows of macros with a channel between them would need 81 um of a 75.3 um
+core, so the eight macros stay in one row of four bank pairs with the strip's 16.4 um
+channels, slot 0 FN and slot 1 N as in the strip. The pairs span 132.5 um. Pairs 0 and 1
+and pairs 2 and 3 stand halo to halo (2.0 um apart), which leaves a gap of 16.88 um
+between pairs 1 and 2 whose rows (14.88 um between the halos) are wide enough for taps.
+A 2 um gap holds no row.
+
+The macros' data pins lie in their lowest 9.2 um and face south, so the row is moved
+north and the band facing the data pins is the deeper one: 45 rows (12.16 um) north of
+the macro halos and 27.41 um south of them, with the macros from y = 29.568 to 63.168 um
+on the M4 pitch. This arrangement was compared at placement with the row at mid-height
+(run r38), by the worst paths of the macro reads and of the macro inputs, the update loop,
+the muon's fan-out to the distance units, congestion and each band's density.
+
+.. list-table:: The two arrangements at placement (run r38, SS, 833 ps, placement parasitics)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - row at mid-height
+     - row moved north (chosen)
+   * - macro read to the capture registers, worst slack (ps)
+     - 490.1
+     - 496.5
+   * - macro inputs (address, write data, enables), worst slack (ps)
+     - 91.5
+     - 115.5
+   * - update unit's endpoints, worst slack (ps)
+     - 150.3
+     - 47.4
+   * - muon propagator to the distance units, worst slack (ps)
+     - 586.3
+     - 559.6
+   * - ``clk`` worst slack placed / after global routing (ps)
+     - 43.0 / 19.9
+     - 42.3 / 16.6
+   * - global routing overflow (tracks)
+     - 0
+     - 0
+   * - density south band / north band / macro row
+     - 56.2% / 55.1% / 21.5%
+     - 57.1% / 53.2% / 21.1%
+
+The moved row gains 24 ps on the macro inputs, where the update's write-back reaches the
+chosen bank, and it keeps the units where the plan puts them: the cluster writer, the
+muon propagator and the update in the south band, the readout in the north band by the
+candidate pins, and the configuration registers and AHB slave at the west end. With the
+row at mid-height the placer put the cluster writer in the north band, away from its
+pins. The update's 47.4 ps is its 16-bit subtract loop on small RVT cells, which the
+repair behind the tree sizes up (the routed layout meets 833 ps with 50 ps to spare), and
+the other differences are within a few ps. The search unit spreads over the middle gap
+and the north band, and its read data still meet with 496 ps to spare.
+
+The pins follow a table of the outline's own (``flow/2to1/pin_table.txt``, written by
+``scripts/derivative_pins.py``), bus by bus in bit order at one pitch within each bus:
+
+.. list-table:: Pins of the 2:1 outline
+   :header-rows: 1
+   :widths: 12 56 12 20
+
+   * - edge
+     - ports, in order from the west end or the south end
+     - layer
+     - pitch
+   * - south
+     - ``cluster_data[0]`` to ``[63]``, ``cluster_valid``, ``cluster_ready``, then
+       ``muon_data[0]`` to ``[63]``, ``muon_valid``, ``muon_ready``, each stream centred
+       in its half of the edge (x 3.516 to 75.276 um and 82.236 to 153.996 um)
+     - M5
+     - 1.104 um
+   * - north
+     - ``candidate_data[0]`` to ``[71]``, ``candidate_valid``, ``candidate_ready``,
+       centred (x 38.460 to 119.052 um)
+     - M5
+     - 1.104 um
+   * - west
+     - ``hwdata``, ``haddr``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+       ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``hrdata``, ``hreadyout``, ``hresp``,
+       ``scan_en``, ``scan_in``, ``scan_out`` (y 2.460 to 75.036 um), with ``clk`` near
+       the middle of the edge
+     - M4
+     - 0.672 um
+
+The grid is the strip's, laid out by the same script over the new outline: M1 and M2
+rails, M5 straps every 3.24 um and four M5 straps of each net over each macro, M6, M7,
+M8 and M9 straps, and the supply pins on M9.
+
+Port stage
+----------
+
+Right after scan insertion the outline's port stage (``flow/2to1/ports.tcl``) gives every
+port but the clocks a BUFx2 of its own, named ``input_`` or ``output_`` and the port's
+name (``output_candidate_data_5``), at the nearest free sites to its pin. A register
+that the buffer alone serves or is fed by (the skid buffers' input and output registers,
+the propagator's input register) is placed beside it. Both stand FIRM, so that placement
+and legalization leave them where they are, and the buffer and its net to the pin are
+dont_touch, so that repair and port buffering leave them alone. The scan ports reach their
+chains only at stitching, so their buffers come in the same way at detailed placement,
+where the flow's own port buffering is not run. The stage placed 295 buffers and 137
+registers, and the scan ports took 18 more buffers.
+
+The outline's hold procedure puts an output's hold cell on the net from its register
+to the buffer, in front of the buffer's input, and the cell behind an input port's
+buffer goes in after the buffer. So no hold or delay cell, gate or flop drives a port,
+and the output driver rule of release 3.1 holds on the placed and the final layout
+without a change (``make check-output-drivers-2to1``).
+
+The input capture registers are clocked within 5 ps of the mean arrival of the port
+registers (the gates of the cluster skid buffer's registers are 4.3 and 3.2 ps ahead of
+it at SS, run r39), which is the cure of review row W2. Their hold cells therefore stand
+for the hold uncertainty and the flops' hold time against a minimum input delay of 0, not
+for a late clock.
+
+The layout carries the spare reserve by the tables above (39 groups, 500 cells) and a
+base-layer digest of its own (``flow/2to1/base_layers.digest``).
+
 Sizes and margins
 =================
 
@@ -1120,6 +1250,35 @@ over the frozen netlist for a tool version or an ECO. Past it, the tree and repa
 would carry the routed utilization well beyond the 57% that routed clean (run r03),
 and the block would need a new plan rather than a squeeze. The floorplan check fails
 on any other die or core outline.
+
+Outline of the 2:1 derivative
+-----------------------------
+
+The 2:1 outline keeps the strip's die area, so the same cells and macros start at about
+the same utilization, and its width over height must lie between 1.95 and 2.05. On the
+row and site grid, with the strip's 1.08 um margins, a core of 279 rows (75.33 um) and
+2,877 sites (155.358 um) gives the largest die within the area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - size (um)
+     - area (um²)
+   * - die, width over height 2.033
+     - 157.518 x 77.49
+     - 12,206.1
+   * - core, inside 1.08 um margins
+     - 155.358 x 75.33
+     - 11,703.1
+   * - starting utilization (release 3.1's netlist, 5,996.1 um² with the macros)
+     -
+     - 51.2%
+
+The wider of the two grids' choices leaves the gap between pairs 1 and 2 at 16.88 um.
+A core of 280 rows would be 0.54 um narrower and leave 14.34 um of rows in that gap,
+close to the 14 um below which rows get no taps.
 
 M7 read path
 ------------
@@ -1665,6 +1824,9 @@ to every target below on the one layout, and they differ only in the compute clo
        as 247.05 x 49.41 um
    * - drop-in
      - the 1.2 GHz slice keeps the die, the pins and the M9 supply straps of release 1.2
+   * - 2:1 outline
+     - release 4.0's second layout: a die of at most 12,207 um² with a width over height
+       of 1.95 to 2.05, long edges north and south, every other target as above
    * - placed cells
      - about 25,000 (corrected from the first estimate of 50,000)
    * - die area
