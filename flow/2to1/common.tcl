@@ -73,7 +73,13 @@ proc buffer_port {port} {
     set direction [expr {[$term getIoType] eq "INPUT" ? "input" : "output"}]
     set name [port_cell_name $direction $port]
     if {$direction eq "input"} {
-        insert_buffer -net [$net getName] -buffer_cell $port_buffer_master -buffer_name $name -net_name ${name}_net
+        set master $port_buffer_master
+        foreach pattern $::held_input_ports {
+            if {[string match $pattern $port]} {
+                set master $::held_input_buffer_master
+            }
+        }
+        insert_buffer -net [$net getName] -buffer_cell $master -buffer_name $name -net_name ${name}_net
     } else {
         insert_buffer -net [$net getName] -load_pins [get_ports $port] -buffer_cell $port_buffer_master \
             -buffer_name $name -net_name ${name}_net
@@ -153,4 +159,31 @@ proc output_buffer_of {name} {
         return ""
     }
     return [$driver getName]
+}
+
+# Hold at SS
+# The shared procedure mends hold at FF, where it is nearly always shorter. Behind this outline's
+# tree a scan enable path into a register of the later macro launch fell 2.3 ps short at SS alone
+# after global routing, so the endpoints short at SS take their cells too, in the same way.
+rename insert_hold_cells insert_hold_cells_fast
+proc insert_hold_cells {label margin rounds} {
+    set added [insert_hold_cells_fast $label $margin $rounds]
+    set slow 0
+    set left {}
+    for {set round 0} {$round < $rounds} {incr round} {
+        set short [find_timing_paths -path_delay min -scenes slow -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $margin]
+        set port_nets {}
+        set inserted 0
+        foreach path $short {
+            incr inserted [hold_cell_at $label [get_property $path endpoint] port_nets left]
+        }
+        incr slow $inserted
+        if {$inserted == 0} {
+            break
+        }
+    }
+    puts "$label: $slow hold cells in front of endpoints below $margin ps at SS"
+    repair_left_hold $label $left $margin
+    return [expr {$added + $slow}]
 }

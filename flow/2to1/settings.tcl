@@ -27,4 +27,10 @@ set pin_table flow/2to1/pin_table.txt
 # Every port but the clocks gets a buffer of its own next to its pin, and a port's register that
 # the buffer alone serves stands beside it. Rows searched, nearest the pin first:
 set port_buffer_master BUFx2_ASAP7_75t_L
+# The stream inputs have 433 ps for their path to the first register at 833 ps, and each needs
+# hold delay against its minimum input delay of 0, so their buffer is a hold buffer that carries
+# it, one cell where a buffer and a hold cell stood. The other inputs take the output buffer's
+# kind, since scan_en and the AHB inputs feed paths with budgets of their own.
+set held_input_ports {cluster_valid cluster_data* muon_valid muon_data* candidate_ready}
+set held_input_buffer_master HB4xp67_ASAP7_75t_R
 set port_rows 12
