@@ -1086,27 +1086,33 @@ Port stage
 ----------
 
 Right after scan insertion the outline's port stage (``flow/2to1/ports.tcl``) gives every
-port but the clocks a BUFx2 of its own, named ``input_`` or ``output_`` and the port's
+port but the clocks a buffer of its own, named ``input_`` or ``output_`` and the port's
 name (``output_candidate_data_5``), at the nearest free sites to its pin. A register
 that the buffer alone serves or is fed by (the skid buffers' input and output registers,
 the propagator's input register) is placed beside it. Both stand FIRM, so that placement
 and legalization leave them where they are, and the buffer and its net to the pin are
 dont_touch, so that repair and port buffering leave them alone. The scan ports reach their
 chains only at stitching, so their buffers come in the same way at detailed placement,
-where the flow's own port buffering is not run. The stage placed 295 buffers and 137
-registers, and the scan ports took 18 more buffers.
+where the flow's own port buffering is not run.
 
-The outline's hold procedure puts an output's hold cell on the net from its register
-to the buffer, in front of the buffer's input, and the cell behind an input port's
-buffer goes in after the buffer. So no hold or delay cell, gate or flop drives a port,
-and the output driver rule of release 3.1 holds on the placed and the final layout
-without a change (``make check-output-drivers-2to1``).
+Every output and the AHB, reset and scan inputs take an LVT BUFx2. The stream inputs
+(``cluster_valid``, ``cluster_data``, ``muon_valid``, ``muon_data`` and
+``candidate_ready``) take an HB4xp67 instead. Their registers are clocked within a few ps
+of the mean arrival of the port registers, which is the cure of review row W2, so what
+hold they still need comes from the 8 ps of hold uncertainty and the flop's hold time
+against a minimum input delay of 0, and nearly every one of them needs some (137 ports
+took a hold cell behind a BUFx2). The HB4xp67 carries that delay in the port's one cell,
+and the input paths keep about 300 ps of setup to spare at 833 ps. ``scan_en`` and the
+AHB inputs feed paths with budgets of their own (the scan enable reaches the ``hclk``
+registers within one compute period) and keep a BUFx2.
 
-The input capture registers are clocked within 5 ps of the mean arrival of the port
-registers (the gates of the cluster skid buffer's registers are 4.3 and 3.2 ps ahead of
-it at SS, run r39), which is the cure of review row W2. Their hold cells therefore stand
-for the hold uncertainty and the flops' hold time against a minimum input delay of 0, not
-for a late clock.
+The outline's hold procedure puts an output's hold cell on the net from its register to
+the buffer, in front of the buffer's input, and the cell behind an input port's buffer
+goes in after the buffer. So no hold or delay cell, gate or flop drives a port, and the
+output driver rule of release 3.1 holds on the placed and the final layout without a
+change (``make check-output-drivers-2to1``). It also mends hold at SS, which the strip's
+procedure leaves to FF: in this outline a scan enable path into a register of the later
+macro launch fell 2.3 ps short at SS alone after global routing (run r42).
 
 The layout carries the spare reserve by the tables above (39 groups, 500 cells) and a
 base-layer digest of its own (``flow/2to1/base_layers.digest``).

@@ -34,3 +34,10 @@ set port_buffer_master BUFx2_ASAP7_75t_L
 set held_input_ports {cluster_valid cluster_data* muon_valid muon_data* candidate_ready}
 set held_input_buffer_master HB4xp67_ASAP7_75t_R
 set port_rows 12
+
+# Clock tree
+# The registers that launch into the macros take their clock one buffer later, for the 50 ps of
+# hold at the macro pins. In this layout no macro input was short of hold before repair, while
+# register paths and scan hops into those registers took 105 hold cells, so the buffer is the
+# faster LVT one.
+set launch_delay_cell BUFx4_ASAP7_75t_L
