@@ -114,18 +114,20 @@ $(HANDOFF_VIEWS): $(SUMS)/handoff.sum $(FINAL)
 
 # Hold endpoints before repair, hold cells at each stage by kind, and the clock arrival of each
 # clock gate's leaves, for the run records
+# A level's report runs through its launcher, so that its tree is rebuilt with its settings.
+HOLD_CLASSES = $(if $(LEVEL),HOLD_STAGE=$(1) STAGE=scripts/hold_classes.tcl,STAGE=$(1)) laypnr -threads $(THREADS) \
+    -no_splash -exit -log $(LOGS)/$(2).log $(if $(LEVEL),flow/$(LEVEL)/level.tcl,scripts/hold_classes.tcl) > /dev/null
 .PHONY: hold-report
 hold-report: $(FINAL)
-	STAGE=tree laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_tree.log scripts/hold_classes.tcl > /dev/null
+	$(call HOLD_CLASSES,tree,hold_tree)
 	grep -h "^class\|^branches\|^hold endpoints" $(LOGS)/hold_tree.log > $(REPORTS)/hold_classes.txt
-	STAGE=routed laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_routed.log scripts/hold_classes.tcl > /dev/null
+	$(call HOLD_CLASSES,routed,hold_routed)
 	grep -h "^class\|^branches\|^hold endpoints" $(LOGS)/hold_routed.log >> $(REPORTS)/hold_classes.txt
-	STAGE=branches laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_branches.log scripts/hold_classes.tcl > /dev/null
+	$(call HOLD_CLASSES,branches,hold_branches)
 	grep -h "^branches\|^gate" $(LOGS)/hold_branches.log > $(REPORTS)/clock_branches.txt
 	grep -h "^branches" $(LOGS)/hold_branches.log >> $(REPORTS)/hold_classes.txt
 	for stage in 6_clock_tree 7_global_route 9_eco final/mds; do \
-	    STAGE=cells DATABASE=$$stage laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/hold_cells.log \
-	        scripts/hold_classes.tcl > /dev/null && \
+	    DATABASE=$$stage $(call HOLD_CLASSES,cells,hold_cells) && \
 	    grep -h "^hold cells" $(LOGS)/hold_cells.log | sed "s|^|$$stage: |" >> $(REPORTS)/hold_classes.txt || exit 1; done
 	cat $(REPORTS)/hold_classes.txt
 
