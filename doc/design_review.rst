@@ -682,7 +682,7 @@ reading.
        output's hold cell in front of the buffer (``flow/2to1/ports.tcl``,
        ``flow/2to1/common.tcl``).
      - ``make check-output-drivers-2to1`` on the placed and final layouts (118 outputs
-       pass, r39), ``check-output-drivers-2to1-fail`` with a hold cell as
+       pass, r46 layout), ``check-output-drivers-2to1-fail`` with a hold cell as
        ``cluster_ready``'s driver
    * - E2
      - serious
@@ -714,12 +714,12 @@ reading.
      - minor
      - The outline's hand-off views left out SPEF.
      - SPEF at SS, FF and TT is among the outline's views.
-     - ``make derivative-handoff-views`` and its check (r39)
+     - ``make derivative-handoff-views`` and its check (r46 layout)
    * - E6
      - minor
      - The energy goals and the tree targets can pull apart, since the one tree near
        the 10 ps branch target drew about 0.8 mW more.
      - The energy goals rank above the tree targets, and a tree target that is missed
        is listed with its best figure.
-     - sign-off's goals in ``mds_2to1`` and ``mds_2to1_1200mhz`` (r40, r41); the hold
-       report's figures in ``signoff/pending``
+     - sign-off's goals in ``mds_2to1`` and ``mds_2to1_1200mhz`` (r46, r47); the tree
+       try r44, not taken for its clock power; the branch figure in ``signoff/pending``

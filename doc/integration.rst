@@ -3,7 +3,9 @@ mds integration notes
 =====================
 
 Release 3.1 of ``mds`` is one flat ASAP7 hard macro of 247.05 x 49.41 um, and the
-correlator chip places 18 of them, one per detector region. Each slice takes its
+correlator chip places 18 of them, one per detector region. Release 4.0 adds the same
+slice in a 2:1 outline of 157.518 x 77.49 um for a chip that does not stack the slices as
+strips (The 2:1 outline, at the end). Each slice takes its
 region's clusters and linked muons, subtracts the muons' minimum-ionizing deposits from
 the nearest clusters and sends the surviving clusters on as neutral candidates. The
 slices share no state, only clocks, resets and the AHB fabric. Ports, word formats and
@@ -829,3 +831,106 @@ every cell and macro, supplies included, and extracts no devices. Its reports of
 runs note both. DRC (0 violations in the same runs) also takes the macro as a black box.
 Once the macro's layout is merged, the chip's own DRC and LVS have to cover the macro and
 the slice's wires at its pins, which no check of the slice could see.
+
+
+The 2:1 outline (release 4.0)
+=============================
+
+Release 4.0 adds the same slice in a 2:1 outline for a chip floorplan that does not
+stack the slices as strips. It is the netlist of release 3.1 from the same synthesis, with
+the same ports, word formats, registers, clocks, modes, port budgets and pin edges, and it
+is signed off at both speed grades on one layout (record runs r46 at 1.2 GHz and r47 at
+1.0 GHz, configurations ``mds_2to1_1200mhz`` and ``mds_2to1``). Everything in the
+sections above holds for it unless this section says otherwise. Its views are written
+by ``make derivative-handoff`` into ``build/2to1/handoff/`` under the same names as the
+strip's (``mds.lef``, ``mds.gds``, ``mds.v``, ``mds_SS.lib``, ``mds_FF.lib``,
+``mds_TT.lib``, ``mds_SS.spef``, ``mds_FF.spef``, ``mds_TT.spef``, the four mode files
+``mds_func_1000mhz.sdc`` to ``mds_shift_1200mhz.sdc`` and ``mds_spares.txt``), and the
+hand-off check of those views against the layout's own block timing passed (r46). The
+module is ``mds`` in both products, so a chip that uses both outlines must rename one of
+them when it reads both netlists.
+
+Outline and pins
+----------------
+
+The die is 157.518 x 77.49 um (12,206.1 um², the strip's area, width over height 2.03)
+with the long edges north and south, and the core is 155.358 x 75.33 um, 1.08 um from
+each edge. The eight macros stand in one row from y = 29.568 to 63.168 um. The pins
+are 24 x 84 nm shapes on the edges, on M5 north and south and on M4 west, as in the
+strip, but in an order of their own: bus by bus in bit order at one pitch within each
+bus (``flow/2to1/pin_table.txt``, held by ``make check-pins-2to1`` against the final DEF
+and the abstract). The strip's pin order binds nothing here.
+
+.. list-table:: Pins of the 2:1 outline
+   :header-rows: 1
+   :widths: 10 52 8 8 22
+
+   * - edge
+     - ports, from the west end or the south end
+     - pins
+     - layer
+     - span and pitch
+   * - south
+     - ``cluster_data[0]`` to ``[63]``, ``cluster_valid``, ``cluster_ready``;
+       ``muon_data[0]`` to ``[63]``, ``muon_valid``, ``muon_ready``
+     - 132
+     - M5
+     - x 3.516 to 75.276 and 82.236 to 153.996 um, 1.104 um
+   * - north
+     - ``candidate_data[0]`` to ``[71]``, ``candidate_valid``, ``candidate_ready``
+     - 74
+     - M5
+     - x 38.460 to 119.052 um, 1.104 um
+   * - west
+     - ``hwdata``, ``haddr``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hready``,
+       ``clk``, ``rst_n``, ``hclk``, ``hresetn``, ``hrdata``, ``hreadyout``, ``hresp``,
+       ``scan_en``, ``scan_in``, ``scan_out``, each bus from bit 0
+     - 109
+     - M4
+     - y 2.460 to 75.036 um, 0.672 um
+   * - east
+     - none
+     - 0
+     -
+     -
+
+``clk`` enters at y = 37.404 um, near the middle of the west edge. The abstract blocks
+M1 to M9 over the whole die apart from the pin shapes, as the strip's does.
+
+Supply and power
+----------------
+
+The grid has the strip's layers and pitches over the new outline: M1 and M2 rails, M5
+straps every 3.24 um with four of each net over each macro, M6 and M7 straps, and M8
+and M9 straps every 10.8 um, with the supply pins on M9 across the whole die. Static IR
+drop is 0.74% on VDD, 0.56% on VSS (r46, with 3 mW per macro, an estimate). The slice draws 33.627 mW
+on the locked workload at 1.2 GHz and 32.406 mW at 1.0 GHz (r46, r47, estimates), against
+the strip's 33.719 and 32.484 mW (r35, r36).
+
+Timing at the ports
+-------------------
+
+The chip times each outline with its own views, so the 2:1 outline's clock arcs are not
+bound to the strip's. At the tables' first point the insertion delay of ``clk`` is 197.6
+to 306.7 ps at SS and 119.4 to 181.5 ps at FF (strip 193.6 to 312.3 and 118.8 to 180.8
+ps), and of ``hclk`` 83.5 to 91.6 ps at SS and 46.7 to 53.7 ps at FF (strip 60.6 to 76.5
+and 37.4 to 47.6 ps), from the r46 layout's views. The port registers lie within
+25.5 ps at SS (limit 41.7 ps) of their mean arrival (sign-off's port skew, r46), so the arcs of one bus
+differ by no more than that.
+
+Every port but the clocks has a buffer of its own next to its pin. Every output is
+driven by an LVT BUFx2 whose input comes from its register or logic, with any hold cell
+ahead of it (``make check-output-drivers-2to1``, 118 of 118 outputs). The stream inputs
+(``cluster_valid``, ``cluster_data``, ``muon_valid``, ``muon_data``, ``candidate_ready``)
+enter through an HB4xp67 that carries their hold delay, with a pin capacitance of about
+0.80 fF at SS (strip 0.64 to 0.70 fF), and the AHB, reset and scan inputs through a
+BUFx2. The budgets are the strip's and are met at both grades, with the output minimum
+delay of 0 and the input minimum delay of 0 from the mean clock arrival.
+
+Spare cells and changes
+-----------------------
+
+The layout carries the same spare reserve (39 groups, 500 cells, ``mds_spares.txt``)
+and a base-layer digest of its own (``flow/2to1/base_layers.digest``, 185,488
+instances, of the r46 layout), so a metal-only change on the 2:1 layout starts from a
+rebuild that ``make derivative-check-digest`` holds to it.

@@ -2,6 +2,83 @@
 mds release notes
 =================
 
+Release 4.0
+===========
+
+Release 4.0 adds the slice in a 2:1 outline beside the strip. The 2:1 layout is release
+3.1's netlist (the same synthesis at ``DISTANCE_UNITS`` = 8, no RTL change) on a die of
+157.518 x 77.49 um, the strip's area, with the long edges north and south and the same
+clocks, modes, port budgets and pin edges. Release 3.1 stays the strip's product, built
+from the same commit as before by every stage script it had, which ``make
+check-strip-inputs`` holds to release 3.1's commit.
+
+For the chip the 2:1 outline is a new slot with views of its own: LEF, GDS, netlist,
+Liberty at SS, TT and FF, SPEF at the three corners and constraints for each mode and
+grade (``make derivative-handoff``, ``build/2to1/handoff/``). Its pins follow a table of
+their own, bus by bus in bit order at one pitch, and every port has a buffer of its own
+next to its pin (*mds integration notes*, The 2:1 outline). Its scan chains are nine, as
+in the strip, but stitched on its own placement, so its patterns are its own.
+
+The release is built from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``,
+which builds the strip as release 3.1 does, then the 2:1 layout, signs off all four
+configurations and runs the own checks of both, and its views with ``make handoff``.
+
+The release run r48 from a clean clone follows the release commit (``runs/r48-release.rst``). The figures below come from the record runs r46 and r47 on commit
+8017d4c (``runs/r39-2to1-layout.rst``).
+
+.. list-table:: Release 3.1, the strip (r35, r36), and release 4.0, the 2:1 layout (r46, r47)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - strip, 1.2 GHz
+     - 2:1, 1.2 GHz
+     - strip, 1.0 GHz
+     - 2:1, 1.0 GHz
+   * - setup on ``clk`` (ps)
+     - +54.2
+     - +39.6 ps (func), +456.4 ps (shift)
+     - +221.2
+     - +206.6 / +623.4 ps
+   * - hold (ps)
+     - +0.7
+     - +0.6
+     - +0.7
+     - +0.6
+   * - power on the workload (mW)
+     - 33.719
+     - 33.627 mW
+     - 32.484
+     - 32.406 mW
+   * - logic energy (nJ, goal 25.107 at 1.2 GHz)
+     - 22.227
+     - 21.886 nJ
+     - 22.047
+     - 21.707 nJ
+   * - slice's own energy (nJ, goal 62.350 at 1.2 GHz)
+     - 62.033
+     - 61.448 nJ
+     - 62.920
+     - 62.336 nJ
+   * - cell area (um²)
+     - 4,142.3
+     - 4,115.5
+     - 4,142.3
+     - 4,115.5
+   * - signal wire (um)
+     - 212,806
+     - 191,840
+     - 212,806
+     - 191,840
+   * - hold cells (flow's report)
+     - 263 (3.0, r31)
+     - 132
+     - as at 1.2 GHz
+     - as at 1.2 GHz
+
+What is open for the 2:1 layout is its clock branch target (25.8 ps against 10 ps), listed in
+``signoff/pending`` with the strip's four rows.
+
 Release 3.1
 ===========
 

@@ -1280,9 +1280,12 @@ row and site grid, with the strip's 1.08 um margins, a core of 279 rows (75.33 u
      - 11,703.1
    * - starting utilization (release 3.1's netlist, 5,996.1 um² with the macros)
      -
-     - 51.2%
+     - 51.2% (the strip's core 51.8%)
 
-The wider of the two grids' choices leaves the gap between pairs 1 and 2 at 16.88 um.
+The floorplan stage measures the utilization of both outlines on the same netlist, and
+``make derivative-check-floorplan`` holds the 2:1 outline to 52% within one point, as the
+strip's check does. The wider of the two grid choices leaves the gap between pairs 1
+and 2 at 16.88 um.
 A core of 280 rows would be 0.54 um narrower and leave 14.34 um of rows in that gap,
 close to the 14 um below which rows get no taps.
 

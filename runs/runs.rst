@@ -391,6 +391,102 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r35
+   * - r38
+     - 7a87627
+     - 2:1 outline, two floorplans to placement and the check's global route (row at
+       mid-height, row moved north); the moved row taken
+     - +42.3 placed, +16.6 after global route (flow), moved row; +43.0 and +19.9 at
+       mid-height
+     - 0
+     - not timed
+     - 0
+     - not run
+     - die 157.518 x 77.49 um, 51.2% at the start
+   * - r39
+     - b1bbef7
+     - 2:1 layout, first sign-off at 1.2 GHz: every check but the record, which had no
+       row yet
+     - +50.3 at 833 ps
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 4,125.8 um², 23,784 cells
+   * - r40
+     - b1bbef7
+     - 2:1 layout, record run at 1.0 GHz, PASS (28); layout superseded by r45's
+     - +217.3 at 1,000 ps
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - as r39
+   * - r41
+     - b1bbef7 and the try
+     - 2:1 tree and hold try: hold cells sized by need, RVT input buffers; to final (flow)
+     - +40.3 (flow)
+     - 0
+     - +0.7 (flow)
+     - 0
+     - 0
+     - 4,166.4 um², 295 hold cells
+   * - r42
+     - b1bbef7 and the try
+     - 2:1 try: stream inputs on an HB4xp67; stopped at global routing, hold -2.3 ps at
+       SS (a first version on every input missed setup by 61 ps on ``scan_en``)
+     - +19.3 after global route (flow)
+     - 0
+     - -2.3 at SS (flow)
+     - 0
+     - not run
+     - 100 hold cells at the tree stage
+   * - r43
+     - 22777cc
+     - 2:1 try: r42 with hold mended at SS too; routed, taken, its record run stopped
+       after 8 minutes for r45
+     - +29.9 (flow)
+     - 0
+     - +0.9 (flow)
+     - 0
+     - 0
+     - 4,121.0 um², 170 hold cells
+   * - r44
+     - 22777cc and the try
+     - 2:1 try: r43 with a tree skew target of 15 ps; not taken (branches no closer,
+       clock power +0.09 mW by estimate)
+     - +32.5 (flow)
+     - 0
+     - +0.6 (flow)
+     - 0
+     - 0
+     - 4,101.8 um², 158 hold cells
+   * - r45
+     - 8017d4c
+     - 2:1 try: r43 with an LVT buffer for the macro launch registers' later clock; taken
+     - +38.0 (flow)
+     - 0
+     - +0.7 (flow)
+     - 0
+     - 0
+     - 4,115.5 um², 132 hold cells
+   * - r46
+     - 8017d4c
+     - 2:1 layout, record run at 1.2 GHz, SIGNOFF PASS (28)
+     - +39.6 ps (func), +456.4 ps (shift) at 833 ps
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 4,115.5 um², 23,765 cells
+   * - r47
+     - 8017d4c
+     - 2:1 layout, record run at 1.0 GHz, SIGNOFF PASS (28)
+     - +206.6 / +623.4 ps at 1,000 ps
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - as r46
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
@@ -400,9 +496,13 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r24-zero-residual.rst`` (with r25 and r26), ``r27-release.rst``, ``r28-power-baseline.rst``,
 ``r29-power-recovery.rst`` (with r30 to r32), ``r33-release.rst``,
 ``r34-output-drivers.rst`` (with r35 and r36, and the tables ``r34-drivers-3.0.txt``,
-``r35-drivers-3.1.txt`` and ``r35-output-drivers.txt``), ``r37-release.rst``.
+``r35-drivers-3.1.txt`` and ``r35-output-drivers.txt``), ``r37-release.rst``,
+``r38-2to1-floorplan.rst`` (with the pictures ``r38-middle.png`` and ``r38-north.png``),
+``r39-2to1-layout.rst`` (r39 to r47, with the pictures ``r46-2to1-units.png`` and
+``r46-2to1-final.png``).
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
 ``mds_1200mhz`` written by release 3.0's record runs r31 and r32, and those of release
 3.1's change configurations, ``mds_drivers`` and ``mds_drivers_1200mhz``, written by the
-record runs r36 and r35.
+record runs r36 and r35, and those of release 4.0's 2:1 layout, ``mds_2to1`` and
+``mds_2to1_1200mhz``, written by the record runs r47 and r46.
