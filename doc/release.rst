@@ -23,7 +23,11 @@ The release is built from a clean checkout with ``make signoff SIGNOFF_FLAGS=--r
 which builds the strip as release 3.1 does, then the 2:1 layout, signs off all four
 configurations and runs the own checks of both, and its views with ``make handoff``.
 
-The release run r48 from a clean clone follows the release commit (``runs/r48-release.rst``). The figures below come from the record runs r46 and r47 on commit
+Release 4.0 is commit 1eca543. Its release run r48 rebuilt the strip's 3.0 layout and
+3.1 change and the 2:1 layout bit for bit from a clean clone and ended in SIGNOFF PASS
+for all four configurations with the release bars. The own checks passed 55 of 56, and
+the one that fails is the strip's arc check that release 3.1 listed
+(``runs/r48-release.rst``). The figures below come from the record runs r46 and r47 on commit
 8017d4c (``runs/r39-2to1-layout.rst``).
 
 .. list-table:: Release 3.1, the strip (r35, r36), and release 4.0, the 2:1 layout (r46, r47)

@@ -487,6 +487,18 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r46
+   * - r48
+     - 1eca543
+     - release 4.0: the strip (3.0 layout and 3.1 change) and the 2:1 layout from a clean
+       clone, bit for bit, whole sign-off of all four configurations with the release
+       bars, PASS (30, 30, 29, 29), own checks 55 of 56 (the strip's arc check fails,
+       listed)
+     - +54.2 and +39.6 at 833 ps, +221.2 and +206.6 at 1,000 ps
+     - 0
+     - +0.7 and +0.6
+     - 0
+     - 0
+     - as r35 and r46
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
@@ -499,7 +511,7 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r35-drivers-3.1.txt`` and ``r35-output-drivers.txt``), ``r37-release.rst``,
 ``r38-2to1-floorplan.rst`` (with the pictures ``r38-middle.png`` and ``r38-north.png``),
 ``r39-2to1-layout.rst`` (r39 to r47, with the pictures ``r46-2to1-units.png`` and
-``r46-2to1-final.png``).
+``r46-2to1-final.png``), ``r48-release.rst``.
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
 ``mds_1200mhz`` written by release 3.0's record runs r31 and r32, and those of release
