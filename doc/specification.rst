@@ -1097,14 +1097,16 @@ where the flow's own port buffering is not run.
 
 Every output and the AHB, reset and scan inputs take an LVT BUFx2. The stream inputs
 (``cluster_valid``, ``cluster_data``, ``muon_valid``, ``muon_data`` and
-``candidate_ready``) take an HB4xp67 instead. Their registers are clocked within a few ps
-of the mean arrival of the port registers, which is the cure of review row W2, so what
-hold they still need comes from the 8 ps of hold uncertainty and the flop's hold time
+``candidate_ready``) take an HB4xp67 instead. Their registers are clocked within 10 ps
+of the mean arrival of the port registers, ahead of it by 0.8 to 9.8 ps at SS (run r46),
+so what hold they still need comes from the 8 ps of hold uncertainty and the flop's hold time
 against a minimum input delay of 0, and nearly every one of them needs some (137 ports
 took a hold cell behind a BUFx2). The HB4xp67 carries that delay in the port's one cell,
 and the input paths keep about 300 ps of setup to spare at 833 ps. ``scan_en`` and the
 AHB inputs feed paths with budgets of their own (the scan enable reaches the ``hclk``
-registers within one compute period) and keep a BUFx2.
+registers within one compute period) and keep a BUFx2. Review row W2 asks for
+capture registers never ahead of the mean. No tree rule of this level holds them to
+that, and the figure stands in ``signoff/pending``.
 
 The outline's hold procedure puts an output's hold cell on the net from its register to
 the buffer, in front of the buffer's input, and the cell behind an input port's buffer

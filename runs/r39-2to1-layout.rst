@@ -26,9 +26,9 @@ own BUFx2 next to the pin), and the pin table check passed on the final DEF and 
 The layout met the energy goals, but ``make derivative-hold-report`` read the hold
 targets of release 1.1 as far off as on the strip: 294 hold cells, 137 of them behind
 input ports (target 55) and 155 on scan hops and register paths (target 100). The
-capture registers of the inputs stood within a few ps of the port registers' mean
-arrival (the cure of review row W2 was in place by the port stage), so the cause had to
-be found elsewhere.
+capture registers of the inputs stood within 10 ps of the port registers' mean arrival
+(the cluster skid buffer's gates 4.3 and 3.2 ps ahead of it at SS), so a late clock was
+not the cause.
 
 r41 to r45: five tries at the hold cells and the tree
 -----------------------------------------------------
