@@ -179,13 +179,7 @@ def read_def(path):
             name, pin, fault = read_def_pin(entry, scale)
         except IndexError:
             raise ValueError(f"PINS entry {' '.join(entry[:2])} ends early")
-        if name in pins or name in faults:
-            pins.pop(name, None)
-            faults[name] = "twice in the PINS section"
-        elif fault:
-            faults[name] = fault
-        elif pin:
-            pins[name] = pin
+        keep(pins, faults, name, pin, fault, "the PINS section")
         entry = []
     if entry:
         raise ValueError(f"PINS section ends inside {' '.join(entry[:2])}")
@@ -264,14 +258,19 @@ def read_lef(path, die):
     pins, faults = {}, {}
     for name, body in blocks:
         pin, fault = read_lef_pin(name, body, shift)
-        if name in pins or name in faults:
-            pins.pop(name, None)
-            faults[name] = "twice in the abstract"
-        elif fault:
-            faults[name] = fault
-        elif pin:
-            pins[name] = pin
+        keep(pins, faults, name, pin, fault, "the abstract")
     return pins, faults
+
+
+def keep(pins, faults, name, pin, fault, where):
+    """Files a pin read from a layout, or its fault; a name read twice is a fault."""
+    if name in pins or name in faults:
+        pins.pop(name, None)
+        faults[name] = f"twice in {where}"
+    elif fault:
+        faults[name] = fault
+    elif pin:
+        pins[name] = pin
 
 
 # Table against layout
