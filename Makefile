@@ -557,7 +557,7 @@ $(CHANGE_REPORTS)/drivers.png: $(CHANGE_GDS) flow/picture.tcl
 STRIP_COMMIT := 148f785
 STRIP_STAGES := synth floorplan scan global_place stitch place place_report clock_tree global_route detail_route eco \
     fill final gds handoff equivalence picture final_picture output_drivers
-STRIP_INPUTS := flow/strip_inputs_3.1.sums
+STRIP_INPUTS := tools/strip_inputs_3.1.sums
 STRIP_INPUTS_SCRIPT := python3 scripts/strip_inputs.py --stages $(STRIP_STAGES) --commit $(STRIP_COMMIT)
 # The sums of the tree in the first argument, in $(2)/sums, with the make output in $(2)/make.log
 STRIP_SUMS = rm -rf $(2) && mkdir -p $(2) && sums=$$(realpath $(2)) && \
@@ -747,7 +747,7 @@ signoff-checks:
 	    check-digest check-digest-fail drivers-check-digest drivers-check-digest-fail macro-accesses-fail \
 	    drivers-power-split drivers-power-split-fail drivers-check-port-arcs drivers-check-port-arcs-fail \
 	    check-output-drivers check-output-drivers-fail drivers-equivalence check-strip-inputs check-strip-inputs-fail \
-	    derivative-check-floorplan derivative-check-floorplan-fail derivative-eqcheck derivative-check-scan \
+	    derivative-check-floorplan derivative-check-floorplan-fail derivative-$(EQUIVALENCE_TARGET) derivative-check-scan \
 	    derivative-check-slvt derivative-sim-4state-netlist derivative-sim-4state-netlist-fail derivative-check-scripts-fail \
 	    derivative-handoff-views derivative-check-handoff-fail derivative-check-spares derivative-check-spares-fail \
 	    derivative-check-digest derivative-check-digest-fail derivative-power-split derivative-power-split-fail \
