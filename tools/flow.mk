@@ -4,13 +4,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
-# A level of its own runs each stage through its launcher, which adds the level's settings.
-LAYOUT = $(if $(LEVEL),STAGE=$(1) )laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/$(1).log \
-    $(if $(LEVEL),flow/$(LEVEL)/level.tcl,flow/$(1).tcl) > /dev/null
-
-# The stages from synthesis to the final database belong to a layout built here. In the change's
-# own checks the flow's folder is the change's, whose final database is made by its own stage.
-ifneq ($(FLOW_DIR),$(CHANGE_DIR))
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null
 
 # Synthesis at the slow corner
 # gatesyn only warns (SDC-002) where a line of the constraints fails, such as a missing design
@@ -31,14 +25,11 @@ $(SCAN): $(SUMS)/scan.sum $(FLOORPLAN)
 	$(call LAYOUT,scan_insert)
 	@grep -h "^scan:" $(LOGS)/scan_insert.log
 
-# The 2:1 outline's port stage stands between scan insertion and global placement.
-ifneq ($(LEVEL),)
 $(PORTS): $(SUMS)/ports.sum $(SCAN)
 	$(call LAYOUT,ports) || { grep -h "^ports:\|Error" $(LOGS)/ports.log; exit 1; }
 	@grep -h "^ports:" $(LOGS)/ports.log
-endif
 
-$(GLOBAL_PLACE): $(SUMS)/global_place.sum $(PLACE_START)
+$(GLOBAL_PLACE): $(SUMS)/global_place.sum $(PORTS)
 	$(call LAYOUT,global_place)
 
 $(STITCH): $(SUMS)/stitch.sum $(GLOBAL_PLACE)
@@ -80,15 +71,13 @@ $(FINAL): $(SUMS)/final.sum $(FILL)
 	@mkdir -p $(FINAL_DIR)
 	$(call LAYOUT,final)
 	@cat $(REPORTS)/final.txt
-endif
 
 # Hand-off views, one laypnr session for each corner, then one for each sign-off mode and view
 # kind: the constraints of each mode and speed grade at SS, and each mode's own model at SS, FF
 # and TT, which only the hand-off check reads. The mode sessions read the parasitics of the view sessions.
 HANDOFF_SETTINGS := tools/handoff_views.tcl
-HANDOFF = CORNER=$(1) VIEW_SETTINGS=$(HANDOFF_SETTINGS) $(if $(LEVEL),STAGE=handoff )\
-    laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/handoff_$(2).log \
-    $(if $(LEVEL),flow/$(LEVEL)/level.tcl,flow/handoff.tcl) > /dev/null
+HANDOFF = CORNER=$(1) VIEW_SETTINGS=$(HANDOFF_SETTINGS) \
+    laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/handoff_$(2).log flow/handoff.tcl > /dev/null
 HANDOFF_MODE = SIGNOFF_MODE=$(1) MODE_VIEW=$(2) $(call HANDOFF,$(3),$(1)_$(2)_$(3))
 HANDOFF_GRADE = DESIGN_DESCRIPTION=$(2) SPEED_GRADE=$(3) SIGNOFF_MODE=$(1) MODE_VIEW=constraints \
     $(call HANDOFF,slow,$(1)_constraints_$(3))
@@ -114,9 +103,7 @@ $(HANDOFF_VIEWS): $(SUMS)/handoff.sum $(FINAL)
 
 # Hold endpoints before repair, hold cells at each stage by kind, and the clock arrival of each
 # clock gate's leaves, for the run records
-# A level's report runs through its launcher, so that its tree is rebuilt with its settings.
-HOLD_CLASSES = $(if $(LEVEL),HOLD_STAGE=$(1) STAGE=scripts/hold_classes.tcl,STAGE=$(1)) laypnr -threads $(THREADS) \
-    -no_splash -exit -log $(LOGS)/$(2).log $(if $(LEVEL),flow/$(LEVEL)/level.tcl,scripts/hold_classes.tcl) > /dev/null
+HOLD_CLASSES = STAGE=$(1) laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/$(2).log scripts/hold_classes.tcl > /dev/null
 .PHONY: hold-report
 hold-report: $(FINAL)
 	$(call HOLD_CLASSES,tree,hold_tree)
@@ -169,7 +156,7 @@ EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
 EQUIVALENCE_TARGET := eqcheck
 comma := ,
 space := $(subst ,, )
-SLOW_LIBS = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_lib]' | tclsh)
+SLOW_LIBS = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_lib]' | LEVEL=$(LEVEL) tclsh)
 
 
 # The job: reference from the RTL (first argument), the layout's netlist from a database
@@ -181,8 +168,8 @@ define EQUIVALENCE_RUN
 	gatesyn ref --top mds $(addprefix --lib ,$(SLOW_LIBS)) -G DISTANCE_UNITS=$(DISTANCE_UNITS) \
 	    --remove-port scan_out --findings $(3)/reference/findings.txt \
 	    -o $(3)/reference/mds.v $(1) > $(5)/reference.log 2>&1
-	DATABASE=$(2) EQUIVALENCE_NETLIST=$(3)/netlist/mds.v $(if $(LEVEL),STAGE=functional_netlist )laypnr -threads $(THREADS) \
-	    -no_splash -exit -log $(5)/functional_netlist.log $(if $(LEVEL),flow/$(LEVEL)/level.tcl,flow/functional_netlist.tcl) > /dev/null
+	DATABASE=$(2) EQUIVALENCE_NETLIST=$(3)/netlist/mds.v laypnr -threads $(THREADS) \
+	    -no_splash -exit -log $(5)/functional_netlist.log flow/functional_netlist.tcl > /dev/null
 	cp -r $(4) $(3)/stages
 	$(6)
 	{ echo "input_paths:"; \
@@ -213,20 +200,3 @@ $(EQUIVALENCE_DIR)/passed: $(SUMS)/equivalence.sum $(PLACE_CHECKED) $(SYNTH_NETL
 	$(call EQUIVALENCE_RUN,$(RTL),$(FLOW_DIR)/5_place.odb,$(EQUIVALENCE_DIR),$(FLOW_DIR)/synth/stages,$(LOGS))
 	touch $@
 
-
-# Release 3.1: output drivers on the routed 3.0 layout, in the change's own folder
-ifneq ($(FLOW_DIR),$(CHANGE_DIR))
-$(CHANGE_FINAL): $(SUMS)/output_drivers.sum $(DRIVER_LIST) $(FINAL)
-	@mkdir -p $(CHANGE_DIR)/logs $(CHANGE_FINAL_DIR)
-	FLOW_DIR=$(CHANGE_DIR) BASE_DIR=$(FLOW_DIR) DRIVER_LIST=$(DRIVER_LIST) laypnr -threads $(THREADS) -no_splash -exit \
-	    -log $(CHANGE_DIR)/logs/output_drivers.log flow/output_drivers.tcl > /dev/null \
-	    || { grep -h "^output drivers\|Error" $(CHANGE_DIR)/logs/output_drivers.log; exit 1; }
-	@cat $(CHANGE_REPORTS)/summary.txt
-
-# Equivalence of the changed netlist with the RTL
-.PHONY: drivers-equivalence
-drivers-equivalence: $(CHANGE_DIR)/equivalence/passed
-$(CHANGE_DIR)/equivalence/passed: $(CHANGE_FINAL) $(SUMS)/equivalence.sum
-	$(call EQUIVALENCE_RUN,$(RTL),$(CHANGE_FINAL),$(CHANGE_DIR)/equivalence,$(FLOW_DIR)/synth/stages,$(CHANGE_DIR)/logs)
-	touch $@
-endif
