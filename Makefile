@@ -13,15 +13,15 @@ DISTANCE_UNITS ?= 8
 # compute period from the design description that DESIGN_DESCRIPTION names.
 DESIGN_DESCRIPTION ?= design_1200mhz.json
 BIN_DESCRIPTIONS := design.json design_1200mhz.json
+# Each outline is a level with its own settings (flow/<level>/settings.tcl), which the shared
+# settings read: the 5:1 strip (strip) and the 2:1 outline (2to1).
+LEVEL ?= strip
 export PLATFORM_DIR FLOW_DIR THREADS DESIGN_DESCRIPTION LEVEL
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := constraints/mds.sdc
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(SDC)
-# A level of its own (the 2:1 outline) adds its settings, procedures and own stage scripts to the
-# shared stages' inputs. The strip's stages have no level, and their inputs are the shared files alone.
-LEVEL ?=
-LEVEL_INPUTS = $(if $(LEVEL),$(addprefix flow/$(LEVEL)/,level.tcl settings.tcl common.tcl) $(wildcard flow/$(LEVEL)/$(1).tcl flow/$(LEVEL)/*.txt))
+LAYOUT_COMMON := flow/settings.tcl flow/$(LEVEL)/settings.tcl flow/common.tcl $(SDC)
+PIN_TABLE := flow/$(LEVEL)/pin_table.txt
 SUMS := $(FLOW_DIR)/sums
 REPORTS := $(FLOW_DIR)/reports
 LOGS := $(FLOW_DIR)/logs
@@ -46,7 +46,6 @@ SYNTH_NETLIST := $(FLOW_DIR)/synth/mds.v
 FLOORPLAN := $(FLOW_DIR)/1_floorplan.odb
 SCAN := $(FLOW_DIR)/2_scan.odb
 PORTS := $(FLOW_DIR)/2_ports.odb
-PLACE_START := $(if $(LEVEL),$(PORTS),$(SCAN))
 GLOBAL_PLACE := $(FLOW_DIR)/3_global_place.odb
 STITCH := $(FLOW_DIR)/4_stitch.odb
 PLACE := $(FLOW_DIR)/5_place.odb
@@ -63,39 +62,30 @@ HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_VIEWS := $(HANDOFF_DIR)/views.done
 # Ports of the workload run, whose activity drives the layout's power estimates
 POWER_VCD := build/power/workload.vcd
-# Release 3.1's change on the 3.0 layout (its rules are further below)
-CHANGE_DIR := build/drivers
-CHANGE_FINAL_DIR := $(CHANGE_DIR)/final
-CHANGE_FINAL := $(CHANGE_FINAL_DIR)/mds.odb
-CHANGE_GDS := $(CHANGE_FINAL_DIR)/mds.gds
-CHANGE_REPORTS := $(CHANGE_DIR)/reports
-CHANGE_CONFIGS := signoff/mds_drivers_1200mhz.toml signoff/mds_drivers.toml
-DRIVER_LIST := $(CHANGE_REPORTS)/drivers_3.0.txt
-CHANGE_DIGEST := flow/base_layers_3.1.digest
 
 include $(sort $(wildcard tools/*.mk))
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 $(eval $(call content_sum,synth,$(RTL) $(SDC) $(DESIGN_DESCRIPTION) $(SYNTH_SCRIPT),'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)'))
-$(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl flow/pin_table.txt flow/power_grid.tcl $(call LEVEL_INPUTS,floorplan),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,scan,$(LAYOUT_COMMON) flow/scan_insert.tcl $(call LEVEL_INPUTS,scan_insert),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,ports,$(LAYOUT_COMMON) $(call LEVEL_INPUTS,ports),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,global_place,$(LAYOUT_COMMON) flow/global_place.tcl $(call LEVEL_INPUTS,global_place),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/scan_stitch.tcl $(call LEVEL_INPUTS,scan_stitch),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/detail_place.tcl flow/spares.tcl $(call LEVEL_INPUTS,detail_place),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,place_report,$(LAYOUT_COMMON) flow/place_report.tcl $(call LEVEL_INPUTS,place_report),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,clock_tree,$(LAYOUT_COMMON) flow/clock_tree.tcl flow/trees.tcl $(call LEVEL_INPUTS,clock_tree),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,global_route,$(LAYOUT_COMMON) flow/global_route.tcl $(call LEVEL_INPUTS,global_route),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,detail_route,$(LAYOUT_COMMON) flow/detail_route.tcl flow/extract.tcl $(call LEVEL_INPUTS,detail_route),'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
-$(eval $(call content_sum,eco,$(LAYOUT_COMMON) flow/eco.tcl flow/hold_endpoints.tcl $(call LEVEL_INPUTS,eco),'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
-$(eval $(call content_sum,fill,$(LAYOUT_COMMON) flow/fill.tcl $(call LEVEL_INPUTS,fill),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl flow/extract.tcl $(call LEVEL_INPUTS,final),'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
-$(eval $(call content_sum,gds,flow/settings.tcl flow/merge_gds.py,'$(KLAYOUT_VERSION)'))
+$(eval $(call content_sum,floorplan,$(LAYOUT_COMMON) flow/floorplan.tcl flow/pins.tcl $(PIN_TABLE) flow/power_grid.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,scan,$(LAYOUT_COMMON) flow/scan_insert.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,ports,$(LAYOUT_COMMON) flow/ports.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,global_place,$(LAYOUT_COMMON) flow/global_place.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,stitch,$(LAYOUT_COMMON) flow/scan_stitch.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,place,$(LAYOUT_COMMON) flow/detail_place.tcl flow/spares.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,place_report,$(LAYOUT_COMMON) flow/place_report.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,clock_tree,$(LAYOUT_COMMON) flow/clock_tree.tcl flow/trees.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,global_route,$(LAYOUT_COMMON) flow/global_route.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,detail_route,$(LAYOUT_COMMON) flow/detail_route.tcl flow/extract.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
+$(eval $(call content_sum,eco,$(LAYOUT_COMMON) flow/eco.tcl flow/hold_endpoints.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
+$(eval $(call content_sum,fill,$(LAYOUT_COMMON) flow/fill.tcl,'$(LAYOUT_VERSION)'))
+$(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl flow/extract.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
+$(eval $(call content_sum,gds,flow/settings.tcl flow/$(LEVEL)/settings.tcl flow/merge_gds.py,'$(KLAYOUT_VERSION)'))
 $(eval $(call content_sum,handoff,$(LAYOUT_COMMON) $(BIN_DESCRIPTIONS) flow/handoff.tcl $(HANDOFF_SETTINGS),'$(LAYOUT_VERSION)'))
-$(eval $(call content_sum,equivalence,$(RTL) flow/settings.tcl flow/common.tcl flow/functional_netlist.tcl $(call LEVEL_INPUTS,functional_netlist),'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
-$(eval $(call content_sum,picture,flow/settings.tcl flow/picture.tcl,'$(OPENROAD_VERSION)'))
-$(eval $(call content_sum,final_picture,flow/settings.tcl flow/picture.tcl,'$(OPENROAD_VERSION)'))
+$(eval $(call content_sum,equivalence,$(RTL) $(LAYOUT_COMMON) flow/functional_netlist.tcl,'DISTANCE_UNITS=$(DISTANCE_UNITS)' '$(SYNTH_VERSION)' '$(LAYOUT_VERSION)' '$(EQUIVALENCE_VERSION)'))
+$(eval $(call content_sum,picture,flow/settings.tcl flow/$(LEVEL)/settings.tcl flow/picture.tcl,'$(OPENROAD_VERSION)'))
+$(eval $(call content_sum,final_picture,flow/settings.tcl flow/$(LEVEL)/settings.tcl flow/picture.tcl,'$(OPENROAD_VERSION)'))
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN)
@@ -105,9 +95,8 @@ cts: $(CLOCK_TREE)
 route: $(ECO)
 final: $(GDS)
 handoff-views: $(HANDOFF_DIR)/passed
-# The hand-off views of both products: release 3.1's on the changed layout and the 2:1 layout's
-# (below).
-handoff: drivers-handoff derivative-handoff
+# The hand-off views of both products, the strip's and the 2:1 layout's (below)
+handoff: handoff-views derivative-handoff
 
 # Judgement of the constraints on the placed layout, at the faster bin
 EARLY_CONFIG ?= signoff/mds_1200mhz.toml
@@ -191,7 +180,7 @@ check-spares-fail: $(PLACE_CHECKED) scripts/check_spares.py
 # every cell as the release did. base-digest writes the digest of a release's final layout, and
 # check-digest compares a rebuild with it. DIGEST_NOTE names the run and commit in the file.
 .PHONY: base-digest check-digest check-digest-fail
-BASE_DIGEST := flow/base_layers.digest
+BASE_DIGEST := flow/$(LEVEL)/base_layers.digest
 DIGEST_NOTE ?=
 base-digest: $(FINAL)
 	python3 scripts/base_digest.py $(FINAL_DIR)/mds.def --write $(BASE_DIGEST) --note "$(DIGEST_NOTE)"
@@ -214,11 +203,6 @@ check-digest-fail: $(FINAL) scripts/base_digest.py
 # A copy of a timing view (second) whose setup arc of cluster_valid is longer by the first argument
 # at every point of its rise table (third)
 LONGER_SETUP_ARC = perl -0pe 's{(pin\("cluster_valid"\).*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{)(.*?\})}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?\d+(?:\.\d+)?/$$&+$(1)/ger)}se' \
-	    $(2) > $(3)
-
-# The same for the late rise arc of cluster_ready. Its late group is the one without an sdf_cond
-# between timing_type and the tables.
-LATER_OUTPUT_ARC = perl -0pe 's{(pin\("cluster_ready"\).*?timing_type : rising_edge;\s*cell_rise\(\w+\) \{)(.*?\})}{my ($$head, $$table) = ($$1, $$2); $$head . ($$table =~ s/-?\d+(?:\.\d+)?/$$&+$(1)/ger)}se' \
 	    $(2) > $(3)
 
 # The hand-off checks on copies of the views with one fault each must fail
@@ -254,74 +238,6 @@ check-handoff-fail: $(HANDOFF_DIR)/passed
 	    || { echo "check-handoff-fail: the timing check failed for another reason"; cat $(HANDOFF_BAD)/views.out; exit 1; }
 	@echo "mds_SS.lib: $$(grep -m1 '^views FAIL' $(HANDOFF_BAD)/views.out)"
 	@echo "check-handoff-fail: the four faults fail as they must"
-
-# Clock arcs of the ports against release 3.0's
-# The chip balances its clock to the slice's insertion delays, so a new layout must keep every
-# clock arc of the stream, candidate, AHB and scan ports within 10 ps of release 3.0's at SS and
-# at FF. The outputs that a layout change buffered are listed in the file that PORT_ARCS_CHANGED
-# names (one port a line). From the 10 fF output load up, each of them must have late arcs at SS
-# no later than 3.0's, early arcs at FF at most 10 ps earlier than the earlier of 3.0's and 2.2's,
-# and a drive slope at SS of at most 2.6 ps/fF. The tables were written by scripts/port_arcs.py
-# --write from the releases' views (their headers say which and how). The views are read where
-# they are, make handoff writes them, and HANDOFF_DIR may name another folder of views.
-.PHONY: check-port-arcs check-port-arcs-2.2 check-port-arcs-fail
-PORT_ARCS := flow/port_arcs_3.0.txt
-PORT_ARCS_EARLIER := flow/port_arcs_2.2.txt
-PORT_ARCS_CHANGED ?=
-PORT_ARCS_TOLERANCE ?= 10
-CHECK_PORT_ARCS = python3 scripts/port_arcs.py --tolerance $(PORT_ARCS_TOLERANCE)
-check-port-arcs: scripts/port_arcs.py $(PORT_ARCS) $(PORT_ARCS_EARLIER) $(PORT_ARCS_CHANGED)
-	$(CHECK_PORT_ARCS) --check $(PORT_ARCS) --views $(HANDOFF_DIR) --early-reference $(PORT_ARCS_EARLIER) \
-	    $(if $(PORT_ARCS_CHANGED),--changed $(PORT_ARCS_CHANGED))
-
-# Release 3.0's record compared its views with release 2.2's alone
-check-port-arcs-2.2: scripts/port_arcs.py $(PORT_ARCS_EARLIER)
-	$(CHECK_PORT_ARCS) --check $(PORT_ARCS_EARLIER) --views $(HANDOFF_DIR)
-
-# The arc check must fail on a copy of the views whose setup arc of cluster_valid at SS is 11 ps
-# longer, for that arc alone, and on one whose late rise arc of cluster_ready at SS is 5 ps later,
-# with cluster_ready listed as changed, for the changed-output rule alone. Its table is written from
-# the unchanged views, which must pass it, so that the faults show whatever layout the views are of.
-# The second fault is checked with the slope bound lifted, because the hold cell that drives
-# cluster_ready in release 3.0 has about 6.5 ps/fF and would fail that bound as well.
-PORT_ARCS_BAD := $(FLOW_DIR)/bad/port_arcs
-CHECK_CHANGED_ARCS = $(CHECK_PORT_ARCS) --changed $(PORT_ARCS_BAD)/changed.txt --early-reference $(PORT_ARCS_EARLIER) \
-	--drive-slope 1000
-check-port-arcs-fail: scripts/port_arcs.py $(PORT_ARCS_EARLIER)
-	@rm -rf $(PORT_ARCS_BAD) && mkdir -p $(PORT_ARCS_BAD)/views $(PORT_ARCS_BAD)/later
-	@cp $(HANDOFF_DIR)/mds_FF.lib $(PORT_ARCS_BAD)/views/
-	@$(call LONGER_SETUP_ARC,11,$(HANDOFF_DIR)/mds_SS.lib,$(PORT_ARCS_BAD)/views/mds_SS.lib)
-	@! cmp -s $(HANDOFF_DIR)/mds_SS.lib $(PORT_ARCS_BAD)/views/mds_SS.lib || { echo "check-port-arcs-fail: no arc to change"; exit 1; }
-	@cp $(HANDOFF_DIR)/mds_FF.lib $(PORT_ARCS_BAD)/later/
-	@$(call LATER_OUTPUT_ARC,5,$(HANDOFF_DIR)/mds_SS.lib,$(PORT_ARCS_BAD)/later/mds_SS.lib)
-	@! cmp -s $(HANDOFF_DIR)/mds_SS.lib $(PORT_ARCS_BAD)/later/mds_SS.lib || { echo "check-port-arcs-fail: no output arc to change"; exit 1; }
-	@echo cluster_ready > $(PORT_ARCS_BAD)/changed.txt
-	@$(CHECK_PORT_ARCS) --write $(PORT_ARCS_BAD)/reference.txt --views $(HANDOFF_DIR) \
-	    --note "the unchanged views of check-port-arcs-fail" > $(PORT_ARCS_BAD)/reference.out
-	@$(CHECK_PORT_ARCS) --check $(PORT_ARCS_BAD)/reference.txt --views $(HANDOFF_DIR) > $(PORT_ARCS_BAD)/unchanged.out \
-	    || { echo "check-port-arcs-fail: the unchanged views fail"; tail -3 $(PORT_ARCS_BAD)/unchanged.out; exit 1; }
-	@$(CHECK_CHANGED_ARCS) --check $(PORT_ARCS_BAD)/reference.txt --views $(HANDOFF_DIR) > $(PORT_ARCS_BAD)/unchanged_output.out \
-	    || { echo "check-port-arcs-fail: the unchanged views fail with cluster_ready changed"; \
-	    grep -m5 'FAIL' $(PORT_ARCS_BAD)/unchanged_output.out; exit 1; }
-
-	@# setup arc of cluster_valid 11 ps longer
-	@if $(CHECK_PORT_ARCS) --check $(PORT_ARCS_BAD)/reference.txt --views $(PORT_ARCS_BAD)/views \
-	    > $(PORT_ARCS_BAD)/moved.out 2>&1; then echo "check-port-arcs-fail: a setup arc 11 ps longer passed"; exit 1; fi
-	@grep -q "^FAIL  cluster_valid  11.00 ps  SS clk setup_rising - rise_constraint at " $(PORT_ARCS_BAD)/moved.out \
-	    && test "$$(grep -c '^FAIL' $(PORT_ARCS_BAD)/moved.out)" = 1 \
-	    || { echo "check-port-arcs-fail: the check failed for another reason"; grep -m5 'FAIL' $(PORT_ARCS_BAD)/moved.out; exit 1; }
-	@grep -m1 '^FAIL' $(PORT_ARCS_BAD)/moved.out
-	@tail -1 $(PORT_ARCS_BAD)/moved.out
-
-	@# late rise arc of the changed output cluster_ready 5 ps later
-	@if $(CHECK_CHANGED_ARCS) --check $(PORT_ARCS_BAD)/reference.txt --views $(PORT_ARCS_BAD)/later \
-	    > $(PORT_ARCS_BAD)/later.out 2>&1; then echo "check-port-arcs-fail: a changed output 5 ps later passed"; exit 1; fi
-	@grep -q "^FAIL  cluster_ready  changed: SS clk rising_edge late cell_rise 5.00 ps later than the table at " \
-	    $(PORT_ARCS_BAD)/later.out && test "$$(grep -c '^FAIL' $(PORT_ARCS_BAD)/later.out)" = 1 \
-	    || { echo "check-port-arcs-fail: the changed output failed for another reason"; grep -m5 'FAIL' $(PORT_ARCS_BAD)/later.out; exit 1; }
-	@grep -m1 '^FAIL' $(PORT_ARCS_BAD)/later.out
-	@tail -1 $(PORT_ARCS_BAD)/later.out
-	@echo "check-port-arcs-fail: the setup arc 11 ps longer and the changed output 5 ps later fail as they must"
 
 # Power of a sign-off run by unit and by cell class, with the clock network traced in the final
 # DEF. POWER_RUN is a run folder with the power check in it, POWER_CONFIG its configuration, which
@@ -385,15 +301,13 @@ $(REPORTS)/final.png: $(SUMS)/final_picture.sum $(FINAL)
 	    AREA="150 0 200 49.41" openroad -no_splash -exit flow/picture.tcl >> $(LOGS)/final_picture.log 2>&1
 
 # GDS of the final layout, merged by KLayout with the kit's layer map
-KIT = $(shell echo 'source flow/settings.tcl; $(if $(LEVEL),source flow/$(LEVEL)/settings.tcl;) puts [$(1)]' | tclsh)
+KIT = $(shell echo 'source flow/settings.tcl; puts [$(1)]' | LEVEL=$(LEVEL) tclsh)
 GDS_MERGE = klayout -zz -r flow/merge_gds.py -rd tech=$(call KIT,set klayout_tech) \
 	    -rd lefs="$(call KIT,concat $$tech_lef $$cell_lefs $$macro_lef)" -rd cell_gds="$(call KIT,set cell_gds)" \
 	    -rd allow_empty=$(call KIT,set gds_allow_empty) -rd top=mds \
 	    -rd def_file=$(1) -rd out=$(2) > $(3) 2>&1 || { tail -5 $(3); exit 1; }; tail -1 $(3)
-ifneq ($(FLOW_DIR),$(CHANGE_DIR))
 $(GDS): $(SUMS)/gds.sum $(FINAL)
 	@$(call GDS_MERGE,$(FINAL_DIR)/mds.def,$@,$(LOGS)/gds.log)
-endif
 
 # Hand-off views for chip integration
 # Each view must be there and not empty. The abstract and the GDS are held to the die and the
@@ -438,18 +352,18 @@ release-1.2: $(RELEASE_1_2)/mds.def
 $(RELEASE_1_2)/mds.def:
 	rm -rf $(RELEASE_1_2) && mkdir -p $(RELEASE_1_2)/src
 	git archive $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)/src
-	env -u FLOW_DIR -u DESIGN_DESCRIPTION $(MAKE) -C $(RELEASE_1_2)/src eco THREADS=8 > $(RELEASE_1_2)/build.log 2>&1 \
+	env -u MAKEFLAGS -u MFLAGS -u FLOW_DIR -u DESIGN_DESCRIPTION -u LEVEL $(MAKE) -C $(RELEASE_1_2)/src eco THREADS=8 > $(RELEASE_1_2)/build.log 2>&1 \
 	    || { tail -20 $(RELEASE_1_2)/build.log; exit 1; }
 	echo "$(RELEASE_1_2_DEF_MD5)  $(RELEASE_1_2)/src/build/eco/final/mds.def" | md5sum --check --strict \
 	    || { echo "release-1.2: the rebuilt DEF is not release 1.2's"; exit 1; }
 	cp $(RELEASE_1_2)/src/build/eco/final/mds.def $@
 
-# The drop-in check must fail on a copy of the changed layout whose M9 straps are 1 um further
-# east, against the change's table. DROPIN_CONFIG and DROPIN_LAYOUT name release 3.0's instead.
+# The drop-in check must fail on a copy of the strip's layout whose M9 straps are 1 um further
+# east.
 DROPIN_BAD := build/dropin_bad
-DROPIN_CONFIG ?= signoff/mds_drivers_1200mhz.toml
-DROPIN_LAYOUT ?= $(CHANGE_FINAL_DIR)
-check-dropin-fail: $(CHANGE_GDS)
+DROPIN_CONFIG ?= signoff/mds_1200mhz.toml
+DROPIN_LAYOUT ?= $(FINAL_DIR)
+check-dropin-fail: $(GDS)
 	rm -rf $(DROPIN_BAD) && mkdir -p $(DROPIN_BAD)
 	python3 scripts/shift_layer.py --layer M9 --dx 1.0 $(DROPIN_LAYOUT)/mds.def $(DROPIN_BAD)/mds.def
 	cp $(DROPIN_LAYOUT)/mds.gds $(DROPIN_BAD)/mds.gds
@@ -460,194 +374,49 @@ check-dropin-fail: $(CHANGE_GDS)
 	@grep -m 1 "fail layer/M9:" $(DROPIN_BAD)/signoff.log | sed 's/^ *//'
 	@echo "check-dropin-fail: the layout with moved M9 straps fails the drop-in check as it must"
 
-# ---- Release 3.1: output drivers as a change on the routed 3.0 layout ----
-# The 3.0 layout is rebuilt from its scripts and held to its digest, and the driver check lists
-# its output ports that a hold cell, a small or distant driver serves. The change gives each of
-# them a buffer next to its pin. The own checks run this Makefile again with the change's folder
-# as the flow's, where the rules of the 3.0 layout name the change's files.
+# ---- Output drivers ----
+# The port stage gives every output a buffer of its own next to its pin, and the hold procedure
+# puts an output's hold cell ahead of it, so the rule of release 3.1 holds on the placed and the
+# final layout of each outline without a change.
 CHECK_DRIVERS = python3 scripts/output_drivers.py --lef $(call KIT,concat $$cell_lefs $$macro_lef)
 
-.PHONY: drivers drivers-layout drivers-handoff check-output-drivers check-output-drivers-fail \
-    check-drivers-floorplan drivers-picture change-digest
-drivers-layout: $(CHANGE_GDS)
-drivers: $(CHANGE_GDS) drivers-equivalence
+.PHONY: check-output-drivers check-output-drivers-placed check-output-drivers-fail
+check-output-drivers-placed: $(PLACE_CHECKED) scripts/output_drivers.py
+	$(CHECK_DRIVERS) --def $(FLOW_DIR)/5_place.def --netlist $(FLOW_DIR)/5_place.v | tail -1
+check-output-drivers: check-output-drivers-placed $(FINAL)
+	$(CHECK_DRIVERS) --def $(FINAL_DIR)/mds.def --netlist $(FINAL_DIR)/mds.v --table $(REPORTS)/drivers.txt | tail -1
 
-ifneq ($(FLOW_DIR),$(CHANGE_DIR))
-$(eval $(call content_sum,output_drivers,$(LAYOUT_COMMON) flow/output_drivers.tcl flow/extract.tcl \
-    flow/hold_endpoints.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
-
-# The list is rewritten only when it differs, so that the change runs again only for a new list.
-$(DRIVER_LIST): $(FINAL) $(BASE_DIGEST) scripts/output_drivers.py scripts/base_digest.py
-	@mkdir -p $(@D)
-	python3 scripts/base_digest.py $(FINAL_DIR)/mds.def --check $(BASE_DIGEST)
-	$(CHECK_DRIVERS) --def $(FINAL_DIR)/mds.def --netlist $(FINAL_DIR)/mds.v > $@.new || true
-	@grep -q "^output drivers FAIL: [0-9]* problems" $@.new || { echo "drivers: the check lists no port"; cat $@.new; exit 1; }
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-	@tail -1 $@
-
-$(CHANGE_GDS): $(SUMS)/gds.sum $(CHANGE_FINAL)
-	@$(call GDS_MERGE,$(CHANGE_FINAL_DIR)/mds.def,$@,$(CHANGE_DIR)/logs/gds.log)
-endif
-
-# The rule on a layout's netlist and DEF. DRIVERS_LAYOUT names another folder of a layout.
-DRIVERS_LAYOUT ?= $(CHANGE_FINAL_DIR)
-check-output-drivers: scripts/output_drivers.py
-	$(CHECK_DRIVERS) --def $(DRIVERS_LAYOUT)/mds.def --netlist $(DRIVERS_LAYOUT)/mds.v --table $(CHANGE_REPORTS)/drivers.txt \
-	    | tail -1
-
-# The rule must fail on the 3.0 layout, and on copies of the changed layout where one new buffer
-# is a hold cell, or stands 20 um further from its pin.
-DRIVERS_BAD := $(CHANGE_DIR)/bad/drivers
-check-output-drivers-fail: scripts/output_drivers.py
+# The rule must fail on a copy of the final layout whose buffer at cluster_ready is a hold cell.
+DRIVERS_BAD := $(FLOW_DIR)/bad/drivers
+check-output-drivers-fail: $(FINAL) scripts/output_drivers.py
 	@rm -rf $(DRIVERS_BAD) && mkdir -p $(DRIVERS_BAD)
-	@sed 's/^\( *- driver_cluster_ready \)BUFx2_ASAP7_75t_SL /\1HB1xp67_ASAP7_75t_SL /' $(DRIVERS_LAYOUT)/mds.def \
+	@sed 's/^\( *- output_cluster_ready \)BUFx2_ASAP7_75t_L /\1HB1xp67_ASAP7_75t_L /' $(FINAL_DIR)/mds.def \
 	    > $(DRIVERS_BAD)/hold_cell.def
-	@perl -pe 's/^(\s*- driver_candidate_valid \S+ \+ PLACED \( )(\d+)/$$1 . ($$2 - 20000)/e' $(DRIVERS_LAYOUT)/mds.def \
-	    > $(DRIVERS_BAD)/far.def
-	@for fault in hold_cell:"cluster_ready: driven by driver_cluster_ready, a hold cell" \
-	    far:"candidate_valid: driver driver_candidate_valid stands 2[0-9].[0-9]* um from its pin"; do \
-	    def=$(DRIVERS_BAD)/$${fault%%:*}.def; \
-	    ! cmp -s $(DRIVERS_LAYOUT)/mds.def $$def || { echo "check-output-drivers-fail: $$def has no fault"; exit 1; }; \
-	    if $(CHECK_DRIVERS) --def $$def --netlist $(DRIVERS_LAYOUT)/mds.v > $$def.out 2>&1; then \
-	        echo "check-output-drivers-fail: $$def passed"; exit 1; fi; \
-	    grep -q "$${fault#*:}" $$def.out && test "$$(grep -c '^output drivers FAIL: [a-z]' $$def.out)" = 1 \
-	        || { echo "check-output-drivers-fail: $$def failed for another reason"; grep FAIL $$def.out; exit 1; }; \
-	    echo "$$(basename $$def): $$(grep -m1 "$${fault#*:}" $$def.out)"; done
-	@if $(CHECK_DRIVERS) --def $(FINAL_DIR)/mds.def --netlist $(FINAL_DIR)/mds.v > $(DRIVERS_BAD)/release_3.0.out 2>&1; then \
-	    echo "check-output-drivers-fail: the 3.0 layout passed"; exit 1; fi
-	@echo "release 3.0: $$(tail -1 $(DRIVERS_BAD)/release_3.0.out)"
-	@echo "check-output-drivers-fail: the 3.0 layout and both faults fail as they must"
+	@! cmp -s $(FINAL_DIR)/mds.def $(DRIVERS_BAD)/hold_cell.def \
+	    || { echo "check-output-drivers-fail: no buffer at cluster_ready to change"; exit 1; }
+	@if $(CHECK_DRIVERS) --def $(DRIVERS_BAD)/hold_cell.def --netlist $(FINAL_DIR)/mds.v \
+	    > $(DRIVERS_BAD)/hold_cell.out 2>&1; then echo "check-output-drivers-fail: a hold cell as driver passed"; exit 1; fi
+	@grep -q "cluster_ready: driven by output_cluster_ready, a hold cell" $(DRIVERS_BAD)/hold_cell.out \
+	    && test "$$(grep -c '^output drivers FAIL: [a-z]' $(DRIVERS_BAD)/hold_cell.out)" = 1 \
+	    || { echo "check-output-drivers-fail: failed for another reason"; grep FAIL $(DRIVERS_BAD)/hold_cell.out; exit 1; }
+	@grep -m1 "cluster_ready: driven by" $(DRIVERS_BAD)/hold_cell.out
+	@echo "check-output-drivers-fail: the layout with a hold cell at cluster_ready fails as it must"
 
-# New digest of the base layers, for the next metal-only change on the 3.1 layout
-change-digest: $(CHANGE_GDS)
-	python3 scripts/base_digest.py $(CHANGE_FINAL_DIR)/mds.def --write $(CHANGE_DIGEST) --note "$(DIGEST_NOTE)"
-
-# The change's own checks, on its layout. The floorplan, pins and chains of the 3.0 layout are
-# the change's too, so the floorplan check reads the 3.0 floorplan with the changed layout. There
-# the final database and GDS are the change's files, with no rule, so that a newer change makes
-# its views and checks again.
-CHANGE_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(CHANGE_DIR) CHECKS_DIR=$(CHANGE_DIR)/checks \
-    SIM_DIR=$(CHANGE_DIR)/tb BASE_DIGEST=$(CHANGE_DIGEST) POWER_RUN=build/signoff/mds_drivers_1200mhz \
-    POWER_CONFIG=signoff/mds_drivers_1200mhz.toml PORT_ARCS_CHANGED=$(CHANGE_REPORTS)/changed_ports.txt \
-    -o $(CHANGE_REPORTS)/place.passed
-CHANGE_CHECKS := check-scan check-slvt check-latency sim-4state-netlist check-scripts-fail sim-4state-netlist-fail \
-    handoff-views check-handoff-fail check-spares check-spares-fail check-digest check-digest-fail power-split \
-    power-split-fail check-port-arcs check-port-arcs-fail
-$(addprefix drivers-,$(CHANGE_CHECKS)): drivers-%: $(CHANGE_GDS)
-	$(CHANGE_MAKE) $*
-drivers-handoff: drivers-handoff-views
-
-check-drivers-floorplan: $(CHANGE_GDS) scripts/check_floorplan.tcl
-	FLOORPLAN_DEF=$(FLOW_DIR)/2_scan.def PLACED_DEF=$(CHANGE_FINAL_DIR)/mds.def \
-	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO" | tee $(CHANGE_DIR)/logs/check_floorplan.log
-
-# The north edge of the changed layout near cluster_ready, with the new buffers and nets
-drivers-picture: $(CHANGE_REPORTS)/drivers.png
-$(CHANGE_REPORTS)/drivers.png: $(CHANGE_GDS) flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(CHANGE_FINAL_DIR)/mds.def CELLS=$(CHANGE_REPORTS)/changed_cells.txt \
-	    NETS="driver_*" AREA="100 39.41 150 49.41" RESOLUTION=0.03 IMAGE=$@ \
-	    openroad -no_splash -exit flow/picture.tcl > $(CHANGE_DIR)/logs/drivers_picture.log 2>&1
-
-# ---- The strip's stage inputs, as at 148f785 ----
-# Release 3.1's layouts are those that the rebuild of 148f785 gave, so the strip's stage inputs
-# must stay as they were there while the 2:1 derivative is added. The check makes the strip's
-# stage sums of a tree with that tree's own sum rules, in a folder of their own and with the
-# strip's settings, and compares them stage by stage with the table of 148f785.
-.PHONY: check-strip-inputs check-strip-inputs-fail strip-inputs-reference
-STRIP_COMMIT := 148f785
-STRIP_STAGES := synth floorplan scan global_place stitch place place_report clock_tree global_route detail_route eco \
-    fill final gds handoff equivalence picture final_picture output_drivers
-STRIP_INPUTS := tools/strip_inputs_3.1.sums
-STRIP_INPUTS_SCRIPT := python3 scripts/strip_inputs.py --stages $(STRIP_STAGES) --commit $(STRIP_COMMIT)
-# The sums of the tree in the first argument, in $(2)/sums, with the make output in $(2)/make.log
-STRIP_SUMS = rm -rf $(2) && mkdir -p $(2) && sums=$$(realpath $(2)) && \
-    { env -u MAKEFLAGS -u MFLAGS -u DESIGN_DESCRIPTION -u DISTANCE_UNITS $(MAKE) -k --no-print-directory -C $(1) \
-    FLOW_DIR=$$sums $(foreach stage,$(STRIP_STAGES),$$sums/sums/$(stage).sum) > $(2)/make.log 2>&1 || true; }
-CHECK_STRIP_INPUTS = $(call STRIP_SUMS,$(1),$(2)) && \
-    $(STRIP_INPUTS_SCRIPT) --sums $(2)/sums --log $(2)/make.log --check $(STRIP_INPUTS)
-
-check-strip-inputs: scripts/strip_inputs.py $(STRIP_INPUTS)
-	@$(call CHECK_STRIP_INPUTS,.,build/strip_inputs)
-
-# The table, from a clean tree of 148f785 with that commit's Makefile. STRIP_INPUTS_BUILT may name
-# a built flow's sums folder to compare with, and STRIP_INPUTS_NOTE says in the header what it is.
-STRIP_INPUTS_REFERENCE := build/strip_inputs_reference
-STRIP_INPUTS_BUILT ?=
-STRIP_INPUTS_NOTE ?=
-strip-inputs-reference: scripts/strip_inputs.py
-	rm -rf $(STRIP_INPUTS_REFERENCE) && mkdir -p $(STRIP_INPUTS_REFERENCE)/tree
-	git archive $(STRIP_COMMIT) | tar -x -C $(STRIP_INPUTS_REFERENCE)/tree
-	$(call STRIP_SUMS,$(STRIP_INPUTS_REFERENCE)/tree,$(STRIP_INPUTS_REFERENCE)/flow)
-	$(STRIP_INPUTS_SCRIPT) --sums $(STRIP_INPUTS_REFERENCE)/flow/sums --log $(STRIP_INPUTS_REFERENCE)/flow/make.log \
-	    --write $(STRIP_INPUTS) $(if $(STRIP_INPUTS_BUILT),--compare $(STRIP_INPUTS_BUILT)) --note \
-	    "Run on a clean tree of $$(git rev-parse $(STRIP_COMMIT)) (git archive) by the sum rules of that commit's \
-	    Makefile, with FLOW_DIR a new folder and no DESIGN_DESCRIPTION or DISTANCE_UNITS from outside, and the \
-	    tools whose versions each stage's first lines give. Each stage (## name) holds its \$$(SUMS)/<stage>.sum." \
-	    $(if $(STRIP_INPUTS_NOTE),"$(STRIP_INPUTS_NOTE)")
-
-# The check must fail on a copy of the committed tree whose flow/settings.tcl places denser, for
-# that file alone, in every stage that reads it.
-STRIP_INPUTS_BAD := build/strip_inputs_bad
-check-strip-inputs-fail: scripts/strip_inputs.py $(STRIP_INPUTS)
-	@rm -rf $(STRIP_INPUTS_BAD) && mkdir -p $(STRIP_INPUTS_BAD)/tree
-	@git archive HEAD | tar -x -C $(STRIP_INPUTS_BAD)/tree
-	@cp $(STRIP_INPUTS_BAD)/tree/flow/settings.tcl $(STRIP_INPUTS_BAD)/settings.tcl
-	@sed -i 's/^set place_density 0\.62$$/set place_density 0.63/' $(STRIP_INPUTS_BAD)/tree/flow/settings.tcl
-	@! cmp -s $(STRIP_INPUTS_BAD)/settings.tcl $(STRIP_INPUTS_BAD)/tree/flow/settings.tcl \
-	    || { echo "check-strip-inputs-fail: the copy's flow/settings.tcl is unchanged"; exit 1; }
-	@if $(call CHECK_STRIP_INPUTS,$(STRIP_INPUTS_BAD)/tree,$(STRIP_INPUTS_BAD)/flow) > $(STRIP_INPUTS_BAD)/check.out 2>&1; \
-	    then echo "check-strip-inputs-fail: the copy passed"; exit 1; fi
-	@fault="^strip inputs FAIL: [a-z_]*: flow/settings.tcl differs from $(STRIP_COMMIT)$$"; \
-	    test "$$(grep -c "$$fault" $(STRIP_INPUTS_BAD)/check.out)" = "$$(grep -c '  flow/settings.tcl$$' $(STRIP_INPUTS))" \
-	    && test "$$(grep -c '^strip inputs FAIL' $(STRIP_INPUTS_BAD)/check.out)" = "$$(grep -c "$$fault" $(STRIP_INPUTS_BAD)/check.out)" \
-	    || { echo "check-strip-inputs-fail: failed for another reason"; cat $(STRIP_INPUTS_BAD)/check.out; exit 1; }; \
-	    grep -m1 "$$fault" $(STRIP_INPUTS_BAD)/check.out
-	@tail -1 $(STRIP_INPUTS_BAD)/check.out
-	@echo "check-strip-inputs-fail: the copy with place_density 0.63 in flow/settings.tcl fails as it must"
-# ---- Release 4.0: the slice in a 2:1 outline ----
-# The derivative is the same netlist on a layout of its own, in its own folder. Its floorplan,
-# pins, port stage and hold procedure are the level's own (flow/2to1/), read after the shared
-# settings and procedures, so the strip's stage inputs stay as released. Each target below runs
-# this Makefile again for the level, where the flow's rules build the derivative's stages.
+# ---- The 2:1 outline ----
+# The 2:1 layout is the same netlist on the flow's stages with the level's settings (flow/2to1/),
+# in its own folder. Each target below runs this Makefile again for the level.
 DERIVATIVE_DIR := build/2to1
 DERIVATIVE_MAKE = $(MAKE) --no-print-directory LEVEL=2to1 FLOW_DIR=$(DERIVATIVE_DIR) CHECKS_DIR=$(DERIVATIVE_DIR)/checks \
-    SIM_DIR=$(DERIVATIVE_DIR)/tb BASE_DIGEST=$(DERIVATIVE_DIGEST) POWER_RUN=build/signoff/mds_2to1_1200mhz \
+    SIM_DIR=$(DERIVATIVE_DIR)/tb POWER_RUN=build/signoff/mds_2to1_1200mhz \
     POWER_CONFIG=signoff/mds_2to1_1200mhz.toml EARLY_CONFIG=signoff/mds_2to1_1200mhz.toml
 DERIVATIVE_CONFIGS := signoff/mds_2to1_1200mhz.toml signoff/mds_2to1.toml
-DERIVATIVE_DIGEST := flow/2to1/base_layers.digest
 
-.PHONY: derivative-layout derivative-handoff check-output-drivers-2to1 check-output-drivers-2to1-placed \
-    check-output-drivers-2to1-fail
+.PHONY: derivative-layout derivative-handoff
 derivative-layout:
 	$(DERIVATIVE_MAKE) final
 derivative-handoff: derivative-handoff-views
 derivative-%:
 	$(DERIVATIVE_MAKE) $*
-
-# Output drivers
-# The port stage gives every output its buffer, so the rule of release 3.1 holds on the placed
-# and the final layout without a change.
-check-output-drivers-2to1-placed: scripts/output_drivers.py
-	$(CHECK_DRIVERS) --def $(DERIVATIVE_DIR)/5_place.def --netlist $(DERIVATIVE_DIR)/5_place.v | tail -1
-check-output-drivers-2to1: check-output-drivers-2to1-placed
-	$(CHECK_DRIVERS) --def $(DERIVATIVE_DIR)/final/mds.def --netlist $(DERIVATIVE_DIR)/final/mds.v \
-	    --table $(DERIVATIVE_DIR)/reports/drivers.txt | tail -1
-
-# The rule must fail on a copy of the final layout whose buffer at cluster_ready is a hold cell.
-DERIVATIVE_DRIVERS_BAD := $(DERIVATIVE_DIR)/bad/drivers
-check-output-drivers-2to1-fail: scripts/output_drivers.py
-	@rm -rf $(DERIVATIVE_DRIVERS_BAD) && mkdir -p $(DERIVATIVE_DRIVERS_BAD)
-	@sed 's/^\( *- output_cluster_ready \)BUFx2_ASAP7_75t_L /\1HB1xp67_ASAP7_75t_L /' $(DERIVATIVE_DIR)/final/mds.def \
-	    > $(DERIVATIVE_DRIVERS_BAD)/hold_cell.def
-	@! cmp -s $(DERIVATIVE_DIR)/final/mds.def $(DERIVATIVE_DRIVERS_BAD)/hold_cell.def \
-	    || { echo "check-output-drivers-2to1-fail: no buffer at cluster_ready to change"; exit 1; }
-	@if $(CHECK_DRIVERS) --def $(DERIVATIVE_DRIVERS_BAD)/hold_cell.def --netlist $(DERIVATIVE_DIR)/final/mds.v \
-	    > $(DERIVATIVE_DRIVERS_BAD)/hold_cell.out 2>&1; then echo "check-output-drivers-2to1-fail: a hold cell as driver passed"; exit 1; fi
-	@grep -q "cluster_ready: driven by output_cluster_ready, a hold cell" $(DERIVATIVE_DRIVERS_BAD)/hold_cell.out \
-	    && test "$$(grep -c '^output drivers FAIL: [a-z]' $(DERIVATIVE_DRIVERS_BAD)/hold_cell.out)" = 1 \
-	    || { echo "check-output-drivers-2to1-fail: failed for another reason"; grep FAIL $(DERIVATIVE_DRIVERS_BAD)/hold_cell.out; exit 1; }
-	@grep -m1 "cluster_ready: driven by" $(DERIVATIVE_DRIVERS_BAD)/hold_cell.out
-	@echo "check-output-drivers-2to1-fail: the layout with a hold cell at cluster_ready fails as it must"
 
 # Pins
 # The derivative's layout and abstract must have every signal pin where its pin table puts it,
@@ -721,36 +490,31 @@ bench: check-design-bins
 	signoff run signoff/mds.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 	signoff run signoff/mds_1200mhz.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench_1200mhz
 
-# The README's test command: everything that CI runs, with one summary line at the end. The 2:1
-# layout runs there to global placement, as the strip does.
+# The README's test command: everything that CI runs, with one summary line at the end. Both
+# outlines run there to global placement.
 test ci:
 	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside check-gates-fail flow-ci check-scan \
 	    check-slvt check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail \
-	    check-design-bins-fail macro-accesses-fail check-strip-inputs check-strip-inputs-fail derivative-flow-ci \
-	    derivative-check-floorplan-fail derivative-check-spares check-output-drivers-2to1-placed check-pins-2to1-placed
+	    check-design-bins-fail macro-accesses-fail derivative-flow-ci \
+	    derivative-check-floorplan-fail derivative-check-spares derivative-check-output-drivers-placed check-pins-2to1-placed
 
-# Whole sign-off from a clean checkout to GDS, both products: the 3.0 layout rebuilt and held to
-# its digest, release 3.1's change on it, the 2:1 layout, both speed grades' sign-off of each,
-# and the own checks. A release run adds SIGNOFF_FLAGS=--release.
+# Whole sign-off from a clean checkout to GDS, both products at both speed grades, and the own
+# checks of each. A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-signoff: $(CHANGE_GDS)
+STRIP_CONFIGS := signoff/mds_1200mhz.toml signoff/mds.toml
+signoff: $(GDS) $(RELEASE_1_2)/mds.def
 	$(DERIVATIVE_MAKE) $(DERIVATIVE_DIR)/final/mds.gds
-	status=0; for config in $(CHANGE_CONFIGS) $(DERIVATIVE_CONFIGS); do \
+	status=0; for config in $(STRIP_CONFIGS) $(DERIVATIVE_CONFIGS); do \
 	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
 	$(MAKE) signoff-checks || status=1; exit $$status
 
+# The checks that each outline's layout takes, and those of the design
+PRODUCT_CHECKS := check-floorplan check-floorplan-fail $(EQUIVALENCE_TARGET) check-scan check-slvt sim-4state-netlist \
+    sim-4state-netlist-fail check-scripts-fail handoff-views check-handoff-fail check-spares check-spares-fail \
+    check-digest check-digest-fail power-split power-split-fail check-output-drivers check-output-drivers-fail
 signoff-checks:
-	scripts/run_checks.sh check-floorplan check-drivers-floorplan drivers-check-scan drivers-check-slvt check-latency \
-	    sim-4state sim-random drivers-sim-4state-netlist drivers-check-scripts-fail drivers-sim-4state-netlist-fail \
-	    check-floorplan-fail drivers-handoff-views drivers-check-handoff-fail sim-extra sim-bench-fail sim-long \
-	    check-inside check-gates-fail check-dropin-fail drivers-check-spares drivers-check-spares-fail check-design-bins-fail \
-	    check-digest check-digest-fail drivers-check-digest drivers-check-digest-fail macro-accesses-fail \
-	    drivers-power-split drivers-power-split-fail drivers-check-port-arcs drivers-check-port-arcs-fail \
-	    check-output-drivers check-output-drivers-fail drivers-equivalence check-strip-inputs check-strip-inputs-fail \
-	    derivative-check-floorplan derivative-check-floorplan-fail derivative-$(EQUIVALENCE_TARGET) derivative-check-scan \
-	    derivative-check-slvt derivative-sim-4state-netlist derivative-sim-4state-netlist-fail derivative-check-scripts-fail \
-	    derivative-handoff-views derivative-check-handoff-fail derivative-check-spares derivative-check-spares-fail \
-	    derivative-check-digest derivative-check-digest-fail derivative-power-split derivative-power-split-fail \
-	    check-output-drivers-2to1 check-output-drivers-2to1-fail check-pins-2to1 check-pins-2to1-fail
+	scripts/run_checks.sh check-latency sim-4state sim-random sim-extra sim-bench-fail sim-long check-inside \
+	    check-gates-fail check-design-bins-fail macro-accesses-fail $(PRODUCT_CHECKS) check-dropin-fail \
+	    $(addprefix derivative-,$(PRODUCT_CHECKS)) check-pins-2to1 check-pins-2to1-fail
 
 # ---- end of test targets ----

@@ -1,10 +1,19 @@
-# Port buffers, repair against ideal clocks, spare cells, detailed placement
+# Scan port buffers, repair against ideal clocks, spare cells, detailed placement
 
 source flow/common.tcl
 open_stage 4_stitch
 
+# Scan ports
+# Every other port has its buffer from the port stage, so the repair's port buffering is not run.
+set buffers 0
+foreach port [lsort -dictionary [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]] {
+    if {[string match scan_in* $port] || [string match scan_out* $port]} {
+        incr buffers [expr {[buffer_port $port] ne ""}]
+    }
+}
+puts "ports: $buffers scan port buffers placed beside their pins"
+
 estimate_parasitics -placement
-buffer_ports -buffer_cell $buffer_cell
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 

@@ -32,7 +32,7 @@ puts "floorplan: cell area [format %.1f $cell_area] um2, core [format %.2f $core
       utilization [format %.1f [expr {100 * $utilization}]]%"
 if {$utilization > $utilization_bound} {
     puts "floorplan: the cells fill [format %.1f [expr {100 * $utilization}]]% of the frozen core, over the bound of\
-          [format %.0f [expr {100 * $utilization_bound}]]%, so the outline fixed at RTL freeze no longer holds this netlist"
+          [format %.0f [expr {100 * $utilization_bound}]]%, so the outline no longer holds this netlist"
     exit 1
 }
 initialize_floorplan -site $site \
@@ -49,13 +49,24 @@ if {[llength $macros] != 8} {
 set macro_width [microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
 set pair_width [expr {2 * $macro_width + $pair_channel}]
-set spare [expr {$core_width - 4 * $pair_width - 2 * $macro_halo_x}]
+set fixed_gaps [tcl::mathop::+ {*}$pair_gaps]
+set spare [expr {$core_width - 4 * $pair_width - 2 * $macro_halo_x - $fixed_gaps}]
 set weight_sum [tcl::mathop::+ {*}$pair_gap_weights]
-set gaps [list $macro_halo_x {*}[lmap weight $pair_gap_weights { expr {$spare * $weight / $weight_sum} }]]
+set gaps [list $macro_halo_x {*}[lmap gap $pair_gaps weight $pair_gap_weights { expr {$gap + $spare * $weight / $weight_sum} }]]
+puts "floorplan: gaps between pairs [join [lmap gap [lrange $gaps 1 end] { format %.2f $gap }] {, }] um"
+
 # The macro pins lie on M4 and the router reaches them only along its tracks. They sit at the
-# tracks' offset within the pitch, so the row of macros is centred and then snapped to the M4
-# pitch, not to the rows.
-set macro_y [expr {round(($m + ($core_height - $macro_height) / 2.0) / $macro_pin_pitch) * $macro_pin_pitch}]
+# tracks' offset within the pitch, so the row is snapped to the M4 pitch, not to the rows. It is
+# centred in the core, or stands the level's band rows below the core's north edge.
+if {$north_band_rows eq ""} {
+    set macro_y [expr {round(($m + ($core_height - $macro_height) / 2.0) / $macro_pin_pitch) * $macro_pin_pitch}]
+} else {
+    set macro_top [expr {$die_height - $m - $north_band_rows * $row_height - $macro_halo_y}]
+    set macro_y [expr {floor(($macro_top - $macro_height) / $macro_pin_pitch) * $macro_pin_pitch}]
+}
+puts "floorplan: macro row at y [format %.3f $macro_y] um, bands\
+      [format %.2f [expr {$macro_y - $macro_halo_y - $m}]] um south and\
+      [format %.2f [expr {$die_height - $m - $macro_y - $macro_height - $macro_halo_y}]] um north"
 set x $m
 foreach pair {0 1 2 3} gap $gaps {
     set x [expr {$m + round(($x + $gap - $m) / $site_width) * $site_width}]

@@ -1,7 +1,7 @@
-# Global placement, timed against ideal clocks
+# Global placement from the port stage, timed against ideal clocks
 
 source flow/common.tcl
-open_stage 2_scan
+open_stage 2_ports
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 

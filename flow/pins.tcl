@@ -1,13 +1,12 @@
-# Port pins, where release 1.2 has them
+# Port pins from the level's pin table
 
-# The slice must drop into the chip's slots for release 1.2, so every port pin keeps that
-# release's layer, place and size (flow/pin_table.txt). Those places were chosen by edge: the
-# streams in from the south and the candidates out to the north, over the middle gap where the
-# cluster writer, propagator and readout meet them, and the AHB slave, clocks, resets and scan
-# on the west edge.
+# Each row of the table gives a port's layer, place and size. The 5:1 outline keeps release 1.2's
+# pins, so that the slice drops into the chip's slots for that release, and the 2:1 outline has
+# a table of its own, bus by bus in bit order.
 proc place_port_pins {} {
+    global pin_table
     set ports [lmap port [concat [all_inputs] [all_outputs]] { get_name $port }]
-    set file [open flow/pin_table.txt]
+    set file [open $pin_table]
     set placed {}
     foreach line [split [read $file] \n] {
         if {$line eq "" || [string index $line 0] eq "#"} {
@@ -25,5 +24,5 @@ proc place_port_pins {} {
     if {[llength $missing]} {
         error "pins: [llength $missing] ports are not in the pin table, such as [lindex $missing 0]"
     }
-    puts "pins: [llength $placed] port pins placed from the pin table"
+    puts "pins: [llength $placed] port pins placed from $pin_table"
 }

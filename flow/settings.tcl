@@ -34,20 +34,17 @@ set tap_master TAPCELL_ASAP7_75t_R
 set sdc_file constraints/mds.sdc
 
 # Floorplan
-# The outline was fixed at RTL freeze and stays put, so that a later netlist cannot move the
-# block under the chip: a 5:1 die sized to 52% utilization for the frozen netlist (derived in the
-# specification, Sizes and margins). The floorplan stops when the cells no longer fit the core
-# at the bound below.
-set die_width 247.05
-set die_height 49.41
+# The outline, the macro row, the pin table and the tuning values of the clock tree and the port
+# stage belong to the outline's level (flow/<level>/settings.tcl, read at the end). The floorplan
+# stops when the cells no longer fit the core at the bound below.
 set core_margin 1.08
 set utilization_bound 0.55
 set row_height 0.270
 set site_width 0.054
 
 # Macros
-# Four bank pairs in one row along the middle. Slot 0 is mirrored (FN) so that its pins, on the
-# macro's west edge, face slot 1 across the pair's channel. The channel keeps 14 um of rows
+# Four bank pairs in one row, placed by the level. Slot 0 is mirrored (FN) so that its pins, on
+# the macro's west edge, face slot 1 across the pair's channel. The channel keeps 14 um of rows
 # between the halos, since narrower rows beside a macro get no taps.
 set macro_halo_x 1.0
 set macro_halo_y 1.08
@@ -59,10 +56,6 @@ set macro_pin_pitch 0.048
 set pin_strip_layer M5
 set pin_strip_inside 0.100
 set pin_strip_outside 0.036
-# Pairs 0 and 3 stand at the ends of the core, only their halos away from its edges, since a
-# narrow end gap would hold rows too short for taps. The length between the pairs is shared out
-# by these weights, and the gap between pairs 1 and 2 gets the most for the search and update.
-set pair_gap_weights {1.0 4.0 1.0}
 
 # Taps
 set tap_distance 25
@@ -70,10 +63,6 @@ set tap_distance 25
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set pin_groups {
-    south {cluster_valid cluster_ready cluster_data* muon_valid muon_ready muon_data*}
-    north {candidate_valid candidate_ready candidate_data*}
-}
 
 # Power grid
 set grid_rail_width 0.018
@@ -110,6 +99,14 @@ set global_route_adjustment {M2-M7 0.25 M6 0}
 # Clock wires are estimated from M5, on which the trees mostly run, because the platform's
 # clock value of about 51 ohm/um is near M2's and overstates the tree's delay.
 set clock_rc_layer M5
+
+# Port stage
+# Every port but the clocks gets a buffer of its own next to its pin, and a port's register that
+# the buffer alone serves stands beside it. An input whose setup allows it takes a hold buffer as
+# its port buffer, which carries the hold delay that its minimum input delay of 0 asks for; the
+# level lists those inputs.
+set port_buffer_master BUFx2_ASAP7_75t_L
+set held_input_buffer_master HB4xp67_ASAP7_75t_R
 
 # Placement
 set place_density 0.62
@@ -151,16 +148,11 @@ set spare_flavour L
 set spare_edge_rows 2
 
 # Clock tree
-# Skew stays under 40 ps, so that the registers at the ports lie within sign-off's bound of 5% of
-# the period from the mean arrival (41.7 ps at 1.2 GHz). The leaves aim at 70 ps of slew at SS,
-# which keeps the typical corner under 60.
-set clock_max_skew 40
+# The leaves aim at 70 ps of slew at SS, which keeps the typical corner under 60.
 set clock_max_sink_slew 70
 # The tree is built of LVT buffers. They cut its insertion delay at SS from about 340 to 270 ps,
 # and with it the on-chip variation that hold sees between branches of different clock gates.
 set clock_tree_buffers [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_L }]
-# Clock buffer in front of the registers that launch into the macro pins
-set launch_delay_cell BUFx4_ASAP7_75t_R
 
 # Repair behind the tree
 # The setup margin carries slack into routing. Hold is mended at FF to the limit, which already
@@ -203,3 +195,9 @@ set scan_flop_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Stitching takes each chain in slices of this width, with the flops of one clock gate together
 # inside a slice.
 set scan_slice_width 20.0
+
+# Outline
+if {![info exists ::env(LEVEL)]} {
+    error "LEVEL is not set: strip for the 5:1 outline, 2to1 for the 2:1 outline"
+}
+source flow/$::env(LEVEL)/settings.tcl

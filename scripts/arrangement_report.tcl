@@ -1,5 +1,5 @@
 # Figures of a placed 2:1 floorplan: macro read and update paths, the muon's fan-out, band density
-#   STAGE=scripts/arrangement_report.tcl REPORT=... through the level's stage launcher
+#   run by the layout tool with LEVEL=2to1, FLOW_DIR, THREADS and REPORT set
 
 source flow/common.tcl
 open_stage 5_place

@@ -8,12 +8,8 @@ source flow/settings.tcl
 
 set target_utilization 0.52
 set utilization_tolerance 0.01
-# Outline fixed at RTL freeze, or the 2:1 outline of its own level (LEVEL=2to1)
-set frozen_die {247.05 49.41}
-if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "2to1"} {
-    source flow/2to1/settings.tcl
-    set frozen_die {157.52 77.49}
-}
+# Outline of each level: the 5:1 one fixed at RTL freeze, and the 2:1 one of release 4.0
+set frozen_die [dict get {strip {247.05 49.41} 2to1 {157.52 77.49}} $::env(LEVEL)]
 set frozen_margin 1.08
 set least_channel 14.0
 set top_signal_layer M7

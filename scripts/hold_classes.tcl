@@ -8,8 +8,7 @@
 #   leaves of each clock gate at SS and FF, against the mean of all registers.
 
 source flow/common.tcl
-# A level's stage launcher takes STAGE for the script, and HOLD_STAGE then names the step.
-set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : $::env(STAGE)}]
+set stage $::env(STAGE)
 
 # The macros' launch registers hang on their own delay buffers and are clocked later on purpose.
 proc later_launch {pin} {

@@ -1,4 +1,4 @@
-# Port stage of the 2:1 outline: a buffer next to each port's pin and the port's register beside it
+# Port stage: a buffer next to each port's pin and the port's register beside it
 
 source flow/common.tcl
 open_stage 2_scan

@@ -1,8 +1,0 @@
-# Global placement of the 2:1 outline, from the port stage
-
-source flow/common.tcl
-open_stage 2_ports
-
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
-
-save_stage 3_global_place
