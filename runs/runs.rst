@@ -499,6 +499,26 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - as r35 and r46
+   * - r49
+     - d5a209b
+     - the 2:1 layout on the moved flow, to the final database: release 4.0's DEF bit for
+       bit (b258b659...)
+     - +38.0 (flow)
+     - 0
+     - +0.7 (flow)
+     - 0
+     - 0
+     - 4,115.5 um², as r46
+   * - r50
+     - d5a209b
+     - the strip anew on the moved flow: stopped at global routing, scan_en into the
+       fabric domain -82.7 ps, one output driver 11.82 um from its pin
+     - -82.7 (bound, global route)
+     - -5,143 (tree)
+     - +1.1 (flow, tree)
+     - 0
+     - not routed
+     - 4,091.9 um² at global route
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
@@ -511,7 +531,7 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r35-drivers-3.1.txt`` and ``r35-output-drivers.txt``), ``r37-release.rst``,
 ``r38-2to1-floorplan.rst`` (with the pictures ``r38-middle.png`` and ``r38-north.png``),
 ``r39-2to1-layout.rst`` (r39 to r47, with the pictures ``r46-2to1-units.png`` and
-``r46-2to1-final.png``), ``r48-release.rst``.
+``r46-2to1-final.png``), ``r48-release.rst``, ``r49-one-flow.rst`` (with r50).
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
 ``mds_1200mhz`` written by release 3.0's record runs r31 and r32, and those of release
