@@ -358,6 +358,30 @@ $(RELEASE_1_2)/mds.def:
 	    || { echo "release-1.2: the rebuilt DEF is not release 1.2's"; exit 1; }
 	cp $(RELEASE_1_2)/src/build/eco/final/mds.def $@
 
+# ---- Release 4.0's layouts, the references of both outlines ----
+# Release 4.0 is rebuilt from its own commit in a tree of its own under build/, at the 8 threads
+# of its release run, and must give that run's DEFs (r48): release 3.1's strip, which 4.0 ships,
+# and the 2:1 layout. Their final DEFs and parasitics stay in strip/ and 2to1/.
+RELEASE_4_0_COMMIT := 1eca543
+RELEASE_4_0 := build/release_4.0
+RELEASE_4_0_STRIP_MD5 := 11579f4db06779050a598a6512657ccd
+RELEASE_4_0_2TO1_MD5 := b258b659edd29bd0a6cc28ce9d222d40
+
+.PHONY: release-4.0
+release-4.0: $(RELEASE_4_0)/built
+$(RELEASE_4_0)/built:
+	rm -rf $(RELEASE_4_0) && mkdir -p $(RELEASE_4_0)/src $(RELEASE_4_0)/strip $(RELEASE_4_0)/2to1
+	git archive $(RELEASE_4_0_COMMIT) | tar -x -C $(RELEASE_4_0)/src
+	env -u MAKEFLAGS -u MFLAGS -u FLOW_DIR -u DESIGN_DESCRIPTION -u LEVEL $(MAKE) -C $(RELEASE_4_0)/src \
+	    drivers-layout derivative-layout THREADS=8 > $(RELEASE_4_0)/build.log 2>&1 || { tail -20 $(RELEASE_4_0)/build.log; exit 1; }
+	echo "$(RELEASE_4_0_STRIP_MD5)  $(RELEASE_4_0)/src/build/drivers/final/mds.def" | md5sum --check --strict \
+	    || { echo "release-4.0: the rebuilt strip is not release 3.1's"; exit 1; }
+	echo "$(RELEASE_4_0_2TO1_MD5)  $(RELEASE_4_0)/src/build/2to1/final/mds.def" | md5sum --check --strict \
+	    || { echo "release-4.0: the rebuilt 2:1 layout is not release 4.0's"; exit 1; }
+	cp $(RELEASE_4_0)/src/build/drivers/final/mds.def $(RELEASE_4_0)/src/build/drivers/final/mds.spef $(RELEASE_4_0)/strip/
+	cp $(RELEASE_4_0)/src/build/2to1/final/mds.def $(RELEASE_4_0)/src/build/2to1/final/mds.spef $(RELEASE_4_0)/2to1/
+	touch $@
+
 # The drop-in check must fail on a copy of the strip's layout whose M9 straps are 1 um further
 # east.
 DROPIN_BAD := build/dropin_bad
@@ -402,13 +426,43 @@ check-output-drivers-fail: $(FINAL) scripts/output_drivers.py
 	@grep -m1 "cluster_ready: driven by" $(DRIVERS_BAD)/hold_cell.out
 	@echo "check-output-drivers-fail: the layout with a hold cell at cluster_ready fails as it must"
 
+# ---- IR drop shares ----
+# Each outline's static IR drop inside the slice, rail by rail, in the sign-off runs of both
+# grades, must stay within the share that its integration notes gave it, because the chip's grid
+# was planned to the rest.
+IR_SHARES := $(if $(filter 2to1,$(LEVEL)),VDD=0.74 VSS=0.56,VDD=0.50 VSS=0.50)
+IR_RUNS ?= build/signoff/mds_1200mhz build/signoff/mds
+CHECK_IR_SHARE = python3 scripts/check_ir_share.py $(addprefix --share ,$(IR_SHARES))
+
+.PHONY: check-ir-share check-ir-share-fail
+check-ir-share: scripts/check_ir_share.py
+	for run in $(IR_RUNS); do $(CHECK_IR_SHARE) --report $$run/report.json || exit 1; done
+
+# The check must fail on a copy of the first run's report whose VSS drop is 0.06 points over its
+# share.
+IR_SHARE_BAD := $(FLOW_DIR)/bad/ir_share
+check-ir-share-fail: scripts/check_ir_share.py
+	@rm -rf $(IR_SHARE_BAD) && mkdir -p $(IR_SHARE_BAD)
+	@share=$$(echo "$(IR_SHARES)" | sed -n 's/.*VSS=\([0-9.]*\).*/\1/p'); \
+	    python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	        item = [item for item in report["checks"]["ir"]["items"] if item["name"] == "drop/VSS"][0]; \
+	        item["text"] = "%.5f %% (at most 3), planted" % (float(sys.argv[2]) + 0.06); \
+	        json.dump(report, open(sys.argv[3], "w"))' $(firstword $(IR_RUNS))/report.json $$share $(IR_SHARE_BAD)/report.json
+	@if $(CHECK_IR_SHARE) --report $(IR_SHARE_BAD)/report.json > $(IR_SHARE_BAD)/check.out 2>&1; then \
+	    echo "check-ir-share-fail: a VSS drop over its share passed"; exit 1; fi
+	@grep -q "^ir share FAIL: VSS: " $(IR_SHARE_BAD)/check.out && test "$$(grep -c '^ir share FAIL: [A-Z]*:' $(IR_SHARE_BAD)/check.out)" = 1 \
+	    || { echo "check-ir-share-fail: failed for another reason"; cat $(IR_SHARE_BAD)/check.out; exit 1; }
+	@grep -m1 "^ir share FAIL: VSS" $(IR_SHARE_BAD)/check.out
+	@echo "check-ir-share-fail: the report with VSS over its share fails as it must"
+
 # ---- The 2:1 outline ----
 # The 2:1 layout is the same netlist on the flow's stages with the level's settings (flow/2to1/),
 # in its own folder. Each target below runs this Makefile again for the level.
 DERIVATIVE_DIR := build/2to1
 DERIVATIVE_MAKE = $(MAKE) --no-print-directory LEVEL=2to1 FLOW_DIR=$(DERIVATIVE_DIR) CHECKS_DIR=$(DERIVATIVE_DIR)/checks \
     SIM_DIR=$(DERIVATIVE_DIR)/tb POWER_RUN=build/signoff/mds_2to1_1200mhz \
-    POWER_CONFIG=signoff/mds_2to1_1200mhz.toml EARLY_CONFIG=signoff/mds_2to1_1200mhz.toml
+    POWER_CONFIG=signoff/mds_2to1_1200mhz.toml EARLY_CONFIG=signoff/mds_2to1_1200mhz.toml \
+    IR_RUNS="build/signoff/mds_2to1_1200mhz build/signoff/mds_2to1"
 DERIVATIVE_CONFIGS := signoff/mds_2to1_1200mhz.toml signoff/mds_2to1.toml
 
 .PHONY: derivative-layout derivative-handoff
@@ -495,14 +549,14 @@ bench: check-design-bins
 test ci:
 	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside check-gates-fail flow-ci check-scan \
 	    check-slvt check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail \
-	    check-design-bins-fail macro-accesses-fail derivative-flow-ci \
+	    check-design-bins-fail macro-accesses-fail check-output-drivers-placed derivative-flow-ci \
 	    derivative-check-floorplan-fail derivative-check-spares derivative-check-output-drivers-placed check-pins-2to1-placed
 
 # Whole sign-off from a clean checkout to GDS, both products at both speed grades, and the own
 # checks of each. A release run adds SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 STRIP_CONFIGS := signoff/mds_1200mhz.toml signoff/mds.toml
-signoff: $(GDS) $(RELEASE_1_2)/mds.def
+signoff: $(GDS) $(RELEASE_1_2)/mds.def $(RELEASE_4_0)/built
 	$(DERIVATIVE_MAKE) $(DERIVATIVE_DIR)/final/mds.gds
 	status=0; for config in $(STRIP_CONFIGS) $(DERIVATIVE_CONFIGS); do \
 	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; done; \
@@ -511,7 +565,8 @@ signoff: $(GDS) $(RELEASE_1_2)/mds.def
 # The checks that each outline's layout takes, and those of the design
 PRODUCT_CHECKS := check-floorplan check-floorplan-fail $(EQUIVALENCE_TARGET) check-scan check-slvt sim-4state-netlist \
     sim-4state-netlist-fail check-scripts-fail handoff-views check-handoff-fail check-spares check-spares-fail \
-    check-digest check-digest-fail power-split power-split-fail check-output-drivers check-output-drivers-fail
+    check-digest check-digest-fail power-split power-split-fail check-output-drivers check-output-drivers-fail \
+    check-ir-share check-ir-share-fail
 signoff-checks:
 	scripts/run_checks.sh check-latency sim-4state sim-random sim-extra sim-bench-fail sim-long check-inside \
 	    check-gates-fail check-design-bins-fail macro-accesses-fail $(PRODUCT_CHECKS) check-dropin-fail \

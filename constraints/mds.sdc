@@ -78,6 +78,13 @@ set_max_delay $compute_period -ignore_clock_latency -from [get_clocks clk] -to [
 set_max_delay $compute_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# In the flow scan_en is free (Mode above), and its paths into the fabric domain would take that
+# bound, which counts the compute clock's latency at the port and none at the fabric registers.
+# scan_en is held constant in both sign-off modes, so the flow bounds those paths by one compute
+# period from the port with each clock's latency counted.
+if {$mode eq "flow"} {
+    set_max_delay $compute_period -from [get_ports scan_en] -to [get_clocks hclk]
+}
 
 # Budgets
 # In shift mode every port has 40% of the shift period.

@@ -256,12 +256,15 @@ proc port_cell_name {direction port} {
     return ${direction}_[string map {[ _ ] {}} $port]
 }
 
-# Nearest free place to a point, in the rows nearest to it, for an unplaced or newly placed cell
+# Nearest free place to a point, in the rows nearest to it, for an unplaced or newly placed cell.
+# A row that the macros cut into pieces is several rows, so each piece is ranked by its own
+# distance from the point.
 proc place_near {inst x y} {
     global port_rows place_near_spans
     set width [[$inst getMaster] getWidth]
     set rows [lsort -integer -index 0 [lmap row [[block] getRows] {
-        list [expr {abs([[$row getBBox] yMin] + [[$row getBBox] dy] / 2 - $y)}] $row
+        set box [$row getBBox]
+        list [expr {max([$box xMin] - $x, 0, $x - [$box xMax]) + abs([$box yMin] + [$box dy] / 2 - $y)}] $row
     }]]
     set best {}
     foreach entry [lrange $rows 0 [expr {$port_rows - 1}]] {
@@ -392,7 +395,9 @@ proc is_hold_cell {inst} {
 set hold_cell_index 0
 
 # One hold cell in front of an endpoint, or behind the buffer of the input port that feeds it,
-# unless its setup slack is less than the cell's delay. Returns 1 for a cell, 0 for an endpoint
+# unless its setup slack is less than the cell's delay. The inputs that the level lists as
+# branch_hold_ports take their cells in front of the endpoints instead, one on each branch that
+# needs it. Returns 1 for a cell, 0 for an endpoint
 # left to the repair command (named in the dict variable left) or one whose port net has a cell.
 # An output's hold cell goes on the net from its register to the port's buffer, never between
 # buffer and pin, so that the buffer stays the port's driver.
@@ -405,7 +410,8 @@ proc hold_cell_at {label endpoint port_nets_name left_name} {
     }
     set net [get_nets -of_objects $endpoint]
     set driver [driver_cell [[block] findNet [get_full_name $net]]]
-    set behind_port [expr {$driver ne "" && [string match input_* [$driver getName]]}]
+    set behind_port [expr {$driver ne "" && [string match input_* [$driver getName]]
+        && [$driver getName] ni [lmap port $::branch_hold_ports { port_cell_name input $port }]}]
     set setup [get_property [expr {$behind_port ? [get_pins [$driver getName]/Y] : $endpoint}] slack_max]
     if {$setup < ($behind_port ? $port_hold_setup_reserve : $hold_setup_reserve)} {
         dict set left [get_full_name $endpoint] 1

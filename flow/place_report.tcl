@@ -136,6 +136,25 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
     -digits 1 > $report_dir/paths_placed.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/limits_placed.rpt
 
+# Handshake ports
+# Their paths are the tightest of the ports, so each one's worst setup path is kept apart.
+set lines {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name ni {cluster_valid cluster_ready muon_valid muon_ready candidate_valid candidate_ready}} {
+        continue
+    }
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set path [lindex [find_timing_paths $side $port -path_delay max -group_path_count 1] 0]
+    set other [get_full_name [get_property $path [expr {$side eq "-from" ? "endpoint" : "startpoint"}]]]
+    lappend lines [format "handshake %-16s %8.1f ps  %s %s" $name [expr {1e12 * [$path slack]}] \
+        [expr {$side eq "-from" ? "to" : "from"}] $other]
+}
+puts [join $lines \n]
+set file [open $report_dir/handshake_placed.txt w]
+puts $file [join $lines \n]
+close $file
+
 # Global routing
 # Any gcell edge over its adjusted capacity counts as overflow, also where the router still
 # sees free tracks.

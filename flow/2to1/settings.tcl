@@ -28,6 +28,9 @@ set pin_table flow/2to1/pin_table.txt
 # nearest the pin first:
 set held_input_ports {cluster_valid cluster_data* muon_valid muon_data* candidate_ready}
 set port_rows 12
+# Every stream input takes a hold buffer as its port buffer, so no input takes its hold cells on
+# its branches.
+set branch_hold_ports {}
 
 # Clock tree
 set clock_max_skew 40

@@ -25,6 +25,9 @@ set pin_table flow/strip/pin_table.txt
 # and take hold cells where their branches need them. Rows searched, nearest the pin first:
 set held_input_ports {cluster_data* muon_data*}
 set port_rows 12
+# The handshake inputs take their hold cells on the branches that need them, because one cell
+# behind the port buffer would delay every branch, the tightest port paths among them.
+set branch_hold_ports {cluster_valid muon_valid candidate_ready}
 
 # Clock tree
 # Skew stays under 40 ps, so that the registers at the ports lie within sign-off's bound of 5% of
