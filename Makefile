@@ -254,8 +254,9 @@ power-split: scripts/power_split.py
 
 # Sign-off's power check alone on the typical-occupancy workload, for the record
 .PHONY: power-typical
+TYPICAL_CONFIG ?= signoff/mds_typical_1200mhz.toml
 power-typical: $(GDS)
-	signoff run signoff/mds_typical_1200mhz.toml -j $(SIGNOFF_JOBS) --only power --out build/signoff/typical
+	signoff run $(TYPICAL_CONFIG) -j $(SIGNOFF_JOBS) --only power --out build/signoff/$(notdir $(basename $(TYPICAL_CONFIG)))
 
 # The split must fail on a copy of instances.tsv with one line cut short, on one without a row,
 # and on the true table with a macro allowance that does not match the report.
@@ -361,7 +362,8 @@ $(RELEASE_1_2)/mds.def:
 # ---- Release 4.0's layouts, the references of both outlines ----
 # Release 4.0 is rebuilt from its own commit in a tree of its own under build/, at the 8 threads
 # of its release run, and must give that run's DEFs (r48): release 3.1's strip, which 4.0 ships,
-# and the 2:1 layout. Their final DEFs and parasitics stay in strip/ and 2to1/.
+# and the 2:1 layout. Their final DEFs and parasitics, and the SS and FF timing views of their
+# hand-off, stay in strip/ and 2to1/.
 RELEASE_4_0_COMMIT := 1eca543
 RELEASE_4_0 := build/release_4.0
 RELEASE_4_0_STRIP_MD5 := 11579f4db06779050a598a6512657ccd
@@ -373,14 +375,25 @@ $(RELEASE_4_0)/built:
 	rm -rf $(RELEASE_4_0) && mkdir -p $(RELEASE_4_0)/src $(RELEASE_4_0)/strip $(RELEASE_4_0)/2to1
 	git archive $(RELEASE_4_0_COMMIT) | tar -x -C $(RELEASE_4_0)/src
 	env -u MAKEFLAGS -u MFLAGS -u FLOW_DIR -u DESIGN_DESCRIPTION -u LEVEL $(MAKE) -C $(RELEASE_4_0)/src \
-	    drivers-layout derivative-layout THREADS=8 > $(RELEASE_4_0)/build.log 2>&1 || { tail -20 $(RELEASE_4_0)/build.log; exit 1; }
+	    drivers-layout derivative-layout drivers-handoff-views derivative-handoff-views THREADS=8 \
+	    > $(RELEASE_4_0)/build.log 2>&1 || { tail -20 $(RELEASE_4_0)/build.log; exit 1; }
 	echo "$(RELEASE_4_0_STRIP_MD5)  $(RELEASE_4_0)/src/build/drivers/final/mds.def" | md5sum --check --strict \
 	    || { echo "release-4.0: the rebuilt strip is not release 3.1's"; exit 1; }
 	echo "$(RELEASE_4_0_2TO1_MD5)  $(RELEASE_4_0)/src/build/2to1/final/mds.def" | md5sum --check --strict \
 	    || { echo "release-4.0: the rebuilt 2:1 layout is not release 4.0's"; exit 1; }
-	cp $(RELEASE_4_0)/src/build/drivers/final/mds.def $(RELEASE_4_0)/src/build/drivers/final/mds.spef $(RELEASE_4_0)/strip/
-	cp $(RELEASE_4_0)/src/build/2to1/final/mds.def $(RELEASE_4_0)/src/build/2to1/final/mds.spef $(RELEASE_4_0)/2to1/
+	cp $(RELEASE_4_0)/src/build/drivers/final/mds.def $(RELEASE_4_0)/src/build/drivers/final/mds.spef \
+	    $(RELEASE_4_0)/src/build/drivers/handoff/mds_SS.lib $(RELEASE_4_0)/src/build/drivers/handoff/mds_FF.lib $(RELEASE_4_0)/strip/
+	cp $(RELEASE_4_0)/src/build/2to1/final/mds.def $(RELEASE_4_0)/src/build/2to1/final/mds.spef \
+	    $(RELEASE_4_0)/src/build/2to1/handoff/mds_SS.lib $(RELEASE_4_0)/src/build/2to1/handoff/mds_FF.lib $(RELEASE_4_0)/2to1/
 	touch $@
+
+# The clock arcs of the ports in the hand-off views of a layout against those of the outline's
+# release 4.0 layout, as ranges by port group, for the integration notes
+.PHONY: port-arcs
+port-arcs: $(HANDOFF_DIR)/passed $(RELEASE_4_0)/built scripts/port_arcs.py
+	python3 scripts/port_arcs.py --summary --views $(RELEASE_4_0)/$(LEVEL) > $(REPORTS)/port_arcs_4.0.txt
+	python3 scripts/port_arcs.py --summary --views $(HANDOFF_DIR) > $(REPORTS)/port_arcs.txt
+	paste -d'\n' $(REPORTS)/port_arcs_4.0.txt $(REPORTS)/port_arcs.txt
 
 # The drop-in check must fail on a copy of the strip's layout whose M9 straps are 1 um further
 # east.
@@ -426,6 +439,79 @@ check-output-drivers-fail: $(FINAL) scripts/output_drivers.py
 	@grep -m1 "cluster_ready: driven by" $(DRIVERS_BAD)/hold_cell.out
 	@echo "check-output-drivers-fail: the layout with a hold cell at cluster_ready fails as it must"
 
+# ---- Clock insertion delay at the port registers ----
+# The chip balances its clock trees to the insertion delays of the slice's views, so a new layout
+# of an outline must keep the mean arrival of clk and hclk at the port registers within 10 ps of
+# the outline's last release, at SS and FF. INSERTION_LAYOUT and INSERTION_REFERENCE name final
+# folders (mds.def and mds.spef), and both are measured by the same script. The references are
+# release 4.0's layouts: release 3.1's strip, which 4.0 ships, and the 2:1 layout.
+.PHONY: insertion-reports check-insertion check-insertion-fail
+INSERTION_LAYOUT ?= $(FINAL_DIR)
+INSERTION_REFERENCE ?= $(RELEASE_4_0)/$(LEVEL)
+INSERTION_TOLERANCE ?= 10
+INSERTION_DIR := $(FLOW_DIR)/insertion
+INSERTION_INPUTS := scripts/clock_insertion.tcl flow/settings.tcl $(SDC) design_1200mhz.json /opt/signoff/sdc.tcl
+CHECK_INSERTION = python3 scripts/check_insertion.py --tolerance $(INSERTION_TOLERANCE)
+
+# The reports of the layout in final folder $(1) in folder $(2), one session a corner, because the
+# clock latencies of two loaded corners mix. The constraints are the 1.2 GHz bin's, as the layout
+# flow reads them.
+INSERTION_SESSIONS = rm -rf $(2) && mkdir -p $(2) && for corner in slow fast; do \
+    DESIGN_DESCRIPTION=design_1200mhz.json DEF=$(1)/mds.def SPEF=$(1)/mds.spef CORNER=$$corner \
+    REPORT=$(2)/insertion_$$corner.txt openroad -no_splash -threads $(THREADS) -exit scripts/clock_insertion.tcl \
+    > $(2)/insertion_$$corner.log 2>&1 || { echo "insertion: the $$corner session on $(1) failed (log $(2)/insertion_$$corner.log)"; \
+    grep -m3 "^Error\|ERROR" $(2)/insertion_$$corner.log; exit 1; }; done
+
+# Both layouts' reports stand until the sum of their layout files and the measuring inputs changes.
+define insertion_reports
+$(eval $(call content_sum,insertion_$(1),$(2)/mds.def $(2)/mds.spef $(INSERTION_INPUTS),'$(OPENROAD_VERSION)'))
+$(INSERTION_DIR)/$(1)/insertion_slow.txt $(INSERTION_DIR)/$(1)/insertion_fast.txt &: $(SUMS)/insertion_$(1).sum
+	@$$(call INSERTION_SESSIONS,$(2),$(INSERTION_DIR)/$(1))
+endef
+$(eval $(call insertion_reports,layout,$(INSERTION_LAYOUT)))
+$(eval $(call insertion_reports,reference,$(INSERTION_REFERENCE)))
+$(SUMS)/insertion_layout.sum: $(if $(filter $(FINAL_DIR),$(INSERTION_LAYOUT)),$(FINAL))
+$(SUMS)/insertion_reference.sum: $(if $(filter $(RELEASE_4_0)/%,$(INSERTION_REFERENCE)),$(RELEASE_4_0)/built)
+INSERTION_LAYOUT_REPORTS := $(INSERTION_DIR)/layout/insertion_slow.txt $(INSERTION_DIR)/layout/insertion_fast.txt
+INSERTION_REFERENCE_REPORTS := $(INSERTION_DIR)/reference/insertion_slow.txt $(INSERTION_DIR)/reference/insertion_fast.txt
+
+insertion-reports: $(INSERTION_LAYOUT_REPORTS)
+	@grep -h "^insertion " $^
+
+check-insertion: $(INSERTION_LAYOUT_REPORTS) $(INSERTION_REFERENCE_REPORTS) scripts/check_insertion.py
+	$(CHECK_INSERTION) --layout $(INSERTION_DIR)/layout --reference $(INSERTION_DIR)/reference
+
+# The check must fail, naming clk alone, on a copy of the layout whose root buffer of the clk tree
+# (the one cell on the clk pin's net) is an x2 buffer of the same threshold. The copy keeps the
+# layout's parasitics. The layout's own reports are its reference here, and must pass against
+# themselves.
+INSERTION_BAD := $(INSERTION_DIR)/bad
+check-insertion-fail: $(INSERTION_LAYOUT_REPORTS) scripts/check_insertion.py
+	@rm -rf $(INSERTION_BAD) && mkdir -p $(INSERTION_BAD)/final
+	@root=$$(perl -ne 'if (/^NETS /../^END NETS/ and /^\s*- \S+ (.*\( PIN clk \).*)/) { \
+	    print join(" ", grep { $$_ ne "PIN" } $$1 =~ /\( (\S+) \S+ \)/g), "\n"; exit }' $(INSERTION_LAYOUT)/mds.def); \
+	    test -n "$$root" -a "$$(wc -w <<< "$$root")" = 1 \
+	    || { echo "check-insertion-fail: the clk pin's net has cells '$$root', not one root buffer"; exit 1; }; \
+	    ROOT=$$root perl -pe 's/^(\s*- \Q$$ENV{ROOT}\E )BUFx\w+_ASAP7_75t_(\w+) /$${1}BUFx2_ASAP7_75t_$$2 /' \
+	    $(INSERTION_LAYOUT)/mds.def > $(INSERTION_BAD)/final/mds.def; \
+	    ! cmp -s $(INSERTION_LAYOUT)/mds.def $(INSERTION_BAD)/final/mds.def \
+	    || { echo "check-insertion-fail: the root buffer $$root is no larger buffer to change"; exit 1; }; \
+	    for def in $(INSERTION_LAYOUT)/mds.def $(INSERTION_BAD)/final/mds.def; do \
+	    ROOT=$$root perl -ne 'if (/^\s*- \Q$$ENV{ROOT}\E (\S+) /) { print "$$1\n"; exit }' $$def; done \
+	    | paste -sd' ' | sed "s/^/check-insertion-fail: root buffer $$root from /; s/ \([^ ]*\)$$/ to \1/"
+	@ln -s $(abspath $(INSERTION_LAYOUT))/mds.spef $(INSERTION_BAD)/final/mds.spef
+	@$(CHECK_INSERTION) --layout $(INSERTION_DIR)/layout --reference $(INSERTION_DIR)/layout > $(INSERTION_BAD)/unchanged.out \
+	    || { echo "check-insertion-fail: the layout fails against itself"; cat $(INSERTION_BAD)/unchanged.out; exit 1; }
+	@$(call INSERTION_SESSIONS,$(INSERTION_BAD)/final,$(INSERTION_BAD)/reports)
+	@if $(CHECK_INSERTION) --layout $(INSERTION_BAD)/reports --reference $(INSERTION_DIR)/layout > $(INSERTION_BAD)/check.out 2>&1; \
+	    then echo "check-insertion-fail: the weak root buffer passed"; cat $(INSERTION_BAD)/check.out; exit 1; fi
+	@test "$$(grep -Ec '^insertion FAIL: clk (SS|FF): ' $(INSERTION_BAD)/check.out)" -ge 1 \
+	    && test "$$(grep -c '^insertion FAIL' $(INSERTION_BAD)/check.out)" = "$$(grep -Ec '^insertion FAIL: clk (SS|FF): ' $(INSERTION_BAD)/check.out)" \
+	    || { echo "check-insertion-fail: failed for another reason"; cat $(INSERTION_BAD)/check.out; exit 1; }
+	@grep '^insertion FAIL' $(INSERTION_BAD)/check.out
+	@tail -1 $(INSERTION_BAD)/check.out
+	@echo "check-insertion-fail: the layout with a weak clk root buffer fails as it must"
+
 # ---- IR drop shares ----
 # Each outline's static IR drop inside the slice, rail by rail, in the sign-off runs of both
 # grades, must stay within the share that its integration notes gave it, because the chip's grid
@@ -462,7 +548,7 @@ DERIVATIVE_DIR := build/2to1
 DERIVATIVE_MAKE = $(MAKE) --no-print-directory LEVEL=2to1 FLOW_DIR=$(DERIVATIVE_DIR) CHECKS_DIR=$(DERIVATIVE_DIR)/checks \
     SIM_DIR=$(DERIVATIVE_DIR)/tb POWER_RUN=build/signoff/mds_2to1_1200mhz \
     POWER_CONFIG=signoff/mds_2to1_1200mhz.toml EARLY_CONFIG=signoff/mds_2to1_1200mhz.toml \
-    IR_RUNS="build/signoff/mds_2to1_1200mhz build/signoff/mds_2to1"
+    IR_RUNS="build/signoff/mds_2to1_1200mhz build/signoff/mds_2to1" TYPICAL_CONFIG=signoff/mds_2to1_typical_1200mhz.toml
 DERIVATIVE_CONFIGS := signoff/mds_2to1_1200mhz.toml signoff/mds_2to1.toml
 
 .PHONY: derivative-layout derivative-handoff
@@ -566,7 +652,7 @@ signoff: $(GDS) $(RELEASE_1_2)/mds.def $(RELEASE_4_0)/built
 PRODUCT_CHECKS := check-floorplan check-floorplan-fail $(EQUIVALENCE_TARGET) check-scan check-slvt sim-4state-netlist \
     sim-4state-netlist-fail check-scripts-fail handoff-views check-handoff-fail check-spares check-spares-fail \
     check-digest check-digest-fail power-split power-split-fail check-output-drivers check-output-drivers-fail \
-    check-ir-share check-ir-share-fail
+    check-ir-share check-ir-share-fail check-insertion check-insertion-fail
 signoff-checks:
 	scripts/run_checks.sh check-latency sim-4state sim-random sim-extra sim-bench-fail sim-long check-inside \
 	    check-gates-fail check-design-bins-fail macro-accesses-fail $(PRODUCT_CHECKS) check-dropin-fail \

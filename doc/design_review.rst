@@ -723,3 +723,89 @@ reading.
        is listed with its best figure.
      - sign-off's goals in ``mds_2to1`` and ``mds_2to1_1200mhz`` (r46, r47); the tree
        try r44, not taken for its clock power; the branch figure in ``signoff/pending``
+
+Release 5.0: one flow for both outlines
+=======================================
+
+The plan for release 5.0 was read twice against the requirements, the whole
+specification, the earlier review rows and the released flow, records and integration
+notes. Findings that both readings gave are one row. F1 to F8 are the faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - F1
+     - serious
+     - Moving the port stage and hold procedure into the shared flow changes the strip's
+       stage inputs, so on the move commit the stage-sum check fails, 3.0's layout no
+       longer matches its digest and 3.1's change cannot start, while the plan retired
+       them only afterwards.
+     - 3.1's change stage, its arc check and the stage-sum check leave main in the move
+       commit. An older layout that a check needs as its reference is rebuilt from its
+       own commit and held to its recorded DEF.
+     - CI on the move commit d5a209b (21 of 21); ``make release-1.2`` and ``make
+       release-4.0`` hold their rebuilds to the recorded DEF sums
+   * - F2
+     - serious
+     - Making the 2:1 level's tuning the flow's own forces it on the strip: its LVT launch
+       cell suits a layout with no macro input short of hold, where the strip's launch
+       registers need about 50 ps at the macro pins.
+     - Stages and procedures are shared, and each level holds its tuning values (launch
+       cell, skew target, inputs with a hold buffer, inputs with hold cells on their
+       branches, port rows, fabric tree cell), chosen from its own reports.
+     - each level's hold report and placed timing (runs r54 to r57)
+   * - F3
+     - serious
+     - The move's fallback asked for the same sign-off figures where the DEF moves, which
+       no moved placement can give.
+     - Bit for bit first; otherwise limits and goals met, setup and hold within 5 ps and
+       energies within 0.1 nJ of 4.0's record runs, the cause recorded, a new digest.
+     - r49: the 2:1 layout on the moved flow gave 4.0's DEF bit for bit (b258b659...)
+   * - F4
+     - serious
+     - Counted with the stream inputs' hold buffers, the input-port target of 55 reads
+       131 or more by design, and the plan did not say which count is judged.
+     - The target counts hold cells added behind the input ports' own buffers. Inputs
+       whose port buffer is a hold buffer are reported beside it with their delay and
+       area against a BUFx2.
+     - ``make hold-report`` of each layout (``port hold buffers`` line)
+   * - F5
+     - serious
+     - Only the strip's ``clk`` was bound to its old insertion delay. ``hclk`` moves with
+       the port stage, and the 2:1 was tied to 3.1's figure, with no frozen table
+       against 4.0.
+     - For each outline, the mean arrival of ``clk`` and ``hclk`` at the port registers
+       stays within 10 ps of its last release at SS and FF. The 2:1 gets a frozen table
+       against 4.0's layout.
+     - ``make check-insertion`` on both layouts against the rebuilt 4.0 layouts, and
+       ``check-insertion-fail`` (a weak root buffer of ``clk``); the frozen check of
+       ``mds_2to1`` and ``mds_2to1_1200mhz``
+   * - F6
+     - serious
+     - The chip's grid was planned to the strip's 0.50% per rail, and the drops add. A new
+       layout on the same grid can read much higher and still pass sign-off's 3%.
+     - Each outline's drop stays within its share (strip 0.50%, 2:1 0.74% VDD and 0.56%
+       VSS), and a layout above it has its grid mended.
+     - sign-off's goal ``ir_drop_share_mv`` in each configuration, and ``make
+       check-ir-share`` per rail with its bad input
+   * - F7
+     - serious
+     - A hold buffer on every stream input drops the setup guard for a cell at an input
+       port, while the handshake inputs carry the tightest port paths.
+     - A hold buffer is a port buffer only for the data bits. ``cluster_valid``,
+       ``muon_valid`` and ``candidate_ready`` keep a BUFx2 and take hold cells on the
+       branches that need them, and their paths are read first at placement.
+     - the strip's placed handshake paths (``reports/handshake_placed.txt``, r54: +96.6 ps
+       worst, ``muon_valid``); sign-off setup at 833 ps
+   * - F8
+     - minor
+     - The plan said the cluster writer and propagator gather the strip's data bits over
+       about 240 um, where the pins lie within x 87 to 160 um.
+     - Figure corrected to about 75 um.
+     - the strip's placed timing from the port registers (r54)

@@ -144,7 +144,7 @@ on M5 along the north and south edges and on M4 along the west edge. The east ed
 no pin.
 
 Every pin has the layer, place and size that it has in release 1.2. The floorplan places
-every port pin from ``flow/pin_table.txt``, which was written from release 1.2's final
+every port pin from ``flow/strip/pin_table.txt``, which was written from release 1.2's final
 DEF, so a new netlist cannot move them. Sign-off's frozen check compares the ports, the
 pin shapes, the pin order, the outline and the M9 layer with release 1.2's layout,
 rebuilt from that release's commit. It passed for both bins on the layouts of release

@@ -967,18 +967,12 @@ check-output-drivers``). On the 3.0 layout it found 74 outputs on an HB1xp67 tha
 hold repair had put in the place of the port buffer: ``cluster_ready``,
 ``candidate_valid`` and ``candidate_data[71:0]``.
 
-Release 3.1 mends them on the routed 3.0 layout with ``flow/output_drivers.tcl``. The
-stage takes the ports that the check lists on the rebuilt 3.0 layout, after its digest
-matched, and gives each an SLVT BUFx2 at the nearest free sites of the six rows nearest
-its pin. The fill under the buffer is removed, the old driver moves onto a new net to the
-buffer's input, the gaps are filled again and every row is checked full. Only the port
-nets and the new nets are routed again, and the stage fails if any other cell moved or
-changed size. ``cluster_ready``'s hold cell takes the LVT flavour in place, which keeps
-its early arc at FF within 10 ps of release 2.2's. Drivers are added as buffers only,
-since an added inverter would change the logic, and on ``scan_out`` the chain's unload.
-Unlike a metal-only change, this one adds cells, so the base layers change and the change
-writes a new digest (``flow/base_layers_3.1.digest``). The spare reserve stays whole.
-The rule goes into the hold repair of the next new layout.
+Release 3.1 mended them on the routed 3.0 layout with a change stage that gave each an
+SLVT BUFx2 at the nearest free sites of the six rows nearest its pin, rerouted only the
+port nets and the new nets, and wrote a new base-layer digest. Release 5.0 lays the strip
+out again with the port stage below, which gives every output its buffer from the start,
+so main no longer builds the change. Release 3.1 is rebuilt from its own commit (README,
+Releases).
 
 
 The 2:1 outline of release 4.0
@@ -987,12 +981,10 @@ The 2:1 outline of release 4.0
 A chip floorplan that does not stack the slices as strips takes the same slice in a
 squarer outline. Release 4.0 adds it as a second layout of the same netlist (release
 3.1's RTL at ``DISTANCE_UNITS`` = 8), with the same clocks, modes, port budgets and pin
-edges, signed off at both speed grades. The strip stays as released. Its layout level is
-``flow/2to1/``: a stage launcher, settings and procedures that are read after the shared
-ones, and stages of its own for the floorplan, the port stage, global placement, detailed
-placement and the netlist for equivalence. Every other stage is the strip's script, so
-the strip's stage inputs are unchanged, which ``make check-strip-inputs`` holds against
-release 3.1's commit in CI.
+edges, signed off at both speed grades. In release 4.0 its level
+``flow/2to1/`` had stages of its own for the floorplan, the port stage, placement and the
+netlist for equivalence. Since release 5.0 these are the flow's stages for both outlines
+(One flow for both outlines, below), and the level holds its settings and pin table.
 
 The die is 157.518 x 77.49 um (see Outline of the 2:1 derivative). The macro cannot be
 turned, and two rows of macros with a channel between them would need 81 um of a 75.3 um
@@ -1082,42 +1074,131 @@ The grid is the strip's, laid out by the same script over the new outline: M1 an
 rails, M5 straps every 3.24 um and four M5 straps of each net over each macro, M6, M7,
 M8 and M9 straps, and the supply pins on M9.
 
+The layout carries the spare reserve by the tables above (39 groups, 500 cells) and a
+base-layer digest of its own (``flow/2to1/base_layers.digest``).
+
+
+One flow for both outlines (release 5.0)
+========================================
+
+Both outlines run the same stages. An outline is a level, ``flow/strip/settings.tcl`` or
+``flow/2to1/settings.tcl``, which ``flow/settings.tcl`` reads at its end for the
+``LEVEL`` that make passes (``strip`` by default, ``2to1`` for the ``derivative-*``
+targets). A level holds only its die, its macro row (fixed gaps between pairs, shares of
+the rest, and the row's height), its pin table, and its tuning values, each chosen from
+that level's own reports:
+
+.. list-table:: Tuning values of the levels
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - value
+     - strip
+     - 2:1
+   * - inputs whose port buffer is a hold buffer
+     - ``cluster_data``, ``muon_data``
+     - every stream input
+   * - inputs with hold cells on their branches
+     - ``cluster_valid``, ``muon_valid``, ``candidate_ready``
+     - none
+   * - rows searched for a port's cells
+     - 12
+     - 12
+   * - tree skew target
+     - 40 ps
+     - 40 ps
+   * - delay buffer of the macros' launch registers
+     - BUFx4 RVT (the macro pins need about 50 ps of hold)
+     - BUFx4 LVT (no macro input short of hold)
+   * - cell of every fabric clock tree buffer
+     - BUFx12f LVT
+     - the tree builder's
+
 Port stage
 ----------
 
-Right after scan insertion the outline's port stage (``flow/2to1/ports.tcl``) gives every
-port but the clocks a buffer of its own, named ``input_`` or ``output_`` and the port's
-name (``output_candidate_data_5``), at the nearest free sites to its pin. A register
-that the buffer alone serves or is fed by (the skid buffers' input and output registers,
-the propagator's input register) is placed beside it. Both stand FIRM, so that placement
-and legalization leave them where they are, and the buffer and its net to the pin are
-dont_touch, so that repair and port buffering leave them alone. The scan ports reach their
-chains only at stitching, so their buffers come in the same way at detailed placement,
-where the flow's own port buffering is not run.
+Right after scan insertion the port stage (``flow/ports.tcl``) gives every port but the
+clocks a buffer of its own, named ``input_`` or ``output_`` and the port's name
+(``output_candidate_data_5``), at the nearest free sites to its pin. Every buffer is placed
+first, and then each register that a buffer alone serves or is fed by (the skid buffers'
+input and output registers, the propagator's input register) is placed beside its buffer,
+so that on a crowded edge a register never takes the sites that a later port's buffer
+needs. The strip's west edge holds the AHB, reset and scan pins, and between y 6.8 and
+42.6 um its rows start only beside pair 0's halo, 11.5 um from the edge. Each piece of a
+row that the macros cut is therefore ranked by its own distance from the pin, and the
+port's cells go to the nearest free sites of the 12 nearest pieces. Buffers and registers
+stand FIRM, so that placement and legalization leave them where they are, and the buffer
+and its net to the pin are dont_touch, so that repair and port buffering leave them alone.
+The scan ports reach their chains only at stitching, so their buffers come in the same
+way at detailed placement, where the flow's own port buffering is not run.
 
-Every output and the AHB, reset and scan inputs take an LVT BUFx2. The stream inputs
-(``cluster_valid``, ``cluster_data``, ``muon_valid``, ``muon_data`` and
-``candidate_ready``) take an HB4xp67 instead. Their registers are clocked within 10 ps
-of the mean arrival of the port registers, ahead of it by 0.8 to 9.8 ps at SS (run r46),
-so what hold they still need comes from the 8 ps of hold uncertainty and the flop's hold time
-against a minimum input delay of 0, and nearly every one of them needs some (137 ports
-took a hold cell behind a BUFx2). The HB4xp67 carries that delay in the port's one cell,
-and the input paths keep about 300 ps of setup to spare at 833 ps. ``scan_en`` and the
-AHB inputs feed paths with budgets of their own (the scan enable reaches the ``hclk``
-registers within one compute period) and keep a BUFx2. Review row W2 asks for
-capture registers never ahead of the mean. No tree rule of this level holds them to
-that, and the figure stands in ``signoff/pending``.
+Every output and the AHB, reset and scan inputs take an LVT BUFx2. An input takes a hold
+buffer (HB4xp67) as its port buffer only where its setup allows it, because the cell
+behind an input port drives all of the port's loads (an HB4xp67 took 166 ps at SS on
+6.9 fF). That suits the data bits, whose buffer feeds one port register and which keep
+about 300 ps of setup to spare at 833 ps. On the strip the handshake inputs
+(``cluster_valid``, ``muon_valid``, ``candidate_ready``) drive the tightest port paths,
+and ``cluster_valid`` and ``cluster_ready`` stand 56 um apart, so they keep a BUFx2 and
+take hold cells only on the branches that need them. The strip's data pins lie within
+x 87 to 160 um, so the cluster writer and the propagator gather them over about 75 um.
+On the 2:1 outline every stream input takes the hold buffer, as in release 4.0.
 
-The outline's hold procedure puts an output's hold cell on the net from its register to
-the buffer, in front of the buffer's input, and the cell behind an input port's buffer
-goes in after the buffer. So no hold or delay cell, gate or flop drives a port, and the
-output driver rule of release 3.1 holds on the placed and the final layout without a
-change (``make check-output-drivers-2to1``). It also mends hold at SS, which the strip's
-procedure leaves to FF: in this outline a scan enable path into a register of the later
-macro launch fell 2.3 ps short at SS alone after global routing (run r42).
+In the flow's own timing ``scan_en`` is free, so that shift paths get hold repair, and its
+paths into the ``hclk`` registers would take the crossing bound of one compute period
+without clock latency while its input delay counts from the compute clock's mean arrival.
+The constraints bound those paths in the flow by one compute period with both clocks'
+latency counted. Both sign-off modes hold ``scan_en`` constant and never time them.
 
-The layout carries the spare reserve by the tables above (39 groups, 500 cells) and a
-base-layer digest of its own (``flow/2to1/base_layers.digest``).
+Hold procedure
+--------------
+
+Each endpoint below the margin at FF, and then at SS, takes one hold cell in front of its
+pin, round by round. An output's hold cell goes on the net from its register to the port
+buffer, in front of the buffer's input, and the cell behind an input port's buffer goes
+in after the buffer, so no hold or delay cell, gate or flop drives a port, and the output
+driver rule of release 3.1 holds on the placed and the final layout of each outline
+(``make check-output-drivers`` and ``make derivative-check-output-drivers``). The SS pass
+was added when a scan enable path into a register of the later macro launch of the 2:1
+layout fell 2.3 ps short at SS alone after global routing (run r42). An endpoint with too
+little setup slack for a cell goes to the repair command, with a margin just under 0,
+because with a positive margin that command pads every endpoint that meets hold narrowly.
+
+Release 1.1's hold targets count hold cells added behind the input ports' own buffers
+(at most 55) and on scan hops and register paths (at most 100). The inputs whose port
+buffer is a hold buffer are reported beside that count with their delay and their area
+against a BUFx2 (``make hold-report``, line ``port hold buffers``).
+
+Clock trees
+-----------
+
+The input capture registers, which the stream inputs feed, are clocked at the mean clock
+arrival of all registers or after it, never ahead, and within 10 ps of the registers that
+they drive (review row W2). After the tree is built, a branch that holds a capture register
+and arrives ahead of the mean at SS takes a delay buffer: at a clock gate's output, so that
+all of its leaves move together, or in front of the capture registers of one leaf net of the
+ungated tree. The buffer is sized down from BUFx2 to BUFx12f until the capture registers
+land at or after the mean and within 10 ps of the registers that they drive, and is taken
+out again where no size lands there. The smallest delay that a buffer adds is about 17 ps,
+so a branch a few ps ahead keeps its clock.
+
+The chip balances its clock trees to the insertion delays of each outline's views, so the
+mean arrival of ``clk`` and of ``hclk`` at the port registers stays within 10 ps of the
+outline's last release at SS and at FF (release 3.1 for the strip, 4.0 for the 2:1 layout),
+measured on both layouts by ``scripts/clock_insertion.tcl``, one corner a session, and
+compared by ``make check-insertion``. On the strip, the fabric clock's tree builder drove
+the AHB port registers, fixed along the west edge, from weak leaf buffers, and ``hclk``
+arrived 10.7 ps later than in release 3.1 at SS (run r54), so the strip's level gives
+every buffer of that tree a BUFx12f, as 3.1's tree had.
+
+IR drop shares
+--------------
+
+The chip's grid was planned to the IR drop that each outline's integration notes gave it:
+0.50% (3.51 mV) per rail for the strip in the 1.2 GHz bin, 0.74% on VDD and 0.56% on VSS
+for the 2:1 layout. Each outline's drop inside the slice stays within that share at both
+grades, held by a goal on sign-off's figure of the worse rail (``ir_drop_share_mv``) and
+by ``make check-ir-share``, which reads each rail in both grades' reports.
+
 
 Sizes and margins
 =================

@@ -488,10 +488,13 @@ proc insert_listed_hold_cells {label endpoints} {
     return $added
 }
 
+# The repair command pads every endpoint that meets hold by less than a positive margin, and for
+# one endpoint left at the ECO stage's margin of 0.6 ps it added 329 cells (r55), so it takes a
+# margin just under 0 and mends only what misses.
 proc repair_left_hold {label left margin} {
     if {[dict size $left]} {
         puts "$label: [dict size $left] endpoints with less setup slack than their hold cell's delay go to the repair"
-        repair_timing -hold -hold_margin [expr {$margin - 0.1}]
+        repair_timing -hold -hold_margin [expr {min($margin, 0) - 0.1}]
     }
 }
 

@@ -154,6 +154,12 @@ set clock_max_sink_slew 70
 # and with it the on-chip variation that hold sees between branches of different clock gates.
 set clock_tree_buffers [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_L }]
 
+# Input capture registers whose branch arrives ahead of the mean take a delay buffer, sized down
+# this list until they land at or after the mean and within the window (ps) of the registers
+# that they drive.
+set capture_delay_cells [lmap size {2 4 6f 12f} { string cat BUFx${size}_ASAP7_75t_L }]
+set capture_window 10
+
 # Repair behind the tree
 # The setup margin carries slack into routing. Hold is mended at FF to the limit, which already
 # holds the specification's 8 ps of uncertainty, and no further, with one hold cell in front of

@@ -1,5 +1,5 @@
 =========================================================
-r49 and r50: one flow for both outlines
+r49 to r54: one flow for both outlines, the strip anew
 =========================================================
 
 Release 5.0 moves the 2:1 level's port stage, hold procedure with its SS pass and netlist
@@ -55,3 +55,147 @@ latency, while its input delay counts from the compute clock's mean arrival (344
 the scan enable tree had about 90 ps. Release 3.0 met the same path by 30.4 ps with a
 port buffer that the repair had sized up to BUFx6f; the port stage's buffer is
 dont_touch.
+
+r51 to r53: the causes one by one
+---------------------------------
+
+* r51: the port stage places every port's buffer first and the registers afterwards. The
+  scan enable path then met by 4.0 ps at global routing and the layout routed (setup
+  +22.7 ps, hold +1.6 ps, flow), but ``output_hrdata_7`` still stood 11.82 um away.
+* r52: r51 with the flow's bound on ``scan_en`` into the fabric domain counting both
+  clocks' latency (``constraints/mds.sdc``, in the flow's mode only, since both sign-off
+  modes hold ``scan_en`` constant and never time it). The path group of the bounds then
+  read +445.1 ps behind the tree, and the layout routed (setup +5.8 ps, flow).
+* r53: r51 with 24 port rows for the strip and the handshake inputs' hold cells on their
+  branches, without r52's bound. ``hrdata[7]`` did not move, and the scan enable path
+  missed by 37.8 ps at global routing. The placer of the port stage ranked rows by their
+  height alone, and the macros cut each row into eight pieces, so the 12 (or 24) nearest
+  "rows" were the pieces of two or three rows beside the macros, and the band rows under
+  the pin were never searched.
+
+r54: the layouts of commit 0426f9a
+----------------------------------
+
+Each row piece is now ranked by its own distance from the pin, with r52's bound and the
+handshake rule (F7: ``cluster_valid``, ``muon_valid`` and ``candidate_ready`` keep a
+BUFx2, their hold cells go on the branches that need them, and only the data bits take
+an HB4xp67 as port buffer). Both layouts routed with 0 router violations and 0 checker
+markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow)
+     - strip, 3.0 layout (r48)
+     - strip, r54
+     - 2:1, 4.0 (r48)
+     - 2:1, r54
+   * - setup at 833 ps, clk
+     - +38.1 ps
+     - +38.7 ps
+     - +38.0 ps
+     - +19.4 ps
+   * - hold at FF, clk
+     - +0.7 ps
+     - +1.0 ps
+     - +0.7 ps
+     - +0.6 ps
+   * - hold cells
+     - 263
+     - 120
+     - 132
+     - 95
+   * - cells, standard cell area
+     - 24,498, 4,136.9 um²
+     - 23,517, 4,095.6 um²
+     - 23,765, 4,115.5 um²
+     - 23,826, 4,107.1 um²
+   * - signal wire (flow)
+     - 212,980 um
+     - 212,920 um
+     - 192,114 um
+     - 186,417 um
+
+The strip's placed paths of the handshake ports, read first as F7 asks
+(``reports/handshake_placed.txt``)::
+
+    handshake candidate_ready     223.7 ps  to candidates.output_buffer.spare_gate.gate/ENA
+    handshake cluster_valid       239.4 ps  to clusters.input_buffer.output_gate.gate/ENA
+    handshake muon_valid           96.6 ps  to muons.ready_held$_SDFF_PP0_/D
+    handshake candidate_valid     103.9 ps  from compute_reset_sync.rst_n_out$_DFF_PN0_/QN
+    handshake cluster_ready       107.2 ps  from clusters.input_buffer.spare_valid$_SDFFE_PP0P_/QN
+    handshake muon_ready          149.9 ps  from compute_reset_sync.rst_n_out$_DFF_PN0_/QN
+
+The output driver check passed on the strip's placed and final layouts (118 of 118) and
+on the 2:1's final layout. The strip's hold report (``make hold-report``): 45 hold cells
+behind input ports' own buffers (target 55, 3.0 had 108), 56 on scan hops and 7 on
+register paths (63, target 100, 3.0 had 111), 12 at macro inputs. Gated branches met
+hold endpoints before repair up to 23.6 ps apart on scan hops (target 10). The mean
+arrival of ``clk`` at SS was 257.0 ps over all 6,434 registers.
+
+The strip's layout of r54 was signed off at 1.2 GHz (``signoff/mds_1200mhz.toml``,
+with the frozen table against release 1.2 now holding M8 as well as M9, and the IR share
+as a goal): SIGNOFF PASS, 29 checks, setup +47.4 ps, hold +0.96 ps, 33.762 mW, logic
+22.542 nJ, the slice's own 62.305 nJ (goal 62.350), IR 3.507 mV (share 3.51 mV)::
+
+    figures: ... power_mw=33.762 period_ns=0.833 setup_slack_ns=0.047401 hold_slack_ns=0.000961
+             ... ir_drop_share_mv=3.507 logic_energy_nj=22.542 slice_energy_nj=62.305 cycles_per_event_of_2_2=259
+    SIGNOFF PASS mds_1200mhz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own insertion check (``make check-insertion``, written for F5) then read the strip's
+``hclk`` at SS 10.69 ps later than release 3.1's at the port registers (107.75 against
+97.06 ps), and ``clk`` within 0.45 ps. The rules of r55 to r58 followed.
+
+r55: input capture registers at the mean (W2), five tries at the tree stage
+---------------------------------------------------------------------------
+
+Each try added a step to the tree stage after the macros' launch buffers and was timed
+there, on placement parasitics, before any repair. Offsets are the capture branches' mean
+arrival at SS against the mean of all registers of ``clk``. Tries A to C ran on the 2:1
+layout of r49 (release 4.0's), D and E on the layouts of r54.
+
+* A. A BUFx4 LVT at the output of each clock gate whose leaves arrive ahead of the mean,
+  and in front of each capture register on the ungated tree that is ahead. Seven buffers
+  moved the branches from -22.6 to 0 ps to -6.9 to +26.2 ps: a buffer adds 15 to 28 ps,
+  far more than most offsets.
+* B. No buffer: the clock pin of an early branch (the gate's, or the register's) moved to
+  a net of the ungated tree within 30 um whose driver arrives later by the offset plus at
+  most 6 ps. Ten registers moved and overshot to +12 to +22 ps (the new wire and load
+  count too), and no clock gate found a net in reach.
+* C. B, measured at the nearest load of each candidate net, within 12 um and 4 ps. No
+  net qualified: the ungated tree has 58 nets, and its leaf nets arrive 130 ps after the
+  nets that the gates hang on.
+* D. A buffer sized down from BUFx2 to BUFx12f until the branch lands at most 10 ps after
+  the mean, and taken out where none does. On the 2:1 layout four of eight branches moved
+  (-22.2 to -10.9 ps to +3.6 to +9.6 ps). On the strip none did: its branches stood
+  -6.8 to +4.5 ps, and the smallest delay that any size added was 16.9 ps.
+* E (taken). D, with the buffer kept only where the capture registers land at or after
+  the mean and within 10 ps of the registers that they drive, the rule of review row W2.
+  On the 2:1 layout two branches moved (-22.2 and -17.5 ps to +3.6 and +5.2 ps, 5.0 and
+  3.2 ps from the registers driven), five stayed ahead by up to 12.2 ps, and on the strip
+  no buffer went in (five branches ahead by up to 6.8 ps, each within 7.3 ps of the
+  registers that it drives).
+
+The target stays open (``signoff/pending``), with the final figures of the hold report
+below: a delay cell cannot move a branch by the few ps that most need, and moving clock
+pins found no later net in reach.
+
+r56 and r57: the strip's fabric clock
+-------------------------------------
+
+The strip's ``hclk`` tree had four buffers hanging straight on the pin (two BUFx3 leaf
+buffers, a BUFx4 and a BUFx2), which the constraints' BUFx2 driving cell sees as one
+weak load, where release 3.1's tree had a BUFx12f root and BUFx12f and BUFx4f below it.
+
+* r56: every buffer of the fabric tree sized to BUFx12f LVT (a setting of the strip's
+  level). The layout routed, but its ECO stage left one macro input with too little setup
+  for a hold cell to the repair command, which with its margin of 0.5 ps padded every
+  endpoint that met hold narrowly: ``RSZ-9495 448 endpoints meet hold too narrowly ...
+  Inserted 329 hold buffers``, 448 hold cells in all. The hold procedure now gives the
+  repair command a margin just under 0, so it mends misses alone.
+* r57: r56 with that margin. 119 hold cells, setup +27.1 ps and hold +0.5 ps (flow), but
+  ``hclk`` at SS read 117.78 ps, 20.7 ps later than 3.1's: the larger buffers loaded the
+  pin further. At the tree stage, before repair, the four variants read (mean over the 90
+  ``hclk`` registers, SS, placement parasitics): as built 115.0 ps, leaves at BUFx12f
+  112.1, every buffer at BUFx12f 122.6, a BUFx12f root buffer on the pin with every buffer
+  at BUFx12f 91.9. The last is the level's rule now.

@@ -105,6 +105,87 @@ if {$stage eq "branches"} {
             [expr {[tcl::mathop::+ {*}$free] / [llength $free] - $mean}] [llength $offsets] \
             [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [tcl::mathfunc::max {*}$spreads]]
     }
+
+    # Input capture registers at SS: their offset from the mean arrival of all registers of clk,
+    # and from the mean arrival of the registers that each one drives
+    proc arrival_at {name} {
+        with_output_to_variable text [list report_arrival -scene slow -digits 6 [get_pins $name/CLK]]
+        if {![regexp {\(clk \^\) r ([\d.]+):([\d.]+)} $text -> early late]} {
+            return ""
+        }
+        return [expr {($early + $late) / 2}]
+    }
+    set all {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]
+            && [$inst findITerm CLK] ne "NULL" && [set time [arrival_at [$inst getName]]] ne ""} {
+            lappend all $time
+        }
+    }
+    set mean_slow [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set capture {}
+    foreach port [get_ports {cluster_valid cluster_data* muon_valid muon_data* candidate_ready}] {
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            set inst [[block] findInst [get_full_name [$pin instance]]]
+            if {$inst ne "NULL" && [[$inst getMaster] isSequential] && [get_name $pin] eq "D"} {
+                dict set capture [$inst getName] 1
+            }
+        }
+    }
+    set offsets {}
+    set aparts {}
+    foreach name [dict keys $capture] {
+        set time [arrival_at $name]
+        set driven {}
+        foreach output {Q QN} {
+            if {[[[block] findInst $name] findITerm $output] eq "NULL"} {
+                continue
+            }
+            foreach pin [get_fanout -from [get_pins $name/$output] -endpoints_only -flat] {
+                set inst [[block] findInst [get_full_name [$pin instance]]]
+                if {$inst ne "NULL" && ![dict exists $capture [$inst getName]] && [[$inst getMaster] isSequential]
+                    && ![[$inst getMaster] isBlock] && [get_name $pin] eq "D"} {
+                    lappend driven [arrival_at [$inst getName]]
+                }
+            }
+        }
+        lappend offsets [expr {$time - $mean_slow}]
+        if {[llength $driven]} {
+            lappend aparts [expr {$time - [tcl::mathop::+ {*}$driven] / [llength $driven]}]
+        }
+    }
+    puts [format "capture registers: %d, %.1f to %.1f ps from the mean arrival at SS (%d ahead of it), %.1f to %.1f ps from the registers they drive" \
+        [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+        [llength [lmap offset $offsets { expr {$offset < 0 ? $offset : [continue]} }]] [tcl::mathfunc::min {*}$aparts] [tcl::mathfunc::max {*}$aparts]]
+
+    # Inputs whose port buffer is a hold buffer: their number, the buffer's delay at SS and its
+    # area against the port buffer of the other inputs. The hold cells behind input ports are
+    # counted apart from these.
+    set delays {}
+    foreach inst [instances_of $held_input_buffer_master] {
+        if {![string match input_* [$inst getName]]} {
+            continue
+        }
+        with_output_to_variable text [list report_dcalc -from [get_pins [$inst getName]/A] \
+            -to [get_pins [$inst getName]/Y] -scene slow -max -digits 2]
+        set values [regexp -all -inline {Delay = ([\d.]+)} $text]
+        if {![llength $values]} {
+            error "no delay of [$inst getName] at SS"
+        }
+        lappend delays [tcl::mathfunc::max {*}[lmap {match value} $values { set value }]]
+    }
+    proc master_area {name} {
+        set master [[ord::get_db] findMaster $name]
+        return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    if {[llength $delays]} {
+        puts [format "port hold buffers: %d inputs on %s, %.1f to %.1f ps at SS (mean %.1f), %.3f um2 each against %.3f um2 for %s" \
+            [llength $delays] $held_input_buffer_master [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] \
+            [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}] [master_area $held_input_buffer_master] \
+            [master_area $port_buffer_master] $port_buffer_master]
+    } else {
+        puts "port hold buffers: none"
+    }
     exit
 }
 
