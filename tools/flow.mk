@@ -111,8 +111,8 @@ hold-report: $(FINAL)
 	$(call HOLD_CLASSES,routed,hold_routed)
 	grep -h "^class\|^branches\|^hold endpoints" $(LOGS)/hold_routed.log >> $(REPORTS)/hold_classes.txt
 	$(call HOLD_CLASSES,branches,hold_branches)
-	grep -h "^branches\|^gate" $(LOGS)/hold_branches.log > $(REPORTS)/clock_branches.txt
-	grep -h "^branches" $(LOGS)/hold_branches.log >> $(REPORTS)/hold_classes.txt
+	grep -h "^branches\|^gate\|^capture\|^port hold" $(LOGS)/hold_branches.log > $(REPORTS)/clock_branches.txt
+	grep -h "^branches\|^capture\|^port hold" $(LOGS)/hold_branches.log >> $(REPORTS)/hold_classes.txt
 	for stage in 6_clock_tree 7_global_route 9_eco final/mds; do \
 	    DATABASE=$$stage $(call HOLD_CLASSES,cells,hold_cells) && \
 	    grep -h "^hold cells" $(LOGS)/hold_cells.log | sed "s|^|$$stage: |" >> $(REPORTS)/hold_classes.txt || exit 1; done
