@@ -934,3 +934,58 @@ The layout carries the same spare reserve (39 groups, 500 cells, ``mds_spares.tx
 and a base-layer digest of its own (``flow/2to1/base_layers.digest``, 185,488
 instances, of the r46 layout), so a metal-only change on the 2:1 layout starts from a
 rebuild that ``make derivative-check-digest`` holds to it.
+
+
+Both outlines laid out again (release 5.0)
+==========================================
+
+Release 5.0 lays out the strip and the 2:1 outline again from the same netlist, with one
+flow for both: a buffer of its own next to every pin but the clocks, every output on a
+BUFx2 with any hold delay ahead of it, the port registers beside their buffers, and the
+hold and tree rules of *mds specification*, One flow for both outlines. The RTL, the
+netlist from synthesis, the ports, word formats, registers, clocks, modes and port
+budgets are unchanged.
+
+What stays
+----------
+
+For each outline the chip keeps its slot. The strip keeps release 1.2's die, pins, pin
+positions and order and M8 and M9 straps, which sign-off's frozen table compares with
+release 1.2's layout rebuilt from its commit (``signoff/mds.layout.toml``). The 2:1
+outline keeps release 4.0's die, pins, pin order and M8 and M9 straps, compared with
+release 4.0's layout rebuilt from its commit (``signoff/mds_2to1.layout.toml``). The mean
+clock arrival at the port registers, to which the chip balances its trees, stays within
+10 ps of each outline's last release at SS and FF (``make check-insertion``):
+
+.. list-table:: Mean clock arrival at the port registers (ps, SS / FF)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - clock
+     - strip, release 3.1
+     - strip, release 5.0
+     - 2:1, release 4.0
+     - 2:1, release 5.0
+   * - ``clk``
+     - 252.2 / 144.6
+     - 251.2 / 143.3
+     - 246.6 / 140.1
+     - 242.2 / 143.2
+   * - ``hclk``
+     - 97.1 / 54.5
+     - 96.2 / 55.4
+     - 103.9 / 57.5
+     - 110.4 / 61.9
+
+Each outline's static IR drop inside the slice stays within the share that its notes gave
+it, so the chip's grid needs no change (strip 0.50% per rail, 2:1 0.74% on VDD and
+0.56% on VSS, in both bins).
+
+What the chip must redo
+-----------------------
+
+The ports' arcs move by design, because every port buffer and output driver is new, so
+the chip times each outline again with the 5.0 views (``make handoff`` writes both
+products' views, ``build/flow/handoff/`` and ``build/2to1/handoff/``). The scan chains
+are stitched again on the new placements, nine as before, so the chip's scan patterns
+must be made again for each outline.

@@ -34,6 +34,12 @@ repair_design
 if {[sta::worst_slack_cmd max] < 1e-12 * $route_setup_margin} {
     repair_timing -setup -setup_margin $route_setup_margin
 }
+
+# Power recovery
+# Cells on paths with setup slack beyond the margin are sized down or take a slower threshold,
+# which cuts the leakage of SLVT cells most. Without it the strip's layout of release 5.0 stood
+# 0.27 nJ over the slice's own energy goal at 1.2 GHz (r60). Hold is mended after it.
+repair_timing -recover_power 100 -setup_margin $power_recovery_margin
 insert_hold_cells route $hold_margin 3
 gather_bank_cells
 detailed_placement

@@ -168,6 +168,10 @@ set capture_window 10
 # macro's read enable 0.58 ps better than sign-off and every other endpoint within 0.12 ps.
 set tree_setup_margin 20
 set route_setup_margin 10
+# Setup slack that power recovery at global routing leaves on every path, in ps. The command
+# adds its own allowance for the wires to come, and at 10 or 20 ps it changed under 50 cells of
+# the strip, where 5 ps moved 638 SLVT cells to a slower threshold (r60).
+set power_recovery_margin 5
 set hold_margin 0
 set eco_hold_margin 0.6
 set hold_cell HB1xp67_ASAP7_75t_R
