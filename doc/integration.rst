@@ -955,7 +955,9 @@ release 1.2's layout rebuilt from its commit (``signoff/mds.layout.toml``). The 
 outline keeps release 4.0's die, pins, pin order and M8 and M9 straps, compared with
 release 4.0's layout rebuilt from its commit (``signoff/mds_2to1.layout.toml``). The mean
 clock arrival at the port registers, to which the chip balances its trees, stays within
-10 ps of each outline's last release at SS and FF (``make check-insertion``):
+10 ps of each outline's last release at SS and FF (``make check-insertion`` and ``make
+derivative-check-insertion`` on the layouts of run r61, against release 4.0's layouts
+rebuilt from its commit):
 
 .. list-table:: Mean clock arrival at the port registers (ps, SS / FF)
    :header-rows: 1
@@ -968,14 +970,14 @@ clock arrival at the port registers, to which the chip balances its trees, stays
      - 2:1, release 5.0
    * - ``clk``
      - 252.2 / 144.6
-     - 251.2 / 143.3
+     - 251.7 / 143.8
      - 246.6 / 140.1
-     - 242.2 / 143.2
+     - 242.3 / 143.4
    * - ``hclk``
      - 97.1 / 54.5
-     - 96.2 / 55.4
+     - 95.8 / 55.2
      - 103.9 / 57.5
-     - 110.4 / 61.9
+     - 110.6 / 61.9
 
 Each outline's static IR drop inside the slice stays within the share that its notes gave
 it, so the chip's grid needs no change (strip 0.50% per rail, 2:1 0.74% on VDD and
@@ -989,3 +991,203 @@ the chip times each outline again with the 5.0 views (``make handoff`` writes bo
 products' views, ``build/flow/handoff/`` and ``build/2to1/handoff/``). The scan chains
 are stitched again on the new placements, nine as before, so the chip's scan patterns
 must be made again for each outline.
+
+Arcs against the last release
+-----------------------------
+
+The tables give each port group's range of arcs in the SS and FF views, read at the
+specification's 10 fF and at 0 ps of clock and data slew (``make port-arcs`` and ``make
+derivative-port-arcs``, from the views that ``make handoff`` writes and those of release
+4.0's layouts rebuilt from its commit). The insertion delays here are the views' own at
+their first table point, from the clock pin to each register, which differ from the mean
+arrival above by the driving cell that the constraints put on the clock pins.
+
+.. list-table:: Clock arcs of the strip's ports, release 3.1 (layout of r35) and 5.0 (layout of r61)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - arc (ps, at 10 fF and 0 ps slews)
+     - release 3.1
+     - release 5.0
+   * - SS clk insertion delay (rise)
+     - 193.6 to 312.3
+     - 214.8 to 310.9
+   * - SS hclk insertion delay (rise)
+     - 60.6 to 76.5
+     - 59.9 to 91.9
+   * - FF clk insertion delay (rise)
+     - 118.8 to 180.8
+     - 126.2 to 180.1
+   * - FF hclk insertion delay (rise)
+     - 37.4 to 47.6
+     - 38.2 to 54.9
+   * - SS stream inputs, hold
+     - 104.2 to 174.1
+     - 140.8 to 183.2
+   * - SS stream inputs, setup
+     - -92.8 to 91.6
+     - -112.2 to 115.7
+   * - SS stream outputs, clock to output (early)
+     - 384.8 to 406.2
+     - 350.4 to 368.8
+   * - SS stream outputs, clock to output (late)
+     - 439.7 to 502.0
+     - 405.5 to 474.9
+   * - SS candidate input, hold
+     - 170.1 to 185.0
+     - 176.1 to 181.5
+   * - SS candidate input, setup
+     - 14.2 to 19.3
+     - 30.0 to 42.7
+   * - SS candidate outputs, clock to output (early)
+     - 351.7 to 413.3
+     - 359.2 to 413.7
+   * - SS candidate outputs, clock to output (late)
+     - 373.0 to 467.3
+     - 381.6 to 443.7
+   * - SS AHB inputs, hold
+     - -117.4 to 42.3
+     - -127.9 to -3.3
+   * - SS AHB inputs, setup
+     - -3.8 to 381.2
+     - 50.5 to 502.0
+   * - SS AHB outputs, clock to output (early)
+     - 184.6 to 262.8
+     - 164.2 to 254.1
+   * - SS AHB outputs, clock to output (late)
+     - 193.1 to 468.8
+     - 170.8 to 431.0
+   * - FF stream inputs, hold
+     - 79.9 to 111.1
+     - 87.1 to 115.5
+   * - FF stream inputs, setup
+     - -66.1 to 47.7
+     - -74.9 to 46.7
+   * - FF stream outputs, clock to output (early)
+     - 216.7 to 219.0
+     - 202.3 to 208.2
+   * - FF stream outputs, clock to output (late)
+     - 253.8 to 290.1
+     - 227.5 to 262.4
+   * - FF candidate input, hold
+     - 101.0 to 110.2
+     - 106.1 to 109.0
+   * - FF candidate input, setup
+     - -0.8 to 2.9
+     - 5.3 to 11.7
+   * - FF candidate outputs, clock to output (early)
+     - 200.9 to 224.4
+     - 197.7 to 221.6
+   * - FF candidate outputs, clock to output (late)
+     - 211.1 to 272.6
+     - 207.8 to 238.8
+   * - FF AHB inputs, hold
+     - -42.8 to 30.4
+     - -49.9 to 10.9
+   * - FF AHB inputs, setup
+     - -7.9 to 167.5
+     - 17.4 to 224.7
+   * - FF AHB outputs, clock to output (early)
+     - 100.8 to 134.1
+     - 94.2 to 127.2
+   * - FF AHB outputs, clock to output (late)
+     - 104.8 to 231.2
+     - 97.5 to 214.3
+
+.. list-table:: Clock arcs of the 2:1 outline's ports, release 4.0 (layout of r46) and 5.0 (layout of r61)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - arc (ps, at 10 fF and 0 ps slews)
+     - release 4.0
+     - release 5.0
+   * - SS clk insertion delay (rise)
+     - 197.6 to 306.6
+     - 187.9 to 297.6
+   * - SS hclk insertion delay (rise)
+     - 83.5 to 91.6
+     - 88.6 to 96.9
+   * - FF clk insertion delay (rise)
+     - 119.4 to 181.5
+     - 116.2 to 175.1
+   * - FF hclk insertion delay (rise)
+     - 46.7 to 53.6
+     - 52.0 to 57.1
+   * - SS stream inputs, hold
+     - 91.8 to 170.6
+     - 56.9 to 157.2
+   * - SS stream inputs, setup
+     - -106.0 to 98.5
+     - -95.0 to 128.6
+   * - SS stream outputs, clock to output (early)
+     - 360.9 to 366.6
+     - 365.4 to 381.1
+   * - SS stream outputs, clock to output (late)
+     - 449.4 to 481.1
+     - 431.9 to 438.1
+   * - SS candidate input, hold
+     - 83.5 to 116.2
+     - 104.4 to 113.1
+   * - SS candidate input, setup
+     - 59.9 to 88.5
+     - 78.3 to 118.7
+   * - SS candidate outputs, clock to output (early)
+     - 361.5 to 416.8
+     - 348.0 to 430.2
+   * - SS candidate outputs, clock to output (late)
+     - 383.8 to 438.1
+     - 367.3 to 449.0
+   * - SS AHB inputs, hold
+     - -91.3 to 21.1
+     - -82.5 to 24.8
+   * - SS AHB inputs, setup
+     - 47.4 to 463.5
+     - 40.4 to 454.4
+   * - SS AHB outputs, clock to output (early)
+     - 215.5 to 312.7
+     - 221.5 to 304.1
+   * - SS AHB outputs, clock to output (late)
+     - 223.2 to 421.9
+     - 230.1 to 447.1
+   * - FF stream inputs, hold
+     - 66.1 to 109.6
+     - 65.1 to 108.5
+   * - FF stream inputs, setup
+     - -71.2 to 47.8
+     - -70.4 to 60.5
+   * - FF stream outputs, clock to output (early)
+     - 201.7 to 205.9
+     - 212.4 to 215.7
+   * - FF stream outputs, clock to output (late)
+     - 255.8 to 271.4
+     - 236.6 to 251.6
+   * - FF candidate input, hold
+     - 70.2 to 81.8
+     - 78.5 to 79.6
+   * - FF candidate input, setup
+     - 22.9 to 32.2
+     - 31.2 to 42.6
+   * - FF candidate outputs, clock to output (early)
+     - 196.4 to 220.0
+     - 192.5 to 228.3
+   * - FF candidate outputs, clock to output (late)
+     - 205.7 to 249.4
+     - 201.6 to 247.1
+   * - FF AHB inputs, hold
+     - -35.5 to 16.3
+     - -25.5 to 20.8
+   * - FF AHB inputs, setup
+     - 16.9 to 209.1
+     - 13.3 to 202.7
+   * - FF AHB outputs, clock to output (early)
+     - 113.9 to 156.8
+     - 118.5 to 154.9
+   * - FF AHB outputs, clock to output (late)
+     - 117.3 to 206.2
+     - 122.3 to 220.3
+
+The largest moves are those of the ports whose cells are new. On the strip the data
+inputs enter through an HB4xp67 that carries their hold delay, so their hold arcs rise at
+SS (104.2 to 174.1 ps before, 140.8 to 183.2 ps now), and the AHB inputs' setup arcs
+rise and their hold arcs fall, since their port registers now stand beside their buffers
+at the west edge, far from the rest of the fabric logic.

@@ -51,6 +51,18 @@ puts -nonewline $route_log
 set overflow [overflow_of $route_log]
 puts "global route: overflow after repair $overflow tracks"
 
+# The incremental update routes only the nets that the repair touched, with their neighbours,
+# and can leave a track of overflow where it crowded a few gcells (the strip in r64). All
+# nets are then routed again.
+if {$overflow > 0} {
+    utl::redirectStringBegin
+    global_route -congestion_report_file $report_dir/congestion_global_route.rpt -verbose
+    set route_log [utl::redirectStringEnd]
+    puts -nonewline $route_log
+    set overflow [overflow_of $route_log]
+    puts "global route: overflow after routing every net again $overflow tracks"
+}
+
 check_placement
 estimate_parasitics -global_routing
 slack_report global_route_repaired

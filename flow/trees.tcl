@@ -6,39 +6,18 @@
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew -buf_list $clock_tree_buffers
 
-# Fabric clock tree
-# The level can name one cell for the fabric clock's tree. The tree is small, and with the AHB
-# port registers fixed along the strip's west edge the tree builder hung four weak buffers
-# straight on the pin, whose insertion delay at SS stood 10.7 ps later than release 3.1's, to
-# which the chip's fabric clock is balanced (run r54). Sizing those buffers up alone loaded the
-# pin further and came out 10 ps later still (r56), so a buffer of that cell first takes every
-# load of the pin, as in release 3.1's tree, and every buffer of the tree takes that cell.
-if {$fabric_tree_cell ne ""} {
+# Fabric clock root
+# The level can name a root buffer for the fabric clock's tree. The tree is small, and with the
+# AHB port registers fixed along the strip's west edge the tree builder hung four weak buffers
+# straight on the pin, whose load on the pin's driver left hclk's insertion delay at SS 10.7 ps
+# later than release 3.1's, to which the chip's fabric clock is balanced (run r54). Sizing those
+# buffers up loaded the pin further (r57), and a BUFx12f tree cost the slice's own energy goal
+# (r61), so one buffer takes every load of the pin, as in release 3.1's tree, and the tree
+# builder's buffers stay.
+if {$fabric_root_cell ne ""} {
     set pin_net [[[block] findBTerm hclk] getNet]
-    insert_buffer -net [$pin_net getName] -buffer_cell $fabric_tree_cell -buffer_name fabric_root -net_name fabric_root
-    set nets [list $pin_net]
-    set sized 0
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [llength [input_pins $inst]] != 1
-                || ![string match BUF* [[$inst getMaster] getName]]} {
-                continue
-            }
-            if {[[$inst getMaster] getName] ne $fabric_tree_cell} {
-                replace_cell [$inst getName] $fabric_tree_cell
-            }
-            incr sized
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
-    puts "clock tree: a root buffer and $sized buffers of the fabric clock's tree in all take $fabric_tree_cell"
+    insert_buffer -net [$pin_net getName] -buffer_cell $fabric_root_cell -buffer_name fabric_root -net_name fabric_root
+    puts "clock tree: the fabric clock's loads hang on a root buffer $fabric_root_cell"
 }
 
 # Macro input launch

@@ -1,6 +1,6 @@
-=========================================================
-r49 to r54: one flow for both outlines, the strip anew
-=========================================================
+==========================================================
+r49 to r64: one flow for both outlines, both laid out again
+==========================================================
 
 Release 5.0 moves the 2:1 level's port stage, hold procedure with its SS pass and netlist
 step for equivalence into the shared flow, and leaves each outline a level of settings
@@ -199,3 +199,77 @@ weak load, where release 3.1's tree had a BUFx12f root and BUFx12f and BUFx4f be
   ``hclk`` registers, SS, placement parasitics): as built 115.0 ps, leaves at BUFx12f
   112.1, every buffer at BUFx12f 122.6, a BUFx12f root buffer on the pin with every buffer
   at BUFx12f 91.9. The last is the level's rule now.
+
+r58: the layouts of commit 31485c9, and r59, a tighter tree
+------------------------------------------------------------
+
+Commit 31485c9 carried the capture rule of r55 (try E), the strip's fabric clock rule of
+r57 and the repair margin. The strip routed with 123 hold cells (setup +24.5 ps, hold
++0.8 ps, flow), and ``make check-insertion`` read it within 1.3 ps of release 3.1 at both
+corners (``clk`` 251.18 / 143.32 ps, ``hclk`` 96.18 / 55.40 ps at SS / FF). The 2:1
+layout routed with 97 hold cells (setup +19.8 ps, hold +1.1 ps) and read within 6.5 ps of
+release 4.0 (``hclk`` at SS 110.44 against 103.91 ps).
+
+The hold report of r58 gave the branch figure on the strip as 23.6 ps on scan hops, gate
+to gate. r59 built the strip's tree again with a skew target of 20 ps in place of 40, at
+the tree stage alone (the hold report's tree step): the scan hops' gates stood 19.3 ps
+apart, free to gated 23.1 ps, and the macro inputs' gates 4.0 ps. The target of 10 ps
+stayed out of reach, and r60 showed how little energy margin the strip has, so the tree
+kept its 40 ps.
+
+r60: the energy goal and power recovery
+---------------------------------------
+
+The strip's layout of r58 passed every check at 1.2 GHz but the goals::
+
+    FAIL  goals        5 of 6 items passed
+            fail slice_energy_nj: 62.615 (at most 62.35)
+    figures: ... cell_area_um2=4141.7 wire_length_um=2.1629e+05 power_mw=33.81 setup_slack_ns=0.046532 ...
+    SIGNOFF FAIL mds_1200mhz (not signed off): 28 passed; failed: goals
+
+r54's layout had read 62.305 nJ with 46 um² less cell area and 3,600 um less wire, so the
+strip stands within the noise of one layout to the next of the goal. The flow had no step
+that gives back slack it does not need: the repair behind the tree and at global routing
+sizes cells up, and moves about 250 to a faster threshold, on paths that already meet.
+The repair command's power recovery (``repair_timing -recover_power``), tried on the
+routes of r58 (the leakage of SLVT cells is most of the logic's leakage at TT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup margin
+     - cells changed
+     - SLVT cells
+     - worst setup slack (global routes)
+   * - none (r58)
+     - 0
+     - 2,182
+     - +24.9 ps
+   * - 20 ps
+     - 0
+     - 2,182
+     - +24.8 ps
+   * - 10 ps
+     - about 50
+     - 2,133
+     - +24.9 ps
+   * - 5 ps
+     - 2,076 (637 down, 1,129 to another threshold)
+     - 1,544
+     - +8.4 ps
+
+The command adds its own allowance for the wires to come, so only the 5 ps margin gave it
+room. The global route stage now runs it after setup repair and before the hold cells
+(commit 081c9d4).
+
+r61 to r64: the layouts of commit 081c9d4 and their record runs
+---------------------------------------------------------------
+
+With power recovery the strip routed with 123 hold cells, setup +14.3 ps and hold
++1.3 ps (flow), 4,113.6 um² of cells, and the 2:1 layout with 94 hold cells, setup
++16.4 ps and hold +0.6 ps, 4,059.4 um². Both were built at 7 threads in copies of the
+checkout and routed with 0 router violations and 0 checker markers; the checkout took
+them over, and make found every stage's content sum unchanged. Whether a build at the 8
+threads of a release run gives the same DEFs is for the release run to show (DEF md5
+af8f027f... for the strip, 3ec202c0... for the 2:1 layout). Record runs at 1.2 and
+1.0 GHz followed (r61 to r64).

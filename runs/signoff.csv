@@ -19,23 +19,23 @@ mds,timed_endpoints,28232
 mds,wire_length_um,212715
 mds_1200mhz,bench_cycles,7653
 mds_1200mhz,bench_cycles_per_event,259
-mds_1200mhz,cell_area_um2,4141.68
+mds_1200mhz,cell_area_um2,4113.63
 mds_1200mhz,core_area_um2,11571.1
 mds_1200mhz,cycles_per_event_of_2_2,259
 mds_1200mhz,die_area_um2,12206.7
 mds_1200mhz,excepted_endpoints,336
 mds_1200mhz,exceptions,8
-mds_1200mhz,hold_slack_ns,0.000717
+mds_1200mhz,hold_slack_ns,0.001288
 mds_1200mhz,ir_drop_share_mv,3.507
-mds_1200mhz,logic_energy_nj,22.8499
+mds_1200mhz,logic_energy_nj,22.6268
 mds_1200mhz,max_delays_ns,1.333
 mds_1200mhz,period_ns,0.833
-mds_1200mhz,power_mw,33.8102
-mds_1200mhz,setup_slack_ns,0.046532
-mds_1200mhz,slice_energy_nj,62.6149
+mds_1200mhz,power_mw,33.7747
+mds_1200mhz,setup_slack_ns,0.023302
+mds_1200mhz,slice_energy_nj,62.3883
 mds_1200mhz,synth_cells,20197
 mds_1200mhz,timed_endpoints,28232
-mds_1200mhz,wire_length_um,216286
+mds_1200mhz,wire_length_um,216264
 mds_2to1,bench_cycles,7416
 mds_2to1,bench_cycles_per_event,260
 mds_2to1,cell_area_um2,4115.45

@@ -39,5 +39,5 @@ set clock_max_skew 40
 # register paths and scan hops into those registers took 105 hold cells, so the buffer is the
 # faster LVT one.
 set launch_delay_cell BUFx4_ASAP7_75t_L
-# The fabric clock's tree keeps the tree builder's cells.
-set fabric_tree_cell {}
+# The fabric clock's tree is the tree builder's alone.
+set fabric_root_cell {}

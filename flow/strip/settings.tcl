@@ -36,7 +36,6 @@ set clock_max_skew 40
 # The registers that launch into the macros take their clock one buffer later, for the 50 ps of
 # hold at the macro pins.
 set launch_delay_cell BUFx4_ASAP7_75t_R
-# The fabric clock's tree takes a root buffer and every buffer of this cell, as the tree of
-# release 3.1 had, so that hclk's insertion delay at the port registers stays within 10 ps of
-# that release's.
-set fabric_tree_cell BUFx12f_ASAP7_75t_L
+# The fabric clock's tree takes a root buffer of this cell, as the tree of release 3.1 had, so
+# that hclk's insertion delay at the port registers stays within 10 ps of that release's.
+set fabric_root_cell BUFx12f_ASAP7_75t_L
