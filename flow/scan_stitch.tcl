@@ -43,10 +43,15 @@ proc clock_port {iterm} {
 
 # A flop samples the other clock when its data cone, a few gates deep, holds a flop of the other
 # domain, as in a first synchronizer stage or a register that a synchronized handshake qualifies.
+# Buffers and inverters do not count as gates: timing-driven placement puts chains of them on
+# the reset nets, and on the 2:1 layout the compute reset stood six cells behind the fabric
+# side's reset synchronizer, which then ended chain 8 (r63).
 proc samples_other_clock {inst domain} {
     set nets [list [[$inst findITerm D] getNet]]
-    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set gates 0
+    for {set steps 0} {$steps < 40 && $gates < 6 && [llength $nets]} {incr steps} {
         set next {}
+        set through_gate 0
         foreach net $nets {
             if {$net eq "NULL"} {
                 continue
@@ -63,10 +68,15 @@ proc samples_other_clock {inst domain} {
                 }
                 continue
             }
-            foreach iterm [input_pins $source] {
+            set inputs [input_pins $source]
+            if {[llength $inputs] > 1} {
+                set through_gate 1
+            }
+            foreach iterm $inputs {
                 lappend next [$iterm getNet]
             }
         }
+        incr gates $through_gate
         set nets $next
     }
     return 0

@@ -57,23 +57,24 @@ mds_2to1,timed_endpoints,28232
 mds_2to1,wire_length_um,191839
 mds_2to1_1200mhz,bench_cycles,7653
 mds_2to1_1200mhz,bench_cycles_per_event,259
-mds_2to1_1200mhz,cell_area_um2,4115.45
+mds_2to1_1200mhz,cell_area_um2,4059.39
 mds_2to1_1200mhz,core_area_um2,11703.1
 mds_2to1_1200mhz,cycles_per_event_of_2_2,259
 mds_2to1_1200mhz,die_area_um2,12206.1
 mds_2to1_1200mhz,die_aspect,2.03275
 mds_2to1_1200mhz,excepted_endpoints,336
 mds_2to1_1200mhz,exceptions,8
-mds_2to1_1200mhz,hold_slack_ns,0.00064
-mds_2to1_1200mhz,logic_energy_nj,21.8862
+mds_2to1_1200mhz,hold_slack_ns,0.000614
+mds_2to1_1200mhz,ir_drop_share_mv,5.188
+mds_2to1_1200mhz,logic_energy_nj,21.8529
 mds_2to1_1200mhz,max_delays_ns,1.333
 mds_2to1_1200mhz,period_ns,0.833
-mds_2to1_1200mhz,power_mw,33.6275
-mds_2to1_1200mhz,setup_slack_ns,0.039598
-mds_2to1_1200mhz,slice_energy_nj,61.4484
+mds_2to1_1200mhz,power_mw,33.6226
+mds_2to1_1200mhz,setup_slack_ns,0.021831
+mds_2to1_1200mhz,slice_energy_nj,61.4171
 mds_2to1_1200mhz,synth_cells,20197
 mds_2to1_1200mhz,timed_endpoints,28232
-mds_2to1_1200mhz,wire_length_um,191839
+mds_2to1_1200mhz,wire_length_um,182889
 mds_drivers,bench_cycles,7416
 mds_drivers,bench_cycles_per_event,260
 mds_drivers,cell_area_um2,4142.29
