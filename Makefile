@@ -228,13 +228,15 @@ check-handoff-fail: $(HANDOFF_DIR)/passed
 	    || { echo "check-handoff-fail: the constraints check failed for another reason"; cat $(HANDOFF_BAD)/sdc.out; exit 1; }
 	@echo "mds_func_1200mhz.sdc: $$(grep -m1 '^sdc FAIL' $(HANDOFF_BAD)/sdc.out)"
 
-	@# timing view: the setup arc of cluster_valid 20 ps longer at SS
+	@# timing view: the setup arc of cluster_valid 20 ps longer at SS. Where that rise table does
+	@# not bind the port's slack, the change shows against the modes' own models alone.
 	@$(call LONGER_SETUP_ARC,20,$(HANDOFF_DIR)/mds_SS.lib,$(HANDOFF_BAD)/mds_SS.lib)
 	@! cmp -s $(HANDOFF_DIR)/mds_SS.lib $(HANDOFF_BAD)/mds_SS.lib || { echo "check-handoff-fail: no arc to change"; exit 1; }
 	@if $(CHECK_VIEWS) timing --liberty $(HANDOFF_BAD)/mds_SS.lib --flat-from $(HANDOFF_CHECK)/views \
 	    --work $(HANDOFF_BAD)/views > $(HANDOFF_BAD)/views.out 2>&1; then \
 	    echo "check-handoff-fail: a changed setup arc passed"; exit 1; fi
-	@grep -q "^views FAIL: SS cluster_valid setup clk" $(HANDOFF_BAD)/views.out \
+	@grep -q "^views FAIL: SS \(cluster_valid setup clk\|arc cluster_valid clk setup_rising\)" $(HANDOFF_BAD)/views.out \
+	    && ! grep "^views FAIL" $(HANDOFF_BAD)/views.out | grep -qv "cluster_valid" \
 	    || { echo "check-handoff-fail: the timing check failed for another reason"; cat $(HANDOFF_BAD)/views.out; exit 1; }
 	@echo "mds_SS.lib: $$(grep -m1 '^views FAIL' $(HANDOFF_BAD)/views.out)"
 	@echo "check-handoff-fail: the four faults fail as they must"
