@@ -759,7 +759,7 @@ notes. Findings that both readings gave are one row. F1 to F8 are the faults.
      - Stages and procedures are shared, and each level holds its tuning values (launch
        cell, skew target, inputs with a hold buffer, inputs with hold cells on their
        branches, port rows, fabric tree cell), chosen from its own reports.
-     - each level's hold report and placed timing (runs r54 to r57)
+     - each level's hold report and placed timing (runs r54, r57, r65 and r66)
    * - F3
      - serious
      - The move's fallback asked for the same sign-off figures where the DEF moves, which
@@ -801,11 +801,11 @@ notes. Findings that both readings gave are one row. F1 to F8 are the faults.
      - A hold buffer is a port buffer only for the data bits. ``cluster_valid``,
        ``muon_valid`` and ``candidate_ready`` keep a BUFx2 and take hold cells on the
        branches that need them, and their paths are read first at placement.
-     - the strip's placed handshake paths (``reports/handshake_placed.txt``, r54: +96.6 ps
-       worst, ``muon_valid``); sign-off setup at 833 ps
+     - the strip's placed handshake paths (``reports/handshake_placed.txt``, r54 and r64:
+       +96.6 ps worst, ``muon_valid``); sign-off setup at 833 ps (r67)
    * - F8
      - minor
      - The plan said the cluster writer and propagator gather the strip's data bits over
        about 240 um, where the pins lie within x 87 to 160 um.
      - Figure corrected to about 75 um.
-     - the strip's placed timing from the port registers (r54)
+     - the strip's placed timing from the port registers (r54, r64)

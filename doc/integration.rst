@@ -956,7 +956,7 @@ outline keeps release 4.0's die, pins, pin order and M8 and M9 straps, compared 
 release 4.0's layout rebuilt from its commit (``signoff/mds_2to1.layout.toml``). The mean
 clock arrival at the port registers, to which the chip balances its trees, stays within
 10 ps of each outline's last release at SS and FF (``make check-insertion`` and ``make
-derivative-check-insertion`` on the layouts of run r61, against release 4.0's layouts
+derivative-check-insertion`` on the layouts of runs r64 and r65, against release 4.0's layouts
 rebuilt from its commit):
 
 .. list-table:: Mean clock arrival at the port registers (ps, SS / FF)
@@ -970,14 +970,14 @@ rebuilt from its commit):
      - 2:1, release 5.0
    * - ``clk``
      - 252.2 / 144.6
-     - 251.7 / 143.8
+     - 250.6 / 142.6
      - 246.6 / 140.1
-     - 242.3 / 143.4
+     - 246.0 / 147.5
    * - ``hclk``
      - 97.1 / 54.5
-     - 95.8 / 55.2
+     - 103.3 / 58.2
      - 103.9 / 57.5
-     - 110.6 / 61.9
+     - 102.3 / 57.0
 
 Each outline's static IR drop inside the slice stays within the share that its notes gave
 it, so the chip's grid needs no change (strip 0.50% per rail, 2:1 0.74% on VDD and
@@ -1002,7 +1002,7 @@ derivative-port-arcs``, from the views that ``make handoff`` writes and those of
 their first table point, from the clock pin to each register, which differ from the mean
 arrival above by the driving cell that the constraints put on the clock pins.
 
-.. list-table:: Clock arcs of the strip's ports, release 3.1 (layout of r35) and 5.0 (layout of r61)
+.. list-table:: Clock arcs of the strip's ports, release 3.1 (layout of r35) and 5.0 (layout of r64)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -1011,90 +1011,90 @@ arrival above by the driving cell that the constraints put on the clock pins.
      - release 5.0
    * - SS clk insertion delay (rise)
      - 193.6 to 312.3
-     - 214.8 to 310.9
+     - 213.4 to 309.6
    * - SS hclk insertion delay (rise)
      - 60.6 to 76.5
-     - 59.9 to 91.9
+     - 72.5 to 91.4
    * - FF clk insertion delay (rise)
      - 118.8 to 180.8
-     - 126.2 to 180.1
+     - 125.0 to 177.7
    * - FF hclk insertion delay (rise)
      - 37.4 to 47.6
-     - 38.2 to 54.9
+     - 43.3 to 54.0
    * - SS stream inputs, hold
      - 104.2 to 174.1
-     - 140.8 to 183.2
+     - 138.3 to 180.7
    * - SS stream inputs, setup
      - -92.8 to 91.6
-     - -112.2 to 115.7
+     - -110.7 to 117.0
    * - SS stream outputs, clock to output (early)
      - 384.8 to 406.2
-     - 350.4 to 368.8
+     - 346.4 to 386.0
    * - SS stream outputs, clock to output (late)
      - 439.7 to 502.0
-     - 405.5 to 474.9
+     - 437.6 to 493.2
    * - SS candidate input, hold
      - 170.1 to 185.0
-     - 176.1 to 181.5
+     - 170.0 to 172.8
    * - SS candidate input, setup
      - 14.2 to 19.3
-     - 30.0 to 42.7
+     - 50.9 to 67.4
    * - SS candidate outputs, clock to output (early)
      - 351.7 to 413.3
-     - 359.2 to 413.7
+     - 355.5 to 428.4
    * - SS candidate outputs, clock to output (late)
      - 373.0 to 467.3
-     - 381.6 to 443.7
+     - 378.0 to 459.9
    * - SS AHB inputs, hold
      - -117.4 to 42.3
-     - -127.9 to -3.3
+     - -100.0 to 10.6
    * - SS AHB inputs, setup
      - -3.8 to 381.2
-     - 50.5 to 502.0
+     - 51.7 to 478.2
    * - SS AHB outputs, clock to output (early)
      - 184.6 to 262.8
-     - 164.2 to 254.1
+     - 189.9 to 274.2
    * - SS AHB outputs, clock to output (late)
      - 193.1 to 468.8
-     - 170.8 to 431.0
+     - 197.1 to 465.7
    * - FF stream inputs, hold
      - 79.9 to 111.1
-     - 87.1 to 115.5
+     - 84.0 to 113.8
    * - FF stream inputs, setup
      - -66.1 to 47.7
-     - -74.9 to 46.7
+     - -73.2 to 49.6
    * - FF stream outputs, clock to output (early)
      - 216.7 to 219.0
-     - 202.3 to 208.2
+     - 199.7 to 217.5
    * - FF stream outputs, clock to output (late)
      - 253.8 to 290.1
-     - 227.5 to 262.4
+     - 252.0 to 272.1
    * - FF candidate input, hold
      - 101.0 to 110.2
-     - 106.1 to 109.0
+     - 103.2 to 106.5
    * - FF candidate input, setup
      - -0.8 to 2.9
-     - 5.3 to 11.7
+     - 12.9 to 20.4
    * - FF candidate outputs, clock to output (early)
      - 200.9 to 224.4
-     - 197.7 to 221.6
+     - 195.7 to 224.5
    * - FF candidate outputs, clock to output (late)
      - 211.1 to 272.6
-     - 207.8 to 238.8
+     - 206.1 to 263.6
    * - FF AHB inputs, hold
      - -42.8 to 30.4
-     - -49.9 to 10.9
+     - -35.2 to 13.7
    * - FF AHB inputs, setup
      - -7.9 to 167.5
-     - 17.4 to 224.7
+     - 18.8 to 213.0
    * - FF AHB outputs, clock to output (early)
      - 100.8 to 134.1
-     - 94.2 to 127.2
+     - 106.9 to 140.4
    * - FF AHB outputs, clock to output (late)
      - 104.8 to 231.2
-     - 97.5 to 214.3
+     - 110.5 to 230.0
 
-.. list-table:: Clock arcs of the 2:1 outline's ports, release 4.0 (layout of r46) and 5.0 (layout of r61)
+.. list-table:: Clock arcs of the 2:1 outline's ports, release 4.0 (layout of r46) and 5.0 (layout of r65)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -1103,91 +1103,91 @@ arrival above by the driving cell that the constraints put on the clock pins.
      - release 5.0
    * - SS clk insertion delay (rise)
      - 197.6 to 306.6
-     - 187.9 to 297.6
+     - 195.0 to 276.2
    * - SS hclk insertion delay (rise)
      - 83.5 to 91.6
-     - 88.6 to 96.9
+     - 81.2 to 89.5
    * - FF clk insertion delay (rise)
      - 119.4 to 181.5
-     - 116.2 to 175.1
+     - 117.8 to 167.9
    * - FF hclk insertion delay (rise)
      - 46.7 to 53.6
-     - 52.0 to 57.1
+     - 45.4 to 53.5
    * - SS stream inputs, hold
      - 91.8 to 170.6
-     - 56.9 to 157.2
+     - 63.9 to 154.6
    * - SS stream inputs, setup
      - -106.0 to 98.5
-     - -95.0 to 128.6
+     - -73.2 to 122.0
    * - SS stream outputs, clock to output (early)
      - 360.9 to 366.6
-     - 365.4 to 381.1
+     - 365.1 to 388.5
    * - SS stream outputs, clock to output (late)
      - 449.4 to 481.1
-     - 431.9 to 438.1
+     - 439.9 to 476.7
    * - SS candidate input, hold
      - 83.5 to 116.2
-     - 104.4 to 113.1
+     - 95.3 to 107.3
    * - SS candidate input, setup
      - 59.9 to 88.5
-     - 78.3 to 118.7
+     - 83.9 to 123.0
    * - SS candidate outputs, clock to output (early)
      - 361.5 to 416.8
-     - 348.0 to 430.2
+     - 348.5 to 414.9
    * - SS candidate outputs, clock to output (late)
      - 383.8 to 438.1
-     - 367.3 to 449.0
+     - 369.0 to 453.7
    * - SS AHB inputs, hold
      - -91.3 to 21.1
-     - -82.5 to 24.8
+     - -87.6 to 25.7
    * - SS AHB inputs, setup
      - 47.4 to 463.5
-     - 40.4 to 454.4
+     - 49.2 to 461.7
    * - SS AHB outputs, clock to output (early)
      - 215.5 to 312.7
-     - 221.5 to 304.1
+     - 192.1 to 320.2
    * - SS AHB outputs, clock to output (late)
      - 223.2 to 421.9
-     - 230.1 to 447.1
+     - 200.0 to 443.2
    * - FF stream inputs, hold
      - 66.1 to 109.6
-     - 65.1 to 108.5
+     - 65.4 to 110.1
    * - FF stream inputs, setup
      - -71.2 to 47.8
-     - -70.4 to 60.5
+     - -62.9 to 53.1
    * - FF stream outputs, clock to output (early)
      - 201.7 to 205.9
-     - 212.4 to 215.7
+     - 211.4 to 221.7
    * - FF stream outputs, clock to output (late)
      - 255.8 to 271.4
-     - 236.6 to 251.6
+     - 240.5 to 271.1
    * - FF candidate input, hold
      - 70.2 to 81.8
-     - 78.5 to 79.6
+     - 73.8 to 75.6
    * - FF candidate input, setup
      - 22.9 to 32.2
-     - 31.2 to 42.6
+     - 31.2 to 42.3
    * - FF candidate outputs, clock to output (early)
      - 196.4 to 220.0
-     - 192.5 to 228.3
+     - 195.6 to 223.6
    * - FF candidate outputs, clock to output (late)
      - 205.7 to 249.4
-     - 201.6 to 247.1
+     - 205.0 to 258.8
    * - FF AHB inputs, hold
      - -35.5 to 16.3
-     - -25.5 to 20.8
+     - -30.8 to 19.6
    * - FF AHB inputs, setup
      - 16.9 to 209.1
-     - 13.3 to 202.7
+     - 17.2 to 208.9
    * - FF AHB outputs, clock to output (early)
      - 113.9 to 156.8
-     - 118.5 to 154.9
+     - 106.6 to 160.7
    * - FF AHB outputs, clock to output (late)
      - 117.3 to 206.2
-     - 122.3 to 220.3
+     - 110.1 to 215.6
 
 The largest moves are those of the ports whose cells are new. On the strip the data
 inputs enter through an HB4xp67 that carries their hold delay, so their hold arcs rise at
-SS (104.2 to 174.1 ps before, 140.8 to 183.2 ps now), and the AHB inputs' setup arcs
-rise and their hold arcs fall, since their port registers now stand beside their buffers
-at the west edge, far from the rest of the fabric logic.
+SS (104.2 to 174.1 ps before, 138.3 to 180.7 ps now). The AHB inputs' setup arcs rise
+and their largest hold arc falls (42.3 to 10.6 ps at SS), since their port registers now
+stand beside their buffers at the west edge.

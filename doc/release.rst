@@ -2,6 +2,121 @@
 mds release notes
 =================
 
+Release 5.0
+===========
+
+Release 5.0 lays out both outlines again with one flow. The port stage, the hold
+procedure with its SS pass, the clock tree stage and the netlist step of the equivalence
+check are the flow's own, and each outline is a level of settings (``flow/strip/``,
+``flow/2to1/``). The RTL, the netlist from synthesis, the limits and the testbench are
+unchanged. Both products keep what the chip's floorplan relies on: the strip release
+1.2's die, pins, pin order and M8 and M9 straps, the 2:1 outline release 4.0's, each held
+by sign-off's frozen table against that release's layout rebuilt from its commit.
+
+For the chip, both outlines are new layouts in their old slots. Every port has a buffer of
+its own next to its pin, so the ports' arcs move (*mds integration notes*, Both outlines
+laid out again), and the chip times each outline again with the 5.0 views and makes its
+scan patterns again for the new chains. The mean clock arrival at the port registers
+stays within 10 ps of each outline's last release at SS and FF, and the IR drop inside the
+slice within each outline's share, so the chip's clock trees and grid need no change.
+
+Changes since release 4.0
+-------------------------
+
+* One flow: ``flow/ports.tcl``, the shared ``place_near``, ``buffer_port`` and hold
+  procedures in ``flow/common.tcl``, the macro row and pin table read from the level. The
+  2:1 layout on the moved flow gave release 4.0's DEF bit for bit (r49).
+* Main builds release 5.0 only. Release 3.1's change stage, its arc check against 3.0
+  and the strip's stage-sum check left with the move (commit d5a209b).
+* Port stage on the strip: buffers placed before registers, row pieces ranked by their
+  own distance from the pin, hold buffers on the data bits only, the handshake inputs'
+  hold cells on their branches, and ``scan_en``'s flow bound into the fabric domain with
+  both clocks' latency (r50 to r54).
+* Tree stage: input capture registers behind a delay buffer where it lands them at or after
+  the mean and within 10 ps of the registers they drive (r55), and a BUFx12f root buffer
+  for the strip's fabric clock (r57, r64).
+* Repair: left hold endpoints go to the repair command with a margin under 0 (r56), power
+  recovery at global routing (r60), a full global route again where the incremental
+  update leaves overflow (r64), and scan stitching that counts gates, not buffers, when it
+  keeps a chain from ending on a synchronizer (r63, r65).
+* Own checks: ``check-insertion`` (clock arrival at the port registers against release
+  4.0's layouts), ``check-ir-share`` (each rail against the outline's share), the output
+  driver check on both outlines, ``port-arcs`` for the integration notes, and the hold
+  report's capture register and port hold buffer lines, each with its bad input where it
+  judges.
+
+The figures below come from the record runs r67 to r70 on the layouts of commit 9f77ee0
+(``runs/r49-one-flow.rst``). No release run has been made yet.
+
+.. list-table:: Release 5.0, both outlines at both grades (record runs)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - r67, strip, 1.2 GHz
+     - r68, 2:1, 1.2 GHz
+     - r69, strip, 1.0 GHz
+     - r70, 2:1, 1.0 GHz
+   * - setup, func / shift (ps)
+     - +21.5 / +471.6
+     - +28.6 / +544.7
+     - +188.5 / +638.6
+     - +195.6 / +711.7
+   * - hold at FF / SS (ps)
+     - +0.7 / +20.3
+     - +0.8 / +13.0
+     - +0.7 / +20.3
+     - +0.8 / +13.0
+   * - port skew (ps)
+     - 18.0
+     - 13.2
+     - 18.0
+     - 13.2
+   * - power on the workload (mW)
+     - 33.734
+     - 33.755
+     - 32.493
+     - 32.508
+   * - logic energy (nJ)
+     - 22.368
+     - 22.692
+     - 22.158
+     - 22.459
+   * - slice's own energy (nJ)
+     - 62.128
+     - 62.262
+     - 62.985
+     - 63.095
+   * - cycles per event
+     - 259
+     - 259
+     - 260
+     - 260
+   * - IR drop, worse rail (mV); VDD, VSS (%)
+     - 3.506; 0.475, 0.501
+     - 5.189; 0.741, 0.557
+     - 3.424; 0.463, 0.489
+     - 5.068; 0.724, 0.543
+   * - cell area (um²)
+     - 4,071.8
+     - 4,095.6
+     - 4,071.8
+     - 4,095.6
+   * - signal wire (um)
+     - 212,757
+     - 188,228
+     - 212,757
+     - 188,228
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+What is open is listed in ``signoff/pending``: the input capture registers of both outlines
+(review row W2), the gated branches of both, and the 2:1 layout's hold cells behind its
+input ports (82 against 55).
+
 Release 4.0
 ===========
 

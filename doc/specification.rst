@@ -1110,9 +1110,9 @@ that level's own reports:
    * - delay buffer of the macros' launch registers
      - BUFx4 RVT (the macro pins need about 50 ps of hold)
      - BUFx4 LVT (no macro input short of hold)
-   * - cell of every fabric clock tree buffer
+   * - root buffer of the fabric clock's tree
      - BUFx12f LVT
-     - the tree builder's
+     - none
 
 Port stage
 ----------
@@ -1163,6 +1163,12 @@ layout fell 2.3 ps short at SS alone after global routing (run r42). An endpoint
 little setup slack for a cell goes to the repair command, with a margin just under 0,
 because with a positive margin that command pads every endpoint that meets hold narrowly.
 
+At global routing, after setup repair, the repair command's power recovery sizes down or
+moves to a slower threshold the cells of paths with more than 5 ps of setup slack, and
+hold is mended after it. Without it the strip stood 0.27 nJ over the slice's own energy
+goal (r60). Where the incremental update of the routes after repair leaves overflow, every
+net is routed again.
+
 Release 1.1's hold targets count hold cells added behind the input ports' own buffers
 (at most 55) and on scan hops and register paths (at most 100). The inputs whose port
 buffer is a hold buffer are reported beside that count with their delay and their area
@@ -1185,10 +1191,12 @@ The chip balances its clock trees to the insertion delays of each outline's view
 mean arrival of ``clk`` and of ``hclk`` at the port registers stays within 10 ps of the
 outline's last release at SS and at FF (release 3.1 for the strip, 4.0 for the 2:1 layout),
 measured on both layouts by ``scripts/clock_insertion.tcl``, one corner a session, and
-compared by ``make check-insertion``. On the strip, the fabric clock's tree builder drove
-the AHB port registers, fixed along the west edge, from weak leaf buffers, and ``hclk``
-arrived 10.7 ps later than in release 3.1 at SS (run r54), so the strip's level gives
-every buffer of that tree a BUFx12f, as 3.1's tree had.
+compared by ``make check-insertion``. On the strip, the tree builder hung four weak
+buffers of the fabric clock straight on its pin, to reach the AHB port registers fixed
+along the west edge, and ``hclk`` arrived 10.7 ps later than in release 3.1 at SS (run
+r54). The strip's level therefore puts one BUFx12f root buffer on the pin, as 3.1's tree
+had, and keeps the tree builder's buffers below it. Sizing every buffer of that tree up
+instead loaded the pin further and cost the slice's own energy goal (r57, r61).
 
 IR drop shares
 --------------

@@ -262,14 +262,137 @@ The command adds its own allowance for the wires to come, so only the 5 ps margi
 room. The global route stage now runs it after setup repair and before the hold cells
 (commit 081c9d4).
 
-r61 to r64: the layouts of commit 081c9d4 and their record runs
----------------------------------------------------------------
+r61 to r63: the layouts of commit 081c9d4
+-----------------------------------------
 
 With power recovery the strip routed with 123 hold cells, setup +14.3 ps and hold
-+1.3 ps (flow), 4,113.6 um² of cells, and the 2:1 layout with 94 hold cells, setup
-+16.4 ps and hold +0.6 ps, 4,059.4 um². Both were built at 7 threads in copies of the
-checkout and routed with 0 router violations and 0 checker markers; the checkout took
-them over, and make found every stage's content sum unchanged. Whether a build at the 8
-threads of a release run gives the same DEFs is for the release run to show (DEF md5
-af8f027f... for the strip, 3ec202c0... for the 2:1 layout). Record runs at 1.2 and
-1.0 GHz followed (r61 to r64).
++1.3 ps (flow), 4,113.6 um² of cells, and the 2:1 layout (r62) with 94 hold cells, setup
++16.4 ps and hold +0.6 ps, 4,059.4 um². Neither passed sign-off at 1.2 GHz:
+
+* r61, the strip: every check but the goals, ``slice_energy_nj: 62.388 (at most
+  62.35)``, power 33.775 mW. Power recovery had cut 0.23 nJ, but the leakage it trades
+  is small at sign-off's typical corner (1.079 to 1.063 mW). The power split
+  (``make power-split``) put the fabric clock's tree at 0.034 mW: a BUFx12f root and
+  nine BUFx12f buffers for 90 sinks at 400 MHz.
+* r63, the 2:1 layout: every check but the crossings::
+
+      fail reset/compute_reset_sync.rst_n_out: compute_reset_sync.rst_n_out to
+      bridge.compute_reset_sync.first_stage: stage 1 of 2 (bridge.compute_reset_sync.first_stage)
+      must feed one flip-flop of its own clock and nothing else, and feeds
+      bridge.compute_reset_sync.q, scan_out[8]
+
+  Scan stitching never ends a chain on a flop whose data cone, six cells deep, holds a
+  flop of the other clock. Timing-driven placement had put three buffers and two
+  inverters on the compute reset, which then stood six cells behind the fabric side's
+  reset synchronizer, so chain 8 ended on its first stage. Its other figures passed:
+  setup +21.8 ps, 33.623 mW, logic 21.853 nJ, the slice's own 61.417 nJ, IR 5.188 mV.
+
+r64 to r66: the layouts of release 5.0
+--------------------------------------
+
+* r64, the strip (commit d1f0a6c): one BUFx12f root buffer on the fabric clock's pin,
+  the tree builder's buffers kept. At the tree stage the root alone with BUFx3 below
+  read 95.5 ps against 91.9 ps with BUFx12f throughout. The layout's first global route
+  left one track of overflow after the incremental update (``global route: not ready for
+  detailed routing: 1 tracks of overflow``), so the stage now routes every net again
+  when that happens, which cleared it. 114 hold cells, setup +15.4 ps and hold +0.7 ps
+  (flow), 4,071.8 um². Sign-off's power check alone read 33.734 mW at 1.2 GHz, 62.13 nJ
+  of the slice's own.
+* r65, the 2:1 layout (commit 9f77ee0): stitching counts gates, not buffers and
+  inverters, in that cone. Chain 8 now ends on ``bridge.acknowledge_sync.q``, the second
+  stage of a synchronizer, and the strip's layout came out bit for bit as before (DEF
+  af29867b..., built once at 7 and once at 3 threads). The 2:1 layout differs from r62 in
+  more than its last flop: the tree stage put three capture delay buffers in, and 334
+  hold cells went in where r62 had 94, 172 of them at macro inputs and 82 behind input
+  ports. Setup +27.5 ps, hold +0.8 ps (flow).
+* r66: r65 with the strip's RVT launch buffer for the macros' registers, a tuning value
+  of the level chosen from r65's 172 cells at macro inputs. It left 247 hold cells and a
+  hold miss of 1.0 ps at FF in the flow's final report, and was not taken.
+
+r67 to r71: record runs of release 5.0
+--------------------------------------
+
+The record runs signed off the layouts of commit 9f77ee0 (the strip's DEF af29867b...,
+the 2:1's 7e45e5aa...) with ``--record``, one at a time: r67 the strip at 1.2 GHz, r68 the
+2:1 layout at 1.2 GHz, r69 the strip at 1.0 GHz and r70 the 2:1 layout at 1.0 GHz. r71 is
+sign-off's power check alone on the typical-occupancy workload of each (``make
+power-typical``, ``make derivative-power-typical``).
+
+.. list-table:: Record runs of release 5.0 (sign-off's figures)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - figure
+     - r67, strip, 1.2 GHz
+     - r68, 2:1, 1.2 GHz
+     - r69, strip, 1.0 GHz
+     - r70, 2:1, 1.0 GHz
+   * - setup, func / shift (ps)
+     - +21.5 / +471.6
+     - +28.6 / +544.7
+     - +188.5 / +638.6
+     - +195.6 / +711.7
+   * - hold at FF / SS (ps)
+     - +0.7 / +20.3
+     - +0.8 / +13.0
+     - +0.7 / +20.3
+     - +0.8 / +13.0
+   * - port skew (ps)
+     - 18.0
+     - 13.2
+     - 18.0
+     - 13.2
+   * - power on the workload (mW)
+     - 33.734
+     - 33.755
+     - 32.493
+     - 32.508
+   * - logic energy (nJ)
+     - 22.368
+     - 22.692
+     - 22.158
+     - 22.459
+   * - slice's own energy (nJ)
+     - 62.128
+     - 62.262
+     - 62.985
+     - 63.095
+   * - cycles per event
+     - 259
+     - 259
+     - 260
+     - 260
+   * - IR drop, worse rail (mV); VDD, VSS (%)
+     - 3.506; 0.475, 0.501
+     - 5.189; 0.741, 0.557
+     - 3.424; 0.463, 0.489
+     - 5.068; 0.724, 0.543
+   * - cell area (um²)
+     - 4,071.8
+     - 4,095.6
+     - 4,071.8
+     - 4,095.6
+   * - signal wire (um)
+     - 212,757
+     - 188,228
+     - 212,757
+     - 188,228
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The strip's layout was rebuilt once while r67 ran: the hold report's make target found
+the stitch stage's script changed (commit 9f77ee0) and rebuilt every stage from stitching
+in the checkout at 3 threads. It gave the same DEF (af29867b...) as the build at 7 threads
+that r67 had started on, and r67 passed.
+
+The own checks on both layouts, outside CI (``scripts/run_checks.sh`` with the lists of
+``make signoff-checks`` that need no sign-off run): 38 of 39 passed at first. The 2:1
+layout's hand-off check did fail on its bad input, a setup arc of ``cluster_valid`` 20 ps
+longer at SS, but with a message that the target did not expect: on this layout the
+changed rise table does not bind the port's slack, so the check found the fault against
+the modes' own models (``views FAIL: SS arc cluster_valid clk setup_rising late
+rise_constraint differs by 20.00 ps``) and not in the flat comparison. The target now takes
+either message for that arc and no other failure, and passes on both outlines.

@@ -519,6 +519,195 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - not routed
      - 4,091.9 um² at global route
+   * - r51
+     - work tree, rules of ccc524c in part
+     - strip, final database; port buffers placed before registers
+     - +22.7 (flow)
+     - 0
+     - +1.6 (flow)
+     - 0
+     - 0
+     - 4,123.4 um²
+   * - r52
+     - work tree, rules of ccc524c in part
+     - strip, final database; r51 with the flow's bound on scan_en
+     - +5.8 (flow)
+     - 0
+     - +0.7 (flow)
+     - 0
+     - 0
+     - 4,118.8 um²
+   * - r53
+     - work tree, rules of ccc524c in part
+     - strip, stopped at global routing (scan_en bound -37.8 ps); rows ranked by height alone
+     - -37.8 (bound)
+     - -1,891.8
+     - +0.5 (flow)
+     - 0
+     - not routed
+     - -
+   * - r54
+     - ccc524c
+     - both, final databases; strip signed off at 1.2 GHz, PASS (29)
+     - +47.4 (strip)
+     - 0
+     - +0.96 (strip)
+     - 0
+     - 0
+     - 4,095.6 um² (strip)
+   * - r55
+     - 31485c9
+     - tree stage only: five tries at the input capture registers (W2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r56
+     - work tree before 31485c9
+     - strip, final database; fabric tree at BUFx12f, 448 hold cells
+     - +27.1 (flow)
+     - 0
+     - +4.7 (flow)
+     - 0
+     - 0
+     - 4,096.5 um²
+   * - r57
+     - work tree before 31485c9
+     - strip, final database; hclk 20.7 ps late
+     - +27.1 (flow)
+     - 0
+     - +0.5 (flow)
+     - 0
+     - 0
+     - 4,077.3 um²
+   * - r58
+     - 31485c9
+     - both, final databases
+     - +24.5 (strip, flow)
+     - 0
+     - +0.8 (flow)
+     - 0
+     - 0
+     - 4,141.7 um² (strip)
+   * - r59
+     - 31485c9
+     - tree stage only: skew target 20 ps on the strip
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r60
+     - 31485c9
+     - strip signed off at 1.2 GHz: FAIL, the slice's own energy 62.615 nJ; power recovery tried at global routing
+     - +46.5
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 4,141.7 um²
+   * - r61
+     - 081c9d4
+     - strip signed off at 1.2 GHz: FAIL, the slice's own energy 62.388 nJ
+     - +23.3
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 4,113.6 um²
+   * - r62
+     - 081c9d4
+     - 2:1, final database
+     - +16.4 (flow)
+     - 0
+     - +0.6 (flow)
+     - 0
+     - 0
+     - 4,059.4 um²
+   * - r63
+     - 081c9d4
+     - 2:1 signed off at 1.2 GHz: FAIL, crossings (chain 8 ends on a synchronizer)
+     - +21.8
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 4,059.4 um²
+   * - r64
+     - d1f0a6c
+     - strip, final database of release 5.0; power check alone 33.734 mW
+     - +15.4 (flow)
+     - 0
+     - +0.7 (flow)
+     - 0
+     - 0
+     - 4,071.8 um²
+   * - r65
+     - 9f77ee0
+     - 2:1, final database of release 5.0
+     - +27.5 (flow)
+     - 0
+     - +0.8 (flow)
+     - 0
+     - 0
+     - 4,095.6 um²
+   * - r66
+     - work tree of 9f77ee0, not taken
+     - 2:1 with an RVT launch buffer: final database, hold -1.0 ps (flow)
+     - +19.7 (flow)
+     - 0
+     - -1.0 (flow)
+     - 0
+     - 0
+     - 4,092.9 um²
+   * - r67
+     - 9f77ee0
+     - strip signed off at 1.2 GHz, --record: SIGNOFF PASS (29)
+     - +21.5
+     - 0
+     - +0.66
+     - 0
+     - 0
+     - 4,071.8 um²
+   * - r68
+     - 9f77ee0
+     - 2:1 signed off at 1.2 GHz, --record: SIGNOFF PASS (29)
+     - +28.6
+     - 0
+     - +0.79
+     - 0
+     - 0
+     - 4,095.6 um²
+   * - r69
+     - 9f77ee0
+     - strip signed off at 1.0 GHz, --record: SIGNOFF PASS (29)
+     - +177.1
+     - 0
+     - +0.66
+     - 0
+     - 0
+     - 4,071.8 um²
+   * - r70
+     - 9f77ee0
+     - 2:1 signed off at 1.0 GHz, --record: SIGNOFF PASS (29)
+     - +195.6
+     - 0
+     - +0.79
+     - 0
+     - 0
+     - 4,095.6 um²
+   * - r71
+     - 9f77ee0
+     - typical-occupancy power at 1.2 GHz, power check alone: strip 28.03 mW, 2:1 28.146 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
@@ -531,10 +720,10 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r35-drivers-3.1.txt`` and ``r35-output-drivers.txt``), ``r37-release.rst``,
 ``r38-2to1-floorplan.rst`` (with the pictures ``r38-middle.png`` and ``r38-north.png``),
 ``r39-2to1-layout.rst`` (r39 to r47, with the pictures ``r46-2to1-units.png`` and
-``r46-2to1-final.png``), ``r48-release.rst``, ``r49-one-flow.rst`` (with r50).
+``r46-2to1-final.png``), ``r48-release.rst``, ``r49-one-flow.rst`` (r49 to r71, with the pictures
+``r64-strip-units.png``, ``r64-strip-final.png``, ``r65-2to1-units.png`` and
+``r65-2to1-final.png``).
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
-figures that sign-off's record check compares against, those of ``mds`` (1.0 GHz) and
-``mds_1200mhz`` written by release 3.0's record runs r31 and r32, and those of release
-3.1's change configurations, ``mds_drivers`` and ``mds_drivers_1200mhz``, written by the
-record runs r36 and r35, and those of release 4.0's 2:1 layout, ``mds_2to1`` and
-``mds_2to1_1200mhz``, written by the record runs r47 and r46.
+figures that sign-off's record check compares against, written by the record runs of
+release 5.0: ``mds_1200mhz`` by r67, ``mds_2to1_1200mhz`` by r68, ``mds`` by r69 and
+``mds_2to1`` by r70. The rows of release 3.1's change configurations left with them.
