@@ -388,11 +388,30 @@ the stitch stage's script changed (commit 9f77ee0) and rebuilt every stage from 
 in the checkout at 3 threads. It gave the same DEF (af29867b...) as the build at 7 threads
 that r67 had started on, and r67 passed.
 
-The own checks on both layouts, outside CI (``scripts/run_checks.sh`` with the lists of
-``make signoff-checks`` that need no sign-off run): 38 of 39 passed at first. The 2:1
+r72 is the own checks on both layouts of commit 9f77ee0, outside CI, run piecewise with
+``scripts/run_checks.sh``: first the targets of ``make signoff-checks`` that need no
+sign-off run, then the power split and IR share checks of each outline on r67 to r70.
+``make signoff-checks`` was not run as one target. 38 of 39 passed at first. The 2:1
 layout's hand-off check did fail on its bad input, a setup arc of ``cluster_valid`` 20 ps
 longer at SS, but with a message that the target did not expect: on this layout the
 changed rise table does not bind the port's slack, so the check found the fault against
 the modes' own models (``views FAIL: SS arc cluster_valid clk setup_rising late
 rise_constraint differs by 20.00 ps``) and not in the flat comparison. The target now takes
 either message for that arc and no other failure, and passes on both outlines.
+
+Left as they are
+----------------
+
+A reading of the change since commit ccc524c (``flow/trees.tcl``, ``flow/common.tcl``,
+``flow/global_route.tcl``, ``flow/scan_stitch.tcl``, ``scripts/hold_classes.tcl``,
+``scripts/check_insertion.py``, ``scripts/clock_insertion.tcl``,
+``scripts/check_ir_share.py``, the Makefile's new rules) found two things that were not
+mended, because the files are stage inputs of the signed-off layouts and any edit makes
+both layouts build again and needs new record runs:
+
+* The hold report's capture line (``scripts/hold_classes.tcl``) repeats the tree stage's
+  search for capture registers, its clock arrival and its search for the registers they
+  drive (``flow/trees.tcl``). Both should take them from procedures in
+  ``flow/common.tcl``.
+* The comment on ``repair_left_hold`` in ``flow/common.tcl`` names r55 for the 329
+  padded hold cells, which were r56.

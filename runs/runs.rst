@@ -708,6 +708,16 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - -
      - -
      - -
+   * - r72
+     - 9f77ee0
+     - own checks of both layouts with their bad inputs, run piecewise: 47 pass after the
+       hand-off target's fix (de54322), 1 failed before it
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
@@ -720,7 +730,7 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r35-drivers-3.1.txt`` and ``r35-output-drivers.txt``), ``r37-release.rst``,
 ``r38-2to1-floorplan.rst`` (with the pictures ``r38-middle.png`` and ``r38-north.png``),
 ``r39-2to1-layout.rst`` (r39 to r47, with the pictures ``r46-2to1-units.png`` and
-``r46-2to1-final.png``), ``r48-release.rst``, ``r49-one-flow.rst`` (r49 to r71, with the pictures
+``r46-2to1-final.png``), ``r48-release.rst``, ``r49-one-flow.rst`` (r49 to r72, with the pictures
 ``r64-strip-units.png``, ``r64-strip-final.png``, ``r65-2to1-units.png`` and
 ``r65-2to1-final.png``).
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
