@@ -66,7 +66,8 @@ set fabric_edge [at_mean_arrival hclk]
 
 # Resets
 # Both resets are asynchronous at the pins and enter through reset synchronizers, so the wire to
-# the synchronizers is bounded without clock latency and hold is cut.
+# the synchronizers is bounded without clock latency and hold is cut. hresetn also reaches the
+# bridge's outputs, where a fall drops the record of an address phase taken during reset.
 set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
@@ -115,6 +116,11 @@ set_input_delay {*}$fabric_edge -max $ahb_budget $ahb_inputs
 set_input_delay {*}$fabric_edge -min 0 $ahb_inputs
 set_output_delay {*}$fabric_edge -max $ahb_budget $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
+
+# A fall of hresetn reaches hreadyout and hresp through logic alone, with no hclk edge. That path
+# keeps the reset pins' 500 ps bound inside the slice, on top of the outputs' budget.
+set_max_delay [expr {$ahb_budget + 500}] -ignore_clock_latency -from [get_ports hresetn] \
+    -to [get_ports {hreadyout hresp}]
 
 # Scan
 # Chains 0 to 7 run on clk and chain 8 on hclk. scan_en is timed against clk only, and its paths

@@ -7,6 +7,7 @@
 module ahb_bridge (
   input  logic        hclk,
   input  logic        reset,
+  input  logic        hresetn,
   input  logic        compute_reset,
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -87,12 +88,32 @@ module ahb_bridge (
     end
   end
 
+  // Record dropped by a fall of hresetn
+  // A fall of the pin resets the master too, so a record taken before it is dropped at once, with no
+  // clock edge. A second flop, held clear while the pin is high, marks a record taken while the pin
+  // is low, which no fall can have dropped. The pin itself is read here: the only record that a fall
+  // drops was taken at an edge with the pin high, by a transfer that met the bus input timing.
+  logic taken_while_low;
+  logic recorded;
+
+  always_ff @(posedge hclk or posedge hresetn) begin
+    if (hresetn) begin
+      taken_while_low <= 1'b0;
+    end else if (reset && hready) begin
+      taken_while_low <= hsel & htrans[1];
+    end
+  end
+
+  assign recorded = reset_transfer & (hresetn | taken_while_low);
+
   // Slave state
   state_t state;
+  logic   address_taken;
   logic   start;
   logic   start_request;
 
-  assign start = !reset && (state == IDLE || state == ERROR_SECOND) && !reset_transfer && address_phase;
+  assign address_taken = (state == IDLE || state == ERROR_SECOND) && !reset_transfer && address_phase;
+  assign start = !reset && address_taken;
   assign start_request = !compute_in_reset && !acknowledge_synced;
 
   always_ff @(posedge hclk) begin
@@ -154,19 +175,22 @@ module ahb_bridge (
 
   // Held request
   // No reset here, so a fabric reset cannot change what the compute side may already have captured.
+  // The synchronized reset asserts at any point of the cycle, so the request flop and a gate could
+  // each see it at a different edge. The gates' enables therefore leave the reset out: whenever the
+  // request can rise, the held registers have loaded with it.
   logic address_clock;
   logic data_clock;
 
   clock_gate address_gate (
     .clk        (hclk),
-    .enable     (start),
+    .enable     (address_taken),
     .test_enable(scan_en),
     .gated_clk  (address_clock)
   );
 
   clock_gate data_gate (
     .clk        (hclk),
-    .enable     (!reset && state == WRITE_DATA),
+    .enable     (state == WRITE_DATA),
     .test_enable(scan_en),
     .gated_clk  (data_clock)
   );
@@ -181,14 +205,14 @@ module ahb_bridge (
   end
 
   // Response
-  // In reset hreadyout is high unless an address phase was taken there.
+  // In reset hreadyout is high unless an address phase was recorded there.
   logic ready_state;
   logic error_state;
 
   assign ready_state = state == IDLE || state == ERROR_SECOND;
   assign error_state = state == ERROR_FIRST || state == ERROR_SECOND;
 
-  assign hreadyout = reset ? !reset_transfer : ready_state && !reset_transfer;
-  assign hresp = !reset && (error_state || reset_transfer);
+  assign hreadyout = reset ? !recorded : ready_state && !recorded;
+  assign hresp = !reset && (error_state || recorded);
 
 endmodule

@@ -81,6 +81,7 @@ module mds #(
   ahb_bridge bridge (
     .hclk           (hclk),
     .reset          (fabric_reset),
+    .hresetn        (hresetn),
     .compute_reset  (reset),
     .hsel           (hsel),
     .haddr          (haddr),

@@ -54,8 +54,8 @@ FAULTS = [
     ),
     (
         "wait_in_fabric_reset", "rtl/ahb_bridge.sv",
-        "  assign hreadyout = reset ? !reset_transfer : ready_state && !reset_transfer;",
-        "  assign hreadyout = reset ? 1'b0 : ready_state && !reset_transfer;",
+        "  assign hreadyout = reset ? !recorded : ready_state && !recorded;",
+        "  assign hreadyout = reset ? 1'b0 : ready_state && !recorded;",
         "+test=fabric_reset +seed=2", r"while hresetn is low and no transfer was taken",
     ),
     (

@@ -62,6 +62,12 @@ to = ["fabric_reset_sync.first_stage", "fabric_reset_sync.rst_n_out"]
 reason = "asynchronous fabric reset pin into its reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["bridge.taken_while_low"]
+reason = "marks a record of an address phase taken while the pin is low, and is held clear while the pin is high; it is read only beside the pin itself, to drop a record at a fall"
+
+[[crossing]]
 scheme = "reset"
 from = ["compute_reset_sync.rst_n_out"]
 reason = "the compute domain's synchronized reset, seen by the fabric side through its own synchronizer"
