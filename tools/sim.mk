@@ -250,3 +250,77 @@ macro-accesses-fail: macro-accesses
 	    || { echo "macro-accesses-fail: failed for another reason"; cat $(ACCESS_DIR)/$(ACCESS_NAME)_write_taken.out; exit 1; }
 	@grep '^macro_accesses: FAIL' $(ACCESS_DIR)/$(ACCESS_NAME)_write_taken.out
 	@echo "macro-accesses-fail: the log with one cluster write less fails as it must"
+
+# The AHB slave under hresetn, on a top of its own with hready taken from the slave's hreadyout: a
+# power-up whose record of an address phase taken in reset starts at 1, a second fall of hresetn
+# before the slave leaves reset, and a write and a read behind a write cut by a fall just before the
+# edge that raises the request, with the request flop taking the fall 30 ps after the rest of the
+# slice. cut_write_cleared cuts a write whose master takes hwdata to 0 at the fall. Each run goes on
+# the slices with eight and four distance units and must end with BENCH PASS alone and no BENCH FAIL.
+FABRIC_RESET_RUNS := +test=power_up_record+fall_ps=10 +test=power_up_record+fall_ps=30 \
+    +test=power_up_record+fall_ps=60 +test=power_up_record+seed=2 +test=power_up_record+seed=3 \
+    +test=second_fall+seed=1 +test=second_fall+seed=2 +test=cut_write+seed=1 +test=cut_write+seed=2 \
+    +test=cut_read+seed=1 +test=cut_read+seed=2 +test=cut_write_cleared+seed=1
+FABRIC_RESET_UNITS := 8 4
+FABRIC_RESET_FILES = $(addprefix $(1),$(SIM_RTL) rtl/models/fakeregfile_128x64.sv) $(TB)/ICGx1_ASAP7_75t_R.sv \
+    $(TB)/mds_fabric_reset_tb.sv
+
+# The same runs on the RTL of 1376432, whose bridge kept that record across a fall of hresetn and let
+# the request and the held registers take the fabric reset through different cones. Each run must
+# fail with its test's message below; besides it only the summary line and a wait or ERROR seen after
+# the release may show. cut_write_cleared is left out, since that bridge never takes hwdata after a
+# fall.
+FABRIC_RESET_BEFORE := 1376432
+FABRIC_RESET_OLD := $(SIM_DIR)/fabric_reset_old
+FABRIC_RESET_FAIL_RUNS := $(filter-out +test=cut_write_cleared%,$(FABRIC_RESET_RUNS))
+FABRIC_RESET_MESSAGE_power_up_record := hreadyout 0 hresp 0 [0-9]+ ps after hresetn fell at power-up, expected 1 and 0
+FABRIC_RESET_MESSAGE_second_fall := hreadyout 0 hresp 0 [0-9]+ ps after the second fall of hresetn
+FABRIC_RESET_MESSAGE_cut_write := threshold reads 00001111 after a write of 00002222 to the threshold cut by hresetn
+FABRIC_RESET_MESSAGE_cut_read := [1-9][0-9]* write accesses on the compute side after a read of the threshold cut by \
+    hresetn [0-9]+ ps before its edge, expected none
+FABRIC_RESET_AFTER_RELEASE := hreadyout [01x] hresp [01x] [0-9]+ ps after the release
+
+# Runs of the top on the RTL under the first argument, logs in the second, runs in the third; with
+# fail as the fourth, each run must fail as above. A run that has not ended after five minutes fails.
+define FABRIC_RESET_RUN_ALL
+	@mkdir -p $(2); status=0; \
+	$(foreach test,power_up_record second_fall cut_write cut_read,message_$(test)='$(FABRIC_RESET_MESSAGE_$(test))';) \
+	for units in $(FABRIC_RESET_UNITS); do for run in $(3); do \
+	  test=$$(echo "$$run" | sed 's/^+test=\([a-z_]*\).*/\1/'); \
+	  name=du$$units,$$(echo "$$run" | sed 's/^+//; s/+/,/g'); log=$(2)/$$name.log; \
+	  start=$$(date +%s%N); \
+	  timeout 300 poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_fabric_reset_tb --seed 1 \
+	      -G DISTANCE_UNITS=$$units $(call FABRIC_RESET_FILES,$(1)) $$(echo "$$run" | sed 's/+/ +/g') $(SIM_PLUSARGS) \
+	      +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  passed=0; \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then passed=1; fi; \
+	  if [ "$(4)" != fail ]; then \
+	    if [ $$passed = 1 ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  else \
+	    message=message_$$test; \
+	    if [ $$passed = 1 ]; then verdict=PASSED; status=1; \
+	    elif [ -z "$${!message:-}" ] || ! grep -Eq "$${!message}" $$log \
+	        || grep 'BENCH FAIL' $$log | grep -Ev "$${!message}|$(FABRIC_RESET_AFTER_RELEASE)|: [0-9]+ errors$$" | grep -q .; then \
+	      verdict=OTHER; status=1; \
+	    else verdict=fails; fi; \
+	  fi; \
+	  printf '%-48s %-6s %6d ms\n' "$$name" $$verdict $$milliseconds; \
+	  if [ "$(4)" = fail ] && [ $$verdict = fails ]; then grep -m 1 -E "$${!message}" $$log | sed 's/^/    /'; \
+	  elif [ $$verdict != pass ]; then grep -m 3 'BENCH FAIL\|rror' $$log | sed 's/^/    /'; \
+	    [ $$code -eq 124 ] && echo "    no end within 300 s"; fi; \
+	done; done; \
+	exit $$status
+endef
+
+.PHONY: sim-fabric-reset sim-fabric-reset-fail
+sim-fabric-reset:
+	$(call FABRIC_RESET_RUN_ALL,,$(SIM_DIR)/fabric_reset,$(FABRIC_RESET_RUNS))
+
+sim-fabric-reset-fail:
+	@rm -rf $(FABRIC_RESET_OLD) && mkdir -p $(FABRIC_RESET_OLD)
+	@git archive $(FABRIC_RESET_BEFORE) rtl | tar -x -C $(FABRIC_RESET_OLD)
+	@! cmp -s rtl/ahb_bridge.sv $(FABRIC_RESET_OLD)/rtl/ahb_bridge.sv \
+	    || { echo "sim-fabric-reset-fail: the copy has the current bridge"; exit 1; }
+	$(call FABRIC_RESET_RUN_ALL,$(FABRIC_RESET_OLD)/,$(SIM_DIR)/fabric_reset_fail,$(FABRIC_RESET_FAIL_RUNS),fail)
