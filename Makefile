@@ -635,10 +635,11 @@ bench: check-design-bins
 # The README's test command: everything that CI runs, with one summary line at the end. Both
 # outlines run there to global placement.
 test ci:
-	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside check-gates-fail flow-ci check-scan \
-	    check-slvt check-latency check-scripts-fail check-floorplan-fail check-spares check-spares-fail \
-	    check-design-bins-fail macro-accesses-fail check-output-drivers-placed derivative-flow-ci \
-	    derivative-check-floorplan-fail derivative-check-spares derivative-check-output-drivers-placed check-pins-2to1-placed
+	scripts/run_checks.sh bench sim-du4 sim-extra sim-bench-fail check-inside check-gates-fail sim-fabric-reset \
+	    sim-fabric-reset-fail flow-ci check-scan check-slvt check-latency check-scripts-fail check-floorplan-fail \
+	    check-spares check-spares-fail check-design-bins-fail macro-accesses-fail check-output-drivers-placed \
+	    derivative-flow-ci derivative-check-floorplan-fail derivative-check-spares derivative-check-output-drivers-placed \
+	    check-pins-2to1-placed
 
 # Whole sign-off from a clean checkout to GDS, both products at both speed grades, and the own
 # checks of each. A release run adds SIGNOFF_FLAGS=--release.
@@ -657,7 +658,7 @@ PRODUCT_CHECKS := check-floorplan check-floorplan-fail $(EQUIVALENCE_TARGET) che
     check-ir-share check-ir-share-fail check-insertion check-insertion-fail
 signoff-checks:
 	scripts/run_checks.sh check-latency sim-4state sim-random sim-extra sim-bench-fail sim-long check-inside \
-	    check-gates-fail check-design-bins-fail macro-accesses-fail $(PRODUCT_CHECKS) check-dropin-fail \
-	    $(addprefix derivative-,$(PRODUCT_CHECKS)) check-pins-2to1 check-pins-2to1-fail
+	    check-gates-fail sim-fabric-reset sim-fabric-reset-fail check-design-bins-fail macro-accesses-fail \
+	    $(PRODUCT_CHECKS) check-dropin-fail $(addprefix derivative-,$(PRODUCT_CHECKS)) check-pins-2to1 check-pins-2to1-fail
 
 # ---- end of test targets ----
