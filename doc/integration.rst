@@ -91,8 +91,9 @@ builds the clock of two equal halves at 1 ps, and sign-off takes that as within 
 833 ps. Inside the slice, every path between ``clk`` and ``hclk`` is bounded by one
 compute period of the bin (1,000 or 833 ps), without clock latency.
 
-Both clocks must run while either reset is low. Each reset must stay low for at least
-16 ``hclk`` cycles (40 ns), and either may fall or rise at any time relative to the
+Both clocks must run while either reset is low. Outside reset, ``hclk`` may stop while
+no AHB transfer is in flight, and the datapath runs on. Each reset must stay low for at
+least 16 ``hclk`` cycles (40 ns), and either may fall or rise at any time relative to the
 clocks and to the other reset, because the slice synchronizes both. Inside, each
 reset leaves its domain on the second edge of that domain's clock after the pin rises.
 The derivation of the length is in *mds specification*, Resets.

@@ -210,12 +210,16 @@ Streams
 =======
 
 A word moves on a rising ``clk`` edge at which valid and ready are both high. The
-slice's ready outputs do not depend on valid in the same cycle and may fall at any
-edge. A producer may take back a word that has not been accepted, by lowering valid
-or by changing the data, and offer it again later. The slice only takes the words
-that it accepts. The slice does not take back a candidate word. Once
-``candidate_valid`` is high it stays high with the same ``candidate_data`` until the
-word is accepted, except when ``rst_n`` falls.
+slice's ready outputs do not depend on valid in the same cycle and may fall at any edge.
+``muon_ready`` is high from the cycle after the buffer at the muon pointer becomes
+filled until its event's last muon word is accepted, except at DISTANCE_UNITS = 4 in the
+cycle after each accept. ``cluster_ready`` is low only in reset, while a word waits for
+a buffer that is not free, and while a cluster write waits in C2. An idle slice
+therefore has ``cluster_ready`` high and ``muon_ready`` low. A producer may take back a
+word that has not been accepted, by lowering valid or by changing the data, and offer it
+again later. The slice only takes the words that it accepts. The slice does not take
+back a candidate word. Once ``candidate_valid`` is high it stays high with the same
+``candidate_data`` until the word is accepted, except when ``rst_n`` falls.
 
 Words and events
 ----------------
@@ -453,20 +457,22 @@ Resets. Both clocks run during reset.
      - as for ``rst_n``
 
 After ``rst_n`` rises, the compute domain leaves reset on the second ``clk`` edge.
-``cluster_ready`` can rise from the next cycle on. ``muon_ready`` stays low until the
-event's buffer is filled, and ``candidate_valid`` until an event has been searched. The
-first words accepted on each stream start a new event, numbered 0. The fabric side
-sees the release through its synchronizer, so a transfer whose address phase ends at
-one of the first four ``hclk`` edges after ``rst_n`` rises may still get ERROR. From
-the fifth edge on it is served normally.
+``cluster_ready`` can be high from the cycle that begins at that edge, so the first word
+can be accepted at the third edge. ``muon_ready`` stays low until the event's buffer is
+filled, and ``candidate_valid`` until an event has been searched. The first words
+accepted on each stream start a new event, numbered 0. The fabric side sees the release
+through its synchronizer, so a transfer whose address phase ends at one of the first
+four ``hclk`` edges after ``rst_n`` rises may still get ERROR. From the fifth edge on it
+is served normally.
 
 After ``hresetn`` rises, the slave leaves reset on the second ``hclk`` edge, or the
 third when the synchronizer's first flop resolves late. An address phase that ends
-while the slave is still in reset is recorded by a flop that the reset does not clear.
+during reset, while ``hresetn`` is low or before the slave has left reset, is recorded.
 ``hreadyout`` then stays low until the reset ends, and the transfer gets the two-cycle
 ERROR with nothing accessed. The master therefore does not see OKAY for a transfer that
-was not performed. If no address phase is taken during reset, ``hreadyout`` is high
-throughout.
+was not performed. A fall of ``hresetn`` drops a recorded address phase too, like any
+transfer in flight, so ``hreadyout`` is 1 and ``hresp`` 0 from the fall and no response
+follows. If no address phase is taken during reset, ``hreadyout`` is high throughout.
 
 The slave's own copy of the compute reset starts out asserted and clears two edges
 after the slave leaves reset, even when ``rst_n`` stayed high. A transfer whose address

@@ -407,16 +407,17 @@ Resets
 
 Both resets are asynchronous at the pins and active low. In each domain a
 ``reset_synchronizer`` asserts its output at once and releases it on the second clock
-edge after the pin rises. Its two flops are the only flops with an asynchronous reset.
-ASAP7 has no scan flop with an asynchronous reset, so they stay off the scan chains. The
-synchronized reset gates the handshake outputs directly (``cluster_ready``,
-``muon_ready``, ``candidate_valid`` and ``hreadyout``), so no port completes a
-transfer while its reset pin is low. Other control flops reset synchronously from it,
-and datapath flops have no reset. A clock gate in front of flops with a reset is
-enabled during reset, to avoid a closed gate keeping stale state. Each domain sees the
-other's synchronized reset through a ``synchronizer``, and the fabric side's copy of
-the compute reset resets to asserted, so no transfer starts before both domains are out
-of reset. Both clocks must run during reset.
+edge after the pin rises. Its two flops, and the AHB slave's flop that marks an address
+phase recorded while ``hresetn`` is low (below), are the only flops with an asynchronous
+reset. ASAP7 has no scan flop with an asynchronous reset, so they stay off the scan
+chains. The synchronized reset gates the handshake outputs directly (``cluster_ready``,
+``muon_ready``, ``candidate_valid`` and ``hreadyout``), so no port completes a transfer
+while its reset pin is low. Other control flops reset synchronously from it, and
+datapath flops have no reset. A clock gate in front of flops with a reset is enabled
+during reset, to avoid a closed gate keeping stale state. Each domain sees the other's
+synchronized reset through a ``synchronizer``, and the fabric side's copy of the compute
+reset resets to asserted, so no transfer starts before both domains are out of reset.
+Both clocks must run during reset.
 
 A compute reset alone discards all events in flight and clears the occupancy, the
 buffer states, the configuration and the counters, and it sets the sticky reset bit in
@@ -427,21 +428,33 @@ domain in reset and abandons a transfer in flight with ERROR.
 
 A fabric reset alone leaves the streams and the configuration untouched. A transfer in
 flight is abandoned without a response, since the master is reset too, and a write that
-the compute side has already captured is still performed. An address phase can end at
-an ``hclk`` edge while the slave's synchronized reset is still asserted, for example
-when ``hresetn`` rises just before an edge and the master starts at once. A flop that
-the synchronized reset does not clear records such an address phase, keeps
-``hreadyout`` low until the reset ends and then gives the transfer the two-cycle ERROR,
-and the master does not see OKAY for a transfer that was not performed. With both resets
-asserted, each domain behaves as under its own reset, and they may be released in
-either order. The full behaviour at the ports is in *mds interface*, Resets.
+the compute side has already captured is still performed. The synchronized reset
+asserts at any point of the ``hclk`` cycle, so at the first edge after a fall the
+request flop and the gates of the held address and data can see it differently. The
+gates' enables therefore leave the reset out, and the held registers load at every
+edge at which the request could rise. A write cut by the reset is thus performed in full
+or not at all, and a cut read never carries the previous write's address and data.
+
+An address phase can end at an ``hclk`` edge while the slave is still in reset, for
+example when ``hresetn`` rises just before an edge and the master starts at once. A flop
+that the reset does not clear records such an address phase, keeps ``hreadyout`` low
+until the reset ends and then gives the transfer the two-cycle ERROR, and the master
+does not see OKAY for a transfer that was not performed. A fall of ``hresetn`` drops a
+record taken before it with no clock edge, because the master has been reset. The
+outputs read the record through the pin itself, and a second flop, held clear while the
+pin is high, marks a record taken while the pin is low, which no fall can have dropped.
+Only a transfer that met the bus's input timing can set the record, so the pin rose well
+before that edge. With both resets asserted, each domain behaves as under its own reset,
+and they may be released in either order. The full behaviour at the ports is in *mds
+interface*, Resets.
 
 Minimum length
 --------------
 
-Each reset must be held low for at least 16 ``hclk`` cycles (40 ns, or 40 ``clk``
-cycles). The length follows from what each reset has to clear, counted in the worst
-phase, where a synchronizer takes up to one cycle of phase and two edges of its clock.
+Each reset must be held low for at least 16 ``hclk`` cycles (40 ns, which is 40 ``clk``
+cycles in the 1.0 GHz bin and 48 in the 1.2 GHz bin). The length follows from what each
+reset has to clear, counted in the worst phase, where a synchronizer takes up to one
+cycle of phase and two edges of its clock.
 
 .. list-table::
    :header-rows: 1
