@@ -55,9 +55,24 @@ $(GLOBAL_ROUTE): $(SUMS)/global_route.sum $(CLOCK_TREE)
 	$(call LAYOUT,global_route) || { grep -h "^global route:" $(LOGS)/global_route.log; exit 1; }
 	@grep -h "^global_route_repaired\|^global route:" $(LOGS)/global_route.log
 
+# The routed layout comes from the base layout and the change of its netlist (LAYOUT_CHANGE=1), in
+# three laypnr sessions, or from global routing. The change takes laypnr's own update_layout
+# (netlist_change.tcl, here).
+CHANGE_HOOK := tools/netlist_change.tcl
+ifeq ($(LAYOUT_CHANGE),1)
+$(DETAIL_ROUTE): $(BASE_LAYOUTS)/built $(SUMS)/change.sum $(SYNTH_NETLIST)
+	@mkdir -p $(LOGS)
+	@for step in chains target layout; do \
+	    CHANGE_STEP=$$step CHANGE_HOOK=$(CHANGE_HOOK) BASE_ODB=$(CHANGE_BASE) NETLIST=$(SYNTH_NETLIST) \
+	        laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/change_$$step.log flow/netlist_change.tcl > /dev/null \
+	        || { grep -h "^change:\|Error\|ERROR" $(LOGS)/change_$$step.log; exit 1; }; \
+	done
+	@grep -h "^change:\|^detail_route\|ECO-00" $(LOGS)/change_*.log
+else
 $(DETAIL_ROUTE): $(SUMS)/detail_route.sum $(GLOBAL_ROUTE)
 	$(call LAYOUT,detail_route)
 	@grep -h "^detail route:\|^detail_route" $(LOGS)/detail_route.log
+endif
 
 $(ECO): $(SUMS)/eco.sum $(DETAIL_ROUTE)
 	$(call LAYOUT,eco)
