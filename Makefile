@@ -58,6 +58,12 @@ FILL := $(FLOW_DIR)/10_fill.odb
 FINAL_DIR := $(FLOW_DIR)/final
 FINAL := $(FINAL_DIR)/mds.odb
 GDS := $(FINAL_DIR)/mds.gds
+# Both outlines' layouts are the routed layouts of commit 9f77ee0 with the current netlist laid on
+# them as a change (flow/netlist_change.tcl), which starts from their databases before fill.
+# LAYOUT_CHANGE=0 lays the netlist out afresh from the floorplan.
+LAYOUT_CHANGE ?= 1
+BASE_LAYOUTS := build/base_layouts
+CHANGE_BASE := $(BASE_LAYOUTS)/$(LEVEL)/9_eco.odb
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_VIEWS := $(HANDOFF_DIR)/views.done
 # Ports of the workload run, whose activity drives the layout's power estimates
@@ -78,6 +84,8 @@ $(eval $(call content_sum,place_report,$(LAYOUT_COMMON) flow/place_report.tcl,'$
 $(eval $(call content_sum,clock_tree,$(LAYOUT_COMMON) flow/clock_tree.tcl flow/trees.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,global_route,$(LAYOUT_COMMON) flow/global_route.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,detail_route,$(LAYOUT_COMMON) flow/detail_route.tcl flow/extract.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
+$(eval $(call content_sum,change,$(LAYOUT_COMMON) flow/netlist_change.tcl flow/extract.tcl $(CHANGE_HOOK) $(CHANGE_BASE),'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
+$(SUMS)/change.sum: | $(BASE_LAYOUTS)/built
 $(eval $(call content_sum,eco,$(LAYOUT_COMMON) flow/eco.tcl flow/hold_endpoints.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
 $(eval $(call content_sum,fill,$(LAYOUT_COMMON) flow/fill.tcl,'$(LAYOUT_VERSION)'))
 $(eval $(call content_sum,final,$(LAYOUT_COMMON) flow/final.tcl flow/extract.tcl,'$(LAYOUT_VERSION)' '$(OPENROAD_VERSION)'))
@@ -387,6 +395,29 @@ $(RELEASE_4_0)/built:
 	    $(RELEASE_4_0)/src/build/drivers/handoff/mds_SS.lib $(RELEASE_4_0)/src/build/drivers/handoff/mds_FF.lib $(RELEASE_4_0)/strip/
 	cp $(RELEASE_4_0)/src/build/2to1/final/mds.def $(RELEASE_4_0)/src/build/2to1/final/mds.spef \
 	    $(RELEASE_4_0)/src/build/2to1/handoff/mds_SS.lib $(RELEASE_4_0)/src/build/2to1/handoff/mds_FF.lib $(RELEASE_4_0)/2to1/
+	touch $@
+
+# ---- The layouts of commit 9f77ee0, the base of the netlist change ----
+# They are rebuilt from their own commit in a tree of their own under build/, at 8 threads, and
+# must give the final DEFs of runs r64 (the strip) and r65 (the 2:1 outline). Their routed
+# databases before fill stay in strip/ and 2to1/.
+BASE_LAYOUTS_COMMIT := 9f77ee0
+BASE_LAYOUTS_STRIP_MD5 := af29867b3713900fbd0ca35f68923294
+BASE_LAYOUTS_2TO1_MD5 := 7e45e5aaf80f60ea09f484411c76ee05
+
+.PHONY: base-layouts
+base-layouts: $(BASE_LAYOUTS)/built
+$(BASE_LAYOUTS)/built:
+	rm -rf $(BASE_LAYOUTS) && mkdir -p $(BASE_LAYOUTS)/src $(BASE_LAYOUTS)/strip $(BASE_LAYOUTS)/2to1
+	git archive $(BASE_LAYOUTS_COMMIT) | tar -x -C $(BASE_LAYOUTS)/src
+	env -u MAKEFLAGS -u MFLAGS -u FLOW_DIR -u DESIGN_DESCRIPTION -u LEVEL $(MAKE) -C $(BASE_LAYOUTS)/src \
+	    final derivative-layout THREADS=8 > $(BASE_LAYOUTS)/build.log 2>&1 || { tail -20 $(BASE_LAYOUTS)/build.log; exit 1; }
+	echo "$(BASE_LAYOUTS_STRIP_MD5)  $(BASE_LAYOUTS)/src/build/flow/final/mds.def" | md5sum --check --strict \
+	    || { echo "base-layouts: the rebuilt strip is not that of r64"; exit 1; }
+	echo "$(BASE_LAYOUTS_2TO1_MD5)  $(BASE_LAYOUTS)/src/build/2to1/final/mds.def" | md5sum --check --strict \
+	    || { echo "base-layouts: the rebuilt 2:1 layout is not that of r65"; exit 1; }
+	cp $(BASE_LAYOUTS)/src/build/flow/9_eco.odb $(BASE_LAYOUTS)/strip/
+	cp $(BASE_LAYOUTS)/src/build/2to1/9_eco.odb $(BASE_LAYOUTS)/2to1/
 	touch $@
 
 # The clock arcs of the ports in the hand-off views of a layout against those of the outline's
