@@ -117,11 +117,13 @@ $(HANDOFF_VIEWS): $(SUMS)/handoff.sum $(FINAL)
 	touch $@
 
 # Hold endpoints before repair, hold cells at each stage by kind, and the clock arrival of each
-# clock gate's leaves, for the run records
+# clock gate's leaves, for the run records. A layout made by the netlist change has the placement,
+# tree and global routes of its base layout, whose tree of stages the first steps read.
 HOLD_CLASSES = STAGE=$(1) laypnr -threads $(THREADS) -no_splash -exit -log $(LOGS)/$(2).log scripts/hold_classes.tcl > /dev/null
+HOLD_BEFORE_DIR := $(if $(filter 1,$(LAYOUT_CHANGE)),$(BASE_LAYOUTS)/src/$(FLOW_DIR),$(FLOW_DIR))
 .PHONY: hold-report
 hold-report: $(FINAL)
-	$(call HOLD_CLASSES,tree,hold_tree)
+	FLOW_DIR=$(HOLD_BEFORE_DIR) $(call HOLD_CLASSES,tree,hold_tree)
 	grep -h "^class\|^branches\|^hold endpoints" $(LOGS)/hold_tree.log > $(REPORTS)/hold_classes.txt
 	$(call HOLD_CLASSES,routed,hold_routed)
 	grep -h "^class\|^branches\|^hold endpoints" $(LOGS)/hold_routed.log >> $(REPORTS)/hold_classes.txt
@@ -129,7 +131,8 @@ hold-report: $(FINAL)
 	grep -h "^branches\|^gate\|^capture\|^port hold" $(LOGS)/hold_branches.log > $(REPORTS)/clock_branches.txt
 	grep -h "^branches\|^capture\|^port hold" $(LOGS)/hold_branches.log >> $(REPORTS)/hold_classes.txt
 	for stage in 6_clock_tree 7_global_route 9_eco final/mds; do \
-	    DATABASE=$$stage $(call HOLD_CLASSES,cells,hold_cells) && \
+	    case $$stage in 6_*|7_*) directory=$(HOLD_BEFORE_DIR);; *) directory=$(FLOW_DIR);; esac; \
+	    FLOW_DIR=$$directory DATABASE=$$stage $(call HOLD_CLASSES,cells,hold_cells) && \
 	    grep -h "^hold cells" $(LOGS)/hold_cells.log | sed "s|^|$$stage: |" >> $(REPORTS)/hold_classes.txt || exit 1; done
 	cat $(REPORTS)/hold_classes.txt
 
