@@ -173,6 +173,30 @@ foreach bterm [[block] getBTerms] {
 set cells_before [llength [[block] getInsts]]
 source $::env(CHANGE_HOOK)
 take_netlist $target_db
+
+# Loads of the change on an input port's own net go behind the port's buffer, like every other
+# load, since the change pairs them with the port's signal.
+global_route -start_incremental
+set moved 0
+foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set buffer [[block] findInst [port_cell_name input [$bterm getName]]]
+    if {$buffer eq "NULL"} {
+        continue
+    }
+    set behind [[$buffer findITerm Y] getNet]
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $behind
+            incr moved
+        }
+    }
+}
+global_route -end_incremental
+puts "change: $moved loads of the change moved behind their port's buffer"
 foreach item $released {
     $item setDoNotTouch 1
 }
