@@ -1220,6 +1220,19 @@ for the 2:1 layout. Each outline's drop inside the slice stays within that share
 grades, held by a goal on sign-off's figure of the worse rail (``ir_drop_share_mv``) and
 by ``make check-ir-share``, which reads each rail in both grades' reports.
 
+Netlist change on the routed layouts
+------------------------------------
+
+The mend of the AHB slave under ``hresetn`` came after both outlines had been laid out and
+signed off (commit 9f77ee0, runs r64 and r65). It touches six inputs of registers and ports,
+so both layouts keep their placement, tree and routes and take the new netlist as a change
+(``flow/netlist_change.tcl``). The layouts of 9f77ee0 are rebuilt from that commit and held
+to their final DEFs (``make base-layouts``). The change then starts from each routed database
+before fill, keeps its scan cells and chains, places and routes the cells of the change, and
+goes on through the flow's routed repair, fill and final stages. A layout of the new netlist
+from the floorplan (``LAYOUT_CHANGE=0``) gave the strip a deeper clock trunk and 253 more hold
+cells, which put it 0.73 nJ over the slice's own energy goal at 1.2 GHz (run r77).
+
 
 Sizes and margins
 =================

@@ -718,6 +718,150 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - -
      - -
      - -
+   * - r73
+     - 46acf87
+     - AHB slave mend tries on the synthesized netlist: first-stage mask fails crossings; clear of the record from the pin fails the bench's fabric reset test; registered reset copy passes sign-off on its 2:1 layout (1.2 GHz) and fails the fabric reset top's cut_write_cleared
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r74
+     - 9715dfc
+     - the mend on the synthesized netlist: crossings 11/11, bench 16/16, fabric reset top 24/24 (22/22 fail on 1376432); hresetn to hreadyout -983.8 ps under the pins' bound, +300.6 ps with its own
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r75
+     - 9715dfc
+     - both outlines laid out afresh from the floorplan: strip 367 hold cells, 2:1 266 (flow)
+     - +5.4 strip, +13.5 2:1 (flow)
+     - 0
+     - +1.5, +0.6 (flow)
+     - 0
+     - 0
+     - 4,124.3 um², 4,106.2 um²
+   * - r76
+     - 9715dfc
+     - 2:1 at 1.2 GHz on r75: SIGNOFF PASS (29); the slice's own 60.639 nJ, IR 5.187 mV
+     - +20.3
+     - 0
+     - +0.61
+     - 0
+     - 0
+     - 4,106.2 um²
+   * - r77
+     - 9715dfc
+     - strip at 1.2 GHz on r75: SIGNOFF FAIL, goals: the slice's own 63.077 nJ (at most 62.35), IR 3.51 mV (at most 3.51)
+     - +17.1
+     - 0
+     - +1.48
+     - 0
+     - 0
+     - 4,124.3 um²
+   * - r78
+     - 9715dfc
+     - strip at 1.0 GHz on r75: SIGNOFF PASS (29)
+     - +172.8
+     - 0
+     - +1.48
+     - 0
+     - 0
+     - 4,124.3 um²
+   * - r79
+     - 9715dfc
+     - 2:1 at 1.0 GHz on r75: SIGNOFF PASS (29)
+     - +187.3
+     - 0
+     - +0.61
+     - 0
+     - 0
+     - 4,106.2 um²
+   * - r80
+     - 9715dfc
+     - strip with the tree's skew limit at 51 ps: 125 hold cells, power check alone 33.851 mW, the slice's own 62.877 nJ; not taken
+     - +19.7 (flow)
+     - 0
+     - +0.8 (flow)
+     - 0
+     - 0
+     - 4,103.5 um²
+   * - r81
+     - 9e9823f
+     - the mended netlist as a change of the layouts of 9f77ee0, both outlines: 8 cells more each
+     - +15.4 strip, +27.5 2:1 (flow)
+     - 0
+     - +0.7, +0.8 (flow)
+     - 0
+     - 0
+     - 4,072.7 um², 4,096.5 um²
+   * - r82
+     - 9e9823f
+     - strip at 1.2 GHz on r81: SIGNOFF FAIL, electrical: hready, hsel and htrans[1] meet new logic with no buffer
+     - +20.3
+     - 0
+     - +0.66
+     - 0
+     - 0
+     - 4,072.7 um²
+   * - r83
+     - 34f917a
+     - the change again, with the change's loads on input port nets moved behind the port buffers, both outlines
+     - +15.4 strip, +27.5 2:1 (flow)
+     - 0
+     - +0.7, +0.8 (flow)
+     - 0
+     - 0
+     - 4,072.7 um², 4,096.5 um²
+   * - r84
+     - 34f917a
+     - strip signed off at 1.2 GHz, --record: SIGNOFF PASS (29); the slice's own 62.132 nJ, IR 3.506 mV
+     - +20.3
+     - 0
+     - +0.66
+     - 0
+     - 0
+     - 4,072.7 um²
+   * - r85
+     - 34f917a
+     - 2:1 signed off at 1.2 GHz, --record: SIGNOFF PASS (29); the slice's own 62.267 nJ, IR 5.189 mV
+     - +28.6
+     - 0
+     - +0.79
+     - 0
+     - 0
+     - 4,096.5 um²
+   * - r86
+     - 34f917a
+     - strip signed off at 1.0 GHz, --record: SIGNOFF PASS (29)
+     - +187.3
+     - 0
+     - +0.66
+     - 0
+     - 0
+     - 4,072.7 um²
+   * - r87
+     - 34f917a
+     - 2:1 signed off at 1.0 GHz, --record: SIGNOFF PASS (29)
+     - +195.6
+     - 0
+     - +0.79
+     - 0
+     - 0
+     - 4,096.5 um²
+   * - r89
+     - 34f917a
+     - typical-occupancy power at 1.2 GHz, power check alone: strip 28.03 mW, 2:1 28.146 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
@@ -732,8 +876,8 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r39-2to1-layout.rst`` (r39 to r47, with the pictures ``r46-2to1-units.png`` and
 ``r46-2to1-final.png``), ``r48-release.rst``, ``r49-one-flow.rst`` (r49 to r72, with the pictures
 ``r64-strip-units.png``, ``r64-strip-final.png``, ``r65-2to1-units.png`` and
-``r65-2to1-final.png``).
+``r65-2to1-final.png``), ``r73-fabric-reset.rst`` (r73 to r90).
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, written by the record runs of
-release 5.0: ``mds_1200mhz`` by r67, ``mds_2to1_1200mhz`` by r68, ``mds`` by r69 and
-``mds_2to1`` by r70. The rows of release 3.1's change configurations left with them.
+release 5.0 on the changed layouts: ``mds_1200mhz`` by r84, ``mds_2to1_1200mhz`` by r85,
+``mds`` by r86 and ``mds_2to1`` by r87. The rows of release 3.1's change configurations left with them.
