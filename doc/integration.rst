@@ -767,9 +767,12 @@ the range of each group's arcs in 2.2 and 3.0.
   then leave out ``-ignore_clock_latency`` or lower the bound by the ``hclk`` insertion
   delay (up to 76 ps at SS, r31), because the view's arc already subtracts that
   delay.
-* **Resets.** The views give ``rst_n`` and ``hresetn`` only a recovery arc to their
-  clock and no hold arc. Inside, the slice bounds each reset wire from its pin to the
-  synchronizer at 500 ps, and sign-off met that. The chip treats both pins as
+* **Resets.** The views give ``rst_n`` and ``hresetn`` a recovery arc to their clock
+  and no hold arc. ``hresetn`` also has a combinational arc to ``hreadyout`` and
+  ``hresp``, since a fall drops a recorded address phase with no clock edge. Inside, the
+  slice bounds each reset wire from its pin to the synchronizer at 500 ps, and the path
+  from ``hresetn`` to the two outputs at 500 ps on top of their budget, and sign-off met
+  both. The chip treats both pins as
   asynchronous inputs and bounds its own reset nets up to them. A bound with
   ``-ignore_clock_latency`` through the view's arc would be optimistic by the insertion
   delay, for the same reason as for ``scan_en``.
@@ -943,9 +946,11 @@ Both outlines laid out again (release 5.0)
 Release 5.0 lays out the strip and the 2:1 outline again from the same netlist, with one
 flow for both: a buffer of its own next to every pin but the clocks, every output on a
 BUFx2 with any hold delay ahead of it, the port registers beside their buffers, and the
-hold and tree rules of *mds specification*, One flow for both outlines. The RTL, the
-netlist from synthesis, the ports, word formats, registers, clocks, modes and port
-budgets are unchanged.
+hold and tree rules of *mds specification*, One flow for both outlines. The ports, word
+formats, registers, clocks, modes and port budgets are unchanged. The AHB slave's mend
+under ``hresetn`` (*mds interface*, Resets) came after both layouts had been made, and both
+take it as a change of their routed layouts, eight cells each, which keeps their
+placement, clock trees and scan chains.
 
 What stays
 ----------
@@ -957,7 +962,7 @@ outline keeps release 4.0's die, pins, pin order and M8 and M9 straps, compared 
 release 4.0's layout rebuilt from its commit (``signoff/mds_2to1.layout.toml``). The mean
 clock arrival at the port registers, to which the chip balances its trees, stays within
 10 ps of each outline's last release at SS and FF (``make check-insertion`` and ``make
-derivative-check-insertion`` on the layouts of runs r64 and r65, against release 4.0's layouts
+derivative-check-insertion`` on the changed layouts of run r83, against release 4.0's layouts
 rebuilt from its commit):
 
 .. list-table:: Mean clock arrival at the port registers (ps, SS / FF)
@@ -976,9 +981,9 @@ rebuilt from its commit):
      - 246.0 / 147.5
    * - ``hclk``
      - 97.1 / 54.5
-     - 103.3 / 58.2
+     - 103.2 / 58.2
      - 103.9 / 57.5
-     - 102.3 / 57.0
+     - 102.0 / 56.8
 
 Each outline's static IR drop inside the slice stays within the share that its notes gave
 it, so the chip's grid needs no change (strip 0.50% per rail, 2:1 0.74% on VDD and

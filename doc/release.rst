@@ -8,8 +8,11 @@ Release 5.0
 Release 5.0 lays out both outlines again with one flow. The port stage, the hold
 procedure with its SS pass, the clock tree stage and the netlist step of the equivalence
 check are the flow's own, and each outline is a level of settings (``flow/strip/``,
-``flow/2to1/``). The RTL, the netlist from synthesis, the limits and the testbench are
-unchanged. Both products keep what the chip's floorplan relies on: the strip release
+``flow/2to1/``). The AHB slave is mended under ``hresetn``: a fall of the pin drops a
+recorded address phase at once, and a write cut by the fabric reset is performed in full or
+not at all (*mds interface*, Resets). Both outlines' layouts of commit 9f77ee0 take that
+netlist as a change of eight cells, and every other cell, wire and scan chain stays. The
+limits and the locked testbench are unchanged. Both products keep what the chip's floorplan relies on: the strip release
 1.2's die, pins, pin order and M8 and M9 straps, the 2:1 outline release 4.0's, each held
 by sign-off's frozen table against that release's layout rebuilt from its commit.
 
@@ -39,54 +42,68 @@ Changes since release 4.0
   recovery at global routing (r60), a full global route again where the incremental
   update leaves overflow (r64), and scan stitching that counts gates, not buffers, when it
   keeps a chain from ending on a synchronizer (r63, r65).
+* The AHB slave: the outputs read the record of an address phase taken during reset only
+  while ``hresetn`` is high, or when a second flop marks it as taken while the pin was low,
+  and the enables of the held-register gates leave the reset out (r74). The reset pins'
+  bound now also covers the path from ``hresetn`` to ``hreadyout`` and ``hresp``. A
+  testbench top of its own runs the cases in CI, and fails on the RTL before the mend.
+* The netlist change: ``make base-layouts`` rebuilds the layouts of commit 9f77ee0, and
+  ``flow/netlist_change.tcl`` lays the current netlist on their routed databases (r83).
+  A layout of the new netlist from the floorplan put the strip over the slice's own energy
+  goal at 1.2 GHz (r77).
 * Own checks: ``check-insertion`` (clock arrival at the port registers against release
   4.0's layouts), ``check-ir-share`` (each rail against the outline's share), the output
   driver check on both outlines, ``port-arcs`` for the integration notes, and the hold
   report's capture register and port hold buffer lines, each with its bad input where it
   judges.
 
-The figures below come from the record runs r67 to r70 on the layouts of commit 9f77ee0
-(``runs/r49-one-flow.rst``). No release run has been made yet.
+The figures below come from the record runs r84 to r87 on the changed layouts of commit
+34f917a (``runs/r73-fabric-reset.rst``). No release run has been made yet.
 
 .. list-table:: Release 5.0, both outlines at both grades (record runs)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
    * - figure
-     - r67, strip, 1.2 GHz
-     - r68, 2:1, 1.2 GHz
-     - r69, strip, 1.0 GHz
-     - r70, 2:1, 1.0 GHz
-   * - setup, func / shift (ps)
-     - +21.5 / +471.6
-     - +28.6 / +544.7
-     - +188.5 / +638.6
-     - +195.6 / +711.7
+     - r84, strip, 1.2 GHz
+     - r85, 2:1, 1.2 GHz
+     - r86, strip, 1.0 GHz
+     - r87, 2:1, 1.0 GHz
+   * - setup on ``clk``, func (ps)
+     - +20.3
+     - +28.6
+     - +187.3
+     - +195.6
+   * - worst setup of mode shift (ps)
+     - +177.1
+     - +223.4
+     - +177.1
+     - +223.4
    * - hold at FF / SS (ps)
      - +0.7 / +20.3
      - +0.8 / +13.0
      - +0.7 / +20.3
      - +0.8 / +13.0
-   * - port skew (ps)
-     - 18.0
-     - 13.2
-     - 18.0
-     - 13.2
+   * - port skew, ``clk`` / ``hclk`` (ps)
+     - 18.0 / 44.0
+     - 13.2 / 39.6
+     - 18.0 / 44.0
+     - 13.2 / 39.6
    * - power on the workload (mW)
-     - 33.734
-     - 33.755
-     - 32.493
-     - 32.508
+     - 33.735
+     - 33.756
+     - 32.494
+     - 32.509
    * - logic energy (nJ)
-     - 22.368
-     - 22.692
-     - 22.158
-     - 22.459
+     - 22.372
+     - 22.697
+     - 22.163
+     - 22.464
    * - slice's own energy (nJ)
-     - 62.128
-     - 62.262
-     - 62.985
-     - 63.095
+     - 62.132
+     - 62.267
+     - 62.990
+     - 63.100
    * - cycles per event
      - 259
      - 259
@@ -98,15 +115,15 @@ The figures below come from the record runs r67 to r70 on the layouts of commit 
      - 3.424; 0.463, 0.489
      - 5.068; 0.724, 0.543
    * - cell area (um²)
-     - 4,071.8
-     - 4,095.6
-     - 4,071.8
-     - 4,095.6
+     - 4,072.7
+     - 4,096.5
+     - 4,072.7
+     - 4,096.5
    * - signal wire (um)
-     - 212,757
-     - 188,228
-     - 212,757
-     - 188,228
+     - 212,858
+     - 188,261
+     - 212,858
+     - 188,261
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
