@@ -1006,9 +1006,13 @@ specification's 10 fF and at 0 ps of clock and data slew (``make port-arcs`` and
 derivative-port-arcs``, from the views that ``make handoff`` writes and those of release
 4.0's layouts rebuilt from its commit). The insertion delays here are the views' own at
 their first table point, from the clock pin to each register, which differ from the mean
-arrival above by the driving cell that the constraints put on the clock pins.
+arrival above by the driving cell that the constraints put on the clock pins. The low end
+of ``hclk``'s insertion delay in 5.0 is the flop that marks an address phase recorded while
+``hresetn`` is low, which the netlist change hung nearer the root of the fabric tree (38.0
+ps at SS on the strip, 44.2 ps on the 2:1 layout). The views also hold the combinational
+arcs from ``hresetn`` to ``hreadyout`` and ``hresp``, which release 4.0's did not have.
 
-.. list-table:: Clock arcs of the strip's ports, release 3.1 (layout of r35) and 5.0 (layout of r64)
+.. list-table:: Clock arcs of the strip's ports, release 3.1 (layout of r35) and 5.0 (layout of r64 with the netlist change of r83)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -1020,13 +1024,13 @@ arrival above by the driving cell that the constraints put on the clock pins.
      - 213.4 to 309.6
    * - SS hclk insertion delay (rise)
      - 60.6 to 76.5
-     - 72.5 to 91.4
+     - 38.0 to 92.8
    * - FF clk insertion delay (rise)
      - 118.8 to 180.8
      - 125.0 to 177.7
    * - FF hclk insertion delay (rise)
      - 37.4 to 47.6
-     - 43.3 to 54.0
+     - 22.9 to 54.7
    * - SS stream inputs, hold
      - 104.2 to 174.1
      - 138.3 to 180.7
@@ -1038,7 +1042,7 @@ arrival above by the driving cell that the constraints put on the clock pins.
      - 346.4 to 386.0
    * - SS stream outputs, clock to output (late)
      - 439.7 to 502.0
-     - 437.6 to 493.2
+     - 437.7 to 493.2
    * - SS candidate input, hold
      - 170.1 to 185.0
      - 170.0 to 172.8
@@ -1053,16 +1057,16 @@ arrival above by the driving cell that the constraints put on the clock pins.
      - 378.0 to 459.9
    * - SS AHB inputs, hold
      - -117.4 to 42.3
-     - -100.0 to 10.6
+     - -100.1 to 7.4
    * - SS AHB inputs, setup
      - -3.8 to 381.2
-     - 51.7 to 478.2
+     - 50.6 to 478.3
    * - SS AHB outputs, clock to output (early)
      - 184.6 to 262.8
-     - 189.9 to 274.2
+     - 190.0 to 290.1
    * - SS AHB outputs, clock to output (late)
      - 193.1 to 468.8
-     - 197.1 to 465.7
+     - 197.1 to 480.5
    * - FF stream inputs, hold
      - 79.9 to 111.1
      - 84.0 to 113.8
@@ -1089,18 +1093,18 @@ arrival above by the driving cell that the constraints put on the clock pins.
      - 206.1 to 263.6
    * - FF AHB inputs, hold
      - -42.8 to 30.4
-     - -35.2 to 13.7
+     - -35.3 to 11.7
    * - FF AHB inputs, setup
      - -7.9 to 167.5
-     - 18.8 to 213.0
+     - 18.2 to 213.1
    * - FF AHB outputs, clock to output (early)
      - 100.8 to 134.1
-     - 106.9 to 140.4
+     - 106.9 to 141.7
    * - FF AHB outputs, clock to output (late)
      - 104.8 to 231.2
-     - 110.5 to 230.0
+     - 110.5 to 237.4
 
-.. list-table:: Clock arcs of the 2:1 outline's ports, release 4.0 (layout of r46) and 5.0 (layout of r65)
+.. list-table:: Clock arcs of the 2:1 outline's ports, release 4.0 (layout of r46) and 5.0 (layout of r65 with the netlist change of r83)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -1112,13 +1116,13 @@ arrival above by the driving cell that the constraints put on the clock pins.
      - 195.0 to 276.2
    * - SS hclk insertion delay (rise)
      - 83.5 to 91.6
-     - 81.2 to 89.5
+     - 44.2 to 90.5
    * - FF clk insertion delay (rise)
      - 119.4 to 181.5
      - 117.8 to 167.9
    * - FF hclk insertion delay (rise)
      - 46.7 to 53.6
-     - 45.4 to 53.5
+     - 26.4 to 53.5
    * - SS stream inputs, hold
      - 91.8 to 170.6
      - 63.9 to 154.6
@@ -1145,16 +1149,16 @@ arrival above by the driving cell that the constraints put on the clock pins.
      - 369.0 to 453.7
    * - SS AHB inputs, hold
      - -91.3 to 21.1
-     - -87.6 to 25.7
+     - -88.0 to 21.5
    * - SS AHB inputs, setup
      - 47.4 to 463.5
-     - 49.2 to 461.7
+     - 49.2 to 462.6
    * - SS AHB outputs, clock to output (early)
      - 215.5 to 312.7
-     - 192.1 to 320.2
+     - 192.2 to 285.5
    * - SS AHB outputs, clock to output (late)
      - 223.2 to 421.9
-     - 200.0 to 443.2
+     - 200.0 to 457.5
    * - FF stream inputs, hold
      - 66.1 to 109.6
      - 65.4 to 110.1
@@ -1181,16 +1185,16 @@ arrival above by the driving cell that the constraints put on the clock pins.
      - 205.0 to 258.8
    * - FF AHB inputs, hold
      - -35.5 to 16.3
-     - -30.8 to 19.6
+     - -31.0 to 17.1
    * - FF AHB inputs, setup
      - 16.9 to 209.1
-     - 17.2 to 208.9
+     - 17.2 to 209.3
    * - FF AHB outputs, clock to output (early)
      - 113.9 to 156.8
-     - 106.6 to 160.7
+     - 106.6 to 141.4
    * - FF AHB outputs, clock to output (late)
      - 117.3 to 206.2
-     - 110.1 to 215.6
+     - 110.1 to 222.2
 
 The largest moves are those of the ports whose cells are new. On the strip the data
 inputs enter through an HB4xp67 that carries their hold delay, so their hold arcs rise at

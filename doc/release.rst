@@ -58,7 +58,9 @@ Changes since release 4.0
   judges.
 
 The figures below come from the record runs r84 to r87 on the changed layouts of commit
-34f917a (``runs/r73-fabric-reset.rst``). No release run has been made yet.
+34f917a (``runs/r73-fabric-reset.rst``). Release 5.0 is signed off at commit 4f9a09c: its
+release run r90 from a clean clone rebuilt every layout bit for bit, ended in SIGNOFF PASS
+with the release bars for all four configurations, and passed the own checks, 59 of 59.
 
 .. list-table:: Release 5.0, both outlines at both grades (record runs)
    :header-rows: 1

@@ -251,4 +251,44 @@ of r67 to r70: strip VDD 0.475% and VSS 0.501%, 2:1 VDD 0.741% and VSS 0.557% at
 Typical-occupancy power (r89) is 28.03 mW on the strip and 28.146 mW on the 2:1 layout, as
 in r71.
 
-RECORDS
+r88: own checks in the working tree
+-----------------------------------
+
+On the changed layouts, before the release run: the digest, spare cell, output driver,
+SLVT, clock arrival and IR share checks of both outlines pass, with the digests written
+anew from the changed layouts (``flow/strip/base_layers.digest``,
+``flow/2to1/base_layers.digest``; a few rows around the bridge differ from r64's and r65's).
+The clock arrival at the port registers reads, at SS / FF::
+
+    strip  clk  250.60 / 142.59 ps  (3.1: 252.22 / 144.56)   hclk 103.21 / 58.15 ps  (3.1: 97.06 / 54.45)
+    2:1    clk  246.03 / 147.51 ps  (4.0: 246.63 / 140.09)   hclk 102.03 / 56.84 ps  (4.0: 103.91 / 57.51)
+
+The ``hclk`` means now count 84 and 85 port registers, the new flop among them. The latency
+check reads 17 cycles at DISTANCE_UNITS = 8 and 18 at 4. CI from a clean clone with an empty
+HOME passed on commit 4f9a09c, 24 of 24 in 416 s.
+
+r90: the release run
+--------------------
+
+Commit 4f9a09c was cloned into a clean folder beside a copy of the specification's lock and
+built with ``make signoff SIGNOFF_FLAGS=--release SIM_THREADS=4`` and then ``make handoff``,
+with only ``PATH`` and an empty ``HOME`` in the environment. It took 2,954 s. The layouts
+of 9f77ee0 came out as r64's and r65's (``build/base_layouts/src/build/flow/final/mds.def:
+OK``, ``.../2to1/final/mds.def: OK``), and both changed layouts as those of r83 in the working
+tree, bit for bit (DEFs 049e50e1... and 6f22a647..., built at 8 threads against 7 there).
+Release 1.2's and release 4.0's layouts were rebuilt and held to their sums. Every sign-off
+figure equals its record run's::
+
+    SIGNOFF PASS mds_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mds: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mds_2to1_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mds_2to1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    sim-fabric-reset     PASS     2s
+    sim-fabric-reset-fail PASS     2s
+    59 passed, 0 failed
+
+The hand-off views hold the new combinational arcs from ``hresetn`` to ``hreadyout`` and
+``hresp``. ``make port-arcs`` on them moves only the ``hclk`` groups against r64 and r65:
+the low end of ``hclk``'s insertion delay is the new flop (38.0 ps at SS on the strip, 44.2
+ps on the 2:1 layout, against 72.5 and 81.2), and the AHB outputs' latest clock to output
+grows by up to 15 ps (``hreadyout``, 465.7 to 480.5 ps at SS on the strip).

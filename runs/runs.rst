@@ -853,6 +853,15 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - 4,096.5 um²
+   * - r88
+     - 34f917a
+     - own checks in the working tree on the changed layouts: digest, spares, output drivers, SLVT, clock arrival and IR share of both outlines pass; CI 24 of 24 (4f9a09c)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - r89
      - 34f917a
      - typical-occupancy power at 1.2 GHz, power check alone: strip 28.03 mW, 2:1 28.146 mW
@@ -862,6 +871,15 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - -
      - -
      - -
+   * - r90
+     - 4f9a09c
+     - release run from a clean clone: base, 1.2, 4.0 and both changed layouts bit for bit; SIGNOFF PASS with the release bars for all four configurations (30 each); own checks 59 of 59; 2,954 s
+     - +20.3 (1.2 GHz strip)
+     - 0
+     - +0.66
+     - 0
+     - 0
+     - 4,072.7 um², 4,096.5 um²
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
