@@ -185,6 +185,10 @@ and 59 on scan hops and register paths, on the 2:1 layout 82 and 80. The scan ch
 their flops, 799 to 800 on ``clk`` and 86 on ``hclk``, since the new flop that marks a
 record taken while ``hresetn`` is low has an asynchronous clear and stays off the chains.
 
+The routed pictures of the changed layouts are ``r83-strip-final.png`` and
+``r83-2to1-final.png``, made by ``make picture`` and ``make derivative-picture`` and scaled
+down.
+
 r84 to r89: record runs on the changed layouts
 ----------------------------------------------
 

@@ -894,7 +894,8 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r39-2to1-layout.rst`` (r39 to r47, with the pictures ``r46-2to1-units.png`` and
 ``r46-2to1-final.png``), ``r48-release.rst``, ``r49-one-flow.rst`` (r49 to r72, with the pictures
 ``r64-strip-units.png``, ``r64-strip-final.png``, ``r65-2to1-units.png`` and
-``r65-2to1-final.png``), ``r73-fabric-reset.rst`` (r73 to r90).
+``r65-2to1-final.png``), ``r73-fabric-reset.rst`` (r73 to r90, with the pictures ``r83-strip-final.png`` and
+``r83-2to1-final.png``).
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, written by the record runs of
 release 5.0 on the changed layouts: ``mds_1200mhz`` by r84, ``mds_2to1_1200mhz`` by r85,
