@@ -230,6 +230,21 @@ proc clock_branch {pin} {
     return free
 }
 
+# The output pin or input port that drives a net
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return $bterm
+        }
+    }
+    return NULL
+}
+
 proc input_pins {inst} {
     set found {}
     foreach iterm [$inst getITerms] {

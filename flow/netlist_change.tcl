@@ -12,20 +12,6 @@ set chains_file $flow_dir/change/chains.txt
 set target_db $flow_dir/change/target.odb
 file mkdir $flow_dir/change $flow_dir/logs
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return $bterm
-        }
-    }
-    return NULL
-}
-
 # The flop or port that drives a scan net through buffers and pairs of inverters, as {kind name}
 proc scan_source {net} {
     set inverted 0

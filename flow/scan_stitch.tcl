@@ -3,20 +3,6 @@
 source flow/common.tcl
 open_stage 3_global_place
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return $bterm
-        }
-    }
-    return NULL
-}
-
 # The port that clocks a pin, through clock gates, buffers and inverters
 proc clock_port {iterm} {
     set net [$iterm getNet]
