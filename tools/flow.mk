@@ -60,7 +60,7 @@ $(GLOBAL_ROUTE): $(SUMS)/global_route.sum $(CLOCK_TREE)
 # (netlist_change.tcl, here).
 CHANGE_HOOK := tools/netlist_change.tcl
 ifeq ($(LAYOUT_CHANGE),1)
-$(DETAIL_ROUTE): $(BASE_LAYOUTS)/built $(SUMS)/change.sum $(SYNTH_NETLIST)
+$(DETAIL_ROUTE): $(SUMS)/change.sum $(SYNTH_NETLIST) | $(BASE_LAYOUTS)/built
 	@mkdir -p $(LOGS)
 	@for step in chains target layout; do \
 	    CHANGE_STEP=$$step CHANGE_HOOK=$(CHANGE_HOOK) BASE_ODB=$(CHANGE_BASE) NETLIST=$(SYNTH_NETLIST) \
