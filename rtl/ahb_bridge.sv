@@ -74,12 +74,19 @@ module ahb_bridge (
 
   // Address phase during reset
   // The fabric can end an address phase at the edge before our synchronized reset releases. This flop
-  // has no reset, so it records that transfer, holds hreadyout low until the reset ends and then
-  // answers it with ERROR.
+  // records that transfer, holds hreadyout low until the reset ends and then answers it with ERROR.
+  // AHB-Lite has every master drive IDLE while hresetn is low, so the only address phase to record
+  // ends after the pin has risen. The pin clears the record while it is low: the record is empty from
+  // power-up, and a fall drops it at once, with no clock edge, since the fall resets the master too.
+  // The pin also masks the record on its way to the outputs, so they read it as empty while the clear
+  // acts.
   logic reset_transfer;
+  logic recorded;
 
-  always_ff @(posedge hclk) begin
-    if (reset) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      reset_transfer <= 1'b0;
+    end else if (reset) begin
       if (hready) begin
         reset_transfer <= hsel & htrans[1];
       end
@@ -88,23 +95,7 @@ module ahb_bridge (
     end
   end
 
-  // Record dropped by a fall of hresetn
-  // A fall of the pin resets the master too, so a record taken before it is dropped at once, with no
-  // clock edge. A second flop, held clear while the pin is high, marks a record taken while the pin
-  // is low, which no fall can have dropped. The pin itself is read here: the only record that a fall
-  // drops was taken at an edge with the pin high, by a transfer that met the bus input timing.
-  logic taken_while_low;
-  logic recorded;
-
-  always_ff @(posedge hclk or posedge hresetn) begin
-    if (hresetn) begin
-      taken_while_low <= 1'b0;
-    end else if (reset && hready) begin
-      taken_while_low <= hsel & htrans[1];
-    end
-  end
-
-  assign recorded = reset_transfer & (hresetn | taken_while_low);
+  assign recorded = reset_transfer & hresetn;
 
   // Slave state
   state_t state;

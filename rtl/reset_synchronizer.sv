@@ -8,7 +8,7 @@ module reset_synchronizer (
 
   logic first_stage;
 
-  // These two flops are the only ones with an asynchronous reset, so they stay off the scan chains.
+  // Both flops have an asynchronous reset, which no scan flop has, so they stay off the scan chains.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       first_stage <= 1'b0;

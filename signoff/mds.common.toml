@@ -64,8 +64,8 @@ reason = "asynchronous fabric reset pin into its reset synchronizer"
 [[crossing]]
 scheme = "other"
 from = ["hresetn"]
-to = ["bridge.taken_while_low"]
-reason = "marks a record of an address phase taken while the pin is low, and is held clear while the pin is high; it is read only beside the pin itself, to drop a record at a fall"
+to = ["bridge.reset_transfer"]
+reason = "the record of an address phase taken in reset is cleared while the pin is low, and the outputs read it only beside the pin; AHB-Lite releases the pin after an hclk edge and has the master idle until then, and the views time that release as a recovery arc"
 
 [[crossing]]
 scheme = "reset"
