@@ -255,12 +255,15 @@ macro-accesses-fail: macro-accesses
 # power-up whose record of an address phase taken in reset starts at 1, a second fall of hresetn
 # before the slave leaves reset, and a write and a read behind a write cut by a fall just before the
 # edge that raises the request, with the request flop taking the fall 30 ps after the rest of the
-# slice. cut_write_cleared cuts a write whose master takes hwdata to 0 at the fall. Each run goes on
-# the slices with eight and four distance units and must end with BENCH PASS alone and no BENCH FAIL.
+# slice. cut_write_cleared cuts a write whose master takes hwdata to 0 at the fall. power_on_held
+# starts from the same record at 1 with both pins low from time zero and held for 20 hclk cycles,
+# once with the first hclk edge at 1250 ps. Each run goes on the slices with eight and four distance
+# units and must end with BENCH PASS alone and no BENCH FAIL.
 FABRIC_RESET_RUNS := +test=power_up_record+fall_ps=10 +test=power_up_record+fall_ps=30 \
     +test=power_up_record+fall_ps=60 +test=power_up_record+seed=2 +test=power_up_record+seed=3 \
     +test=second_fall+seed=1 +test=second_fall+seed=2 +test=cut_write+seed=1 +test=cut_write+seed=2 \
-    +test=cut_read+seed=1 +test=cut_read+seed=2 +test=cut_write_cleared+seed=1
+    +test=cut_read+seed=1 +test=cut_read+seed=2 +test=cut_write_cleared+seed=1 +test=power_on_held+seed=1 \
+    +test=power_on_held+seed=2+hclk_phase_ps=1250
 FABRIC_RESET_UNITS := 8 4
 FABRIC_RESET_FILES = $(addprefix $(1),$(SIM_RTL) rtl/models/fakeregfile_128x64.sv) $(TB)/ICGx1_ASAP7_75t_R.sv \
     $(TB)/mds_fabric_reset_tb.sv
@@ -269,10 +272,10 @@ FABRIC_RESET_FILES = $(addprefix $(1),$(SIM_RTL) rtl/models/fakeregfile_128x64.s
 # the request and the held registers take the fabric reset through different cones. Each run must
 # fail with its test's message below; besides it only the summary line and a wait or ERROR seen after
 # the release may show. cut_write_cleared is left out, since that bridge never takes hwdata after a
-# fall.
+# fall, and so is power_on_held, which goes on the copy below.
 FABRIC_RESET_BEFORE := 1376432
 FABRIC_RESET_OLD := $(SIM_DIR)/fabric_reset_old
-FABRIC_RESET_FAIL_RUNS := $(filter-out +test=cut_write_cleared%,$(FABRIC_RESET_RUNS))
+FABRIC_RESET_FAIL_RUNS := $(filter-out +test=cut_write_cleared% +test=power_on_held%,$(FABRIC_RESET_RUNS))
 FABRIC_RESET_MESSAGE_power_up_record := hreadyout 0 hresp 0 [0-9]+ ps after hresetn fell at power-up, expected 1 and 0
 FABRIC_RESET_MESSAGE_second_fall := hreadyout 0 hresp 0 [0-9]+ ps after the second fall of hresetn
 FABRIC_RESET_MESSAGE_cut_write := threshold reads 00001111 after a write of 00002222 to the threshold cut by hresetn
@@ -280,17 +283,27 @@ FABRIC_RESET_MESSAGE_cut_read := [1-9][0-9]* write accesses on the compute side 
     hresetn [0-9]+ ps before its edge, expected none
 FABRIC_RESET_AFTER_RELEASE := hreadyout [01x] hresp [01x] [0-9]+ ps after the release
 
+# power_on_held on the RTL of 446b3e4, where nothing cleared the record or its qualifier
+# taken_while_low while hresetn was low from power-on, with both set to 1 at the start. Each run must
+# fail with the message below, under the same rule.
+FABRIC_RESET_HELD_BEFORE := 446b3e4
+FABRIC_RESET_HELD_OLD := $(SIM_DIR)/fabric_reset_held_old
+FABRIC_RESET_HELD_RUNS := $(filter +test=power_on_held%,$(FABRIC_RESET_RUNS))
+FABRIC_RESET_HELD_DEFINES := +define+RECORD_QUALIFIER=taken_while_low
+FABRIC_RESET_MESSAGE_power_on_held := hreadyout 0 hresp 0 [0-9]+ ps after power-on with hresetn held low, expected 1 and 0
+
 # Runs of the top on the RTL under the first argument, logs in the second, runs in the third; with
-# fail as the fourth, each run must fail as above. A run that has not ended after five minutes fails.
+# fail as the fourth, each run must fail as above. The fifth holds defines for that RTL. A run that
+# has not ended after five minutes fails.
 define FABRIC_RESET_RUN_ALL
 	@mkdir -p $(2); status=0; \
-	$(foreach test,power_up_record second_fall cut_write cut_read,message_$(test)='$(FABRIC_RESET_MESSAGE_$(test))';) \
+	$(foreach test,power_up_record power_on_held second_fall cut_write cut_read,message_$(test)='$(FABRIC_RESET_MESSAGE_$(test))';) \
 	for units in $(FABRIC_RESET_UNITS); do for run in $(3); do \
 	  test=$$(echo "$$run" | sed 's/^+test=\([a-z_]*\).*/\1/'); \
 	  name=du$$units,$$(echo "$$run" | sed 's/^+//; s/+/,/g'); log=$(2)/$$name.log; \
 	  start=$$(date +%s%N); \
 	  timeout 300 poppy sim --threads 1 --build-threads $(SIM_THREADS) --top mds_fabric_reset_tb --seed 1 \
-	      -G DISTANCE_UNITS=$$units $(call FABRIC_RESET_FILES,$(1)) $$(echo "$$run" | sed 's/+/ +/g') $(SIM_PLUSARGS) \
+	      -G DISTANCE_UNITS=$$units $(5) $(call FABRIC_RESET_FILES,$(1)) $$(echo "$$run" | sed 's/+/ +/g') $(SIM_PLUSARGS) \
 	      +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null; \
 	  code=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
@@ -324,3 +337,8 @@ sim-fabric-reset-fail:
 	@! cmp -s rtl/ahb_bridge.sv $(FABRIC_RESET_OLD)/rtl/ahb_bridge.sv \
 	    || { echo "sim-fabric-reset-fail: the copy has the current bridge"; exit 1; }
 	$(call FABRIC_RESET_RUN_ALL,$(FABRIC_RESET_OLD)/,$(SIM_DIR)/fabric_reset_fail,$(FABRIC_RESET_FAIL_RUNS),fail)
+	@rm -rf $(FABRIC_RESET_HELD_OLD) && mkdir -p $(FABRIC_RESET_HELD_OLD)
+	@git archive $(FABRIC_RESET_HELD_BEFORE) rtl | tar -x -C $(FABRIC_RESET_HELD_OLD)
+	@! cmp -s rtl/ahb_bridge.sv $(FABRIC_RESET_HELD_OLD)/rtl/ahb_bridge.sv \
+	    || { echo "sim-fabric-reset-fail: the copy of $(FABRIC_RESET_HELD_BEFORE) has the current bridge"; exit 1; }
+	$(call FABRIC_RESET_RUN_ALL,$(FABRIC_RESET_HELD_OLD)/,$(SIM_DIR)/fabric_reset_held_fail,$(FABRIC_RESET_HELD_RUNS),fail,$(FABRIC_RESET_HELD_DEFINES))
