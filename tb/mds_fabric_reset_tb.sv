@@ -342,6 +342,41 @@ module mds_fabric_reset_tb #(
     first_transfers("after the power-up reset");
   endtask
 
+  // Power-on reset held from time zero
+  // Both pins are low from time zero, so no edge ever sees them high, and the start state has the
+  // record at 1 in both copies. Where the bridge qualifies the record with another flop, the macro
+  // RECORD_QUALIFIER names it and that flop starts at 1 too. The zero delay lets the watch and every
+  // process of the slice reach its event control before the watch is armed.
+  task automatic power_on_held();
+    force dut.bridge.reset_transfer = 1'b1;
+    force late.bridge.reset_transfer = 1'b1;
+`ifdef RECORD_QUALIFIER
+    force dut.bridge.`RECORD_QUALIFIER = 1'b1;
+    force late.bridge.`RECORD_QUALIFIER = 1'b1;
+`endif
+    release dut.bridge.reset_transfer;
+    release late.bridge.reset_transfer;
+`ifdef RECORD_QUALIFIER
+    release dut.bridge.`RECORD_QUALIFIER;
+    release late.bridge.`RECORD_QUALIFIER;
+`endif
+
+    if (dut.bridge.reset_transfer !== 1'b1 || late.bridge.reset_transfer !== 1'b1) begin
+      fail("the start state lost the record at power-on");
+    end
+`ifdef RECORD_QUALIFIER
+    if (dut.bridge.`RECORD_QUALIFIER !== 1'b1 || late.bridge.`RECORD_QUALIFIER !== 1'b1) begin
+      fail("the start state lost the qualifier of the record at power-on");
+    end
+`endif
+
+    #0;
+    arm_watch("power-on with hresetn held low");
+    both_resets(20);
+    arm_watch("the release of the power-on reset, with the bus idle");
+    first_transfers("after the power-on reset");
+  endtask
+
   // Second fall before the slave leaves reset
   // After a fabric reset of 16 cycles the master starts a read of status at once, so its address phase
   // ends at the first edge after the release, which the slave records. hresetn falls again before edge
@@ -522,9 +557,10 @@ module mds_fabric_reset_tb #(
       fall_ps = $urandom_range(1, hclk_phase_ps - 1);
     end
 
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-    hresetn_late = 1'b1;
+    // pins high until the test takes them down, except at a power-on held from time zero
+    rst_n = test_name != "power_on_held";
+    hresetn = rst_n;
+    hresetn_late = rst_n;
     scan_en = 1'b0;
     scan_in = '0;
     hwdata = '0;
@@ -563,6 +599,7 @@ module mds_fabric_reset_tb #(
           power_up_record();
         end
       end
+      "power_on_held": power_on_held();
       "second_fall": begin
         wait_until(edge_ns(0) - 0.1);
         both_resets(20);
