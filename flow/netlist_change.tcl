@@ -88,14 +88,53 @@ if {$step eq "target"} {
     set lines [lsearch -all -inline -not [split [read $file] \n] {}]
     close $file
 
+    # A chain flop that the change gives an asynchronous reset, which no scan flop has, takes a
+    # new name from synthesis and keeps its plain cell. It leaves the chain, and the flop or port
+    # that fed it feeds the next flop.
+    set sources {}
+    set left {}
+    foreach line [lsearch -all -inline -index 0 $lines flop] {
+        lassign $line -> name master kind source
+        dict set sources $name [list $kind $source]
+        if {[[block] findInst $name] ne "NULL"} {
+            continue
+        }
+        set register [regsub {\$_.*$} $name {}]
+        set renamed {}
+        foreach inst [[block] getInsts] {
+            if {[string first "${register}\$_" [$inst getName]] == 0} {
+                lappend renamed [$inst getName]
+            }
+        }
+        if {[llength $renamed] != 1 || [[[block] findInst [lindex $renamed 0]] findITerm RESETN] eq "NULL"} {
+            puts "change: the new netlist has no flop $name"
+            exit 1
+        }
+        puts "change: $name leaves its chain as [lindex $renamed 0], with an asynchronous reset"
+        lappend left $name
+    }
+    proc chain_source {sources left kind source} {
+        while {$kind eq "flop" && $source in $left} {
+            lassign [dict get $sources $source] kind source
+        }
+        return [list $kind $source]
+    }
+    set lines [lmap line $lines {
+        if {[lindex $line 0] eq "flop" && [lindex $line 1] in $left} {
+            continue
+        }
+        lassign $line type name
+        if {$type eq "flop"} {
+            list flop $name [lindex $line 2] {*}[chain_source $sources $left {*}[lrange $line 3 4]]
+        } else {
+            list out $name {*}[chain_source $sources $left {*}[lrange $line 2 3]]
+        }
+    }]
+
     set swapped 0
     foreach line [lsearch -all -inline -index 0 $lines flop] {
         lassign $line -> name master
         set inst [[block] findInst $name]
-        if {$inst eq "NULL"} {
-            puts "change: the new netlist has no flop $name"
-            exit 1
-        }
         set nets {}
         foreach pin {D CLK QN} {
             dict set nets $pin [[$inst findITerm $pin] getNet]
