@@ -880,6 +880,78 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - 0
      - 0
      - 4,072.7 um², 4,096.5 um²
+   * - r91
+     - 5cbc482
+     - the record cleared by hresetn, as a change of the layouts of 9f77ee0 on both outlines; the record leaves the hclk chain (85 flops)
+     - +15.4 strip, +27.5 2:1 (flow)
+     - 0
+     - +0.7, +0.8 (flow)
+     - 0
+     - 0
+     - 4,072.2 um², 4,095.8 um²
+   * - r92
+     - 5cbc482
+     - strip signed off at 1.2 GHz, --record: SIGNOFF PASS (29); the slice's own 62.127 nJ, IR 3.506 mV
+     - +21.5
+     - 0
+     - +0.66
+     - 0
+     - 0
+     - 4,072.2 um²
+   * - r93
+     - 5cbc482
+     - 2:1 signed off at 1.2 GHz, --record: SIGNOFF PASS (29); the slice's own 62.262 nJ, IR 5.189 mV
+     - +28.6
+     - 0
+     - +0.79
+     - 0
+     - 0
+     - 4,095.8 um²
+   * - r94
+     - 5cbc482
+     - strip signed off at 1.0 GHz, --record: SIGNOFF PASS (29)
+     - +188.5
+     - 0
+     - +0.66
+     - 0
+     - 0
+     - 4,072.2 um²
+   * - r95
+     - 5cbc482
+     - 2:1 signed off at 1.0 GHz, --record: SIGNOFF PASS (29)
+     - +195.6
+     - 0
+     - +0.79
+     - 0
+     - 0
+     - 4,095.8 um²
+   * - r96
+     - 5cbc482
+     - own checks in the working tree on the layouts of r91, digests written from them: 59 of 59
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r97
+     - 5cbc482
+     - hand-off views and port arcs of both outlines
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r98
+     - 5cbc482
+     - typical-occupancy power at 1.2 GHz, power check alone: strip 28.029 mW, 2:1 28.146 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
@@ -895,8 +967,9 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r46-2to1-final.png``), ``r48-release.rst``, ``r49-one-flow.rst`` (r49 to r72, with the pictures
 ``r64-strip-units.png``, ``r64-strip-final.png``, ``r65-2to1-units.png`` and
 ``r65-2to1-final.png``), ``r73-fabric-reset.rst`` (r73 to r90, with the pictures ``r83-strip-final.png`` and
-``r83-2to1-final.png``).
+``r83-2to1-final.png``), ``r91-power-on-reset.rst`` (r91 to r98, with the pictures
+``r91-strip-final.png`` and ``r91-2to1-final.png``).
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
-figures that sign-off's record check compares against, written by the record runs of
-release 5.0 on the changed layouts: ``mds_1200mhz`` by r84, ``mds_2to1_1200mhz`` by r85,
-``mds`` by r86 and ``mds_2to1`` by r87. The rows of release 3.1's change configurations left with them.
+figures that sign-off's record check compares against, written by the record runs on
+main's layouts after release 5.0: ``mds_1200mhz`` by r92, ``mds_2to1_1200mhz`` by r93,
+``mds`` by r94 and ``mds_2to1`` by r95. The rows of release 3.1's change configurations left with them.
