@@ -347,17 +347,19 @@ a chain with an odd number of flops shifts out the complement of what went in.
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``hclk``
-     - 86
-     - true
+     - 85
+     - inverted
 
 Chain 1 is again 799 flops long and inverting, as in releases 2.0 and 2.1, because the
 spare flop that release 2.2 put on it is gone and the threshold floor is now an ordinary
 scan flop of ``config_regs``. Chains 2, 5 and 7 hold 800 flops. The chains are stitched on
 a new placement, so the chip's scan patterns for the slice must be made again from
 release 3.0's netlist. No chain crosses a clock, and no chain ends on a synchronizer's
-first stage. The four reset synchronizer flops (ASAP7 has no scan flop with an
-asynchronous reset) and the eight macros are not on the chains. ``scan_en`` must be
-held at 0 in functional mode.
+first stage. Chain 8 holds 85 flops and inverts, because the AHB slave's record of an
+address phase taken in reset now has an asynchronous reset and left it. The flops with an
+asynchronous reset, which ASAP7 has no scan flop for, are not on the chains: the four reset
+synchronizer flops and that record. Neither are the eight macros. ``scan_en`` must be held
+at 0 in functional mode.
 
 
 Spare cells
@@ -769,7 +771,10 @@ the range of each group's arcs in 2.2 and 3.0.
   delay.
 * **Resets.** The views give ``rst_n`` and ``hresetn`` a recovery arc to their clock
   and no hold arc. ``hresetn`` also has a combinational arc to ``hreadyout`` and
-  ``hresp``, since a fall drops a recorded address phase with no clock edge. Inside, the
+  ``hresp``, since the pin clears and masks the AHB slave's record of an address phase
+  taken in reset, and a fall drops that record with no clock edge. The record's clear is
+  released with the pin, so the chip must release ``hresetn`` after an ``hclk`` edge, as
+  AHB-Lite asks, within the recovery arc. Inside, the
   slice bounds each reset wire from its pin to the synchronizer at 500 ps, and the path
   from ``hresetn`` to the two outputs at 500 ps on top of their budget, and sign-off met
   both. The chip treats both pins as
@@ -949,8 +954,10 @@ BUFx2 with any hold delay ahead of it, the port registers beside their buffers, 
 hold and tree rules of *mds specification*, One flow for both outlines. The ports, word
 formats, registers, clocks, modes and port budgets are unchanged. The AHB slave's mend
 under ``hresetn`` (*mds interface*, Resets) came after both layouts had been made, and both
-take it as a change of their routed layouts, eight cells each, which keeps their
-placement, clock trees and scan chains.
+take it as a change of their routed layouts, which keeps their placement, clock trees and
+scan chains. After release 5.0 the record's clear by ``hresetn`` came as a second change of
+the same layouts (run r91), five cells more than the base on the strip and three on the
+2:1 layout. The record left the ``hclk`` scan chain with it.
 
 What stays
 ----------
@@ -962,7 +969,7 @@ outline keeps release 4.0's die, pins, pin order and M8 and M9 straps, compared 
 release 4.0's layout rebuilt from its commit (``signoff/mds_2to1.layout.toml``). The mean
 clock arrival at the port registers, to which the chip balances its trees, stays within
 10 ps of each outline's last release at SS and FF (``make check-insertion`` and ``make
-derivative-check-insertion`` on the changed layouts of run r83, against release 4.0's layouts
+derivative-check-insertion`` on the changed layouts of run r91, against release 4.0's layouts
 rebuilt from its commit):
 
 .. list-table:: Mean clock arrival at the port registers (ps, SS / FF)
@@ -971,9 +978,9 @@ rebuilt from its commit):
 
    * - clock
      - strip, release 3.1
-     - strip, release 5.0
+     - strip, main
      - 2:1, release 4.0
-     - 2:1, release 5.0
+     - 2:1, main
    * - ``clk``
      - 252.2 / 144.6
      - 250.6 / 142.6
@@ -981,9 +988,9 @@ rebuilt from its commit):
      - 246.0 / 147.5
    * - ``hclk``
      - 97.1 / 54.5
-     - 103.2 / 58.2
+     - 103.3 / 58.2
      - 103.9 / 57.5
-     - 102.0 / 56.8
+     - 102.3 / 57.0
 
 Each outline's static IR drop inside the slice stays within the share that its notes gave
 it, so the chip's grid needs no change (strip 0.50% per rail, 2:1 0.74% on VDD and
@@ -996,7 +1003,9 @@ The ports' arcs move by design, because every port buffer and output driver is n
 the chip times each outline again with the 5.0 views (``make handoff`` writes both
 products' views, ``build/flow/handoff/`` and ``build/2to1/handoff/``). The scan chains
 are stitched again on the new placements, nine as before, so the chip's scan patterns
-must be made again for each outline.
+must be made again for each outline. After release 5.0 the AHB ports' arcs move again by
+up to 47 ps, and chain 8 is one flop shorter, so the chip takes main's views and makes the
+patterns of chain 8 again.
 
 Arcs against the last release
 -----------------------------
@@ -1006,43 +1015,44 @@ specification's 10 fF and at 0 ps of clock and data slew (``make port-arcs`` and
 derivative-port-arcs``, from the views that ``make handoff`` writes and those of release
 4.0's layouts rebuilt from its commit). The insertion delays here are the views' own at
 their first table point, from the clock pin to each register, which differ from the mean
-arrival above by the driving cell that the constraints put on the clock pins. The low end
-of ``hclk``'s insertion delay in 5.0 is the flop that marks an address phase recorded while
-``hresetn`` is low, which the netlist change hung nearer the root of the fabric tree (38.0
-ps at SS on the strip, 44.2 ps on the 2:1 layout). The views also hold the combinational
-arcs from ``hresetn`` to ``hreadyout`` and ``hresp``, which release 4.0's did not have.
+arrival above by the driving cell that the constraints put on the clock pins. The views
+also hold the combinational arcs from ``hresetn`` to ``hreadyout`` and ``hresp``, which
+release 4.0's did not have (197.7 ps to ``hreadyout`` at SS on the strip, 139.2 ps on the
+2:1 layout). The flop that set the low end of ``hclk``'s insertion delay in release 5.0,
+which marked a record taken while ``hresetn`` was low, is gone, so that low end is again
+that of the layouts of 9f77ee0 (72.5 ps at SS on the strip, 81.2 ps on the 2:1 layout).
 
-.. list-table:: Clock arcs of the strip's ports, release 3.1 (layout of r35) and 5.0 (layout of r64 with the netlist change of r83)
+.. list-table:: Clock arcs of the strip's ports, release 3.1 (layout of r35) and main (layout of r64 with the netlist change of r91)
    :header-rows: 1
    :widths: 46 27 27
 
    * - arc (ps, at 10 fF and 0 ps slews)
      - release 3.1
-     - release 5.0
+     - main
    * - SS clk insertion delay (rise)
      - 193.6 to 312.3
      - 213.4 to 309.6
    * - SS hclk insertion delay (rise)
      - 60.6 to 76.5
-     - 38.0 to 92.8
+     - 72.5 to 91.5
    * - FF clk insertion delay (rise)
      - 118.8 to 180.8
      - 125.0 to 177.7
    * - FF hclk insertion delay (rise)
      - 37.4 to 47.6
-     - 22.9 to 54.7
+     - 43.3 to 54.0
    * - SS stream inputs, hold
      - 104.2 to 174.1
-     - 138.3 to 180.7
+     - 138.3 to 180.6
    * - SS stream inputs, setup
      - -92.8 to 91.6
-     - -110.7 to 117.0
+     - -110.6 to 117.0
    * - SS stream outputs, clock to output (early)
      - 384.8 to 406.2
-     - 346.4 to 386.0
+     - 346.3 to 386.0
    * - SS stream outputs, clock to output (late)
      - 439.7 to 502.0
-     - 437.7 to 493.2
+     - 437.6 to 493.2
    * - SS candidate input, hold
      - 170.1 to 185.0
      - 170.0 to 172.8
@@ -1051,40 +1061,40 @@ arcs from ``hresetn`` to ``hreadyout`` and ``hresp``, which release 4.0's did no
      - 50.9 to 67.4
    * - SS candidate outputs, clock to output (early)
      - 351.7 to 413.3
-     - 355.5 to 428.4
+     - 355.5 to 428.3
    * - SS candidate outputs, clock to output (late)
      - 373.0 to 467.3
      - 378.0 to 459.9
    * - SS AHB inputs, hold
      - -117.4 to 42.3
-     - -100.1 to 7.4
+     - -99.9 to 31.0
    * - SS AHB inputs, setup
      - -3.8 to 381.2
-     - 50.6 to 478.3
+     - 51.6 to 478.5
    * - SS AHB outputs, clock to output (early)
      - 184.6 to 262.8
-     - 190.0 to 290.1
+     - 190.1 to 336.9
    * - SS AHB outputs, clock to output (late)
      - 193.1 to 468.8
-     - 197.1 to 480.5
+     - 197.3 to 461.6
    * - FF stream inputs, hold
      - 79.9 to 111.1
-     - 84.0 to 113.8
+     - 84.0 to 113.7
    * - FF stream inputs, setup
      - -66.1 to 47.7
      - -73.2 to 49.6
    * - FF stream outputs, clock to output (early)
      - 216.7 to 219.0
-     - 199.7 to 217.5
+     - 199.7 to 217.4
    * - FF stream outputs, clock to output (late)
      - 253.8 to 290.1
-     - 252.0 to 272.1
+     - 251.9 to 272.1
    * - FF candidate input, hold
      - 101.0 to 110.2
      - 103.2 to 106.5
    * - FF candidate input, setup
      - -0.8 to 2.9
-     - 12.9 to 20.4
+     - 12.9 to 20.5
    * - FF candidate outputs, clock to output (early)
      - 200.9 to 224.4
      - 195.7 to 224.5
@@ -1093,36 +1103,36 @@ arcs from ``hresetn`` to ``hreadyout`` and ``hresp``, which release 4.0's did no
      - 206.1 to 263.6
    * - FF AHB inputs, hold
      - -42.8 to 30.4
-     - -35.3 to 11.7
+     - -35.3 to 25.1
    * - FF AHB inputs, setup
      - -7.9 to 167.5
-     - 18.2 to 213.1
+     - 18.8 to 213.2
    * - FF AHB outputs, clock to output (early)
      - 100.8 to 134.1
-     - 106.9 to 141.7
+     - 106.8 to 169.5
    * - FF AHB outputs, clock to output (late)
      - 104.8 to 231.2
-     - 110.5 to 237.4
+     - 110.5 to 227.8
 
-.. list-table:: Clock arcs of the 2:1 outline's ports, release 4.0 (layout of r46) and 5.0 (layout of r65 with the netlist change of r83)
+.. list-table:: Clock arcs of the 2:1 outline's ports, release 4.0 (layout of r46) and main (layout of r65 with the netlist change of r91)
    :header-rows: 1
    :widths: 46 27 27
 
    * - arc (ps, at 10 fF and 0 ps slews)
      - release 4.0
-     - release 5.0
+     - main
    * - SS clk insertion delay (rise)
      - 197.6 to 306.6
      - 195.0 to 276.2
    * - SS hclk insertion delay (rise)
      - 83.5 to 91.6
-     - 44.2 to 90.5
+     - 81.2 to 89.5
    * - FF clk insertion delay (rise)
      - 119.4 to 181.5
      - 117.8 to 167.9
    * - FF hclk insertion delay (rise)
      - 46.7 to 53.6
-     - 26.4 to 53.5
+     - 45.3 to 53.5
    * - SS stream inputs, hold
      - 91.8 to 170.6
      - 63.9 to 154.6
@@ -1149,16 +1159,16 @@ arcs from ``hresetn`` to ``hreadyout`` and ``hresp``, which release 4.0's did no
      - 369.0 to 453.7
    * - SS AHB inputs, hold
      - -91.3 to 21.1
-     - -88.0 to 21.5
+     - -87.8 to 38.2
    * - SS AHB inputs, setup
      - 47.4 to 463.5
-     - 49.2 to 462.6
+     - 49.2 to 462.1
    * - SS AHB outputs, clock to output (early)
      - 215.5 to 312.7
-     - 192.2 to 285.5
+     - 192.1 to 330.9
    * - SS AHB outputs, clock to output (late)
      - 223.2 to 421.9
-     - 200.0 to 457.5
+     - 200.0 to 439.1
    * - FF stream inputs, hold
      - 66.1 to 109.6
      - 65.4 to 110.1
@@ -1185,16 +1195,16 @@ arcs from ``hresetn`` to ``hreadyout`` and ``hresp``, which release 4.0's did no
      - 205.0 to 258.8
    * - FF AHB inputs, hold
      - -35.5 to 16.3
-     - -31.0 to 17.1
+     - -30.9 to 26.1
    * - FF AHB inputs, setup
      - 16.9 to 209.1
-     - 17.2 to 209.3
+     - 17.2 to 209.1
    * - FF AHB outputs, clock to output (early)
      - 113.9 to 156.8
-     - 106.6 to 141.4
+     - 106.6 to 165.2
    * - FF AHB outputs, clock to output (late)
      - 117.3 to 206.2
-     - 110.1 to 222.2
+     - 110.1 to 217.9
 
 The largest moves are those of the ports whose cells are new. On the strip the data
 inputs enter through an HB4xp67 that carries their hold delay, so their hold arcs rise at

@@ -466,13 +466,15 @@ four ``hclk`` edges after ``rst_n`` rises may still get ERROR. From the fifth ed
 is served normally.
 
 After ``hresetn`` rises, the slave leaves reset on the second ``hclk`` edge, or the
-third when the synchronizer's first flop resolves late. An address phase that ends
-during reset, while ``hresetn`` is low or before the slave has left reset, is recorded.
+third when the synchronizer's first flop resolves late. No address phase may end while
+``hresetn`` is low, since AHB-Lite has every master drive IDLE during reset. An address
+phase that ends after ``hresetn`` rises and before the slave has left reset is recorded.
 ``hreadyout`` then stays low until the reset ends, and the transfer gets the two-cycle
 ERROR with nothing accessed. The master therefore does not see OKAY for a transfer that
-was not performed. A fall of ``hresetn`` drops a recorded address phase too, like any
-transfer in flight, so ``hreadyout`` is 1 and ``hresp`` 0 from the fall and no response
-follows. If no address phase is taken during reset, ``hreadyout`` is high throughout.
+was not performed. While ``hresetn`` is low the record is cleared, so it is empty from
+power-up, and a fall drops a recorded address phase like any transfer in flight.
+``hreadyout`` is then 1 and ``hresp`` 0 from the fall, and no response follows. If no
+address phase is taken during reset, ``hreadyout`` is high throughout.
 
 The slave's own copy of the compute reset starts out asserted and clears two edges
 after the slave leaves reset, even when ``rst_n`` stayed high. A transfer whose address

@@ -407,17 +407,17 @@ Resets
 
 Both resets are asynchronous at the pins and active low. In each domain a
 ``reset_synchronizer`` asserts its output at once and releases it on the second clock
-edge after the pin rises. Its two flops, and the AHB slave's flop that marks an address
-phase recorded while ``hresetn`` is low (below), are the only flops with an asynchronous
-reset. ASAP7 has no scan flop with an asynchronous reset, so they stay off the scan
-chains. The synchronized reset gates the handshake outputs directly (``cluster_ready``,
-``muon_ready``, ``candidate_valid`` and ``hreadyout``), so no port completes a transfer
-while its reset pin is low. Other control flops reset synchronously from it, and
-datapath flops have no reset. A clock gate in front of flops with a reset is enabled
-during reset, to avoid a closed gate keeping stale state. Each domain sees the other's
-synchronized reset through a ``synchronizer``, and the fabric side's copy of the compute
-reset resets to asserted, so no transfer starts before both domains are out of reset.
-Both clocks must run during reset.
+edge after the pin rises. Its two flops, and the AHB slave's record of an address phase
+taken in reset (below), are the only flops with an asynchronous reset. ASAP7 has no scan
+flop with an asynchronous reset, so they stay off the scan chains. The synchronized
+reset gates the handshake outputs directly (``cluster_ready``, ``muon_ready``,
+``candidate_valid`` and ``hreadyout``), so no port completes a transfer while its reset
+pin is low. Other control flops reset synchronously from it, and datapath flops have no
+reset. A clock gate in front of flops with a reset is enabled during reset, to avoid a
+closed gate keeping stale state. Each domain sees the other's synchronized reset through
+a ``synchronizer``, and the fabric side's copy of the compute reset resets to asserted,
+so no transfer starts before both domains are out of reset. Both clocks must run during
+reset.
 
 A compute reset alone discards all events in flight and clears the occupancy, the
 buffer states, the configuration and the counters, and it sets the sticky reset bit in
@@ -437,14 +437,16 @@ or not at all, and a cut read never carries the previous write's address and dat
 
 An address phase can end at an ``hclk`` edge while the slave is still in reset, for
 example when ``hresetn`` rises just before an edge and the master starts at once. A flop
-that the reset does not clear records such an address phase, keeps ``hreadyout`` low
-until the reset ends and then gives the transfer the two-cycle ERROR, and the master
-does not see OKAY for a transfer that was not performed. A fall of ``hresetn`` drops a
-record taken before it with no clock edge, because the master has been reset. The
-outputs read the record through the pin itself, and a second flop, held clear while the
-pin is high, marks a record taken while the pin is low, which no fall can have dropped.
-Only a transfer that met the bus's input timing can set the record, so the pin rose well
-before that edge. With both resets asserted, each domain behaves as under its own reset,
+that the synchronized reset does not clear records such an address phase, keeps
+``hreadyout`` low until the reset ends and then gives the transfer the two-cycle ERROR,
+and the master does not see OKAY for a transfer that was not performed. AHB-Lite has
+every master drive IDLE while ``hresetn`` is low, so no address phase to record ends
+then. The pin therefore clears the record asynchronously while it is low. The record is
+empty from power-up whatever state the flop starts in, and a fall drops it with no clock
+edge, because the master has been reset too. The outputs also read the record through
+the pin, so they show it as empty while the clear acts. The clear is released with
+``hresetn``, which AHB-Lite releases after an ``hclk`` edge, and the views time that
+release as a recovery arc. With both resets asserted, each domain behaves as under its own reset,
 and they may be released in either order. The full behaviour at the ports is in *mds
 interface*, Resets.
 
@@ -630,8 +632,9 @@ takes one band of the strip, east along its lower half and back west along its u
 half, in 20 um slices. Inside a slice the flops of one clock gate follow each other,
 because a shift path from one gated branch into another meets the skew between them
 and needs hold cells, while one inside a branch needs none. The ASAP7
-scan flop has only a QN output, so the chains invert. The reset synchronizers' flops
-and the macros are not on the chains. In shift mode ``scan_en`` is 1, both clocks run
+scan flop has only a QN output, so the chains invert. The reset synchronizers' flops,
+the AHB slave's record of an address phase taken in reset and the macros are not on the
+chains. In shift mode ``scan_en`` is 1, both clocks run
 at 10 ns and the reset pins are held inactive. The macros' read and write enables are
 forced off while ``scan_en`` is high. The layout flow leaves ``scan_en`` free, so that
 shift paths behind the clock gates get hold repair, and sign-off holds it by case
@@ -1232,6 +1235,12 @@ before fill, keeps its scan cells and chains, places and routes the cells of the
 goes on through the flow's routed repair, fill and final stages. A layout of the new netlist
 from the floorplan (``LAYOUT_CHANGE=0``) gave the strip a deeper clock trunk and 253 more hold
 cells, which put it 0.73 nJ over the slice's own energy goal at 1.2 GHz (run r77).
+
+The record's asynchronous clear, which came after release 5.0, is laid on the same base
+layouts in the same way (run r91). Synthesis names a register anew when it gains a reset,
+and no scan flop has one, so the change lets such a flop leave its chain and has the next
+flop take its scan input. Any other flop that the new netlist lacks stops the change. The
+``hclk`` chain thus holds 85 flops.
 
 
 Sizes and margins
