@@ -2,12 +2,15 @@
 
 # A unit's cells are found by the register names that synthesis keeps. The groups of a unit sit
 # at the middle of equal shares of its registers, taken along the unit's longer extent, so they
-# follow where the placer put the unit.
+# follow where the placer put the unit. Clock gates are sequential cells but no registers, and a
+# group placed by one can stand far from every flop of its unit.
 proc unit_flops {instance} {
     set pattern [string map {[ {\\?\[} ] {\\?\]} . {\.}} $instance]
     set found {}
     foreach inst [[block] getInsts] {
-        if {[[$inst getMaster] isSequential] && [regexp "^$pattern\\." [$inst getName]]} {
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]]
+                && [regexp "^$pattern\\." [$inst getName]]} {
             lappend found $inst
         }
     }
