@@ -160,3 +160,18 @@ hold arc of ``hsel`` 31.0 ps (from 7.4).
 
 r98 is sign-off's power check alone on the typical-occupancy workload: 28.029 mW on the
 strip and 28.146 mW on the 2:1 layout, as r89.
+
+CI on the fresh placement
+-------------------------
+
+CI from a clean clone of commit 9049c52 failed one check of 24, on the flow's own placement
+of the new netlist for the 2:1 outline, which CI lays out afresh::
+
+    spares FAIL: spare_event_control_0: 14.7 um from the nearest register of events
+
+The spare stage had placed that group beside a clock gate of ``events``
+(``events.buffer[1].number_gate.gate``), because the layout database counts an ICG as a
+sequential cell, while the spare check counts flops and latches only. The group's place
+now follows the unit's flops alone (commit a7ecc2b), and both fresh placements pass the
+spare check. The changed layouts of r91 do not take this stage, and their DEFs are
+unchanged.
