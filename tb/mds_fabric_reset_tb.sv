@@ -342,12 +342,8 @@ module mds_fabric_reset_tb #(
     first_transfers("after the power-up reset");
   endtask
 
-  // Power-on reset held from time zero
-  // Both pins are low from time zero, so no edge ever sees them high, and the start state has the
-  // record at 1 in both copies. Where the bridge qualifies the record with another flop, the macro
-  // RECORD_QUALIFIER names it and that flop starts at 1 too. The zero delay lets the watch and every
-  // process of the slice reach its event control before the watch is armed.
-  task automatic power_on_held();
+  // Record, and its qualifier where there is one, at 1 in both copies
+  task automatic power_on_start_state();
     force dut.bridge.reset_transfer = 1'b1;
     force late.bridge.reset_transfer = 1'b1;
 `ifdef RECORD_QUALIFIER
@@ -369,9 +365,24 @@ module mds_fabric_reset_tb #(
       fail("the start state lost the qualifier of the record at power-on");
     end
 `endif
+  endtask
 
+  // Power-on reset held from time zero
+  // Both pins are low from time zero, so no edge ever sees them high, and the start state has the
+  // record at 1 in both copies. Where the bridge qualifies the record with another flop, the macro
+  // RECORD_QUALIFIER names it and that flop starts at 1 too. The start state is set at time zero, so the
+  // watch sees a known record from its first sample, and again 5 ps later, between two samples. The
+  // simulator takes the pins' step to 0 at time zero as a fall, which clears the first setting. No edge
+  // of hresetn follows the second, and only the pin's mask on the record keeps the outputs at 1 and 0
+  // until the first hclk edge. The zero delay lets the watch and every process of the slice reach its
+  // event control before the watch is armed.
+  task automatic power_on_held();
+    power_on_start_state();
     #0;
     arm_watch("power-on with hresetn held low");
+    #0.005;
+    power_on_start_state();
+
     both_resets(20);
     arm_watch("the release of the power-on reset, with the bus idle");
     first_transfers("after the power-on reset");
