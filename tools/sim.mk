@@ -292,6 +292,11 @@ FABRIC_RESET_HELD_RUNS := $(filter +test=power_on_held%,$(FABRIC_RESET_RUNS))
 FABRIC_RESET_HELD_DEFINES := +define+RECORD_QUALIFIER=taken_while_low
 FABRIC_RESET_MESSAGE_power_on_held := hreadyout 0 hresp 0 [0-9]+ ps after power-on with hresetn held low, expected 1 and 0
 
+# power_on_held again on a copy of the current RTL whose record reaches the outputs without the
+# pin's mask, which must fail the same way.
+FABRIC_RESET_NO_MASK := $(SIM_DIR)/fabric_reset_no_mask
+FABRIC_RESET_MASK_LINE := assign recorded = reset_transfer & hresetn;
+
 # Runs of the top on the RTL under the first argument, logs in the second, runs in the third; with
 # fail as the fourth, each run must fail as above. The fifth holds defines for that RTL. A run that
 # has not ended after five minutes fails.
@@ -342,3 +347,9 @@ sim-fabric-reset-fail:
 	@! cmp -s rtl/ahb_bridge.sv $(FABRIC_RESET_HELD_OLD)/rtl/ahb_bridge.sv \
 	    || { echo "sim-fabric-reset-fail: the copy of $(FABRIC_RESET_HELD_BEFORE) has the current bridge"; exit 1; }
 	$(call FABRIC_RESET_RUN_ALL,$(FABRIC_RESET_HELD_OLD)/,$(SIM_DIR)/fabric_reset_held_fail,$(FABRIC_RESET_HELD_RUNS),fail,$(FABRIC_RESET_HELD_DEFINES))
+	@rm -rf $(FABRIC_RESET_NO_MASK) && mkdir -p $(FABRIC_RESET_NO_MASK)
+	@cp -r rtl $(FABRIC_RESET_NO_MASK)/
+	@sed -i 's/$(FABRIC_RESET_MASK_LINE)/assign recorded = reset_transfer;/' $(FABRIC_RESET_NO_MASK)/rtl/ahb_bridge.sv
+	@! cmp -s rtl/ahb_bridge.sv $(FABRIC_RESET_NO_MASK)/rtl/ahb_bridge.sv \
+	    || { echo "sim-fabric-reset-fail: the bridge has no mask line to take out"; exit 1; }
+	$(call FABRIC_RESET_RUN_ALL,$(FABRIC_RESET_NO_MASK)/,$(SIM_DIR)/fabric_reset_no_mask_fail,$(FABRIC_RESET_HELD_RUNS),fail)
