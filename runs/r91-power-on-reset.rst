@@ -33,9 +33,18 @@ test's own message, as the 22 older runs on 1376432 still fail with theirs::
         BENCH FAIL: power_on_held: hreadyout 0 hresp 0 1 ps after power-on with hresetn held
         low, expected 1 and 0 (at 0.001 ns)
 
-In the simulator the clear acts at time zero, so the test passes without the mask as well.
-The mask is there for a simulator or a gate model whose asynchronous clear waits for an
-edge of the pin, and no test of ours shows it.
+The simulator takes the pins' step to 0 at time zero as a fall, so the clear emptied the
+record set at time zero, and the first version of the test passed on a bridge without the
+mask too. The test now sets the start state again 5 ps after time zero, with no edge of the
+pin after it (commit 21ad13b), and ``make sim-fabric-reset-fail`` runs it on a copy of the
+bridge without the mask, where its four runs fail (commit ebfb34e)::
+
+    du8,test=power_on_held,seed=1                    fails      79 ms
+        BENCH FAIL: power_on_held: hreadyout 0 hresp 0 11 ps after power-on with hresetn held
+        low, expected 1 and 0 (at 0.011 ns)
+
+The 24 runs of the other tests pass on that copy. The runs of r96 and r99 used the first
+version of the test.
 
 r91: the change of both layouts
 -------------------------------
