@@ -14,7 +14,9 @@ take the new netlist as a change of the layouts of 9f77ee0 (run r91), and the re
 the ``hclk`` scan chain, which now holds 85 flops and inverts. For the chip, the AHB ports'
 arcs move by up to 47 ps against release 5.0's views (*mds integration notes*, Arcs against
 the last release), and the ``hclk`` chain's scan patterns must be made again. The record runs r92 to
-r95 signed off all four configurations (``runs/r91-power-on-reset.rst``). The locked
+r95 signed off all four configurations, and a run of commit d250384 from a clean clone
+passed the release bars in all four and the own checks (r99,
+``runs/r91-power-on-reset.rst``). The locked
 testbench's fabric-reset write is now shown as ``hresetn`` rises, as AHB-Lite asks.
 
 Release 5.0

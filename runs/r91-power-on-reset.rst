@@ -1,5 +1,5 @@
 ==========================================================
-r91 to r98: the record of the AHB slave cleared by hresetn
+r91 to r99: the record of the AHB slave cleared by hresetn
 ==========================================================
 
 The mend of r74 dropped a record of an address phase at a fall of ``hresetn``, but not one
@@ -184,3 +184,21 @@ sequential cell, while the spare check counts flops and latches only. The group'
 now follows the unit's flops alone (commit a7ecc2b), and both fresh placements pass the
 spare check. The changed layouts of r91 do not take this stage, and their DEFs are
 unchanged.
+
+r99: the release bars from a clean clone
+----------------------------------------
+
+Commit d250384 was cloned into a clean folder beside a copy of the specification's lock and
+built with ``make signoff SIGNOFF_FLAGS=--release SIM_THREADS=4`` and then ``make handoff``,
+with only ``PATH`` and an empty ``HOME`` in the environment, as r90 was. It took 3,538 s, with
+a CI run beside it for part of the time. The layouts of 9f77ee0, release 1.2's and release
+4.0's came out bit for bit, and so did both changed layouts, the 2:1 layout at 8 threads
+against 6 in r91 (DEFs e71fe5b7... and 1ace80ca...). Every sign-off figure equals its record
+run's::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS mds_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mds: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mds_2to1_1200mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mds_2to1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    59 passed, 0 failed

@@ -952,6 +952,15 @@ rest on its typical-only view, derated by 10%, so they are estimates.
      - -
      - -
      - -
+   * - r99
+     - d250384
+     - release bars from a clean clone: base, 1.2, 4.0 and both changed layouts bit for bit; SIGNOFF PASS with the release bars for all four configurations (30 each); own checks 59 of 59; 3,538 s
+     - +21.5 (1.2 GHz strip)
+     - 0
+     - +0.66
+     - 0
+     - 0
+     - 4,072.2 um², 4,095.8 um²
 
 Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r04-signoff.rst``, ``r05-signoff.rst``, ``r06-hold.rst``, ``r07-signoff.rst``,
@@ -967,7 +976,7 @@ Records: ``r01-placement.rst``, ``r02-first-route.rst``, ``r03-routed.rst``,
 ``r46-2to1-final.png``), ``r48-release.rst``, ``r49-one-flow.rst`` (r49 to r72, with the pictures
 ``r64-strip-units.png``, ``r64-strip-final.png``, ``r65-2to1-units.png`` and
 ``r65-2to1-final.png``), ``r73-fabric-reset.rst`` (r73 to r90, with the pictures ``r83-strip-final.png`` and
-``r83-2to1-final.png``), ``r91-power-on-reset.rst`` (r91 to r98, with the pictures
+``r83-2to1-final.png``), ``r91-power-on-reset.rst`` (r91 to r99, with the pictures
 ``r91-strip-final.png`` and ``r91-2to1-final.png``).
 The RTL freeze and the outline it fixes are in ``freeze.rst``. ``signoff.csv`` holds the
 figures that sign-off's record check compares against, written by the record runs on
