@@ -5,18 +5,18 @@ mds release notes
 After release 5.0
 =================
 
-Main holds one mend after release 5.0. The AHB slave's record of an address phase taken in
-reset is now cleared by ``hresetn`` while the pin is low and masked by the pin at the
+Main holds one mend after release 5.0. The AHB slave's record of an address phase taken
+in reset is now cleared by ``hresetn`` while the pin is low and masked by the pin at the
 outputs, so a power-on reset held from power-up shows ``hreadyout`` high and OKAY
 throughout, and no ERROR follows for a transfer that was never taken (*mds interface*,
-Resets). The flop that marked a record taken while the pin was low is gone. Both outlines
-take the new netlist as a change of the layouts of 9f77ee0 (run r91), and the record leaves
-the ``hclk`` scan chain, which now holds 85 flops and inverts. For the chip, the AHB ports'
-arcs move by up to 47 ps against release 5.0's views (*mds integration notes*, Arcs against
-the last release), and the ``hclk`` chain's scan patterns must be made again. The record runs r92 to
-r95 signed off all four configurations, and a run of commit d250384 from a clean clone
-passed the release bars in all four and the own checks (r99,
-``runs/r91-power-on-reset.rst``). The locked
+Resets). The flop that marked a record taken while the pin was low is gone. Both
+outlines take the new netlist as a change of the layouts of 9f77ee0 (run r91), and the
+record leaves the ``hclk`` scan chain, which now holds 85 flops and inverts. For the
+chip, the AHB ports' arcs move by up to 47 ps against release 5.0's views (*mds
+integration notes*, Arcs against the last release), and the ``hclk`` chain's scan
+patterns must be made again. The record runs r92 to r95 signed off all four
+configurations, and a run of commit d250384 from a clean clone passed the release bars
+in all four and the own checks (r99, ``runs/r91-power-on-reset.rst``). The locked
 testbench's fabric-reset write is now shown as ``hresetn`` rises, as AHB-Lite asks.
 
 Release 5.0
