@@ -1,8 +1,8 @@
 # A change of the netlist on a routed layout of an earlier release
 #
-# The layout of release 5.0 (commit 9f77ee0) takes the netlist of the current RTL. Its scan
-# chains, scan flops and every cell that still serves stay where they are, and only the cells of
-# the change are placed and routed. CHANGE_STEP picks one of three sessions: chains reads the
+# The layout of commit 9f77ee0 takes the netlist of the current RTL. Its scan chains, scan flops
+# and every cell that still serves stay where they are, apart from a chain flop that the change
+# gives an asynchronous reset, and only the cells of the change are placed and routed. CHANGE_STEP picks one of three sessions: chains reads the
 # base layout's scan flops and chains, target writes the new netlist with those scan flops and
 # chains, and layout has the base layout take on that netlist.
 

@@ -368,14 +368,12 @@ module mds_fabric_reset_tb #(
   endtask
 
   // Power-on reset held from time zero
-  // Both pins are low from time zero, so no edge ever sees them high, and the start state has the
-  // record at 1 in both copies. Where the bridge qualifies the record with another flop, the macro
-  // RECORD_QUALIFIER names it and that flop starts at 1 too. The start state is set at time zero, so the
-  // watch sees a known record from its first sample, and again 5 ps later, between two samples. The
-  // simulator takes the pins' step to 0 at time zero as a fall, which clears the first setting. No edge
-  // of hresetn follows the second, and only the pin's mask on the record keeps the outputs at 1 and 0
-  // until the first hclk edge. The zero delay lets the watch and every process of the slice reach its
-  // event control before the watch is armed.
+  // Both pins are low from time zero and the record starts at 1, with its qualifier where the
+  // macro RECORD_QUALIFIER names one. The simulator takes the pins' step to 0 at time zero as a
+  // fall, which clears that first setting, so the start state is set again 5 ps later, between two
+  // samples of the watch. No edge of hresetn follows it, and only the pin's mask keeps the outputs
+  // at 1 and 0 until the first hclk edge. The zero delay lets every process reach its event control
+  // before the watch is armed.
   task automatic power_on_held();
     power_on_start_state();
     #0;
